@@ -1,0 +1,75 @@
+# kangra-hds: the specification's limits for the block level
+kind = "block"
+kit = "asap7"
+cells = 164000                      # ceiling: twice the planned 82,000 synthesized cells
+
+[limits]
+ir_drop_pct = 3.0                   # static drop per rail
+
+[routing]
+top_layer = "M7"                    # signals on M1 to M7
+top_supply_layer = "M9"             # M8 and M9 carry power
+
+[power.macro_mw]
+fakeram_256x128 = 3.0
+fakeram7_256x32 = 1.0
+fakeram_256x64 = 1.6
+
+# Clocks: functional periods, then scan shift at 100 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.709                   # 1.41 GHz
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["host_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# Port budgets in the functional mode
+[[timing.port]]
+name = ["mac_rx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["ntf_*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["hlink_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Throughput and header delivery, from the testbench
+[[goal]]
+figure = "bench_line_rate_pct"
+min = 99.9
+
+[[goal]]
+figure = "bench_header_latency_cycles"
+max = 11
