@@ -1,0 +1,669 @@
+.. ============================================================================
+.. interface.rst : kangra-hds ports, registers and message rules
+.. ============================================================================
+
+====================================
+kangra-hds Interface Specification
+====================================
+
+.. sectnum::
+
+Ports
+=====
+
+kangra-hds takes received frames on a MAC stream, writes their payload through
+an AXI4 write master, sends headers and frame messages on a notification
+egress, and takes page posts and poison acknowledgments on a host link. All
+ports except the host link are on core_clk. A transfer takes place on a rising
+clock edge at which both valid and ready are high. All outputs are driven
+straight from flops. On a byte-wide bus, byte *k* is bits [8k+7:8k].
+
+Table 1 lists the clock, reset and test ports.
+
+.. table:: Table 1. Clocks, resets and test
+
+   ==========  ===  =====  ================================================================
+   Port        Dir  Width  Description
+   ==========  ===  =====  ================================================================
+   core_clk    in   1      core clock, 709 ps
+   host_clk    in   1      host-link clock, 1000 ps, asynchronous to core_clk
+   core_rst_n  in   1      core domain reset, active low
+   host_rst_n  in   1      host domain reset, active low
+   scan_en     in   1      scan shift enable, also opens all clock gates 
+   test_mode   in   1      high in the shift mode, where each reset follows its port
+   scan_in     in   32     scan chain inputs
+   scan_out    out  32     scan chain outputs, low in the RTL before scan insertion
+   ==========  ===  =====  ================================================================
+
+Table 2 lists the MAC stream, on the west edge.
+
+.. table:: Table 2. MAC stream
+
+   ===============  ===  =====  ================================================================
+   Port             Dir  Width  Description
+   ===============  ===  =====  ================================================================
+   mac_rx_tvalid    in   1      beat valid
+   mac_rx_tready    out  1      beat accepted when high
+   mac_rx_tdata     in   512    frame bytes, byte 0 first on the wire
+   mac_rx_tkeep     in   64     byte lanes in use
+   mac_rx_tlast     in   1      last beat of a frame
+   mac_rx_tuser     in   8      [0] CRC error (last beat), [1] configuration packet (first beat),
+                                [7:2] receive queue (first beat)
+   ===============  ===  =====  ================================================================
+
+Table 3 lists the AXI4 write master, on the south edge. It has no read
+channels.
+
+.. table:: Table 3. AXI4 write master
+
+   ============  ===  =====  ================================================================
+   Port          Dir  Width  Description
+   ============  ===  =====  ================================================================
+   axi_awvalid   out  1      write address valid
+   axi_awready   in   1      write address ready
+   axi_awid      out  8      tracker tag of the frame
+   axi_awaddr    out  64     page ID and offset (section 3)
+   axi_awlen     out  8      beats minus one, at most 63
+   axi_awsize    out  3      always 3'b110 (64 bytes)
+   axi_awburst   out  2      always 2'b01 (INCR)
+   axi_wvalid    out  1      write data valid
+   axi_wready    in   1      write data ready
+   axi_wdata     out  512    payload bytes
+   axi_wstrb     out  64     byte strobes
+   axi_wlast     out  1      last beat of a burst
+   axi_bvalid    in   1      write response valid
+   axi_bready    out  1      high whenever the core domain is out of reset
+   axi_bid       in   8      tag of the answered burst
+   axi_bresp     in   2      response, OKAY is 2'b00
+   ============  ===  =====  ================================================================
+
+Table 4 lists the notification egress and the host link, both on the east edge
+below the notch.
+
+.. table:: Table 4. Notification egress and host link
+
+   ==============  ===  =====  ========  =====================================================
+   Port            Dir  Width  Clock     Description
+   ==============  ===  =====  ========  =====================================================
+   ntf_valid       out  1      core_clk  transfer valid, the OR of the two slot valids
+   ntf_ready       in   1      core_clk  transfer accepted when high
+   ntf_desc_valid  out  1      core_clk  descriptor slot holds a descriptor
+   ntf_desc        out  128    core_clk  descriptor (section 4.2)
+   ntf_data_valid  out  1      core_clk  data slot holds a header beat
+   ntf_data        out  512    core_clk  header bytes 0 to 63 or 64 to 127
+   ntf_data_last   out  1      core_clk  last header beat of its notification
+   ntf_credit      in   8      core_clk  bit *g* high returns one credit to group *g*
+   hlink_valid     in   1      host_clk  word valid
+   hlink_ready     out  1      host_clk  word accepted when high
+   hlink_data      in   64     host_clk  page post or poison acknowledgment (section 5)
+   ==============  ===  =====  ========  =====================================================
+
+Receive stream
+==============
+
+Frames
+------
+
+A frame is the run of beats from a first beat to the beat with
+``mac_rx_tlast`` high. The first beat after reset, and each beat after a last
+beat, is a first beat. The MAC must keep these rules, which the block does not
+check:
+
+* ``mac_rx_tkeep`` is all ones on all beats but the last. On the last beat it
+  is contiguous from lane 0, with at least one lane set.
+* A first beat follows the previous first beat by at least two cycles.
+* The frame excludes the FCS, whose check result arrives as ``tuser[0]``.
+
+The frame length *F* is 64 times the number of beats before the last, plus the
+number of lanes set on the last beat. *F* is at least 1. ``tuser[0]`` is read
+on the last beat only, and ``tuser[7:1]`` on the first beat only. A frame
+longer than 9,216 bytes (144 beats) has all beats after the 144th accepted and
+discarded, and ends with error status as if its CRC had failed.
+
+A frame with ``tuser[1]`` low on its first beat is a normal frame. It takes a
+tracker entry and a header slot at its first beat, and its receive queue
+``tuser[7:2]`` selects a queue table entry, which gives the frame's group and
+pool.
+
+``mac_rx_tready`` falls when the tracker has no free entry, the header store
+has no free slot, the staging buffer is nearly full, or the configuration
+response queue is full. It can fall in any cycle, within a frame too. An empty
+pool lowers it only through the staging buffer, because payload waiting for a
+page is held, not dropped.
+
+Header split
+------------
+
+The header length *h* is the end of the recognized L2 to L4 header, capped at
+128 bytes and at *F*. Where the frame ends before a field that the parser needs,
+*h* is *F*. Table 5 gives the parse.
+
+.. table:: Table 5. Header parse
+
+   ==========================  ===============================================================
+   Layer                       Rule
+   ==========================  ===============================================================
+   L2                          14 bytes, EtherType at bytes 12 and 13
+   VLAN tags                   EtherType 0x8100 or 0x88A8 adds 4 bytes, for at most two
+                               tags. A third tag is an unrecognized EtherType.
+   unrecognized EtherType      header ends after L2
+   IPv4 (0x0800)               IHL x 4 bytes. An IHL below 5 means not IP, and the header
+                               ends after L2. L4 is parsed only with fragment offset 0 and
+                               MF 0.
+   IPv6 (0x86DD)               40 bytes. L4 is parsed only when the next header is TCP or UDP.
+   TCP (protocol 6)            data offset x 4 bytes. A data offset below 5 ends the header
+                               after L3.
+   UDP (protocol 17)           8 bytes
+   other L4                    header ends after L3
+   ==========================  ===============================================================
+
+The IPv4 version field and the IP length fields are not examined. The payload
+is the *P* = *F* - *h* bytes after the header, from 0 to 9,215 bytes. A frame
+with *P* = 0 is a header-only frame.
+
+Configuration packets
+---------------------
+
+A frame with ``tuser[1]`` high on its first beat is a configuration packet.
+Only bytes 0 to 7 of its first beat are used, and a byte whose lane is not kept
+reads as zero. Its other bytes and beats, its ``tuser[0]`` and its
+``tuser[7:2]`` are ignored. It takes no tracker entry, header slot or staging
+line, and it is not counted as a frame. Table 6 gives its format.
+
+.. table:: Table 6. Configuration packet
+
+   ======  =======================================================================
+   Byte    Field
+   ======  =======================================================================
+   0       opcode
+   1       index
+   2       value
+   3       response group in bits [2:0], other bits ignored
+   4 to 7  echo, returned unchanged
+   ======  =======================================================================
+
+Table 7 gives the opcodes. An opcode not listed, or an index out of range,
+takes no action, and the packet is still answered.
+
+.. table:: Table 7. Opcodes
+
+   ======  ====================  =========  ===============================================
+   Opcode  Action                Index      Value
+   ======  ====================  =========  ===============================================
+   1       write queue entry     0 to 63    [6:4] group, [2:0] pool, bits 7 and 3 ignored
+   2       write page offset     0 to 7     [2:0] offset in units of 64 bytes
+   3       read counter          0 to 3     ignored
+   ======  ====================  =========  ===============================================
+
+The registers behind the opcodes are listed in table 8. All registers are
+cleared to their reset values by a core reset.
+
+.. table:: Table 8. Registers
+
+   ==============  =======  ==========  ====================================  ======
+   Register        Count    Bits        Reset value                           Access
+   ==============  =======  ==========  ====================================  ======
+   queue entry     64       6           entry *q*: group *q* mod 8,           write
+                                        pool *q* mod 8
+   page offset     8        3           0                                     write
+   counter         4        32          0, wraps                              read
+   ==============  =======  ==========  ====================================  ======
+
+Table 9 lists the counters.
+
+.. table:: Table 9. Counters
+
+   =====  ===================================================================
+   Index  Counts
+   =====  ===================================================================
+   0      normal frames, at their first beat
+   1      normal frames that end with error status, at their last beat
+   2      poison acknowledgments dropped
+   3      pages dropped at a full pool
+   =====  ===================================================================
+
+A write takes effect for frames whose first beat is accepted after the
+packet's first beat. A frame that began earlier keeps the group, pool and page
+offset in force at its first beat.
+
+Each packet is answered by one configuration response descriptor to its
+response group, and responses leave in packet order. The response carries the
+opcode and index, the echo, and a value. For a write the value is the register
+as written, with ignored bits at zero. For a counter read it is the counter.
+For a packet that took no action it is zero, and the error flag is set.
+
+A counter read returns counters 0 and 1 including all frames whose first beat
+(counter 0) or last beat (counter 1) was accepted before the packet's first
+beat. Counters 2 and 3 count events that come from the host link, so a read is
+exact only once no host-link word has been accepted for 64 cycles of core_clk.
+
+Payload writes
+==============
+
+The payload of a frame is written to pages of the frame's pool. A page is
+4 KiB, and a page ID can be any 28-bit value, 0 included. Table 10 gives the write address fields.
+
+.. table:: Table 10. Write address
+
+   ===========  ===============================================================
+   Signal       Value
+   ===========  ===============================================================
+   axi_awid     tag of the frame
+   axi_awaddr   {24'b0, page ID[27:0], offset[11:0]}, offset a multiple of 64
+   axi_awlen    beats in the burst minus one, 0 to 63
+   axi_awsize   3'b110
+   axi_awburst  2'b01
+   ===========  ===============================================================
+
+Let *o* be the frame's page offset in bytes (0 to 448, a multiple of 64).
+Payload byte *i* is written at offset (*o* + *i*) mod 4096 of page
+floor((*o* + *i*) / 4096) of the frame, in byte lane *i* mod 64. A frame with
+payload uses ceil((*o* + *P*) / 4096) pages, at most three, and a header-only
+frame uses none. Each page gets one burst, which starts at *o* on the first
+page and at 0 on later pages and covers the frame's payload bytes in that page,
+rounded up to whole beats.
+
+``axi_wstrb`` is all ones except on the last beat of the frame's payload,
+where lanes 0 to (*P* - 1) mod 64 are set. ``axi_wlast`` marks the last beat of
+each burst. Bursts are issued in payload order, and frames in the
+order they arrived. W beats follow the order of their bursts. Whether a W beat
+leads or follows its burst's address is free, and the slave must accept both,
+as AXI allows.
+
+``axi_bready`` is high whenever the core domain is out of reset. A response
+other than OKAY sets the error flag of the frame's completion. The responses of
+a frame that ends cancelled or poisoned only count toward freeing its pages. A
+response whose ID names no outstanding burst is ignored. Responses to
+different IDs can arrive in any order. Up to three bursts of each tracker entry
+can be outstanding, and there is no other limit.
+
+The payload of a frame with a CRC error is still written, and its pages return
+to the pool once all its write responses are in.
+
+Notification egress
+===================
+
+Transfers
+---------
+
+Each transfer has a descriptor slot and a data slot, and ``ntf_valid`` is high
+when either holds something. Once ``ntf_valid`` is high, all ``ntf_`` outputs
+hold their values until the transfer is accepted. ``ntf_desc`` and ``ntf_data``
+are free while their valid is low.
+
+A notification is sent as one or two transfers. The first carries the
+notification descriptor and header bytes 0 to 63 in ``ntf_data``. If *h* is
+above 64, the next transfer carries header bytes 64 to 127 with
+``ntf_data_last`` high, and its descriptor slot can carry one other descriptor
+(completion, poison or configuration response) of any group. Otherwise
+``ntf_data_last`` is high on the first transfer. Nothing else is sent between
+the two transfers of one notification. Bytes at and beyond *h* in a header beat
+are free. Other descriptors are sent alone or in the free slot of a second
+header beat.
+
+Descriptors
+-----------
+
+All descriptors have the common fields of table 11. Bits not named in tables
+11 to 14 are zero.
+
+.. table:: Table 11. Descriptor, common fields
+
+   ========  ==========  ====================================================================
+   Bits      Field       Value
+   ========  ==========  ====================================================================
+   [3:0]     type        1 notification, 2 completion, 3 poison, 4 configuration response
+   [6:4]     group       group whose credit the descriptor took
+   [7]       error       1 in a completion when a write response was not OKAY, and in a
+                         configuration response when no action was taken, otherwise 0
+   [15:8]    tag         tracker entry of the frame, 0 in a configuration response
+   [19:16]   generation  generation of the entry, 0 in a configuration response
+   ========  ==========  ====================================================================
+
+The notification fields are given in table 12.
+
+.. table:: Table 12. Notification
+
+   ========  ================  ===================================================
+   Bits      Field             Value
+   ========  ================  ===================================================
+   [27:20]   header length     *h*, 1 to 128
+   [28]      two beats         1 when *h* is above 64
+   [34:29]   receive queue     ``tuser[7:2]`` of the first beat
+   [37:35]   pool              pool of the frame
+   ========  ================  ===================================================
+
+The completion fields are given in table 13. A poison has the common fields
+only.
+
+.. table:: Table 13. Completion
+
+   ==========  ================  =====================================================
+   Bits        Field             Value
+   ==========  ================  =====================================================
+   [33:20]     payload length    *P*, 0 to 9,215
+   [35:34]     page count        0 to 3
+   [63:36]     page 0            first page, 0 when unused
+   [91:64]     page 1            second page, 0 when unused
+   [119:92]    page 2            third page, 0 when unused
+   ==========  ================  =====================================================
+
+The configuration response fields are given in table 14.
+
+.. table:: Table 14. Configuration response
+
+   ==========  ========  ============================================================
+   Bits        Field     Value
+   ==========  ========  ============================================================
+   [27:20]     opcode    byte 0 of the packet
+   [35:28]     index     byte 1 of the packet
+   [67:36]     value     section 2.3
+   [99:68]     echo      bytes 4 to 7 of the packet, byte 4 in bits [75:68]
+   ==========  ========  ============================================================
+
+Messages of a frame
+-------------------
+
+Table 15 gives the descriptors that each kind of frame produces, all in the
+frame's group except the configuration response.
+
+.. list-table:: Table 15. Messages of a frame
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Frame
+     - Descriptors
+     - Pages
+   * - good
+     - notification, then completion
+     - pass to the consumer
+   * - good, header-only
+     - notification, then completion with page count 0
+     - none taken
+   * - CRC error, notification not yet committed (cancelled)
+     - none
+     - return to the pool
+   * - CRC error, notification committed (poisoned)
+     - notification, then poison
+     - held until the acknowledgment, then return to the pool
+   * - configuration packet
+     - configuration response to the response group
+     - none
+
+A notification is committed when the egress sends it into the header read
+pipeline, a few cycles before its first beat reaches the port (section 8.2).
+In the revised logic the notification of a poisoned frame may not appear at
+all (section 4.5).
+
+Credits
+-------
+
+Each descriptor takes one credit of its group, and header beats take none.
+Each cycle with ``ntf_credit[g]`` high returns one credit to group *g*. After
+a core reset no group holds a credit. For each group, the number of
+descriptors presented since reset never exceeds the number of credits returned
+since reset. The consumer must keep the credits that it has returned and that
+have not been used at or below 255 in each group. A credit returned beyond that
+is lost. Credits returned while the core domain is in reset are lost.
+
+Ordering
+--------
+
+In both revisions:
+
+* Notifications of one group appear in frame order. A cancelled or killed
+  notification does not appear.
+* The transfers of one notification are consecutive.
+* A completion appears after the first transfer of its frame's
+  notification, or in the free slot of its second transfer.
+* Configuration responses appear in packet order.
+* Order between groups is free. Order between completions, and between
+  descriptors of different kinds not named here, is free.
+
+A poison follows rules that differ between the revisions. A notification has
+started once its first transfer has been presented at the port. The poison
+reaches the egress a few cycles after the frame's last beat is accepted, and
+the rules below are stated so that they can be checked at the ports.
+
+* Base revision. The poison of a frame follows the first transfer of every
+  notification of its group whose header was complete at the port before the
+  frame's last beat was accepted, the frame's own notification included. For a
+  notification whose header completes later, the order against the poison is
+  free. A poison never enters between the two transfers of one notification.
+* Revised logic. The poison of a frame appears before the first transfer of
+  every notification of its group that had not started when the poison reached
+  the egress. The frame's own notification appears in full if it had started
+  by then, and not at all otherwise. A notification that has started is always
+  sent in full, and a poison never enters between its two transfers. A
+  descriptor that was to ride in the second transfer of a dropped notification
+  is still sent.
+
+Host link
+=========
+
+Each accepted word on the host link is a page post or a poison acknowledgment
+(table 16). Words are applied in the order they were accepted.
+
+.. table:: Table 16. Host link word
+
+   ========  ==========  ================================================================
+   Bits      Word        Field
+   ========  ==========  ================================================================
+   [63:62]   all words   kind: 2'b01 page post, 2'b10 poison acknowledgment,
+                         other values ignored
+   [58:56]   post        pool
+   [27:0]    post        page ID
+   [15:8]    ack         tag
+   [19:16]   ack         generation
+   ========  ==========  ================================================================
+
+Bits not named for a kind are ignored. ``hlink_ready`` is low when the crossing
+FIFO is full and in the reset cases of section 7. It does not fall because of a
+pool or the tracker, so the link runs at one word per host_clk cycle while the
+core domain is running.
+
+A pool holds at most 256 page IDs. A post to a pool that holds 256 is dropped
+and counted in counter 3. The host must keep at most 256 pages of each pool
+posted and not yet completed, counting pages that returned to the pool after a
+cancel or a poison as still posted. Then no post is dropped and no pool fills
+beyond its 256 IDs. Which page of a pool a frame gets is free.
+
+An acknowledgment must carry the tag and generation of a poison that the
+consumer has received. It matches only a poison committed in an earlier cycle
+and not yet acknowledged, with the same tag and generation. Any other
+acknowledgment is dropped and counted in counter 2, and it has no other effect.
+A repeated acknowledgment is therefore dropped, unless the entry has since been
+allocated 16 more times, which brings its generation back.
+
+Requests on one resource
+========================
+
+One tracker entry
+-----------------
+
+Several events can reach one tracker entry in one cycle. Each takes effect,
+and table 17 gives the combined outcome.
+
+.. list-table:: Table 17. Events on one entry in one cycle
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Events
+     - Outcome
+   * - notification commit and CRC error status
+     - The frame counts as sent and is poisoned.
+   * - notification commit and good status
+     - Sent and status in. The completion follows once all write responses
+       are in.
+   * - CRC error status, notification not committed
+     - Cancelled. Nothing of the frame appears on the egress.
+   * - poison commit and its acknowledgment
+     - The acknowledgment is dropped and counted, since the consumer cannot
+       have seen the poison.
+   * - status and acknowledgment
+     - The acknowledgment is dropped and counted, since no poison is
+       committed yet.
+   * - acknowledgment and last write response
+     - The pages return to the pool. The two can also come in either order
+       on different cycles.
+   * - burst issued and write response
+     - The outstanding count is unchanged.
+   * - status with a write response or with last burst issued
+     - Each takes effect.
+   * - allocation and write response
+     - Cannot occur with a compliant slave. The response is ignored.
+   * - allocation and acknowledgment
+     - The acknowledgment is dropped and counted.
+
+One page pool
+-------------
+
+A post and a return can reach one pool in one cycle. Both are taken while the
+pool holds at most 254 IDs. With 255 IDs the return is taken and the post is
+dropped and counted. With 256 IDs the post is dropped and counted. A return to
+a full pool can happen only if the host has broken its limit, and it is then
+also dropped and counted in counter 3. A post to an empty pool for which a
+frame waits is taken by that frame some cycles later, and the delay is free.
+
+One header slot
+---------------
+
+A header slot is reused only after its notification's last header beat has
+been read or the notification has been dropped, and a notification is read
+only after the header beats it carries were written. The header beats at the
+port therefore always belong to the notification's frame. A write and a
+read of different slots in the same half of the header store in one cycle
+conflict. The write goes first and the read waits one cycle, which counts as
+contention for the header latency.
+
+Credits and commits
+-------------------
+
+A credit return and a commit in one group in one cycle are both counted, and the
+group's count is unchanged. A credit returned in cycle *t* is available to the
+egress no later than cycle *t* + 2. In the revised logic a killed notification
+returns its credit to its group.
+
+Configuration and frames
+------------------------
+
+Configuration writes and counter reads meet frames as section 2.3 gives. A
+write to the queue entry or page offset that a frame in flight uses does not
+change that frame.
+
+Resets
+======
+
+Length and power-up
+-------------------
+
+Each reset, alone or with the other, must be asserted for at least 64 cycles
+of core_clk and 64 cycles of host_clk, with both clocks running. In the func
+mode host_clk sets the length, at least 64 ns. This covers the two-cycle reset
+synchronizers, the pointer-clear handshake across the two clocks and the flush
+of up to 16 FIFO words. At power-up both resets are asserted together.
+
+No port accepts a transfer while the logic behind it is in reset. After a reset
+is released, each ready output rises within 32 cycles of its clock,
+provided that the logic behind it has room. A transfer offered in the first
+cycle after a release is legal and waits for ready.
+
+Core reset alone
+----------------
+
+A core reset alone has the effects of table 18.
+
+.. table:: Table 18. Core reset alone
+
+   ========  ===================================================================================
+   Item      Effect
+   ========  ===================================================================================
+   ports     ``mac_rx_tready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``ntf_valid``,
+             ``ntf_desc_valid`` and ``ntf_data_valid`` are low from the first core_clk edge after
+             ``core_rst_n`` falls. ``hlink_ready`` falls within 4 host_clk cycles and stays low
+             until the core side is out of reset and the FIFO is usable.
+   cleared   tracker, header slots, staging buffer, pools, egress queues, credit counts, queue
+             table, page offsets and counters
+   lost      frames in flight and their accepted bursts, descriptors not yet accepted, poisons
+             awaiting acknowledgment, and all host-link words not yet taken by the core side, 
+             including words accepted before ``hlink_ready`` fell
+   pages     all pages posted and not completed before the reset are the host's again, and
+             must be posted anew
+   kept      the host side keeps running, and words accepted after ``hlink_ready`` rises are
+             delivered normally
+   ========  ===================================================================================
+
+The device-memory port and the notification consumer must be reset with the
+core domain, because the block abandons accepted bursts and presented
+transfers. The consumer grants its credits again after the reset.
+
+Host reset alone
+----------------
+
+A host reset alone has the effects of table 19.
+
+.. table:: Table 19. Host reset alone
+
+   ========  ===================================================================================
+   Item      Effect
+   ========  ===================================================================================
+   ports     ``hlink_ready`` is low from the first host_clk edge after ``host_rst_n`` falls
+             until the host side is out of reset
+   cleared   host-link input register and host-side control, but not the FIFO pointers
+   lost      at most one word, the one accepted in the last host_clk cycle before
+             ``host_rst_n`` fell
+   kept      all words already in the FIFO, which are still delivered, and all core state,
+             including pools, frames in flight and poisons awaiting acknowledgment
+   ========  ===================================================================================
+
+After a host reset the host must acknowledge again each poison it has received
+and cannot show as acknowledged. A duplicate is dropped and counted.
+
+Both resets
+-----------
+
+When both resets are asserted, together or overlapping in any way, each domain
+has the effects given above, and the FIFO pointers are also cleared. The clear
+is a handshake that both sides complete, and neither side uses the FIFO until
+both pointers are known to be zero. ``hlink_ready`` stays low until then.
+Resets that do not overlap act as two resets alone, however close they are. For
+any order, overlap or spacing of the two resets, no host-link word is delivered
+twice and no word is delivered that was not accepted.
+
+Performance figures
+===================
+
+Line rate
+---------
+
+The block accepts every beat that the MAC offers within the stream rules,
+while device memory answers each burst within 256 cycles. The testbench
+measures this as the figure ``line_rate_pct``::
+
+   line_rate_pct = 100 * (cycles with mac_rx_tvalid and mac_rx_tready high)
+                       / (cycles with mac_rx_tvalid high)
+
+over the whole workload run. The specification's limit is at least 99.9. The
+workload holds under these conditions:
+
+* The source raises ``mac_rx_tvalid`` whenever the stream rules allow,
+  with minimum frames (60 bytes) at one start per two cycles, maximum
+  frames (9,216 bytes) back to back, and a mix of sizes, header lengths and page
+  offsets.
+* Device memory answers each burst 256 cycles after the burst's last W beat is
+  accepted, and holds ``axi_awready`` and ``axi_wready`` high.
+* ``ntf_ready`` is high, and the consumer returns one credit for each
+  descriptor it receives.
+* The host keeps all pools supplied within its limit, and no frame has a CRC
+  error.
+
+Header latency
+--------------
+
+The figure ``header_latency_cycles`` is the number of cycles from the cycle in
+which the beat holding header byte *h* - 1 is accepted to the cycle in which
+``ntf_valid`` first presents that frame's notification. It is measured on
+isolated frames only, with no other frame, message or configuration packet in
+the block, ``ntf_ready`` high, and credits returned to the group at least two
+cycles before the beat. The specification's limit is at most 11 cycles. Only
+the header latency run reports this figure.
