@@ -1,0 +1,352 @@
+// ============================================================================
+// kangra_axi_writer.sv : AXI4 write master for payload pages
+// ============================================================================
+
+module kangra_axi_writer (
+  input  logic         clock,
+  input  logic         reset,
+  input  logic         test_enable,
+
+  input  logic         payload_valid,
+  output logic         payload_ready,
+  input  logic [511:0] payload_data,
+  input  logic         payload_first,
+  input  logic         payload_last,
+  input  logic         payload_final,
+  input  logic [6:0]   payload_burst_beats,
+  input  logic [5:0]   payload_tail,
+  input  logic [13:0]  payload_length,
+  input  logic [7:0]   payload_tag,
+  input  logic [2:0]   payload_pool,
+  input  logic [2:0]   payload_offset,
+
+  input  logic         empty_event_valid,
+  output logic         empty_event_ready,
+  input  logic [7:0]   empty_event_tag,
+
+  output logic         take_valid,
+  output logic [2:0]   take_pool,
+  input  logic         take_available,
+  input  logic [27:0]  take_page,
+
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [7:0]   axi_awid,
+  output logic [63:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic [2:0]   axi_awsize,
+  output logic [1:0]   axi_awburst,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  output logic [511:0] axi_wdata,
+  output logic [63:0]  axi_wstrb,
+  output logic         axi_wlast,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+  input  logic [7:0]   axi_bid,
+  input  logic [1:0]   axi_bresp,
+
+  output logic         burst_valid,
+  output logic [7:0]   burst_tag,
+  output logic         burst_last,
+  output logic         empty_valid,
+  output logic [7:0]   empty_tag,
+  output logic         response_valid,
+  output logic [7:0]   response_tag,
+  output logic         response_error,
+  output logic         map_write_valid,
+  output logic [7:0]   map_write_tag,
+  output logic [127:0] map_write_data
+);
+
+  localparam int PAGE_BEATS  = 64;
+  localparam int EMPTY_DEPTH = 4;
+
+  // ===========================================================================
+  // Burst planning
+  // ===========================================================================
+
+  logic [5:0]  burst_left;
+  logic        burst_open;
+  logic [1:0]  pages_taken;
+  logic [27:0] frame_page [2];
+
+  logic aw_skid_valid;
+  logic w_skid_valid;
+
+  logic       payload_fire;
+  logic       burst_fire;
+  logic       beat_last;
+  logic [6:0] strobe_count;
+
+  // A beat that opens a burst needs a page and room for its address.
+  assign payload_ready = !w_skid_valid & (burst_open | (!aw_skid_valid & take_available));
+  assign payload_fire  = payload_valid & payload_ready;
+  assign burst_fire    = payload_fire & !burst_open;
+
+  assign take_valid = burst_fire;
+  assign take_pool  = payload_pool;
+
+  assign beat_last    = burst_open ? (burst_left == 6'd1) : (payload_burst_beats == 7'd1);
+  assign strobe_count = payload_last ? 7'(payload_tail) + 7'd1 : 7'd64;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      burst_left <= 6'd0;
+      burst_open <= 1'b0;
+    end else if (payload_fire) begin
+      burst_left <= burst_open ? burst_left - 6'd1 : 6'(payload_burst_beats - 7'd1);
+      burst_open <= !beat_last;
+    end
+  end
+
+  // Pages of the frame
+  always_ff @(posedge clock) begin
+    if (burst_fire) begin
+      pages_taken <= payload_first ? 2'd1 : pages_taken + 2'd1;
+      if (payload_first)
+        frame_page[0] <= take_page;
+      else
+        frame_page[1] <= take_page;
+    end
+  end
+
+  // ===========================================================================
+  // Address channel
+  // ===========================================================================
+
+  logic [7:0]  aw_tag;
+  logic [27:0] aw_page;
+  logic [2:0]  aw_offset;
+  logic [5:0]  aw_length;
+
+  logic        aw_skid_last;
+  logic [7:0]  aw_skid_tag;
+  logic [27:0] aw_skid_page;
+  logic [2:0]  aw_skid_offset;
+  logic [5:0]  aw_skid_length;
+
+  logic        aw_out_last;
+  logic [27:0] aw_out_page;
+  logic [2:0]  aw_out_offset;
+  logic [5:0]  aw_out_length;
+  logic        aw_out_load;
+
+  assign aw_tag    = payload_tag;
+  assign aw_page   = take_page;
+  assign aw_offset = payload_first ? payload_offset : 3'd0;
+  assign aw_length = 6'(payload_burst_beats - 7'd1);
+
+  // The output register waits on the raw ready, as AXI needs. A skid
+  // register catches the burst planned in a stalled cycle and keeps the
+  // raw ready away from the logic behind it.
+  assign aw_out_load = !axi_awvalid | axi_awready;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      axi_awvalid   <= 1'b0;
+      aw_skid_valid <= 1'b0;
+    end else begin
+      if (aw_out_load)
+        axi_awvalid <= aw_skid_valid | burst_fire;
+      aw_skid_valid <= aw_skid_valid ? !aw_out_load : (burst_fire & !aw_out_load);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!aw_skid_valid) begin
+      aw_skid_last   <= payload_final;
+      aw_skid_tag    <= aw_tag;
+      aw_skid_page   <= aw_page;
+      aw_skid_offset <= aw_offset;
+      aw_skid_length <= aw_length;
+    end
+    if (aw_out_load) begin
+      aw_out_last   <= aw_skid_valid ? aw_skid_last : payload_final;
+      axi_awid      <= aw_skid_valid ? aw_skid_tag : aw_tag;
+      aw_out_page   <= aw_skid_valid ? aw_skid_page : aw_page;
+      aw_out_offset <= aw_skid_valid ? aw_skid_offset : aw_offset;
+      aw_out_length <= aw_skid_valid ? aw_skid_length : aw_length;
+    end
+  end
+
+  assign axi_awaddr  = {24'd0, aw_out_page, 3'd0, aw_out_offset, 6'd0};
+  assign axi_awlen   = {2'd0, aw_out_length};
+  assign axi_awsize  = 3'b110;
+  assign axi_awburst = 2'b01;
+
+  // ===========================================================================
+  // Data channel
+  // ===========================================================================
+
+  logic         w_skid_last;
+  logic [6:0]   w_skid_strobe;
+  logic [511:0] w_skid_data;
+  logic         w_out_load;
+  logic [6:0]   w_next_strobe;
+  logic         w_skid_clock;
+  logic         w_out_clock;
+
+  assign w_out_load    = !axi_wvalid | axi_wready;
+  assign w_next_strobe = w_skid_valid ? w_skid_strobe : strobe_count;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      axi_wvalid   <= 1'b0;
+      w_skid_valid <= 1'b0;
+    end else begin
+      if (w_out_load)
+        axi_wvalid <= w_skid_valid | payload_fire;
+      w_skid_valid <= w_skid_valid ? !w_out_load : (payload_fire & !w_out_load);
+    end
+  end
+
+  // Skid and output registers
+  kangra_clock_gate u_skid_gate (
+    .clock       (clock),
+    .enable      (!w_skid_valid),
+    .test_enable (test_enable),
+    .gated_clock (w_skid_clock)
+  );
+
+  always_ff @(posedge w_skid_clock) begin
+    w_skid_last   <= beat_last;
+    w_skid_strobe <= strobe_count;
+    w_skid_data   <= payload_data;
+  end
+
+  kangra_clock_gate u_out_gate (
+    .clock       (clock),
+    .enable      (w_out_load),
+    .test_enable (test_enable),
+    .gated_clock (w_out_clock)
+  );
+
+  always_ff @(posedge w_out_clock) begin
+    axi_wlast <= w_skid_valid ? w_skid_last : beat_last;
+    axi_wdata <= w_skid_valid ? w_skid_data : payload_data;
+    for (int lane = 0; lane < 64; lane++)
+      axi_wstrb[lane] <= 7'(lane) < w_next_strobe;
+  end
+
+  // ===========================================================================
+  // Response channel
+  // ===========================================================================
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      axi_bready     <= 1'b0;
+      response_valid <= 1'b0;
+    end else begin
+      axi_bready     <= 1'b1;
+      response_valid <= axi_bvalid & axi_bready;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    response_tag   <= axi_bid;
+    response_error <= axi_bresp != 2'b00;
+  end
+
+  // ===========================================================================
+  // Tracker events
+  // ===========================================================================
+
+  logic        map_from_burst;
+  logic        map_empty;
+  logic [99:0] map_data;
+  logic [7:0]  empty_queue [EMPTY_DEPTH];
+  logic [1:0]  empty_head;
+  logic [1:0]  empty_tail;
+  logic [2:0]  empty_count;
+  logic        empty_push;
+  logic        empty_queued;
+  logic        empty_fire;
+  logic        empty_enqueue;
+  logic        empty_pop;
+  logic [7:0]  empty_source;
+  logic [1:0]  map_count;
+  logic [27:0] map_page [3];
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      burst_valid <= 1'b0;
+    else
+      burst_valid <= axi_awvalid & axi_awready;
+  end
+
+  always_ff @(posedge clock) begin
+    burst_tag  <= axi_awid;
+    burst_last <= aw_out_last;
+  end
+
+  // The map is written when the final burst is planned, ahead of its
+  // handshake. Frames without payload queue behind such writes, because
+  // a refused one would cost a replay.
+  assign map_from_burst = burst_fire & payload_final;
+  assign empty_push     = empty_event_valid & empty_event_ready;
+  assign empty_queued   = empty_count != 3'd0;
+  assign empty_fire     = (empty_queued | empty_push) & !map_from_burst;
+  assign empty_source   = empty_queued ? empty_queue[empty_head] : empty_event_tag;
+  assign empty_pop      = empty_fire & empty_queued;
+  assign empty_enqueue  = empty_push & (empty_queued | map_from_burst);
+
+  assign empty_event_ready = empty_count != 3'(EMPTY_DEPTH);
+
+  // Empty frame queue
+  always_ff @(posedge clock) begin
+    if (empty_enqueue)
+      empty_queue[empty_tail] <= empty_event_tag;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      empty_head  <= 2'd0;
+      empty_tail  <= 2'd0;
+      empty_count <= 3'd0;
+    end else begin
+      empty_head  <= empty_head + 2'(empty_pop);
+      empty_tail  <= empty_tail + 2'(empty_enqueue);
+      empty_count <= empty_count + 3'(empty_enqueue) - 3'(empty_pop);
+    end
+  end
+
+  // Map fields
+  assign map_count   = payload_first ? 2'd1 : pages_taken + 2'd1;
+  assign map_page[0] = payload_first ? take_page : frame_page[0];
+  assign map_page[1] = payload_first ? 28'd0 : ((pages_taken == 2'd1) ? take_page : frame_page[1]);
+  assign map_page[2] = (!payload_first && pages_taken == 2'd2) ? take_page : 28'd0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      empty_valid     <= 1'b0;
+      map_write_valid <= 1'b0;
+    end else begin
+      empty_valid     <= empty_fire;
+      map_write_valid <= map_from_burst | empty_fire;
+    end
+  end
+
+  // The map fields load in every cycle and are zeroed for a frame without
+  // payload, which keeps the handshake out of their path.
+  always_ff @(posedge clock) begin
+    empty_tag     <= empty_source;
+    map_empty     <= !map_from_burst;
+    map_write_tag <= map_from_burst ? payload_tag : empty_source;
+    map_data      <= {payload_length, map_count, map_page[2], map_page[1], map_page[0]};
+  end
+
+  assign map_write_data = map_empty ? 128'd0 : {map_data, 28'd0};
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  assert property (@(posedge clock) disable iff (reset)
+                   axi_wvalid |-> axi_wstrb[0] && ((axi_wstrb & (axi_wstrb + 64'd1)) == 64'd0));
+  assert property (@(posedge clock) disable iff (reset)
+                   axi_awvalid |-> 7'(aw_out_offset) + 7'(aw_out_length) < 7'(PAGE_BEATS));
+  assert property (@(posedge clock) disable iff (reset) burst_fire & !payload_first |-> pages_taken < 2'd3);
+  assert property (@(posedge clock) disable iff (reset) payload_fire & burst_open |-> !payload_first);
+
+endmodule

@@ -1,0 +1,59 @@
+// ============================================================================
+// kangra_page_pools.sv : eight page pools and their selection
+// ============================================================================
+
+module kangra_page_pools
+  import kangra_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset,
+
+  input  logic        post_valid,
+  input  logic [2:0]  post_pool,
+  input  logic [27:0] post_page,
+  output logic        post_ready,
+  output logic        post_drop,
+
+  input  logic        return_valid,
+  input  logic [2:0]  return_pool,
+  input  logic [27:0] return_page,
+  output logic        return_ready,
+
+  input  logic        take_valid,
+  input  logic [2:0]  take_pool,
+  output logic        take_available,
+  output logic [27:0] take_page
+);
+
+  logic [POOL_COUNT-1:0]       pool_post_ready;
+  logic [POOL_COUNT-1:0]       pool_post_drop;
+  logic [POOL_COUNT-1:0]       pool_return_ready;
+  logic [POOL_COUNT-1:0]       pool_take_available;
+  logic [POOL_COUNT-1:0][27:0] pool_take_page;
+
+  // Per-pool selection
+  for (genvar pool = 0; pool < POOL_COUNT; pool++) begin : u_pool
+    kangra_page_pool u_page_pool (
+      .clock          (clock),
+      .reset          (reset),
+      .post_valid     (post_valid & (post_pool == 3'(pool))),
+      .post_page      (post_page),
+      .post_ready     (pool_post_ready[pool]),
+      .post_drop      (pool_post_drop[pool]),
+      .return_valid   (return_valid & (return_pool == 3'(pool))),
+      .return_page    (return_page),
+      .return_ready   (pool_return_ready[pool]),
+      .take_valid     (take_valid & (take_pool == 3'(pool))),
+      .take_available (pool_take_available[pool]),
+      .take_page      (pool_take_page[pool])
+    );
+  end
+
+  // Replies of the addressed pool
+  assign post_ready     = pool_post_ready[post_pool];
+  assign post_drop      = |pool_post_drop;
+  assign return_ready   = pool_return_ready[return_pool];
+  assign take_available = pool_take_available[take_pool];
+  assign take_page      = pool_take_page[take_pool];
+
+endmodule

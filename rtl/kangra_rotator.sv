@@ -1,0 +1,282 @@
+// ============================================================================
+// kangra_rotator.sv : payload byte alignment to write beats
+// ============================================================================
+
+module kangra_rotator #(
+  parameter int FRAME_BITS = 5
+)
+(
+  input  logic                  clock,
+  input  logic                  reset,
+  input  logic                  test_enable,
+
+  input  logic                  line_valid,
+  input  logic [511:0]          line_data,
+  input  logic [8:0]            line_number,
+  input  logic [FRAME_BITS-1:0] line_entry,
+  input  logic [7:0]            line_index,
+  input  logic                  line_final,
+  input  logic                  line_token,
+  input  logic [5:0]            line_shift,
+  input  logic [7:0]            line_beats,
+  input  logic                  line_flush,
+  input  logic [5:0]            line_tail,
+  input  logic [13:0]           line_length,
+  input  logic [7:0]            line_tag,
+  input  logic [2:0]            line_pool,
+  input  logic [2:0]            line_offset,
+
+  output logic                  replay_valid,
+  output logic [FRAME_BITS-1:0] replay_entry,
+  output logic [8:0]            replay_number,
+  output logic [7:0]            replay_index,
+  output logic                  retire_valid,
+
+  output logic                  payload_valid,
+  input  logic                  payload_ready,
+  output logic [511:0]          payload_data,
+  output logic                  payload_first,
+  output logic                  payload_last,
+  output logic                  payload_final,
+  output logic [6:0]            payload_burst_beats,
+  output logic [5:0]            payload_tail,
+  output logic [13:0]           payload_length,
+  output logic [7:0]            payload_tag,
+  output logic [2:0]            payload_pool,
+  output logic [2:0]            payload_offset,
+
+  output logic                  empty_event_valid,
+  input  logic                  empty_event_ready,
+  output logic [7:0]            empty_event_tag
+);
+
+  localparam int LANES      = 64;
+  localparam int PAGE_BEATS = 64;
+
+  // ===========================================================================
+  // First stage (shift by 0 to 7 bytes)
+  // ===========================================================================
+
+  logic [511:0] first_rotated;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : first_lane
+    logic [7:0][7:0] choice;
+    for (genvar step = 0; step < 8; step++) begin : first_choice
+      assign choice[step] = line_data[8*((lane + step) % LANES) +: 8];
+    end
+    assign first_rotated[8*lane +: 8] = choice[line_shift[2:0]];
+  end
+
+  logic                  partial_valid;
+  logic [511:0]          partial_data;
+  logic [8:0]            partial_number;
+  logic [FRAME_BITS-1:0] partial_entry;
+  logic [7:0]            partial_index;
+  logic                  partial_final;
+  logic                  partial_token;
+  logic [5:0]            partial_shift;
+  logic [7:0]            partial_beats;
+  logic                  partial_flush;
+  logic [5:0]            partial_tail;
+  logic [13:0]           partial_length;
+  logic [7:0]            partial_tag;
+  logic [2:0]            partial_pool;
+  logic [2:0]            partial_offset;
+  logic                  partial_clock;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      partial_valid <= 1'b0;
+    else
+      partial_valid <= line_valid & !replay_valid;
+  end
+
+  // Line tags
+  always_ff @(posedge clock) begin
+    partial_number <= line_number;
+    partial_entry  <= line_entry;
+    partial_index  <= line_index;
+    partial_final  <= line_final;
+    partial_token  <= line_token;
+    partial_shift  <= line_shift;
+    partial_beats  <= line_beats;
+    partial_flush  <= line_flush;
+    partial_tail   <= line_tail;
+    partial_length <= line_length;
+    partial_tag    <= line_tag;
+    partial_pool   <= line_pool;
+    partial_offset <= line_offset;
+  end
+
+  kangra_clock_gate u_partial_gate (
+    .clock       (clock),
+    .enable      (line_valid & !line_token),
+    .test_enable (test_enable),
+    .gated_clock (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    partial_data <= first_rotated;
+  end
+
+  // ===========================================================================
+  // Second stage (shift by multiples of 8 bytes)
+  // ===========================================================================
+
+  logic [511:0] second_rotated;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : second_lane
+    logic [7:0][7:0] choice;
+    for (genvar step = 0; step < 8; step++) begin : second_choice
+      assign choice[step] = partial_data[8*((lane + 8*step) % LANES) +: 8];
+    end
+    assign second_rotated[8*lane +: 8] = choice[partial_shift[5:3]];
+  end
+
+  // ===========================================================================
+  // Beat assembly
+  // ===========================================================================
+
+  logic                  previous_pending;
+  logic                  previous_flush;
+  logic [511:0]          previous_data;
+  logic [FRAME_BITS-1:0] previous_entry;
+  logic [7:0]            previous_index;
+  logic [5:0]            previous_shift;
+  logic                  previous_first;
+  logic                  previous_last;
+  logic                  previous_burst_final;
+  logic [6:0]            previous_burst_beats;
+  logic [5:0]            previous_tail;
+  logic [13:0]           previous_length;
+  logic [7:0]            previous_tag;
+  logic [2:0]            previous_pool;
+  logic [2:0]            previous_offset;
+  logic                  previous_clock;
+
+  logic       partial_live;
+  logic       flush_emit;
+  logic       merge_emit;
+  logic       emit_clear;
+  logic       line_take;
+  logic       line_refuse;
+  logic       starts_beat;
+  logic       previous_load;
+  logic [7:0] partial_remaining;
+  logic [6:0] partial_space;
+  logic       partial_burst_final;
+
+  // Beat j of a frame starts in rotated line j and ends in line j+1, and
+  // it leaves when that next line arrives. A frame whose last beat fits in
+  // its last line sends that beat alone (a flush) in a later cycle.
+  assign partial_live  = partial_valid & !replay_valid;
+  assign flush_emit    = previous_pending & previous_flush;
+  assign merge_emit    = previous_pending & !previous_flush & partial_live;
+  assign payload_valid = flush_emit | merge_emit;
+  assign emit_clear    = !payload_valid | payload_ready;
+  assign starts_beat   = !partial_token & (partial_index < partial_beats);
+
+  // The read pipeline cannot hold. A line that cannot move on is dropped
+  // and read again from the staging banks (a replay).
+  assign empty_event_valid = partial_live & partial_token & emit_clear;
+  assign empty_event_tag   = partial_tag;
+  assign line_take         = partial_live & emit_clear & (!partial_token | empty_event_ready);
+  assign line_refuse       = partial_live & !line_take;
+  assign previous_load     = line_take & starts_beat;
+
+  // Burst size for the case that this beat opens a burst: the first page
+  // starts at the pool offset, later pages at zero.
+  assign partial_remaining   = partial_beats - partial_index;
+  assign partial_space       = (partial_index == 8'd0) ? 7'(PAGE_BEATS) - 7'(partial_offset) : 7'(PAGE_BEATS);
+  assign partial_burst_final = partial_remaining <= 8'(partial_space);
+
+  // The pool selects the writer's page, so it is reset to keep the
+  // writer's ready known from the first cycle.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      previous_pending <= 1'b0;
+      previous_pool    <= 3'd0;
+    end else if (previous_load) begin
+      previous_pending <= 1'b1;
+      previous_pool    <= partial_pool;
+    end else if (payload_valid & payload_ready) begin
+      previous_pending <= 1'b0;
+    end
+  end
+
+  // Held line
+  always_ff @(posedge clock) begin
+    if (previous_load) begin
+      previous_flush       <= partial_final & partial_flush;
+      previous_entry       <= partial_entry;
+      previous_index       <= partial_index;
+      previous_shift       <= partial_shift;
+      previous_first       <= partial_index == 8'd0;
+      previous_last        <= partial_remaining == 8'd1;
+      previous_burst_final <= partial_burst_final;
+      previous_burst_beats <= partial_burst_final ? partial_remaining[6:0] : partial_space;
+      previous_tail        <= partial_tail;
+      previous_length      <= partial_length;
+      previous_tag         <= partial_tag;
+      previous_offset      <= partial_offset;
+    end
+  end
+
+  kangra_clock_gate u_previous_gate (
+    .clock       (clock),
+    .enable      (previous_load),
+    .test_enable (test_enable),
+    .gated_clock (previous_clock)
+  );
+
+  always_ff @(posedge previous_clock) begin
+    previous_data <= second_rotated;
+  end
+
+  // A flush takes every lane from the held line.
+  for (genvar lane = 0; lane < LANES; lane++) begin : merge_lane
+    logic keep_previous;
+    assign keep_previous = previous_flush | (7'(previous_shift) + 7'(lane) < 7'(LANES));
+    assign payload_data[8*lane +: 8] = keep_previous ? previous_data[8*lane +: 8]
+                                                     : second_rotated[8*lane +: 8];
+  end
+
+  assign payload_first       = previous_first;
+  assign payload_last        = previous_last;
+  assign payload_final       = previous_burst_final;
+  assign payload_burst_beats = previous_burst_beats;
+  assign payload_tail        = previous_tail;
+  assign payload_length      = previous_length;
+  assign payload_tag         = previous_tag;
+  assign payload_pool        = previous_pool;
+  assign payload_offset      = previous_offset;
+
+  // ===========================================================================
+  // Replay and retirement
+  // ===========================================================================
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      replay_valid <= 1'b0;
+      retire_valid <= 1'b0;
+    end else begin
+      replay_valid <= line_refuse;
+      retire_valid <= line_take & partial_final;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    replay_entry  <= partial_entry;
+    replay_number <= partial_number;
+    replay_index  <= partial_index;
+  end
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  assert property (@(posedge clock) disable iff (reset) merge_emit |-> !partial_token);
+  assert property (@(posedge clock) disable iff (reset)
+                   merge_emit |-> (partial_entry == previous_entry) && (partial_index == previous_index + 8'd1));
+
+endmodule
