@@ -77,7 +77,10 @@ module kangra_tracker_entry (
   // ---------------------------------------------------------------------------
   // Pages of a cancelled or poisoned frame are taken last, once nothing else
   // can name the tag, so the end of their return also frees the entry.
-  assign message_request = busy && !message_taken && status_seen && sent && (error_seen || writes_done);
+  // A completion waits until its notification has left the port, because a
+  // completion queued at the commit could pass it in a group with spare credit.
+  assign message_request = busy && !message_taken && status_seen && sent
+                           && (error_seen || (writes_done && notification_released));
 
   assign return_request = busy && !return_taken && status_seen && error_seen && writes_done && notification_released
                           && (!sent || (acknowledged && message_released));
