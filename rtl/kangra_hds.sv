@@ -5,7 +5,7 @@
 module kangra_hds
   import kangra_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 144
+  parameter int TRACKER_ENTRIES = 160
 ) (
   input  logic         core_clk,
   input  logic         host_clk,
@@ -54,6 +54,8 @@ module kangra_hds
   input  logic [31:0]  scan_in,
   output logic [31:0]  scan_out
 );
+
+  localparam int FRAME_BITS = 5;
 
   // ===========================================================================
   // Resets and scan
@@ -189,7 +191,7 @@ module kangra_hds
   logic         line_valid;
   logic [511:0] line_data;
   logic [8:0]   line_number;
-  logic [3:0]   line_entry;
+  logic [FRAME_BITS-1:0] line_entry;
   logic [7:0]   line_index;
   logic         line_final;
   logic         line_token;
@@ -203,7 +205,7 @@ module kangra_hds
   logic [2:0]   line_offset;
 
   logic         replay_valid;
-  logic [3:0]   replay_entry;
+  logic [FRAME_BITS-1:0] replay_entry;
   logic [8:0]   replay_number;
   logic [7:0]   replay_index;
   logic         retire_valid;
@@ -362,7 +364,9 @@ module kangra_hds
     .flight_tag         (flight_tag)
   );
 
-  kangra_staging u_staging (
+  kangra_staging #(
+    .FRAME_BITS (FRAME_BITS)
+  ) u_staging (
     .clock             (core_clk),
     .reset             (core_reset),
     .test_enable       (scan_en),
@@ -401,7 +405,9 @@ module kangra_hds
     .retire_valid      (retire_valid)
   );
 
-  kangra_rotator u_rotator (
+  kangra_rotator #(
+    .FRAME_BITS (FRAME_BITS)
+  ) u_rotator (
     .clock             (core_clk),
     .reset             (core_reset),
     .test_enable       (scan_en),

@@ -1,0 +1,354 @@
+# ============================================================================
+# floorplan.tcl : L-shaped outline, macro rows, pins and taps
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} { expr {$value / double($::dbu)} }
+
+# Positions snap to 2.16 um, the common step of the rows (0.27 um) and the M4
+# tracks (0.048 um), so that macro pins land on tracks and macro edges on rows.
+set grid 2.16
+proc snap_down {value} { expr {floor($value / $::grid + 1e-9) * $::grid} }
+proc snap_up   {value} { expr {ceil($value / $::grid - 1e-9) * $::grid} }
+proc snap_site {value} { expr {round($value / 0.054) * 0.054} }
+
+# ----------------------------------------------------------------------------
+# Outline from the synthesized area
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# The L is a 2:1 rectangle less a north-east notch of 0.35 W by 0.45 H, and
+# cells and macros fill 62% of the L's own area.
+set utilization  0.62
+set notch_share  [expr {0.35 * 0.45}]
+set l_area       [expr {($cell_area + $macro_area) / $utilization}]
+set width        [expr {sqrt(2.0 * $l_area / (1.0 - $notch_share))}]
+set die_width    [expr {[snap_up [expr {$width / 2.0}]] * 2.0}]
+set die_height   [expr {$die_width / 2.0}]
+set notch_x      [snap_down [expr {0.65 * $die_width}]]
+set notch_y      [snap_up [expr {0.55 * $die_height}]]
+set margin       $grid
+
+set die_polygon [list \
+    0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y  $notch_x $die_height  0 $die_height]
+set core_left   $margin
+set core_bottom $margin
+set core_right  [expr {$die_width - $margin}]
+set core_top    [expr {$die_height - $margin}]
+set core_notch_x [expr {$notch_x - $margin}]
+set core_notch_y [expr {$notch_y - $margin}]
+set core_polygon [list \
+    $core_left $core_bottom  $core_right $core_bottom  $core_right $core_notch_y \
+    $core_notch_x $core_notch_y  $core_notch_x $core_top  $core_left $core_top]
+
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Scan flops replace plain ones before the regions are sized and filled.
+source $flow_dir/scan.tcl
+scan_replace_flops
+
+set die_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.2f x %.2f um, notch at x %.2f y %.2f, area %.0f um2, utilization %.1f%%" \
+    $cell_area $macro_area $die_width $die_height $notch_x $notch_y $die_area \
+    [expr {100.0 * ($cell_area + $macro_area) / $die_area}]]
+
+# ----------------------------------------------------------------------------
+# Macros by query
+# ----------------------------------------------------------------------------
+# Returns the macros of a master under an instance prefix as pairs that face
+# each other. Of the indexes in their names, one with two values picks the
+# side and the others the place in the row, so that bank 0 of slice k faces
+# bank 1 of slice k. Names with a single index pair up in sorted order.
+proc facing_pairs {master prefix} {
+    set entries {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] eq $master && [string match $prefix* $name]} {
+            lappend entries [list $name $inst [regexp -all -inline {\d+} $name]]
+        }
+    }
+    set entries [lsort -dictionary -index 0 $entries]
+    set index_count [llength [lindex $entries 0 2]]
+    set side_index -1
+    if {$index_count > 1} {
+        for {set i 0} {$i < $index_count} {incr i} {
+            if {[llength [lsort -unique [lmap entry $entries {lindex $entry 2 $i}]]] == 2} {
+                set side_index $i
+            }
+        }
+    }
+    set pairs {}
+    if {$side_index < 0} {
+        foreach {first second} $entries {
+            lappend pairs [list [lindex $first 1] [lindex $second 1]]
+        }
+        return $pairs
+    }
+    set places [dict create]
+    foreach entry $entries {
+        set indexes [lindex $entry 2]
+        set place [join [lreplace $indexes $side_index $side_index] .]
+        dict lappend places $place [list [lindex $indexes $side_index] [lindex $entry 1]]
+    }
+    foreach place [lsort -dictionary [dict keys $places]] {
+        set members [lsort -integer -index 0 [dict get $places $place]]
+        lappend pairs [list [lindex $members 0 1] [lindex $members 1 1]]
+    }
+    return $pairs
+}
+
+proc master_size {pairs} {
+    set master [[lindex $pairs 0 0] getMaster]
+    list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# Places a row of facing pairs from x_start eastwards at height y, with the
+# backs of neighbouring pairs abutting. The first macro of a pair is mirrored
+# so that both pin edges face the channel.
+proc place_facing_row {pairs x_start y channel} {
+    lassign [master_size $pairs] macro_width macro_height
+    set x $x_start
+    foreach pair $pairs {
+        lassign $pair west east
+        place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+        set east_x [expr {$x + $macro_width + $channel}]
+        place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
+        set x [expr {$east_x + $macro_width}]
+    }
+    return $x
+}
+
+set staging_pairs [facing_pairs fakeram_256x128 u_staging]
+set header_pairs  [facing_pairs fakeram_256x128 u_header_store]
+set pool_pairs    [facing_pairs fakeram7_256x32 ""]
+set map_pairs     [facing_pairs fakeram_256x64 ""]
+
+# ----------------------------------------------------------------------------
+# Unit groups
+# ----------------------------------------------------------------------------
+# Units follow the data flow: ingress and parser along the west edge,
+# tracker and egress scheduler in a column between the macro field and the
+# notch, and the drain, pools and host link below the notch, beside their
+# pins. Only the egress output stage is fenced, into a strip along the east
+# edge, because its 650 ports leave little time for wire. The others find
+# their place under the density limits.
+set unit_groups [dict create \
+    west          {u_ingress u_parser} \
+    egress_output {u_egress.u_output}]
+proc group_of {name} {
+    dict for {group prefixes} $::unit_groups {
+        foreach prefix $prefixes {
+            if {[string match $prefix* $name]} { return $group }
+        }
+    }
+    return ""
+}
+set group_area [dict create west 0.0 egress_output 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set group [group_of [$inst getName]]
+    if {$group eq ""} continue
+    dict set group_area $group [expr {[dict get $group_area $group] + \
+        [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Regions are held to 60% density. They are sized so that their group, with
+# the tenth that repair adds, fills half of them, and a halo's width of rows
+# is lost beside the macros.
+set macro_halo     1.08
+set region_density 0.60
+set sizing_density 0.50
+set repair_growth  1.10
+proc region_width {group height} {
+    expr {[dict get $::group_area $group] * $::repair_growth / $::sizing_density / $height + $::macro_halo}
+}
+
+# ----------------------------------------------------------------------------
+# Large macro rows, west of the notch
+# ----------------------------------------------------------------------------
+# The west strip is as wide as the ingress and parser need, the pin channels
+# are 12 um, and the column takes what is left.
+set west_strip   [expr {max(10.0, [region_width west [expr {$core_top - $core_bottom}]])}]
+set pin_channel  12.0
+lassign [master_size $staging_pairs] large_width large_height
+set field_left   [snap_site [expr {$core_left + $west_strip}]]
+
+# A strip under the south row lets the staging read data turn east under
+# the macros instead of crowding the pin channels' south ends. It is kept
+# free of cells, so that all of it serves routing.
+set bottom_strip 6.48
+set south_row_y  [expr {$core_bottom + $bottom_strip}]
+set north_row_y  [snap_down [expr {$core_top - $large_height}]]
+place_facing_row $staging_pairs $field_left $south_row_y $pin_channel
+set field_right  [place_facing_row $header_pairs $field_left $north_row_y $pin_channel]
+set column_width [expr {$core_notch_x - $field_right}]
+set row_channel  [expr {$north_row_y - $south_row_y - $large_height}]
+puts [format "floorplan: west strip %.2f um, macro field x %.2f to %.2f, column %.2f um, channel between rows %.2f um" \
+    [expr {$field_left - $core_left}] $field_left $field_right $column_width $row_channel]
+
+# ----------------------------------------------------------------------------
+# Small macros along the notch's south side
+# ----------------------------------------------------------------------------
+# Fragment maps come first, next to the tracker column, then the pools. The
+# pairs end at the east edge, and the channels share the length left over.
+set small_pairs [concat $map_pairs $pool_pairs]
+set small_width 0.0
+foreach pair $small_pairs {
+    foreach inst $pair {
+        set small_width [expr {$small_width + [microns [[$inst getMaster] getWidth]]}]
+    }
+}
+set small_top     [snap_down $core_notch_y]
+set small_channel [expr {floor(($core_right - $notch_x - $small_width) / [llength $small_pairs] / 0.054) * 0.054}]
+set x $notch_x
+foreach pair $small_pairs {
+    lassign [master_size [list $pair]] small_macro_width small_macro_height
+    set y [snap_down [expr {$small_top - $small_macro_height}]]
+    set x [place_facing_row [list $pair] $x $y $small_channel]
+}
+set small_bottom [snap_down [expr {$small_top - $small_macro_height}]]
+puts [format "floorplan: small macros x %.2f to %.2f, y %.2f to %.2f, channels %.2f um" \
+    $notch_x $x $small_bottom $small_top $small_channel]
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![$inst isPlaced]} { error "floorplan: macro [$inst getName] has no place in the plan" }
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Rows, taps and keep-outs
+# ----------------------------------------------------------------------------
+# The rows under the south row are cut back to the parts outside the field.
+set strip_left  [expr {round($field_left * $dbu)}]
+set strip_right [expr {round($field_right * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round($south_row_y * $dbu)} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x0 [$box xMin]
+    set left_end  [expr {$x0 + ($strip_left - $x0) / $site_width * $site_width}]
+    set right_end [expr {$x0 + ($strip_right - $x0 + $site_width - 1) / $site_width * $site_width}]
+    set pieces [list [list $x0 [expr {min([$box xMax], $left_end)}]] \
+                     [list [expr {max($x0, $right_end)}] [$box xMax]]]
+    odb::dbRow_destroy $row
+    set piece_index 0
+    foreach piece $pieces {
+        lassign $piece x0 x1
+        set sites [expr {($x1 - $x0) / $site_width}]
+        if {$sites < 1} continue
+        odb::dbRow_create $block ${name}_$piece_index $site $x0 [$box yMin] $orient HORIZONTAL $sites $site_width
+        incr piece_index
+    }
+}
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Soft blockages keep logic out of the mouths where the pin channels open
+# into rows, between the macro rows, under the south row and below the
+# notch, so that the buses can turn there.
+proc pair_channel {pair} {
+    lassign $pair west east
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    list [microns [$west_box xMax]] [microns [$west_box yMin]] [microns [$east_box xMin]] [microns [$west_box yMax]]
+}
+set mouth_depth 6.0
+foreach pair [concat $staging_pairs $header_pairs $small_pairs] {
+    lassign [pair_channel $pair] x0 y0 x1 y1
+    if {$y0 > $core_bottom + 1.0} {
+        create_blockage -soft -region [list $x0 [expr {max($core_bottom, $y0 - $mouth_depth)}] $x1 [expr {$y0 + $mouth_depth}]]
+    }
+    if {$y1 < $north_row_y - 1.0 && $y1 < $small_bottom - 1.0} {
+        create_blockage -soft -region [list $x0 [expr {$y1 - $mouth_depth}] $x1 [expr {$y1 + $mouth_depth}]]
+    }
+}
+
+# The tracker and egress need more room than the column gives at the density
+# limit, so their region takes in the channel between the rows as well.
+set below_top [expr {$small_bottom - $macro_halo}]
+set output_left [snap_site [expr {$core_right - [region_width egress_output [expr {$below_top - $core_bottom}]]}]]
+set regions [dict create \
+    west          [list [list $core_left $core_bottom [expr {$field_left - $macro_halo}] $core_top]] \
+    column        [list [list [expr {$field_right + $macro_halo}] $core_bottom $core_notch_x $core_top] \
+                        [list $field_left [expr {$south_row_y + $large_height + $macro_halo}] \
+                              $field_right [expr {$north_row_y - $macro_halo}]]] \
+    below_notch   [list [list $core_notch_x $core_bottom $output_left $below_top]] \
+    egress_output [list [list $output_left $core_bottom $core_right $below_top]]]
+
+set region [odb::dbRegion_create $block egress_output]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value [lindex [dict get $regions egress_output] 0] { expr {round($value * $dbu)} }]
+set group [odb::dbGroup_create $region egress_output]
+set members 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [group_of [$inst getName]] eq "egress_output"} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts [format "floorplan: egress output fenced in x %.2f to %.2f, y %.2f to %.2f, %d cells of %.0f um2" \
+    $output_left $core_right $core_bottom $below_top $members [dict get $group_area egress_output]]
+
+# Every region and every pin channel is held to the density limit, so that
+# no part of the die piles up far above the mean.
+set limited [concat {*}[dict values $regions]]
+foreach pair [concat $staging_pairs $header_pairs $small_pairs] {
+    lassign [pair_channel $pair] x0 y0 x1 y1
+    lappend limited [list [expr {$x0 + $macro_halo}] $y0 [expr {$x1 - $macro_halo}] $y1]
+}
+foreach box $limited {
+    create_blockage -region $box -max_density [expr {round(100 * $region_density)}]
+}
+
+# ----------------------------------------------------------------------------
+# Pins by edge
+# ----------------------------------------------------------------------------
+proc ports {pattern} {
+    lmap bterm [$::block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        $bterm getName
+    }
+}
+set pin_clearance 4.32
+set east_top [expr {$small_bottom - $pin_clearance}]
+set_io_pin_constraint -pin_names [ports mac_rx_*] -region left:*
+set_io_pin_constraint -pin_names [ports axi_*] \
+    -region bottom:[expr {$notch_x + $pin_clearance}]-[expr {$die_width - $pin_clearance}]
+set_io_pin_constraint -pin_names [concat [ports ntf_*] [ports hlink_*] host_clk host_rst_n] \
+    -region right:$pin_clearance-$east_top
+set_io_pin_constraint -pin_names [concat [ports scan_*] test_mode core_clk core_rst_n] \
+    -region top:$field_left-[expr {$notch_x - $pin_clearance}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+source $flow_dir/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+write_db $::env(FLOW_OUTPUT)

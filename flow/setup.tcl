@@ -1,0 +1,71 @@
+# ============================================================================
+# setup.tcl : libraries, technology, parasitics and layers
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set vt_list      [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "LVT"}]
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+
+# ----------------------------------------------------------------------------
+# Timing libraries, slow corner
+# ----------------------------------------------------------------------------
+foreach vt $vt_list {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO OA SIMPLE} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+}
+foreach sram $sram_masters {
+    read_liberty $lib_dir/$sram.lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+# A stage starts either from the netlist or from the database of the stage
+# before it, which already holds the technology and cell views.
+if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
+    read_db $::env(FLOW_INPUT)
+} else {
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt $vt_list {
+        set tag [dict get {LVT L SLVT SL RVT R} $vt]
+        read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach sram $sram_masters {
+        read_lef $lef_dir/$sram.lef
+    }
+    read_verilog $::env(FLOW_INPUT)
+    link_design kangra_hds
+}
+
+read_sdc $::env(SDC_FUNC)
+
+# ----------------------------------------------------------------------------
+# Parasitics and layers
+# ----------------------------------------------------------------------------
+source $platform_dir/setRC.tcl
+
+# Clock nets are estimated on M5, which the tree uses, rather than on the
+# platform's mean, which is nearly three times as resistive.
+set_wire_rc -clock -layer M5
+
+# M1 carries cell pins and rails, and M8 and M9 carry only power. Layers
+# need tracks, which a netlist gets at the floorplan.
+set signal_layers M2-M7
+set clock_layers  M4-M7
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# ----------------------------------------------------------------------------
+# Cells barred from layout
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and the thin xp cells crowd M1 pins.
+set_dont_use {
+    DFFHQx4_ASAP7_75t_*  DFFLQ*_ASAP7_75t_*  DHL*_ASAP7_75t_*  DLL*_ASAP7_75t_*
+    ICG*_ASAP7_75t_*     *x1p*_ASAP7_75t_*   *xp*_ASAP7_75t_*
+}

@@ -1,0 +1,41 @@
+==================
+Runs of kangra_hds
+==================
+
+1. Runs
+=======
+
+Every run is of the full design at TRACKER_ENTRIES = 144, synthesized in LVT
+at the slow corner (SS, 0.63 V, 100 C), with scan flops and the instantiated
+clock gates. Timing is the functional mode at the slow corner with the 5%
+derates, 20 ps setup uncertainty and ideal clocks, on wires estimated from
+the placement. The SRAM figures rest on typical-only views and are
+estimates. Overflow is that of a trial global route of the placed design,
+in tracks, split into the macro pin channels, the area over the macros and
+the rest of the core.
+
+The following table lists the runs. A run with several placement seeds has
+a row for each seed.
+
+=========== ====== ========= ========= ========= ======== ======================== ========== ============
+Run         Seed   Stage     WNS (ps)  TNS (ns)  Hold     Overflow (channels /     DRC        Area (um2)
+                                                          macros / rest)
+=========== ====== ========= ========= ========= ======== ======================== ========== ============
+place_1     1      placement -296.9    -99.3     not run  285 / 648 / 317          not routed 42,269
+place_1     2      placement -298.0    -92.5     not run  417 / 565 / 481          not routed 42,254
+place_1     3      placement -275.8    -52.5     not run  677 / 980 / 674          not routed 42,186
+place_2     1      placement -220.3    -82.6     not run  87 / 356 / 405           not routed 42,182
+place_2     2      placement -329.6    -121.0    not run  65 / 241 / 271           not routed 42,193
+place_2     3      placement -267.2    -113.0    not run  65 / 213 / 300           not routed 42,186
+=========== ====== ========= ========= ========= ======== ======================== ========== ============
+
+Area is the placed cell area with macros, taps, port buffers and repair
+buffers. Hold is not timed before the clock tree is built.
+
+2. Records
+==========
+
+- ``place_1.rst``: the floorplan as first drawn, whose notification ports
+  and south macro row failed.
+- ``place_2.rst``: the floorplan in use, with the worst paths by unit that
+  the RTL has to shorten (``place_2.png`` is its picture).
