@@ -14,16 +14,16 @@ Plan review
 The plan was reviewed before design work by working concrete cases through
 it: area and pins against the floorplan, budgets across boundaries and
 corners, clock and power plans, and the design's own hazards. Only faults shown
-with a failing case are listed. Each was fixed in the plan before the RTL was
-written, and each held for the plan as first written. A run named
-``test=NAME`` is a testbench run, ``make model`` runs the protocol models, and
-the layout runs are recorded under runs/.
+with a failing case are listed. Each held for the plan as first written and was
+fixed in the plan before the RTL was written. The fix column gives the fix as
+built, and for the late change the points that the base design prepares. A run named test=NAME is a testbench run, ``make model`` runs the
+protocol models, and the layout runs are recorded under runs/.
 
 Table 1 lists the faults.
 
 .. list-table:: Table 1. Faults found in the plan
    :header-rows: 1
-   :widths: 5 35 8 26 20 6
+   :widths: 5 33 8 28 20 6
 
    * - ID
      - Failing case
@@ -37,10 +37,9 @@ Table 1 lists the faults.
        slot and page are freed and reused, and the late write response is
        counted against the next frame.
      - high
-     - "All write responses in" needs the last-burst-issued event as well as
-       a zero count.
-     - ``make model``. test=crc with one-beat frames, good and bad, answered
-       after 256 cycles.
+     - "All writes in" needs the final-burst flag, or the empty-frame event of
+       a frame without payload, as well as a zero count.
+     - ``make model``. test=crc.
      - yes
    * - R2
      - In the revised logic a killed notification never reaches the
@@ -48,22 +47,21 @@ Table 1 lists the faults.
        the output register withdraws a presented transfer, and a completion
        riding in a killed second beat is lost.
      - high
-     - Separate valid bits for the notification part and the riding
-       descriptor. Kills happen only before the output register, and a kill
-       returns the credit and frees the slot.
-     - test=poison on the revised logic, with a CRC error while the
-       notification is in each read-pipeline stage and credits counted at the
-       end.
+     - Kill points are the commit stage, the read queue, the data, transit and
+       skid registers, never the output register. A kill returns the credit,
+       frees the slot and reports a release. Messages join only at the output
+       register, so no killed beat carries one.
+     - ``make model``, revised ordering. The testbench does not yet run the
+       revised logic.
      - yes
    * - R3
      - A host reset alone clears the FIFO write pointer from 5 to 0 in one
        step. The core side samples a mix of bits, pops a stale page post, and
        the page enters its pool twice.
      - high
-     - The pointers are cleared only by a handshake of both domains. A reset
-       of one domain flushes by stepping the read pointer.
-     - test=reset_host and test=reset_core, with the reset in each cycle of a
-       crossing and page ownership checked.
+     - A host reset alone keeps both pointers. They are cleared only by the
+       handshake that the core side leads after each core reset.
+     - test=reset_host, test=reset_both.
      - yes
    * - R4
      - A core reset alone while bursts are outstanding. The slave takes new W
@@ -72,8 +70,7 @@ Table 1 lists the faults.
      - high
      - Every core_clk interface, device memory and the consumer included, is
        reset with core_rst_n, as the integration notes require.
-     - test=reset_core, with the memory model reset with the block in
-       mid-burst.
+     - test=reset_core.
      - yes
    * - R5
      - Entry 9 is reused by a frame that is then poisoned. A duplicate
@@ -81,39 +78,37 @@ Table 1 lists the faults.
        before its poison has been seen.
      - medium
      - Each entry has a 4-bit generation, carried in every descriptor and
-       echoed by the acknowledgment, which matches only a committed poison
-       not yet acknowledged.
-     - test=poison, with duplicate and stale acknowledgments and counter 2
-       read back.
+       echoed by the acknowledgment, which matches only a poison committed in
+       an earlier cycle and not yet acknowledged.
+     - test=poison.
      - yes
    * - R6
      - A base-revision poison counts the notifications committed before it
        but not its own frame's notification in the read pipeline, so the
        poison can reach the port first.
      - medium
-     - The poison also waits for its own frame's notification.
-     - ``make model``. test=crc with a CRC error in the commit cycle and
-       ntf_ready low.
+     - The poison counts the notifications of its group in flight as well as
+       those queued, its own included, until their first beats are accepted.
+     - ``make model``. test=poison.
      - yes
    * - R7
      - A cancelled frame's tag stays in its group queue and is later
        committed for the frame that reuses the tag. A completion can also be
        committed before its notification.
      - medium
-     - A cancel removes the tag from its queue, a completion is queued only
-       after its notification commits, and an entry frees only when no queue
-       or stage holds its tag.
-     - ``make model``. test=credits with a group starved of credits for 400
-       cycles and CRC errors.
+     - A cancelled notification leaves its queue as a drop, without a
+       credit. A completion is requested only after its notification is
+       released. An entry frees only after its release events.
+     - ``make model``. test=credits.
      - yes
    * - R8
      - 128 entries do not cover a 256-cycle write latency, because each entry
        is also held about 14 cycles by the block's own pipeline. The block
        reaches about 95% of the frame rate.
      - medium
-     - Start at 144 entries, and set TRACKER_ENTRIES at the first synthesis
-       nearest the cell count but never below (256 + D) / 2.
-     - test=workload, figure line_rate_pct with responses after 256 cycles.
+     - TRACKER_ENTRIES is 160, above the count that the measured overhead
+       needs, as the specification's sizing section derives.
+     - test=workload, figure line_rate_pct.
      - yes
    * - R9
      - The region below the notch holds 72% of the logic at 83% to 103% local
@@ -122,7 +117,7 @@ Table 1 lists the faults.
      - Pin channels narrowed to about 12 um, the tracker and egress scheduler
        moved to a full-height column west of the notch, and a density limit
        set for each region.
-     - First placement run record, with the density and congestion maps.
+     - First placement run record.
      - yes
    * - R10
      - With a byte-granular page offset of 255 and a 42-byte split, a
@@ -130,7 +125,7 @@ Table 1 lists the faults.
        staging buffer fills at line rate.
      - high
      - Page offsets are multiples of 64 bytes.
-     - test=workload, with every page offset against every split offset.
+     - test=workload.
      - yes
    * - R11
      - About 3.9 W/mm2 below the notch gives a static drop of 3.2% to 6.6%
@@ -145,23 +140,23 @@ Table 1 lists the faults.
        north row in one cycle, and the delivery cycle table had no stage for
        it.
      - medium
-     - The header write no longer waits for the parser, and the read address
-       gets a register beside the north row, in a new cycle table with
-       margin.
+     - The header write does not wait for the parser. The read address has a
+       register beside the north row, and ``ntf_ready`` reaches only the
+       output and skid registers.
      - test=latency, figure header_latency_cycles. First placement run
-       record, for the read address path.
+       record.
      - yes
 
 Later cases
 ===========
 
-A second reading of the plan against the requirement found six more cases
-(table 2). Each held for the plan, and the specification now carries its fix.
-A later change to the architecture is reviewed in the same way and added here.
+A second reading of the plan against the requirement gave six more cases
+(table 2). The held column tells whether the case held for the plan. A later
+change to the architecture is reviewed in the same way and added here.
 
 .. list-table:: Table 2. Later cases
    :header-rows: 1
-   :widths: 5 35 8 26 20 6
+   :widths: 5 33 8 28 20 6
 
    * - ID
      - Failing case
@@ -170,20 +165,20 @@ A later change to the architecture is reviewed in the same way and added here.
      - Covered by
      - Held
    * - C1
-     - Group 2 has no credit. Frame A's notification is committed, and the
-       notifications of later frames B and C are queued behind it, not
-       committed. A ends with a CRC error, and its poison reaches the egress
-       after B and C were queued. A poison that waits only for committed
-       notifications leaves before B and C, against the base order. Held in
-       this form, since B and C can only follow A on the stream.
+     - Group 2 has no credit. Frame A's notification is committed while A is
+       still arriving, and the notifications of B and C wait uncommitted
+       behind it. A poison that waits only for committed notifications would
+       leave before B and C. As written the case cannot occur, because frames
+       arrive one after another, so B and C cannot be queued while A is still
+       arriving. The narrower case does occur. A later frame's header is
+       queued before the egress accepts A's poison.
      - medium
-     - The poison waits for every notification of its group queued before it
-       reached the egress, committed or not, less those cancelled. Each
-       group's notifications are numbered, so that a later cancel cannot
-       shorten the wait.
-     - ``make model``, base ordering. test=poison with a group short of
-       credit and later notifications queued ahead of the poison.
-     - yes
+     - The poison waits for every notification of its group queued or in
+       flight when the egress accepts it, its own included, less those
+       cancelled. Its order against the notifications of later frames is free
+       at the ports.
+     - ``make model``, base ordering. test=poison.
+     - narrower case
    * - C2
      - Revised logic, two-beat notification. Its first beat waits in the
        output register with ntf_ready low and the second is one stage behind
@@ -191,10 +186,11 @@ A later change to the architecture is reviewed in the same way and added here.
        output register drops the second beat, and the consumer gets half a
        notification while its credit and slot come back.
      - high
-     - No stage kills a tag whose first beat has entered the output register.
-       A poison enters only between notifications.
-     - ``make model``, revised ordering. test=poison on the revised logic,
-       with a two-beat notification held at the port.
+     - No stage kills a tag whose first beat has entered the output
+       register, and a second beat is killed only with its first. A poison
+       enters only between notifications or rides a second beat.
+     - ``make model``, revised ordering. The testbench does not yet run the
+       revised logic.
      - yes
    * - C3
      - Revised logic. Notification A waits at the port, and B and C of later
@@ -203,21 +199,20 @@ A later change to the architecture is reviewed in the same way and added here.
        they had not started. A merge added after the freeze would exceed the
        limit of 300 instances.
      - high
-     - The base design has a poison merge at the output register, with a
-       hold on the stages behind it. The change alters only the merge
-       condition and adds the kill.
-     - ``make model``, revised ordering. test=poison on the revised logic,
-       with committed notifications behind the output register.
+     - The base design lets messages join only at the output register, where
+       a poison has priority between notifications. The change ties
+       ``poison_ordered`` to 1 and adds the kill.
+     - ``make model``, revised ordering. The testbench does not yet run the
+       revised logic.
      - yes
    * - C4
      - An IPv6 TCP acknowledgment without options is 14 + 40 + 20 = 74 bytes,
        all header. No burst is issued, so "last burst issued" never comes and
-       the entry is never freed. After 144 such frames the ingress stops.
+       the entry is never freed. Once the tracker is full the ingress stops.
      - high
-     - The write master reports "last burst issued" with zero bursts once the
-       frame's end is known, and a header-only frame takes no page.
-     - test=headers, with more header-only frames than the tracker holds.
-       ``make model``.
+     - The write master reports an empty-frame event with a zero fragment map
+       once the frame's end is known, and a header-only frame takes no page.
+     - ``make model``. test=headers.
      - yes
    * - C5
      - Both FIFO pointers are at 9 and the FIFO is empty. A core reset ends,
@@ -225,19 +220,17 @@ A later change to the architecture is reviewed in the same way and added here.
        core in reset. The host side clears its write pointer, and the core
        side, already running, sees 23 words and pops stale posts.
      - high
-     - The pointers are cleared only by a handshake that both domains
-       complete, and neither side uses the FIFO until both are known to be
-       zero.
-     - test=reset_both, with staggered resets at each offset through the
-       synchronizer window.
+     - The core side leads the clear with two levels. The host side keeps no
+       handshake state and clears its pointer only while it sees the clear
+       level high and the open level low.
+     - test=reset_both.
      - yes
    * - C6
      - Pool 0 is full and pool 1 is empty. One more post for pool 0 waits at
        the head of the FIFO, the pool 1 posts and the acknowledgments wait
        behind it, and the next frame waits for a pool 1 page for ever.
      - high
-     - A post to a full pool is dropped and counted, and the host keeps at
-       most 256 pages of each pool posted and not completed.
-     - test=pool, with posts to a full pool, counter 3 read back and the link
-       never held.
+     - A post to a pool that holds 256 or more IDs is dropped and counted, and
+       the host keeps at most 256 pages of each pool posted and not completed.
+     - test=pool.
      - yes

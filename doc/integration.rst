@@ -58,8 +58,9 @@ The host-link sender is reset with ``host_rst_n``.
 Both resets are asserted together at power-up. Later, either reset can be
 asserted alone, and the two can overlap or follow each other in any order.
 Each assertion must last at least the minimum length given in section 7.1 of
-the interface specification, with both clocks running. After a reset the chip
-must handle the following:
+the interface specification, with both clocks running, and host_clk must keep
+running after a core reset at the rate that section gives. After a reset the
+chip must handle the following:
 
 * After a core reset, all pages that the host had posted and that had not
   been completed are the host's again and must be posted anew. The consumer,
@@ -72,8 +73,7 @@ Pins
 ====
 
 The pins of each interface stand on one edge (table 2). The east edge below
-the notch is the densest, at about 147 nm per pin with the first outline
-estimate.
+the notch is the densest, and the specification gives the pitch of each edge.
 
 .. table:: Table 2. Pin edges
 
@@ -116,8 +116,9 @@ AXI signals
 The write master drives only the signals of the interface specification. It
 has no read channels and no AWLOCK, AWCACHE, AWPROT, AWQOS, AWREGION or user
 signals, and the chip ties those at the slave to the values its memory system
-needs for ordinary writes. The slave must accept W beats before or after their
-burst's address, and must return BID as the AWID of the burst.
+needs for ordinary writes. The slave must accept W beats before, with or after
+their burst's address, and must answer each burst once, with BID equal to the
+AWID of the burst.
 
 Power
 =====
@@ -136,11 +137,9 @@ must provide:
 * The points under each bump pad are spread along the strap, not bunched at
   its end.
 
-With 50 um spacing the drop below the notch was estimated at 3.2% to 6.6%, so a
-sparser plan is expected to break the block's limit. The SRAM power assumed is
-3.0 mW for each 256x128, 1.0 mW for each 256x32 and 1.6 mW for each 256x64, 59.2
-mW in all. Logic power is estimated at 65 to 80 mW and is replaced by the sign-
-off figure from the workload activity.
+A sparser plan is expected to break the block's limit, as the specification's
+power grid section shows. The SRAM power and the logic power that the drop
+rests on are given there too.
 
 Scan and test
 =============

@@ -85,7 +85,7 @@ below the notch.
    ==============  ===  =====  ========  =====================================================
    Port            Dir  Width  Clock     Description
    ==============  ===  =====  ========  =====================================================
-   ntf_valid       out  1      core_clk  transfer valid, the OR of the two slot valids
+   ntf_valid       out  1      core_clk  transfer valid, at least one slot in use
    ntf_ready       in   1      core_clk  transfer accepted when high
    ntf_desc_valid  out  1      core_clk  descriptor slot holds a descriptor
    ntf_desc        out  128    core_clk  descriptor (section 4.2)
@@ -165,10 +165,11 @@ Configuration packets
 ---------------------
 
 A frame with ``tuser[1]`` high on its first beat is a configuration packet.
-Only bytes 0 to 7 of its first beat are used, and a byte whose lane is not kept
-reads as zero. Its other bytes and beats, its ``tuser[0]`` and its
-``tuser[7:2]`` are ignored. It takes no tracker entry, header slot or staging
-line, and it is not counted as a frame. Table 6 gives its format.
+Only bytes 0 to 7 of its first beat are used. They are read whatever ``tkeep``
+shows, so the packet must carry all eight. Its other bytes and beats, its
+``tuser[0]`` and its ``tuser[7:2]`` are ignored. It takes no tracker entry,
+header slot or staging line, and it is not counted as a frame. Table 6 gives
+its format.
 
 .. table:: Table 6. Configuration packet
 
@@ -219,7 +220,7 @@ Table 9 lists the counters.
    0      normal frames, at their first beat
    1      normal frames that end with error status, at their last beat
    2      poison acknowledgments dropped
-   3      pages dropped at a full pool
+   3      page posts dropped at a full pool
    =====  ===================================================================
 
 A write takes effect for frames whose first beat is accepted after the
@@ -228,9 +229,11 @@ offset in force at its first beat.
 
 Each packet is answered by one configuration response descriptor to its
 response group, and responses leave in packet order. The response carries the
-opcode and index, the echo, and a value. For a write the value is the register
-as written, with ignored bits at zero. For a counter read it is the counter.
-For a packet that took no action it is zero, and the error flag is set.
+opcode and index, the echo, and a value. For a write the value is byte 2 of the
+packet, zero-extended, including the bits that the register ignores. For a
+counter read it is the counter. For a packet that took no action it is zero.
+The error flag of a configuration response is always 0, so a packet that took
+no action is told apart only by its value and its opcode and index.
 
 A counter read returns counters 0 and 1 including all frames whose first beat
 (counter 0) or last beat (counter 1) was accepted before the packet's first
@@ -272,8 +275,9 @@ as AXI allows.
 
 ``axi_bready`` is high whenever the core domain is out of reset. A response
 other than OKAY sets the error flag of the frame's completion. The responses of
-a frame that ends cancelled or poisoned only count toward freeing its pages. A
-response whose ID names no outstanding burst is ignored. Responses to
+a frame that ends cancelled or poisoned only count toward freeing its pages.
+The slave must answer each burst once, with its AWID as BID. A response for a
+burst that is not outstanding is outside this specification. Responses to
 different IDs can arrive in any order. Up to three bursts of each tracker entry
 can be outstanding, and there is no other limit.
 
@@ -288,8 +292,10 @@ Transfers
 
 Each transfer has a descriptor slot and a data slot, and ``ntf_valid`` is high
 when either holds something. Once ``ntf_valid`` is high, all ``ntf_`` outputs
-hold their values until the transfer is accepted. ``ntf_desc`` and ``ntf_data``
-are free while their valid is low.
+hold their values until the transfer is accepted. While ``ntf_valid`` is low,
+``ntf_desc_valid``, ``ntf_data_valid`` and ``ntf_data_last`` keep the values of
+the last transfer and must be ignored. ``ntf_desc`` and ``ntf_data`` are free
+while their slot's valid is low.
 
 A notification is sent as one or two transfers. The first carries the
 notification descriptor and header bytes 0 to 63 in ``ntf_data``. If *h* is
@@ -314,8 +320,8 @@ All descriptors have the common fields of table 11. Bits not named in tables
    ========  ==========  ====================================================================
    [3:0]     type        1 notification, 2 completion, 3 poison, 4 configuration response
    [6:4]     group       group whose credit the descriptor took
-   [7]       error       1 in a completion when a write response was not OKAY, and in a
-                         configuration response when no action was taken, otherwise 0
+   [7]       error       1 in a completion when a write response was not OKAY,
+                         otherwise 0
    [15:8]    tag         tracker entry of the frame, 0 in a configuration response
    [19:16]   generation  generation of the entry, 0 in a configuration response
    ========  ==========  ====================================================================
@@ -403,8 +409,9 @@ Each cycle with ``ntf_credit[g]`` high returns one credit to group *g*. After
 a core reset no group holds a credit. For each group, the number of
 descriptors presented since reset never exceeds the number of credits returned
 since reset. The consumer must keep the credits that it has returned and that
-have not been used at or below 255 in each group. A credit returned beyond that
-is lost. Credits returned while the core domain is in reset are lost.
+have not been used at or below 255 in each group. The count is 8 bits and
+wraps, so a return beyond that loses all of the group's credits. Credits
+returned while the core domain is in reset are lost.
 
 Ordering
 --------
@@ -414,8 +421,8 @@ In both revisions:
 * Notifications of one group appear in frame order. A cancelled or killed
   notification does not appear.
 * The transfers of one notification are consecutive.
-* A completion appears after the first transfer of its frame's
-  notification, or in the free slot of its second transfer.
+* A completion appears after the last transfer of its frame's notification,
+  never within it.
 * Configuration responses appear in packet order.
 * Order between groups is free. Order between completions, and between
   descriptors of different kinds not named here, is free.
@@ -425,11 +432,12 @@ started once its first transfer has been presented at the port. The poison
 reaches the egress a few cycles after the frame's last beat is accepted, and
 the rules below are stated so that they can be checked at the ports.
 
-* Base revision. The poison of a frame follows the first transfer of every
-  notification of its group whose header was complete at the port before the
-  frame's last beat was accepted, the frame's own notification included. For a
-  notification whose header completes later, the order against the poison is
-  free. A poison never enters between the two transfers of one notification.
+* Base revision. The poison of a frame follows the first transfer of its own
+  notification and of every notification of its group from an earlier frame.
+  Its order against the notifications of later frames is free, because it
+  depends on when the egress accepts the poison, which the ports do not show.
+  A poison never enters between the two transfers of one notification, but it
+  may ride in the descriptor slot of a second transfer.
 * Revised logic. The poison of a frame appears before the first transfer of
   every notification of its group that had not started when the poison reached
   the egress. The frame's own notification appears in full if it had started
@@ -457,16 +465,16 @@ Each accepted word on the host link is a page post or a poison acknowledgment
    [19:16]   ack         generation
    ========  ==========  ================================================================
 
-Bits not named for a kind are ignored. ``hlink_ready`` is low when the crossing
-FIFO is full and in the reset cases of section 7. It does not fall because of a
-pool or the tracker, so the link runs at one word per host_clk cycle while the
-core domain is running.
+Bits not named for a kind are ignored, and a word of another kind is accepted
+and dropped. ``hlink_ready`` is low when the crossing FIFO is full and in the
+reset cases of section 7. The core side takes one word per core_clk cycle, so
+the FIFO fills only when a post waits at its pool (section 6.2) in many cycles.
 
-A pool holds at most 256 page IDs. A post to a pool that holds 256 is dropped
-and counted in counter 3. The host must keep at most 256 pages of each pool
-posted and not yet completed, counting pages that returned to the pool after a
-cancel or a poison as still posted. Then no post is dropped and no pool fills
-beyond its 256 IDs. Which page of a pool a frame gets is free.
+A post to a pool that holds 256 or more page IDs is dropped and counted in
+counter 3. The host must keep at most 256 pages of each pool posted and not yet
+completed, counting pages that returned to the pool after a cancel or a poison
+as still posted. Then no post is dropped. Which page of a pool a frame gets is
+free, and pages are not taken in the order they were posted.
 
 An acknowledgment must carry the tag and generation of a poison that the
 consumer has received. It matches only a poison committed in an earlier cycle
@@ -511,18 +519,17 @@ and table 17 gives the combined outcome.
    * - status with a write response or with last burst issued
      - Each takes effect.
    * - allocation and write response
-     - Cannot occur with a compliant slave. The response is ignored.
+     - Cannot occur with a compliant slave.
    * - allocation and acknowledgment
      - The acknowledgment is dropped and counted.
 
 One page pool
 -------------
 
-A post and a return can reach one pool in one cycle. Both are taken while the
-pool holds at most 254 IDs. With 255 IDs the return is taken and the post is
-dropped and counted. With 256 IDs the post is dropped and counted. A return to
-a full pool can happen only if the host has broken its limit, and it is then
-also dropped and counted in counter 3. A post to an empty pool for which a
+A post and a return can reach one pool in one cycle. The return is stored and
+the post waits for a later cycle. A return is never dropped, even to a pool
+that holds 256 IDs. Only a host that breaks its limit can fill a pool's 260
+places, and returns to that pool then wait. A post to an empty pool for which a
 frame waits is taken by that frame some cycles later, and the delay is free.
 
 One header slot
@@ -559,34 +566,44 @@ Length and power-up
 
 Each reset, alone or with the other, must be asserted for at least 64 cycles
 of core_clk and 64 cycles of host_clk, with both clocks running. In the func
-mode host_clk sets the length, at least 64 ns. This covers the two-cycle reset
-synchronizers, the pointer-clear handshake across the two clocks and the flush
-of up to 16 FIFO words. At power-up both resets are asserted together.
+mode host_clk sets the length, at least 64 ns. The logic needs a reset of one
+cycle of its own clock at the synchronizer output, and the rest is margin.
+At power-up both resets are asserted together.
 
-No port accepts a transfer while the logic behind it is in reset. After a reset
-is released, each ready output rises within 32 cycles of its clock,
+host_clk must keep running after a core reset, because the host link reopens
+only through the pointer clear that both clocks take part in. The waits of that
+clear assume host_clk at 545 MHz or faster.
+
+Each reset is asserted asynchronously, and the flops behind it are reset at the
+next edge of their clock. A ready or valid output therefore falls at the first
+edge of its clock after the reset port falls, or at the second when the reset
+falls close before an edge. A transfer at that edge is discarded. No port
+accepts a transfer after that until the logic behind it is out of reset. After
+a reset is released, each ready output rises within 32 cycles of its clock,
 provided that the logic behind it has room. A transfer offered in the first
 cycle after a release is legal and waits for ready.
 
-Core reset alone
-----------------
+Core reset
+----------
 
-A core reset alone has the effects of table 18.
+A core reset, alone or with a host reset, has the effects of table 18.
 
-.. table:: Table 18. Core reset alone
+.. table:: Table 18. Core reset
 
    ========  ===================================================================================
    Item      Effect
    ========  ===================================================================================
    ports     ``mac_rx_tready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``ntf_valid``,
-             ``ntf_desc_valid`` and ``ntf_data_valid`` are low from the first core_clk edge after
-             ``core_rst_n`` falls. ``hlink_ready`` falls within 4 host_clk cycles and stays low
-             until the core side is out of reset and the FIFO is usable.
+             ``ntf_desc_valid`` and ``ntf_data_valid`` fall as section 7.1 gives.
+             ``hlink_ready`` falls at most 4 host_clk cycles after ``core_rst_n`` falls and
+             stays low until the FIFO pointers have been cleared after the release. In
+             simulation at the functional periods it rises again 21 to 23 host_clk cycles
+             after ``core_rst_n`` rises.
    cleared   tracker, header slots, staging buffer, pools, egress queues, credit counts, queue
-             table, page offsets and counters
+             table, page offsets, counters and both FIFO pointers
    lost      frames in flight and their accepted bursts, descriptors not yet accepted, poisons
-             awaiting acknowledgment, and all host-link words not yet taken by the core side, 
-             including words accepted before ``hlink_ready`` fell
+             awaiting acknowledgment, and every host-link word accepted before ``hlink_ready``
+             fell and not yet taken by the core side
    pages     all pages posted and not completed before the reset are the host's again, and
              must be posted anew
    kept      the host side keeps running, and words accepted after ``hlink_ready`` rises are
@@ -607,11 +624,11 @@ A host reset alone has the effects of table 19.
    ========  ===================================================================================
    Item      Effect
    ========  ===================================================================================
-   ports     ``hlink_ready`` is low from the first host_clk edge after ``host_rst_n`` falls
-             until the host side is out of reset
-   cleared   host-link input register and host-side control, but not the FIFO pointers
-   lost      at most one word, the one accepted in the last host_clk cycle before
-             ``host_rst_n`` fell
+   ports     ``hlink_ready`` falls as section 7.1 gives and rises at the third host_clk
+             edge after ``host_rst_n`` rises, when the FIFO has room
+   cleared   host-link input register, but not the FIFO pointers
+   lost      at most one word, the one transferred at the edge at which ``hlink_ready``
+             falls
    kept      all words already in the FIFO, which are still delivered, and all core state,
              including pools, frames in flight and poisons awaiting acknowledgment
    ========  ===================================================================================
@@ -622,13 +639,11 @@ and cannot show as acknowledged. A duplicate is dropped and counted.
 Both resets
 -----------
 
-When both resets are asserted, together or overlapping in any way, each domain
-has the effects given above, and the FIFO pointers are also cleared. The clear
-is a handshake that both sides complete, and neither side uses the FIFO until
-both pointers are known to be zero. ``hlink_ready`` stays low until then.
-Resets that do not overlap act as two resets alone, however close they are. For
-any order, overlap or spacing of the two resets, no host-link word is delivered
-twice and no word is delivered that was not accepted.
+When both resets are asserted, together or overlapping in any way, the core
+reset's effects of table 18 hold, and the host side is also reset. Resets that
+do not overlap act as two resets alone, however close they are. For any order,
+overlap or spacing of the two resets, no host-link word is delivered twice and
+no word is delivered that was not accepted.
 
 Performance figures
 ===================
@@ -657,6 +672,17 @@ workload holds under these conditions:
 * The host keeps all pools supplied within its limit, and no frame has a CRC
   error.
 
+Known limitation
+----------------
+
+The staging buffer drains a frame only after its last beat has arrived, and it
+holds at most 32 frames. When a 9,216-byte frame is followed by 40 or more
+minimum frames, and the pattern repeats, the minimum frames fill the frame list
+while the long frame drains. The payload path unit test measured the ingress
+held for about 36% of cycles in this pattern. IMIX and uniformly random frame
+sizes keep line rate in the same test. The block does not meet line rate for
+this pattern, and the workload run does not contain it.
+
 Header latency
 --------------
 
@@ -666,4 +692,4 @@ which the beat holding header byte *h* - 1 is accepted to the cycle in which
 isolated frames only, with no other frame, message or configuration packet in
 the block, ``ntf_ready`` high, and credits returned to the group at least two
 cycles before the beat. The specification's limit is at most 11 cycles. Only
-the header latency run reports this figure.
+test=latency reports this figure.

@@ -1,3 +1,7 @@
+.. ============================================================================
+.. protocol_models.rst : model checks of the message protocol
+.. ============================================================================
+
 =================================
 kangra-hds protocol models
 =================================
@@ -88,20 +92,24 @@ specification.
 1. A poison's wait count is taken when the egress accepts the poison from
    the tracker. It counts every notification of the poison's group whose first
    beat has not been accepted, in the read pipeline (the frame's own included)
-   and in the group queue.
+   and in the group queue. The pipeline model counts a header that reaches the
+   egress in the same cycle, and the RTL counts it as later. Such a header
+   belongs to a later frame, so both are within rule 3.
 2. The count falls by one for each first beat of the group accepted at the
    port. It also falls by one when a queued notification that it counts is
    cancelled. A queued notification is counted when its position, counting the
    unaccepted first beats in the read pipeline first and then the queue from
-   its head, is below the count.
+   its head, is below the count. The RTL keeps the count in two parts, the
+   notifications still queued and those past the commit stage, and takes a
+   cancelled one off when it leaves its queue as a drop. Each queue empties in
+   order, so both forms count the same notifications.
 3. At the ports, a base-revision poison follows its own notification and every
    notification of its group from a frame that ended before its frame. Its
    order against notifications of later frames is free, because it depends on
    when the egress accepts the poison.
 4. A completion is queued once the frame's notification has been released (its
    last beat accepted), its status is in and all its writes are in. It
-   therefore never rides in its own notification's second beat, and the egress
-   needs no tag match for completions.
+   therefore never rides in its own notification's second beat.
 5. A CRC error in the same cycle as the commit finds the notification sent. A
    CRC error before the header is parsed cancels the notification, and the
    egress drops it when ``header_valid`` arrives.

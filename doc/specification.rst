@@ -26,10 +26,10 @@ that ends with a CRC error is cancelled if its notification has not yet been
 committed to the egress, and poisoned if it has. A poisoned frame keeps its
 pages until the consumer acknowledges the poison over the host link.
 
-The block is one flat level, ``kangra_hds``, of about 82,000 synthesized cells
-and 26 SRAM macros in ASAP7, clocked at 1.41 GHz. Each unit is one RTL module,
-so its cells keep the unit's name in placement regions and reports. The outline
-is an L, because the port's PTP timestamp unit takes the north-east corner.
+The block is one flat level, ``kangra_hds``, with 26 SRAM macros in ASAP7,
+clocked at 1.41 GHz. Each unit is one RTL module, so its cells keep the unit's
+name in placement regions and reports. The outline is an L, because the port's
+PTP timestamp unit takes the north-east corner.
 
 What is seen at the ports and registers is given in the kangra-hds interface
 specification. What the chip must provide is given in the integration notes.
@@ -50,12 +50,13 @@ them.
    ========  ==================  ==================================================
 
 The host-link FIFO is the only data crossing between the clocks. It holds 16
-words of 64 bits in flops, with Gray-coded 5-bit pointers passed through
-two-stage synchronizers. Each reset port (``core_rst_n``, ``host_rst_n``, active
-low) is asserted asynchronously and released through a two-flop reset
-synchronizer in its domain. All other flops are reset synchronously or
-carry no reset, because ASAP7 has no scan flop with an asynchronous reset.
-SRAMs, clock gates and synchronizers are reached only through wrapper modules.
+entries of 32 bits in flops (acknowledgment flag, pool and page ID), with
+Gray-coded 5-bit pointers passed through two-stage synchronizers. Each reset
+port (``core_rst_n``, ``host_rst_n``, active low) is asserted asynchronously
+and released through a two-flop reset synchronizer in its domain. All other
+flops are reset synchronously or carry no reset, because ASAP7 has no scan
+flop with an asynchronous reset. SRAMs, clock gates and synchronizers are
+reached only through wrapper modules.
 
 A reset domain is a clock together with all interfaces on it. The MAC stream,
 the device-memory port and the notification consumer are on core_clk and are
@@ -63,14 +64,18 @@ reset with ``core_rst_n``. AXI has no way to abandon an accepted burst, and the
 device-memory port must therefore be reset with the block. The host link is the
 host_clk domain.
 
-A reset of one domain alone never moves a synchronized FIFO pointer by more
-than one Gray step. The pointers are cleared only by a handshake that both
-domains complete, and neither side uses the FIFO until both pointers are known
-to be zero. A pointer clear that rested on the host side's synchronized view of
-the core reset alone could clear the write pointer after the core side had
-already left reset, and stale words would then be read as new posts. During a
-core reset alone the core side flushes the FIFO by stepping its read pointer up
-to the synchronized write pointer. The observable effect of each reset and the
+The FIFO pointers are cleared only by a handshake that the core side leads
+after each core reset. The core side drives two levels, ``link_open`` and
+``link_clear``, which reach host_clk through synchronizers. The host side keeps
+no handshake state of its own and clears its write pointer only while it sees
+``link_clear`` high and ``link_open`` low. After its reset the core side waits
+16 core cycles, so that the host side has seen the link closed and written its
+last word, and then clears its read pointer and raises ``link_clear``. Once the
+synchronized write pointer reads zero it lowers ``link_clear``, waits 8 more
+cycles and raises ``link_open``. A pointer clear that rested on the host side's
+own view of the core reset could clear the write pointer after the core side
+had left reset, and stale words would then be read as new posts. A host reset
+alone touches neither pointer. The observable effect of each reset and the
 minimum reset length are given in the interface specification.
 
 Two timing modes are signed off, under the names that the specification's
@@ -88,27 +93,31 @@ limits use (table 2).
 Units and memories
 ==================
 
-The units are listed in data-flow order in table 3. The cell counts are first
-estimates at 144 tracker entries. The first synthesis replaces them
-with the measured count of each unit.
+Table 3 lists the units in data-flow order, with the cells of each in the first
+synthesis at 160 entries. These counts are synthesis estimates. The host link
+was a stub in that run, and its count is the plan's estimate.
 
 .. table:: Table 3. Units
 
    ======================  ==========================================================  ==============  ======
    Module                  Function                                                    Macros          Cells
    ======================  ==========================================================  ==============  ======
-   kangra_ingress          port registers, framing, tuser decode, configuration,       none             4,000
+   kangra_ingress          port registers, framing, tuser decode, configuration,       none             6,072
                            queue table, counters
-   kangra_parser           L2 to L4 header parse, split offset                         none             5,000
-   kangra_header_store     256 slots of 128 bytes, slot free list, read pipeline       8 x 256x128      6,000
-   kangra_staging          32 KiB ring in two banks, write and drain arbitration       8 x 256x128      4,000
-   kangra_rotator          aligns payload to the page offset, two stages               none             6,000
-   kangra_axi_writer       page addressing, burst split, responses                     none             3,000
-   kangra_page_pool (x8)   256-entry free-page ring, four page IDs prefetched          8 x 256x32       4,000
-   kangra_tracker          frame entries in flops, event decode, free-entry search     2 x 256x64      44,000
-   kangra_egress           group queues, credits, descriptors, output register         none             6,000
+   kangra_parser           L2 to L4 header parse, split offset                         none               688
+   kangra_header_store     256 slots of 128 bytes, slot free list, read pipeline       8 x 256x128      6,895
+   kangra_staging          32 KiB ring in two banks, frame list, drain sequencer       8 x 256x128     10,069
+   kangra_rotator          aligns payload to the page offset, two stages               none             5,737
+   kangra_axi_writer       page addressing, burst split, responses, map writes         none             3,904
+   kangra_page_pools       eight 256-entry free-page rings, four page IDs prefetched   8 x 256x32       5,162
+                           in each
+   kangra_tracker          frame entries in flops, event decode, searches,             2 x 256x64      20,263
+                           fragment maps
+   kangra_egress           group queues, credits, poison queue, skid and output        none            20,892
+                           registers
    kangra_host_link        input register, crossing FIFO, word decode                  none             1,500
-   kangra_hds              reset synchronizers, clock gates, scan ports                none               500
+   kangra_hds              reset synchronizers, scan ports, top-level wiring           none               276
+   Total                                                                                               81,458
    ======================  ==========================================================  ==============  ======
 
 Table 4 lists the macros. All macros have their pins on M4 along one vertical
@@ -135,9 +144,13 @@ Ingress and parse
 All MAC inputs are registered at the port. The ingress decodes ``tuser`` on the
 first beat, looks up the receive queue in the queue table to find the frame's
 group and pool, and allocates a tracker entry and a header slot. The tracker
-and the header store offer both in advance, and an allocation takes no search
-at the frame's first beat. Configuration packets are decoded in the
-ingress and take no entry, slot or staging line.
+and the header store offer both in advance, so an allocation takes no search
+at the frame's first beat. A first beat that finds no offer waits in the
+stage-1 register and ``mac_rx_tready`` falls in the next cycle, so no beat is
+lost. Configuration packets are decoded in the ingress and take no entry, slot
+or staging line. A configuration write to the page offsets reaches the staging
+buffer two cycles after the packet's handshake, and the staging buffer samples
+the offset of a frame at its allocation.
 
 The first two beats of each frame are written to its header slot as they
 arrive, without waiting for the parser. The parser is a two-stage pipeline and
@@ -152,10 +165,15 @@ All beats of a frame are written to the staging buffer, a ring of 512 lines of
 Consecutive lines alternate between bank 0 and bank 1, and each bank is four
 256x128 macros side by side. A write and a drain read of one bank in one cycle
 conflict, since the macros are single-ported. The write wins and the drain
-waits one cycle, because the ingress cannot be held beat by beat without losing
-line rate.
+takes the other bank in the next cycle, after which the two streams run in
+step.
 
-The drain reads lines in ring order through the rotator to the write master.
+The staging buffer keeps a list of 32 frames. The drain is store-and-forward
+per frame. It starts a frame once the frame's last beat has been written and its
+header length is known, and it reads the frame's lines in ring order through the
+rotator to the write master. ``staging_ready`` stays high while, counting the
+arrivals of the current cycle, at least 4 lines and 2 list entries are free.
+
 Because the page offset of each pool is a multiple of 64 bytes (0 to 448),
 payload byte *i* lands in byte lane *i* mod 64, and the rotator shifts by the
 split offset modulo 64 alone. Each write beat is made from two adjacent staging
@@ -165,123 +183,199 @@ ingress beats. With a byte-granular offset this would not hold. A 128-byte
 frame with a 42-byte split and an offset of 255 would need three write beats for
 two ingress beats.
 
+A line that the rotator cannot pass on, because the write master is stalled or
+the frame's pool has no page, is dropped and read again from the staging
+buffer (a replay). A replay costs about 5 cycles and happens only under
+backpressure or with an empty pool.
+
+Store-and-forward leaves one traffic pattern below line rate. While a
+9,216-byte frame drains, minimum frames arrive at one per two cycles and fill
+the 32-entry frame list, and the ingress is then held until the list drains.
+The interface specification gives the pattern and its measured rate as a known
+limitation.
+
 The write master takes a page from the frame's pool only when payload needs
 one. It issues one burst per page region, at most 64 beats, with the tag as
 AXI ID. A frame is at most 9,216 bytes and the first page offset at most 448
 bytes. Since 9,216 + 448 is less than 3 x 4,096, a frame uses at most three
 pages and three bursts. An empty pool stalls the drain. The staging buffer then
 fills and the ingress lowers ``mac_rx_tready``, and no frame is dropped for
-lack of a page.
+lack of a page. The address and data channels each have an output register and
+a skid register, and a W beat can be accepted in the same cycle as its address.
 
-For each frame the write master reports each burst, the frame's final burst
-("last burst issued") and each write response to the tracker. A frame without
-payload issues no burst. For such a frame the write master reports "last burst
-issued" with zero bursts once the frame's end is known, and the frame takes no
-page. It also
-writes the frame's fragment map word (page IDs, page count and payload length)
-before or with the final burst.
+For each frame the write master reports each burst at its address handshake,
+with a flag on the frame's final burst ("last burst issued"), and each write
+response. It writes the frame's fragment map one cycle after it plans the
+final burst, so the map is always written before the final burst is reported.
+A frame without payload issues no burst. For such a frame the write master
+reports an empty-frame event once the frame's end is known, together with a
+fragment map of zeros, and the frame takes no page. The payload of a frame with
+a CRC error is written like any other, and its pages return to the pool or are
+held for the poison.
 
 Page pools and host link
 ------------------------
 
-Each pool is a ring of up to 256 page IDs in one 256x32 macro, with four IDs
-prefetched into flops so that the write master can take a page in any cycle.
-Page posts arrive from the host link, and pages of cancelled and poisoned
-frames return from the tracker. A post to a pool that already holds 256 IDs is
-dropped and counted, so the host link never waits on a pool. A waiting post
-would block the single FIFO, and with it the posts for other pools and the
-poison acknowledgments.
+Each pool is a ring of page IDs in one 256x32 macro, with four IDs prefetched
+into flops so that the write master can take a page in any cycle. Page posts
+arrive from the host link, and pages of cancelled and poisoned frames return
+from the tracker. A post and a return for one pool in the same cycle cannot
+both be stored. The return is stored and the post waits. A post to a pool that
+holds 256 or more IDs, counting the ring, the prefetch and a read in flight, is
+dropped and counted, so the host link never waits on a full pool. A waiting
+post would block the single FIFO, and with it the posts for other pools and
+the poison acknowledgments. Returns are never dropped. A pool refuses a return
+only when its ring and prefetch hold 260 IDs, which the host's posting limit
+rules out.
 
-The host link registers each word on host_clk, passes it through the crossing
-FIFO and decodes it on core_clk as a page post or a poison acknowledgment.
+The host link registers each word on host_clk. Words of unknown kind are
+dropped there, and page posts and acknowledgments pass through the crossing
+FIFO and are decoded on core_clk.
 
 Notifications
 -------------
 
-The parser's result queues a notification in its group's queue at the egress.
-The egress scheduler commits a notification when its group has a credit, and
-the commit issues the read of the header slot. The header comes out of the
-read pipeline as one or two 512-bit beats, the first with the notification
-descriptor. The header slot is freed when the notification's last header beat
-has been read from the macros, or when the egress drops a cancelled
-notification.
+The egress keeps one notification queue per group, as a linked list through a
+per-tag store of ``TRACKER_ENTRIES`` x 37 bits (generation, slot, pool, queue,
+header length and next tag). The parser's result joins its group's queue, or
+goes straight to the scheduler when the group is idle. The scheduler grants one
+descriptor per cycle. A poison goes first, and notifications and other messages
+otherwise take turns, with groups served round robin. A granted notification
+needs a credit of its group and enters the commit stage in the next cycle,
+which issues one read request per header beat.
+
+The header read pipeline has these registers, in order:
+
+* the commit stage in the egress, which holds a two-beat notification until it
+  has issued both reads,
+* a read queue of five entries beside the north row, whose head drives the read
+  address register,
+* the header macros,
+* the data register beside the macros,
+* the transit register past the notch's inner corner,
+* a skid register, and
+* the egress output register, which drives the ``ntf_`` outputs.
+
+A read queue entry stays until its beat is captured in the data register. A
+beat that cannot be captured, because the stages ahead are full, is read again
+from its entry. ``ntf_ready`` arrives 360 ps into the cycle, so it reaches only
+the output register and the skid register. The transit register moves only
+while the skid register is empty, which uses register outputs alone. A header
+read that meets an ingress write on the same half of the header store waits one
+cycle.
+
+Completions, poisons and configuration responses join only at the output
+register, and no earlier stage carries a descriptor other than a notification.
+The header slot is freed when the notification's last beat is captured in the
+data register, or when the egress drops a cancelled notification.
+
+The egress reports three kinds of progress to the tracker: commits,
+releases of notifications (last beat accepted at the port, or dropped) and
+releases of completions and poisons (accepted at the port). Up to three
+notifications can be released in one cycle, so releases wait in a set of
+pending tags and leave one per cycle, a few cycles late at most.
 
 Frame tracker
 =============
 
-The tracker holds ``TRACKER_ENTRIES`` entries in flops. An entry is taken at the
-frame's first beat and freed once all messages of the frame have left and all
-its pages are accounted for. Table 5 lists the fields of an entry. The fragment
-maps hold one 128-bit word per entry, addressed by tag.
+The tracker holds ``TRACKER_ENTRIES`` entries in flops, 25 bits each (table 5).
+Two free entries are always held in reserve for the ingress's offer, and an
+entry counts as busy from the time it is reserved. The generation offered for
+an entry is one more than its last, so the first frame on each entry after
+reset carries generation 1. Each flag, once set, stays set until the entry is
+freed, and its next value is its old value or this cycle's events.
 
 .. table:: Table 5. Tracker entry
 
-   ====================  =====  ========================================================
-   Field                 Bits   Meaning
-   ====================  =====  ========================================================
-   state                        free, active, and the message flags below
-   group                 3      queue group of the frame
-   pool                  3      page pool of the frame
-   slot                  8      header slot
-   generation            4      advances by one at each allocation
-   outstanding           2      bursts issued and not yet answered (at most three)
-   last burst issued     1      the frame's final burst has left, or it has none
-   status in, error      2      last beat seen, and whether it had a CRC error
-   sent                  1      notification committed
-   message flags                completion or poison queued, committed, released,
-                                acknowledgment matched, pages returned
-   ====================  =====  ========================================================
+   =====================  =====  ========================================================
+   Field                  Bits   Meaning
+   =====================  =====  ========================================================
+   busy                   1      reserved for the offer or allocated
+   status_seen            1      last beat seen
+   error_seen             1      the last beat had error status
+   sent                   1      notification committed
+   last_issued            1      final burst issued, or empty-frame event seen
+   outstanding            2      bursts issued and not yet answered, at most three
+   write_error            1      a write response was not OKAY
+   multi_page             1      the fragment map holds more than one page
+   notification_released  1      notification left the port or was dropped
+   message_taken          1      completion or poison picked for the egress
+   message_committed      1      completion or poison committed by the egress
+   message_released       1      completion or poison accepted at the port
+   acknowledged           1      poison acknowledgment matched
+   return_taken           1      pages picked for return to the pool
+   generation             4      advances by one at each allocation
+   group, pool            6      queue group and page pool of the frame
+   =====================  =====  ========================================================
 
-The tracker sees several events in one cycle, each as a tag decoded to all
-entries (table 6). The next state of an entry is a function of its state and all
-events of the cycle, and no event on an entry can hide another.
+Every event input is registered at the tracker boundary and decoded there to a
+one-hot of the tag's upper four bits and a one-hot of its lower four bits. An
+event in cycle *t* therefore updates its entry at the end of cycle *t* + 1.
+Table 6 lists the events. The next state of an entry is a function of its state
+and all events of the cycle, and no event on an entry can hide another.
 
 .. table:: Table 6. Tracker events
 
    =====================  ==============  ==================================================
    Event                  Source          Effect on the entry
    =====================  ==============  ==================================================
-   allocation             ingress         taken, generation advanced, fields stored
-   status                 ingress         status in, error recorded
-   burst                  write master    outstanding + 1
-   last burst issued      write master    flag set (also for a frame without payload)
-   write response         write master    outstanding - 1, error kept for the completion
+   allocation             ingress         generation, group and pool stored
+   status                 ingress         status_seen, and error_seen on error
+   burst                  write master    outstanding + 1, last_issued with the final flag
+   empty frame            write master    last_issued for a frame without payload
+   fragment map write     write master    multi_page
+   write response         write master    outstanding - 1, write_error if not OKAY
    notification commit    egress          sent
-   message commit         egress          completion or poison committed
-   release                egress          notification left the port, dropped or killed
-   message release        egress          completion or poison accepted at the port
-   acknowledgment         host link       poison acknowledged if tag and generation match
+   message commit         egress          message_committed
+   release                egress          notification_released
+   message release        egress          message_released
+   acknowledgment         host link       acknowledged if it matches
+   message take           tracker         message_taken
+   return take, done      tracker         return_taken, and the free at the end
    =====================  ==============  ==================================================
 
 The entry follows these rules:
 
-* "All write responses in" means that the last burst has been issued and the
-  outstanding count is zero. A count of zero alone proves nothing, because a
-  short frame's status arrives before its first burst leaves.
-* A notification counts as sent once it is committed to the header read
-  pipeline. A CRC error in the same cycle as that commit finds it sent.
+* "All writes in" means that last_issued is set and the outstanding count is
+  zero. A count of zero alone proves nothing, because a short frame's status
+  arrives before its first burst leaves.
+* A notification counts as sent once the egress commits it, one cycle after the
+  scheduler grants it. A CRC error in the grant cycle finds it not sent, and the
+  commit stage drops it and refunds its credit. A CRC error in the commit cycle
+  finds it sent.
 * A CRC error on a frame whose notification is not sent cancels it. The egress
-  removes its tag from the group queue at once. A short frame's status can reach
-  the egress before its notification is queued. The egress then marks the tag as
-  cancelled and drops the notification when it arrives. The header slot is freed
-  once the header write has retired, and the pages return to their pool once all
-  write responses are in.
-* A CRC error on a frame whose notification is sent queues a poison. The pages
-  return to their pool once all write responses and the matching
-  acknowledgment are in, in either order.
-* A good frame queues its completion only after its notification has been
-  committed, and once its status and all write responses are in. Its pages pass
-  to the consumer with the completion.
-* An entry is freed when no queue or pipeline stage holds its tag, its status
-  and all write responses are in, and its completion has been released, its
-  notification has been cancelled, or its poison has been acknowledged.
-* An acknowledgment matches only a poison that was committed in an earlier
-  cycle and not yet acknowledged, with the same tag and generation. Any other
-  acknowledgment is dropped and counted. The 4-bit generation keeps a late or
+  marks the tag as cancelled. A cancelled notification that is queued, or that
+  arrives at an idle group, leaves through the commit stage without a credit
+  when it reaches the head. One that arrives behind other notifications of its
+  group is dropped on arrival. Either way its slot is freed and it is reported
+  as released. The pages return once all writes are in and the notification is
+  released.
+* A CRC error on a frame whose notification is sent requests a poison at once,
+  also when the commit and the error fall in the same cycle. The pages return
+  once all writes are in, the acknowledgment has matched and both the
+  notification and the poison are released.
+* A good frame requests its completion once its notification is committed,
+  its status is in, all writes are in and its notification is released (its
+  last beat accepted at the port). Its pages pass to the consumer with the
+  completion. The entry is freed when the completion and the notification are
+  both released.
+* A cancelled or poisoned frame's entry is freed when the return of its pages
+  ends. A frame without pages ends its return at once.
+* An acknowledgment matches only a poison whose message commit reached the
+  entry in an earlier cycle and that is not yet acknowledged, with the same tag
+  and generation. Any other acknowledgment is dropped and counted two cycles
+  after it leaves the host link. The 4-bit generation keeps a late or
   duplicate acknowledgment from releasing the pages of a later frame that
   reuses the tag.
-* A write response whose tag names an entry with no outstanding burst is
-  ignored.
+
+Completions and poisons are picked by a search for the lowest ready tag, so
+their order among frames is free. The tracker hands the egress up to two of
+them in three cycles. A completion reads the fragment maps for its pages and a
+poison reads nothing. The two 256x64 maps are banks chosen by tag parity. A
+tag's own bank holds its page count, payload length and page 0, and the other
+bank holds pages 1 and 2, at the same address. A one-page frame then takes one
+bank for its map write and one for its completion read. Writes win a bank, and
+a completion read and a page-return read of one bank take turns.
 
 A page is always in one place only: its pool, a frame in flight, the
 consumer (after a completion) or held for an unacknowledged poison.
@@ -295,63 +389,77 @@ poison and a configuration response are descriptors alone, and may ride in the
 free descriptor slot of a notification's second beat. A frame therefore needs
 at most two descriptors and at most as many data beats as it had ingress beats.
 
-A descriptor takes one credit of its group. The egress keeps a credit count
-for each group, which rises by one for each cycle with ``ntf_credit[g]`` high
-and falls by one at each commit. A descriptor is committed only with a credit.
+A descriptor takes one credit of its group. The egress keeps an 8-bit credit
+count for each group, which rises by one for each cycle with ``ntf_credit[g]``
+high and falls by one at each grant. A descriptor is granted only with a
+credit.
 
-Notifications of one group leave in frame order. In the base revision a poison
-waits behind every notification of its group that was queued when the poison
-reached the egress, committed or not. Cancelled notifications leave the wait.
-The egress numbers the notifications of each group in queue order, and a
-poison records the number of the newest one. The poison becomes eligible once
-all notifications up to that number have started (its first beat has entered
-the output register) or been cancelled, and the merge then places it after
-them at the port. A plain count of waiting notifications is not enough,
-because a cancel of a notification queued after the poison would shorten its
-wait.
+Notifications of one group leave in frame order. A completion is requested only
+after its notification has been released, so it always follows the
+notification's last beat and never rides in it. A completion queued at the
+commit could overtake its notification in a group with spare credit, which the
+message model showed.
 
-Poisons enter the egress output register through a merge in front of it, which
-holds the read-pipeline stages behind it for one transfer. A poison enters only
-between notifications, never between the two beats of one. The late change
-(section 13) alters only the merge condition and adds a kill in the read
-pipeline.
+In the base revision a poison waits behind the notifications of its group that
+were queued or in flight when the egress accepted it from the tracker, its own
+frame's notification included. The egress keeps, for each group, a count of
+notifications not yet through the commit stage and a count of those committed
+whose first beat has not been accepted at the port. A poison copies both counts
+when it is accepted. A header that arrives in the same cycle counts as later.
+The poison's first count falls at each notification of its group that leaves
+the commit stage, committed or dropped, and a committed one moves into its
+second count, which falls at each first beat of the group accepted at the port.
+Each list empties in order, so the counted notifications are exactly the first
+ones to leave, and a cancel of a later notification cannot shorten the wait.
+The poison becomes eligible when both counts are zero. Poisons wait in one queue
+of four entries over all groups, served in order.
 
-A completion follows its frame's notification. Otherwise the order of
+At the output register a poison has priority between notifications. Within a
+notification only its second beat may load, and a poison or another message
+rides in that beat's descriptor slot, never between the two beats.
+Configuration responses leave in packet order. Otherwise the order of
 descriptors of different kinds, and of different groups, is free. The rules as
 seen at the port are listed in the interface specification.
 
 Header delivery
 ===============
 
-A notification's first beat leaves at most 11 cycles after the beat that
-completes its header, when the egress is ready, the group has a credit and
-nothing else contends. Table 7 gives the planned cycles. Cycle 0 is the cycle in
-which the beat is accepted at the port register.
+The header latency is counted from the beat that completes a header to the
+first beat of its notification, when the egress is ready, the group has a
+credit and nothing else contends. Its limit is given in the interface
+specification. Table 7 gives the cycles of the RTL. Cycle 0 is the cycle in
+which that beat is accepted at the port.
 
 .. table:: Table 7. Header delivery
 
-   ======  ==================================  ============================================
+   ======  ==================================  ================================================
    Cycle   Header write and parse              Notification read
-   ======  ==================================  ============================================
-   0       beat accepted at the port register
-   1       beat to the header store, parse 1
-   2       beat written, parse 2, split known
-   3                                           entry ready, egress scheduler commits
-   4                                           read address registered beside the north row
-   5                                           half A read at the macros
-   6                                           half A registered beside the macros
-   7                                           transit register past the notch corner
-   8                                           output register drives ``ntf_data``
-   9, 10                                       margin
-   ======  ==================================  ============================================
+   ======  ==================================  ================================================
+   0       beat accepted at the port
+   1       beat in the port register
+   2       stage-1 register, parse stage 1
+   3       header write register, parse
+           stage 2, split known
+   4                                           parser result at the egress, scheduler grants
+   5                                           commit stage, read request to the read queue
+   6                                           read address register drives the north row
+   7                                           half A at the macro outputs
+   8                                           data register beside the macros
+   9                                           transit register past the notch corner
+   10                                          output register drives ``ntf_data``
+   ======  ==================================  ================================================
 
 The read address crosses up to 430 um from the egress scheduler to the north
-macro row and gets a register beside that row (cycle 4). The
-header beats travel 250 to 340 um from the north row to the east edge, past
-the notch's inner corner, and get one transit register (cycle 7). Half B of
-a two-beat header is read one cycle after half A and follows it one stage
-behind. The cycle table delivers the first beat in 8 cycles, which leaves 3
-cycles of margin against the limit of 11.
+macro row and gets its register beside that row. The header beats travel 250
+to 340 um from the north row to the east edge, past the notch's inner corner,
+and get one transit register. Half B of a two-beat header is read one cycle
+after half A and follows it one stage behind. The first beat leaves in cycle
+10, which leaves one cycle of margin.
+
+The unit test of the header store and egress measured 9 cycles, because its
+model of the ingress and parser delivers the parser result one cycle earlier
+than the RTL does. The figure ``header_latency_cycles`` of the whole block is
+measured by test=latency.
 
 Sizing
 ======
@@ -362,33 +470,29 @@ Tracker entries
 An entry is held from the frame's first beat until it frees. At minimum frame
 size this is the write-response latency *L* plus the block's own overhead *D*,
 which is the time from allocation to the first write and from the last write
-response through the completion to the free. At one frame start per two
-cycles, Little's law gives the entries needed for line rate as::
+response through the completion to the free, together with the two entries held
+in reserve. At one frame start per two cycles, Little's law gives the entries
+needed for line rate as::
 
    N >= (L + D) / 2
 
-With *L* = 256 cycles and a first estimate of *D* of about 14 cycles, *N* is at
-least 135. The 128 entries first proposed would give about 128 / 135 = 95% of
-the frame rate. The design therefore starts at 144 entries, which cover
-*L* + *D* up to 288 cycles.
+The tracker unit test measured *D* at about 16 cycles. With *L* = 256 cycles it
+lost 1.4% of cycles for want of a free tag at 136 entries, and none at 140 or
+144. Line rate at 256 cycles therefore needs about 140 entries, and the 128
+entries first proposed are too few.
 
-The tracker also sets most of the cell count. Going from 128 to 40 entries is
-expected to remove about a third of 82,000 cells, about 300 cells per entry.
-``TRACKER_ENTRIES`` is set at the first synthesis to the value within 40 to 160
-whose total is nearest 82,000 cells, but never below ceil((256 + *D*) / 2).
-Table 8 holds the figures that decide it.
+``TRACKER_ENTRIES`` is 160, the top of the accepted range of 40 to 160. The
+first synthesis at 160 entries gave 79,961 cells (24,892 registers) with the
+host link stubbed, which is nearest 82,000 cells without adding logic. The
+tracker takes about 107 cells per entry plus about 2,500, and the egress holds
+its 37-bit per-tag store for every entry. At 160 entries the block covers a
+write latency of up to 2 *N* - *D*, about 304 cycles.
 
-.. table:: Table 8. Tracker sizing
-
-   ======================================  =================  ======================================================
-   Figure                                  First estimate     Measured
-   ======================================  =================  ======================================================
-   overhead *D* (cycles)                   about 14           to be measured by the workload run (``test=workload``)
-   cells per tracker entry                 about 300          to be measured by the first synthesis
-   total cells at the chosen count         about 82,000       to be measured by the first synthesis
-   ``TRACKER_ENTRIES``                     144                to be set at the first synthesis
-   latency covered, 2 *N* - *D* (cycles)   274                to be derived from the figures above
-   ======================================  =================  ======================================================
+Going from 160 to 40 entries removes about 14,000 cells (about 17%), the
+tracker's entries and the egress's per-tag store. This deviates from the
+estimate given with the block's requirements, that the block loses about a
+third of its cells at 40 entries. The tracker is much smaller per entry than
+that estimate assumed.
 
 Other sizes
 -----------
@@ -401,17 +505,18 @@ The other memories and queues are sized as follows.
   all eight macros, with half A (bytes 0 to 63) in macros 0 to 3 and half B in
   macros 4 to 7.
 * Staging buffer. 512 lines of 64 bytes hold 512 cycles of line rate, or three
-  maximum frames, against backpressure on the write channel.
-* Fragment maps. Two 256x64 macros side by side give one 128-bit word for each
-  of up to 256 tags: three 28-bit page IDs, a 2-bit page count and a 14-bit
-  payload length.
+  maximum frames, against backpressure on the write channel. The frame list has
+  32 entries.
+* Fragment maps. Two 256x64 macros split by tag parity hold, for each of up to
+  256 tags, three 28-bit page IDs, a 2-bit page count and a 14-bit payload
+  length.
 * Page pools. At one frame start per two core cycles, each minimum frame with
   payload takes one page, and the host must post up to 705 million pages per
   second. The host link carries one word per host cycle, 1,000 million words
   per second, which leaves 30% for acknowledgments and idle cycles.
 * Host-link FIFO. A written word reaches the core side through a two-stage
   synchronizer, and a freed place reaches the host side the same way. The
-  round trip is about six host cycles. 16 words cover it with room to spare,
+  round trip is about six host cycles. 16 entries cover it with room to spare,
   and the link runs at one word per host cycle.
 * Egress. A minimum frame at one start per two cycles needs a notification
   and a completion, two descriptors in two cycles. At minimum frame size the
@@ -432,38 +537,38 @@ timestamp unit. It is drawn as a polygon die. The area of the L is::
 
    A_L = W * H * (1 - 0.35 * 0.45) = 0.8425 * W * H = 0.42125 * W^2
 
-The synthesized cell area *A_c* and the macro area *A_m* fill 62% of the L's
-area, not of its bounding box, so::
+The cell area *A_c* and the macro area *A_m* fill 62% of the L's area, not of
+its bounding box, so::
 
    A_L = (A_c + A_m) / 0.62
    W   = sqrt(A_L / 0.42125)
    H   = W / 2
 
-The outline is fixed at RTL freeze from the synthesized cell area, and its
-bounding box *W* x *H* then joins the specification's limits. Table 9 gives the
-first estimate, made with an estimated 12,000 um2 of cells.
+Table 8 derives the outline from the first synthesis at 160 entries. The
+outline is fixed at RTL freeze from the synthesized cell area of that netlist,
+and its bounding box then joins the specification's limits.
 
-.. table:: Table 9. Outline, first estimate
+.. table:: Table 8. Outline from the first synthesis at 160 entries
 
-   ==================================  ======================  ==========================
-   Quantity                            First estimate          At RTL freeze
-   ==================================  ======================  ==========================
-   cell area *A_c*                     12,000 um2              to be measured
-   macro area *A_m*                    26,685 um2              26,685 um2
-   L area *A_L*                        62,400 um2              to be derived
-   width *W*, height *H*               384.9 um, 192.4 um      to be derived
-   notch (0.35 *W* x 0.45 *H*)         134.7 um x 86.6 um      to be derived
-   bounding box *W* x *H*              74,060 um2              to be derived
-   macros in *A_L*                     43%
+   ==================================  ======================
+   Quantity                            Value
+   ==================================  ======================
+   cell area *A_c*                     12,613 um2
+   macro area *A_m*                    26,685 um2
+   L area *A_L*                        63,384 um2
+   width *W*, height *H*               387.9 um, 194.0 um
+   notch (0.35 *W* x 0.45 *H*)         135.8 um x 87.3 um
+   bounding box *W* x *H*              75,234 um2
+   macros in *A_L*                     42%
    cells in the area free of macros    34%
-   ==================================  ======================  ==========================
+   ==================================  ======================
 
 Macro rows and channels
 -----------------------
 
-The floorplan follows the data flow. The figures below use the first estimate
-and are recomputed by the floorplan script from the outline, finding all
-objects by query.
+The floorplan follows the data flow. The figures below use the outline of
+table 8 and are recomputed by the floorplan script from the outline, finding
+all objects by query.
 
 * The 16 large macros stand in two rows west of the notch, the staging buffer
   in the south row and the header store in the north row. Each row has four
@@ -471,30 +576,30 @@ objects by query.
   A faces half B) across a pin channel about 12 um wide. Both macros of a pair
   take the same 128-bit slice of the ingress beat, so the write data runs once
   up each channel. A row is 4 x (2 x 16.72 + 12) = 181.8 um wide.
-* The two rows are 168 um high together. Of the 192.4 um height, 24.4 um is
+* The two rows are 168 um high together. Of the 194.0 um height, 26.0 um is
   left, and the horizontal channel between the rows takes about 20 um. It
   carries the ingress beat from the west edge to the four pin channels.
 * The ingress and parser take a strip about 30 um wide along the west edge.
 * A full-height column between the macro field and the notch's west edge holds
   the tracker and the egress scheduler, which commits notifications and issues
   header reads. Its narrow links reach all units. West of the notch is 0.65 *W*
-  = 250.2 um wide, and the column gets 250.2 - 30 - 181.8 = 38.4 um.
-* The region below the notch, 134.7 um x 105.8 um, holds the rotator, the
+  = 252.1 um wide, and the column gets 252.1 - 30 - 181.8 = 40.3 um.
+* The region below the notch, 135.8 um x 106.7 um, holds the rotator, the
   write master, the egress output stage, the host link, the page pools and the
   fragment maps. The ten small macros stand along the notch's south side and
-  take 8 x 8.36 + 2 x 16.72 = 100.3 um of its 134.7 um, which leaves 34.4 um
+  take 8 x 8.36 + 2 x 16.72 = 100.3 um of its 135.8 um, which leaves 35.5 um
   for their pin access.
 * Staging read data leaves the pin channels and crosses the south row eastward
   to the rotator. Header read data crosses the north row and turns east past
   the notch's inner corner. These buses run over the rows on M6, the only
   horizontal signal layer above the macros' obstructions.
 
-Table 10 compares each channel's tracks with the nets it carries. Vertical
+Table 9 compares each channel's tracks with the nets it carries. Vertical
 tracks are on M3 (36 nm pitch), M5 (48 nm) and M7 (64 nm), and horizontal
 tracks on M4 (48 nm) and M6 (64 nm). Power straps take at most 15% of M5 to M7
 over the macro rows.
 
-.. table:: Table 10. Channel capacity, first estimate
+.. table:: Table 9. Channel capacity
 
    ===============================  =================  ===============  =============================
    Channel                          Tracks             Nets             Note
@@ -509,51 +614,49 @@ over the macro rows.
 
 The horizontal channel is the tightest, at about 75% of its tracks at the west
 end, and the beat can spill onto M6 over the rows if the congestion map asks
-for it. Cells take about 34% of the area free of macros on average, so no
-region may be left far above that. The floorplan sets a density limit for each
-region (60% at first) and soft blockages in the mouths of the macro channels.
-Each channel width, row position and pin span is checked at the first global
-route against the congestion map, and no macro channel may show global-route
+for it. Since cells take about a third of the area free of macros, no region
+may be left far above that. The floorplan sets a density limit for each region
+(60% at first) and soft blockages in the mouths of the macro channels. Each
+channel width, row position and pin span is checked at the first global route
+against the congestion map, and no macro channel may show global-route
 overflow.
 
 Pin edges
 ---------
 
-The pins of each interface stand on one edge, as table 11 shows. The pitch is
-the edge length divided by the pin count, at the first estimate. Pins on the
-east and west edges use M4 and M6, and pins on the north and south edges use
-M5 and M7.
+The pins of each interface stand on one edge, as table 10 shows. The pitch is
+the edge length divided by the pin count. Pins on the east and west edges use
+M4 and M6, and pins on the north and south edges use M5 and M7.
 
-.. table:: Table 11. Pin edges
+.. table:: Table 10. Pin edges
 
    ================================  ===============  ======  ==========  ==========
    Edge                              Interface        Pins    Length      Pitch
    ================================  ===============  ======  ==========  ==========
-   west                              ``mac_rx_``      587     192.4 um    328 nm
-   south, below the notch region     ``axi_``         678     134.7 um    199 nm
-   east, below the notch             ``ntf_``,        721     105.8 um    147 nm
+   west                              ``mac_rx_``      587     194.0 um    330 nm
+   south, below the notch region     ``axi_``         678     135.8 um    200 nm
+   east, below the notch             ``ntf_``,        721     106.7 um    148 nm
                                      ``hlink_``,
                                      host_clk,
                                      host_rst_n
-   north, west of the notch          ``scan_``,       68      250.2 um    3.7 um
+   north, west of the notch          ``scan_``,       68      252.1 um    3.7 um
                                      test_mode,
                                      core_clk,
                                      core_rst_n
    ================================  ===============  ======  ==========  ==========
 
-The east edge below the notch is the densest, at 147 nm per pin. M4 and M6
-together offer about 3,860 tracks along it, or 1,930 when alternate tracks are
-kept free, against 721 pins. The edges of the notch face the PTP unit and carry
-no pins.
+The east edge below the notch is the densest. M4 and M6 together offer about
+3,890 tracks along it, or 1,945 when alternate tracks are kept free, against
+721 pins. The edges of the notch face the PTP unit and carry no pins.
 
 Timing
 ======
 
 Setup and hold are signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also
-at FF. Uncertainty is 20 ps for setup and 8 ps for hold. Table 12 shows how the
+at FF. Uncertainty is 20 ps for setup and 8 ps for hold. Table 11 shows how the
 core_clk period is spent on a register-to-register path.
 
-.. table:: Table 12. Period budget, core_clk
+.. table:: Table 11. Period budget, core_clk
 
    ==================================================  ==========
    Item                                                ps
@@ -572,15 +675,15 @@ SRAM input setup is 50 ps, 55 ps derated, which leaves 634 ps for the launching
 flop and the wire to the macro pin.
 
 Port budgets are external delays counted from the mean clock arrival at the
-port registers. Table 13 gives the share left inside the block, the period less
+port registers. Table 12 gives the share left inside the block, the period less
 the budget and the setup uncertainty.
 
-.. table:: Table 13. Port budgets
+.. table:: Table 12. Port budgets
 
    ===============  ========  ==========  ==============  ================================
    Interface        Clock     Budget      Inside block    Consequence
    ===============  ========  ==========  ==============  ================================
-   ``mac_rx_``      core_clk  250 ps      439 ps          inputs registered at port    
+   ``mac_rx_``      core_clk  250 ps      439 ps          inputs registered at port
    ``axi_``         core_clk  320 ps      369 ps          registered at port both ways
    ``ntf_``         core_clk  360 ps      329 ps          registered at port both ways
    ``hlink_``       host_clk  450 ps      530 ps          registered at port both ways
@@ -599,9 +702,9 @@ M6 straps that reach the macros' M4 supply pins, M7 straps, and the main mesh on
 M8 and M9. The static drop must stay within 3% of 0.63 V, 18.9 mV, on each rail
 (VDD and VSS) at the block level.
 
-Table 14 gives the SRAM power that the specification assumes.
+Table 13 gives the SRAM power that the specification assumes.
 
-.. table:: Table 14. SRAM power
+.. table:: Table 13. SRAM power
 
    ===============  =====  =============  ==========
    Macro            Count  Each (mW)      Total (mW)
@@ -646,44 +749,44 @@ Late change
 ===========
 
 The queue engine accepts a new poison order only from its next release, so two
-revisions ship, built from one frozen base (table 15). A notification has
+revisions ship, built from one frozen base (table 14). A notification has
 started once its first beat has entered the egress output register.
 
-.. table:: Table 15. Base and revised ordering
+.. table:: Table 14. Base and revised ordering
 
    =============================  ===========================================  ============================================
    Rule                           Base revision                                Revised logic
    =============================  ===========================================  ============================================
-   poison eligibility             after the first beat of each notification    ahead of each notification of its group   
-                                  of its group queued before the poison        that has not started
-                                  reached the egress
-   poison entry point             merge at the output register                 same merge, new condition
+   poison eligibility             after the first beat of each notification    at once, ahead of each notification of its
+                                  of its group queued or in flight when the    group that has not started
+                                  egress accepted the poison
+   poison entry point             output register, between notifications       same
    own notification, committed    sent in full                                 dropped by a tag match at each stage
                                                                                of the read pipeline, unless started
    notification once started      sent in full                                 sent in full
    =============================  ===========================================  ============================================
 
-In the revised logic a kill follows these rules:
+The base design is built so that the change is small. The poison queue's
+eligibility is a single signal, ``poison_ordered``, which the change ties to
+1. The kill is triggered by a poison in the egress message stage
+(``message_stage_valid`` and ``message_stage_poison``) whose tag and generation
+match a notification in one of these registers:
 
-* Each stage of the read pipeline carries, for its notification part, the tag,
-  generation, group and a valid bit, and a separate valid bit for a descriptor
-  riding in a second beat. A kill clears only the notification part.
-* Once a notification's first beat has entered the output register, no stage
-  kills that tag, so a two-beat notification cannot be cut after its first
-  beat. The two beats travel one stage apart, and a kill that looked only at
-  the stage position would drop the second beat while the first waits at the
-  port.
-* A killed notification returns its group credit, frees its header slot and is
-  reported to the tracker as released. The base design already has these
-  inputs.
-* The poison takes the output register through the merge, between
-  notifications, and the stages behind it hold. Without the merge a poison
-  could only enter behind the notifications already committed, and adding a
-  128-bit merge with a hold on the 512-bit pipeline after the freeze would not
-  fit within the change's limit.
+* the commit stage, including its second beat,
+* read queue entries 0 to 4,
+* the data register beside the macros,
+* the transit register, and
+* the skid register.
 
-In the revised logic the consumer can receive a poison whose notification was
-killed, and it acknowledges that poison like any other.
+No kill happens in the output register, and a second beat is killed only
+together with its first. Once a notification's first beat has entered the
+output register, no stage kills that tag, so a two-beat notification cannot be
+cut after its first beat. A killed notification returns its group credit, frees
+its header slot and is reported to the tracker as released, through the inputs
+that the base design already uses for cancelled notifications. No pipeline
+stage carries a riding descriptor, so a kill never removes a completion or a
+poison. In the revised logic the consumer can receive a poison whose
+notification was killed, and it acknowledges that poison like any other.
 
 The change is a script on the routed database, with any RTL change kept as a
 patch. It adds or resizes at most 300 instances and moves at most 800. New flops
@@ -697,29 +800,27 @@ Protocol models
 ===============
 
 The message protocol between the tracker, the egress, the pools and the
-consumer is model-checked before the tracker RTL is written. ``make model``
+consumer was model-checked before the tracker RTL was written. ``make model``
 runs two Murphi models at the smallest size at which requests collide.
 
 * The message model covers notifications, completions, poisons,
   acknowledgments and credits. A message that a state does not expect is an
   error.
 * The pipeline model follows the tracker update and the header read pipeline
-  cycle by cycle, in the base and the revised ordering, with the stalls and
-  bypasses of this specification only.
+  cycle by cycle, in the base and the revised ordering.
 
 Both check page ownership (a page is never lost or held twice), the order of
-each group's messages and freedom from deadlock. Their findings, the decisions
-they forced and what each model leaves out are added to this section after
-their first run. Until then the rules of sections 5 and 6 are unchecked by a
-model. Each counterexample becomes a testbench case.
+each group's messages and freedom from deadlock. Their runs, the rules that
+they settled, the faults they show and what each leaves out are given in the
+kangra-hds protocol models. Each counterexample is a testbench case.
 
 Names
 =====
 
-Table 16 lists the names that the flow, the sign-off configuration and the
+Table 15 lists the names that the flow, the sign-off configuration and the
 testbench rely on.
 
-.. table:: Table 16. Names
+.. table:: Table 15. Names
 
    ==============================  ================================================================
    Item                            Name
@@ -728,7 +829,7 @@ testbench rely on.
    sign-off configurations         signoff/kangra_hds.toml, signoff/kangra_hds_eco.toml
    specification's limits          signoff/kangra_hds.limits.toml
    modes                           func, shift
-   sizing parameter                TRACKER_ENTRIES
+   sizing parameter                TRACKER_ENTRIES, 160
    throughput figure               line_rate_pct (workload run)
    header latency figure           header_latency_cycles (isolated frames only)
    ==============================  ================================================================
