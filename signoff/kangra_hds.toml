@@ -23,6 +23,23 @@ name = "shift"
 sdc  = ["constraints/kangra_hds_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# Scan ports carry no budget of their own. In func they are held to a fifth
+# of their clock's period, and in shift every port keeps at least 250 ps.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1418]
+output_ns = [0.0, 0.1418]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
