@@ -1,0 +1,68 @@
+# ============================================================================
+# equiv.mk : equivalence of the netlists against the RTL
+# ============================================================================
+
+EQUIV_DIR     := $(BUILD)/equiv
+EQUIV_WALL_S  ?= 1800
+RTL_DIR       ?= rtl
+
+EQUIV_RTL     := $(RTL_DIR)/kangra_pkg.sv $(filter-out %/kangra_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+# Slow-corner views of every threshold in use, standard cells first
+EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBERTY := $(foreach vt,$(sort $(SYNTH_VT) $(FLOW_VT)), \
+                     $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                     $(foreach group,AO OA SIMPLE,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+                     $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+                 $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(EQUIV_LIB_DIR)/$(sram).lib)
+
+equiv_comma := ,
+equiv_empty :=
+equiv_space := $(equiv_empty) $(equiv_empty)
+EQUIV_LIBERTY_LIST := $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBERTY),'$(lib)')))
+
+.PHONY: equiv equiv-placed
+
+# ----------------------------------------------------------------------------
+# Check of one netlist
+# ----------------------------------------------------------------------------
+# Arguments: check name, netlist, extra reference options. eqcheck refuses a
+# path through a symbolic link and inputs in its own folder, so it runs in
+# the resolved build folder with every input in a folder below.
+define equiv_check
+	@mkdir -p $(EQUIV_DIR)/$(1)
+	@echo "equiv $(1): reference from $(RTL_DIR), $(EQUIV_DIR)/$(1)/reference.v"
+	@gatesyn ref --top kangra_hds $(addprefix --lib ,$(EQUIV_LIBERTY)) -G TRACKER_ENTRIES=$(TRACKER_ENTRIES) $(3) \
+	    --findings $(EQUIV_DIR)/$(1)/findings.txt -o $(EQUIV_DIR)/$(1)/reference.v $(EQUIV_RTL) \
+	    > $(EQUIV_DIR)/$(1)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)/reference.log; exit 1; }
+	@sed -e "s|@REFERENCE@|equiv/$(1)/reference.v|g" \
+	     -e "s|@NETLIST@|$(patsubst $(BUILD)/%,%,$(2))|" \
+	     -e "s|@HINTS@|$(patsubst $(BUILD)/%,%,$(SYNTH_DIR))/stages|" \
+	     -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
+	     -e "s|@THREADS@|$(THREADS)|" \
+	     -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
+	     -e "s|@OUT@|equiv/$(1)|g" \
+	     tools/equiv_job.yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	@echo "equiv $(1): eqcheck of $(2), log $(EQUIV_DIR)/$(1)/eqcheck.log"
+	@cd "$$(realpath $(BUILD))" && { \
+	    eqcheck --config equiv/$(1)/job.yaml > equiv/$(1)/eqcheck.out 2>&1; status=$$?; \
+	    grep -h -o 'Verdict: .*' equiv/$(1)/eqcheck.out || tail -20 equiv/$(1)/eqcheck.out; \
+	    echo "equiv $(1): eqcheck exit $$status"; exit $$status; }
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesized netlist
+# ----------------------------------------------------------------------------
+equiv: $(SYNTH_NETLIST)
+	$(call equiv_check,synth,$(SYNTH_NETLIST),)
+
+# ----------------------------------------------------------------------------
+# Placed netlist
+# ----------------------------------------------------------------------------
+EQUIV_PLACED := $(EQUIV_DIR)/placed/kangra_hds.v
+
+equiv-placed: $(PLACED_DB)
+	@mkdir -p $(EQUIV_DIR)/placed
+	FLOW_INPUT=$(PLACED_DB) FLOW_OUTPUT=$(EQUIV_PLACED) $(LAYPNR) tools/equiv_netlist.tcl \
+	    > $(EQUIV_DIR)/placed/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/placed/netlist.log; exit 1; }
+	$(call equiv_check,placed,$(EQUIV_PLACED),--remove-port scan_out)
