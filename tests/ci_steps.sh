@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_steps.sh : checks of every landing
+# ============================================================================
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+threads=8
+log_dir=build/ci
+tail_lines=40
+
+mkdir -p "$log_dir"
+passed=0
+failed=0
+summary=()
+
+# ----------------------------------------------------------------------------
+# Step runner
+# ----------------------------------------------------------------------------
+# A step fails on a non-zero exit, and a sign-off step also on a missing
+# verdict or on SIGNOFF FAIL or ERROR. OPEN and PARTIAL pass, because they
+# leave out only pending items or checks that the step does not ask for.
+run_step() {
+    local name=$1 kind=$2
+    shift 2
+    local log=$log_dir/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    "$@" < /dev/null > "$log" 2>&1
+    local status=$?
+    local seconds=$((SECONDS - start))
+    local verdict=""
+    local result=pass
+    if [[ $kind == signoff ]]; then
+        verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
+        [[ -z $verdict || $verdict =~ ^SIGNOFF\ (FAIL|ERROR) ]] && result=fail
+    fi
+    [[ $status -ne 0 ]] && result=fail
+
+    if [[ $result == pass ]]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        tail -n "$tail_lines" "$log"
+    fi
+    summary+=("$(printf '%-10s %-4s %6d s  exit %d  %s' "$name" "$result" "$seconds" "$status" "${verdict%% (*}")")
+    echo "== $name: $result in $seconds s (exit $status), log $log"
+    [[ $result == pass ]]
+}
+
+skip_step() {
+    local name=$1 reason=$2
+    failed=$((failed + 1))
+    summary+=("$(printf '%-10s %-4s %6s    %s' "$name" fail - "not run: $reason")")
+    echo "== $name: fail, not run: $reason"
+}
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+run_step function signoff \
+    signoff run signoff/kangra_hds.toml --only lock,design,bench --out build/signoff/ci-function
+
+# ----------------------------------------------------------------------------
+# Layout at full size, as far as the flow goes
+# ----------------------------------------------------------------------------
+flow_target=place
+layout_def=build/flow/3_place.def
+equiv_target=equiv-placed
+
+if run_step flow plain make "$flow_target" THREADS=$threads; then
+    run_step early signoff \
+        signoff run signoff/kangra_hds.toml --early "$layout_def" -j $threads --out build/signoff/ci-early
+    run_step equiv plain make "$equiv_target" THREADS=$threads
+    run_step floorplan plain make check THREADS=$threads
+    run_step macros plain tclsh tests/check_macros_supply.tcl "$layout_def"
+else
+    for name in early equiv floorplan macros; do
+        skip_step $name "the flow failed"
+    done
+fi
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+echo
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
