@@ -1,0 +1,1300 @@
+// ============================================================================
+// kangra_hds_tb.sv : self-checking testbench of kangra_hds
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module kangra_hds_tb;
+
+  import kangra_tb_pkg::*;
+  import kangra_hds_model_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+  logic         core_clk;
+  logic         host_clk;
+  logic         core_rst_n;
+  logic         host_rst_n;
+
+  logic         mac_rx_tvalid;
+  logic         mac_rx_tready;
+  logic [511:0] mac_rx_tdata;
+  logic [63:0]  mac_rx_tkeep;
+  logic         mac_rx_tlast;
+  logic [7:0]   mac_rx_tuser;
+
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [7:0]   axi_awid;
+  logic [63:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [511:0] axi_wdata;
+  logic [63:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [7:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+
+  logic         ntf_valid;
+  logic         ntf_ready;
+  logic         ntf_desc_valid;
+  logic [127:0] ntf_desc;
+  logic         ntf_data_valid;
+  logic [511:0] ntf_data;
+  logic         ntf_data_last;
+  logic [7:0]   ntf_credit;
+
+  logic         hlink_valid;
+  logic         hlink_ready;
+  logic [63:0]  hlink_data;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+  // ---------------------------------------------------------------------------
+  // Design and models
+  // ---------------------------------------------------------------------------
+  kangra_hds dut (
+    .core_clk       (core_clk),
+    .host_clk       (host_clk),
+    .core_rst_n     (core_rst_n),
+    .host_rst_n     (host_rst_n),
+    .mac_rx_tvalid  (mac_rx_tvalid),
+    .mac_rx_tready  (mac_rx_tready),
+    .mac_rx_tdata   (mac_rx_tdata),
+    .mac_rx_tkeep   (mac_rx_tkeep),
+    .mac_rx_tlast   (mac_rx_tlast),
+    .mac_rx_tuser   (mac_rx_tuser),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .ntf_valid      (ntf_valid),
+    .ntf_ready      (ntf_ready),
+    .ntf_desc_valid (ntf_desc_valid),
+    .ntf_desc       (ntf_desc),
+    .ntf_data_valid (ntf_data_valid),
+    .ntf_data       (ntf_data),
+    .ntf_data_last  (ntf_data_last),
+    .ntf_credit     (ntf_credit),
+    .hlink_valid    (hlink_valid),
+    .hlink_ready    (hlink_ready),
+    .hlink_data     (hlink_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  kangra_mac_driver u_mac (
+    .clock   (core_clk),
+    .reset_n (core_rst_n),
+    .tvalid  (mac_rx_tvalid),
+    .tready  (mac_rx_tready),
+    .tdata   (mac_rx_tdata),
+    .tkeep   (mac_rx_tkeep),
+    .tlast   (mac_rx_tlast),
+    .tuser   (mac_rx_tuser)
+  );
+
+  kangra_axi_slave u_memory (
+    .clock   (core_clk),
+    .reset_n (core_rst_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp)
+  );
+
+  kangra_ntf_consumer u_consumer (
+    .clock          (core_clk),
+    .reset_n        (core_rst_n),
+    .ntf_valid      (ntf_valid),
+    .ntf_ready      (ntf_ready),
+    .ntf_desc_valid (ntf_desc_valid),
+    .ntf_desc       (ntf_desc),
+    .ntf_data_valid (ntf_data_valid),
+    .ntf_data       (ntf_data),
+    .ntf_data_last  (ntf_data_last),
+    .ntf_credit     (ntf_credit)
+  );
+
+  kangra_host_model u_host (
+    .clock       (host_clk),
+    .reset_n     (host_rst_n),
+    .hlink_valid (hlink_valid),
+    .hlink_ready (hlink_ready),
+    .hlink_data  (hlink_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  real    core_period = 0.709;
+  real    host_period = 1.0;
+  real    host_phase  = 0.237;
+  real    reset_length;
+  string  test_name   = "workload";
+  int     seed        = 1;
+  longint run_limit_ns = 60000;
+
+  initial begin
+    core_clk = 0;
+    host_clk = 0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    reset_length = 64.0 * ((core_period > host_period) ? core_period : host_period) + 0.05;
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(host_phase);
+        forever begin
+          #(host_period / 2.0);
+          host_clk = ~host_clk;
+        end
+      end
+    join_none
+  end
+
+  always @(negedge core_clk)
+    core_cycle++;
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  int core_reset_edges = 0;
+  int core_run_edges = 0;
+  int host_reset_edges = 0;
+  int core_reset_host_edges = 0;
+
+  always @(negedge core_rst_n) begin
+    core_in_reset = 1;
+    model.reset_core();
+  end
+
+  always @(posedge core_rst_n)
+    core_in_reset = 0;
+
+  // No port takes or offers a transfer while the logic behind it is in reset
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      if (core_reset_edges >= 3) begin
+        if (mac_rx_tready)
+          fail("mac_rx_tready high during core reset");
+        if (axi_awvalid || axi_wvalid)
+          fail("write request during core reset");
+        if (axi_bready)
+          fail("axi_bready high during core reset");
+        if (ntf_valid)
+          fail("ntf_valid high during core reset");
+      end
+      core_run_edges = 0;
+    end else begin
+      core_reset_edges = 0;
+      core_run_edges++;
+      if (core_run_edges >= 6 && !axi_bready)
+        fail("axi_bready low out of reset");
+    end
+  end
+
+  always @(posedge host_clk) begin
+    if (!host_rst_n) begin
+      host_reset_edges++;
+      if (host_reset_edges >= 3 && hlink_ready)
+        fail("hlink_ready high during host reset");
+    end else begin
+      host_reset_edges = 0;
+    end
+    if (!core_rst_n) begin
+      core_reset_host_edges++;
+      if (core_reset_host_edges >= 5 && hlink_ready)
+        fail("hlink_ready high while the core side is in reset");
+    end else begin
+      core_reset_host_edges = 0;
+    end
+  end
+
+  // Ready outputs rise within 32 cycles of a release
+  int  host_run_edges = 0;
+  bit  mac_ready_seen = 0;
+  bit  host_ready_seen = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      mac_ready_seen = 0;
+    end else begin
+      if (mac_rx_tready)
+        mac_ready_seen = 1;
+      if (core_run_edges == 33 && !mac_ready_seen)
+        fail("mac_rx_tready still low 32 cycles after the core reset release");
+    end
+  end
+
+  always @(posedge host_clk) begin
+    if (!core_rst_n || !host_rst_n) begin
+      host_run_edges = 0;
+      host_ready_seen = 0;
+    end else begin
+      host_run_edges++;
+      if (hlink_ready)
+        host_ready_seen = 1;
+      if (host_run_edges == 33 && !host_ready_seen)
+        fail("hlink_ready still low 32 host cycles after the reset release");
+    end
+  end
+
+  // Keep a reset edge clear of both clock edges
+  task automatic step_off_edges();
+    realtime now;
+    real phase;
+    @(posedge core_clk);
+    #(0.05 + 0.001 * $urandom_range(int'(core_period * 1000.0) - 150, 0));
+    now = $realtime;
+    phase = now - host_phase - $floor((now - host_phase) / (host_period / 2.0)) * (host_period / 2.0);
+    if (phase < 0.02 || phase > host_period / 2.0 - 0.02)
+      #(0.05);
+  endtask
+
+  task automatic pulse_core_reset(real length);
+    core_rst_n = 0;
+    #(length);
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_host_reset(real length);
+    host_rst_n = 0;
+    #(length);
+    host_rst_n = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frames
+  // ---------------------------------------------------------------------------
+  function automatic int random_length(int low, int high);
+    int pick;
+    int top;
+    pick = $urandom_range(99, 0);
+    top = high;
+    if (pick < 50 && top > 200)
+      top = 200;
+    else if (pick < 85 && top > 1600)
+      top = 1600;
+    if (top < low)
+      top = low;
+    return $urandom_range(top, low);
+  endfunction
+
+  function automatic tb_frame shaped_frame(int queue, shape_t shape, int length, bit crc_error, bit cut);
+    tb_frame frame;
+    frame = new();
+    frame.serial = model.next_serial++;
+    frame.queue = 6'(queue);
+    frame.crc_error = crc_error;
+    if (length < 14) begin
+      build_runt(frame, length);
+      return frame;
+    end
+    shape.payload = 0;
+    build_frame(frame, shape);
+    if (frame.data.size() < length)
+      push_random(frame.data, length - frame.data.size());
+    while (cut && frame.data.size() > length)
+      void'(frame.data.pop_back());
+    return frame;
+  endfunction
+
+  function automatic tb_frame built_frame(int queue, shape_t shape, bit crc_error);
+    tb_frame frame;
+    frame = new();
+    frame.serial = model.next_serial++;
+    frame.queue = 6'(queue);
+    frame.crc_error = crc_error;
+    build_frame(frame, shape);
+    return frame;
+  endfunction
+
+  function automatic tb_frame random_frame(int low, int high, int error_percent);
+    int length;
+    int queue;
+    length = random_length(low, high);
+    queue = $urandom_range(63, 0);
+    return shaped_frame(queue, random_shape(0), length, $urandom_range(99, 0) < error_percent, length < 60);
+  endfunction
+
+  function automatic tb_frame config_frame(int opcode, int index, int value, int group, int length);
+    tb_frame frame;
+    frame = new();
+    frame.serial = model.next_serial++;
+    frame.is_config = 1;
+    frame.queue = 6'($urandom);
+    frame.data.push_back(8'(opcode));
+    frame.data.push_back(8'(index));
+    frame.data.push_back(8'(value));
+    frame.data.push_back(8'(group | ($urandom_range(31, 0) << 3)));
+    push_random(frame.data, length - 4);
+    frame.crc_error = $urandom_range(1, 0);
+    return frame;
+  endfunction
+
+  task automatic send(tb_frame frame);
+    mac_queue.push_back(frame);
+    mac_busy = 1;
+  endtask
+
+  task automatic send_config(int opcode, int index, int value, int group);
+    int length;
+    length = ($urandom_range(3, 0) == 0) ? $urandom_range(200, 65) : $urandom_range(64, 8);
+    send(config_frame(opcode, index, value, group, length));
+  endtask
+
+  task automatic send_random_config();
+    int pick;
+    pick = $urandom_range(9, 0);
+    if (pick < 3)
+      send_config(1, ($urandom_range(9, 0) == 0) ? $urandom_range(255, 64) : $urandom_range(63, 0), $urandom_range(255, 0),
+                  $urandom_range(7, 0));
+    else if (pick < 5)
+      send_config(2, ($urandom_range(9, 0) == 0) ? $urandom_range(255, 8) : $urandom_range(7, 0), $urandom_range(255, 0),
+                  $urandom_range(7, 0));
+    else if (pick < 8)
+      send_config(3, ($urandom_range(9, 0) == 0) ? $urandom_range(255, 4) : $urandom_range(3, 0), $urandom_range(255, 0),
+                  $urandom_range(7, 0));
+    else
+      send_config((pick == 8) ? 0 : $urandom_range(255, 4), $urandom_range(255, 0), $urandom_range(255, 0),
+                  $urandom_range(7, 0));
+  endtask
+
+  // A frame of one beat whose payload needs exactly one page
+  function automatic tb_frame page_frame_for(int queue);
+    shape_t shape;
+    shape = random_shape(0);
+    shape.l3 = L3_OTHER;
+    shape.vlans = 0;
+    return shaped_frame(queue, shape, 60, 0, 0);
+  endfunction
+
+  function automatic int queue_for_group(int group);
+    int found[$];
+    for (int q = 0; q < 64; q++)
+      if (model.queue_group[q] == group)
+        found.push_back(q);
+    if (found.size() == 0)
+      return -1;
+    return found[$urandom_range(found.size() - 1, 0)];
+  endfunction
+
+  function automatic int queue_for_pool(int pool);
+    for (int q = 0; q < 64; q++)
+      if (model.queue_pool[q] == pool)
+        return q;
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Waiting
+  // ---------------------------------------------------------------------------
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_mac_queue(int below, int limit);
+    longint start;
+    start = core_cycle;
+    while (mac_queue.size() > below) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        report_unsettled();
+        fail($sformatf("the MAC stream stopped (%0d frames waiting, tready %0d)", mac_queue.size(), mac_rx_tready));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_mac_idle(int limit);
+    longint start;
+    start = core_cycle;
+    while (mac_busy) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        report_unsettled();
+        fail($sformatf("the MAC stream stopped (%0d frames waiting, tready %0d)", mac_queue.size(), mac_rx_tready));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void report_unsettled();
+    int shown;
+    shown = 0;
+    note($sformatf("MAC busy %0d, bursts outstanding %0d, acknowledgments waiting %0d, host words %0d, configuration responses due %0d",
+                   mac_busy, axi_outstanding, acks_waiting, model.host_queue.size(), model.config_expected.size()));
+    for (int g = 0; g < 8; g++)
+      if (model.granted[g] != model.received[g] || model.group_pending[g].size() > 0)
+        note($sformatf("group %0d: credits granted %0d, descriptors %0d, notifications due %0d", g,
+                       model.granted[g], model.received[g], model.group_pending[g].size()));
+    foreach (model.frames[i]) begin
+      tb_frame frame;
+      frame = model.frames[i];
+      if (shown < 6 && (!frame.ended || !frame.writes_done || (!frame.error() && !frame.completed) ||
+                        (frame.notified && frame.error() && !frame.acknowledged))) begin
+        note($sformatf("unsettled %s: ended %0d notified %0d bursts %0d/%0d responses %0d completed %0d poisoned %0d",
+                       frame.describe(), frame.ended, frame.notified, frame.bursts_issued, frame.bursts_expected,
+                       frame.responses, frame.completed, frame.poisoned));
+        shown++;
+      end
+    end
+  endfunction
+
+  // Waits until nothing moves, then gives every frame its outcome
+  task automatic settle(int limit);
+    longint start;
+    longint quiet_since;
+    int junk_percent;
+    start = core_cycle;
+    quiet_since = -1;
+    junk_percent = host_junk_percent;
+    host_junk_percent = 0;
+    forever begin
+      @(posedge core_clk);
+      if (failures > 0)
+        return;
+      if (!mac_busy && model.frames_settled() && axi_outstanding == 0 && acks_waiting == 0 &&
+          model.host_queue.size() == 0 && u_host.offered == null) begin
+        if (quiet_since < 0)
+          quiet_since = core_cycle;
+        if (core_cycle - quiet_since >= 150 && core_cycle - ntf_last_transfer >= 150)
+          break;
+      end else begin
+        quiet_since = -1;
+      end
+      if (core_cycle - start > limit) begin
+        report_unsettled();
+        fail("traffic did not settle");
+        return;
+      end
+    end
+    host_junk_percent = junk_percent;
+    model.settle();
+  endtask
+
+  // An isolated frame: nothing else moves until it has completed
+  task automatic wait_completed(tb_frame frame);
+    longint start;
+    start = core_cycle;
+    while (!frame.completed && failures == 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 5000) begin
+        report_unsettled();
+        fail($sformatf("%s did not complete", frame.describe()));
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // Spend a group's credits on configuration responses until none are left
+  task automatic starve_group(int group);
+    longint start;
+    credit_budget[group] = 0;
+    wait_cycles(3);
+    for (longint i = model.received[group]; i < model.granted[group]; i++)
+      send_config(0, 0, 0, group);
+    start = core_cycle;
+    while (model.received[group] != model.granted[group] && failures == 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 20000)
+        fail($sformatf("group %0d kept %0d returned credits unused", group, model.granted[group] - model.received[group]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // End of run: counters, then every pool emptied
+  // ---------------------------------------------------------------------------
+  task automatic calm_settings();
+    mac_bubble_percent = 0;
+    mac_gap_min = 0;
+    mac_gap_max = 0;
+    axi_awready_percent = 100;
+    axi_wready_percent = 100;
+    axi_latency_min = 2;
+    axi_latency_max = 12;
+    axi_error_percent = 0;
+    ntf_ready_percent = 100;
+    ntf_ready_hold_low = 0;
+    credit_percent = 100;
+    duplicate_ack_percent = 0;
+    stale_ack_percent = 0;
+    host_valid_percent = 100;
+    host_junk_percent = 0;
+    for (int g = 0; g < 8; g++) begin
+      credit_budget[g] = 32;
+      model.starved[g] = 0;
+    end
+  endtask
+
+  task automatic read_counters();
+    for (int c = 0; c < 4; c++)
+      send_config(3, c, $urandom, $urandom_range(7, 0));
+  endtask
+
+  task automatic empty_pools();
+    int left[8];
+    int rounds;
+    tb_frame probe[8];
+
+    for (int p = 0; p < 8; p++)
+      host_pages_target[p] = 0;
+    settle(20000);
+    if (model.table_changed) begin
+      for (int p = 0; p < 8; p++)
+        send_config(1, p, (p << 4) | p, p);
+      settle(20000);
+    end
+
+    // Take every page known to be in a pool
+    rounds = 0;
+    forever begin
+      int total;
+      total = 0;
+      for (int p = 0; p < 8; p++) begin
+        left[p] = model.pages_in_pool(p, 1);
+        total += left[p];
+      end
+      if (total == 0 || failures > 0)
+        break;
+      if (++rounds > 4) begin
+        model.report_pool_pages();
+        fail("pages stay in the pools after they were all taken");
+        return;
+      end
+      for (int i = 0; i < 256; i++)
+        for (int p = 0; p < 8; p++)
+          if (i < left[p])
+            send(page_frame_for(queue_for_pool(p)));
+      settle(20000);
+    end
+
+    // One frame per pool must now wait for a fresh post
+    for (int p = 0; p < 8 && failures == 0; p++) begin
+      int tries;
+      tries = 0;
+      forever begin
+        probe[p] = page_frame_for(queue_for_pool(p));
+        send(probe[p]);
+        wait_cycles(150);
+        if (probe[p].bursts_issued > 0) begin
+          settle(20000);
+          if (++tries > 4) begin
+            fail($sformatf("pool %0d keeps giving pages after it was emptied", p));
+            return;
+          end
+          continue;
+        end
+        model.queue_post(p, model.take_host_page(p));
+        settle(20000);
+        break;
+      end
+    end
+    model.forget_maybe_pages();
+    model.check_all_pages_home();
+  endtask
+
+  task automatic finish_run();
+    calm_settings();
+    settle(20000);
+    read_counters();
+    settle(20000);
+    empty_pools();
+    read_counters();
+    settle(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+  task automatic set_all_offsets();
+    for (int p = 0; p < 8; p++)
+      send_config(2, p, p, p);
+  endtask
+
+  task automatic fill_pools(int pages);
+    for (int p = 0; p < 8; p++)
+      host_pages_target[p] = pages;
+  endtask
+
+  // Line rate over the whole workload, with phases queued back to back
+  longint phase_offered = 0;
+  longint phase_accepted = 0;
+
+  task automatic end_phase(string name, int below);
+    wait_mac_queue(below, 30000);
+    note($sformatf("%s: %0d of %0d beats accepted", name, mac_accepted - phase_accepted, mac_offered - phase_offered));
+    phase_offered = mac_offered;
+    phase_accepted = mac_accepted;
+  endtask
+
+  task automatic test_workload();
+    shape_t shape;
+    fill_pools(96);
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 64;
+    set_all_offsets();
+    wait_mac_idle(2000);
+    while ((model.host_queue.size() > 0 || u_host.offered != null) && failures == 0)
+      @(posedge core_clk);
+    wait_cycles(300);
+    axi_latency_min = 256;
+    axi_latency_max = 256;
+    mac_offered = 0;
+    mac_accepted = 0;
+    mac_measure = 1;
+
+    // Minimum frames at one start every two cycles
+    for (int i = 0; i < 2400; i++) begin
+      shape = random_shape(0);
+      shape.l3 = L3_IPV4;
+      shape.ihl = 5;
+      shape.tcp_offset = 5;
+      shape.vlans = $urandom_range(1, 0);
+      send(shaped_frame($urandom_range(63, 0), shape, 60, 0, 0));
+    end
+    end_phase("minimum frames", 4);
+
+    // Maximum frames back to back
+    for (int i = 0; i < 30; i++)
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), 9216, 0, 0));
+    end_phase("maximum frames", 1);
+
+    // Mixed sizes, shapes and page offsets
+    for (int i = 0; i < 160; i++)
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), random_length(60, 9216), 0, 0));
+    end_phase("mixed frames", 0);
+    wait_mac_idle(20000);
+    mac_measure = 0;
+
+    if (mac_offered == 0)
+      fail("no beats were offered");
+    else
+      $display("FIGURE line_rate_pct %0.3f", 100.0 * mac_accepted / mac_offered);
+  endtask
+
+  task automatic test_latency();
+    shape_t shapes[$];
+    shape_t shape;
+    int lengths[4];
+
+    fill_pools(16);
+    axi_latency_min = 2;
+    axi_latency_max = 8;
+    model.measure_latency = 1;
+    for (int v = 0; v < 3; v++) begin
+      for (int l3 = 0; l3 < 4; l3++) begin
+        for (int l4 = 0; l4 < 3; l4++) begin
+          shape = random_shape(0);
+          shape.vlans = v;
+          shape.l3 = l3;
+          shape.l4 = l4;
+          shape.ihl = (l4 == 2) ? 15 : 5;
+          shape.tcp_offset = (v == 2) ? 15 : 5;
+          shape.fragment = FRAGMENT_NONE;
+          shapes.push_back(shape);
+        end
+      end
+    end
+
+    foreach (shapes[i]) begin
+      lengths[0] = 0;
+      lengths[1] = 1;
+      lengths[2] = 300;
+      lengths[3] = 1500;
+      for (int k = 0; k < 4; k++) begin
+        tb_frame frame;
+        shape = shapes[i];
+        shape.payload = lengths[k];
+        frame = built_frame($urandom_range(63, 0), shape, 0);
+        send(frame);
+        wait_completed(frame);
+        if (failures > 0)
+          return;
+        if (frame.beats() >= 16 && frame.notify_cycle >= frame.last_cycle)
+          fail($sformatf("%s: notification at cycle %0d, after the frame ended at %0d", frame.describe(),
+                         frame.notify_cycle, frame.last_cycle));
+      end
+    end
+
+    // Runts and cut headers
+    for (int length = 1; length < 80; length += 3) begin
+      tb_frame frame;
+      frame = shaped_frame($urandom_range(63, 0), random_shape(0), length, 0, 1);
+      send(frame);
+      wait_completed(frame);
+      if (failures > 0)
+        return;
+    end
+    $display("FIGURE header_latency_cycles %0d", model.worst_latency);
+  endtask
+
+  task automatic test_crc();
+    fill_pools(24);
+    axi_reorder = 1;
+
+    // One-beat frames, good and bad, behind long write latency
+    axi_latency_min = 200;
+    axi_latency_max = 256;
+    for (int i = 0; i < 240; i++)
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), $urandom_range(64, 20), $urandom_range(1, 0), 0));
+    wait_mac_idle(20000);
+    read_counters();
+
+    // Errors around the notification commit
+    axi_latency_min = 1;
+    axi_latency_max = 256;
+    axi_error_percent = 5;
+    for (int i = 0; i < 300; i++) begin
+      int length;
+      length = $urandom_range(8, 1) * 64 - $urandom_range(63, 0);
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), length, $urandom_range(2, 0) != 0, 0));
+      if ($urandom_range(30, 0) == 0)
+        send_random_config();
+    end
+    wait_mac_idle(30000);
+
+    // Errors long after the commit, and frames over the length limit
+    for (int i = 0; i < 24; i++) begin
+      int length;
+      length = ($urandom_range(5, 0) == 0) ? $urandom_range(9800, 9217) : $urandom_range(9216, 1200);
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), length, $urandom_range(2, 0) == 0, 0));
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), $urandom_range(200, 60), $urandom_range(1, 0), 0));
+    end
+    wait_mac_idle(30000);
+    read_counters();
+  endtask
+
+  task automatic test_poison();
+
+    // Few pages and slow acknowledgments, so that held pages are soon wanted again
+    fill_pools(3);
+    ack_delay_min = 300;
+    ack_delay_max = 900;
+    stale_ack_percent = 50;
+    for (int i = 0; i < 40; i++)
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), $urandom_range(1500, 300), $urandom_range(3, 0) != 0, 0));
+    wait_mac_idle(30000);
+    settle(20000);
+
+    fill_pools(24);
+    ack_delay_min = 0;
+    ack_delay_max = 500;
+    duplicate_ack_percent = 30;
+    stale_ack_percent = 30;
+    axi_latency_min = 1;
+    axi_latency_max = 100;
+
+    // Poisons with slow and fast acknowledgments
+    for (int i = 0; i < 60; i++) begin
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), $urandom_range(4000, 400), $urandom_range(3, 0) != 0, 0));
+      send(random_frame(20, 300, 20));
+    end
+    wait_mac_idle(30000);
+
+    // Egress stalled while a group's frames and a late error arrive
+    for (int round = 0; round < 6; round++) begin
+      int group;
+      group = $urandom_range(7, 0);
+      ntf_ready_hold_low = 1;
+      for (int i = 0; i < 3; i++)
+        send(shaped_frame(queue_for_group(group), random_shape(0), $urandom_range(200, 60), 0, 0));
+      send(shaped_frame(queue_for_group(group), random_shape(0), $urandom_range(3000, 700), 1, 0));
+      send(shaped_frame(queue_for_group(group), random_shape(0), $urandom_range(200, 60), 0, 0));
+      wait_mac_idle(20000);
+      wait_cycles($urandom_range(300, 20));
+      ntf_ready_hold_low = 0;
+      wait_cycles(200);
+    end
+
+    // A notification sent while its frame arrives, then later frames of the group held without credit
+    for (int round = 0; round < 4; round++) begin
+      int group;
+      tb_frame first;
+      group = 2 + round;
+      settle(20000);
+      starve_group(group);
+      first = shaped_frame(queue_for_group(group), random_shape(0), 6000, 1, 0);
+      credit_budget[group] = 1;
+      send(first);
+      while (!first.notified && failures == 0) begin
+        @(posedge core_clk);
+        if (first.ended)
+          fail($sformatf("%s ended before its notification, with a credit in its group", first.describe()));
+      end
+      credit_budget[group] = 0;
+      send(shaped_frame(queue_for_group(group), random_shape(0), 100, 0, 0));
+      send(shaped_frame(queue_for_group(group), random_shape(0), 100, 0, 0));
+      wait_mac_idle(20000);
+      wait_cycles(100);
+      credit_budget[group] = 1;
+      wait_cycles(300);
+      credit_budget[group] = 32;
+    end
+  endtask
+
+  task automatic test_config();
+    fill_pools(24);
+    axi_latency_min = 1;
+    axi_latency_max = 64;
+    set_all_offsets();
+    for (int i = 0; i < 600; i++) begin
+      if ($urandom_range(6, 0) == 0)
+        send_random_config();
+      send(random_frame(1, 2000, 10));
+    end
+    wait_mac_idle(30000);
+    settle(20000);
+
+    // Every page offset on one pool, with frames of each split
+    for (int offset = 0; offset < 8; offset++) begin
+      send_config(2, 3, offset, $urandom_range(7, 0));
+      for (int i = 0; i < 10; i++)
+        send(shaped_frame(3, random_shape(0), random_length(60, 9216), 0, 0));
+    end
+    wait_mac_idle(30000);
+    read_counters();
+  endtask
+
+  task automatic test_pool();
+    fill_pools(16);
+    host_pages_target[3] = 0;
+    axi_latency_min = 1;
+    axi_latency_max = 40;
+    host_junk_percent = 5;
+    wait_cycles(300);
+
+    // A pool without pages holds the drain until the host posts
+    for (int i = 0; i < 12; i++)
+      send(shaped_frame(queue_for_pool(3), random_shape(0), random_length(100, 3000), 0, 0));
+    for (int i = 0; i < 400; i++)
+      send(random_frame(60, 1500, 5));
+    begin
+      longint start;
+      bit stopped;
+      start = core_cycle;
+      stopped = 0;
+      while (core_cycle - start < 3000 && failures == 0) begin
+        @(posedge core_clk);
+        if (mac_rx_tvalid && !mac_rx_tready && core_cycle - mac_accept_cycle > 50)
+          stopped = 1;
+        if (stopped)
+          break;
+      end
+      if (!stopped)
+        fail("mac_rx_tready stayed high while the drain waited for an empty pool");
+    end
+    host_pages_target[3] = 16;
+    wait_mac_idle(30000);
+    settle(20000);
+
+    // Posts beyond a full pool are dropped and counted
+    host_pages_target[5] = 256;
+    wait_cycles(800);
+    settle(20000);
+    for (int i = 0; i < 3; i++)
+      model.queue_excess_post(5);
+    wait_cycles(100);
+    settle(20000);
+    read_counters();
+    settle(20000);
+    host_pages_target[5] = 16;
+
+    // Posts and returns on one pool together
+    for (int i = 0; i < 200; i++)
+      send(shaped_frame(queue_for_pool(1), random_shape(0), random_length(60, 600), $urandom_range(1, 0), 0));
+    wait_mac_idle(30000);
+  endtask
+
+  // A group with a known balance sends exactly that many descriptors, then
+  // waits for a new credit.
+  task automatic check_credit_balance();
+    for (int g = 0; g < 8 && failures == 0; g++) begin
+      longint balance;
+      longint received_before;
+      credit_budget[g] = 0;
+      wait_cycles(4);
+      balance = model.granted[g] - model.received[g];
+      received_before = model.received[g];
+      for (int i = 0; i < balance + 2; i++)
+        send_config(0, i, 0, g);
+      wait_cycles(150 + 12 * balance);
+      if (model.received[g] - received_before != balance)
+        fail($sformatf("group %0d sent %0d descriptors on a balance of %0d credits", g,
+                       model.received[g] - received_before, balance));
+      credit_budget[g] = 32;
+      settle(20000);
+    end
+  endtask
+
+  task automatic test_credits();
+    fill_pools(24);
+    axi_latency_min = 1;
+    axi_latency_max = 60;
+
+    // Credits returned from the first cycle after the reset are counted
+    wait_cycles(40);
+    check_credit_balance();
+
+    // Small budgets, credits returned while descriptors commit
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = $urandom_range(2, 1);
+    credit_percent = 40;
+    for (int i = 0; i < 300; i++)
+      send(random_frame(20, 800, 10));
+    wait_mac_idle(30000);
+    credit_percent = 100;
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 32;
+    settle(20000);
+
+    // One group starved for 400 cycles while frames with errors arrive
+    for (int round = 0; round < 2; round++) begin
+      int group;
+      longint start;
+      group = (round == 0) ? 4 : 6;
+      starve_group(group);
+      wait_cycles(4);
+      model.starved[group] = 1;
+      start = core_cycle;
+      while (core_cycle - start < 400 && failures == 0) begin
+        if (mac_queue.size() < 2) begin
+          send(shaped_frame(queue_for_group(group), random_shape(0), random_length(20, 1500), $urandom_range(1, 0), 1));
+          send(random_frame(60, 300, 0));
+        end
+        @(posedge core_clk);
+      end
+      model.starved[group] = 0;
+      wait_cycles(10);
+      credit_budget[group] = 32;
+      wait_mac_idle(30000);
+      settle(20000);
+    end
+
+    // Credits returned while descriptors commit are all counted
+    check_credit_balance();
+  endtask
+
+  task automatic test_headers();
+    shape_t shape;
+    int payloads[5] = '{0, 1, 17, 64, 200};
+    fill_pools(24);
+    axi_latency_min = 1;
+    axi_latency_max = 30;
+
+    // Every L2, L3 and L4 case, with several payloads
+    for (int v = 0; v < 3; v++)
+      for (int l3 = 0; l3 < 4; l3++)
+        for (int variant = 0; variant < 4; variant++)
+          for (int l4 = 0; l4 < 3; l4++)
+            foreach (payloads[k]) begin
+              shape = random_shape(0);
+              shape.vlans = v;
+              shape.l3 = l3;
+              shape.l4 = l4;
+              shape.ihl = (variant == 1) ? $urandom_range(15, 6) : 5;
+              shape.fragment = (variant == 2) ? FRAGMENT_OFFSET : (variant == 3) ? FRAGMENT_MORE : FRAGMENT_NONE;
+              shape.tcp_offset = (variant == 1) ? $urandom_range(15, 6) : (variant == 3) ? $urandom_range(4, 0) : 5;
+              shape.payload = payloads[k];
+              send(built_frame($urandom_range(63, 0), shape, 0));
+            end
+    wait_mac_idle(30000);
+
+    // Longest header, cut at 128
+    for (int i = 0; i < 20; i++) begin
+      shape = random_shape(0);
+      shape.vlans = 2;
+      shape.l3 = L3_IPV4;
+      shape.ihl = 15;
+      shape.fragment = FRAGMENT_NONE;
+      shape.l4 = L4_TCP;
+      shape.tcp_offset = $urandom_range(15, 12);
+      send(shaped_frame($urandom_range(63, 0), shape, $urandom_range(400, 100), $urandom_range(4, 0) == 0, 0));
+    end
+
+    // Header-only frames, such as a TCP acknowledgment over IPv6
+    for (int i = 0; i < 40; i++) begin
+      shape = random_shape(0);
+      shape.vlans = (i < 10) ? 0 : $urandom_range(2, 0);
+      shape.l3 = (i < 10) ? L3_IPV6 : L3_IPV4;
+      shape.fragment = FRAGMENT_NONE;
+      shape.l4 = L4_TCP;
+      shape.tcp_offset = (i < 10) ? 5 : $urandom_range(15, 5);
+      shape.payload = 0;
+      send(built_frame($urandom_range(63, 0), shape, $urandom_range(5, 0) == 0));
+    end
+
+    // Runts and frames that end inside their header
+    for (int length = 1; length <= 140; length++)
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), length, $urandom_range(7, 0) == 0, 1));
+    wait_mac_idle(30000);
+  endtask
+
+  // Random traffic that keeps the MAC, memory, egress and host link busy
+  bit traffic_on = 0;
+
+  task automatic background_traffic(int error_percent, int high);
+    while (traffic_on) begin
+      if (mac_queue.size() < 3 && !core_in_reset) begin
+        if ($urandom_range(40, 0) == 0)
+          send_random_config();
+        send(random_frame(1, high, error_percent));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic busy_settings();
+    axi_awready_percent = 80;
+    axi_wready_percent = 85;
+    axi_latency_min = 1;
+    axi_latency_max = 200;
+    axi_reorder = 1;
+    ntf_ready_percent = 85;
+    ack_delay_min = 0;
+    ack_delay_max = 60;
+    host_valid_percent = 90;
+    fill_pools(20);
+  endtask
+
+  // A page post is accepted at the host port, then a reset hits k host cycles later
+  task automatic reset_in_transfer(int cycles, bit core, bit host);
+    for (int i = 0; i < 3; i++)
+      model.queue_post(i, model.take_host_page(i));
+    @(posedge host_clk);
+    while (!(hlink_valid && hlink_ready) && failures == 0)
+      @(posedge host_clk);
+    repeat (cycles) @(posedge host_clk);
+    #(0.3);
+    fork
+      if (core) pulse_core_reset(reset_length);
+      if (host) pulse_host_reset(reset_length);
+    join
+  endtask
+
+  task automatic test_reset_core();
+    busy_settings();
+    traffic_on = 1;
+    fork
+      background_traffic(15, 3000);
+      begin
+        // Mid-traffic, at the minimum length and longer
+        for (int round = 0; round < 4 && failures == 0; round++) begin
+          wait_cycles($urandom_range(1500, 400));
+          step_off_edges();
+          pulse_core_reset((round == 1) ? reset_length * 3.0 : reset_length);
+        end
+
+        // In each host cycle of a page post crossing to the core
+        for (int k = 0; k < 8 && failures == 0; k++) begin
+          wait_cycles($urandom_range(300, 100));
+          reset_in_transfer(k, 1, 0);
+        end
+        wait_cycles(1000);
+        traffic_on = 0;
+      end
+    join
+    wait_mac_idle(30000);
+  endtask
+
+  task automatic test_reset_host();
+    busy_settings();
+    stale_ack_percent = 20;
+    duplicate_ack_percent = 20;
+    host_junk_percent = 30;
+    traffic_on = 1;
+    fork
+      background_traffic(20, 3000);
+      begin
+        for (int round = 0; round < 4 && failures == 0; round++) begin
+          wait_cycles($urandom_range(1500, 400));
+          step_off_edges();
+          pulse_host_reset((round == 1) ? reset_length * 3.0 : reset_length);
+        end
+        for (int k = 0; k < 8 && failures == 0; k++) begin
+          wait_cycles($urandom_range(300, 100));
+          reset_in_transfer(k, 0, 1);
+        end
+        wait_cycles(1000);
+        traffic_on = 0;
+      end
+    join
+    wait_mac_idle(30000);
+  endtask
+
+  task automatic test_reset_both();
+    real offsets[7] = '{0.3, 1.0, 1.7, 2.5, 4.0, 7.0, 12.0};
+    busy_settings();
+    traffic_on = 1;
+    fork
+      background_traffic(15, 3000);
+      begin
+        // Together, from a busy state
+        for (int round = 0; round < 3 && failures == 0; round++) begin
+          wait_cycles($urandom_range(1200, 300));
+          step_off_edges();
+          fork
+            pulse_core_reset(reset_length);
+            pulse_host_reset(reset_length);
+          join
+        end
+
+        // Staggered: one reset starts shortly after the other ends
+        foreach (offsets[i]) begin
+          if (failures > 0)
+            break;
+          wait_cycles($urandom_range(500, 200));
+          step_off_edges();
+          if (i % 2 == 0) begin
+            pulse_core_reset(reset_length);
+            #(offsets[i]);
+            pulse_host_reset(reset_length);
+          end else begin
+            pulse_host_reset(reset_length);
+            #(offsets[i]);
+            pulse_core_reset(reset_length);
+          end
+        end
+
+        // Overlapping with a small shift
+        for (int i = 0; i < 4 && failures == 0; i++) begin
+          wait_cycles($urandom_range(500, 200));
+          step_off_edges();
+          fork
+            pulse_core_reset(reset_length);
+            begin
+              #(0.4 + 3.0 * i);
+              pulse_host_reset(reset_length);
+            end
+          join
+        end
+
+        // In each host cycle of a page post crossing to the core
+        for (int k = 0; k < 8 && failures == 0; k++) begin
+          wait_cycles($urandom_range(300, 100));
+          reset_in_transfer(k, 1, 1);
+        end
+        wait_cycles(1000);
+        traffic_on = 0;
+      end
+    join
+    wait_mac_idle(30000);
+  endtask
+
+  task automatic test_random();
+    busy_settings();
+    mac_bubble_percent = 10;
+    mac_gap_max = 3;
+    axi_error_percent = 2;
+    duplicate_ack_percent = 10;
+    stale_ack_percent = 10;
+    credit_percent = 60;
+    host_junk_percent = 2;
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = $urandom_range(8, 1);
+    for (int i = 0; i < 700; i++) begin
+      if ($urandom_range(30, 0) == 0)
+        send_random_config();
+      send(random_frame(1, 4000, 15));
+    end
+    wait_mac_idle(30000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+  initial begin
+    string ordering;
+    model = new();
+    if ($value$plusargs("ordering=%s", ordering))
+      model.revised_ordering = (ordering == "revised");
+    core_rst_n = 0;
+    host_rst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    #(reset_length + 1.3);
+    host_rst_n = 1;
+    #(2.1);
+    core_rst_n = 1;
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "crc":        test_crc();
+      "poison":     test_poison();
+      "config":     test_config();
+      "pool":       test_pool();
+      "credits":    test_credits();
+      "headers":    test_headers();
+      "reset_core": test_reset_core();
+      "reset_host": test_reset_host();
+      "reset_both": test_reset_both();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (failures == 0)
+      finish_run();
+
+    $display("run %s: %0d frames notified, %0d completed, %0d poisoned, %0d cancelled, %0d configuration responses, %0d bursts, %0d acknowledgments",
+             test_name, model.notifications, model.completions, model.poisons, model.cancels, model.config_responses,
+             model.bursts, model.acks_sent);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(run_limit_ns * 1.0);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, run_limit_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
