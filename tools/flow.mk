@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan and placement tool runs
+# flow.mk : layout tool runs from synthesis to GDS
 # ============================================================================
 
 SYNTH_DIR     := $(BUILD)/synth
@@ -12,10 +12,20 @@ FLOORPLAN_DB  := $(FLOW_DIR)/2_floorplan.odb
 PLACED_DB     := $(FLOW_DIR)/3_place.odb
 PLACED_DEF    := $(FLOW_DIR)/3_place.def
 PLACED_PNG    := $(FLOW_DIR)/3_place.png
+CTS_DB        := $(FLOW_DIR)/4_cts.odb
+ROUTE_DB      := $(FLOW_DIR)/5_route.odb
+FINAL_DIR     := $(FLOW_DIR)/final
+FINAL_DB      := $(FINAL_DIR)/kangra_hds.odb
+FINAL_DEF     := $(FINAL_DIR)/kangra_hds.def
+FINAL_NETLIST := $(FINAL_DIR)/kangra_hds.v
+FINAL_SPEF    := $(FINAL_DIR)/kangra_hds.spef
+FINAL_GDS     := $(FINAL_DIR)/kangra_hds.gds
+FINAL_PNG     := $(FINAL_DIR)/kangra_hds.png
 
 SDC_FUNC      := constraints/kangra_hds_func.sdc
 SDC_FILES     := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-RTL_FILES     := $(wildcard rtl/*.sv)
+RTL_DIR       ?= rtl
+RTL_FILES     := $(wildcard $(RTL_DIR)/*.sv)
 SYNTH_VT      ?= LVT
 FLOW_VT       ?= $(SYNTH_VT)
 
@@ -25,7 +35,12 @@ export FLOW_REPORTS := $(REPORT_DIR)
 
 LAYPNR := laypnr -threads $(THREADS) -no_splash -exit
 
-.PHONY: FORCE synth floorplan place picture congestion
+# laypnr's tree builder spends skew on timing unless it is bounded. Port
+# registers must lie within 30 ps of the mean arrival, which a bound of
+# 40 ps on all skew leaves them.
+export CTS_ARGS := -max_skew 40
+
+.PHONY: FORCE synth floorplan place picture congestion cts route final gds final-picture power-sources
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -47,6 +62,18 @@ $(FLOW_DIR)/floorplan.key: $(SYNTH_NETLIST) FORCE
 
 $(FLOW_DIR)/place.key: $(FLOORPLAN_DB) FORCE
 	$(call stage_key,$(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/scan.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+
+$(FLOW_DIR)/cts.key: $(PLACED_DB) FORCE
+	$(call stage_key,$(PLACED_DB) flow/setup.tcl flow/cts.tcl $(SDC_FILES),$(FLOW_VT) $(CTS_ARGS),laypnr -version)
+
+$(FLOW_DIR)/route.key: $(CTS_DB) FORCE
+	$(call stage_key,$(CTS_DB) flow/setup.tcl flow/route.tcl flow/channels.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+
+$(FLOW_DIR)/final.key: $(ROUTE_DB) FORCE
+	$(call stage_key,$(ROUTE_DB) flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+
+$(FLOW_DIR)/gds.key: $(FINAL_DEF) FORCE
+	$(call stage_key,$(FINAL_DEF) flow/gds.py,$(FLOW_VT),klayout -v)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -75,6 +102,43 @@ $(PLACED_DB): $(FLOW_DIR)/place.key
 	@mv $(FLOW_DIR)/3_place.tmp.odb $@
 	@grep -E '^(wns|tns|Design area)' $(LOG_DIR)/3_place.log
 
+cts: $(CTS_DB)
+$(CTS_DB): $(FLOW_DIR)/cts.key
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	FLOW_INPUT=$(PLACED_DB) FLOW_OUTPUT=$(FLOW_DIR)/4_cts.tmp.odb $(LAYPNR) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/4_cts.log; exit 1; }
+	@mv $(FLOW_DIR)/4_cts.tmp.odb $@
+	@grep -E '^(wns|tns|worst slack|Design area)|LPN-0001\] (clock_tree|repair_timing)' $(LOG_DIR)/4_cts.log | tail -8
+
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(FLOW_DIR)/route.key
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	FLOW_INPUT=$(CTS_DB) FLOW_OUTPUT=$(FLOW_DIR)/5_route.tmp.odb $(LAYPNR) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/5_route.log; exit 1; }
+	@mv $(FLOW_DIR)/5_route.tmp.odb $@
+	@grep -E '^congestion:|LPN-0001\] (global_route|detailed_route)' $(LOG_DIR)/5_route.log
+	@echo "route: $$(grep -c '^violation type' $(REPORT_DIR)/route_drc.rpt) violations left by the router"
+
+final: $(FINAL_DEF)
+$(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_DB): $(FINAL_DEF)
+$(FINAL_DEF): $(FLOW_DIR)/final.key
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR) $(FINAL_DIR)
+	FLOW_INPUT=$(ROUTE_DB) FLOW_OUTPUT=$(FINAL_DIR)/kangra_hds.tmp.odb $(LAYPNR) flow/final.tcl > $(LOG_DIR)/6_final.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/6_final.log; exit 1; }
+	@for view in odb v spef def; do mv $(FINAL_DIR)/kangra_hds.tmp.$$view $(FINAL_DIR)/kangra_hds.$$view; done
+	@grep -E '^final:|^Design area' $(LOG_DIR)/6_final.log
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The cells' layouts come from the platform, and the SRAMs stay abstract.
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FLOW_DIR)/gds.key
+	klayout -zz -r flow/gds.py -rd layout_def=$(FINAL_DEF) -rd layout_gds=$(FINAL_DIR)/kangra_hds.tmp.gds \
+	    > $(LOG_DIR)/7_gds.log 2>&1 || { tail -20 $(LOG_DIR)/7_gds.log; exit 1; }
+	@mv $(FINAL_DIR)/kangra_hds.tmp.gds $@
+	@grep '^gds:' $(LOG_DIR)/7_gds.log
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
@@ -86,11 +150,29 @@ $(PLACED_PNG): $(PLACED_DEF) flow/picture.tcl
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	magick $(FLOW_DIR)/3_place_large.png -resize 1000x -colors 32 $@
 
+final-picture: $(FINAL_PNG)
+$(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/kangra_hds_large.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/final_picture.log 2>&1
+	magick $(FINAL_DIR)/kangra_hds_large.png -resize 1000x -colors 32 $@
+
+# ----------------------------------------------------------------------------
+# Power grid feed points
+# ----------------------------------------------------------------------------
+# The grid is drawn at the floorplan and stays as it is, so the placed
+# layout serves.
+power-sources: $(PLACED_DEF) flow/power_sources.tcl
+	SOURCES_DEF=$(PLACED_DEF) SOURCES_TOML=$(REPORT_DIR)/power_sources.toml \
+	    openroad -no_init -no_splash -exit flow/power_sources.tcl > $(LOG_DIR)/power_sources.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/power_sources.log; exit 1; }
+	@grep '^power_sources:' $(LOG_DIR)/power_sources.log
+	@echo "power-sources: $(REPORT_DIR)/power_sources.toml"
+
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
 congestion: $(REPORT_DIR)/congestion_summary.txt
-$(REPORT_DIR)/congestion_summary.txt: $(PLACED_DB) flow/congestion.tcl
+$(REPORT_DIR)/congestion_summary.txt: $(PLACED_DB) flow/congestion.tcl flow/channels.tcl
 	FLOW_INPUT=$(PLACED_DB) $(LAYPNR) flow/congestion.tcl > $(LOG_DIR)/congestion.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/congestion.log; exit 1; }
 	@grep '^congestion:' $(LOG_DIR)/congestion.log
