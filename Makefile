@@ -8,7 +8,7 @@ TRACKER_ENTRIES ?= 144
 THREADS        ?= 8
 
 .PHONY: all lint bench model synth floorplan place cts route final gds views \
-        check early equiv ci signoff clean
+        check channels clock-tree early equiv ci signoff clean
 
 all: place
 
@@ -37,11 +37,25 @@ early: place
 check: place
 	tclsh tests/check_floorplan.tcl $(PLACED_DEF)
 
+channels: route
+	tclsh tests/check_channels.tcl $(PLACED_DEF) $(REPORT_DIR)/route_congestion.rpt
+
+clock-tree: final
+	tclsh tests/check_clock_tree.tcl $(FINAL_DEF) $(FINAL_SPEF)
+
 ci:
 	bash tests/ci_steps.sh
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	tclsh tests/check_floorplan.tcl $(PLACED_DEF) || failed="$$failed floorplan"; \
+	tclsh tests/check_macros_supply.tcl $(FINAL_DEF) || failed="$$failed macros"; \
+	tclsh tests/check_channels.tcl $(PLACED_DEF) $(REPORT_DIR)/route_congestion.rpt || failed="$$failed channels"; \
+	tclsh tests/check_clock_tree.tcl $(FINAL_DEF) $(FINAL_SPEF) || failed="$$failed clock-tree"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff

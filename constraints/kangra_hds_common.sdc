@@ -8,6 +8,11 @@
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Register clock pins may see at most 60 ps of slew at the typical corner.
+# The limit is set on every clock path and at every corner, so the tree is
+# built to it at the slow corner.
+set_max_transition 60 -clock_path [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -9,17 +9,27 @@ set vt_list      [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "LVT"}]
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 
 # ----------------------------------------------------------------------------
-# Timing libraries, slow corner
+# Timing libraries by corner
 # ----------------------------------------------------------------------------
-foreach vt $vt_list {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    foreach group {AO OA SIMPLE} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+# Floorplan and placement time the slow corner alone. The clock tree and
+# routing stages set flow_corners to {slow fast} before this file, so that
+# hold is repaired at the fast corner as well. The SRAM views are typical
+# only and serve at both corners.
+if {![info exists flow_corners]} { set flow_corners slow }
+if {[llength $flow_corners] > 1} { define_corners {*}$flow_corners }
+foreach corner $flow_corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set scene [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $vt_list {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+        }
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-}
-foreach sram $sram_masters {
-    read_liberty $lib_dir/$sram.lib
+    foreach sram $sram_masters {
+        read_liberty {*}$scene $lib_dir/$sram.lib
+    }
 }
 
 # ----------------------------------------------------------------------------

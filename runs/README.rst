@@ -27,10 +27,18 @@ place_1     3      placement -275.8    -52.5     not run  677 / 980 / 674       
 place_2     1      placement -220.3    -82.6     not run  87 / 356 / 405           not routed 42,182
 place_2     2      placement -329.6    -121.0    not run  65 / 241 / 271           not routed 42,193
 place_2     3      placement -267.2    -113.0    not run  65 / 213 / 300           not routed 42,186
+route_1     1      GDS       +8.5      0         +3.6 ps  32 / 234 / 197           0          43,472
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
 buffers. Hold is not timed before the clock tree is built.
+
+A routed run is timed with propagated clocks on the router's extraction.
+Its WNS and TNS are those of the slow corner, and its hold is the worst of
+the slow and fast corners. Its overflow is that of the last global route,
+in which the channels are every gap under 20 um between two facing macros,
+the channel between the rows included. DRC counts the violations that the
+router left.
 
 2. Records
 ==========
@@ -39,3 +47,6 @@ buffers. Hold is not timed before the clock tree is built.
   and south macro row failed.
 - ``place_2.rst``: the floorplan in use, with the worst paths by unit that
   the RTL has to shorten (``place_2.png`` is its picture).
+- ``route_1.rst``: the first pass from the placement to the GDS, with the
+  clock tree's figures, the channel overflow that remains and the run
+  times (``route_1.png`` is its picture).

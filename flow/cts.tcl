@@ -1,0 +1,93 @@
+# ============================================================================
+# cts.tcl : clock trees, timing and hold repair
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+set flow_corners {slow fast}
+source $flow_dir/setup.tcl
+
+set reports $::env(FLOW_REPORTS)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fence
+# ----------------------------------------------------------------------------
+# The egress output fence serves global placement only. Cells outside its
+# group may not enter it, so the tree's buffers would stand at its west edge
+# and reach the registers inside over long wires. The fence is dissolved and
+# its cells stay where they were placed.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The slew aim is the clock-path limit of the constraints, so the tree meets
+# it at the slow corner. Branches behind the clock gates are balanced with
+# the ungated ones. CTS_ARGS carries the router's own options, the bound on
+# skew among them.
+#
+# The SRAM clock pins stay on the clock net. The tree builder gives each
+# SRAM a leaf buffer of its own, fed from a net of the register tree and
+# balanced with the registers, so no separate macro tree arises. Hanging
+# them on the tree by hand after it was built left up to 170 ps of slew
+# at the SRAM pins.
+estimate_parasitics -placement
+clock_tree_synthesis -balance_levels {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+# Port delays count from the mean arrival at the port registers, which the
+# constraints can read only once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew_tree.txt
+report_clock_latency > $reports/cts_latency_tree.txt
+report_wns
+report_tns
+
+# ----------------------------------------------------------------------------
+# Electrical, setup and hold repair
+# ----------------------------------------------------------------------------
+# The SRAM inputs need about 50 ps of hold at the fast corner. A margin of
+# 10 ps covers the gap between estimated and extracted wires. Hold repair
+# may use the delay cells, which the bar on thin cells holds back elsewhere,
+# and then needs a third fewer cells.
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_cts -out_file $reports/cts_tree.txt
+report_clock_skew > $reports/cts_skew.txt
+report_clock_skew -hold >> $reports/cts_skew.txt
+report_clock_latency > $reports/cts_latency.txt
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+report_tns -min
+foreach corner $flow_corners {
+    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 > $reports/cts_$corner.txt
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $reports/cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,70 @@
+# ============================================================================
+# route.tcl : global route, repair, fill and detailed route
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+set flow_corners {slow fast}
+set ::clock_tree_built 1
+source $flow_dir/setup.tcl
+
+set reports $::env(FLOW_REPORTS)
+set stage_dir [file dirname $::env(FLOW_OUTPUT)]
+
+# Hold repair may use the delay cells, as in the clock tree stage.
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# A quarter of every layer's capacity is kept for the detailed router, as in
+# the trial route of the placement.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_wns
+report_tns
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+# The repairs moved and added cells, so the nets are routed again, and the
+# overflow is counted on the routes that the detailed router follows.
+global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+set congestion_report $reports/route_congestion.rpt
+set congestion_summary $reports/route_congestion_summary.txt
+source $flow_dir/channels.tcl
+
+estimate_parasitics -global_routing
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+report_tns -min
+write_db $stage_dir/5_global_route.odb
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fillers and decaps go in ahead of the detailed route, so that the router
+# sees their metal and the rows are full for the rule deck. The technology
+# has no antenna rules, so no diodes are needed.
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                  DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+write_db $::env(FLOW_OUTPUT)
