@@ -234,3 +234,93 @@ change to the architecture is reviewed in the same way and added here.
        the host keeps at most 256 pages of each pool posted and not completed.
      - test=pool.
      - yes
+
+Review of the changes made while building
+=========================================
+
+The changes that the build made to the plan were reviewed in the same way by
+working cases through the specification and the RTL. The changes are the
+store-and-forward drain with its 32-entry frame list, completions requested
+after the notification's release, the egress per-tag store, 160 tracker
+entries, the poison wait counted at acceptance with one poison queue for all
+groups, the host link's decoded FIFO entries and core-led clear, and the pool
+rule for a post and a return in one cycle. Table 2 lists the faults shown.
+The last column says whether the fault is open in the RTL at this time.
+
+.. list-table:: Table 2. Faults found in the changes
+   :header-rows: 1
+   :widths: 5 35 8 27 18 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Open
+   * - F1
+     - One 9,216-byte frame, then minimum frames at one start every two
+       cycles. The frame list is full about 30 minimum frames after the long
+       frame's last beat, while the long frame leaves the list only about 150
+       cycles after it. The ingress is held about 90 cycles in every repeat
+       (39.8% of cycles in the payload-path unit test).
+     - high
+     - Drain each frame as soon as its header length is known and its lines
+       are written (cut-through), issuing each page's address after its data
+       where needed.
+     - test=workload, which contains the pattern.
+     - yes
+   * - F2
+     - Revised logic. The poison at the head of the poison queue waits for a
+       credit of its group, so a poison of another group behind it cannot
+       enter the egress in time to kill its own frame's notification, and
+       later notifications of that group leave ahead of it.
+     - high
+     - Grant the oldest poison whose group has a credit. The pick belongs in
+       the base design, because the late change cannot add it.
+     - ECO testbench, revised ordering.
+     - yes
+   * - F3
+     - A group whose consumer holds its credits blocks the tracker's single
+       message register with a completion of that group, so completions and
+       poisons of every group wait, no entry frees, and the ingress stops
+       about 320 cycles later.
+     - medium
+     - Give the tracker's message search a registered mask of the groups that
+       have credit, so that it picks no message of a group without one.
+     - test=credits, long-held group scenario.
+     - yes
+   * - F4
+     - Revised logic. A one-beat notification whose beat was captured beside
+       the macros has freed its slot. A kill in the data, transit or skid
+       register would free the slot a second time after another frame has
+       taken it.
+     - high
+     - A kill frees the slot only while the last beat has not been captured.
+       Later kills return the credit and report the release only.
+     - ``make model`` (rule 9 has the correct condition). ECO testbench.
+     - yes, for the late change
+   * - F5
+     - A core reset leaves ``hlink_ready`` high for up to four host cycles,
+       and the words accepted then are discarded by the FIFO clear.
+     - medium
+     - Clear ``hlink_ready`` from a host_clk reset synchronizer driven by
+       ``core_rst_n``.
+     - test=reset_core.
+     - yes
+   * - F6
+     - ``hlink_ready`` returns 25 to 26 host cycles after a core reset when
+       the write pointer is not zero, outside the 21 to 23 that the
+       interface gave.
+     - low
+     - The interface gives the 32-cycle bound only.
+     - test=reset_core.
+     - no
+   * - F7
+     - The recorded placements used 144 entries while the specification used
+       160, and the latency covered was computed with the tracker's own
+       overhead only.
+     - low
+     - Build at one entry count and measure the block's overhead in the
+       256-cycle workload.
+     - test=workload.
+     - no

@@ -596,9 +596,8 @@ A core reset, alone or with a host reset, has the effects of table 18.
    ports     ``mac_rx_tready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``ntf_valid``,
              ``ntf_desc_valid`` and ``ntf_data_valid`` fall as section 7.1 gives.
              ``hlink_ready`` falls at most 4 host_clk cycles after ``core_rst_n`` falls and
-             stays low until the FIFO pointers have been cleared after the release. In
-             simulation at the functional periods it rises again 21 to 23 host_clk cycles
-             after ``core_rst_n`` rises.
+             stays low until the FIFO pointers have been cleared after the release. It
+             rises again at most 32 host_clk cycles after ``core_rst_n`` rises.
    cleared   tracker, header slots, staging buffer, pools, egress queues, credit counts, queue
              table, page offsets, counters and both FIFO pointers
    lost      frames in flight and their accepted bursts, descriptors not yet accepted, poisons
