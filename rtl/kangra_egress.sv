@@ -6,7 +6,7 @@ module kangra_egress
   import kangra_pkg::*;
 #(
   parameter  int TRACKER_ENTRIES  = 144,
-  parameter  int READ_QUEUE_DEPTH = 5,
+  parameter  int READ_QUEUE_DEPTH = 6,
   localparam int NOTICE_BITS      = DESC_POOL_LSB + 3,
   localparam int FLIGHT_POINTS    = READ_QUEUE_DEPTH + 2
 ) (
@@ -87,87 +87,297 @@ module kangra_egress
   localparam int POISON_DEPTH  = 4;
   localparam int WAITING_BITS  = 8;
   localparam int FLIGHT_BITS   = 4;
+  localparam int MESSAGE_BITS  = DESC_PAGE2_LSB + PAGE_ID_BITS;
+  localparam int CONFIG_BITS   = DESC_ECHO_LSB + 32;
 
   logic status_cancel;
 
   assign status_cancel = status_valid && status_error;
 
   // ---------------------------------------------------------------------------
+  // Header input register
+  // ---------------------------------------------------------------------------
+  // The parser's result arrives from the west edge, so it lands in a register
+  // before any decision uses it.
+  logic       arrival_valid;
+  logic [7:0] arrival_tag;
+  logic [3:0] arrival_generation;
+  logic [7:0] arrival_slot;
+  logic [2:0] arrival_group;
+  logic [2:0] arrival_pool;
+  logic [5:0] arrival_queue;
+  logic [7:0] arrival_length;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= header_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    arrival_tag        <= header_tag;
+    arrival_generation <= header_generation;
+    arrival_slot       <= header_slot;
+    arrival_group      <= header_group;
+    arrival_pool       <= header_pool;
+    arrival_queue      <= header_queue;
+    arrival_length     <= header_length;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Configuration response input
+  // ---------------------------------------------------------------------------
+  // config_ready is a flop that is high only while the register is empty, so
+  // a response offered while it is high is always taken. Packets are at least
+  // two cycles apart, so one register keeps up with them. The empty register
+  // loads whatever is offered, which keeps config_valid off its clock gate.
+  logic                   config_held;
+  logic                   config_take;
+  logic                   config_held_next;
+  logic [CONFIG_BITS-1:0] config_fields;
+  logic [2:0]             config_group;
+  logic                   config_clock;
+  logic                   grant_config;
+
+  assign config_take      = config_valid && config_ready;
+  assign config_held_next = (config_held && !grant_config) || config_take;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      config_held  <= 1'b0;
+      config_ready <= 1'b0;
+    end else begin
+      config_held  <= config_held_next;
+      config_ready <= !config_held_next;
+    end
+  end
+
+  kangra_clock_gate u_config_gate (
+    .clock       (clock),
+    .enable      (!config_held),
+    .test_enable (test_enable),
+    .gated_clock (config_clock)
+  );
+
+  // The group is kept apart from the descriptor so that the scheduler's
+  // copy can stay beside it while the descriptor moves toward the output.
+  always_ff @(posedge config_clock) begin
+    config_fields <= config_descriptor[CONFIG_BITS-1:0];
+    config_group  <= config_descriptor[DESC_GROUP_LSB +: 3];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tracker message input
+  // ---------------------------------------------------------------------------
+  // Two entries behind a registered ready. Entries stay in place and a read
+  // pointer selects the head, so a grant only moves the pointer. While ready
+  // is high the entry at the write pointer loads whatever is offered, and
+  // the pointer moves only with a transfer. The fields that the scheduler
+  // reads are kept apart from the descriptor, as for configuration
+  // responses.
+  logic [1:0]                   message_count;
+  logic [1:0]                   message_count_next;
+  logic                         message_take;
+  logic                         message_pop;
+  logic                         message_write;
+  logic                         message_read;
+  logic [1:0]                   message_entry_kind;
+  logic [1:0][2:0]              message_entry_group;
+  logic [1:0][7:0]              message_entry_tag;
+  logic [1:0][3:0]              message_entry_generation;
+  logic [1:0][MESSAGE_BITS-1:0] message_entry;
+  logic                         message_head_valid;
+  logic                         message_head_kind;
+  logic [2:0]                   message_head_group;
+  logic [7:0]                   message_head_tag;
+  logic [3:0]                   message_head_generation;
+
+  assign message_take       = message_valid && message_ready;
+  assign message_count_next = message_count + 2'(message_take) - 2'(message_pop);
+  assign message_head_valid = message_count != 2'd0;
+  assign message_head_kind  = message_entry_kind[message_read];
+
+  assign message_head_group      = message_entry_group[message_read];
+  assign message_head_tag        = message_entry_tag[message_read];
+  assign message_head_generation = message_entry_generation[message_read];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      message_count <= '0;
+      message_ready <= 1'b0;
+      message_write <= 1'b0;
+      message_read  <= 1'b0;
+    end else begin
+      message_count <= message_count_next;
+      message_ready <= message_count_next != 2'd2;
+      if (message_take) begin
+        message_write <= !message_write;
+      end
+      if (message_pop) begin
+        message_read <= !message_read;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_message
+    logic                    entry_clock;
+    logic                    kind;
+    logic [2:0]              group;
+    logic [7:0]              tag;
+    logic [3:0]              generation;
+    logic [MESSAGE_BITS-1:0] descriptor;
+
+    kangra_clock_gate u_entry_gate (
+      .clock       (clock),
+      .enable      (message_ready && (message_write == 1'(entry))),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      kind       <= message_kind;
+      group      <= message_group;
+      tag        <= message_tag;
+      generation <= message_descriptor[DESC_GENERATION_LSB +: 4];
+      descriptor <= message_descriptor[MESSAGE_BITS-1:0];
+    end
+
+    assign message_entry_kind[entry]       = kind;
+    assign message_entry_group[entry]      = group;
+    assign message_entry_tag[entry]        = tag;
+    assign message_entry_generation[entry] = generation;
+    assign message_entry[entry]            = descriptor;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output stage events
+  // ---------------------------------------------------------------------------
+  // Port events come from the east edge and land here before they reach the
+  // counters and the release set.
+  logic       start_valid;
+  logic [2:0] start_group;
+  logic       start_landed;
+  logic [2:0] start_landed_group;
+  logic       notice_release_valid;
+  logic [7:0] notice_release_tag;
+  logic       release_landed;
+  logic [7:0] release_landed_tag;
+  logic       output_message_pop;
+  logic       output_poison_pop;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      start_landed   <= 1'b0;
+      release_landed <= 1'b0;
+    end else begin
+      start_landed   <= start_valid;
+      release_landed <= notice_release_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    start_landed_group <= start_group;
+    release_landed_tag <= notice_release_tag;
+  end
+
+  // ---------------------------------------------------------------------------
   // Notification queues
   // ---------------------------------------------------------------------------
-  logic                             header_cancelled;
-  logic                             header_dropped;
-  logic [GROUP_COUNT-1:0]           group_idle;
-  logic                             head_grant;
-  logic                             bypass_grant;
-  logic [2:0]                       pick_group;
-  logic [GROUP_COUNT-1:0]           head_valid;
-  logic [GROUP_COUNT-1:0]           head_cancelled;
-  logic [GROUP_COUNT-1:0][7:0]      head_tag;
-  logic [GROUP_COUNT-1:0][3:0]      head_generation;
-  logic [GROUP_COUNT-1:0][7:0]      head_slot;
-  logic [GROUP_COUNT-1:0][2:0]      head_pool;
-  logic [GROUP_COUNT-1:0][5:0]      head_queue;
-  logic [GROUP_COUNT-1:0][7:0]      head_length;
+  logic                        arrival_cancelled;
+  logic                        arrival_dropped;
+  logic [GROUP_COUNT-1:0]      group_idle;
+  logic                        cancel_landed;
+  logic [7:0]                  cancel_landed_tag;
+  logic                        head_grant;
+  logic                        arrival_grant;
+  logic [2:0]                  pick_group;
+  logic [GROUP_COUNT-1:0]      head_valid;
+  logic [GROUP_COUNT-1:0]      head_cancelled;
+  logic [GROUP_COUNT-1:0][7:0] head_tag;
+  logic [GROUP_COUNT-1:0][3:0] head_generation;
+  logic [GROUP_COUNT-1:0][7:0] head_slot;
+  logic [GROUP_COUNT-1:0][2:0] head_pool;
+  logic [GROUP_COUNT-1:0][5:0] head_queue;
+  logic [GROUP_COUNT-1:0][7:0] head_length;
 
   kangra_egress_queue #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_queue (
-    .clock             (clock),
-    .reset             (reset),
-    .test_enable       (test_enable),
-    .alloc_valid       (alloc_valid),
-    .alloc_tag         (alloc_tag),
-    .status_valid      (status_valid),
-    .status_tag        (status_tag),
-    .status_error      (status_error),
-    .header_valid      (header_valid),
-    .header_tag        (header_tag),
-    .header_generation (header_generation),
-    .header_slot       (header_slot),
-    .header_group      (header_group),
-    .header_pool       (header_pool),
-    .header_queue      (header_queue),
-    .header_length     (header_length),
-    .header_cancelled  (header_cancelled),
-    .header_dropped    (header_dropped),
-    .group_idle        (group_idle),
-    .head_grant        (head_grant),
-    .head_grant_group  (pick_group),
-    .bypass_grant      (bypass_grant),
-    .head_valid        (head_valid),
-    .head_cancelled    (head_cancelled),
-    .head_tag          (head_tag),
-    .head_generation   (head_generation),
-    .head_slot         (head_slot),
-    .head_pool         (head_pool),
-    .head_queue        (head_queue),
-    .head_length       (head_length)
+    .clock              (clock),
+    .reset              (reset),
+    .test_enable        (test_enable),
+    .alloc_valid        (alloc_valid),
+    .alloc_tag          (alloc_tag),
+    .status_valid       (status_valid),
+    .status_tag         (status_tag),
+    .status_error       (status_error),
+    .arrival_valid      (arrival_valid),
+    .arrival_tag        (arrival_tag),
+    .arrival_generation (arrival_generation),
+    .arrival_slot       (arrival_slot),
+    .arrival_group      (arrival_group),
+    .arrival_pool       (arrival_pool),
+    .arrival_queue      (arrival_queue),
+    .arrival_length     (arrival_length),
+    .arrival_cancelled  (arrival_cancelled),
+    .arrival_dropped    (arrival_dropped),
+    .group_idle         (group_idle),
+    .cancel_landed      (cancel_landed),
+    .cancel_landed_tag  (cancel_landed_tag),
+    .head_grant         (head_grant),
+    .head_grant_group   (pick_group),
+    .arrival_grant      (arrival_grant),
+    .head_valid         (head_valid),
+    .head_cancelled     (head_cancelled),
+    .head_tag           (head_tag),
+    .head_generation    (head_generation),
+    .head_slot          (head_slot),
+    .head_pool          (head_pool),
+    .head_queue         (head_queue),
+    .head_length        (head_length)
   );
 
   always_ff @(posedge clock) begin
     if (reset) begin
       arrival_drop_valid <= 1'b0;
     end else begin
-      arrival_drop_valid <= header_dropped;
+      arrival_drop_valid <= arrival_dropped;
     end
   end
 
+  logic [7:0] arrival_drop_tag;
+  logic [2:0] arrival_drop_group;
+
   always_ff @(posedge clock) begin
-    arrival_drop_slot <= header_slot;
+    arrival_drop_slot  <= arrival_slot;
+    arrival_drop_tag   <= arrival_tag;
+    arrival_drop_group <= arrival_group;
   end
 
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
   // A notification dropped in the commit stage after winning the scheduler
-  // gives its credit back.
+  // gives its credit back. The count and the flag are formed beforehand for
+  // each case of return and take, which only select among them.
   logic [GROUP_COUNT-1:0]      credit_return;
   logic [GROUP_COUNT-1:0]      credit_refund;
   logic [GROUP_COUNT-1:0]      credit_take;
   logic [GROUP_COUNT-1:0]      credit_ok;
   logic [GROUP_COUNT-1:0][7:0] credit;
   logic [GROUP_COUNT-1:0][7:0] credit_base;
+  logic [GROUP_COUNT-1:0][7:0] credit_less;
+  logic [GROUP_COUNT-1:0][7:0] credit_more;
+
+  always_comb begin
+    for (int group = 0; group < GROUP_COUNT; group++) begin
+      credit_base[group] = credit[group] + 8'(credit_refund[group]);
+      credit_less[group] = credit_base[group] - 8'd1;
+      credit_more[group] = credit_base[group] + 8'd1;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -177,20 +387,30 @@ module kangra_egress
     end
   end
 
-  always_comb begin
-    for (int group = 0; group < GROUP_COUNT; group++) begin
-      credit_base[group] = credit[group] + 8'(credit_return[group]) + 8'(credit_refund[group]);
-    end
-  end
-
   always_ff @(posedge clock) begin
     if (reset) begin
       credit    <= '0;
       credit_ok <= '0;
     end else begin
       for (int group = 0; group < GROUP_COUNT; group++) begin
-        credit[group]    <= credit_base[group] - 8'(credit_take[group]);
-        credit_ok[group] <= (credit_base[group] > 8'd1) || ((credit_base[group] == 8'd1) && !credit_take[group]);
+        case ({credit_return[group], credit_take[group]})
+          2'b00: begin
+            credit[group]    <= credit_base[group];
+            credit_ok[group] <= credit_base[group] != 8'd0;
+          end
+          2'b01: begin
+            credit[group]    <= credit_less[group];
+            credit_ok[group] <= credit_base[group] > 8'd1;
+          end
+          2'b10: begin
+            credit[group]    <= credit_more[group];
+            credit_ok[group] <= credit_base[group] != 8'd255;
+          end
+          default: begin
+            credit[group]    <= credit_base[group];
+            credit_ok[group] <= credit_base[group] != 8'd0;
+          end
+        endcase
       end
     end
   end
@@ -233,11 +453,12 @@ module kangra_egress
   // Scheduler requests
   // ---------------------------------------------------------------------------
   // A cancelled head needs no credit, because it only leaves to be dropped.
+  // The queue learns of a status error a cycle late, so a candidate is also
+  // checked against the error of the cycle before.
   logic [GROUP_COUNT-1:0]      notice_request;
   logic [GROUP_COUNT-1:0][7:0] candidate_tag;
   logic [GROUP_COUNT-1:0]      candidate_hit;
   logic                        notice_any;
-  logic [2:0]                  config_group;
   logic                        completion_request;
   logic                        config_request;
   logic                        message_any;
@@ -252,16 +473,17 @@ module kangra_egress
     for (int group = 0; group < GROUP_COUNT; group++) begin
       notice_request[group] = commit_room &&
         ((head_valid[group] && (head_cancelled[group] || credit_ok[group])) ||
-         (header_valid && (header_group == 3'(group)) && group_idle[group] && credit_ok[group]));
-      candidate_tag[group]  = head_valid[group] ? head_tag[group] : header_tag;
-      candidate_hit[group]  = status_cancel && (status_tag == candidate_tag[group]);
+         (arrival_valid && (arrival_group == 3'(group)) && group_idle[group] && credit_ok[group]));
+      candidate_tag[group]  = head_valid[group] ? head_tag[group] : arrival_tag;
+      candidate_hit[group]  = (status_cancel && (status_tag == candidate_tag[group])) ||
+                              (cancel_landed && (cancel_landed_tag == candidate_tag[group]));
     end
   end
 
   assign notice_any         = |notice_request;
-  assign config_group       = config_descriptor[DESC_GROUP_LSB +: 3];
-  assign completion_request = message_valid && (message_kind == MESSAGE_COMPLETION) && credit_ok[message_group] && buffer_room;
-  assign config_request     = config_valid && credit_ok[config_group] && buffer_room;
+  assign completion_request = message_head_valid && (message_head_kind == MESSAGE_COMPLETION) &&
+                              credit_ok[message_head_group] && buffer_room;
+  assign config_request     = config_held && credit_ok[config_group] && buffer_room;
   assign message_any        = completion_request || config_request;
   assign poison_request     = poison_head_valid && poison_ordered && credit_ok[poison_head_group] && !poison_busy;
 
@@ -297,22 +519,23 @@ module kangra_egress
   logic grant_notice;
   logic grant_message;
   logic grant_completion;
-  logic grant_config;
+  logic config_wins;
   logic picked_head;
 
   assign grant_poison     = poison_request;
   assign grant_notice     = !poison_request && notice_any && (!message_any || !favor_message);
   assign grant_message    = !poison_request && message_any && (!notice_any || favor_message);
-  assign grant_completion = grant_message && completion_request && (!config_request || !favor_config);
-  assign grant_config     = grant_message && config_request && (!completion_request || favor_config);
+  assign config_wins      = config_request && (!completion_request || favor_config);
+  assign grant_completion = grant_message && !config_wins;
+  assign grant_config     = grant_message && config_wins;
   assign picked_head      = head_valid[pick_group];
   assign head_grant       = grant_notice && picked_head;
-  assign bypass_grant     = grant_notice && !picked_head;
+  assign arrival_grant    = grant_notice && !picked_head;
 
   always_comb begin
     for (int group = 0; group < GROUP_COUNT; group++) begin
       credit_take[group] = (grant_notice && (pick_group == 3'(group)) && !(picked_head && head_cancelled[group])) ||
-                           (grant_completion && (message_group == 3'(group))) ||
+                           (grant_completion && (message_head_group == 3'(group))) ||
                            (grant_config && (config_group == 3'(group))) ||
                            (grant_poison && (poison_head_group == 3'(group)));
     end
@@ -340,8 +563,6 @@ module kangra_egress
     end
   end
 
-  assign config_ready = !reset && grant_config;
-
   // ---------------------------------------------------------------------------
   // Commit stage
   // ---------------------------------------------------------------------------
@@ -357,25 +578,25 @@ module kangra_egress
   logic [5:0]             picked_queue;
   logic [7:0]             picked_length;
 
-  assign picked_tag        = picked_head ? head_tag[pick_group]        : header_tag;
-  assign picked_generation = picked_head ? head_generation[pick_group] : header_generation;
-  assign picked_slot       = picked_head ? head_slot[pick_group]       : header_slot;
-  assign picked_pool       = picked_head ? head_pool[pick_group]       : header_pool;
-  assign picked_queue      = picked_head ? head_queue[pick_group]      : header_queue;
-  assign picked_length     = picked_head ? head_length[pick_group]     : header_length;
+  assign picked_tag        = picked_head ? head_tag[pick_group]        : arrival_tag;
+  assign picked_generation = picked_head ? head_generation[pick_group] : arrival_generation;
+  assign picked_slot       = picked_head ? head_slot[pick_group]       : arrival_slot;
+  assign picked_pool       = picked_head ? head_pool[pick_group]       : arrival_pool;
+  assign picked_queue      = picked_head ? head_queue[pick_group]      : arrival_queue;
+  assign picked_length     = picked_head ? head_length[pick_group]     : arrival_length;
   assign picked_credit     = !(picked_head && head_cancelled[pick_group]);
-  assign picked_drop       = (picked_head ? head_cancelled[pick_group] : header_cancelled) || candidate_hit[pick_group];
+  assign picked_drop       = (picked_head ? head_cancelled[pick_group] : arrival_cancelled) || candidate_hit[pick_group];
 
   always_comb begin
-    picked_notice                                     = '0;
-    picked_notice[DESC_TYPE_LSB +: 4]                 = DESC_NOTIFICATION;
-    picked_notice[DESC_GROUP_LSB +: 3]                = pick_group;
-    picked_notice[DESC_TAG_LSB +: 8]                  = picked_tag;
-    picked_notice[DESC_GENERATION_LSB +: 4]           = picked_generation;
-    picked_notice[DESC_HEADER_LENGTH_LSB +: 8]        = picked_length;
-    picked_notice[DESC_TWO_BEATS_BIT]                 = picked_length > 8'(BEAT_BYTES);
-    picked_notice[DESC_QUEUE_LSB +: 6]                = picked_queue;
-    picked_notice[DESC_POOL_LSB +: 3]                 = picked_pool;
+    picked_notice                              = '0;
+    picked_notice[DESC_TYPE_LSB +: 4]          = DESC_NOTIFICATION;
+    picked_notice[DESC_GROUP_LSB +: 3]         = pick_group;
+    picked_notice[DESC_TAG_LSB +: 8]           = picked_tag;
+    picked_notice[DESC_GENERATION_LSB +: 4]    = picked_generation;
+    picked_notice[DESC_HEADER_LENGTH_LSB +: 8] = picked_length;
+    picked_notice[DESC_TWO_BEATS_BIT]          = picked_length > 8'(BEAT_BYTES);
+    picked_notice[DESC_QUEUE_LSB +: 6]         = picked_queue;
+    picked_notice[DESC_POOL_LSB +: 3]          = picked_pool;
   end
 
   always_ff @(posedge clock) begin
@@ -428,22 +649,19 @@ module kangra_egress
   // ---------------------------------------------------------------------------
   // Message stage
   // ---------------------------------------------------------------------------
-  logic                 message_stage_valid;
-  logic                 message_stage_poison;
-  logic                 message_stage_config;
-  logic [7:0]           message_stage_tag;
-  logic [3:0]           message_stage_generation;
-  logic [2:0]           message_stage_group;
-  logic [DESC_BITS-1:0] message_stage_descriptor;
-  logic                 message_stage_load;
-  logic                 message_stage_clock;
-  logic [1:0]           buffer_count;
-  logic                 message_pop;
-  logic                 poison_pop;
-  logic [7:0]           poison_head_tag;
-  logic [3:0]           poison_head_generation;
+  logic                    message_stage_valid;
+  logic                    message_stage_poison;
+  logic                    message_stage_config;
+  logic                    message_stage_entry;
+  logic [1:0]              message_stage_poison_entry;
+  logic [7:0]              message_stage_tag;
+  logic [MESSAGE_BITS-1:0] message_stage_descriptor;
+  logic                    message_stage_load;
+  logic [1:0]              buffer_count;
+  logic                    poison_accept;
 
   assign message_stage_load = grant_completion || grant_config;
+  assign message_pop        = grant_completion || poison_accept;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -457,45 +675,39 @@ module kangra_egress
     end
   end
 
+  // The message stage holds no descriptor. Its granted source is left in
+  // place for one more cycle, and the message commit and the output stage
+  // read it there. A new transfer into that source lands at the same edge,
+  // so the output still takes the old contents.
   always_ff @(posedge clock) begin
+    if (message_stage_load) begin
+      message_stage_entry <= message_read;
+    end
     if (grant_poison) begin
-      message_stage_tag        <= poison_head_tag;
-      message_stage_generation <= poison_head_generation;
-      message_stage_group      <= poison_head_group;
-    end else if (grant_completion) begin
-      message_stage_tag        <= message_tag;
-      message_stage_generation <= message_descriptor[DESC_GENERATION_LSB +: 4];
-      message_stage_group      <= message_group;
+      message_stage_poison_entry <= poison_read;
     end
   end
 
-  kangra_clock_gate u_message_gate (
-    .clock       (clock),
-    .enable      (message_stage_load),
-    .test_enable (test_enable),
-    .gated_clock (message_stage_clock)
-  );
-
-  always_ff @(posedge message_stage_clock) begin
-    message_stage_descriptor <= grant_config ? config_descriptor : message_descriptor;
-  end
+  assign message_stage_descriptor = message_stage_config ? MESSAGE_BITS'(config_fields) :
+                                                           message_entry[message_stage_entry];
 
   assign message_commit_valid = message_stage_valid && !message_stage_config;
   assign message_commit_kind  = message_stage_poison;
   assign message_commit_tag   = message_stage_tag;
 
-  // Buffer room counts messages granted and not yet taken by the output.
-  assign buffer_room = (buffer_count != 2'd2) || message_pop;
+  // The output buffer frees an entry one cycle after the output takes it,
+  // as the pop comes from the east edge.
+  assign buffer_room = buffer_count != 2'd3;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       buffer_count <= '0;
       poison_busy  <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 2'(message_stage_load) - 2'(message_pop);
+      buffer_count <= buffer_count + 2'(message_stage_load) - 2'(output_message_pop);
       if (grant_poison) begin
         poison_busy <= 1'b1;
-      end else if (poison_pop) begin
+      end else if (output_poison_pop) begin
         poison_busy <= 1'b0;
       end
     end
@@ -510,8 +722,6 @@ module kangra_egress
   // share of both.
   logic                                     queue_event;
   logic                                     queue_event_commit;
-  logic                                     start_valid;
-  logic [2:0]                               start_group;
   logic [GROUP_COUNT-1:0][WAITING_BITS-1:0] waiting;
   logic [GROUP_COUNT-1:0][WAITING_BITS-1:0] waiting_next;
   logic [GROUP_COUNT-1:0]                   enqueued;
@@ -524,16 +734,17 @@ module kangra_egress
   always_comb begin
     for (int group = 0; group < GROUP_COUNT; group++) begin
       waiting_next[group] = waiting[group] + WAITING_BITS'(enqueued[group]) -
+                            WAITING_BITS'(arrival_drop_valid && (arrival_drop_group == 3'(group))) -
                             WAITING_BITS'(queue_event && (commit_stage_group == 3'(group)));
       in_flight_next[group] = in_flight[group] +
         FLIGHT_BITS'(queue_event && queue_event_commit && (commit_stage_group == 3'(group))) -
-        FLIGHT_BITS'(start_valid && (start_group == 3'(group)));
+        FLIGHT_BITS'(start_landed && (start_landed_group == 3'(group)));
     end
   end
 
-  // An arrival is counted one cycle late, which keeps the cancelled lookup
-  // off the counters. A header of the poison's own arrival cycle counts as
-  // later.
+  // An arrival is counted one cycle late, together with its drop when it
+  // was dropped, which keeps the cancelled lookup off the counters. A header
+  // of the poison's own arrival cycle counts as later.
   always_ff @(posedge clock) begin
     if (reset) begin
       enqueued  <= '0;
@@ -541,7 +752,7 @@ module kangra_egress
       in_flight <= '0;
     end else begin
       for (int group = 0; group < GROUP_COUNT; group++) begin
-        enqueued[group] <= header_valid && (header_group == 3'(group)) && !header_dropped;
+        enqueued[group] <= arrival_valid && (arrival_group == 3'(group));
       end
       waiting   <= waiting_next;
       in_flight <= in_flight_next;
@@ -552,8 +763,9 @@ module kangra_egress
   // Poison queue
   // ---------------------------------------------------------------------------
   // Each poison notes how many notifications of its group were queued or in
-  // flight when it arrived and waits until all of them are dropped or have
-  // had their first beat accepted. poison_ordered is the merge condition.
+  // flight when it left the message input for this queue, and waits until
+  // all of them are dropped or have had their first beat accepted.
+  // poison_ordered is the merge condition.
   logic [POISON_DEPTH-1:0]                   poison_entry_valid;
   logic [POISON_DEPTH-1:0][7:0]              poison_entry_tag;
   logic [POISON_DEPTH-1:0][3:0]              poison_entry_generation;
@@ -562,15 +774,12 @@ module kangra_egress
   logic [POISON_DEPTH-1:0][FLIGHT_BITS-1:0]  poison_entry_flight;
   logic [1:0]                                poison_read;
   logic [1:0]                                poison_write;
-  logic                                      poison_accept;
   logic [POISON_DEPTH-1:0]                   poison_waiting_step;
   logic [POISON_DEPTH-1:0]                   poison_flight_step;
 
-  assign poison_accept          = message_valid && (message_kind == MESSAGE_POISON) && !poison_entry_valid[poison_write];
-  assign message_ready          = !reset && (poison_accept || grant_completion);
+  assign poison_accept          = message_head_valid && (message_head_kind == MESSAGE_POISON) &&
+                                  !poison_entry_valid[poison_write];
   assign poison_head_valid      = poison_entry_valid[poison_read];
-  assign poison_head_tag        = poison_entry_tag[poison_read];
-  assign poison_head_generation = poison_entry_generation[poison_read];
   assign poison_head_group      = poison_entry_group[poison_read];
   assign poison_ordered         = (poison_entry_waiting[poison_read] == '0) && (poison_entry_flight[poison_read] == '0);
 
@@ -578,7 +787,7 @@ module kangra_egress
     for (int entry = 0; entry < POISON_DEPTH; entry++) begin
       poison_waiting_step[entry] = queue_event && (commit_stage_group == poison_entry_group[entry]) &&
                                    (poison_entry_waiting[entry] != '0);
-      poison_flight_step[entry]  = start_valid && (start_group == poison_entry_group[entry]) &&
+      poison_flight_step[entry]  = start_landed && (start_landed_group == poison_entry_group[entry]) &&
                                    (poison_entry_flight[entry] != '0);
     end
   end
@@ -594,8 +803,8 @@ module kangra_egress
       for (int entry = 0; entry < POISON_DEPTH; entry++) begin
         if (poison_accept && (poison_write == 2'(entry))) begin
           poison_entry_valid[entry]   <= 1'b1;
-          poison_entry_waiting[entry] <= waiting_next[message_group];
-          poison_entry_flight[entry]  <= in_flight_next[message_group];
+          poison_entry_waiting[entry] <= waiting_next[message_head_group];
+          poison_entry_flight[entry]  <= in_flight_next[message_head_group];
         end else begin
           poison_entry_waiting[entry] <= poison_entry_waiting[entry] - WAITING_BITS'(poison_waiting_step[entry]);
           poison_entry_flight[entry]  <= poison_entry_flight[entry] +
@@ -618,9 +827,9 @@ module kangra_egress
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < POISON_DEPTH; entry++) begin
       if (poison_accept && (poison_write == 2'(entry))) begin
-        poison_entry_tag[entry]        <= message_tag;
-        poison_entry_generation[entry] <= message_descriptor[DESC_GENERATION_LSB +: 4];
-        poison_entry_group[entry]      <= message_group;
+        poison_entry_tag[entry]        <= message_head_tag;
+        poison_entry_generation[entry] <= message_head_generation;
+        poison_entry_group[entry]      <= message_head_group;
       end
     end
   end
@@ -630,29 +839,56 @@ module kangra_egress
   // ---------------------------------------------------------------------------
   // Up to three notifications can be released in one cycle (last beat
   // accepted, dropped in the commit stage, dropped on arrival), so releases
-  // wait in a set of pending tags and leave one per cycle.
-  logic [TRACKER_ENTRIES-1:0]         release_pending;
-  logic [TRACKER_ENTRIES-1:0]         release_set;
-  logic                               release_found;
-  logic [$clog2(TRACKER_ENTRIES)-1:0] release_index;
-  logic                               notice_release_valid;
-  logic [7:0]                         notice_release_tag;
+  // wait in a set of pending tags and leave one per cycle. The lowest pending
+  // tag is picked as a one-hot in groups of sixteen, which clears it without
+  // an index decode in the loop.
+  localparam int RELEASE_GROUPS = (TRACKER_ENTRIES + 15) / 16;
+
+  logic [TRACKER_ENTRIES-1:0]                release_pending;
+  logic [TRACKER_ENTRIES-1:0]                release_set;
+  logic [RELEASE_GROUPS*16-1:0]              release_padded;
+  logic [RELEASE_GROUPS-1:0]                 release_group_any;
+  logic [RELEASE_GROUPS-1:0]                 release_group_first;
+  logic [RELEASE_GROUPS*16-1:0]              release_lowest;
+  logic [RELEASE_GROUPS*16-1:0]              release_pick;
+  logic [7:0]                                release_index;
 
   always_comb begin
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-      release_set[entry] = (notice_release_valid && (notice_release_tag == 8'(entry))) ||
+      release_set[entry] = (release_landed && (release_landed_tag == 8'(entry))) ||
                            (queue_drop_valid && (commit_tag == 8'(entry))) ||
-                           (header_dropped && (header_tag == 8'(entry)));
+                           (arrival_drop_valid && (arrival_drop_tag == 8'(entry)));
     end
   end
 
-  kangra_find_first #(
-    .WIDTH (TRACKER_ENTRIES)
-  ) u_release_search (
-    .bits  (release_pending),
-    .found (release_found),
-    .index (release_index)
-  );
+  always_comb begin
+    release_padded                        = '0;
+    release_padded[TRACKER_ENTRIES-1:0]   = release_pending;
+    for (int group = 0; group < RELEASE_GROUPS; group++) begin
+      logic below;
+      release_group_any[group] = |release_padded[16*group +: 16];
+      below = 1'b0;
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        release_lowest[16*group + bit_index] = release_padded[16*group + bit_index] && !below;
+        below = below || release_padded[16*group + bit_index];
+      end
+    end
+    for (int group = 0; group < RELEASE_GROUPS; group++) begin
+      release_group_first[group] = release_group_any[group];
+      for (int lower = 0; lower < group; lower++) begin
+        if (release_group_any[lower]) begin
+          release_group_first[group] = 1'b0;
+        end
+      end
+    end
+    release_index = '0;
+    for (int entry = 0; entry < RELEASE_GROUPS * 16; entry++) begin
+      release_pick[entry] = release_lowest[entry] && release_group_first[entry / 16];
+      if (release_pick[entry]) begin
+        release_index = release_index | 8'(entry);
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -660,21 +896,21 @@ module kangra_egress
       release_valid   <= 1'b0;
       release_tag     <= '0;
     end else begin
-      release_pending <= release_pending | release_set;
-      if (release_found) begin
-        release_pending[release_index] <= 1'b0;
-      end
-      release_valid <= release_found;
-      release_tag   <= 8'(release_index);
+      release_pending <= (release_pending & ~release_pick[TRACKER_ENTRIES-1:0]) | release_set;
+      release_valid   <= |release_group_any;
+      release_tag     <= release_index;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Output stage
   // ---------------------------------------------------------------------------
-  logic                          commit_first_valid;
-  logic [FLIGHT_POINTS:0]        output_flight_valid;
-  logic [FLIGHT_POINTS:0][7:0]   output_flight_tag;
+  assign message_stage_tag = message_stage_poison ? poison_entry_tag[message_stage_poison_entry] :
+                                                    message_entry_tag[message_stage_entry];
+
+  logic                        commit_first_valid;
+  logic [FLIGHT_POINTS:0]      output_flight_valid;
+  logic [FLIGHT_POINTS:0][7:0] output_flight_tag;
 
   assign commit_first_valid  = commit_stage_valid && !commit_stage_drop && !commit_stage_second;
   assign output_flight_valid = {commit_first_valid, flight_valid};
@@ -702,11 +938,11 @@ module kangra_egress
     .message_stage_valid      (message_stage_valid),
     .message_stage_poison     (message_stage_poison),
     .message_stage_descriptor (message_stage_descriptor),
-    .message_stage_tag        (message_stage_tag),
-    .message_stage_generation (message_stage_generation),
-    .message_stage_group      (message_stage_group),
-    .message_pop              (message_pop),
-    .poison_pop               (poison_pop),
+    .poison_tag               (poison_entry_tag[message_stage_poison_entry]),
+    .poison_generation        (poison_entry_generation[message_stage_poison_entry]),
+    .poison_group             (poison_entry_group[message_stage_poison_entry]),
+    .message_pop              (output_message_pop),
+    .poison_pop               (output_poison_pop),
     .flight_valid             (output_flight_valid),
     .flight_tag               (output_flight_tag),
     .start_valid              (start_valid),
@@ -731,5 +967,24 @@ module kangra_egress
 
   read_space_kept : assert property (@(posedge clock) disable iff (reset)
     read_space <= SPACE_BITS'(READ_QUEUE_DEPTH));
+
+  config_taken_when_empty : assert property (@(posedge clock) disable iff (reset)
+    config_take |-> !config_held);
+
+  message_taken_with_room : assert property (@(posedge clock) disable iff (reset)
+    message_take |-> message_count != 2'd2);
+
+  release_one_picked : assert property (@(posedge clock) disable iff (reset)
+    $countones(release_pick) <= 1);
+
+  message_fields_agree : assert property (@(posedge clock) disable iff (reset)
+    message_valid |-> (message_tag == message_descriptor[DESC_TAG_LSB +: 8]) &&
+                      (message_group == message_descriptor[DESC_GROUP_LSB +: 3]));
+
+  message_high_bits_zero : assert property (@(posedge clock) disable iff (reset)
+    message_valid |-> message_descriptor[DESC_BITS-1:MESSAGE_BITS] == '0);
+
+  config_high_bits_zero : assert property (@(posedge clock) disable iff (reset)
+    config_valid |-> config_descriptor[DESC_BITS-1:CONFIG_BITS] == '0);
 
 endmodule

@@ -6,7 +6,8 @@ module kangra_egress_output
   import kangra_pkg::*;
 #(
   parameter  int FLIGHT_POINTS = 8,
-  localparam int NOTICE_BITS   = DESC_POOL_LSB + 3
+  localparam int NOTICE_BITS   = DESC_POOL_LSB + 3,
+  localparam int MESSAGE_BITS  = DESC_PAGE2_LSB + PAGE_ID_BITS
 ) (
   input  logic                            clock,
   input  logic                            reset,
@@ -32,10 +33,10 @@ module kangra_egress_output
   // Committed messages
   input  logic                            message_stage_valid,
   input  logic                            message_stage_poison,
-  input  logic [DESC_BITS-1:0]            message_stage_descriptor,
-  input  logic [7:0]                      message_stage_tag,
-  input  logic [3:0]                      message_stage_generation,
-  input  logic [2:0]                      message_stage_group,
+  input  logic [MESSAGE_BITS-1:0]         message_stage_descriptor,
+  input  logic [7:0]                      poison_tag,
+  input  logic [3:0]                      poison_generation,
+  input  logic [2:0]                      poison_group,
   output logic                            message_pop,
   output logic                            poison_pop,
 
@@ -53,7 +54,14 @@ module kangra_egress_output
   output logic [7:0]                      message_release_tag
 );
 
-  localparam int BUFFER_DEPTH = 2;
+  // Three entries cover the round trip of a buffer entry, from the grant
+  // through the load and the take to the pop that the scheduler sees a
+  // cycle later.
+  localparam int BUFFER_DEPTH = 3;
+
+  function automatic logic [1:0] following(input logic [1:0] index);
+    following = (index == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Skid register
@@ -90,68 +98,34 @@ module kangra_egress_output
   // ---------------------------------------------------------------------------
   // Message buffer
   // ---------------------------------------------------------------------------
-  // A completion waits while its own first beat is still behind the output
-  // register. Its notification was committed before it, so no matching beat
-  // can enter the pipeline later, and a flag one cycle old is safe.
-  logic [BUFFER_DEPTH-1:0]                buffer_valid;
-  logic [BUFFER_DEPTH-1:0]                buffer_blocked;
-  logic [BUFFER_DEPTH-1:0][DESC_BITS-1:0] buffer_descriptor;
-  logic                                   buffer_read;
-  logic                                   buffer_write;
-  logic                                   buffer_load;
-  logic                                   buffer_ready;
-  logic [BUFFER_DEPTH-1:0]                buffer_behind;
-  logic                                   stage_behind;
+  // Completions and configuration responses wait here in order. A completion
+  // is requested only after its notification has left the port, so no
+  // message waits on the header pipeline.
+  logic [BUFFER_DEPTH-1:0]                   buffer_valid;
+  logic [BUFFER_DEPTH-1:0][MESSAGE_BITS-1:0] buffer_descriptor;
+  logic [1:0]                                buffer_read;
+  logic [1:0]                                buffer_write;
+  logic                                      buffer_load;
+  logic                                      buffer_ready;
 
-  function automatic logic is_completion(input logic [3:0] kind);
-    is_completion = (kind == DESC_COMPLETION);
-  endfunction
-
-  function automatic logic first_beat_behind(
-    input logic [7:0]                    tag,
-    input logic [FLIGHT_POINTS-1:0]      point_valid,
-    input logic [FLIGHT_POINTS-1:0][7:0] point_tag,
-    input logic                          skid_point_valid,
-    input logic [7:0]                    skid_point_tag
-  );
-    first_beat_behind = skid_point_valid && (skid_point_tag == tag);
-    for (int point = 0; point < FLIGHT_POINTS; point++) begin
-      if (point_valid[point] && (point_tag[point] == tag)) begin
-        first_beat_behind = 1'b1;
-      end
-    end
-  endfunction
-
-  assign buffer_load = message_stage_valid && !message_stage_poison;
-
-  always_comb begin
-    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      buffer_behind[entry] = is_completion(buffer_descriptor[entry][DESC_TYPE_LSB +: 4]) &&
-        first_beat_behind(buffer_descriptor[entry][DESC_TAG_LSB +: 8], flight_valid, flight_tag,
-                          skid_valid && skid_first, skid_notice[DESC_TAG_LSB +: 8]);
-    end
-    stage_behind = is_completion(message_stage_descriptor[DESC_TYPE_LSB +: 4]) &&
-      first_beat_behind(message_stage_descriptor[DESC_TAG_LSB +: 8], flight_valid, flight_tag,
-                        skid_valid && skid_first, skid_notice[DESC_TAG_LSB +: 8]);
-  end
-
-  assign buffer_ready = buffer_valid[buffer_read] && !buffer_blocked[buffer_read];
+  assign buffer_load  = message_stage_valid && !message_stage_poison;
+  assign buffer_ready = buffer_valid[buffer_read];
 
   // ---------------------------------------------------------------------------
   // Poison register
   // ---------------------------------------------------------------------------
   logic                 poison_valid;
-  logic [7:0]           poison_tag;
-  logic [3:0]           poison_generation;
-  logic [2:0]           poison_group;
+  logic [7:0]           poison_held_tag;
+  logic [3:0]           poison_held_generation;
+  logic [2:0]           poison_held_group;
   logic [DESC_BITS-1:0] poison_descriptor;
 
   always_comb begin
     poison_descriptor                                = '0;
     poison_descriptor[DESC_TYPE_LSB +: 4]            = DESC_POISON;
-    poison_descriptor[DESC_GROUP_LSB +: 3]           = poison_group;
-    poison_descriptor[DESC_TAG_LSB +: 8]             = poison_tag;
-    poison_descriptor[DESC_GENERATION_LSB +: 4]      = poison_generation;
+    poison_descriptor[DESC_GROUP_LSB +: 3]           = poison_held_group;
+    poison_descriptor[DESC_TAG_LSB +: 8]             = poison_held_tag;
+    poison_descriptor[DESC_GENERATION_LSB +: 4]      = poison_held_generation;
   end
 
   // ---------------------------------------------------------------------------
@@ -187,7 +161,7 @@ module kangra_egress_output
     if (take_poison) begin
       load_desc = poison_descriptor;
     end else if (take_buffer) begin
-      load_desc = buffer_descriptor[buffer_read];
+      load_desc = DESC_BITS'(buffer_descriptor[buffer_read]);
     end else if (take_beat && !within_notice) begin
       load_desc[NOTICE_BITS-1:0] = beat_notice;
     end else begin
@@ -203,11 +177,11 @@ module kangra_egress_output
   always_ff @(posedge clock) begin
     if (reset) begin
       skid_valid    <= 1'b0;
-      within_notice        <= 1'b0;
+      within_notice <= 1'b0;
       favor_message <= 1'b0;
       buffer_valid  <= '0;
-      buffer_read   <= 1'b0;
-      buffer_write  <= 1'b0;
+      buffer_read   <= '0;
+      buffer_write  <= '0;
       poison_valid  <= 1'b0;
     end else begin
       if (skid_valid) begin
@@ -228,11 +202,11 @@ module kangra_egress_output
 
       if (buffer_load) begin
         buffer_valid[buffer_write] <= 1'b1;
-        buffer_write               <= !buffer_write;
+        buffer_write               <= following(buffer_write);
       end
       if (take_buffer) begin
         buffer_valid[buffer_read] <= 1'b0;
-        buffer_read               <= !buffer_read;
+        buffer_read               <= following(buffer_read);
       end
 
       if (message_stage_valid && message_stage_poison) begin
@@ -265,27 +239,17 @@ module kangra_egress_output
     skid_data <= transit_data;
   end
 
-  always_ff @(posedge clock) begin
-    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      if (buffer_load && (buffer_write == 1'(entry))) begin
-        buffer_blocked[entry] <= stage_behind;
-      end else begin
-        buffer_blocked[entry] <= buffer_behind[entry];
-      end
-    end
-  end
-
   for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_buffer
     logic entry_clock;
 
     kangra_clock_gate u_entry_gate (
       .clock       (clock),
-      .enable      (buffer_load && (buffer_write == 1'(entry))),
+      .enable      (buffer_load && (buffer_write == 2'(entry))),
       .test_enable (test_enable),
       .gated_clock (entry_clock)
     );
 
-    logic [DESC_BITS-1:0] descriptor;
+    logic [MESSAGE_BITS-1:0] descriptor;
 
     always_ff @(posedge entry_clock) begin
       descriptor <= message_stage_descriptor;
@@ -296,9 +260,9 @@ module kangra_egress_output
 
   always_ff @(posedge clock) begin
     if (message_stage_valid && message_stage_poison) begin
-      poison_tag        <= message_stage_tag;
-      poison_generation <= message_stage_generation;
-      poison_group      <= message_stage_group;
+      poison_held_tag        <= poison_tag;
+      poison_held_generation <= poison_generation;
+      poison_held_group      <= poison_group;
     end
   end
 
@@ -419,5 +383,20 @@ module kangra_egress_output
 
   poison_no_overwrite : assert property (@(posedge clock) disable iff (reset)
     message_stage_valid && message_stage_poison |-> !poison_valid);
+
+  // A completion must not pass the first beat of its own notification. The
+  // tracker requests it only after the notification has left.
+  function automatic logic first_beat_behind(input logic [7:0] tag);
+    first_beat_behind = skid_valid && skid_first && (skid_notice[DESC_TAG_LSB +: 8] == tag);
+    for (int point = 0; point < FLIGHT_POINTS; point++) begin
+      if (flight_valid[point] && (flight_tag[point] == tag)) begin
+        first_beat_behind = 1'b1;
+      end
+    end
+  endfunction
+
+  completion_after_notice : assert property (@(posedge clock) disable iff (reset)
+    take_buffer && (buffer_descriptor[buffer_read][DESC_TYPE_LSB +: 4] == DESC_COMPLETION) |->
+      !first_beat_behind(buffer_descriptor[buffer_read][DESC_TAG_LSB +: 8]));
 
 endmodule

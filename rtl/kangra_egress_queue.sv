@@ -18,23 +18,25 @@ module kangra_egress_queue
   input  logic [7:0]                       status_tag,
   input  logic                             status_error,
 
-  // Arriving headers
-  input  logic                             header_valid,
-  input  logic [7:0]                       header_tag,
-  input  logic [3:0]                       header_generation,
-  input  logic [7:0]                       header_slot,
-  input  logic [2:0]                       header_group,
-  input  logic [2:0]                       header_pool,
-  input  logic [5:0]                       header_queue,
-  input  logic [7:0]                       header_length,
-  output logic                             header_cancelled,
-  output logic                             header_dropped,
+  // Arriving headers, from the egress input register
+  input  logic                             arrival_valid,
+  input  logic [7:0]                       arrival_tag,
+  input  logic [3:0]                       arrival_generation,
+  input  logic [7:0]                       arrival_slot,
+  input  logic [2:0]                       arrival_group,
+  input  logic [2:0]                       arrival_pool,
+  input  logic [5:0]                       arrival_queue,
+  input  logic [7:0]                       arrival_length,
+  output logic                             arrival_cancelled,
+  output logic                             arrival_dropped,
   output logic [GROUP_COUNT-1:0]           group_idle,
+  output logic                             cancel_landed,
+  output logic [7:0]                       cancel_landed_tag,
 
   // Grants
   input  logic                             head_grant,
   input  logic [2:0]                       head_grant_group,
-  input  logic                             bypass_grant,
+  input  logic                             arrival_grant,
 
   // Queue heads
   output logic [GROUP_COUNT-1:0]           head_valid,
@@ -47,23 +49,54 @@ module kangra_egress_queue
   output logic [GROUP_COUNT-1:0][7:0]      head_length
 );
 
-  localparam int FIELD_BITS = 4 + 8 + 3 + 6 + 8;
+  // The header length is 1 to 128, so its low seven bits are stored and a
+  // zero there stands for 128.
+  localparam int FIELD_BITS = 4 + 8 + 3 + 6 + 7;
   localparam int TAG_SPACE  = 256;
 
   // ---------------------------------------------------------------------------
   // Cancelled tags
   // ---------------------------------------------------------------------------
-  // A status error in the cycle of the allocation wins, because a one-beat
-  // frame brings both in the same cycle.
+  // Allocations and status errors come from the west edge, so they land in a
+  // register before any flag here uses them. A lookup therefore also compares
+  // the landed error. An error of the current cycle reaches the queue a cycle
+  // later, and until then only the scheduler's grant checks it. A status
+  // error in the cycle of the allocation wins, because a one-beat frame
+  // brings both in the same cycle.
   logic                       status_cancel;
+  logic                       alloc_landed;
+  logic [7:0]                 alloc_landed_tag;
   logic [TRACKER_ENTRIES-1:0] cancelled;
   logic [TAG_SPACE-1:0]       cancelled_by_tag;
 
+  function automatic logic landed_hit(input logic [7:0] tag);
+    landed_hit = cancel_landed && (cancel_landed_tag == tag);
+  endfunction
+
+  function automatic logic cancelled_now(input logic [7:0] tag);
+    cancelled_now = cancelled_by_tag[tag] || landed_hit(tag);
+  endfunction
+
   assign status_cancel = status_valid && status_error;
 
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      alloc_landed  <= 1'b0;
+      cancel_landed <= 1'b0;
+    end else begin
+      alloc_landed  <= alloc_valid;
+      cancel_landed <= status_cancel;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    alloc_landed_tag  <= alloc_tag;
+    cancel_landed_tag <= status_tag;
+  end
+
   always_comb begin
-    cancelled_by_tag                        = '0;
-    cancelled_by_tag[TRACKER_ENTRIES-1:0]   = cancelled;
+    cancelled_by_tag                      = '0;
+    cancelled_by_tag[TRACKER_ENTRIES-1:0] = cancelled;
   end
 
   always_ff @(posedge clock) begin
@@ -71,12 +104,33 @@ module kangra_egress_queue
       cancelled <= '0;
     end else begin
       for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-        if (status_cancel && (status_tag == 8'(entry))) begin
+        if (cancel_landed && (cancel_landed_tag == 8'(entry))) begin
           cancelled[entry] <= 1'b1;
-        end else if (alloc_valid && (alloc_tag == 8'(entry))) begin
+        end else if (alloc_landed && (alloc_landed_tag == 8'(entry))) begin
           cancelled[entry] <= 1'b0;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Group state
+  // ---------------------------------------------------------------------------
+  // Each group holds its head, then a list linked through the per-tag store.
+  // The next register keeps the fields of the first list entry and the tag
+  // that follows it, so a head is refilled from flops and the store read has
+  // a cycle of its own.
+  logic [GROUP_COUNT-1:0]                 list_busy;
+  logic [GROUP_COUNT-1:0][7:0]            list_first;
+  logic [GROUP_COUNT-1:0][7:0]            list_last;
+  logic [GROUP_COUNT-1:0]                 next_valid;
+  logic [GROUP_COUNT-1:0]                 next_cancelled;
+  logic [GROUP_COUNT-1:0][FIELD_BITS-1:0] next_fields;
+  logic [GROUP_COUNT-1:0][7:0]            next_follower;
+
+  always_comb begin
+    for (int group = 0; group < GROUP_COUNT; group++) begin
+      group_idle[group] = !head_valid[group] && !list_busy[group];
     end
   end
 
@@ -86,48 +140,148 @@ module kangra_egress_queue
   // An idle group takes the header as its head, or hands it straight to the
   // scheduler. A busy group appends it to its list, or drops it at once when
   // its frame is already cancelled.
-  logic [FIELD_BITS-1:0]                  header_fields;
-  logic                                   header_to_head;
-  logic                                   header_to_list;
-  logic                                   head_from_arrival;
-  logic                                   append;
-  logic [GROUP_COUNT-1:0]                 list_busy;
-  logic [GROUP_COUNT-1:0][7:0]            list_first;
-  logic [GROUP_COUNT-1:0][7:0]            list_last;
+  logic [FIELD_BITS-1:0] arrival_fields;
+  logic                  arrival_to_head;
+  logic                  arrival_to_list;
+  logic                  append;
+  logic [7:0]            append_last;
 
-  assign header_fields    = {header_generation, header_slot, header_pool, header_queue, header_length};
-  assign header_cancelled = cancelled_by_tag[header_tag] || (status_cancel && (status_tag == header_tag));
+  assign arrival_fields    = {arrival_generation, arrival_slot, arrival_pool, arrival_queue, arrival_length[6:0]};
+  assign arrival_cancelled = cancelled_now(arrival_tag);
+  assign arrival_to_head   = arrival_valid && group_idle[arrival_group];
+  assign arrival_to_list   = arrival_valid && !group_idle[arrival_group];
+  assign arrival_dropped   = arrival_to_list && arrival_cancelled;
+  assign append            = arrival_to_list && !arrival_cancelled;
+  assign append_last       = list_last[arrival_group];
 
-  always_comb begin
-    for (int group = 0; group < GROUP_COUNT; group++) begin
-      group_idle[group] = !head_valid[group] && !list_busy[group];
+  // ---------------------------------------------------------------------------
+  // Store reads
+  // ---------------------------------------------------------------------------
+  // The read is registered as it is, and in the cycle after it the read
+  // stands in for its group's next register. The follower of a list's only
+  // entry is written to the store in the cycle that it arrives, which a read
+  // of that cycle cannot see. Such a read is marked, and its follower is then
+  // the list's last tag.
+  logic [GROUP_COUNT-1:0] fetch_for;
+  logic [7:0]             fetch_tag;
+  logic [GROUP_COUNT-1:0] fetched_for;
+  logic                   fetched_cancelled;
+  logic [FIELD_BITS-1:0]  fetched_fields;
+  logic [7:0]             fetched_stored;
+  logic                   fetched_behind;
+  logic [7:0]             fetched_follower;
+  logic [FIELD_BITS-1:0]  store_fields [TAG_SPACE];
+  logic [7:0]             store_next   [TAG_SPACE];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fetched_for <= '0;
+    end else begin
+      fetched_for <= fetch_for;
     end
   end
 
-  assign header_to_head    = header_valid && group_idle[header_group];
-  assign header_to_list    = header_valid && !group_idle[header_group];
-  assign header_dropped    = header_to_list && header_cancelled;
-  assign append            = header_to_list && !header_cancelled;
-  assign head_from_arrival = header_to_head && !bypass_grant;
+  // The read registers load in every cycle and count only with fetched_for.
+  always_ff @(posedge clock) begin
+    fetched_fields    <= store_fields[fetch_tag];
+    fetched_stored    <= store_next[fetch_tag];
+    fetched_behind    <= append && list_busy[arrival_group] && (append_last == fetch_tag);
+    fetched_cancelled <= cancelled_now(fetch_tag);
+  end
+
+  always_comb begin
+    fetched_follower = fetched_stored;
+    for (int group = 0; group < GROUP_COUNT; group++) begin
+      if (fetched_behind && fetched_for[group]) begin
+        fetched_follower = list_last[group];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head refill and list advance
+  // ---------------------------------------------------------------------------
+  // An empty head takes the next register. A list of one entry empties, or
+  // restarts with the arrival of the same cycle.
+  logic [GROUP_COUNT-1:0]                 next_ready;
+  logic [GROUP_COUNT-1:0][FIELD_BITS-1:0] next_fields_now;
+  logic [GROUP_COUNT-1:0][7:0]            next_follower_now;
+  logic [GROUP_COUNT-1:0]                 next_cancelled_now;
+  logic [GROUP_COUNT-1:0]                 move;
+  logic [GROUP_COUNT-1:0]                 single;
+  logic [GROUP_COUNT-1:0]                 keep;
+  logic [GROUP_COUNT-1:0]                 append_here;
+  logic [GROUP_COUNT-1:0]                 first_from_arrival;
+  logic [GROUP_COUNT-1:0][7:0]            first_kept;
+
+  always_comb begin
+    for (int group = 0; group < GROUP_COUNT; group++) begin
+      next_ready[group]         = next_valid[group] || fetched_for[group];
+      next_fields_now[group]    = next_valid[group] ? next_fields[group]    : fetched_fields;
+      next_follower_now[group]  = next_valid[group] ? next_follower[group]  : fetched_follower;
+      next_cancelled_now[group] = next_valid[group] ? next_cancelled[group] : fetched_cancelled;
+      move[group]               = !head_valid[group] && next_ready[group];
+      single[group]             = list_first[group] == list_last[group];
+      keep[group]               = list_busy[group] && !(move[group] && single[group]);
+      append_here[group]        = append && (arrival_group == 3'(group));
+      first_from_arrival[group] = append_here[group] && !keep[group];
+      first_kept[group]         = move[group] ? next_follower_now[group] : list_first[group];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read requests
+  // ---------------------------------------------------------------------------
+  // A list that advanced past its first entry needs the fields of the new
+  // one. An arrival never causes a read, because it fills the next register
+  // of a list that it starts. Two groups can advance in one cycle, so the
+  // lowest group is read first and the other asks again.
+  logic [GROUP_COUNT-1:0] fetch_wanted;
+  logic [GROUP_COUNT-1:0] fetch_pick;
+  logic [7:0]             fetch_pick_tag;
+
+  always_comb begin
+    logic lower;
+    lower          = 1'b0;
+    fetch_pick_tag = '0;
+    for (int group = 0; group < GROUP_COUNT; group++) begin
+      fetch_wanted[group] = keep[group] && (move[group] || !next_ready[group]) && !fetch_for[group];
+      fetch_pick[group]   = fetch_wanted[group] && !lower;
+      lower               = lower || fetch_wanted[group];
+      fetch_pick_tag      = fetch_pick_tag | ({8{fetch_pick[group]}} & first_kept[group]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fetch_for <= '0;
+    end else begin
+      fetch_for <= fetch_pick;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    fetch_tag <= fetch_pick_tag;
+  end
 
   // ---------------------------------------------------------------------------
   // Per-tag store
   // ---------------------------------------------------------------------------
-  logic [FIELD_BITS-1:0]      store_fields [TAG_SPACE];
-  logic [7:0]                 store_next   [TAG_SPACE];
   logic [TRACKER_ENTRIES-1:0] fields_write;
   logic [TRACKER_ENTRIES-1:0] next_write;
 
   always_comb begin
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-      fields_write[entry] = header_valid && (header_tag == 8'(entry));
-      next_write[entry]   = append && list_busy[header_group] && (list_last[header_group] == 8'(entry));
+      fields_write[entry] = append && (arrival_tag == 8'(entry));
+      next_write[entry]   = append && list_busy[arrival_group] && (append_last == 8'(entry));
     end
   end
 
   for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_store
-    logic fields_clock;
-    logic next_clock;
+    logic                  fields_clock;
+    logic                  next_clock;
+    logic [FIELD_BITS-1:0] fields;
+    logic [7:0]            next;
 
     kangra_clock_gate u_fields_gate (
       .clock       (clock),
@@ -143,15 +297,12 @@ module kangra_egress_queue
       .gated_clock (next_clock)
     );
 
-    logic [FIELD_BITS-1:0] fields;
-    logic [7:0]            next;
-
     always_ff @(posedge fields_clock) begin
-      fields <= header_fields;
+      fields <= arrival_fields;
     end
 
     always_ff @(posedge next_clock) begin
-      next <= header_tag;
+      next <= arrival_tag;
     end
 
     assign store_fields[entry] = fields;
@@ -164,54 +315,26 @@ module kangra_egress_queue
   end
 
   // ---------------------------------------------------------------------------
-  // Head refill
-  // ---------------------------------------------------------------------------
-  // A head that leaves is refilled from its list in the next cycle, so one
-  // read port of the store serves every group. The first tag of the granted
-  // group is registered with the grant to keep the group select off the read.
-  logic                  refill_pending;
-  logic [2:0]            refill_group;
-  logic                  refill;
-  logic [7:0]            refill_tag;
-  logic                  grant_appends_first;
-  logic [FIELD_BITS-1:0] refill_fields;
-  logic [7:0]            refill_next;
-  logic                  refill_cancelled;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      refill_pending <= 1'b0;
-    end else begin
-      refill_pending <= head_grant;
-    end
-  end
-
-  assign grant_appends_first = append && (header_group == head_grant_group) && !list_busy[head_grant_group];
-
-  always_ff @(posedge clock) begin
-    refill_group <= head_grant_group;
-    refill_tag   <= grant_appends_first ? header_tag : list_first[head_grant_group];
-  end
-
-  assign refill           = refill_pending && list_busy[refill_group];
-  assign refill_fields    = store_fields[refill_tag];
-  assign refill_next      = store_next[refill_tag];
-  assign refill_cancelled = cancelled_by_tag[refill_tag] || (status_cancel && (status_tag == refill_tag));
-
-  // ---------------------------------------------------------------------------
-  // Lists
+  // Lists and next registers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clock) begin
     if (reset) begin
-      list_busy <= '0;
+      list_busy      <= '0;
+      next_valid     <= '0;
+      next_cancelled <= '0;
     end else begin
       for (int group = 0; group < GROUP_COUNT; group++) begin
-        if (refill && (refill_group == 3'(group))) begin
-          if (list_first[group] == list_last[group]) begin
-            list_busy[group] <= append && (header_group == 3'(group));
-          end
-        end else if (append && (header_group == 3'(group))) begin
-          list_busy[group] <= 1'b1;
+        list_busy[group] <= keep[group] || append_here[group];
+        if (first_from_arrival[group]) begin
+          next_valid[group]     <= 1'b1;
+          next_cancelled[group] <= 1'b0;
+        end else if (move[group]) begin
+          next_valid[group] <= 1'b0;
+        end else if (fetched_for[group]) begin
+          next_valid[group]     <= 1'b1;
+          next_cancelled[group] <= fetched_cancelled || landed_hit(list_first[group]);
+        end else if (landed_hit(list_first[group])) begin
+          next_cancelled[group] <= 1'b1;
         end
       end
     end
@@ -219,17 +342,19 @@ module kangra_egress_queue
 
   always_ff @(posedge clock) begin
     for (int group = 0; group < GROUP_COUNT; group++) begin
-      if (refill && (refill_group == 3'(group))) begin
-        if (list_first[group] == list_last[group]) begin
-          list_first[group] <= header_tag;
-        end else begin
-          list_first[group] <= refill_next;
-        end
-      end else if (append && (header_group == 3'(group)) && !list_busy[group]) begin
-        list_first[group] <= header_tag;
+      list_first[group] <= first_from_arrival[group] ? arrival_tag : first_kept[group];
+      if (append_here[group]) begin
+        list_last[group] <= arrival_tag;
       end
-      if (append && (header_group == 3'(group))) begin
-        list_last[group] <= header_tag;
+      if (first_from_arrival[group]) begin
+        next_fields[group] <= arrival_fields;
+      end else if (fetched_for[group]) begin
+        next_fields[group] <= fetched_fields;
+      end
+      if (append_here[group] && list_busy[group] && single[group]) begin
+        next_follower[group] <= arrival_tag;
+      end else if (fetched_for[group]) begin
+        next_follower[group] <= fetched_follower;
       end
     end
   end
@@ -237,7 +362,7 @@ module kangra_egress_queue
   // ---------------------------------------------------------------------------
   // Heads
   // ---------------------------------------------------------------------------
-  logic [GROUP_COUNT-1:0][FIELD_BITS-1:0] head_fields;
+  logic [GROUP_COUNT-1:0][FIELD_BITS-1:0] head_stored;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -247,16 +372,16 @@ module kangra_egress_queue
       for (int group = 0; group < GROUP_COUNT; group++) begin
         if (head_grant && (head_grant_group == 3'(group))) begin
           head_valid[group] <= 1'b0;
-        end else if (head_from_arrival && (header_group == 3'(group))) begin
-          head_valid[group] <= 1'b1;
-        end else if (refill && (refill_group == 3'(group))) begin
+        end else if (arrival_to_head && (arrival_group == 3'(group))) begin
+          head_valid[group] <= !arrival_grant;
+        end else if (move[group]) begin
           head_valid[group] <= 1'b1;
         end
-        if (header_to_head && (header_group == 3'(group))) begin
-          head_cancelled[group] <= header_cancelled;
-        end else if (refill && (refill_group == 3'(group))) begin
-          head_cancelled[group] <= refill_cancelled;
-        end else if (status_cancel && (status_tag == head_tag[group])) begin
+        if (arrival_to_head && (arrival_group == 3'(group))) begin
+          head_cancelled[group] <= arrival_cancelled;
+        end else if (move[group]) begin
+          head_cancelled[group] <= next_cancelled_now[group] || landed_hit(list_first[group]);
+        end else if (landed_hit(head_tag[group])) begin
           head_cancelled[group] <= 1'b1;
         end
       end
@@ -264,37 +389,52 @@ module kangra_egress_queue
   end
 
   // An arrival that the scheduler takes at once also loads an empty head,
-  // which stays invalid, so these loads need not wait for the grant.
+  // which stays invalid.
   always_ff @(posedge clock) begin
     for (int group = 0; group < GROUP_COUNT; group++) begin
-      if (header_to_head && (header_group == 3'(group))) begin
-        head_tag[group]    <= header_tag;
-        head_fields[group] <= header_fields;
-      end else if (refill && (refill_group == 3'(group))) begin
-        head_tag[group]    <= refill_tag;
-        head_fields[group] <= refill_fields;
+      if (arrival_to_head && (arrival_group == 3'(group))) begin
+        head_tag[group]    <= arrival_tag;
+        head_stored[group] <= arrival_fields;
+      end else if (move[group]) begin
+        head_tag[group]    <= list_first[group];
+        head_stored[group] <= next_fields_now[group];
       end
     end
   end
 
   always_comb begin
     for (int group = 0; group < GROUP_COUNT; group++) begin
-      {head_generation[group], head_slot[group], head_pool[group], head_queue[group], head_length[group]} = head_fields[group];
+      logic [6:0] length_low;
+      {head_generation[group], head_slot[group], head_pool[group], head_queue[group], length_low} = head_stored[group];
+      head_length[group] = {length_low == 7'd0, length_low};
     end
   end
 
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  header_tag_in_range : assert property (@(posedge clock) disable iff (reset)
-    header_valid |-> header_tag < 8'(TRACKER_ENTRIES));
+  arrival_tag_in_range : assert property (@(posedge clock) disable iff (reset)
+    arrival_valid |-> arrival_tag < 8'(TRACKER_ENTRIES));
 
-  for (genvar group = 0; group < GROUP_COUNT; group++) begin : g_check
-    empty_head_refills : assert property (@(posedge clock) disable iff (reset)
-      !head_valid[group] && list_busy[group] |-> refill_pending && (refill_group == 3'(group)));
-  end
+  arrival_length_in_range : assert property (@(posedge clock) disable iff (reset)
+    arrival_valid |-> (arrival_length != 8'd0) && (arrival_length <= 8'(MAX_HEADER_BYTES)));
+
+  fetch_one_hot : assert property (@(posedge clock) disable iff (reset)
+    $countones(fetch_for) <= 1);
 
   head_grant_valid : assert property (@(posedge clock) disable iff (reset)
     head_grant |-> head_valid[head_grant_group]);
+
+  arrival_grant_idle : assert property (@(posedge clock) disable iff (reset)
+    arrival_grant |-> arrival_to_head);
+
+  for (genvar group = 0; group < GROUP_COUNT; group++) begin : g_check
+    next_only_with_list : assert property (@(posedge clock) disable iff (reset)
+      next_valid[group] |-> list_busy[group]);
+    fetch_matches_first : assert property (@(posedge clock) disable iff (reset)
+      fetch_for[group] |-> list_busy[group] && !next_ready[group] && (fetch_tag == list_first[group]));
+    fetched_unheld : assert property (@(posedge clock) disable iff (reset)
+      fetched_for[group] |-> list_busy[group] && !next_valid[group]);
+  end
 
 endmodule

@@ -5,7 +5,7 @@
 module kangra_header_store
   import kangra_pkg::*;
 #(
-  parameter  int READ_QUEUE_DEPTH = 5,
+  parameter  int READ_QUEUE_DEPTH = 6,
   localparam int NOTICE_BITS      = DESC_POOL_LSB + 3,
   localparam int FLIGHT_POINTS    = READ_QUEUE_DEPTH + 2
 ) (
@@ -77,8 +77,8 @@ module kangra_header_store
   logic [7:0]            offer_slot;
   logic                  offer_claim;
   logic                  offer_take;
-  logic                  last_captured;
-  logic [7:0]            captured_slot;
+  logic                  last_taken;
+  logic [7:0]            taken_slot;
 
   kangra_find_first #(
     .WIDTH (SLOT_COUNT)
@@ -104,20 +104,42 @@ module kangra_header_store
     end
   end
 
+  // Slots dropped by the egress come from the column and land in registers
+  // before they are decoded.
+  logic       queue_drop_landed;
+  logic [7:0] queue_drop_landed_slot;
+  logic       arrival_drop_landed;
+  logic [7:0] arrival_drop_landed_slot;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      queue_drop_landed   <= 1'b0;
+      arrival_drop_landed <= 1'b0;
+    end else begin
+      queue_drop_landed   <= queue_drop_valid;
+      arrival_drop_landed <= arrival_drop_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    queue_drop_landed_slot   <= queue_drop_slot;
+    arrival_drop_landed_slot <= arrival_drop_slot;
+  end
+
   always_comb begin
     slot_claim  = '0;
     slot_return = '0;
     if (offer_claim) begin
       slot_claim[offer_slot] = 1'b1;
     end
-    if (last_captured) begin
-      slot_return[captured_slot] = 1'b1;
+    if (last_taken) begin
+      slot_return[taken_slot] = 1'b1;
     end
-    if (queue_drop_valid) begin
-      slot_return[queue_drop_slot] = 1'b1;
+    if (queue_drop_landed) begin
+      slot_return[queue_drop_landed_slot] = 1'b1;
     end
-    if (arrival_drop_valid) begin
-      slot_return[arrival_drop_slot] = 1'b1;
+    if (arrival_drop_landed) begin
+      slot_return[arrival_drop_landed_slot] = 1'b1;
     end
   end
 
@@ -173,8 +195,10 @@ module kangra_header_store
   // ---------------------------------------------------------------------------
   // Read queue
   // ---------------------------------------------------------------------------
-  // Entries stay until their beat is captured beside the macros, because a
-  // beat lost at the macro output is read again from its entry.
+  // An entry stays until the transit register has taken its beat. Reads are
+  // issued in order without waiting for the stages ahead, because the stall
+  // comes from the east edge. A beat that the transit register refuses is
+  // read again, with every later entry, once the refusal has come back.
   logic [READ_QUEUE_DEPTH-1:0]                  queue_valid;
   logic [READ_QUEUE_DEPTH-1:0]                  queue_first;
   logic [READ_QUEUE_DEPTH-1:0]                  queue_last;
@@ -183,83 +207,75 @@ module kangra_header_store
   logic [INDEX_BITS-1:0]                        queue_head;
   logic [INDEX_BITS-1:0]                        queue_tail;
   logic [COUNT_BITS-1:0]                        queue_count;
+  logic [COUNT_BITS-1:0]                        count_next;
+  logic [INDEX_BITS-1:0]                        issue_index;
+  logic [COUNT_BITS-1:0]                        unissued;
 
-  // Address, macro and data stage controls
+  // Returns from the transit register
+  logic                  take_returned;
+  logic                  refuse_returned;
+  logic                  rewind;
+
+  // Address and macro stages
   logic                  address_valid;
-  logic                  address_ahead;
+  logic [INDEX_BITS-1:0] address_index;
   logic [7:0]            address_slot;
   logic                  address_half;
-  logic                  macro_valid;
-  logic                  macro_half;
-  logic                  data_valid;
-  logic                  data_first;
-  logic                  data_last;
-  logic [NOTICE_BITS-1:0] data_notice;
-
-  // Stage moves
   logic                  read_now;
-  logic                  push_ready;
-  logic                  data_push;
-  logic                  capture;
-  logic [INDEX_BITS-1:0] head_next;
-  logic [COUNT_BITS-1:0] count_next;
-  logic                  macro_valid_next;
-  logic [INDEX_BITS-1:0] address_index_next;
-  logic                  address_valid_next;
-  logic                  address_from_request;
-  logic [7:0]            address_slot_next;
-  logic                  address_half_next;
+  logic                  address_open;
+  logic                  issue_stored;
+  logic                  issue_request;
+  logic                  address_load;
+  logic [INDEX_BITS-1:0] load_index;
+  logic                  macro_valid;
+  logic [INDEX_BITS-1:0] macro_index;
+  logic                  macro_half;
 
-  assign read_now   = address_valid && !(write_valid && (write_half == address_half));
-  assign push_ready = !transit_valid || !skid_full;
-  assign data_push  = data_valid && push_ready;
-  assign capture    = macro_valid && (!data_valid || push_ready);
+  assign read_now      = address_valid && !(write_valid && (write_half == address_half));
+  assign address_open  = !address_valid || read_now;
+  assign issue_stored  = !rewind && address_open && (unissued != '0);
+  assign issue_request = !rewind && address_open && (unissued == '0) && read_valid;
+  assign address_load  = rewind || issue_stored || issue_request;
+  assign load_index    = rewind ? queue_head : issue_index;
+  assign count_next    = queue_count + COUNT_BITS'(read_valid) - COUNT_BITS'(take_returned);
 
   // Entry reads by index, written as selects because the depth is not a
   // power of two
-  logic                   head_first;
   logic                   head_last;
   logic [7:0]             head_slot;
-  logic [NOTICE_BITS-1:0] head_notice;
-  logic                   next_first;
-  logic [7:0]             next_slot;
+  logic                   load_first;
+  logic [7:0]             load_slot;
+  logic                   macro_first;
+  logic                   macro_last;
+  logic [NOTICE_BITS-1:0] macro_notice;
 
   always_comb begin
-    head_first  = 1'b0;
-    head_last   = 1'b0;
-    head_slot   = '0;
-    head_notice = '0;
-    next_first  = 1'b0;
-    next_slot   = '0;
+    head_last    = 1'b0;
+    head_slot    = '0;
+    load_first   = 1'b0;
+    load_slot    = '0;
+    macro_first  = 1'b0;
+    macro_last   = 1'b0;
+    macro_notice = '0;
     for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
       if (queue_head == INDEX_BITS'(entry)) begin
-        head_first  = queue_first[entry];
-        head_last   = queue_last[entry];
-        head_slot   = queue_slot[entry];
-        head_notice = queue_notice[entry];
+        head_last = queue_last[entry];
+        head_slot = queue_slot[entry];
       end
-      if (address_index_next == INDEX_BITS'(entry)) begin
-        next_first = queue_first[entry];
-        next_slot  = queue_slot[entry];
+      if (load_index == INDEX_BITS'(entry)) begin
+        load_first = queue_first[entry];
+        load_slot  = queue_slot[entry];
+      end
+      if (macro_index == INDEX_BITS'(entry)) begin
+        macro_first  = queue_first[entry];
+        macro_last   = queue_last[entry];
+        macro_notice = queue_notice[entry];
       end
     end
   end
 
-  assign last_captured = capture && head_last;
-  assign captured_slot = head_slot;
-
-  assign head_next  = capture ? following(queue_head) : queue_head;
-  assign count_next = queue_count + COUNT_BITS'(read_valid) - COUNT_BITS'(capture);
-
-  // A read is kept only if it fetched the entry the data register needs next.
-  // The address register presents either that entry or, when the macro output
-  // already holds it, the entry after it.
-  assign macro_valid_next     = read_now && (address_ahead == capture);
-  assign address_index_next   = macro_valid_next ? following(head_next) : head_next;
-  assign address_valid_next   = COUNT_BITS'(macro_valid_next) < count_next;
-  assign address_from_request = read_valid && (address_index_next == queue_tail);
-  assign address_slot_next    = address_from_request ? read_slot : next_slot;
-  assign address_half_next    = address_from_request ? !read_first : !next_first;
+  assign last_taken = take_returned && head_last;
+  assign taken_slot = head_slot;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -267,24 +283,39 @@ module kangra_header_store
       queue_head    <= '0;
       queue_tail    <= '0;
       queue_count   <= '0;
+      issue_index   <= '0;
+      unissued      <= '0;
       address_valid <= 1'b0;
-      address_ahead <= 1'b0;
       macro_valid   <= 1'b0;
-      read_credit   <= 1'b0;
     end else begin
       if (read_valid) begin
         queue_valid[queue_tail] <= 1'b1;
         queue_tail              <= following(queue_tail);
       end
-      if (capture) begin
+      if (take_returned) begin
         queue_valid[queue_head] <= 1'b0;
+        queue_head              <= following(queue_head);
       end
-      queue_head    <= head_next;
-      queue_count   <= count_next;
-      address_valid <= address_valid_next;
-      address_ahead <= macro_valid_next;
-      macro_valid   <= macro_valid_next;
-      read_credit   <= capture;
+      queue_count <= count_next;
+
+      if (rewind) begin
+        issue_index <= following(queue_head);
+        unissued    <= count_next - COUNT_BITS'(1);
+      end else if (issue_stored) begin
+        issue_index <= following(issue_index);
+        unissued    <= unissued - COUNT_BITS'(1) + COUNT_BITS'(read_valid);
+      end else if (issue_request) begin
+        issue_index <= following(issue_index);
+      end else begin
+        unissued <= unissued + COUNT_BITS'(read_valid);
+      end
+
+      if (address_load) begin
+        address_valid <= 1'b1;
+      end else if (read_now) begin
+        address_valid <= 1'b0;
+      end
+      macro_valid <= read_now;
     end
   end
 
@@ -298,9 +329,13 @@ module kangra_header_store
   end
 
   always_ff @(posedge clock) begin
-    address_slot <= address_slot_next;
-    address_half <= address_half_next;
-    macro_half   <= address_half;
+    if (address_load) begin
+      address_index <= load_index;
+      address_slot  <= issue_request ? read_slot : load_slot;
+      address_half  <= issue_request ? !read_first : !load_first;
+    end
+    macro_index <= address_index;
+    macro_half  <= address_half;
   end
 
   // ---------------------------------------------------------------------------
@@ -336,66 +371,90 @@ module kangra_header_store
   // ---------------------------------------------------------------------------
   // Data register beside the macros
   // ---------------------------------------------------------------------------
-  logic                 data_clock;
-  logic [BEAT_BITS-1:0] data_beat;
+  // Every read is registered. The beat carries its queue index, so that the
+  // transit register can tell a repeated read from a stale one.
+  logic                   data_valid;
+  logic [INDEX_BITS-1:0]  data_index;
+  logic                   data_first;
+  logic                   data_last;
+  logic [NOTICE_BITS-1:0] data_notice;
+  logic                   data_clock;
+  logic [BEAT_BITS-1:0]   data_beat;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       data_valid <= 1'b0;
     end else begin
-      data_valid <= capture || (data_valid && !push_ready);
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (capture) begin
-      data_first  <= head_first;
-      data_last   <= head_last;
-      data_notice <= head_notice;
+      data_valid <= macro_valid;
     end
   end
 
   kangra_clock_gate u_data_gate (
     .clock       (clock),
-    .enable      (capture),
+    .enable      (macro_valid),
     .test_enable (test_enable),
     .gated_clock (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    data_beat <= macro_data[macro_half];
+    data_index  <= macro_index;
+    data_first  <= macro_first;
+    data_last   <= macro_last;
+    data_notice <= macro_notice;
+    data_beat   <= macro_data[macro_half];
   end
 
   // ---------------------------------------------------------------------------
   // Transit register past the notch corner
   // ---------------------------------------------------------------------------
-  logic transit_clock;
+  // The transit register takes only the beat that it expects next. When it
+  // is held by the skid, that beat is refused, and later beats already on
+  // their way are dropped until the repeated read arrives. Takes and
+  // refusals return to the read queue through registers.
+  logic                  transit_free;
+  logic                  data_expected;
+  logic                  transit_take;
+  logic                  transit_refuse;
+  logic [INDEX_BITS-1:0] transit_expect;
+  logic                  transit_clock;
+
+  assign transit_free   = !transit_valid || !skid_full;
+  assign data_expected  = data_valid && (data_index == transit_expect);
+  assign transit_take   = data_expected && transit_free;
+  assign transit_refuse = data_expected && !transit_free;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      transit_valid <= 1'b0;
+      transit_valid   <= 1'b0;
+      transit_expect  <= '0;
+      take_returned   <= 1'b0;
+      refuse_returned <= 1'b0;
+      rewind          <= 1'b0;
     end else begin
-      transit_valid <= data_push || (transit_valid && skid_full);
+      transit_valid   <= transit_take || (transit_valid && skid_full);
+      if (transit_take) begin
+        transit_expect <= following(transit_expect);
+      end
+      take_returned   <= transit_take;
+      refuse_returned <= transit_refuse;
+      rewind          <= refuse_returned;
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (data_push) begin
-      transit_first  <= data_first;
-      transit_last   <= data_last;
-      transit_notice <= data_notice;
-    end
-  end
+  assign read_credit = take_returned;
 
   kangra_clock_gate u_transit_gate (
     .clock       (clock),
-    .enable      (data_push),
+    .enable      (transit_take),
     .test_enable (test_enable),
     .gated_clock (transit_clock)
   );
 
   always_ff @(posedge transit_clock) begin
-    transit_data <= data_beat;
+    transit_first  <= data_first;
+    transit_last   <= data_last;
+    transit_notice <= data_notice;
+    transit_data   <= data_beat;
   end
 
   // ---------------------------------------------------------------------------
@@ -426,6 +485,12 @@ module kangra_header_store
 
   read_queue_room : assert property (@(posedge clock) disable iff (reset)
     read_valid |-> queue_count < COUNT_BITS'(READ_QUEUE_DEPTH));
+
+  rewind_alone : assert property (@(posedge clock) disable iff (reset)
+    rewind |-> !take_returned && (queue_count != '0));
+
+  issued_within_queue : assert property (@(posedge clock) disable iff (reset)
+    unissued <= queue_count);
 
   transit_kept : assert property (@(posedge clock) disable iff (reset)
     transit_valid && skid_full |=> transit_valid && $stable(transit_notice));
