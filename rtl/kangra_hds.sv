@@ -97,6 +97,9 @@ module kangra_hds
   logic [2:0]   alloc_pool;
   logic [5:0]   alloc_queue;
 
+  logic         next_beat_load;
+  logic [511:0] next_beat_data;
+
   logic         beat_valid;
   logic [511:0] beat_data;
   logic         beat_first;
@@ -161,7 +164,7 @@ module kangra_hds
   // Header store read pipeline
   // ===========================================================================
 
-  localparam int READ_QUEUE_DEPTH = 5;
+  localparam int READ_QUEUE_DEPTH = 6;
   localparam int NOTICE_BITS      = DESC_POOL_LSB + 3;
   localparam int FLIGHT_POINTS    = READ_QUEUE_DEPTH + 2;
 
@@ -286,6 +289,8 @@ module kangra_hds
     .alloc_group       (alloc_group),
     .alloc_pool        (alloc_pool),
     .alloc_queue       (alloc_queue),
+    .next_beat_load    (next_beat_load),
+    .next_beat_data    (next_beat_data),
     .beat_valid        (beat_valid),
     .beat_data         (beat_data),
     .beat_first        (beat_first),
@@ -307,6 +312,7 @@ module kangra_hds
   kangra_parser u_parser (
     .clock             (core_clk),
     .reset             (core_reset),
+    .test_enable       (scan_en),
     .alloc_valid       (alloc_valid),
     .alloc_tag         (alloc_tag),
     .alloc_generation  (alloc_generation),
@@ -314,8 +320,9 @@ module kangra_hds
     .alloc_group       (alloc_group),
     .alloc_pool        (alloc_pool),
     .alloc_queue       (alloc_queue),
+    .next_beat_load    (next_beat_load),
+    .next_beat_data    (next_beat_data),
     .beat_valid        (beat_valid),
-    .beat_data         (beat_data),
     .beat_first        (beat_first),
     .beat_last         (beat_last),
     .beat_index        (beat_index),

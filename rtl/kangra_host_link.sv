@@ -85,6 +85,11 @@ module kangra_host_link
   logic [POINTER_BITS-1:0] used_next;
   logic                    room_next;
 
+  // Bits that no word kind uses
+  logic [30:0] data_unused;
+
+  assign data_unused = {hlink_data[61:59], hlink_data[55:28]};
+
   assign word_kind = hlink_data[63:62];
   assign word_kept = (word_kind == HOST_WORD_POST) | (word_kind == HOST_WORD_ACK);
   assign accept    = hlink_valid & hlink_ready;

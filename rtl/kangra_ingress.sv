@@ -31,6 +31,9 @@ module kangra_ingress
   output logic [2:0]   alloc_pool,
   output logic [5:0]   alloc_queue,
 
+  output logic         next_beat_load,
+  output logic [511:0] next_beat_data,
+
   output logic         beat_valid,
   output logic [511:0] beat_data,
   output logic         beat_first,
@@ -54,6 +57,20 @@ module kangra_ingress
 
   localparam int RESPONSE_DEPTH = 4;
   localparam int RESPONSE_BITS  = 83;
+
+  // ===========================================================================
+  // Local reset
+  // ===========================================================================
+
+  // The core reset is registered here, so that its fanout inside the unit
+  // starts from a flop of its own. The unit enters and leaves reset one cycle
+  // after the synchronizer output. mac_rx_tready keeps the synchronizer
+  // output, so the port still closes at the first edge of a reset.
+  logic local_reset;
+
+  always_ff @(posedge clock) begin
+    local_reset <= reset;
+  end
 
   // ===========================================================================
   // Port register
@@ -87,7 +104,7 @@ module kangra_ingress
   end
 
   always_ff @(posedge clock) begin
-    if (reset)
+    if (local_reset)
       port_valid <= 1'b0;
     else
       port_valid <= (mac_rx_tvalid & mac_rx_tready) | port_hold;
@@ -107,26 +124,34 @@ module kangra_ingress
   logic       over_length;
   logic       frame_end;
   logic [7:0] next_index;
+  logic       beats_at_limit;
+  logic       beats_in_range;
 
   assign port_move   = port_valid & !first_waiting;
   assign port_first  = !in_frame;
   assign port_index  = frame_beats;
   assign port_config = port_first ? port_user[1] : frame_config;
 
-  // Beat 144 without tlast closes the frame with an error, and the rest is dropped.
-  assign over_length = !port_last & (port_index == 8'(MAX_FRAME_BEATS - 1));
+  // Beat 144 without tlast closes the frame with an error, and the rest is
+  // dropped. The beat count is compared one beat ahead, so the port register
+  // feeds no comparator.
+  assign over_length = !port_last & beats_at_limit;
   assign frame_end   = port_last | over_length;
   assign next_index  = (port_index == 8'hff) ? port_index : port_index + 8'd1;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
-      in_frame     <= 1'b0;
-      frame_config <= 1'b0;
-      frame_beats  <= 8'd0;
+    if (local_reset) begin
+      in_frame       <= 1'b0;
+      frame_config   <= 1'b0;
+      frame_beats    <= 8'd0;
+      beats_at_limit <= 1'b0;
+      beats_in_range <= 1'b1;
     end else if (port_move) begin
-      in_frame     <= !port_last;
-      frame_config <= port_config;
-      frame_beats  <= port_last ? 8'd0 : next_index;
+      in_frame       <= !port_last;
+      frame_config   <= port_config;
+      frame_beats    <= port_last ? 8'd0 : next_index;
+      beats_at_limit <= !port_last & (port_index == 8'(MAX_FRAME_BEATS - 2));
+      beats_in_range <= port_last | (port_index < 8'(MAX_FRAME_BEATS - 1));
     end
   end
 
@@ -150,17 +175,17 @@ module kangra_ingress
   // the header store relies on.
   assign resources_ready = tag_available & slot_available & !alloc_valid;
 
-  assign forward       = port_move & !port_config & (port_index < 8'(MAX_FRAME_BEATS));
+  assign forward       = port_move & !port_config & beats_in_range;
   assign forward_first = forward & port_first;
   assign start_wait    = forward_first & !resources_ready;
   assign wait_next     = start_wait | (first_waiting & !resources_ready);
   assign emit_first    = (forward_first | first_waiting) & resources_ready;
   assign emit_beat     = (forward & !start_wait) | (first_waiting & resources_ready);
   assign emit_status   = first_waiting ? (resources_ready & beat_last) : (forward & !start_wait & frame_end);
-  assign emit_error    = first_waiting ? status_error : ((port_last & port_user[0]) | over_length);
+  assign emit_error    = (port_last & port_user[0]) | over_length;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       first_waiting <= 1'b0;
       beat_valid    <= 1'b0;
       alloc_valid   <= 1'b0;
@@ -173,16 +198,18 @@ module kangra_ingress
     end
   end
 
+  // status_tag repeats alloc_tag in a register of its own, which halves the
+  // load on each across the die.
   always_ff @(posedge clock) begin
     if (emit_first) begin
       alloc_tag        <= free_tag;
       alloc_generation <= free_generation;
       alloc_slot       <= free_slot;
+      status_tag       <= free_tag;
     end
   end
 
-  assign beat_slot  = alloc_slot;
-  assign status_tag = alloc_tag;
+  assign beat_slot = alloc_slot;
 
   // ===========================================================================
   // Stage-1 beat register
@@ -208,6 +235,9 @@ module kangra_ingress
     .test_enable (test_enable),
     .gated_clock (stage_clock)
   );
+
+  assign next_beat_load = forward;
+  assign next_beat_data = port_data;
 
   always_ff @(posedge stage_clock) begin
     beat_data     <= port_data;
@@ -245,7 +275,7 @@ module kangra_ingress
   assign read_counter = (config_opcode == CONFIG_READ_COUNTER) & (config_index < 8'd4);
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       for (int queue = 0; queue < QUEUE_COUNT; queue++)
         queue_table[queue] <= {3'(queue), 3'(queue)};
       for (int pool = 0; pool < POOL_COUNT; pool++)
@@ -276,14 +306,28 @@ module kangra_ingress
   logic [3:0][31:0] counter_next;
   logic [3:0]       counter_step;
   logic [31:0]      counter_read;
+  logic             ack_drop_arrived;
+  logic             post_drop_arrived;
+
+  // Drops come from the tracker and the pools, across the die, and are
+  // registered before they are counted.
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      ack_drop_arrived  <= 1'b0;
+      post_drop_arrived <= 1'b0;
+    end else begin
+      ack_drop_arrived  <= ack_drop;
+      post_drop_arrived <= post_drop;
+    end
+  end
 
   // Frames and errors count as their beats enter stage 1, waiting or not,
   // so a counter read that follows a frame on the stream always includes it.
   // The resource offers arrive late and stay out of this path.
   assign counter_step[COUNTER_FRAMES]        = forward_first;
   assign counter_step[COUNTER_CRC_ERRORS]    = forward & frame_end & ((port_last & port_user[0]) | over_length);
-  assign counter_step[COUNTER_ACKS_DROPPED]  = ack_drop;
-  assign counter_step[COUNTER_POSTS_DROPPED] = post_drop;
+  assign counter_step[COUNTER_ACKS_DROPPED]  = ack_drop_arrived;
+  assign counter_step[COUNTER_POSTS_DROPPED] = post_drop_arrived;
 
   // Carries are looked ahead per byte, because synthesis otherwise builds
   // 32-bit ripple chains that miss the clock.
@@ -306,7 +350,7 @@ module kangra_ingress
   end
 
   always_ff @(posedge clock) begin
-    if (reset)
+    if (local_reset)
       counter <= '0;
     else
       counter <= counter_next;
@@ -325,7 +369,7 @@ module kangra_ingress
   logic [2:0]                                   response_write;
   logic [2:0]                                   response_read;
   logic [2:0]                                   response_count;
-  logic                                         response_pop;
+  logic                                         response_fill;
   logic                                         response_capture;
 
   always_comb begin
@@ -339,19 +383,37 @@ module kangra_ingress
   // group, opcode, index, value, echo
   assign response_entry = {port_data[26:24], config_opcode, config_index, response_value, port_data[63:32]};
 
-  // The pointers carry a wrap bit. config_ready comes late from the egress,
-  // so it moves only the read pointer.
-  assign response_pop   = config_valid & config_ready;
+  // The pointers carry a wrap bit, and the count covers the queue alone.
   assign response_count = response_write - response_read;
-  assign config_valid   = response_count != 3'd0;
+
+  // The head register drives config_valid and config_descriptor about
+  // 200 um away at the egress. It refills only while empty, so config_ready
+  // reaches just config_valid and its copy response_held, which stays beside
+  // the queue. Packets start at most every second cycle, so the cycle lost
+  // after each response costs no rate.
+  logic       response_nonempty;
+  logic       response_held;
+  logic [2:0] response_write_next;
+  logic [2:0] response_read_next;
+  logic       response_head_clock;
+
+  assign response_fill       = !response_held & response_nonempty;
+  assign response_write_next = response_write + 3'(config_start);
+  assign response_read_next  = response_read + 3'(response_fill);
 
   always_ff @(posedge clock) begin
-    if (reset) begin
-      response_write <= 3'd0;
-      response_read  <= 3'd0;
+    if (local_reset) begin
+      response_write    <= 3'd0;
+      response_read     <= 3'd0;
+      response_nonempty <= 1'b0;
+      response_held     <= 1'b0;
+      config_valid      <= 1'b0;
     end else begin
-      response_write <= response_write + 3'(config_start);
-      response_read  <= response_read + 3'(response_pop);
+      response_write    <= response_write_next;
+      response_read     <= response_read_next;
+      response_nonempty <= response_write_next != response_read_next;
+      response_held     <= response_fill | (response_held & !config_ready);
+      config_valid      <= response_fill | (config_valid & !config_ready);
     end
   end
 
@@ -365,7 +427,16 @@ module kangra_ingress
       response_queue[response_write[1:0]] <= response_entry;
   end
 
-  assign response_head = response_queue[response_read[1:0]];
+  kangra_clock_gate u_response_head_gate (
+    .clock       (clock),
+    .enable      (response_fill),
+    .test_enable (test_enable),
+    .gated_clock (response_head_clock)
+  );
+
+  always_ff @(posedge response_head_clock) begin
+    response_head <= response_queue[response_read[1:0]];
+  end
 
   always_comb begin
     config_descriptor = '0;
@@ -389,7 +460,7 @@ module kangra_ingress
   assign response_room = (response_count + 3'(config_start)) <= 3'(RESPONSE_DEPTH - 2);
 
   always_ff @(posedge clock) begin
-    if (reset)
+    if (reset | local_reset)
       mac_rx_tready <= 1'b0;
     else
       mac_rx_tready <= !wait_next & staging_ready & response_room;
@@ -399,9 +470,13 @@ module kangra_ingress
   // Assertions
   // ===========================================================================
 
-  assert property (@(posedge clock) disable iff (reset) alloc_valid |=> !alloc_valid);
-  assert property (@(posedge clock) disable iff (reset) port_hold |-> !mac_rx_tready);
-  assert property (@(posedge clock) disable iff (reset) config_start |-> response_count < 3'(RESPONSE_DEPTH));
-  assert property (@(posedge clock) disable iff (reset) response_capture |-> response_count < 3'(RESPONSE_DEPTH));
+  assert property (@(posedge clock) disable iff (reset || local_reset) alloc_valid |=> !alloc_valid);
+  assert property (@(posedge clock) disable iff (reset || local_reset)
+    port_move |-> beats_in_range == (port_index < 8'(MAX_FRAME_BEATS)) && beats_at_limit == (port_index == 8'(MAX_FRAME_BEATS - 1)));
+  assert property (@(posedge clock) disable iff (reset || local_reset) port_hold |-> !mac_rx_tready);
+  assert property (@(posedge clock) disable iff (reset || local_reset) config_start |-> response_count < 3'(RESPONSE_DEPTH));
+  assert property (@(posedge clock) disable iff (reset || local_reset) response_capture |-> response_count < 3'(RESPONSE_DEPTH));
+  assert property (@(posedge clock) disable iff (reset || local_reset) response_held == config_valid);
+  assert property (@(posedge clock) disable iff (reset || local_reset) response_nonempty == (response_count != 3'd0));
 
 endmodule

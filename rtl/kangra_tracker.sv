@@ -76,6 +76,18 @@ module kangra_tracker
   localparam logic [7:0] TAG_LIMIT = 8'(TRACKER_ENTRIES);
 
   // ===========================================================================
+  // Local reset
+  // ===========================================================================
+  // The core reset is registered here, so that its fanout to the entries
+  // starts from a flop of its own. The tracker enters and leaves reset one
+  // cycle after the synchronizer output, and its offer stays low meanwhile.
+  logic local_reset;
+
+  always_ff @(posedge clock) begin
+    local_reset <= reset;
+  end
+
+  // ===========================================================================
   // Event registers
   // ===========================================================================
   logic [GROUPS-1:0] alloc_high;
@@ -103,7 +115,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_alloc_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (alloc_valid),
     .tag   (alloc_tag),
     .high  (alloc_high),
@@ -112,7 +124,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_status_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (status_valid),
     .tag   (status_tag),
     .high  (status_high),
@@ -121,7 +133,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_burst_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (burst_valid),
     .tag   (burst_tag),
     .high  (burst_high),
@@ -130,7 +142,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_empty_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (empty_valid),
     .tag   (empty_tag),
     .high  (empty_high),
@@ -139,7 +151,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_response_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (response_valid),
     .tag   (response_tag),
     .high  (response_high),
@@ -148,7 +160,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_commit_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (commit_valid),
     .tag   (commit_tag),
     .high  (commit_high),
@@ -157,7 +169,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_message_commit_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (message_commit_valid),
     .tag   (message_commit_tag),
     .high  (message_commit_high),
@@ -166,7 +178,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_release_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (release_valid),
     .tag   (release_tag),
     .high  (release_high),
@@ -175,7 +187,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_message_release_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (message_release_valid),
     .tag   (message_release_tag),
     .high  (message_release_high),
@@ -184,7 +196,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_ack_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (ack_valid),
     .tag   (ack_tag),
     .high  (ack_high),
@@ -193,7 +205,7 @@ module kangra_tracker
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_map_event (
     .clock (clock),
-    .reset (reset),
+    .reset (local_reset),
     .valid (map_write_valid),
     .tag   (map_write_tag),
     .high  (map_high),
@@ -225,7 +237,7 @@ module kangra_tracker
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       ack_valid_q <= 1'b0;
     end else begin
       ack_valid_q <= ack_valid;
@@ -240,7 +252,7 @@ module kangra_tracker
   logic [27:0] map_page_q [3];
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       map_write_valid_q <= 1'b0;
     end else begin
       map_write_valid_q <= map_write_valid;
@@ -315,7 +327,7 @@ module kangra_tracker
 
     kangra_tracker_entry u_entry (
       .clock                (clock),
-      .reset                (reset),
+      .reset                (local_reset),
       .test_enable          (test_enable),
       .reserve_hit          (reserve_select[i]),
       .alloc_hit            (alloc_high[HIGH] && alloc_low[LOW]),
@@ -369,29 +381,26 @@ module kangra_tracker
   logic [7:0]        spare_tag;
   logic [3:0]        spare_generation;
   logic              reserve_allow;
+  logic [3:0]        reserve_last_generation;
   logic [3:0]        reserve_generation;
 
   assign reserve_allow = (32'(offer_valid) + 32'(spare_valid) + 32'(reserve_valid)) <= 1;
 
-  kangra_tracker_search #(.ENTRIES(TRACKER_ENTRIES), .ROTATE(1'b1)) u_free_search (
+  kangra_tracker_search #(.ENTRIES(TRACKER_ENTRIES), .VALUE_BITS(4), .ROTATE(1'b1)) u_free_search (
     .clock      (clock),
-    .reset      (reset),
+    .reset      (local_reset),
     .request    (~entry_busy),
+    .value      (entry_generation),
     .pick_allow (reserve_allow),
     .pick_ready (1'b1),
     .pick_valid (reserve_valid),
     .pick_tag   (reserve_tag),
     .pick_high  (reserve_high),
-    .pick_low   (reserve_low)
+    .pick_low   (reserve_low),
+    .pick_value (reserve_last_generation)
   );
 
-  always_comb begin
-    reserve_generation = '0;
-    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      reserve_generation = reserve_generation | ({4{reserve_select[i]}} & entry_generation[i]);
-    end
-    reserve_generation = reserve_generation + 4'd1;
-  end
+  assign reserve_generation = reserve_last_generation + 4'd1;
 
   logic pop;
   logic offer_valid_after_pop;
@@ -402,7 +411,7 @@ module kangra_tracker
   assign spare_valid_after_pop = spare_valid && !pop;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       offer_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
@@ -486,7 +495,7 @@ module kangra_tracker
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       prefer_return <= 1'b0;
     end else if (read_conflict) begin
       prefer_return <= !prefer_return;
@@ -570,51 +579,44 @@ module kangra_tracker
   logic classify_pop;
   logic classify_ready;
 
-  kangra_tracker_search #(.ENTRIES(TRACKER_ENTRIES)) u_message_search (
+  // kind, multi_page, group, generation, write_error
+  logic [9:0] message_field [TRACKER_ENTRIES];
+  logic [9:0] message_pick_field;
+
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      message_field[i] = {entry_poisoned[i], entry_multi_page[i], entry_group[i], entry_generation[i],
+                          entry_write_error[i]};
+    end
+  end
+
+  kangra_tracker_search #(.ENTRIES(TRACKER_ENTRIES), .VALUE_BITS(10)) u_message_search (
     .clock      (clock),
-    .reset      (reset),
+    .reset      (local_reset),
     .request    (entry_message_request),
+    .value      (message_field),
     .pick_allow (1'b1),
     .pick_ready (classify_ready),
     .pick_valid (message_pick_valid),
     .pick_tag   (message_pick_tag),
     .pick_high  (message_pick_high),
-    .pick_low   (message_pick_low)
+    .pick_low   (message_pick_low),
+    .pick_value (message_pick_field)
   );
 
   // Classify stage
-  // Kind, page count class and descriptor fields of the pick are selected here,
-  // one cycle ahead of the map read, so the bank choice comes from a register.
+  // Kind and page count class of the pick come from a register, one cycle
+  // ahead of the map read, so the bank choice does too.
   logic       classify_kind;
   logic [2:0] classify_group;
   logic [3:0] classify_generation;
   logic       classify_write_error;
-  logic       selected_kind;
-  logic       selected_multi_page;
-  logic [2:0] selected_group;
-  logic [3:0] selected_generation;
-  logic       selected_write_error;
 
   assign classify_pop   = classify_valid && message_grant;
   assign classify_ready = !classify_valid || classify_pop;
 
-  always_comb begin
-    selected_kind        = 1'b0;
-    selected_multi_page  = 1'b0;
-    selected_group       = '0;
-    selected_generation  = '0;
-    selected_write_error = 1'b0;
-    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      selected_kind        = selected_kind | (message_select[i] & entry_poisoned[i]);
-      selected_multi_page  = selected_multi_page | (message_select[i] & entry_multi_page[i]);
-      selected_group       = selected_group | ({3{message_select[i]}} & entry_group[i]);
-      selected_generation  = selected_generation | ({4{message_select[i]}} & entry_generation[i]);
-      selected_write_error = selected_write_error | (message_select[i] & entry_write_error[i]);
-    end
-  end
-
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       classify_valid <= 1'b0;
     end else if (classify_ready) begin
       classify_valid <= message_pick_valid;
@@ -624,11 +626,8 @@ module kangra_tracker
   always_ff @(posedge clock) begin
     if (classify_ready) begin
       classify_tag         <= message_pick_tag;
-      classify_kind        <= selected_kind;
-      classify_multi_page  <= selected_multi_page;
-      classify_group       <= selected_group;
-      classify_generation  <= selected_generation;
-      classify_write_error <= selected_write_error;
+      {classify_kind, classify_multi_page, classify_group, classify_generation, classify_write_error}
+                           <= message_pick_field;
     end
   end
 
@@ -652,7 +651,7 @@ module kangra_tracker
   message_record_t arriving;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       message_read_valid <= 1'b0;
     end else begin
       message_read_valid <= classify_pop;
@@ -703,7 +702,7 @@ module kangra_tracker
   assign skid_from_read = message_read_valid && !out_from_read;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
@@ -761,37 +760,38 @@ module kangra_tracker
   logic return_classify_pop;
   logic return_classify_ready;
 
-  kangra_tracker_search #(.ENTRIES(TRACKER_ENTRIES)) u_return_search (
+  // pool, multi_page
+  logic [3:0] return_field [TRACKER_ENTRIES];
+  logic [3:0] return_pick_field;
+
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      return_field[i] = {entry_pool[i], entry_multi_page[i]};
+    end
+  end
+
+  kangra_tracker_search #(.ENTRIES(TRACKER_ENTRIES), .VALUE_BITS(4)) u_return_search (
     .clock      (clock),
-    .reset      (reset),
+    .reset      (local_reset),
     .request    (entry_return_request),
+    .value      (return_field),
     .pick_allow (1'b1),
     .pick_ready (return_classify_ready),
     .pick_valid (return_pick_valid),
     .pick_tag   (return_pick_tag),
     .pick_high  (return_pick_high),
-    .pick_low   (return_pick_low)
+    .pick_low   (return_pick_low),
+    .pick_value (return_pick_field)
   );
 
   // Classify stage
   logic [2:0] return_classify_pool;
-  logic [2:0] selected_pool;
-  logic       selected_return_multi_page;
 
   assign return_classify_pop   = return_classify_valid && return_grant;
   assign return_classify_ready = !return_classify_valid || return_classify_pop;
 
-  always_comb begin
-    selected_pool              = '0;
-    selected_return_multi_page = 1'b0;
-    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      selected_pool              = selected_pool | ({3{return_select[i]}} & entry_pool[i]);
-      selected_return_multi_page = selected_return_multi_page | (return_select[i] & entry_multi_page[i]);
-    end
-  end
-
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       return_classify_valid <= 1'b0;
     end else if (return_classify_ready) begin
       return_classify_valid <= return_pick_valid;
@@ -801,8 +801,7 @@ module kangra_tracker
   always_ff @(posedge clock) begin
     if (return_classify_ready) begin
       return_classify_tag        <= return_pick_tag;
-      return_classify_pool       <= selected_pool;
-      return_classify_multi_page <= selected_return_multi_page;
+      {return_classify_pool, return_classify_multi_page} <= return_pick_field;
     end
   end
 
@@ -820,7 +819,7 @@ module kangra_tracker
                        && (32'(return_out_valid) + 32'(return_next_valid) + 32'(return_read_valid)) <= 1;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       return_read_valid <= 1'b0;
     end else begin
       return_read_valid <= return_classify_pop;
@@ -866,7 +865,7 @@ module kangra_tracker
   assign return_next_from_read = return_read_valid && !return_out_from_read;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (local_reset) begin
       return_out_valid  <= 1'b0;
       return_next_valid <= 1'b0;
       done_valid        <= 1'b0;
@@ -898,44 +897,60 @@ module kangra_tracker
   // ===========================================================================
   // Acknowledgments
   // ===========================================================================
+  // The match over all entries is reduced in two registered steps, so a drop
+  // is reported three cycles after the acknowledgment arrives.
+  logic [GROUPS*16-1:0] ack_match_by_group;
+  logic [GROUPS-1:0]    ack_group_match;
+  logic                 ack_check;
+
+  assign ack_match_by_group = (GROUPS*16)'(entry_ack_match);
+
   always_ff @(posedge clock) begin
-    if (reset) begin
-      ack_drop <= 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      ack_group_match[g] <= |ack_match_by_group[16*g +: 16];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      ack_check <= 1'b0;
+      ack_drop  <= 1'b0;
     end else begin
-      ack_drop <= ack_valid_q && !(|entry_ack_match);
+      ack_check <= ack_valid_q;
+      ack_drop  <= ack_check && !(|ack_group_match);
     end
   end
 
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  alloc_takes_offer : assert property (@(posedge clock) disable iff (reset)
+  alloc_takes_offer : assert property (@(posedge clock) disable iff (reset || local_reset)
     alloc_valid |-> tag_available && alloc_tag == free_tag && alloc_generation == free_generation);
 
-  map_write_low_bits_zero : assert property (@(posedge clock) disable iff (reset)
+  map_write_low_bits_zero : assert property (@(posedge clock) disable iff (reset || local_reset)
     map_write_valid |-> map_write_data[27:0] == 28'd0);
 
-  one_reader_per_bank : assert property (@(posedge clock) disable iff (reset)
+  one_reader_per_bank : assert property (@(posedge clock) disable iff (reset || local_reset)
     !(message_grant && return_grant && (|(message_bank & return_bank))));
 
-  message_spare_bits_zero : assert property (@(posedge clock) disable iff (reset)
+  message_spare_bits_zero : assert property (@(posedge clock) disable iff (reset || local_reset)
     message_read_valid && completion_read |-> message_home_word[63:44] == 20'd0
                                               && (!overflow_read || message_overflow_word[63:56] == 8'd0));
 
-  return_spare_bits_zero : assert property (@(posedge clock) disable iff (reset)
+  return_spare_bits_zero : assert property (@(posedge clock) disable iff (reset || local_reset)
     return_read_valid |-> return_home_word[63:44] == 20'd0
                           && (!return_read_multi_page || return_overflow_word[63:56] == 8'd0));
 
-  message_multi_page_matches_count : assert property (@(posedge clock) disable iff (reset)
+  message_multi_page_matches_count : assert property (@(posedge clock) disable iff (reset || local_reset)
     message_read_valid && completion_read |-> message_read_multi_page == message_home_word[43]);
 
-  return_multi_page_matches_count : assert property (@(posedge clock) disable iff (reset)
+  return_multi_page_matches_count : assert property (@(posedge clock) disable iff (reset || local_reset)
     return_read_valid |-> return_read_multi_page == return_home_word[43]);
 
-  return_pages_match_length : assert property (@(posedge clock) disable iff (reset)
+  return_pages_match_length : assert property (@(posedge clock) disable iff (reset || local_reset)
     return_read_valid |-> (return_home_word[41:28] == 14'd0) == (return_home_word[43:42] == 2'd0));
 
-  tags_in_range : assert property (@(posedge clock) disable iff (reset)
+  tags_in_range : assert property (@(posedge clock) disable iff (reset || local_reset)
     (status_valid -> status_tag < TAG_LIMIT) && (burst_valid -> burst_tag < TAG_LIMIT)
     && (empty_valid -> empty_tag < TAG_LIMIT) && (response_valid -> response_tag < TAG_LIMIT)
     && (commit_valid -> commit_tag < TAG_LIMIT) && (release_valid -> release_tag < TAG_LIMIT)
@@ -943,10 +958,10 @@ module kangra_tracker
     && (message_commit_valid -> message_commit_tag < TAG_LIMIT)
     && (message_release_valid -> message_release_tag < TAG_LIMIT));
 
-  message_held_until_accepted : assert property (@(posedge clock) disable iff (reset)
+  message_held_until_accepted : assert property (@(posedge clock) disable iff (reset || local_reset)
     message_valid && !message_ready |=> message_valid && $stable(message_descriptor));
 
-  return_held_until_accepted : assert property (@(posedge clock) disable iff (reset)
+  return_held_until_accepted : assert property (@(posedge clock) disable iff (reset || local_reset)
     return_valid && !return_ready |=> return_valid && $stable(return_page) && $stable(return_pool));
 
 endmodule
