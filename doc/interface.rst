@@ -411,7 +411,11 @@ descriptors presented since reset never exceeds the number of credits returned
 since reset. The consumer must keep the credits that it has returned and that
 have not been used at or below 255 in each group. The count is 8 bits and
 wraps, so a return beyond that loses all of the group's credits. Credits
-returned while the core domain is in reset are lost.
+returned while the core domain is in reset are lost. The core domain leaves
+reset two core_clk edges after ``core_rst_n`` rises, because the release
+passes a two-stage synchronizer, so ``ntf_credit`` is counted from the third
+rising edge after the release. The consumer must not return a credit at the
+first or second edge.
 
 Ordering
 --------

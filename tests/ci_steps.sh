@@ -65,18 +65,20 @@ run_step function signoff \
 # ----------------------------------------------------------------------------
 # Layout at full size, as far as the flow goes
 # ----------------------------------------------------------------------------
-flow_target=place
-layout_def=build/flow/3_place.def
-equiv_target=equiv-placed
+flow_target=final
+placed_def=build/flow/3_place.def
+final_def=build/flow/final/kangra_hds.def
 
 if run_step flow plain make "$flow_target" THREADS=$threads; then
     run_step early signoff \
-        signoff run signoff/kangra_hds.toml --early "$layout_def" -j $threads --out build/signoff/ci-early
-    run_step equiv plain make "$equiv_target" THREADS=$threads
+        signoff run signoff/kangra_hds.toml --early "$placed_def" -j $threads --out build/signoff/ci-early
+    run_step equiv plain make equiv-routed THREADS=$threads
     run_step floorplan plain make check THREADS=$threads
-    run_step macros plain tclsh tests/check_macros_supply.tcl "$layout_def"
+    run_step macros plain tclsh tests/check_macros_supply.tcl "$final_def"
+    run_step route plain bash tests/check_route_result.sh \
+        build/flow/logs/6_final.log build/flow/reports/route_drc.rpt signoff/pending
 else
-    for name in early equiv floorplan macros; do
+    for name in early equiv floorplan macros route; do
         skip_step $name "the flow failed"
     done
 fi
