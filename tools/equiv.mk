@@ -21,7 +21,7 @@ equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
 EQUIV_LIBERTY_LIST := $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBERTY),'$(lib)')))
 
-.PHONY: equiv equiv-placed
+.PHONY: equiv equiv-placed equiv-routed
 
 # ----------------------------------------------------------------------------
 # Check of one netlist
@@ -66,3 +66,11 @@ equiv-placed: $(PLACED_DB)
 	FLOW_INPUT=$(PLACED_DB) FLOW_OUTPUT=$(EQUIV_PLACED) $(LAYPNR) tools/equiv_netlist.tcl \
 	    > $(EQUIV_DIR)/placed/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/placed/netlist.log; exit 1; }
 	$(call equiv_check,placed,$(EQUIV_PLACED),--remove-port scan_out)
+
+EQUIV_ROUTED := $(EQUIV_DIR)/routed/kangra_hds.v
+
+equiv-routed: $(FINAL_DB)
+	@mkdir -p $(EQUIV_DIR)/routed
+	FLOW_INPUT=$(FINAL_DB) FLOW_OUTPUT=$(EQUIV_ROUTED) $(LAYPNR) tools/equiv_netlist.tcl \
+	    > $(EQUIV_DIR)/routed/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/routed/netlist.log; exit 1; }
+	$(call equiv_check,routed,$(EQUIV_ROUTED),--remove-port scan_out)
