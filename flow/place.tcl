@@ -36,6 +36,13 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair on placed wires, ideal clocks
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
