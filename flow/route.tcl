@@ -29,7 +29,10 @@ report_wns
 report_tns
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+# Extraction after detailed routing read the SRAM address pins up to 11 ps
+# faster at the fast corner than the global-route estimate, so hold keeps
+# 20 ps here.
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 
