@@ -2,7 +2,9 @@
 // kangra_axi_writer.sv : AXI4 write master for payload pages
 // ============================================================================
 
-module kangra_axi_writer (
+module kangra_axi_writer
+  import kangra_pkg::*;
+(
   input  logic         clock,
   input  logic         reset,
   input  logic         test_enable,
@@ -63,6 +65,107 @@ module kangra_axi_writer (
   localparam int EMPTY_DEPTH = 4;
 
   // ===========================================================================
+  // Page stock
+  // ===========================================================================
+
+  logic [POOL_COUNT-1:0]  stock_front_valid;
+  logic [POOL_COUNT-1:0]  stock_back_valid;
+  logic [27:0]            stock_front [POOL_COUNT];
+  logic [2:0]             offer_pool;
+  logic [2:0]             offer_next;
+  logic [2:0]             reply_pool;
+  logic                   stock_ready;
+  logic [27:0]            stock_page;
+
+  logic burst_fire;
+
+  // Each pool keeps two pages here, so that a burst never waits on the
+  // pools in its own cycle. A take is reported to its pool in the next
+  // cycle, and the replacement can be used three cycles after the take. In
+  // a cycle without a take, take_pool names the pool whose turn it is to
+  // send a page that it owes.
+  assign stock_ready = stock_front_valid[payload_pool];
+  assign stock_page  = stock_front[payload_pool];
+
+  // Turns go round the pools whose stock is short, so that a pool that
+  // has just been refilled by the host passes its pages on at once.
+  always_comb begin
+    offer_next = offer_pool + 3'd1;
+    for (int step = POOL_COUNT; step >= 1; step--) begin
+      if (!(stock_front_valid[3'(offer_pool + 3'(step))] & stock_back_valid[3'(offer_pool + 3'(step))]))
+        offer_next = offer_pool + 3'(step);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      take_valid <= 1'b0;
+      offer_pool <= 3'd0;
+    end else begin
+      take_valid <= burst_fire;
+      offer_pool <= offer_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    take_pool  <= burst_fire ? payload_pool : offer_pool;
+    reply_pool <= take_pool;
+  end
+
+  // Front and back per pool
+  for (genvar pool = 0; pool < POOL_COUNT; pool++) begin : stock
+    logic consume;
+    logic fill;
+    logic front_load;
+    logic back_load;
+    logic front_clock;
+    logic back_clock;
+
+    assign consume    = burst_fire & (payload_pool == 3'(pool));
+    assign fill       = take_available & (reply_pool == 3'(pool));
+    assign front_load = consume ? (stock_back_valid[pool] | fill) : (fill & !stock_front_valid[pool]);
+    assign back_load  = fill & (consume ? stock_back_valid[pool] : stock_front_valid[pool]);
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        stock_front_valid[pool] <= 1'b0;
+        stock_back_valid[pool]  <= 1'b0;
+      end else begin
+        stock_front_valid[pool] <= consume ? (stock_back_valid[pool] | fill) : (stock_front_valid[pool] | fill);
+        stock_back_valid[pool]  <= consume ? (stock_back_valid[pool] & fill)
+                                           : (stock_back_valid[pool] | (fill & stock_front_valid[pool]));
+      end
+    end
+
+    kangra_clock_gate u_front_gate (
+      .clock       (clock),
+      .enable      (front_load),
+      .test_enable (test_enable),
+      .gated_clock (front_clock)
+    );
+
+    kangra_clock_gate u_back_gate (
+      .clock       (clock),
+      .enable      (back_load),
+      .test_enable (test_enable),
+      .gated_clock (back_clock)
+    );
+
+    logic [27:0] front;
+    logic [27:0] back;
+
+    always_ff @(posedge front_clock) begin
+      front <= (consume & stock_back_valid[pool]) ? back : take_page;
+    end
+
+    always_ff @(posedge back_clock) begin
+      back <= take_page;
+    end
+
+    assign stock_front[pool] = front;
+  end
+
+  // ===========================================================================
   // Burst planning
   // ===========================================================================
 
@@ -75,17 +178,13 @@ module kangra_axi_writer (
   logic w_skid_valid;
 
   logic       payload_fire;
-  logic       burst_fire;
   logic       beat_last;
   logic [6:0] strobe_count;
 
   // A beat that opens a burst needs a page and room for its address.
-  assign payload_ready = !w_skid_valid & (burst_open | (!aw_skid_valid & take_available));
+  assign payload_ready = !w_skid_valid & (burst_open | (!aw_skid_valid & stock_ready));
   assign payload_fire  = payload_valid & payload_ready;
   assign burst_fire    = payload_fire & !burst_open;
-
-  assign take_valid = burst_fire;
-  assign take_pool  = payload_pool;
 
   assign beat_last    = burst_open ? (burst_left == 6'd1) : (payload_burst_beats == 7'd1);
   assign strobe_count = payload_last ? 7'(payload_tail) + 7'd1 : 7'd64;
@@ -105,9 +204,9 @@ module kangra_axi_writer (
     if (burst_fire) begin
       pages_taken <= payload_first ? 2'd1 : pages_taken + 2'd1;
       if (payload_first)
-        frame_page[0] <= take_page;
+        frame_page[0] <= stock_page;
       else
-        frame_page[1] <= take_page;
+        frame_page[1] <= stock_page;
     end
   end
 
@@ -133,7 +232,7 @@ module kangra_axi_writer (
   logic        aw_out_load;
 
   assign aw_tag    = payload_tag;
-  assign aw_page   = take_page;
+  assign aw_page   = stock_page;
   assign aw_offset = payload_first ? payload_offset : 3'd0;
   assign aw_length = 6'(payload_burst_beats - 7'd1);
 
@@ -253,6 +352,7 @@ module kangra_axi_writer (
   // ===========================================================================
 
   logic        map_from_burst;
+  logic        map_held;
   logic        map_empty;
   logic [99:0] map_data;
   logic [7:0]  empty_queue [EMPTY_DEPTH];
@@ -281,17 +381,21 @@ module kangra_axi_writer (
   end
 
   // The map is written when the final burst is planned, ahead of its
-  // handshake. Frames without payload queue behind such writes, because
-  // a refused one would cost a replay.
+  // handshake. A frame without payload waits while a beat that could plan
+  // a final burst is offered, whether or not it is taken, which keeps the
+  // handshake out of the queue logic.
   assign map_from_burst = burst_fire & payload_final;
-  assign empty_push     = empty_event_valid & empty_event_ready;
+  assign map_held       = payload_valid & payload_final & !burst_open;
+  assign empty_push     = empty_event_valid;
   assign empty_queued   = empty_count != 3'd0;
-  assign empty_fire     = (empty_queued | empty_push) & !map_from_burst;
+  assign empty_fire     = (empty_queued | empty_push) & !map_held;
   assign empty_source   = empty_queued ? empty_queue[empty_head] : empty_event_tag;
   assign empty_pop      = empty_fire & empty_queued;
-  assign empty_enqueue  = empty_push & (empty_queued | map_from_burst);
+  assign empty_enqueue  = empty_push & (empty_queued | map_held);
 
-  assign empty_event_ready = empty_count != 3'(EMPTY_DEPTH);
+  // An event arrives one cycle after the rotator saw the ready, so the
+  // ready keeps a second place free.
+  assign empty_event_ready = empty_count <= 3'(EMPTY_DEPTH - 2);
 
   // Empty frame queue
   always_ff @(posedge clock) begin
@@ -313,9 +417,9 @@ module kangra_axi_writer (
 
   // Map fields
   assign map_count   = payload_first ? 2'd1 : pages_taken + 2'd1;
-  assign map_page[0] = payload_first ? take_page : frame_page[0];
-  assign map_page[1] = payload_first ? 28'd0 : ((pages_taken == 2'd1) ? take_page : frame_page[1]);
-  assign map_page[2] = (!payload_first && pages_taken == 2'd2) ? take_page : 28'd0;
+  assign map_page[0] = payload_first ? stock_page : frame_page[0];
+  assign map_page[1] = payload_first ? 28'd0 : ((pages_taken == 2'd1) ? stock_page : frame_page[1]);
+  assign map_page[2] = (!payload_first && pages_taken == 2'd2) ? stock_page : 28'd0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -348,5 +452,8 @@ module kangra_axi_writer (
                    axi_awvalid |-> 7'(aw_out_offset) + 7'(aw_out_length) < 7'(PAGE_BEATS));
   assert property (@(posedge clock) disable iff (reset) burst_fire & !payload_first |-> pages_taken < 2'd3);
   assert property (@(posedge clock) disable iff (reset) payload_fire & burst_open |-> !payload_first);
+  assert property (@(posedge clock) disable iff (reset) empty_enqueue |-> empty_count < 3'(EMPTY_DEPTH));
+  assert property (@(posedge clock) disable iff (reset)
+                   take_available |-> !(stock_back_valid[reply_pool] & !(burst_fire & payload_pool == reply_pool)));
 
 endmodule

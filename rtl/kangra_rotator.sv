@@ -51,7 +51,53 @@ module kangra_rotator #(
 );
 
   localparam int LANES      = 64;
+  localparam int WORDS      = 8;
   localparam int PAGE_BEATS = 64;
+
+  // ===========================================================================
+  // Line fields
+  // ===========================================================================
+
+  // The staging buffer sends a line's fields one cycle ahead of its data,
+  // so that they cross the die into these registers.
+  logic [8:0]            input_number;
+  logic [FRAME_BITS-1:0] input_entry;
+  logic [7:0]            input_index;
+  logic                  input_final;
+  logic                  input_token;
+  logic [5:0]            input_shift;
+  logic [7:0]            input_beats;
+  logic                  input_flush;
+  logic [5:0]            input_tail;
+  logic [13:0]           input_length;
+  logic [7:0]            input_tag;
+  logic [2:0]            input_pool;
+  logic [2:0]            input_offset;
+  logic [2:0]            input_byte_shift [WORDS];
+
+  always_ff @(posedge clock) begin
+    input_number <= line_number;
+    input_entry  <= line_entry;
+    input_index  <= line_index;
+    input_final  <= line_final;
+    input_token  <= line_token;
+    input_shift  <= line_shift;
+    input_beats  <= line_beats;
+    input_flush  <= line_flush;
+    input_tail   <= line_tail;
+    input_length <= line_length;
+    input_tag    <= line_tag;
+    input_pool   <= line_pool;
+    input_offset <= line_offset;
+  end
+
+  // Each 64-bit word of the rotated line has its own copy of the shift. A
+  // single copy would need a select tree over 512 multiplexers, which is
+  // slower than the rotation itself.
+  always_ff @(posedge clock) begin
+    for (int word = 0; word < WORDS; word++)
+      input_byte_shift[word] <= line_shift[2:0];
+  end
 
   // ===========================================================================
   // First stage (shift by 0 to 7 bytes)
@@ -64,7 +110,7 @@ module kangra_rotator #(
     for (genvar step = 0; step < 8; step++) begin : first_choice
       assign choice[step] = line_data[8*((lane + step) % LANES) +: 8];
     end
-    assign first_rotated[8*lane +: 8] = choice[line_shift[2:0]];
+    assign first_rotated[8*lane +: 8] = choice[input_byte_shift[lane/8]];
   end
 
   logic                  partial_valid;
@@ -75,42 +121,64 @@ module kangra_rotator #(
   logic                  partial_final;
   logic                  partial_token;
   logic [5:0]            partial_shift;
-  logic [7:0]            partial_beats;
+  logic                  partial_starts;
+  logic                  partial_first;
+  logic [7:0]            partial_remaining;
+  logic [6:0]            partial_space;
+  logic                  partial_burst_final;
   logic                  partial_flush;
   logic [5:0]            partial_tail;
   logic [13:0]           partial_length;
   logic [7:0]            partial_tag;
   logic [2:0]            partial_pool;
   logic [2:0]            partial_offset;
+  logic [2:0]            partial_word_shift [WORDS];
   logic                  partial_clock;
 
+  logic line_refused;
+  logic replay_delayed;
+
+  // The staging buffer sees a replay one cycle late, so the line that
+  // arrives in the cycle after the replay is dropped as well.
   always_ff @(posedge clock) begin
-    if (reset)
-      partial_valid <= 1'b0;
-    else
-      partial_valid <= line_valid & !replay_valid;
+    if (reset) begin
+      partial_valid  <= 1'b0;
+      replay_delayed <= 1'b0;
+    end else begin
+      partial_valid  <= line_valid & !line_refused & !replay_delayed;
+      replay_delayed <= line_refused;
+    end
   end
 
   // Line tags
+  // Burst size for the case that this line's beat opens a burst. The first
+  // page starts at the pool offset, later pages at zero.
   always_ff @(posedge clock) begin
-    partial_number <= line_number;
-    partial_entry  <= line_entry;
-    partial_index  <= line_index;
-    partial_final  <= line_final;
-    partial_token  <= line_token;
-    partial_shift  <= line_shift;
-    partial_beats  <= line_beats;
-    partial_flush  <= line_flush;
-    partial_tail   <= line_tail;
-    partial_length <= line_length;
-    partial_tag    <= line_tag;
-    partial_pool   <= line_pool;
-    partial_offset <= line_offset;
+    partial_number      <= input_number;
+    partial_entry       <= input_entry;
+    partial_index       <= input_index;
+    partial_final       <= input_final;
+    partial_token       <= input_token;
+    partial_shift       <= input_shift;
+    partial_starts      <= !input_token & (input_index < input_beats);
+    partial_first       <= input_index == 8'd0;
+    partial_remaining   <= input_beats - input_index;
+    partial_space       <= (input_index == 8'd0) ? 7'(PAGE_BEATS) - 7'(input_offset) : 7'(PAGE_BEATS);
+    partial_burst_final <= (input_index == 8'd0) ? (input_beats <= 8'(PAGE_BEATS) - 8'(input_offset))
+                                                 : (input_beats <= input_index + 8'(PAGE_BEATS));
+    partial_flush       <= input_final & input_flush;
+    partial_tail        <= input_tail;
+    partial_length      <= input_length;
+    partial_tag         <= input_tag;
+    partial_pool        <= input_pool;
+    partial_offset      <= input_offset;
+    for (int word = 0; word < WORDS; word++)
+      partial_word_shift[word] <= input_shift[5:3];
   end
 
   kangra_clock_gate u_partial_gate (
     .clock       (clock),
-    .enable      (line_valid & !line_token),
+    .enable      (line_valid & !input_token),
     .test_enable (test_enable),
     .gated_clock (partial_clock)
   );
@@ -130,7 +198,7 @@ module kangra_rotator #(
     for (genvar step = 0; step < 8; step++) begin : second_choice
       assign choice[step] = partial_data[8*((lane + 8*step) % LANES) +: 8];
     end
-    assign second_rotated[8*lane +: 8] = choice[partial_shift[5:3]];
+    assign second_rotated[8*lane +: 8] = choice[partial_word_shift[lane/8]];
   end
 
   // ===========================================================================
@@ -154,41 +222,30 @@ module kangra_rotator #(
   logic [2:0]            previous_offset;
   logic                  previous_clock;
 
-  logic       partial_live;
-  logic       flush_emit;
-  logic       merge_emit;
-  logic       emit_clear;
-  logic       line_take;
-  logic       line_refuse;
-  logic       starts_beat;
-  logic       previous_load;
-  logic [7:0] partial_remaining;
-  logic [6:0] partial_space;
-  logic       partial_burst_final;
+  logic partial_live;
+  logic flush_emit;
+  logic merge_emit;
+  logic emit_clear;
+  logic line_take;
+  logic line_refuse;
+  logic previous_load;
 
   // Beat j of a frame starts in rotated line j and ends in line j+1, and
   // it leaves when that next line arrives. A frame whose last beat fits in
   // its last line sends that beat alone (a flush) in a later cycle.
-  assign partial_live  = partial_valid & !replay_valid;
+  assign partial_live  = partial_valid & !line_refused;
   assign flush_emit    = previous_pending & previous_flush;
   assign merge_emit    = previous_pending & !previous_flush & partial_live;
   assign payload_valid = flush_emit | merge_emit;
   assign emit_clear    = !payload_valid | payload_ready;
-  assign starts_beat   = !partial_token & (partial_index < partial_beats);
 
   // The read pipeline cannot hold. A line that cannot move on is dropped
-  // and read again from the staging banks (a replay).
-  assign empty_event_valid = partial_live & partial_token & emit_clear;
-  assign empty_event_tag   = partial_tag;
-  assign line_take         = partial_live & emit_clear & (!partial_token | empty_event_ready);
-  assign line_refuse       = partial_live & !line_take;
-  assign previous_load     = line_take & starts_beat;
-
-  // Burst size for the case that this beat opens a burst: the first page
-  // starts at the pool offset, later pages at zero.
-  assign partial_remaining   = partial_beats - partial_index;
-  assign partial_space       = (partial_index == 8'd0) ? 7'(PAGE_BEATS) - 7'(partial_offset) : 7'(PAGE_BEATS);
-  assign partial_burst_final = partial_remaining <= 8'(partial_space);
+  // and read again from the staging banks (a replay). A frame without
+  // payload is passed on as an event from a register, and its ready
+  // leaves room for one event in flight.
+  assign line_take     = partial_live & emit_clear & (!partial_token | empty_event_ready);
+  assign line_refuse   = partial_live & !line_take;
+  assign previous_load = line_take & partial_starts;
 
   // The pool selects the writer's page, so it is reset to keep the
   // writer's ready known from the first cycle.
@@ -204,24 +261,6 @@ module kangra_rotator #(
     end
   end
 
-  // Held line
-  always_ff @(posedge clock) begin
-    if (previous_load) begin
-      previous_flush       <= partial_final & partial_flush;
-      previous_entry       <= partial_entry;
-      previous_index       <= partial_index;
-      previous_shift       <= partial_shift;
-      previous_first       <= partial_index == 8'd0;
-      previous_last        <= partial_remaining == 8'd1;
-      previous_burst_final <= partial_burst_final;
-      previous_burst_beats <= partial_burst_final ? partial_remaining[6:0] : partial_space;
-      previous_tail        <= partial_tail;
-      previous_length      <= partial_length;
-      previous_tag         <= partial_tag;
-      previous_offset      <= partial_offset;
-    end
-  end
-
   kangra_clock_gate u_previous_gate (
     .clock       (clock),
     .enable      (previous_load),
@@ -229,8 +268,21 @@ module kangra_rotator #(
     .gated_clock (previous_clock)
   );
 
+  // Held line
   always_ff @(posedge previous_clock) begin
-    previous_data <= second_rotated;
+    previous_data        <= second_rotated;
+    previous_flush       <= partial_flush;
+    previous_entry       <= partial_entry;
+    previous_index       <= partial_index;
+    previous_shift       <= partial_shift;
+    previous_first       <= partial_first;
+    previous_last        <= partial_remaining == 8'd1;
+    previous_burst_final <= partial_burst_final;
+    previous_burst_beats <= partial_burst_final ? partial_remaining[6:0] : partial_space;
+    previous_tail        <= partial_tail;
+    previous_length      <= partial_length;
+    previous_tag         <= partial_tag;
+    previous_offset      <= partial_offset;
   end
 
   // A flush takes every lane from the held line.
@@ -255,14 +307,30 @@ module kangra_rotator #(
   // Replay and retirement
   // ===========================================================================
 
+  logic final_live;
+  logic token_live;
+
+  // Only the refusal waits on the writer's ready. A line that was live and
+  // not refused was taken, so retirement and the event for a frame without
+  // payload follow from registers beside the decision.
   always_ff @(posedge clock) begin
     if (reset) begin
-      replay_valid <= 1'b0;
-      retire_valid <= 1'b0;
+      line_refused <= 1'b0;
+      final_live   <= 1'b0;
+      token_live   <= 1'b0;
     end else begin
-      replay_valid <= line_refuse;
-      retire_valid <= line_take & partial_final;
+      line_refused <= line_refuse;
+      final_live   <= partial_live & partial_final;
+      token_live   <= partial_live & partial_token;
     end
+  end
+
+  assign replay_valid      = line_refused;
+  assign retire_valid      = final_live & !line_refused;
+  assign empty_event_valid = token_live & !line_refused;
+
+  always_ff @(posedge clock) begin
+    empty_event_tag <= partial_tag;
   end
 
   always_ff @(posedge clock) begin
