@@ -96,6 +96,8 @@ package kangra_hds_model_pkg;
     longint      granted[8];
     longint      received[8];
     bit          starved[8];
+    longint      group_notify_cycle[8];
+    longint      group_complete_cycle[8];
 
     // Statistics
     int          notifications;
@@ -117,6 +119,8 @@ package kangra_hds_model_pkg;
         pages_created[p] = 0;
         outstanding[p] = 0;
         starved[p] = 0;
+        group_notify_cycle[p] = 0;
+        group_complete_cycle[p] = 0;
       end
       notifications = 0;
       completions = 0;
@@ -450,6 +454,8 @@ package kangra_hds_model_pkg;
         return;
       if (frame.notified)
         fail($sformatf("%s was notified, yet %s", frame.describe(), reason));
+      if (frame.must_notify)
+        fail($sformatf("%s was cancelled, although its notification had been committed", frame.describe()));
       frame.cancelled = 1;
       cancels++;
     endfunction
@@ -675,6 +681,7 @@ package kangra_hds_model_pkg;
       check_generation(frame, descriptor[19:16]);
       frame.notified = 1;
       frame.notify_cycle = show_cycle;
+      group_notify_cycle[frame.group] = core_cycle;
       frame.latency = int'(show_cycle - frame.header_cycle);
       if (measure_latency && frame.latency > worst_latency)
         worst_latency = frame.latency;
@@ -747,6 +754,8 @@ package kangra_hds_model_pkg;
 
       check_memory(frame);
       frame.completed = 1;
+      frame.complete_cycle = core_cycle;
+      group_complete_cycle[frame.group] = core_cycle;
       completions++;
       foreach (frame.pages[i])
         give_back(frame.pages[i]);
@@ -781,6 +790,7 @@ package kangra_hds_model_pkg;
         tb_frame candidate;
         candidate = group_pending[group][i];
         if (candidate.ended && candidate.error() && !candidate.cancelled && !candidate.must_cancel &&
+            !candidate.must_notify &&
             (!candidate.tag_known || candidate.tag == descriptor[15:8])) begin
           group_pending[group].delete(i);
           assign_tag(candidate, descriptor[15:8]);
@@ -824,6 +834,7 @@ package kangra_hds_model_pkg;
         end
       end
       frame.poisoned = 1;
+      frame.poison_cycle = core_cycle;
       poisons++;
       return frame;
     endfunction

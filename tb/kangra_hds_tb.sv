@@ -647,6 +647,413 @@ module kangra_hds_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed cases
+  // ---------------------------------------------------------------------------
+  localparam int REACH_ENDED        = 0;
+  localparam int REACH_NOTIFIED     = 1;
+  localparam int REACH_POISONED     = 2;
+  localparam int REACH_ACKNOWLEDGED = 3;
+  localparam int REACH_COMPLETED    = 4;
+  localparam int REACH_WRITTEN      = 5;
+
+  string reach_names[6] = '{"its last beat", "its notification", "its poison", "its acknowledgment",
+                            "its completion", "all its bursts"};
+
+  function automatic bit frame_reached(tb_frame frame, int point);
+    case (point)
+      REACH_ENDED:        return frame.ended;
+      REACH_NOTIFIED:     return frame.notified;
+      REACH_POISONED:     return frame.poisoned;
+      REACH_ACKNOWLEDGED: return frame.acknowledged;
+      REACH_COMPLETED:    return frame.completed;
+      default:            return frame.bursts_issued == frame.bursts_expected;
+    endcase
+  endfunction
+
+  task automatic wait_frame(tb_frame frame, int point, int limit);
+    longint start;
+    start = core_cycle;
+    while (!frame_reached(frame, point) && failures == 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        report_unsettled();
+        fail($sformatf("%s did not reach %s within %0d cycles", frame.describe(), reach_names[point], limit));
+      end
+    end
+  endtask
+
+  // The group keeps exactly this many credits, and the consumer returns no more
+  task automatic hold_credits(int group, int count);
+    longint start;
+    starve_group(group);
+    credit_budget[group] = count;
+    start = core_cycle;
+    while (model.granted[group] - model.received[group] < count && failures == 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 100)
+        fail($sformatf("group %0d: the consumer did not return %0d credits", group, count));
+    end
+    credit_budget[group] = 0;
+  endtask
+
+  // A group sends exactly its balance of descriptors, then waits for a new credit
+  task automatic check_group_balance(int group);
+    longint balance;
+    longint received_before;
+    credit_budget[group] = 0;
+    wait_cycles(4);
+    balance = model.granted[group] - model.received[group];
+    received_before = model.received[group];
+    for (int i = 0; i < balance + 2; i++)
+      send_config(0, i, 0, group);
+    wait_cycles(150 + 12 * balance);
+    if (model.received[group] - received_before != balance)
+      fail($sformatf("group %0d sent %0d descriptors on a balance of %0d credits", group,
+                     model.received[group] - received_before, balance));
+    credit_budget[group] = 32;
+    settle(20000);
+  endtask
+
+  // Poison of a two-beat notification behind a later notification queued without credit
+  task automatic case_poison_behind_queued(int group);
+    tb_frame first;
+    tb_frame second;
+    int queue;
+    queue = queue_for_group(group);
+    settle(20000);
+    starve_group(group);
+
+    // One credit, taken by the first notification while ntf_ready is low
+    ntf_ready_hold_low = 1;
+    credit_budget[group] = 1;
+    first = shaped_frame(queue, long_header_shape(), 102 + 2000, 1, 0);
+    first.must_notify = 1;
+    second = shaped_frame(queue, short_header_shape(), 54 + 100, 0, 0);
+    send(first);
+    send(second);
+    wait_frame(second, REACH_ENDED, 3000);
+    wait_cycles(40);
+    if (first.notified || first.poisoned)
+      fail($sformatf("%s left the egress while ntf_ready was low", first.describe()));
+
+    ntf_ready_hold_low = 0;
+    wait_frame(first, REACH_POISONED, 2000);
+    wait_frame(second, REACH_NOTIFIED, 2000);
+    credit_budget[group] = 32;
+    settle(20000);
+  endtask
+
+  // A poison that counts a later notification, which is then cancelled
+  task automatic case_cancel_counted(int group);
+    tb_frame first;
+    tb_frame second;
+    int queue;
+    int pool;
+    queue = queue_for_group(group);
+    pool = model.queue_pool[queue];
+    settle(20000);
+    if (model.pages_in_pool(pool, 1) != 3)
+      fail($sformatf("testbench: pool %0d holds %0d pages, the case needs 3", pool, model.pages_in_pool(pool, 1)));
+
+    // Two frames of two pages each, the second without a credit
+    hold_credits(group, 1);
+    first = shaped_frame(queue, short_header_shape(), 54 + 4096 + 500, 1, 0);
+    first.must_notify = 1;
+    second = shaped_frame(queue, short_header_shape(), 54 + 4096 + 300, 1, 0);
+    second.must_cancel = 1;
+    send(first);
+    send(second);
+    wait_frame(first, REACH_NOTIFIED, 2000);
+    if (first.ended)
+      fail($sformatf("%s ended before its notification, with a credit in its group", first.describe()));
+    wait_frame(second, REACH_ENDED, 3000);
+    wait_cycles(60);
+
+    // The second frame's payload needs a page of the first
+    credit_budget[group] = 1;
+    wait_frame(first, REACH_POISONED, 2000);
+    wait_frame(first, REACH_ACKNOWLEDGED, ack_delay_max + 2000);
+    wait_frame(second, REACH_WRITTEN, 3000);
+    credit_budget[group] = 32;
+    settle(20000);
+  endtask
+
+  // A notification committed while ntf_ready is low, then its frame's CRC error
+  task automatic case_poison_in_pipeline(int group, bit behind);
+    tb_frame frame;
+    int queue;
+    queue = queue_for_group(group);
+    settle(20000);
+
+    ntf_ready_hold_low = 1;
+    if (behind)
+      send(shaped_frame(queue, short_header_shape(), 54 + 200, 0, 0));
+    frame = shaped_frame(queue, short_header_shape(), 54 + 1500, 1, 0);
+    frame.must_notify = !behind || !model.revised_ordering;
+    send(frame);
+    wait_frame(frame, REACH_ENDED, 3000);
+    wait_cycles(40);
+
+    ntf_ready_hold_low = 0;
+    wait_frame(frame, REACH_POISONED, 2000);
+    settle(20000);
+  endtask
+
+  // A copy of an acknowledgment held back until its tag carries another poisoned frame
+  task automatic case_ack_after_reuse(int group);
+    tb_frame first;
+    tb_frame reuse;
+    tb_frame probes[$];
+    int queue;
+    int pool;
+    int pages;
+    bit found;
+    int delay_min;
+    int delay_max;
+    queue = queue_for_group(group);
+    pool = model.queue_pool[queue];
+    delay_min = ack_delay_min;
+    delay_max = ack_delay_max;
+    ack_delay_min = 20;
+    ack_delay_max = 40;
+    settle(20000);
+
+    first = shaped_frame(queue, short_header_shape(), 1500, 1, 0);
+    first.must_notify = 1;
+    send(first);
+    wait_frame(first, REACH_ACKNOWLEDGED, 3000);
+    settle(20000);
+
+    // The frame that gets the same tag is given a CRC error before its last
+    // beat. A flag and a break end the loop, because a loop condition on the
+    // frame handle kept the loop running in the simulator.
+    reuse = null;
+    found = 0;
+    ack_delay_min = 600;
+    ack_delay_max = 600;
+    for (int i = 0; i < 40 && failures == 0; i++) begin
+      tb_frame candidate;
+      candidate = shaped_frame(queue, short_header_shape(), 1500, 0, 0);
+      send(candidate);
+      wait_frame(candidate, REACH_NOTIFIED, 2000);
+      if (candidate.tag == first.tag && !candidate.ended) begin
+        candidate.crc_error = 1;
+        candidate.must_notify = 1;
+        reuse = candidate;
+        found = 1;
+      end
+      wait_mac_idle(3000);
+      if (found)
+        break;
+    end
+    if (!found) begin
+      fail($sformatf("testbench: tag %0d was not given again within 40 frames", first.tag));
+      return;
+    end
+    note($sformatf("tag %0d given again to %s", first.tag, reuse.describe()));
+    wait_frame(reuse, REACH_POISONED, 2000);
+    wait_frame(reuse, REACH_WRITTEN, 2000);
+
+    // Every free page of the pool is taken, and one more frame waits
+    host_pages_target[pool] = 0;
+    while ((model.host_queue.size() > 0 || u_host.offered != null) && failures == 0)
+      @(posedge core_clk);
+    wait_cycles(100);
+    pages = model.pages_in_pool(pool, 1);
+    for (int i = 0; i <= pages; i++) begin
+      probes.push_back(page_frame_for(queue));
+      send(probes[i]);
+    end
+    for (int i = 0; i < pages; i++)
+      wait_frame(probes[i], REACH_WRITTEN, 2000);
+
+    // Held copy, after the reused tag's poison and before its own acknowledgment
+    model.queue_bad_ack(first.tag, first.generation);
+    wait_cycles(200);
+    if (reuse.acknowledged)
+      fail($sformatf("testbench: %s was acknowledged before the held copy was checked", reuse.describe()));
+    if (probes[pages].bursts_issued > 0)
+      fail($sformatf("%s took a page while every page of pool %0d was held", probes[pages].describe(), pool));
+    wait_frame(reuse, REACH_ACKNOWLEDGED, 2000);
+    wait_frame(probes[pages], REACH_WRITTEN, 2000);
+
+    host_pages_target[pool] = 3;
+    ack_delay_min = delay_min;
+    ack_delay_max = delay_max;
+    settle(20000);
+    read_counters();
+    settle(20000);
+  endtask
+
+  // Revised logic: an error while the first header beat waits at the port
+  task automatic case_kill_after_first_beat(int group);
+    int queue;
+    int delay_max;
+    queue = queue_for_group(group);
+    delay_max = ack_delay_max;
+    ack_delay_max = ack_delay_min + 20;
+
+    for (int beats = 2; beats <= 16; beats++) begin
+      tb_frame frame;
+      settle(20000);
+      ntf_ready_hold_low = 1;
+      frame = shaped_frame(queue, long_header_shape(), 64 * beats - 10, 1, 0);
+      frame.must_notify = beats >= 14;
+      send(frame);
+      wait_frame(frame, REACH_ENDED, 2000);
+      wait_cycles(30);
+      ntf_ready_hold_low = 0;
+    end
+
+    ack_delay_max = delay_max;
+    settle(20000);
+    check_group_balance(group);
+  endtask
+
+  // Errors in each cycle around the commit of a one-beat header. The outcome
+  // may only move from a cancel towards a notification as the error comes later.
+  task automatic case_error_at_commit(int group);
+    tb_frame frames[$];
+    int queue;
+    int previous;
+    string outcomes;
+    string names[3] = '{"a cancel", "a poison alone", "a notification and a poison"};
+    queue = queue_for_group(group);
+    settle(20000);
+
+    for (int beats = 1; beats <= 14; beats++) begin
+      tb_frame frame;
+      frame = shaped_frame(queue, short_header_shape(), 64 * beats - 5, 1, 0);
+      frame.must_notify = beats >= 13;
+      frames.push_back(frame);
+      send(frame);
+      wait_frame(frame, REACH_ENDED, 2000);
+      wait_cycles(60);
+    end
+    settle(20000);
+
+    // Outcome by error beat
+    previous = 0;
+    outcomes = "";
+    foreach (frames[i])
+      outcomes = {outcomes, $sformatf(" %0d", frames[i].notified ? 2 : frames[i].poisoned ? 1 : 0)};
+    note($sformatf("outcome of an error 0 to %0d beats after the header:%s", frames.size() - 1, outcomes));
+    foreach (frames[i]) begin
+      int outcome;
+      outcome = frames[i].notified ? 2 : frames[i].poisoned ? 1 : 0;
+      if (outcome < previous)
+        fail($sformatf("%s: an error %0d beats after the header gave %s, an earlier one gave %s",
+                       frames[i].describe(), i, names[outcome], names[previous]));
+      previous = outcome;
+    end
+    check_group_balance(group);
+  endtask
+
+  // A good header-only frame whose status is in while ntf_ready holds its notification
+  task automatic case_completion_in_pipeline(int group);
+    int queue;
+    queue = queue_for_group(group);
+    for (int variant = 0; variant < 3; variant++) begin
+      tb_frame frame;
+      settle(20000);
+      starve_group(group);
+
+      // One-beat header, two-beat header, two-beat header behind another frame
+      ntf_ready_hold_low = 1;
+      credit_budget[group] = (variant == 2) ? 3 : 2;
+      if (variant == 2)
+        send(shaped_frame(queue, short_header_shape(), 54 + 300, 0, 0));
+      if (variant == 0)
+        frame = shaped_frame(queue, short_header_shape(), 54, 0, 0);
+      else
+        frame = shaped_frame(queue, long_header_shape(), 102, 0, 0);
+      send(frame);
+      wait_frame(frame, REACH_ENDED, 2000);
+      wait_cycles(60);
+      if (frame.notified || frame.completed)
+        fail($sformatf("%s left the egress while ntf_ready was low", frame.describe()));
+
+      ntf_ready_hold_low = 0;
+      wait_frame(frame, REACH_COMPLETED, 2000);
+      credit_budget[group] = 32;
+    end
+    settle(20000);
+  endtask
+
+  // Header-only frames with an error, behind bursts that cannot leave
+  task automatic case_header_only_error();
+    axi_latency_min = 300;
+    axi_latency_max = 300;
+    for (int round = 0; round < 3 && failures == 0; round++) begin
+      settle(20000);
+      axi_awready_percent = 0;
+      axi_wready_percent = 0;
+      for (int i = 0; i < 3; i++)
+        send(shaped_frame($urandom_range(63, 0), short_header_shape(), 54 + 600, 0, 0));
+      send(shaped_frame($urandom_range(63, 0), long_header_shape(), 102, 1, 0));
+      for (int i = 0; i < 24; i++)
+        send(shaped_frame($urandom_range(63, 0), short_header_shape(), 64 - $urandom_range(9, 0), 0, 0));
+      wait_mac_idle(3000);
+      wait_cycles(100);
+      axi_awready_percent = 100;
+      axi_wready_percent = 100;
+    end
+    settle(20000);
+  endtask
+
+  // One group holds its credits while the other groups keep flowing
+  task automatic case_held_group(int held);
+    int others[$];
+    longint start;
+    int stalled;
+    for (int g = 0; g < 8; g++)
+      if (g != held)
+        others.push_back(g);
+    settle(20000);
+
+    // Three credits for the six descriptors of three frames
+    hold_credits(held, 3);
+    send(shaped_frame(queue_for_group(held), short_header_shape(), 54 + 300, 0, 0));
+    send(shaped_frame(queue_for_group(held), short_header_shape(), 54 + 1500, 1, 0));
+    send(shaped_frame(queue_for_group(held), short_header_shape(), 54 + 200, 0, 0));
+    wait_mac_idle(3000);
+
+    // Other groups, with completions and poisons
+    start = core_cycle;
+    stalled = 0;
+    while (core_cycle - start < 600 && failures == 0) begin
+      longint notified;
+      longint completed;
+      if (mac_queue.size() < 2)
+        send(shaped_frame(queue_for_group(others[$urandom_range(6, 0)]), random_shape(0), random_length(60, 600),
+                          $urandom_range(99, 0) < 15, 0));
+      @(posedge core_clk);
+      stalled = (mac_rx_tvalid && !mac_rx_tready) ? stalled + 1 : 0;
+      notified = start;
+      completed = start;
+      foreach (others[i]) begin
+        if (model.group_notify_cycle[others[i]] > notified)
+          notified = model.group_notify_cycle[others[i]];
+        if (model.group_complete_cycle[others[i]] > completed)
+          completed = model.group_complete_cycle[others[i]];
+      end
+      if (stalled > 400 || core_cycle - notified > 400 || core_cycle - completed > 400) begin
+        report_unsettled();
+        if (stalled > 400)
+          fail($sformatf("mac_rx_tready low for 400 cycles while only group %0d held its credits", held));
+        else if (core_cycle - notified > 400)
+          fail($sformatf("no notification of another group for 400 cycles while group %0d held its credits", held));
+        else
+          fail($sformatf("no completion of another group for 400 cycles while group %0d held its credits", held));
+      end
+    end
+
+    credit_budget[held] = 32;
+    wait_mac_idle(30000);
+    settle(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tests
   // ---------------------------------------------------------------------------
   task automatic set_all_offsets();
@@ -662,16 +1069,41 @@ module kangra_hds_tb;
   // Line rate over the whole workload, with phases queued back to back
   longint phase_offered = 0;
   longint phase_accepted = 0;
+  longint host_words = 0;
+  longint host_cycles = 0;
+  longint phase_host_words = 0;
+  longint phase_host_cycles = 0;
+
+  always @(posedge host_clk) begin
+    if (mac_measure) begin
+      host_cycles++;
+      if (hlink_valid && hlink_ready)
+        host_words++;
+    end
+  end
 
   task automatic end_phase(string name, int below);
     wait_mac_queue(below, 30000);
-    note($sformatf("%s: %0d of %0d beats accepted", name, mac_accepted - phase_accepted, mac_offered - phase_offered));
+    note($sformatf("%s: %0d of %0d beats accepted, %0d host words in %0d host cycles", name,
+                   mac_accepted - phase_accepted, mac_offered - phase_offered, host_words - phase_host_words,
+                   host_cycles - phase_host_cycles));
     phase_offered = mac_offered;
     phase_accepted = mac_accepted;
+    phase_host_words = host_words;
+    phase_host_cycles = host_cycles;
   endtask
 
-  task automatic test_workload();
+  function automatic tb_frame minimum_frame();
     shape_t shape;
+    shape = random_shape(0);
+    shape.l3 = L3_IPV4;
+    shape.ihl = 5;
+    shape.tcp_offset = 5;
+    shape.vlans = $urandom_range(1, 0);
+    return shaped_frame($urandom_range(63, 0), shape, 60, 0, 0);
+  endfunction
+
+  task automatic test_workload();
     fill_pools(96);
     for (int g = 0; g < 8; g++)
       credit_budget[g] = 64;
@@ -686,21 +1118,30 @@ module kangra_hds_tb;
     mac_accepted = 0;
     mac_measure = 1;
 
+    // Minimum frames while the host posts at the full link rate, up to 256 pages per pool
+    fill_pools(256);
+    for (int i = 0; i < 1200; i++)
+      send(minimum_frame());
+    end_phase("minimum frames with posts", 4);
+    fill_pools(96);
+
     // Minimum frames at one start every two cycles
-    for (int i = 0; i < 2400; i++) begin
-      shape = random_shape(0);
-      shape.l3 = L3_IPV4;
-      shape.ihl = 5;
-      shape.tcp_offset = 5;
-      shape.vlans = $urandom_range(1, 0);
-      send(shaped_frame($urandom_range(63, 0), shape, 60, 0, 0));
-    end
+    for (int i = 0; i < 2400; i++)
+      send(minimum_frame());
     end_phase("minimum frames", 4);
 
     // Maximum frames back to back
     for (int i = 0; i < 30; i++)
       send(shaped_frame($urandom_range(63, 0), random_shape(0), 9216, 0, 0));
     end_phase("maximum frames", 1);
+
+    // A maximum frame, then minimum frames, which fill the staging buffer's frame list
+    for (int round = 0; round < 4; round++) begin
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), 9216, 0, 0));
+      for (int i = 0; i < 120; i++)
+        send(minimum_frame());
+    end
+    end_phase("maximum frame then minimum frames", 1);
 
     // Mixed sizes, shapes and page offsets
     for (int i = 0; i < 160; i++)
@@ -805,12 +1246,16 @@ module kangra_hds_tb;
     end
     wait_mac_idle(30000);
     read_counters();
+
+    case_header_only_error();
   endtask
 
   task automatic test_poison();
 
     // Few pages and slow acknowledgments, so that held pages are soon wanted again
     fill_pools(3);
+    case_cancel_counted(1);
+    case_ack_after_reuse(2);
     ack_delay_min = 300;
     ack_delay_max = 900;
     stale_ack_percent = 50;
@@ -848,6 +1293,13 @@ module kangra_hds_tb;
       ntf_ready_hold_low = 0;
       wait_cycles(200);
     end
+
+    // Notifications held at the port while their frames end with an error
+    case_poison_behind_queued(1);
+    case_poison_in_pipeline(3, 0);
+    case_poison_in_pipeline(3, 1);
+    if (model.revised_ordering)
+      case_kill_after_first_beat(5);
 
     // A notification sent while its frame arrives, then later frames of the group held without credit
     for (int round = 0; round < 4; round++) begin
@@ -951,22 +1403,8 @@ module kangra_hds_tb;
   // A group with a known balance sends exactly that many descriptors, then
   // waits for a new credit.
   task automatic check_credit_balance();
-    for (int g = 0; g < 8 && failures == 0; g++) begin
-      longint balance;
-      longint received_before;
-      credit_budget[g] = 0;
-      wait_cycles(4);
-      balance = model.granted[g] - model.received[g];
-      received_before = model.received[g];
-      for (int i = 0; i < balance + 2; i++)
-        send_config(0, i, 0, g);
-      wait_cycles(150 + 12 * balance);
-      if (model.received[g] - received_before != balance)
-        fail($sformatf("group %0d sent %0d descriptors on a balance of %0d credits", g,
-                       model.received[g] - received_before, balance));
-      credit_budget[g] = 32;
-      settle(20000);
-    end
+    for (int g = 0; g < 8 && failures == 0; g++)
+      check_group_balance(g);
   endtask
 
   task automatic test_credits();
@@ -1013,8 +1451,14 @@ module kangra_hds_tb;
       settle(20000);
     end
 
+    // Errors around the commit, and completions behind a held notification
+    case_error_at_commit(3);
+    case_completion_in_pipeline(5);
+
     // Credits returned while descriptors commit are all counted
     check_credit_balance();
+
+    case_held_group(2);
   endtask
 
   task automatic test_headers();

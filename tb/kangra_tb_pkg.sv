@@ -114,6 +114,9 @@ package kangra_tb_pkg;
     bit          ack_uncertain;
     bit          cancelled;
     bit          must_cancel;
+    bit          must_notify;
+    longint      poison_cycle;
+    longint      complete_cycle;
     int          bursts_issued;
     int          responses;
     bit          response_error;
@@ -153,6 +156,9 @@ package kangra_tb_pkg;
       ack_uncertain = 0;
       cancelled = 0;
       must_cancel = 0;
+      must_notify = 0;
+      poison_cycle = 0;
+      complete_cycle = 0;
       bursts_issued = 0;
       responses = 0;
       response_error = 0;
@@ -268,6 +274,28 @@ package kangra_tb_pkg;
     shape.l4 = (pick < 5) ? L4_TCP : (pick < 8) ? L4_UDP : L4_OTHER;
     shape.tcp_offset = ($urandom_range(2, 0) == 0) ? $urandom_range(15, 6) : 5;
     shape.payload = payload;
+    return shape;
+  endfunction
+
+  // IPv4 and TCP without options, 54 bytes
+  function automatic shape_t short_header_shape();
+    shape_t shape;
+    shape = random_shape(0);
+    shape.vlans = 0;
+    shape.l3 = L3_IPV4;
+    shape.ihl = 5;
+    shape.fragment = FRAGMENT_NONE;
+    shape.l4 = L4_TCP;
+    shape.tcp_offset = 5;
+    return shape;
+  endfunction
+
+  // Two VLAN tags, IPv4 with 40 bytes of options and TCP, 102 bytes
+  function automatic shape_t long_header_shape();
+    shape_t shape;
+    shape = short_header_shape();
+    shape.vlans = 2;
+    shape.ihl = 15;
     return shape;
   endfunction
 
