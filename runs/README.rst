@@ -28,6 +28,8 @@ place_2     1      placement -220.3    -82.6     not run  87 / 356 / 405        
 place_2     2      placement -329.6    -121.0    not run  65 / 241 / 271           not routed 42,193
 place_2     3      placement -267.2    -113.0    not run  65 / 213 / 300           not routed 42,186
 route_1     1      GDS       +8.5      0         +3.6 ps  32 / 234 / 197           0          43,472
+route_2     1      placement 0.0       0         not run  not routed               not routed 43,150
+route_2     1      GDS       +3.7      0         +1.9 ps  58 / 139 / 76            0          45,774
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
@@ -50,3 +52,6 @@ router left.
 - ``route_1.rst``: the first pass from the placement to the GDS, with the
   clock tree's figures, the channel overflow that remains and the run
   times (``route_1.png`` is its picture).
+- ``route_2.rst``: 144 entries with the registered unit boundaries, setup
+  repair at placement, and the first whole sign-off run on its layout
+  (``route_2.png`` is its picture).
