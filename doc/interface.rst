@@ -684,7 +684,7 @@ minimum frames, and the pattern repeats, the minimum frames fill the frame list
 while the long frame drains. The payload path unit test measured the ingress
 held for about 36% of cycles in this pattern. IMIX and uniformly random frame
 sizes keep line rate in the same test. The block does not meet line rate for
-this pattern, and the workload run does not contain it.
+this pattern, and the workload run contains it, so its line_rate_pct shows the loss.
 
 Header latency
 --------------

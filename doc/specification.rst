@@ -481,14 +481,17 @@ lost 1.4% of cycles for want of a free tag at 136 entries, and none at 140 or
 144. Line rate at 256 cycles therefore needs about 140 entries, and the 128
 entries first proposed are too few.
 
-``TRACKER_ENTRIES`` is 160, the top of the accepted range of 40 to 160. The
-first synthesis at 160 entries gave 79,961 cells (24,892 registers) with the
-host link stubbed, which is nearest 82,000 cells without adding logic. The
-tracker takes about 107 cells per entry plus about 2,500, and the egress holds
-its 37-bit per-tag store for every entry. At 160 entries the block covers a
-write latency of up to 2 *N* - *D*, about 304 cycles.
+``TRACKER_ENTRIES`` is 144. The synthesis of run route_2 gave 84,086 cells at
+144 entries, the count nearest 82,000 that line rate allows. The tracker takes
+about 107 cells per entry plus about 2,500, and the egress holds its 37-bit
+per-tag store for every entry. At 144 entries the workload run kept 100.0% of
+the offered beats with every write answered 256 cycles after its last beat,
+before the payload path's drain gained two cycles. With that change the
+minimum-frame phase of the workload loses about 1.4% of its beats for want of
+a free tag, so the block's overhead *D* is now near the limit that 144 entries
+cover, and it is to be measured on the whole block.
 
-Going from 160 to 40 entries removes about 14,000 cells (about 17%), the
+Going from 144 to 40 entries removes about 12,000 cells (about 15%), the
 tracker's entries and the egress's per-tag store. This deviates from the
 estimate given with the block's requirements, that the block loses about a
 third of its cells at 40 entries. The tracker is much smaller per entry than
@@ -829,7 +832,7 @@ testbench rely on.
    sign-off configurations         signoff/kangra_hds.toml, signoff/kangra_hds_eco.toml
    specification's limits          signoff/kangra_hds.limits.toml
    modes                           func, shift
-   sizing parameter                TRACKER_ENTRIES, 160
+   sizing parameter                TRACKER_ENTRIES, 144
    throughput figure               line_rate_pct (workload run)
    header latency figure           header_latency_cycles (isolated frames only)
    ==============================  ================================================================
