@@ -60,6 +60,44 @@ from   = ["core_rst_n", "host_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into its own reset synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_link.write_gray", "u_host_link.read_gray", "u_host_link.link_open", "u_host_link.link_clear"]
+reason = "host link FIFO pointers in Gray code, and the core side's open and clear levels, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_link.fifo_entry"]
+reason = "FIFO words are read on core_clk only below the synchronized write pointer, which moves after the word is written"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[9]", "axi_awaddr[10]", "axi_awaddr[11]"]
+reason = "bursts start on 64-byte lines, and a burst starts at the page offset (at most 448 bytes) or at the start of a page"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awaddr[40]", "axi_awaddr[41]", "axi_awaddr[42]", "axi_awaddr[43]", "axi_awaddr[44]", "axi_awaddr[45]", "axi_awaddr[46]", "axi_awaddr[47]", "axi_awaddr[48]", "axi_awaddr[49]", "axi_awaddr[50]", "axi_awaddr[51]", "axi_awaddr[52]", "axi_awaddr[53]", "axi_awaddr[54]", "axi_awaddr[55]", "axi_awaddr[56]", "axi_awaddr[57]", "axi_awaddr[58]", "axi_awaddr[59]", "axi_awaddr[60]", "axi_awaddr[61]", "axi_awaddr[62]", "axi_awaddr[63]"]
+reason = "the address is a 28-bit page ID and a 12-bit offset, zero-extended to the port's 64 bits"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awsize", "axi_awburst", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "every burst is incrementing with 64-byte beats and ends in its 4 KiB page, so it is at most 64 beats"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hlink_data[28]", "hlink_data[29]", "hlink_data[30]", "hlink_data[31]", "hlink_data[32]", "hlink_data[33]", "hlink_data[34]", "hlink_data[35]", "hlink_data[36]", "hlink_data[37]", "hlink_data[38]", "hlink_data[39]", "hlink_data[40]", "hlink_data[41]", "hlink_data[42]", "hlink_data[43]", "hlink_data[44]", "hlink_data[45]", "hlink_data[46]", "hlink_data[47]", "hlink_data[48]", "hlink_data[49]", "hlink_data[50]", "hlink_data[51]", "hlink_data[52]", "hlink_data[53]", "hlink_data[54]", "hlink_data[55]", "hlink_data[59]", "hlink_data[60]", "hlink_data[61]"]
+reason = "bits that no host link word kind defines are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["mac_rx_tkeep[0]"]
+reason = "tkeep is contiguous from byte 0 and every beat holds a byte, so its bit 0 carries nothing"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
