@@ -25,6 +25,7 @@ model:
 # ----------------------------------------------------------------------------
 include tools/flow.mk
 include tools/equiv.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
@@ -53,7 +54,7 @@ signoff: gds
 	tclsh tests/check_floorplan.tcl $(PLACED_DEF) || failed="$$failed floorplan"; \
 	tclsh tests/check_macros_supply.tcl $(FINAL_DEF) || failed="$$failed macros"; \
 	tclsh tests/check_channels.tcl $(PLACED_DEF) $(REPORT_DIR)/route_congestion.rpt || failed="$$failed channels"; \
-	tclsh tests/check_clock_tree.tcl $(FINAL_DEF) $(FINAL_SPEF) || failed="$$failed clock-tree"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

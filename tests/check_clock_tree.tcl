@@ -6,9 +6,13 @@
 set modes   {func shift}
 set corners {slow typical fast}
 
+# A run may be narrowed to some modes or corners, as for a test case.
+if {[info exists ::env(CHECK_MODES)]} { set modes $::env(CHECK_MODES) }
+if {[info exists ::env(CHECK_CORNERS)]} { set corners $::env(CHECK_CORNERS) }
+
 # Under a plain tclsh the script starts openroad once for each mode and
-# corner, side by side, so that each session holds one corner's libraries,
-# and then sums up. A session that ends without its closing line crashed.
+# corner, so that each session holds one corner's libraries, and then sums
+# up. A session that ends without its closing line crashed.
 if {[info commands ord::get_db] eq ""} {
     if {[llength $argv] != 2} {
         puts stderr "usage: check_clock_tree.tcl LAYOUT.def PARASITICS.spef"
@@ -21,18 +25,26 @@ if {[info commands ord::get_db] eq ""} {
             exit 1
         }
     }
-    set sessions {}
+    # At most CHECK_JOBS sessions run at once, because each holds the whole
+    # layout and its parasitics.
+    set jobs [expr {[info exists ::env(CHECK_JOBS)] ? $::env(CHECK_JOBS) : 2}]
+    set waiting {}
     foreach mode $modes {
         foreach corner $corners {
-            set ::env(CHECK_MODE) $mode
-            set ::env(CHECK_CORNER) $corner
-            close [file tempfile log]
-            set pipe [open "|openroad -no_init -no_splash -exit [info script] >& $log" w]
-            lappend sessions [list $mode $corner $pipe $log]
+            lappend waiting [list $mode $corner]
         }
     }
+    set running {}
     set failures 0
-    foreach session $sessions {
+    while {[llength $waiting] || [llength $running]} {
+        while {[llength $waiting] && [llength $running] < $jobs} {
+            set waiting [lassign $waiting next]
+            lassign $next ::env(CHECK_MODE) ::env(CHECK_CORNER)
+            close [file tempfile log]
+            set pipe [open "|openroad -no_init -no_splash -exit [info script] >& $log" w]
+            lappend running [list {*}$next $pipe $log]
+        }
+        set running [lassign $running session]
         lassign $session mode corner pipe log
         catch {close $pipe}
         set file [open $log]
@@ -49,7 +61,7 @@ if {[info commands ord::get_db] eq ""} {
         }
         if {$failed} { incr failures }
     }
-    set total [llength $sessions]
+    set total [expr {[llength $modes] * [llength $corners]}]
     puts [expr {$failures ? "check_clock_tree: $failures of $total sessions failed" : "check_clock_tree: all $total sessions passed"}]
     exit [expr {$failures ? 1 : 0}]
 }
@@ -108,34 +120,40 @@ read_spef $::env(CHECK_SPEF)
 # ----------------------------------------------------------------------------
 # Tree pins
 # ----------------------------------------------------------------------------
-# From each clock port the tree is followed through buffers, inverters and
-# clock gates. Every pin on the way is a tree pin, and the clock pins of
-# registers and SRAMs are its sinks.
+# From each clock port the tree is followed through buffers, inverters,
+# clock gates and any other combinational cell, such as a gate or a mux.
+# Every pin on the way is a tree pin, and the clock pins of registers,
+# latches and SRAMs are its sinks.
 set block [ord::get_db_block]
-set tree_cells {^(BUF|INV|CKINV|HB|ICG)}
+set sequential {^(DFF|SDF|DHL|DLL|ASYNC)}
 set failures 0
 
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set port [$block findBTerm [get_name [lindex [get_property $clock sources] 0]]]
     set nets [list [$port getNet]]
+    set seen_nets [dict create]
     set tree_pins {}
     set sinks {}
     set cells 0
+    set other_cells {}
     while {[llength $nets]} {
         set nets [lassign $nets net]
+        if {[dict exists $seen_nets [$net getName]]} continue
+        dict set seen_nets [$net getName] 1
         foreach term [$net getITerms] {
             set inst [$term getInst]
             set master [[$inst getMaster] getName]
             lappend tree_pins "[$inst getName]/[[$term getMTerm] getName]"
             if {[$term isOutputSignal]} continue
-            if {[regexp $tree_cells $master] && [[$term getMTerm] getName] in {A CLK}} {
-                incr cells
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-                }
-            } else {
+            if {[[$inst getMaster] isBlock] || [regexp $sequential $master]} {
                 lappend sinks [list "[$inst getName]/[[$term getMTerm] getName]" [[$inst getMaster] isBlock]]
+                continue
+            }
+            incr cells
+            if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} { lappend other_cells [$inst getName] }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
             }
         }
     }
@@ -188,6 +206,11 @@ foreach clock [all_clocks] {
         set sram_arrivals [lsort -real $sram_arrivals]
         puts [format "     %-5s %-7s %-8s %d SRAM clock pins, latency %6.1f to %6.1f ps" $mode $corner $name \
             [llength $sram_arrivals] [lindex $sram_arrivals 0] [lindex $sram_arrivals end]]
+    }
+
+    if {[llength $other_cells]} {
+        puts [format "     %-5s %-7s %-8s %d gates or muxes in the tree, such as %s" $mode $corner $name \
+            [llength $other_cells] [lindex $other_cells 0]]
     }
 
     # With scan_en held high the timer passes no edge through a clock gate,
