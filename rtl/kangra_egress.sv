@@ -61,6 +61,10 @@ module kangra_egress
   output logic                             message_release_valid,
   output logic                             message_release_kind,
   output logic [7:0]                       message_release_tag,
+  output logic                             bounce_valid,
+  output logic [7:0]                       bounce_tag,
+  output logic [GROUP_COUNT-1:0]           credit_mask,
+  output logic                             poison_room,
 
   // Header store
   output logic                             read_valid,
@@ -464,9 +468,8 @@ module kangra_egress
   logic                        message_any;
   logic                        buffer_room;
   logic                        poison_request;
-  logic                        poison_head_valid;
-  logic                        poison_ordered;
-  logic [2:0]                  poison_head_group;
+  logic                        poison_any;
+  logic [2:0]                  poison_pick_group;
   logic                        poison_busy;
 
   always_comb begin
@@ -485,7 +488,7 @@ module kangra_egress
                               credit_ok[message_head_group] && buffer_room;
   assign config_request     = config_held && credit_ok[config_group] && buffer_room;
   assign message_any        = completion_request || config_request;
-  assign poison_request     = poison_head_valid && poison_ordered && credit_ok[poison_head_group] && !poison_busy;
+  assign poison_request     = poison_any && !poison_busy;
 
   // ---------------------------------------------------------------------------
   // Group round robin
@@ -537,7 +540,7 @@ module kangra_egress
       credit_take[group] = (grant_notice && (pick_group == 3'(group)) && !(picked_head && head_cancelled[group])) ||
                            (grant_completion && (message_head_group == 3'(group))) ||
                            (grant_config && (config_group == 3'(group))) ||
-                           (grant_poison && (poison_head_group == 3'(group)));
+                           (grant_poison && (poison_pick_group == 3'(group)));
     end
   end
 
@@ -661,7 +664,7 @@ module kangra_egress
   logic                    poison_accept;
 
   assign message_stage_load = grant_completion || grant_config;
-  assign message_pop        = grant_completion || poison_accept;
+  assign message_pop        = grant_completion || poison_accept || message_bounce;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -684,7 +687,7 @@ module kangra_egress
       message_stage_entry <= message_read;
     end
     if (grant_poison) begin
-      message_stage_poison_entry <= poison_read;
+      message_stage_poison_entry <= poison_pick_index;
     end
   end
 
@@ -765,23 +768,63 @@ module kangra_egress
   // Each poison notes how many notifications of its group were queued or in
   // flight when it left the message input for this queue, and waits until
   // all of them are dropped or have had their first beat accepted.
-  // poison_ordered is the merge condition.
+  // poison_ordered holds the merge condition of each entry.
+  //
+  // Entries stay in their slots and an age matrix orders them. The oldest
+  // poison that is ordered and has a credit is granted, so a poison of a
+  // group whose consumer holds its credits delays no other group.
   logic [POISON_DEPTH-1:0]                   poison_entry_valid;
   logic [POISON_DEPTH-1:0][7:0]              poison_entry_tag;
   logic [POISON_DEPTH-1:0][3:0]              poison_entry_generation;
   logic [POISON_DEPTH-1:0][2:0]              poison_entry_group;
   logic [POISON_DEPTH-1:0][WAITING_BITS-1:0] poison_entry_waiting;
   logic [POISON_DEPTH-1:0][FLIGHT_BITS-1:0]  poison_entry_flight;
-  logic [1:0]                                poison_read;
-  logic [1:0]                                poison_write;
+  logic [POISON_DEPTH-1:0][POISON_DEPTH-1:0] poison_older;
+  logic [POISON_DEPTH-1:0]                   poison_ordered;
+  logic [POISON_DEPTH-1:0]                   poison_eligible;
+  logic [POISON_DEPTH-1:0]                   poison_pick;
+  logic [POISON_DEPTH-1:0]                   poison_write;
+  logic [1:0]                                poison_pick_index;
+  logic                                      poison_full;
+  logic [POISON_DEPTH-1:0]                   poison_valid_next;
   logic [POISON_DEPTH-1:0]                   poison_waiting_step;
   logic [POISON_DEPTH-1:0]                   poison_flight_step;
 
-  assign poison_accept          = message_head_valid && (message_head_kind == MESSAGE_POISON) &&
-                                  !poison_entry_valid[poison_write];
-  assign poison_head_valid      = poison_entry_valid[poison_read];
-  assign poison_head_group      = poison_entry_group[poison_read];
-  assign poison_ordered         = (poison_entry_waiting[poison_read] == '0) && (poison_entry_flight[poison_read] == '0);
+  assign poison_full   = &poison_entry_valid;
+  assign poison_accept = message_head_valid && (message_head_kind == MESSAGE_POISON) && !poison_full;
+
+  always_comb begin
+    for (int entry = 0; entry < POISON_DEPTH; entry++) begin
+      poison_ordered[entry]  = (poison_entry_waiting[entry] == '0) && (poison_entry_flight[entry] == '0);
+      poison_eligible[entry] = poison_entry_valid[entry] && poison_ordered[entry] &&
+                               credit_ok[poison_entry_group[entry]];
+    end
+    for (int entry = 0; entry < POISON_DEPTH; entry++) begin
+      poison_pick[entry] = poison_eligible[entry];
+      for (int other = 0; other < POISON_DEPTH; other++) begin
+        if ((other != entry) && poison_eligible[other] && poison_older[other][entry]) begin
+          poison_pick[entry] = 1'b0;
+        end
+      end
+    end
+    poison_any        = |poison_eligible;
+    poison_pick_index = '0;
+    poison_pick_group = '0;
+    for (int entry = 0; entry < POISON_DEPTH; entry++) begin
+      poison_pick_index = poison_pick_index | ({2{poison_pick[entry]}} & 2'(entry));
+      poison_pick_group = poison_pick_group | ({3{poison_pick[entry]}} & poison_entry_group[entry]);
+    end
+  end
+
+  // Lowest free slot
+  always_comb begin
+    logic below_free;
+    below_free = 1'b0;
+    for (int entry = 0; entry < POISON_DEPTH; entry++) begin
+      poison_write[entry] = !poison_entry_valid[entry] && !below_free;
+      below_free          = below_free || !poison_entry_valid[entry];
+    end
+  end
 
   always_comb begin
     for (int entry = 0; entry < POISON_DEPTH; entry++) begin
@@ -789,6 +832,8 @@ module kangra_egress
                                    (poison_entry_waiting[entry] != '0);
       poison_flight_step[entry]  = start_landed && (start_landed_group == poison_entry_group[entry]) &&
                                    (poison_entry_flight[entry] != '0);
+      poison_valid_next[entry]   = (poison_entry_valid[entry] && !(grant_poison && poison_pick[entry])) ||
+                                   (poison_accept && poison_write[entry]);
     end
   end
 
@@ -797,12 +842,12 @@ module kangra_egress
       poison_entry_valid   <= '0;
       poison_entry_waiting <= '0;
       poison_entry_flight  <= '0;
-      poison_read          <= '0;
-      poison_write         <= '0;
+      poison_room          <= 1'b0;
     end else begin
+      poison_entry_valid <= poison_valid_next;
+      poison_room        <= !(&poison_valid_next);
       for (int entry = 0; entry < POISON_DEPTH; entry++) begin
-        if (poison_accept && (poison_write == 2'(entry))) begin
-          poison_entry_valid[entry]   <= 1'b1;
+        if (poison_accept && poison_write[entry]) begin
           poison_entry_waiting[entry] <= waiting_next[message_head_group];
           poison_entry_flight[entry]  <= in_flight_next[message_head_group];
         end else begin
@@ -810,29 +855,51 @@ module kangra_egress
           poison_entry_flight[entry]  <= poison_entry_flight[entry] +
                                          FLIGHT_BITS'(poison_waiting_step[entry] && queue_event_commit) -
                                          FLIGHT_BITS'(poison_flight_step[entry]);
-          if (grant_poison && (poison_read == 2'(entry))) begin
-            poison_entry_valid[entry] <= 1'b0;
-          end
         end
-      end
-      if (poison_accept) begin
-        poison_write <= poison_write + 2'd1;
-      end
-      if (grant_poison) begin
-        poison_read <= poison_read + 2'd1;
       end
     end
   end
 
+  // A new entry is younger than every entry present.
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < POISON_DEPTH; entry++) begin
-      if (poison_accept && (poison_write == 2'(entry))) begin
+      if (poison_accept && poison_write[entry]) begin
         poison_entry_tag[entry]        <= message_head_tag;
         poison_entry_generation[entry] <= message_head_generation;
         poison_entry_group[entry]      <= message_head_group;
+        for (int other = 0; other < POISON_DEPTH; other++) begin
+          poison_older[entry][other] <= 1'b0;
+          poison_older[other][entry] <= (other != entry);
+        end
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Returns to the tracker
+  // ---------------------------------------------------------------------------
+  // A completion at the head of the message input whose group has no credit,
+  // or a poison that finds the poison queue full, goes back to the tracker's
+  // search instead of waiting. The search skips groups without credit, so this
+  // happens only when a notification took the last credit after the pick.
+  logic message_bounce;
+
+  assign message_bounce = message_head_valid && ((message_head_kind == MESSAGE_COMPLETION) ?
+                                                 !credit_ok[message_head_group] : poison_full);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      bounce_valid <= 1'b0;
+    end else begin
+      bounce_valid <= message_bounce;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    bounce_tag <= message_head_tag;
+  end
+
+  assign credit_mask = credit_ok;
 
   // ---------------------------------------------------------------------------
   // Release events
@@ -986,5 +1053,29 @@ module kangra_egress
 
   config_high_bits_zero : assert property (@(posedge clock) disable iff (reset)
     config_valid |-> config_descriptor[DESC_BITS-1:CONFIG_BITS] == '0);
+
+  completion_without_credit_returned : assert property (@(posedge clock) disable iff (reset)
+    message_head_valid && (message_head_kind == MESSAGE_COMPLETION) && !credit_ok[message_head_group]
+    |-> message_pop && !grant_completion);
+
+  poison_without_room_returned : assert property (@(posedge clock) disable iff (reset)
+    message_head_valid && (message_head_kind == MESSAGE_POISON) && poison_full |-> message_pop && !poison_accept);
+
+  one_poison_picked : assert property (@(posedge clock) disable iff (reset)
+    $countones(poison_pick) <= 1 && (poison_any == (poison_pick != '0)));
+
+  for (genvar entry = 0; entry < POISON_DEPTH; entry++) begin : g_poison_check
+    for (genvar other = 0; other < POISON_DEPTH; other++) begin : g_pair
+      if (other != entry) begin : g_distinct
+        poison_age_order : assert property (@(posedge clock) disable iff (reset)
+          poison_entry_valid[entry] && poison_entry_valid[other]
+          |-> poison_older[entry][other] != poison_older[other][entry]);
+
+        poison_group_in_order : assert property (@(posedge clock) disable iff (reset)
+          grant_poison && poison_pick[entry] && poison_entry_valid[other]
+          && (poison_entry_group[other] == poison_entry_group[entry]) |-> !poison_older[other][entry]);
+      end
+    end
+  end
 
 endmodule

@@ -78,6 +78,17 @@ module kangra_hds
     .reset_out  (host_reset)
   );
 
+  // The core reset also gets a host_clk synchronizer, which closes the host
+  // link at the first host edge of a core reset.
+  logic core_reset_host;
+
+  kangra_reset_sync u_core_host_reset_sync (
+    .clock      (host_clk),
+    .reset_n_in (core_rst_n),
+    .test_mode  (test_mode),
+    .reset_out  (core_reset_host)
+  );
+
   // Chains are stitched after synthesis. The ports stand here so that the
   // RTL, the netlist and the abstract agree.
   logic [31:0] scan_unused;
@@ -154,6 +165,10 @@ module kangra_hds
   logic         message_release_valid;
   logic         message_release_kind;
   logic [7:0]   message_release_tag;
+  logic         bounce_valid;
+  logic [7:0]   bounce_tag;
+  logic [7:0]   credit_mask;
+  logic         poison_room;
 
   logic         ack_valid;
   logic [7:0]   ack_tag;
@@ -574,6 +589,10 @@ module kangra_hds
     .message_release_valid (message_release_valid),
     .message_release_kind  (message_release_kind),
     .message_release_tag   (message_release_tag),
+    .bounce_valid          (bounce_valid),
+    .bounce_tag            (bounce_tag),
+    .credit_mask           (credit_mask),
+    .poison_room           (poison_room),
     .tag_available         (tag_available),
     .free_tag              (free_tag),
     .free_generation       (free_generation)
@@ -618,6 +637,10 @@ module kangra_hds
     .message_release_valid (message_release_valid),
     .message_release_kind  (message_release_kind),
     .message_release_tag   (message_release_tag),
+    .bounce_valid          (bounce_valid),
+    .bounce_tag            (bounce_tag),
+    .credit_mask           (credit_mask),
+    .poison_room           (poison_room),
     .ntf_valid             (ntf_valid),
     .ntf_ready             (ntf_ready),
     .ntf_desc_valid        (ntf_desc_valid),
@@ -647,20 +670,21 @@ module kangra_hds
   );
 
   kangra_host_link u_host_link (
-    .core_clock     (core_clk),
-    .core_reset     (core_reset),
-    .host_clock     (host_clk),
-    .host_reset     (host_reset),
-    .hlink_valid    (hlink_valid),
-    .hlink_ready    (hlink_ready),
-    .hlink_data     (hlink_data),
-    .post_valid     (post_valid),
-    .post_pool      (post_pool),
-    .post_page      (post_page),
-    .post_ready     (post_ready),
-    .ack_valid      (ack_valid),
-    .ack_tag        (ack_tag),
-    .ack_generation (ack_generation)
+    .core_clock      (core_clk),
+    .core_reset      (core_reset),
+    .host_clock      (host_clk),
+    .host_reset      (host_reset),
+    .core_reset_host (core_reset_host),
+    .hlink_valid     (hlink_valid),
+    .hlink_ready     (hlink_ready),
+    .hlink_data      (hlink_data),
+    .post_valid      (post_valid),
+    .post_pool       (post_pool),
+    .post_page       (post_page),
+    .post_ready      (post_ready),
+    .ack_valid       (ack_valid),
+    .ack_tag         (ack_tag),
+    .ack_generation  (ack_generation)
   );
 
 endmodule

@@ -9,6 +9,7 @@ module kangra_host_link
   input  logic                       core_reset,
   input  logic                       host_clock,
   input  logic                       host_reset,
+  input  logic                       core_reset_host,
 
   input  logic                       hlink_valid,
   output logic                       hlink_ready,
@@ -130,8 +131,11 @@ module kangra_host_link
   assign used_next = write_next - to_binary(read_gray_host);
   assign room_next = (used_next + POINTER_BITS'(accept & word_kept)) < POINTER_BITS'(DEPTH);
 
+  // A core reset closes the port through its own host_clk synchronizer. The
+  // close through link_open takes up to four host cycles, and words taken in
+  // that time would be lost in the pointer clear.
   always_ff @(posedge host_clock) begin
-    if (host_reset) begin
+    if (host_reset | core_reset_host) begin
       hlink_ready <= 1'b0;
     end else begin
       hlink_ready <= open_host & !clear_host & room_next;
@@ -274,5 +278,11 @@ module kangra_host_link
       ack_generation <= head_entry[19:16];
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  closed_in_core_reset : assert property (@(posedge host_clock)
+    core_reset_host |=> !hlink_ready);
 
 endmodule

@@ -12,7 +12,7 @@ module kangra_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // These two are the only flops in the block with an asynchronous set.
+  // The flops of the reset synchronizers are the only ones in the block with an asynchronous set.
   always_ff @(posedge clock or negedge reset_n_in) begin
     if (!reset_n_in) begin
       first_stage  <= 1'b1;

@@ -65,6 +65,10 @@ module kangra_tracker
   input  logic         message_release_valid,
   input  logic         message_release_kind,
   input  logic [7:0]   message_release_tag,
+  input  logic         bounce_valid,
+  input  logic [7:0]   bounce_tag,
+  input  logic [7:0]   credit_mask,
+  input  logic         poison_room,
 
   // Next free entry for ingress
   output logic         tag_available,
@@ -112,6 +116,8 @@ module kangra_tracker
   logic [15:0]       ack_low;
   logic [GROUPS-1:0] map_high;
   logic [15:0]       map_low;
+  logic [GROUPS-1:0] bounce_high;
+  logic [15:0]       bounce_low;
 
   kangra_tracker_event #(.GROUPS(GROUPS)) u_alloc_event (
     .clock (clock),
@@ -210,6 +216,15 @@ module kangra_tracker
     .tag   (map_write_tag),
     .high  (map_high),
     .low   (map_low)
+  );
+
+  kangra_tracker_event #(.GROUPS(GROUPS)) u_bounce_event (
+    .clock (clock),
+    .reset (local_reset),
+    .valid (bounce_valid),
+    .tag   (bounce_tag),
+    .high  (bounce_high),
+    .low   (bounce_low)
   );
 
   // Event data
@@ -352,6 +367,7 @@ module kangra_tracker
       .ack_hit              (ack_high[HIGH] && ack_low[LOW]),
       .ack_generation       (ack_generation_q),
       .message_take_hit     (message_select[i]),
+      .message_bounce_hit   (bounce_high[HIGH] && bounce_low[LOW]),
       .return_take_hit      (return_select[i]),
       .return_done_hit      (done_high[HIGH] && done_low[LOW]),
       .busy                 (entry_busy[i]),
@@ -590,10 +606,36 @@ module kangra_tracker
     end
   end
 
+  // Credit mask
+  // The egress sends the groups that hold a credit, and a poison also needs
+  // room in its queue. The mask is registered again here, and it is about six
+  // cycles old when a picked message reaches the egress, so a message whose
+  // group has lost its credit meanwhile comes back as a bounce.
+  logic [7:0]                 message_mask;
+  logic                       message_poison_room;
+  logic [TRACKER_ENTRIES-1:0] message_eligible;
+
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      message_mask        <= '0;
+      message_poison_room <= 1'b0;
+    end else begin
+      message_mask        <= credit_mask;
+      message_poison_room <= poison_room;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      message_eligible[i] = entry_message_request[i] && message_mask[entry_group[i]]
+                            && (!entry_poisoned[i] || message_poison_room);
+    end
+  end
+
   kangra_tracker_search #(.ENTRIES(TRACKER_ENTRIES), .VALUE_BITS(10)) u_message_search (
     .clock      (clock),
     .reset      (local_reset),
-    .request    (entry_message_request),
+    .request    (message_eligible),
     .value      (message_field),
     .pick_allow (1'b1),
     .pick_ready (classify_ready),
@@ -957,6 +999,13 @@ module kangra_tracker
     && (map_write_valid -> map_write_tag < TAG_LIMIT)
     && (message_commit_valid -> message_commit_tag < TAG_LIMIT)
     && (message_release_valid -> message_release_tag < TAG_LIMIT));
+
+  // A new pick rests on the mask that stage one of the search saw.
+  message_pick_has_credit : assert property (@(posedge clock)
+    disable iff (reset || local_reset || $past(local_reset, 2))
+    message_pick_valid && $past(classify_ready || !message_pick_valid)
+    |-> $past(message_mask, 2)[message_pick_field[7:5]]
+        && (!message_pick_field[9] || $past(message_poison_room, 2)));
 
   message_held_until_accepted : assert property (@(posedge clock) disable iff (reset || local_reset)
     message_valid && !message_ready |=> message_valid && $stable(message_descriptor));

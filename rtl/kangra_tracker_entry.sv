@@ -31,6 +31,7 @@ module kangra_tracker_entry (
   input  logic       ack_hit,
   input  logic [3:0] ack_generation,
   input  logic       message_take_hit,
+  input  logic       message_bounce_hit,
   input  logic       return_take_hit,
   input  logic       return_done_hit,
 
@@ -119,7 +120,7 @@ module kangra_tracker_entry (
       write_error           <= write_error || (response_hit && response_error);
       multi_page            <= multi_page || (map_hit && map_multi_page);
       notification_released <= notification_released || release_hit;
-      message_taken         <= message_taken || message_take_hit;
+      message_taken         <= (message_taken || message_take_hit) && !message_bounce_hit;
       message_committed     <= message_committed || message_commit_hit;
       message_released      <= message_released || message_release_hit;
       acknowledged          <= acknowledged || ack_match;
@@ -215,6 +216,9 @@ module kangra_tracker_entry (
 
   return_of_requesting_entry : assert property (@(posedge clock) disable iff (reset)
     (return_take_hit && !return_taken) |-> return_request);
+
+  bounce_of_taken_message : assert property (@(posedge clock) disable iff (reset)
+    message_bounce_hit |-> busy && message_taken && !message_committed && !message_take_hit);
 
   done_after_take : assert property (@(posedge clock) disable iff (reset)
     return_done_hit |-> return_taken);

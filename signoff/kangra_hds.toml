@@ -58,7 +58,7 @@ name = "fakeram7_256x32"
 scheme = "reset"
 from   = ["core_rst_n", "host_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each into its own reset synchronizer"
+reason = "asynchronous reset pins into reset synchronizers: core_rst_n into one on core_clk and one on host_clk (which clears hlink_ready), host_rst_n into one on host_clk"
 
 [[crossing]]
 scheme = "synchroniser"
