@@ -43,6 +43,11 @@ module kangra_host_link
   localparam int QUIET_CYCLES  = 16;
   localparam int SETTLE_CYCLES = 8;
 
+  // The write pointer is read only after the clear has reached the host side
+  // and its result has come back (3 host and 2 core cycles, 6.9 ns at 545 MHz).
+  // Before that it may still hold its unknown power-up value.
+  localparam int CLEAR_CYCLES  = 12;
+
   typedef enum logic [1:0] {
     LINK_CLOSED,
     LINK_CLEARING,
@@ -199,8 +204,10 @@ module kangra_host_link
           end
         end
         LINK_CLEARING: begin
-          link_timer <= '0;
-          if (write_zero) begin
+          if (link_timer != TIMER_BITS'(QUIET_CYCLES + CLEAR_CYCLES)) begin
+            link_timer <= link_timer + 1'b1;
+          end else if (write_zero) begin
+            link_timer <= '0;
             link_state <= LINK_SETTLING;
             link_clear <= 1'b0;
           end
