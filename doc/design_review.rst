@@ -201,7 +201,7 @@ change to the architecture is reviewed in the same way and added here.
      - high
      - The base design lets messages join only at the output register, where
        a poison has priority between notifications. The change ties
-       ``poison_ordered`` to 1 and adds the kill.
+       each bit of ``poison_ordered`` to 1 and adds the kill.
      - ``make model``, revised ordering. The testbench does not yet run the
        revised logic.
      - yes
@@ -244,10 +244,12 @@ store-and-forward drain with its 32-entry frame list, completions requested
 after the notification's release, the egress per-tag store, 160 tracker
 entries, the poison wait counted at acceptance with one poison queue for all
 groups, the host link's decoded FIFO entries and core-led clear, and the pool
-rule for a post and a return in one cycle. Table 2 lists the faults shown.
-The last column says whether the fault is open in the RTL at this time.
+rule for a post and a return in one cycle. Table 3 lists the faults shown.
+F8 was not found by the review but by the four-state reset simulation of the
+netlist. The last column says whether the fault is open in the RTL at this
+time.
 
-.. list-table:: Table 2. Faults found in the changes
+.. list-table:: Table 3. Faults found in the changes
    :header-rows: 1
    :widths: 5 35 8 27 18 7
 
@@ -275,20 +277,24 @@ The last column says whether the fault is open in the RTL at this time.
        enter the egress in time to kill its own frame's notification, and
        later notifications of that group leave ahead of it.
      - high
-     - Grant the oldest poison whose group has a credit. The pick belongs in
-       the base design, because the late change cannot add it.
+     - In the base design the poison queue is ordered by age and grants the
+       oldest poison that is eligible and whose group has a credit. Poisons
+       of one group still leave in the order in which they were accepted.
      - ECO testbench, revised ordering.
-     - yes
+     - no
    * - F3
      - A group whose consumer holds its credits blocks the tracker's single
        message register with a completion of that group, so completions and
        poisons of every group wait, no entry frees, and the ingress stops
        about 320 cycles later.
      - medium
-     - Give the tracker's message search a registered mask of the groups that
-       have credit, so that it picks no message of a group without one.
+     - The tracker's message search takes only groups with a credit, from the
+       egress's credit flags registered at both ends, and a poison also needs
+       room in the poison queue. A message that loses its credit after the
+       pick is bounced from the head of the egress's message input back to
+       the search, so no other group waits for it.
      - test=credits, long-held group scenario.
-     - yes
+     - no
    * - F4
      - Revised logic. A one-beat notification whose beat was captured beside
        the macros has freed its slot. A kill in the data, transit or skid
@@ -303,10 +309,10 @@ The last column says whether the fault is open in the RTL at this time.
      - A core reset leaves ``hlink_ready`` high for up to four host cycles,
        and the words accepted then are discarded by the FIFO clear.
      - medium
-     - Clear ``hlink_ready`` from a host_clk reset synchronizer driven by
-       ``core_rst_n``.
+     - ``core_rst_n`` has a reset synchronizer on host_clk, which clears
+       ``hlink_ready`` at the first host_clk edge of a core reset.
      - test=reset_core.
-     - yes
+     - no
    * - F6
      - ``hlink_ready`` returns 25 to 26 host cycles after a core reset when
        the write pointer is not zero, outside the 21 to 23 that the
@@ -323,4 +329,17 @@ The last column says whether the fault is open in the RTL at this time.
      - Build at one entry count and measure the block's overhead in the
        256-cycle workload.
      - test=workload.
+     - no
+   * - F8
+     - Power-up. The write pointer and its synchronizer hold unknown values,
+       and the core side reads a stale zero write pointer in the first
+       clearing cycle. It ends the clear and reopens the link while the host
+       side's pointer still holds its power-up value, so unknown FIFO words
+       are read as posts.
+     - high
+     - The core side reads the synchronized write pointer only after 12
+       cycles in the clearing state, which cover the clear's round trip with
+       host_clk at 545 MHz. ``hlink_ready`` still returns within 32 host
+       cycles of the release.
+     - Four-state reset simulation of the netlist (``make reset-states``).
      - no

@@ -417,6 +417,15 @@ passes a two-stage synchronizer, so ``ntf_credit`` is counted from the third
 rising edge after the release. The consumer must not return a credit at the
 first or second edge.
 
+A group whose consumer holds its credits delays its own descriptors. The
+notifications and completions of the other groups keep leaving, and frames
+keep being accepted while tracker entries and header slots remain. The poisons
+of the other groups keep leaving as long as the egress's poison queue of four
+entries is not filled by poisons of groups without credit. Configuration
+responses keep packet order, so a response that waits for a credit of its
+group holds the responses behind it, and ``mac_rx_tready`` falls once the
+configuration response queue is full.
+
 Ordering
 --------
 
@@ -575,8 +584,14 @@ cycle of its own clock at the synchronizer output, and the rest is margin.
 At power-up both resets are asserted together.
 
 host_clk must keep running after a core reset, because the host link reopens
-only through the pointer clear that both clocks take part in. The waits of that
-clear assume host_clk at 545 MHz or faster.
+only through the pointer clear that both clocks take part in. After the release
+the core side waits 16 core_clk cycles and then starts the clear. It reads the
+synchronized write pointer only after 12 more core_clk cycles, once the clear
+has reached the host side and its result has come back. At power-up the write
+pointer and its synchronizer hold unknown values, and a zero read earlier could
+reopen the link while the host side's pointer still held its power-up value.
+When the pointer reads zero the core side ends the clear, and it reopens the
+link 8 core_clk cycles later. These waits assume host_clk at 545 MHz or faster.
 
 Each reset is asserted asynchronously, and the flops behind it are reset at the
 next edge of their clock. A ready or valid output therefore falls at the first
@@ -598,8 +613,8 @@ A core reset, alone or with a host reset, has the effects of table 18.
    Item      Effect
    ========  ===================================================================================
    ports     ``mac_rx_tready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``ntf_valid``,
-             ``ntf_desc_valid`` and ``ntf_data_valid`` fall as section 7.1 gives.
-             ``hlink_ready`` falls at most 4 host_clk cycles after ``core_rst_n`` falls and
+             ``ntf_desc_valid`` and ``ntf_data_valid`` fall as section 7.1 gives, and
+             ``hlink_ready`` falls in the same way at the edges of host_clk. ``hlink_ready``
              stays low until the FIFO pointers have been cleared after the release. It
              rises again at most 32 host_clk cycles after ``core_rst_n`` rises.
    cleared   tracker, header slots, staging buffer, pools, egress queues, credit counts, queue

@@ -240,3 +240,11 @@ carries that check for the protocol as a whole.
 Neither model holds the host link crossing, the page pools' rings or the
 datapath. Sizes above two tags, one group and a 1-bit generation are not
 checked.
+
+The credit mask of the tracker's message search and the bounce of a message
+whose group has lost its credit after the pick are in neither model. Within one
+group a bounce only sends the message back to the search, where the order among
+frames is free, and a bounced poison takes its wait count when the egress later
+accepts it, so the rules of section 3 still hold. The egress's poison queue
+grants the oldest eligible poison whose group has a credit, which within one
+group is the order of acceptance that both models use.

@@ -53,10 +53,16 @@ The host-link FIFO is the only data crossing between the clocks. It holds 16
 entries of 32 bits in flops (acknowledgment flag, pool and page ID), with
 Gray-coded 5-bit pointers passed through two-stage synchronizers. Each reset
 port (``core_rst_n``, ``host_rst_n``, active low) is asserted asynchronously
-and released through a two-flop reset synchronizer in its domain. All other
-flops are reset synchronously or carry no reset, because ASAP7 has no scan
-flop with an asynchronous reset. SRAMs, clock gates and synchronizers are
-reached only through wrapper modules.
+and released through a two-flop reset synchronizer in its domain, and
+``core_rst_n`` has a second one on host_clk. The block thus has three reset
+synchronizers: ``core_rst_n`` on core_clk, ``core_rst_n`` on host_clk and
+``host_rst_n`` on host_clk. The host_clk copy of the core reset clears
+``hlink_ready`` at the first host_clk edge of a core reset. The core side's own
+close reaches the host side only after a core edge and a host synchronizer, up
+to four host cycles later, and the words accepted in that time would be lost in
+the pointer clear. All other flops are reset synchronously or carry no reset,
+because ASAP7 has no scan flop with an asynchronous reset. SRAMs, clock gates
+and synchronizers are reached only through wrapper modules.
 
 A reset domain is a clock together with all interfaces on it. The MAC stream,
 the device-memory port and the notification consumer are on core_clk and are
@@ -70,13 +76,22 @@ after each core reset. The core side drives two levels, ``link_open`` and
 no handshake state of its own and clears its write pointer only while it sees
 ``link_clear`` high and ``link_open`` low. After its reset the core side waits
 16 core cycles, so that the host side has seen the link closed and written its
-last word, and then clears its read pointer and raises ``link_clear``. Once the
-synchronized write pointer reads zero it lowers ``link_clear``, waits 8 more
-cycles and raises ``link_open``. A pointer clear that rested on the host side's
-own view of the core reset could clear the write pointer after the core side
-had left reset, and stale words would then be read as new posts. A host reset
-alone touches neither pointer. The observable effect of each reset and the
-minimum reset length are given in the interface specification.
+last word, and then clears its read pointer and raises ``link_clear``. It reads
+the synchronized write pointer only after 12 cycles in this clearing state,
+which cover the clear's round trip of three host and two core cycles with
+host_clk at 545 MHz. At power-up the write pointer and its synchronizer hold
+unknown values. A zero read in the first clearing cycle could then reopen the
+link while the host side's pointer still held its power-up value, and unknown
+FIFO words would be read as posts. Once the synchronized write pointer reads
+zero the core side lowers ``link_clear``, waits 8 more cycles and raises
+``link_open``. These waits keep the return of ``hlink_ready`` within the bound
+that the interface specification gives.
+
+A pointer clear that rested on the host side's own view of the core reset could
+clear the write pointer after the core side had left reset, and stale words
+would then be read as new posts. A host reset alone touches neither pointer.
+The observable effect of each reset and the minimum reset length are given in
+the interface specification.
 
 Two timing modes are signed off, under the names that the specification's
 limits use (table 2).
@@ -244,6 +259,17 @@ otherwise take turns, with groups served round robin. A granted notification
 needs a credit of its group and enters the commit stage in the next cycle,
 which issues one read request per header beat.
 
+Completions and poisons arrive from the tracker in a message input of two
+entries. A completion at its head is granted only with a credit of its group,
+and a poison at its head moves to the poison queue. A completion whose group
+has no credit, or a poison that finds the poison queue full, is sent back to
+the tracker instead of waiting (a bounce), and the entry behind it becomes the
+head in the next cycle. The tracker's search skips groups without credit and
+takes a poison only while the poison queue has room, so a bounce happens only
+when the group's last credit, or the queue's last free entry, has been taken
+after the pick. A group whose consumer holds its credits therefore never holds
+the message input.
+
 The header read pipeline has these registers, in order:
 
 * the commit stage in the egress, which holds a two-beat notification until it
@@ -282,14 +308,15 @@ The tracker holds ``TRACKER_ENTRIES`` entries in flops, 25 bits each (table 5).
 Two free entries are always held in reserve for the ingress's offer, and an
 entry counts as busy from the time it is reserved. The generation offered for
 an entry is one more than its last, so the first frame on each entry after
-reset carries generation 1. Each flag, once set, stays set until the entry is
-freed, and its next value is its old value or this cycle's events.
+reset carries generation 1. Each flag except message_taken, once set, stays
+set until the entry is freed, and its next value is its old value or this
+cycle's events. A bounce from the egress clears message_taken.
 
 .. table:: Table 5. Tracker entry
 
-   =====================  =====  ========================================================
+   =====================  =====  ===========================================================
    Field                  Bits   Meaning
-   =====================  =====  ========================================================
+   =====================  =====  ===========================================================
    busy                   1      reserved for the offer or allocated
    status_seen            1      last beat seen
    error_seen             1      the last beat had error status
@@ -299,14 +326,14 @@ freed, and its next value is its old value or this cycle's events.
    write_error            1      a write response was not OKAY
    multi_page             1      the fragment map holds more than one page
    notification_released  1      notification left the port or was dropped
-   message_taken          1      completion or poison picked for the egress
+   message_taken          1      completion or poison picked for the egress and not bounced
    message_committed      1      completion or poison committed by the egress
    message_released       1      completion or poison accepted at the port
    acknowledged           1      poison acknowledgment matched
    return_taken           1      pages picked for return to the pool
    generation             4      advances by one at each allocation
    group, pool            6      queue group and page pool of the frame
-   =====================  =====  ========================================================
+   =====================  =====  ===========================================================
 
 Every event input is registered at the tracker boundary and decoded there to a
 one-hot of the tag's upper four bits and a one-hot of its lower four bits. An
@@ -331,6 +358,7 @@ and all events of the cycle, and no event on an entry can hide another.
    message release        egress          message_released
    acknowledgment         host link       acknowledged if it matches
    message take           tracker         message_taken
+   message bounce         egress          message_taken cleared
    return take, done      tracker         return_taken, and the free at the end
    =====================  ==============  ==================================================
 
@@ -369,13 +397,20 @@ The entry follows these rules:
   reuses the tag.
 
 Completions and poisons are picked by a search for the lowest ready tag, so
-their order among frames is free. The tracker hands the egress up to two of
-them in three cycles. A completion reads the fragment maps for its pages and a
-poison reads nothing. The two 256x64 maps are banks chosen by tag parity. A
-tag's own bank holds its page count, payload length and page 0, and the other
-bank holds pages 1 and 2, at the same address. A one-page frame then takes one
-bank for its map write and one for its completion read. Writes win a bank, and
-a completion read and a page-return read of one bank take turns.
+their order among frames is free. The search takes only entries whose group has
+a credit, and a poison also needs room in the egress's poison queue. The egress
+sends its eight credit flags and the room flag from registers, and the tracker
+registers them again at its boundary, as it does its event inputs. The search
+therefore sees a grant two cycles after it, and the mask is about six cycles
+old when a picked message reaches the egress. A message that has lost its
+credit by then comes back as a bounce (table 6), and it is picked again once
+its group has a credit. The tracker hands the egress up to two messages in
+three cycles. A completion reads the fragment maps for its pages and a poison
+reads nothing. The two 256x64 maps are banks chosen by tag parity. A tag's own
+bank holds its page count, payload length and page 0, and the other bank holds
+pages 1 and 2, at the same address. A one-page frame then takes one bank for
+its map write and one for its completion read. Writes win a bank, and a
+completion read and a page-return read of one bank take turns.
 
 A page is always in one place only: its pool, a frame in flight, the
 consumer (after a completion) or held for an unacknowledged poison.
@@ -412,7 +447,14 @@ second count, which falls at each first beat of the group accepted at the port.
 Each list empties in order, so the counted notifications are exactly the first
 ones to leave, and a cancel of a later notification cannot shorten the wait.
 The poison becomes eligible when both counts are zero. Poisons wait in one queue
-of four entries over all groups, served in order.
+of four entries over all groups, ordered by age. The oldest poison that is
+eligible and whose group has a credit is granted, so a poison that waits for
+its group's credit delays no poison of another group behind it. A later poison
+of a group counts every notification that an earlier one of that group still
+counts, so it never becomes eligible first, and the poisons of one group leave
+in the order in which they were accepted. Only when all four entries hold
+poisons of groups without credit does a poison of another group wait, in the
+tracker, for one of those credits.
 
 At the output register a poison has priority between notifications. Within a
 notification only its second beat may load, and a poison or another message
@@ -769,9 +811,11 @@ started once its first beat has entered the egress output register.
    notification once started      sent in full                                 sent in full
    =============================  ===========================================  ============================================
 
-The base design is built so that the change is small. The poison queue's
-eligibility is a single signal, ``poison_ordered``, which the change ties to
-1. The kill is triggered by a poison in the egress message stage
+The base design is built so that the change is small. Each poison queue entry
+has its eligibility in one bit of ``poison_ordered``, which the change ties to
+all ones. The grant of the oldest poison whose group has a credit is already
+in the base design, because the change could not add it within its limit of
+instances. The kill is triggered by a poison in the egress message stage
 (``message_stage_valid`` and ``message_stage_poison``) whose tag and generation
 match a notification in one of these registers:
 
