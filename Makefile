@@ -25,6 +25,7 @@ model:
 # ----------------------------------------------------------------------------
 include tools/flow.mk
 include tools/equiv.mk
+include tools/views.mk
 include tools/checks.mk
 
 # ----------------------------------------------------------------------------
