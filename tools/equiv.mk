@@ -3,7 +3,7 @@
 # ============================================================================
 
 EQUIV_DIR     := $(BUILD)/equiv
-EQUIV_WALL_S  ?= 1800
+EQUIV_WALL_S  ?= 900
 RTL_DIR       ?= rtl
 
 EQUIV_RTL     := $(RTL_DIR)/kangra_pkg.sv $(filter-out %/kangra_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
