@@ -10,8 +10,11 @@ set reports $::env(FLOW_REPORTS)
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# A quarter of every layer's capacity is kept for the detailed router.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# The detailed router keeps a quarter of M2 to M5 for pin access and the
+# vias from below. M6 and M7 reach no cell pin, and over the macros nothing
+# comes up from below, so they keep 15%.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 # ----------------------------------------------------------------------------

@@ -61,7 +61,7 @@ report_tns
 # may use the delay cells, which the bar on thin cells holds back elsewhere,
 # and then needs a third fewer cells.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_design
+repair_design_with_scan
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

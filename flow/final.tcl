@@ -71,4 +71,8 @@ report_clock_skew -hold >> $reports/final_skew.txt
 report_clock_latency > $reports/final_latency.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/final_paths.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $reports/final_hold_paths.txt
+
+# Electrical limits are read with the scan controls free, so that the scan
+# enable tree is judged as well.
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt

@@ -119,16 +119,42 @@ proc master_size {pairs} {
     list [microns [$master getWidth]] [microns [$master getHeight]]
 }
 
+# ----------------------------------------------------------------------------
+# Pin edges on the global router's gcells
+# ----------------------------------------------------------------------------
+# The global router counts a pin in the gcell that holds it. A macro pin in a
+# gcell that the macro mostly covers is reached across the macro's edge, and
+# each connection then takes a track of M6, the one horizontal layer over the
+# macros, from the buses that cross the row there. Pin edges are therefore
+# placed about 0.14 um inside a channel gcell, which the macro covers too
+# little to cut its capacity. The gcell is 15 M2 tracks, 0.57 um with the
+# platform's seven M2 tracks a row.
+set gcell     0.57
+set pin_inset 0.135
+
+# West edge of a macro whose pins face west
+proc east_macro_pin_edge {x} {
+    set boundary [expr {round(($x + $::pin_inset) / $::gcell) * $::gcell}]
+    snap_site [expr {$boundary - $::pin_inset}]
+}
+
+# East edge of a macro whose pins face east
+proc west_macro_pin_edge {x} {
+    set boundary [expr {round(($x - $::pin_inset) / $::gcell) * $::gcell}]
+    snap_site [expr {$boundary + $::pin_inset}]
+}
+
 # Places a row of facing pairs from x_start eastwards at height y, with the
 # backs of neighbouring pairs abutting. The first macro of a pair is mirrored
-# so that both pin edges face the channel.
+# so that both pin edges face the channel, and the channel takes up to half a
+# gcell more or less, so that the second pin edge lies on the gcells too.
 proc place_facing_row {pairs x_start y channel} {
     lassign [master_size $pairs] macro_width macro_height
     set x $x_start
     foreach pair $pairs {
         lassign $pair west east
         place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
-        set east_x [expr {$x + $macro_width + $channel}]
+        set east_x [east_macro_pin_edge [expr {$x + $macro_width + $channel}]]
         place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
         set x [expr {$east_x + $macro_width}]
     }
@@ -189,12 +215,15 @@ proc region_width {group height} {
 set west_strip   [expr {max(10.0, [region_width west [expr {$core_top - $core_bottom}]])}]
 set pin_channel  12.0
 lassign [master_size $staging_pairs] large_width large_height
-set field_left   [snap_site [expr {$core_left + $west_strip}]]
+set field_left   [expr {[west_macro_pin_edge [expr {$core_left + $west_strip + $large_width}]] - $large_width}]
 
-# A strip under the south row lets the staging read data turn east under
-# the macros instead of crowding the pin channels' south ends. It is kept
-# free of cells, so that all of it serves routing.
-set bottom_strip 6.48
+# A strip under the south row carries the staging read data east to the
+# rotator beside M6, the one horizontal layer over the macros. Where the
+# data of all four pin channels crosses the last macro, M6 alone was full at
+# a strip of 6.48 um, so the strip is 10.8 um, about 500 tracks of M2, M4
+# and M6 after the router's reserve. It is kept free of cells, so that all
+# of it serves routing.
+set bottom_strip 10.8
 set south_row_y  [expr {$core_bottom + $bottom_strip}]
 set north_row_y  [snap_down [expr {$core_top - $large_height}]]
 place_facing_row $staging_pairs $field_left $south_row_y $pin_channel
@@ -208,7 +237,8 @@ puts [format "floorplan: west strip %.2f um, macro field x %.2f to %.2f, column 
 # Small macros along the notch's south side
 # ----------------------------------------------------------------------------
 # Fragment maps come first, next to the tracker column, then the pools. The
-# pairs end at the east edge, and the channels share the length left over.
+# pairs end at the east edge, and the channels share the length left over,
+# less a gcell each for the pin edges to move by.
 set small_pairs [concat $map_pairs $pool_pairs]
 set small_width 0.0
 foreach pair $small_pairs {
@@ -217,7 +247,7 @@ foreach pair $small_pairs {
     }
 }
 set small_top     [snap_down $core_notch_y]
-set small_channel [expr {floor(($core_right - $notch_x - $small_width) / [llength $small_pairs] / 0.054) * 0.054}]
+set small_channel [expr {floor(($core_right - $notch_x - $small_width) / [llength $small_pairs] / 0.054) * 0.054 - $gcell}]
 set x $notch_x
 foreach pair $small_pairs {
     lassign [master_size [list $pair]] small_macro_width small_macro_height
@@ -225,6 +255,7 @@ foreach pair $small_pairs {
     set x [place_facing_row [list $pair] $x $y $small_channel]
 }
 set small_bottom [snap_down [expr {$small_top - $small_macro_height}]]
+if {$x > $core_right} { error "floorplan: the small macros end at x $x, past the core" }
 puts [format "floorplan: small macros x %.2f to %.2f, y %.2f to %.2f, channels %.2f um" \
     $notch_x $x $small_bottom $small_top $small_channel]
 

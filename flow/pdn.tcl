@@ -18,17 +18,21 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# Over the macro rows the straps take about 6% of the M5 tracks, 6% of M6
+# Over the macro rows the straps take about 13% of the M5 tracks, 6% of M6
 # and 11% of M7, below the 15% that leaves the buses their room. M6 is the
 # only horizontal signal layer over the macros, so its straps are sparse.
+# M5 straps stand 2.7 um apart per rail because they alone carry the current
+# down to the rails and the SRAM supply bars. M8 and M9 carry no signals and
+# form a mesh of 10.8 um per rail, so that no cell or macro is more than
+# about 5 um from a strap of either layer.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8  -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 15.68 -pitch 34.56 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 15.68 -pitch 34.56 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 4.0
 
 # Cut pitches keep V6 and V8 arrays at the spacing that the rule deck wants
 # and the default arrays break.

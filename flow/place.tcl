@@ -33,7 +33,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan
 detailed_placement
 improve_placement
 

@@ -16,44 +16,68 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Bumps
+# M9 straps by rail
 # ----------------------------------------------------------------------------
-# Each rail's bumps stand over its M9 straps at most 35 um apart along a
-# strap, spread evenly over its length. A bump's pad is 16 um across, and
-# the strap under it is fed at five points over that length, since one
-# point per bump overstates the drop.
-set bump_pitch  35.0
-set pad_length  16.0
-set pad_points  5
-
-set lines {}
-set counts {}
+set straps [dict create VDD {} VSS {}]
 foreach rail {VDD VSS} {
-    set straps {}
     foreach wire [[$block findNet $rail] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            dict lappend straps $rail [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                 [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
         }
     }
+    if {![llength [dict get $straps $rail]]} { error "power_sources: $rail has no M9 strap" }
+    dict set straps $rail [lsort -real -index 0 [dict get $straps $rail]]
+}
+set all_straps [concat {*}[dict values $straps]]
+set left   [tcl::mathfunc::min {*}[lmap strap $all_straps { lindex $strap 0 }]]
+set right  [tcl::mathfunc::max {*}[lmap strap $all_straps { lindex $strap 0 }]]
+set bottom [tcl::mathfunc::min {*}[lmap strap $all_straps { lindex $strap 1 }]]
+set top    [tcl::mathfunc::max {*}[lmap strap $all_straps { lindex $strap 2 }]]
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+# Each rail's bumps form a square array of 32.4 um, three M9 pitches, and
+# the VSS array is offset by half a pitch in both directions. Each bump
+# stands between two neighbouring straps of its rail, so that its 16 um pad
+# covers both. Each strap under a pad is fed at five points along the pad,
+# since one point per bump overstates the drop. Bumps whose pad covers no
+# strap of their rail, in the notch or past the edge, are left out.
+set bump_pitch 32.4
+set pad_size   16.0
+set pad_points 5
+set point_step [expr {$pad_size / $pad_points}]
+
+set first_vdd [dict get $straps VDD]
+set column_start [expr {([lindex $first_vdd 0 0] + [lindex $first_vdd 1 0]) / 2.0}]
+
+set lines {}
+set counts {}
+foreach rail {VDD VSS} shift {0.0 0.5} {
     set points {}
-    foreach strap [lsort -real -index 0 -unique $straps] {
-        lassign $strap x bottom top
-        set length [expr {$top - $bottom}]
-        set bumps [expr {int(ceil($length / $bump_pitch))}]
-        set spacing [expr {$length / $bumps}]
-        set step [expr {min($pad_length, $spacing) / $pad_points}]
-        for {set bump 0} {$bump < $bumps} {incr bump} {
-            set centre [expr {$bottom + ($bump + 0.5) * $spacing}]
-            for {set point 0} {$point < $pad_points} {incr point} {
-                set y [expr {$centre + ($point - ($pad_points - 1) / 2.0) * $step}]
-                lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    set bumps 0
+    set x [expr {$column_start + $shift * $bump_pitch}]
+    while {$x - $bump_pitch > $left - $pad_size / 2} { set x [expr {$x - $bump_pitch}] }
+    for {} {$x < $right + $pad_size / 2} {set x [expr {$x + $bump_pitch}]} {
+        set y [expr {$bottom + (0.25 + $shift) * $bump_pitch}]
+        for {} {$y < $top} {set y [expr {$y + $bump_pitch}]} {
+            set fed 0
+            foreach strap [dict get $straps $rail] {
+                lassign $strap strap_x strap_bottom strap_top
+                if {abs($strap_x - $x) > $pad_size / 2} continue
+                for {set point 0} {$point < $pad_points} {incr point} {
+                    set point_y [expr {$y + ($point - ($pad_points - 1) / 2.0) * $point_step}]
+                    if {$point_y < $strap_bottom + 0.8 || $point_y > $strap_top - 0.8} continue
+                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                    set fed 1
+                }
             }
+            incr bumps $fed
         }
     }
-    if {![llength $points]} { error "power_sources: $rail has no M9 strap" }
-    lappend counts "[llength [lsort -unique [lmap strap $straps { lindex $strap 0 }]]] $rail straps, [llength $points] points"
+    lappend counts "[llength [dict get $straps $rail]] $rail straps, $bumps bumps, [llength $points] points"
     lappend lines "sources.$rail = \[\n    [join $points ",\n    "],\n\]"
 }
 

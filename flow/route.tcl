@@ -16,9 +16,11 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# A quarter of every layer's capacity is kept for the detailed router, as in
-# the trial route of the placement.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# The detailed router keeps a quarter of M2 to M5 for pin access and the
+# vias from below. M6 and M7 reach no cell pin, and over the macros nothing
+# comes up from below, so they keep 15%.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
 global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 
 # ----------------------------------------------------------------------------
@@ -27,7 +29,7 @@ global_route -allow_congestion -congestion_report_file $reports/route_congestion
 estimate_parasitics -global_routing
 report_wns
 report_tns
-repair_design
+repair_design_with_scan
 repair_timing -setup
 # Extraction after detailed routing read the SRAM address pins up to 11 ps
 # faster at the fast corner than the global-route estimate, so hold keeps

@@ -79,3 +79,19 @@ set_dont_use {
     DFFHQx4_ASAP7_75t_*  DFFLQ*_ASAP7_75t_*  DHL*_ASAP7_75t_*  DLL*_ASAP7_75t_*
     ICG*_ASAP7_75t_*     *x1p*_ASAP7_75t_*   *xp*_ASAP7_75t_*
 }
+
+# ----------------------------------------------------------------------------
+# Electrical repair with the scan controls free
+# ----------------------------------------------------------------------------
+# The functional constraints hold scan_en and test_mode at 0, and the timer
+# gives a constant net no slew, so repair would leave the scan enable tree
+# (every scan flop and clock gate) unsized. Repair runs with both controls
+# free, and the case analysis is restored after it. Extraction read the scan
+# enable tree up to 8% slower than the estimates, so repair keeps a fifth of
+# the slew limit in hand.
+proc repair_design_with_scan {} {
+    set controls [get_ports {scan_en test_mode}]
+    unset_case_analysis $controls
+    repair_design -slew_margin 20
+    set_case_analysis 0 $controls
+}
