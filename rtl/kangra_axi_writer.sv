@@ -12,19 +12,20 @@ module kangra_axi_writer
   input  logic         payload_valid,
   output logic         payload_ready,
   input  logic [511:0] payload_data,
-  input  logic         payload_first,
   input  logic         payload_last,
-  input  logic         payload_final,
-  input  logic [6:0]   payload_burst_beats,
+  input  logic         payload_end,
   input  logic [5:0]   payload_tail,
-  input  logic [13:0]  payload_length,
-  input  logic [7:0]   payload_tag,
-  input  logic [2:0]   payload_pool,
-  input  logic [2:0]   payload_offset,
 
-  input  logic         empty_event_valid,
-  output logic         empty_event_ready,
-  input  logic [7:0]   empty_event_tag,
+  input  logic         plan_valid,
+  output logic         plan_ready,
+  input  logic         plan_empty,
+  input  logic         plan_first,
+  input  logic         plan_final,
+  input  logic [6:0]   plan_beats,
+  input  logic [13:0]  plan_length,
+  input  logic [7:0]   plan_tag,
+  input  logic [2:0]   plan_pool,
+  input  logic [2:0]   plan_offset,
 
   output logic         take_valid,
   output logic [2:0]   take_pool,
@@ -61,8 +62,82 @@ module kangra_axi_writer
   output logic [127:0] map_write_data
 );
 
-  localparam int PAGE_BEATS  = 64;
-  localparam int EMPTY_DEPTH = 4;
+  localparam int PAGE_BEATS = 64;
+
+  // ===========================================================================
+  // Burst plans
+  // ===========================================================================
+
+  logic        head_valid;
+  logic        head_empty;
+  logic        head_first;
+  logic        head_final;
+  logic [6:0]  head_beats;
+  logic [13:0] head_length;
+  logic [7:0]  head_tag;
+  logic [2:0]  head_pool;
+  logic [2:0]  head_offset;
+
+  logic        plan_skid_valid;
+  logic        plan_skid_empty;
+  logic        plan_skid_first;
+  logic        plan_skid_final;
+  logic [6:0]  plan_skid_beats;
+  logic [13:0] plan_skid_length;
+  logic [7:0]  plan_skid_tag;
+  logic [2:0]  plan_skid_pool;
+  logic [2:0]  plan_skid_offset;
+
+  logic plan_push;
+  logic head_load;
+  logic head_fire;
+  logic burst_fire;
+  logic empty_fire;
+  logic stock_ready;
+  logic aw_skid_valid;
+
+  // Plans arrive from the staging buffer across the die. The ready comes
+  // from the skid register alone, so no compare here reaches back.
+  assign plan_ready = !plan_skid_valid;
+  assign plan_push  = plan_valid & plan_ready;
+  assign burst_fire = head_valid & !head_empty & !aw_skid_valid & stock_ready;
+  assign empty_fire = head_valid & head_empty;
+  assign head_fire  = burst_fire | empty_fire;
+  assign head_load  = !head_valid | head_fire;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      head_valid      <= 1'b0;
+      plan_skid_valid <= 1'b0;
+    end else begin
+      if (head_load)
+        head_valid <= plan_skid_valid | plan_push;
+      plan_skid_valid <= plan_skid_valid ? !head_load : (plan_push & !head_load);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!plan_skid_valid) begin
+      plan_skid_empty  <= plan_empty;
+      plan_skid_first  <= plan_first;
+      plan_skid_final  <= plan_final;
+      plan_skid_beats  <= plan_beats;
+      plan_skid_length <= plan_length;
+      plan_skid_tag    <= plan_tag;
+      plan_skid_pool   <= plan_pool;
+      plan_skid_offset <= plan_offset;
+    end
+    if (head_load) begin
+      head_empty  <= plan_skid_valid ? plan_skid_empty  : plan_empty;
+      head_first  <= plan_skid_valid ? plan_skid_first  : plan_first;
+      head_final  <= plan_skid_valid ? plan_skid_final  : plan_final;
+      head_beats  <= plan_skid_valid ? plan_skid_beats  : plan_beats;
+      head_length <= plan_skid_valid ? plan_skid_length : plan_length;
+      head_tag    <= plan_skid_valid ? plan_skid_tag    : plan_tag;
+      head_pool   <= plan_skid_valid ? plan_skid_pool   : plan_pool;
+      head_offset <= plan_skid_valid ? plan_skid_offset : plan_offset;
+    end
+  end
 
   // ===========================================================================
   // Page stock
@@ -74,18 +149,15 @@ module kangra_axi_writer
   logic [2:0]             offer_pool;
   logic [2:0]             offer_next;
   logic [2:0]             reply_pool;
-  logic                   stock_ready;
   logic [27:0]            stock_page;
-
-  logic burst_fire;
 
   // Each pool keeps two pages here, so that a burst never waits on the
   // pools in its own cycle. A take is reported to its pool in the next
   // cycle, and the replacement can be used three cycles after the take. In
   // a cycle without a take, take_pool names the pool whose turn it is to
   // send a page that it owes.
-  assign stock_ready = stock_front_valid[payload_pool];
-  assign stock_page  = stock_front[payload_pool];
+  assign stock_ready = stock_front_valid[head_pool];
+  assign stock_page  = stock_front[head_pool];
 
   // Turns go round the pools whose stock is short, so that a pool that
   // has just been refilled by the host passes its pages on at once.
@@ -108,7 +180,7 @@ module kangra_axi_writer
   end
 
   always_ff @(posedge clock) begin
-    take_pool  <= burst_fire ? payload_pool : offer_pool;
+    take_pool  <= burst_fire ? head_pool : offer_pool;
     reply_pool <= take_pool;
   end
 
@@ -121,7 +193,7 @@ module kangra_axi_writer
     logic front_clock;
     logic back_clock;
 
-    assign consume    = burst_fire & (payload_pool == 3'(pool));
+    assign consume    = burst_fire & (head_pool == 3'(pool));
     assign fill       = take_available & (reply_pool == 3'(pool));
     assign front_load = consume ? (stock_back_valid[pool] | fill) : (fill & !stock_front_valid[pool]);
     assign back_load  = fill & (consume ? stock_back_valid[pool] : stock_front_valid[pool]);
@@ -165,45 +237,14 @@ module kangra_axi_writer
     assign stock_front[pool] = front;
   end
 
-  // ===========================================================================
-  // Burst planning
-  // ===========================================================================
-
-  logic [5:0]  burst_left;
-  logic        burst_open;
+  // Pages of the frame
   logic [1:0]  pages_taken;
   logic [27:0] frame_page [2];
 
-  logic aw_skid_valid;
-  logic w_skid_valid;
-
-  logic       payload_fire;
-  logic       beat_last;
-  logic [6:0] strobe_count;
-
-  // A beat that opens a burst needs a page and room for its address.
-  assign payload_ready = !w_skid_valid & (burst_open | (!aw_skid_valid & stock_ready));
-  assign payload_fire  = payload_valid & payload_ready;
-  assign burst_fire    = payload_fire & !burst_open;
-
-  assign beat_last    = burst_open ? (burst_left == 6'd1) : (payload_burst_beats == 7'd1);
-  assign strobe_count = payload_last ? 7'(payload_tail) + 7'd1 : 7'd64;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      burst_left <= 6'd0;
-      burst_open <= 1'b0;
-    end else if (payload_fire) begin
-      burst_left <= burst_open ? burst_left - 6'd1 : 6'(payload_burst_beats - 7'd1);
-      burst_open <= !beat_last;
-    end
-  end
-
-  // Pages of the frame
   always_ff @(posedge clock) begin
     if (burst_fire) begin
-      pages_taken <= payload_first ? 2'd1 : pages_taken + 2'd1;
-      if (payload_first)
+      pages_taken <= head_first ? 2'd1 : pages_taken + 2'd1;
+      if (head_first)
         frame_page[0] <= stock_page;
       else
         frame_page[1] <= stock_page;
@@ -214,8 +255,6 @@ module kangra_axi_writer
   // Address channel
   // ===========================================================================
 
-  logic [7:0]  aw_tag;
-  logic [27:0] aw_page;
   logic [2:0]  aw_offset;
   logic [5:0]  aw_length;
 
@@ -231,10 +270,8 @@ module kangra_axi_writer
   logic [5:0]  aw_out_length;
   logic        aw_out_load;
 
-  assign aw_tag    = payload_tag;
-  assign aw_page   = stock_page;
-  assign aw_offset = payload_first ? payload_offset : 3'd0;
-  assign aw_length = 6'(payload_burst_beats - 7'd1);
+  assign aw_offset = head_first ? head_offset : 3'd0;
+  assign aw_length = 6'(head_beats - 7'd1);
 
   // The output register waits on the raw ready, as AXI needs. A skid
   // register catches the burst planned in a stalled cycle and keeps the
@@ -254,19 +291,27 @@ module kangra_axi_writer
 
   always_ff @(posedge clock) begin
     if (!aw_skid_valid) begin
-      aw_skid_last   <= payload_final;
-      aw_skid_tag    <= aw_tag;
-      aw_skid_page   <= aw_page;
+      aw_skid_last   <= head_final;
+      aw_skid_tag    <= head_tag;
+      aw_skid_page   <= stock_page;
       aw_skid_offset <= aw_offset;
       aw_skid_length <= aw_length;
     end
     if (aw_out_load) begin
-      aw_out_last   <= aw_skid_valid ? aw_skid_last : payload_final;
-      axi_awid      <= aw_skid_valid ? aw_skid_tag : aw_tag;
-      aw_out_page   <= aw_skid_valid ? aw_skid_page : aw_page;
+      aw_out_last   <= aw_skid_valid ? aw_skid_last : head_final;
+      axi_awid      <= aw_skid_valid ? aw_skid_tag : head_tag;
+      aw_out_page   <= aw_skid_valid ? aw_skid_page : stock_page;
       aw_out_offset <= aw_skid_valid ? aw_skid_offset : aw_offset;
-      aw_out_length <= aw_skid_valid ? aw_skid_length : aw_length;
     end
+  end
+
+  // The burst length and wlast are controls that must be known while the
+  // port is idle, so they are reset and load only with a burst or a beat.
+  always_ff @(posedge clock) begin
+    if (reset)
+      aw_out_length <= '0;
+    else if (aw_out_load & (aw_skid_valid | burst_fire))
+      aw_out_length <= aw_skid_valid ? aw_skid_length : aw_length;
   end
 
   assign axi_awaddr  = {24'd0, aw_out_page, 3'd0, aw_out_offset, 6'd0};
@@ -278,6 +323,7 @@ module kangra_axi_writer
   // Data channel
   // ===========================================================================
 
+  logic         w_skid_valid;
   logic         w_skid_last;
   logic [6:0]   w_skid_strobe;
   logic [511:0] w_skid_data;
@@ -285,6 +331,30 @@ module kangra_axi_writer
   logic [6:0]   w_next_strobe;
   logic         w_skid_clock;
   logic         w_out_clock;
+
+  logic         w_open;
+  logic [7:0]   w_lead;
+  logic         payload_fire;
+  logic [6:0]   strobe_count;
+
+  // A burst's data may go ahead of its own address but never ahead of the
+  // previous burst's address. The lead counts addresses planned less
+  // bursts opened on the data channel, and a burst opens only while it is
+  // not negative, so the data leads the addresses by one burst at most.
+  assign payload_ready = !w_skid_valid & (w_open | !w_lead[7]);
+  assign payload_fire  = payload_valid & payload_ready;
+  assign strobe_count  = payload_last ? 7'(payload_tail) + 7'd1 : 7'd64;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      w_open <= 1'b0;
+      w_lead <= 8'd0;
+    end else begin
+      if (payload_fire)
+        w_open <= !payload_end;
+      w_lead <= w_lead + 8'(burst_fire) - 8'(payload_fire & !w_open);
+    end
+  end
 
   assign w_out_load    = !axi_wvalid | axi_wready;
   assign w_next_strobe = w_skid_valid ? w_skid_strobe : strobe_count;
@@ -309,7 +379,7 @@ module kangra_axi_writer
   );
 
   always_ff @(posedge w_skid_clock) begin
-    w_skid_last   <= beat_last;
+    w_skid_last   <= payload_end;
     w_skid_strobe <= strobe_count;
     w_skid_data   <= payload_data;
   end
@@ -321,8 +391,14 @@ module kangra_axi_writer
     .gated_clock (w_out_clock)
   );
 
+  always_ff @(posedge clock) begin
+    if (reset)
+      axi_wlast <= 1'b0;
+    else if (w_out_load & (w_skid_valid | payload_fire))
+      axi_wlast <= w_skid_valid ? w_skid_last : payload_end;
+  end
+
   always_ff @(posedge w_out_clock) begin
-    axi_wlast <= w_skid_valid ? w_skid_last : beat_last;
     axi_wdata <= w_skid_valid ? w_skid_data : payload_data;
     for (int lane = 0; lane < 64; lane++)
       axi_wstrb[lane] <= 7'(lane) < w_next_strobe;
@@ -352,19 +428,8 @@ module kangra_axi_writer
   // ===========================================================================
 
   logic        map_from_burst;
-  logic        map_held;
   logic        map_empty;
   logic [99:0] map_data;
-  logic [7:0]  empty_queue [EMPTY_DEPTH];
-  logic [1:0]  empty_head;
-  logic [1:0]  empty_tail;
-  logic [2:0]  empty_count;
-  logic        empty_push;
-  logic        empty_queued;
-  logic        empty_fire;
-  logic        empty_enqueue;
-  logic        empty_pop;
-  logic [7:0]  empty_source;
   logic [1:0]  map_count;
   logic [27:0] map_page [3];
 
@@ -381,45 +446,15 @@ module kangra_axi_writer
   end
 
   // The map is written when the final burst is planned, ahead of its
-  // handshake. A frame without payload waits while a beat that could plan
-  // a final burst is offered, whether or not it is taken, which keeps the
-  // handshake out of the queue logic.
-  assign map_from_burst = burst_fire & payload_final;
-  assign map_held       = payload_valid & payload_final & !burst_open;
-  assign empty_push     = empty_event_valid;
-  assign empty_queued   = empty_count != 3'd0;
-  assign empty_fire     = (empty_queued | empty_push) & !map_held;
-  assign empty_source   = empty_queued ? empty_queue[empty_head] : empty_event_tag;
-  assign empty_pop      = empty_fire & empty_queued;
-  assign empty_enqueue  = empty_push & (empty_queued | map_held);
-
-  // An event arrives one cycle after the rotator saw the ready, so the
-  // ready keeps a second place free.
-  assign empty_event_ready = empty_count <= 3'(EMPTY_DEPTH - 2);
-
-  // Empty frame queue
-  always_ff @(posedge clock) begin
-    if (empty_enqueue)
-      empty_queue[empty_tail] <= empty_event_tag;
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      empty_head  <= 2'd0;
-      empty_tail  <= 2'd0;
-      empty_count <= 3'd0;
-    end else begin
-      empty_head  <= empty_head + 2'(empty_pop);
-      empty_tail  <= empty_tail + 2'(empty_enqueue);
-      empty_count <= empty_count + 3'(empty_enqueue) - 3'(empty_pop);
-    end
-  end
+  // handshake. A frame without payload takes the same path, so the two
+  // never meet on the map port.
+  assign map_from_burst = burst_fire & head_final;
 
   // Map fields
-  assign map_count   = payload_first ? 2'd1 : pages_taken + 2'd1;
-  assign map_page[0] = payload_first ? stock_page : frame_page[0];
-  assign map_page[1] = payload_first ? 28'd0 : ((pages_taken == 2'd1) ? stock_page : frame_page[1]);
-  assign map_page[2] = (!payload_first && pages_taken == 2'd2) ? stock_page : 28'd0;
+  assign map_count   = head_first ? 2'd1 : pages_taken + 2'd1;
+  assign map_page[0] = head_first ? stock_page : frame_page[0];
+  assign map_page[1] = head_first ? 28'd0 : ((pages_taken == 2'd1) ? stock_page : frame_page[1]);
+  assign map_page[2] = (!head_first && pages_taken == 2'd2) ? stock_page : 28'd0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -434,10 +469,10 @@ module kangra_axi_writer
   // The map fields load in every cycle and are zeroed for a frame without
   // payload, which keeps the handshake out of their path.
   always_ff @(posedge clock) begin
-    empty_tag     <= empty_source;
+    empty_tag     <= head_tag;
     map_empty     <= !map_from_burst;
-    map_write_tag <= map_from_burst ? payload_tag : empty_source;
-    map_data      <= {payload_length, map_count, map_page[2], map_page[1], map_page[0]};
+    map_write_tag <= head_tag;
+    map_data      <= {head_length, map_count, map_page[2], map_page[1], map_page[0]};
   end
 
   assign map_write_data = map_empty ? 128'd0 : {map_data, 28'd0};
@@ -450,10 +485,12 @@ module kangra_axi_writer
                    axi_wvalid |-> axi_wstrb[0] && ((axi_wstrb & (axi_wstrb + 64'd1)) == 64'd0));
   assert property (@(posedge clock) disable iff (reset)
                    axi_awvalid |-> 7'(aw_out_offset) + 7'(aw_out_length) < 7'(PAGE_BEATS));
-  assert property (@(posedge clock) disable iff (reset) burst_fire & !payload_first |-> pages_taken < 2'd3);
-  assert property (@(posedge clock) disable iff (reset) payload_fire & burst_open |-> !payload_first);
-  assert property (@(posedge clock) disable iff (reset) empty_enqueue |-> empty_count < 3'(EMPTY_DEPTH));
+  assert property (@(posedge clock) disable iff (reset) burst_fire & !head_first |-> pages_taken < 2'd3);
+  assert property (@(posedge clock) disable iff (reset) burst_fire |-> head_beats != 7'd0);
+  assert property (@(posedge clock) disable iff (reset) empty_fire |-> head_first && head_final);
+  assert property (@(posedge clock) disable iff (reset) w_lead[7] |-> w_lead == 8'hff);
+  assert property (@(posedge clock) disable iff (reset) payload_fire & payload_last |-> payload_end);
   assert property (@(posedge clock) disable iff (reset)
-                   take_available |-> !(stock_back_valid[reply_pool] & !(burst_fire & payload_pool == reply_pool)));
+                   take_available |-> !(stock_back_valid[reply_pool] & !(burst_fire & head_pool == reply_pool)));
 
 endmodule

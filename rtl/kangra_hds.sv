@@ -217,9 +217,6 @@ module kangra_hds
   logic [7:0]   line_beats;
   logic         line_flush;
   logic [5:0]   line_tail;
-  logic [13:0]  line_length;
-  logic [7:0]   line_tag;
-  logic [2:0]   line_pool;
   logic [2:0]   line_offset;
 
   logic         replay_valid;
@@ -231,19 +228,20 @@ module kangra_hds
   logic         payload_valid;
   logic         payload_ready;
   logic [511:0] payload_data;
-  logic         payload_first;
   logic         payload_last;
-  logic         payload_final;
-  logic [6:0]   payload_burst_beats;
+  logic         payload_end;
   logic [5:0]   payload_tail;
-  logic [13:0]  payload_length;
-  logic [7:0]   payload_tag;
-  logic [2:0]   payload_pool;
-  logic [2:0]   payload_offset;
 
-  logic         empty_event_valid;
-  logic         empty_event_ready;
-  logic [7:0]   empty_event_tag;
+  logic         plan_valid;
+  logic         plan_ready;
+  logic         plan_empty;
+  logic         plan_first;
+  logic         plan_final;
+  logic [6:0]   plan_beats;
+  logic [13:0]  plan_length;
+  logic [7:0]   plan_tag;
+  logic [2:0]   plan_pool;
+  logic [2:0]   plan_offset;
 
   logic         burst_valid;
   logic [7:0]   burst_tag;
@@ -416,15 +414,22 @@ module kangra_hds
     .line_beats        (line_beats),
     .line_flush        (line_flush),
     .line_tail         (line_tail),
-    .line_length       (line_length),
-    .line_tag          (line_tag),
-    .line_pool         (line_pool),
     .line_offset       (line_offset),
     .replay_valid      (replay_valid),
     .replay_entry      (replay_entry),
     .replay_number     (replay_number),
     .replay_index      (replay_index),
-    .retire_valid      (retire_valid)
+    .retire_valid      (retire_valid),
+    .plan_valid        (plan_valid),
+    .plan_ready        (plan_ready),
+    .plan_empty        (plan_empty),
+    .plan_first        (plan_first),
+    .plan_final        (plan_final),
+    .plan_beats        (plan_beats),
+    .plan_length       (plan_length),
+    .plan_tag          (plan_tag),
+    .plan_pool         (plan_pool),
+    .plan_offset       (plan_offset)
   );
 
   kangra_rotator #(
@@ -444,9 +449,6 @@ module kangra_hds
     .line_beats        (line_beats),
     .line_flush        (line_flush),
     .line_tail         (line_tail),
-    .line_length       (line_length),
-    .line_tag          (line_tag),
-    .line_pool         (line_pool),
     .line_offset       (line_offset),
     .replay_valid      (replay_valid),
     .replay_entry      (replay_entry),
@@ -456,18 +458,9 @@ module kangra_hds
     .payload_valid     (payload_valid),
     .payload_ready     (payload_ready),
     .payload_data      (payload_data),
-    .payload_first       (payload_first),
-    .payload_last        (payload_last),
-    .payload_final       (payload_final),
-    .payload_burst_beats (payload_burst_beats),
-    .payload_tail      (payload_tail),
-    .payload_length    (payload_length),
-    .payload_tag       (payload_tag),
-    .payload_pool      (payload_pool),
-    .payload_offset    (payload_offset),
-    .empty_event_valid (empty_event_valid),
-    .empty_event_ready (empty_event_ready),
-    .empty_event_tag   (empty_event_tag)
+    .payload_last      (payload_last),
+    .payload_end       (payload_end),
+    .payload_tail      (payload_tail)
   );
 
   kangra_axi_writer u_axi_writer (
@@ -477,18 +470,19 @@ module kangra_hds
     .payload_valid     (payload_valid),
     .payload_ready     (payload_ready),
     .payload_data      (payload_data),
-    .payload_first       (payload_first),
-    .payload_last        (payload_last),
-    .payload_final       (payload_final),
-    .payload_burst_beats (payload_burst_beats),
+    .payload_last      (payload_last),
+    .payload_end       (payload_end),
     .payload_tail      (payload_tail),
-    .payload_length    (payload_length),
-    .payload_tag       (payload_tag),
-    .payload_pool      (payload_pool),
-    .payload_offset    (payload_offset),
-    .empty_event_valid (empty_event_valid),
-    .empty_event_ready (empty_event_ready),
-    .empty_event_tag   (empty_event_tag),
+    .plan_valid        (plan_valid),
+    .plan_ready        (plan_ready),
+    .plan_empty        (plan_empty),
+    .plan_first        (plan_first),
+    .plan_final        (plan_final),
+    .plan_beats        (plan_beats),
+    .plan_length       (plan_length),
+    .plan_tag          (plan_tag),
+    .plan_pool         (plan_pool),
+    .plan_offset       (plan_offset),
     .take_valid        (take_valid),
     .take_pool         (take_pool),
     .take_available    (take_available),

@@ -17,7 +17,6 @@ package kangra_pkg;
   localparam int QUEUE_COUNT     = 64;
   localparam int SLOT_COUNT      = 256;
   localparam int PAGE_ID_BITS    = 28;
-  localparam int LENGTH_BITS     = 14;
   localparam int MAX_FRAME_BYTES = 9216;
   localparam int MAX_FRAME_BEATS = 144;
   localparam int MAX_HEADER_BYTES = 128;
@@ -25,7 +24,6 @@ package kangra_pkg;
   // ---------------------------------------------------------------------------
   // Descriptor types
   // ---------------------------------------------------------------------------
-  localparam logic [3:0] DESC_NONE            = 4'd0;
   localparam logic [3:0] DESC_NOTIFICATION    = 4'd1;
   localparam logic [3:0] DESC_COMPLETION      = 4'd2;
   localparam logic [3:0] DESC_POISON          = 4'd3;

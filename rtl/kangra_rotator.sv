@@ -21,9 +21,6 @@ module kangra_rotator #(
   input  logic [7:0]            line_beats,
   input  logic                  line_flush,
   input  logic [5:0]            line_tail,
-  input  logic [13:0]           line_length,
-  input  logic [7:0]            line_tag,
-  input  logic [2:0]            line_pool,
   input  logic [2:0]            line_offset,
 
   output logic                  replay_valid,
@@ -35,24 +32,13 @@ module kangra_rotator #(
   output logic                  payload_valid,
   input  logic                  payload_ready,
   output logic [511:0]          payload_data,
-  output logic                  payload_first,
   output logic                  payload_last,
-  output logic                  payload_final,
-  output logic [6:0]            payload_burst_beats,
-  output logic [5:0]            payload_tail,
-  output logic [13:0]           payload_length,
-  output logic [7:0]            payload_tag,
-  output logic [2:0]            payload_pool,
-  output logic [2:0]            payload_offset,
-
-  output logic                  empty_event_valid,
-  input  logic                  empty_event_ready,
-  output logic [7:0]            empty_event_tag
+  output logic                  payload_end,
+  output logic [5:0]            payload_tail
 );
 
-  localparam int LANES      = 64;
-  localparam int WORDS      = 8;
-  localparam int PAGE_BEATS = 64;
+  localparam int LANES = 64;
+  localparam int WORDS = 8;
 
   // ===========================================================================
   // Line fields
@@ -69,9 +55,6 @@ module kangra_rotator #(
   logic [7:0]            input_beats;
   logic                  input_flush;
   logic [5:0]            input_tail;
-  logic [13:0]           input_length;
-  logic [7:0]            input_tag;
-  logic [2:0]            input_pool;
   logic [2:0]            input_offset;
   logic [2:0]            input_byte_shift [WORDS];
 
@@ -85,9 +68,6 @@ module kangra_rotator #(
     input_beats  <= line_beats;
     input_flush  <= line_flush;
     input_tail   <= line_tail;
-    input_length <= line_length;
-    input_tag    <= line_tag;
-    input_pool   <= line_pool;
     input_offset <= line_offset;
   end
 
@@ -122,16 +102,10 @@ module kangra_rotator #(
   logic                  partial_token;
   logic [5:0]            partial_shift;
   logic                  partial_starts;
-  logic                  partial_first;
-  logic [7:0]            partial_remaining;
-  logic [6:0]            partial_space;
-  logic                  partial_burst_final;
+  logic                  partial_last;
+  logic                  partial_end;
   logic                  partial_flush;
   logic [5:0]            partial_tail;
-  logic [13:0]           partial_length;
-  logic [7:0]            partial_tag;
-  logic [2:0]            partial_pool;
-  logic [2:0]            partial_offset;
   logic [2:0]            partial_word_shift [WORDS];
   logic                  partial_clock;
 
@@ -151,27 +125,21 @@ module kangra_rotator #(
   end
 
   // Line tags
-  // Burst size for the case that this line's beat opens a burst. The first
-  // page starts at the pool offset, later pages at zero.
+  // A beat ends its burst at the frame's last beat or at a page end. With
+  // the page offset in beats, beat j ends a page when j plus the offset is
+  // 63 modulo 64.
   always_ff @(posedge clock) begin
-    partial_number      <= input_number;
-    partial_entry       <= input_entry;
-    partial_index       <= input_index;
-    partial_final       <= input_final;
-    partial_token       <= input_token;
-    partial_shift       <= input_shift;
-    partial_starts      <= !input_token & (input_index < input_beats);
-    partial_first       <= input_index == 8'd0;
-    partial_remaining   <= input_beats - input_index;
-    partial_space       <= (input_index == 8'd0) ? 7'(PAGE_BEATS) - 7'(input_offset) : 7'(PAGE_BEATS);
-    partial_burst_final <= (input_index == 8'd0) ? (input_beats <= 8'(PAGE_BEATS) - 8'(input_offset))
-                                                 : (input_beats <= input_index + 8'(PAGE_BEATS));
-    partial_flush       <= input_final & input_flush;
-    partial_tail        <= input_tail;
-    partial_length      <= input_length;
-    partial_tag         <= input_tag;
-    partial_pool        <= input_pool;
-    partial_offset      <= input_offset;
+    partial_number <= input_number;
+    partial_entry  <= input_entry;
+    partial_index  <= input_index;
+    partial_final  <= input_final;
+    partial_token  <= input_token;
+    partial_shift  <= input_shift;
+    partial_starts <= !input_token & (input_index < input_beats);
+    partial_last   <= input_beats - input_index == 8'd1;
+    partial_end    <= input_index[5:0] + 6'(input_offset) == 6'd63;
+    partial_flush  <= input_final & input_flush;
+    partial_tail   <= input_tail;
     for (int word = 0; word < WORDS; word++)
       partial_word_shift[word] <= input_shift[5:3];
   end
@@ -211,15 +179,9 @@ module kangra_rotator #(
   logic [FRAME_BITS-1:0] previous_entry;
   logic [7:0]            previous_index;
   logic [5:0]            previous_shift;
-  logic                  previous_first;
   logic                  previous_last;
-  logic                  previous_burst_final;
-  logic [6:0]            previous_burst_beats;
+  logic                  previous_end;
   logic [5:0]            previous_tail;
-  logic [13:0]           previous_length;
-  logic [7:0]            previous_tag;
-  logic [2:0]            previous_pool;
-  logic [2:0]            previous_offset;
   logic                  previous_clock;
 
   logic partial_live;
@@ -240,25 +202,18 @@ module kangra_rotator #(
   assign emit_clear    = !payload_valid | payload_ready;
 
   // The read pipeline cannot hold. A line that cannot move on is dropped
-  // and read again from the staging banks (a replay). A frame without
-  // payload is passed on as an event from a register, and its ready
-  // leaves room for one event in flight.
-  assign line_take     = partial_live & emit_clear & (!partial_token | empty_event_ready);
+  // and read again from the staging banks (a replay).
+  assign line_take     = partial_live & emit_clear;
   assign line_refuse   = partial_live & !line_take;
   assign previous_load = line_take & partial_starts;
 
-  // The pool selects the writer's page, so it is reset to keep the
-  // writer's ready known from the first cycle.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset)
       previous_pending <= 1'b0;
-      previous_pool    <= 3'd0;
-    end else if (previous_load) begin
+    else if (previous_load)
       previous_pending <= 1'b1;
-      previous_pool    <= partial_pool;
-    end else if (payload_valid & payload_ready) begin
+    else if (payload_valid & payload_ready)
       previous_pending <= 1'b0;
-    end
   end
 
   kangra_clock_gate u_previous_gate (
@@ -270,19 +225,14 @@ module kangra_rotator #(
 
   // Held line
   always_ff @(posedge previous_clock) begin
-    previous_data        <= second_rotated;
-    previous_flush       <= partial_flush;
-    previous_entry       <= partial_entry;
-    previous_index       <= partial_index;
-    previous_shift       <= partial_shift;
-    previous_first       <= partial_first;
-    previous_last        <= partial_remaining == 8'd1;
-    previous_burst_final <= partial_burst_final;
-    previous_burst_beats <= partial_burst_final ? partial_remaining[6:0] : partial_space;
-    previous_tail        <= partial_tail;
-    previous_length      <= partial_length;
-    previous_tag         <= partial_tag;
-    previous_offset      <= partial_offset;
+    previous_data  <= second_rotated;
+    previous_flush <= partial_flush;
+    previous_entry <= partial_entry;
+    previous_index <= partial_index;
+    previous_shift <= partial_shift;
+    previous_last  <= partial_last;
+    previous_end   <= partial_last | partial_end;
+    previous_tail  <= partial_tail;
   end
 
   // A flush takes every lane from the held line.
@@ -293,45 +243,31 @@ module kangra_rotator #(
                                                      : second_rotated[8*lane +: 8];
   end
 
-  assign payload_first       = previous_first;
-  assign payload_last        = previous_last;
-  assign payload_final       = previous_burst_final;
-  assign payload_burst_beats = previous_burst_beats;
-  assign payload_tail        = previous_tail;
-  assign payload_length      = previous_length;
-  assign payload_tag         = previous_tag;
-  assign payload_pool        = previous_pool;
-  assign payload_offset      = previous_offset;
+  assign payload_last = previous_last;
+  assign payload_end  = previous_end;
+  assign payload_tail = previous_tail;
 
   // ===========================================================================
   // Replay and retirement
   // ===========================================================================
 
   logic final_live;
-  logic token_live;
 
   // Only the refusal waits on the writer's ready. A line that was live and
-  // not refused was taken, so retirement and the event for a frame without
-  // payload follow from registers beside the decision.
+  // not refused was taken, so retirement follows from registers beside the
+  // decision.
   always_ff @(posedge clock) begin
     if (reset) begin
       line_refused <= 1'b0;
       final_live   <= 1'b0;
-      token_live   <= 1'b0;
     end else begin
       line_refused <= line_refuse;
       final_live   <= partial_live & partial_final;
-      token_live   <= partial_live & partial_token;
     end
   end
 
-  assign replay_valid      = line_refused;
-  assign retire_valid      = final_live & !line_refused;
-  assign empty_event_valid = token_live & !line_refused;
-
-  always_ff @(posedge clock) begin
-    empty_event_tag <= partial_tag;
-  end
+  assign replay_valid = line_refused;
+  assign retire_valid = final_live & !line_refused;
 
   always_ff @(posedge clock) begin
     replay_entry  <= partial_entry;

@@ -37,16 +37,24 @@ module kangra_staging
   output logic [7:0]            line_beats,
   output logic                  line_flush,
   output logic [5:0]            line_tail,
-  output logic [13:0]           line_length,
-  output logic [7:0]            line_tag,
-  output logic [2:0]            line_pool,
   output logic [2:0]            line_offset,
 
   input  logic                  replay_valid,
   input  logic [FRAME_BITS-1:0] replay_entry,
   input  logic [8:0]            replay_number,
   input  logic [7:0]            replay_index,
-  input  logic                  retire_valid
+  input  logic                  retire_valid,
+
+  output logic                  plan_valid,
+  input  logic                  plan_ready,
+  output logic                  plan_empty,
+  output logic                  plan_first,
+  output logic                  plan_final,
+  output logic [6:0]            plan_beats,
+  output logic [13:0]           plan_length,
+  output logic [7:0]            plan_tag,
+  output logic [2:0]            plan_pool,
+  output logic [2:0]            plan_offset
 );
 
   localparam int LINE_COUNT    = 512;
@@ -101,6 +109,7 @@ module kangra_staging
   logic [FRAME_BITS:0]    alloc_pointer;
   logic [FRAME_BITS:0]    select_pointer;
   logic [FRAME_BITS:0]    retire_pointer;
+  logic [FRAME_BITS:0]    plan_pointer;
   logic [FRAME_DEPTH-1:0] retire_mask;
   logic [FRAME_BITS-1:0]  header_pointer;
   logic [FRAME_BITS-1:0]  status_pointer;
@@ -198,6 +207,10 @@ module kangra_staging
   end
 
   // Pointers and flags
+  // The known flags are cleared when their entry is allocated, not when
+  // it retires, because the burst plan can still read an entry that the
+  // drain has passed. A status in the allocation cycle of a one-beat
+  // frame wins.
   always_ff @(posedge clock) begin
     if (reset) begin
       alloc_pointer  <= '0;
@@ -217,11 +230,11 @@ module kangra_staging
       for (int entry = 0; entry < FRAME_DEPTH; entry++) begin
         if (header_valid && header_pointer == FRAME_BITS'(entry))
           header_known[entry] <= 1'b1;
-        else if (retire_seen && retire_mask[entry])
+        else if (alloc_valid && alloc_pointer[FRAME_BITS-1:0] == FRAME_BITS'(entry))
           header_known[entry] <= 1'b0;
         if (status_valid && status_pointer == FRAME_BITS'(entry))
           status_known[entry] <= 1'b1;
-        else if (retire_seen && retire_mask[entry])
+        else if (alloc_valid && alloc_pointer[FRAME_BITS-1:0] == FRAME_BITS'(entry))
           status_known[entry] <= 1'b0;
       end
     end
@@ -238,6 +251,8 @@ module kangra_staging
   logic [9:0]            lines_counted;
   logic                  beat_counted;
   logic                  lines_room;
+  logic [FRAME_BITS:0]   frames_drained;
+  logic [FRAME_BITS:0]   frames_planned;
   logic [FRAME_BITS:0]   frames_used;
 
   // Frames are freed in order and the oldest one starts at the free
@@ -246,8 +261,12 @@ module kangra_staging
   // lines are counted in one cycle and freed in the next, which delays
   // the ready by a cycle at most. The list is read through a one-hot copy
   // of the retire pointer.
-  assign lines_used  = write_pointer - free_pointer;
-  assign frames_used = alloc_pointer - retire_pointer;
+  // An entry is free once both the drain and the burst plan have passed
+  // it. Either can be the later one.
+  assign lines_used     = write_pointer - free_pointer;
+  assign frames_drained = alloc_pointer - retire_pointer;
+  assign frames_planned = alloc_pointer - plan_pointer;
+  assign frames_used    = (frames_drained > frames_planned) ? frames_drained : frames_planned;
 
   always_comb begin
     retire_length = '0;
@@ -294,13 +313,15 @@ module kangra_staging
 
   logic [FRAME_BITS-1:0]  select_index;
   logic [FRAME_DEPTH-1:0] select_mask;
+  logic                   select_header;
+  logic                   select_status;
+  logic                   select_opened;
   logic                   select_ready;
   logic                   select_load;
+  logic                   select_open;
   logic [13:0]            list_length;
   logic [7:0]             list_header;
   logic [8:0]             list_first;
-  logic [7:0]             list_tag;
-  logic [2:0]             list_pool;
   logic [2:0]             list_offset;
 
   logic                   select_valid;
@@ -308,65 +329,67 @@ module kangra_staging
   logic                   select_head;
   logic                   select_tail;
   logic [FRAME_BITS-1:0]  select_entry;
+  logic                   select_is_open;
+  logic                   select_follows;
   logic [7:0]             select_lines;
   logic [5:0]             select_low;
   logic [5:0]             select_shift;
   logic [1:0]             select_skip;
   logic [8:0]             select_first;
-  logic [7:0]             select_tag;
-  logic [2:0]             select_pool;
   logic [2:0]             select_offset;
 
   logic                   setup_valid;
   logic                   setup_load;
   logic                   issue_take;
 
-  // A frame is selected once its status and header length are stored.
-  // The list is read through a one-hot copy of the select pointer, which
-  // keeps the read to an AND-OR of two levels. Selected frames wait in a
-  // buffer of two, so that a selection never waits on the issue in the
-  // same cycle.
-  assign select_index = select_pointer[FRAME_BITS-1:0];
-  assign select_ready = (select_pointer != alloc_pointer) & |(select_mask & status_known & header_known);
-  assign select_load  = select_ready & (select_count != 2'd2) & !restart_valid;
+  // A frame is selected once its header length is stored. Without its
+  // status it is selected open, and the drain takes only lines whose
+  // beats cannot be the frame's last. The same frame is selected again,
+  // closed, once its status is stored, and the drain goes on from where
+  // the open pass stands. The list is read through a one-hot copy of the
+  // select pointer, which keeps the read to an AND-OR of two levels.
+  // Selected frames wait in a buffer of two, so that a selection never
+  // waits on the issue in the same cycle.
+  assign select_index  = select_pointer[FRAME_BITS-1:0];
+  assign select_header = |(select_mask & header_known);
+  assign select_status = |(select_mask & status_known);
+  assign select_ready  = (select_pointer != alloc_pointer) & select_header & (select_status | !select_opened);
+  assign select_load   = select_ready & (select_count != 2'd2) & !restart_valid;
+  assign select_open   = !select_status;
 
   always_comb begin
     list_length = '0;
     list_header = '0;
     list_first  = '0;
-    list_tag    = '0;
-    list_pool   = '0;
     list_offset = '0;
     for (int entry = 0; entry < FRAME_DEPTH; entry++) begin
       list_length |= {14{select_mask[entry]}} & entry_length[entry];
       list_header |= {8{select_mask[entry]}} & entry_header[entry];
       list_first  |= {9{select_mask[entry]}} & entry_first[entry];
-      list_tag    |= {8{select_mask[entry]}} & entry_tag[entry];
-      list_pool   |= {3{select_mask[entry]}} & entry_pool[entry];
       list_offset |= {3{select_mask[entry]}} & entry_offset[entry];
     end
   end
 
-  logic [FRAME_BITS-1:0] buffer_entry  [2];
-  logic [7:0]            buffer_lines  [2];
-  logic [5:0]            buffer_low    [2];
-  logic [5:0]            buffer_shift  [2];
-  logic [1:0]            buffer_skip   [2];
-  logic [8:0]            buffer_first  [2];
-  logic [7:0]            buffer_tag    [2];
-  logic [2:0]            buffer_pool   [2];
-  logic [2:0]            buffer_offset [2];
+  logic [FRAME_BITS-1:0] buffer_entry   [2];
+  logic                  buffer_open    [2];
+  logic                  buffer_follows [2];
+  logic [7:0]            buffer_lines   [2];
+  logic [5:0]            buffer_low     [2];
+  logic [5:0]            buffer_shift   [2];
+  logic [1:0]            buffer_skip    [2];
+  logic [8:0]            buffer_first   [2];
+  logic [2:0]            buffer_offset  [2];
 
   for (genvar slot = 0; slot < 2; slot++) begin : select_buffer
     logic                  buffer_clock;
     logic [FRAME_BITS-1:0] entry;
+    logic                  open;
+    logic                  follows;
     logic [7:0]            lines;
     logic [5:0]            low;
     logic [5:0]            shift;
     logic [1:0]            skip;
     logic [8:0]            first;
-    logic [7:0]            tag;
-    logic [2:0]            pool;
     logic [2:0]            offset;
 
     kangra_clock_gate u_buffer_gate (
@@ -377,38 +400,38 @@ module kangra_staging
     );
 
     always_ff @(posedge buffer_clock) begin
-      entry  <= select_index;
-      lines  <= list_length[13:6];
-      low    <= list_length[5:0];
-      shift  <= list_header[5:0];
-      skip   <= list_header[7:6];
-      first  <= list_first;
-      tag    <= list_tag;
-      pool   <= list_pool;
-      offset <= list_offset;
+      entry   <= select_index;
+      open    <= select_open;
+      follows <= select_opened;
+      lines   <= list_length[13:6];
+      low     <= list_length[5:0];
+      shift   <= list_header[5:0];
+      skip    <= list_header[7:6];
+      first   <= list_first;
+      offset  <= list_offset;
     end
 
-    assign buffer_entry[slot]  = entry;
-    assign buffer_lines[slot]  = lines;
-    assign buffer_low[slot]    = low;
-    assign buffer_shift[slot]  = shift;
-    assign buffer_skip[slot]   = skip;
-    assign buffer_first[slot]  = first;
-    assign buffer_tag[slot]    = tag;
-    assign buffer_pool[slot]   = pool;
-    assign buffer_offset[slot] = offset;
+    assign buffer_entry[slot]   = entry;
+    assign buffer_open[slot]    = open;
+    assign buffer_follows[slot] = follows;
+    assign buffer_lines[slot]   = lines;
+    assign buffer_low[slot]     = low;
+    assign buffer_shift[slot]   = shift;
+    assign buffer_skip[slot]    = skip;
+    assign buffer_first[slot]   = first;
+    assign buffer_offset[slot]  = offset;
   end
 
-  assign select_valid  = select_count != 2'd0;
-  assign select_entry  = buffer_entry[select_head];
-  assign select_lines  = buffer_lines[select_head];
-  assign select_low    = buffer_low[select_head];
-  assign select_shift  = buffer_shift[select_head];
-  assign select_skip   = buffer_skip[select_head];
-  assign select_first  = buffer_first[select_head];
-  assign select_tag    = buffer_tag[select_head];
-  assign select_pool   = buffer_pool[select_head];
-  assign select_offset = buffer_offset[select_head];
+  assign select_valid   = select_count != 2'd0;
+  assign select_entry   = buffer_entry[select_head];
+  assign select_is_open = buffer_open[select_head];
+  assign select_follows = buffer_follows[select_head];
+  assign select_lines   = buffer_lines[select_head];
+  assign select_low     = buffer_low[select_head];
+  assign select_shift   = buffer_shift[select_head];
+  assign select_skip    = buffer_skip[select_head];
+  assign select_first   = buffer_first[select_head];
+  assign select_offset  = buffer_offset[select_head];
 
   // A replay restarts the drain at the refused line. Its frame is selected
   // again from the list and the issue resumes at that line. The refused
@@ -427,6 +450,7 @@ module kangra_staging
       select_tail    <= 1'b0;
       select_pointer <= '0;
       select_mask    <= FRAME_DEPTH'(1);
+      select_opened  <= 1'b0;
       resume_valid   <= 1'b0;
     end else if (restart_valid) begin
       select_count   <= 2'd0;
@@ -434,14 +458,17 @@ module kangra_staging
       select_tail    <= 1'b0;
       select_pointer <= {replay_wrap, restart_entry};
       select_mask    <= FRAME_DEPTH'(1) << restart_entry;
+      select_opened  <= 1'b0;
       resume_valid   <= 1'b1;
     end else begin
       select_count   <= select_count + 2'(select_load) - 2'(setup_load);
       select_head    <= select_head ^ setup_load;
       select_tail    <= select_tail ^ select_load;
-      select_pointer <= select_pointer + (FRAME_BITS+1)'(select_load);
-      if (select_load)
+      select_pointer <= select_pointer + (FRAME_BITS+1)'(select_load & !select_open);
+      if (select_load & !select_open)
         select_mask <= {select_mask[FRAME_DEPTH-2:0], select_mask[FRAME_DEPTH-1]};
+      if (select_load)
+        select_opened <= select_open;
       if (issue_take)
         resume_valid <= 1'b0;
     end
@@ -460,6 +487,9 @@ module kangra_staging
 
   logic                  setup_clock;
   logic [FRAME_BITS-1:0] setup_entry;
+  logic                  setup_open;
+  logic                  setup_follows;
+  logic [1:0]            setup_room;
   logic [8:0]            setup_start;
   logic [5:0]            setup_shift;
   logic                  setup_token;
@@ -468,17 +498,12 @@ module kangra_staging
   logic [7:0]            setup_beats;
   logic                  setup_flush;
   logic [5:0]            setup_tail;
-  logic [13:0]           setup_length;
-  logic [7:0]            setup_tag;
-  logic [2:0]            setup_pool;
   logic [2:0]            setup_offset;
 
   logic       select_zero;
   logic       select_more;
-  logic       select_fewer;
   logic [2:0] select_last_less;
   logic [2:0] select_beats_less;
-  logic [2:0] select_length_less;
   logic [7:0] select_candidate [6];
 
   // With the frame length L and the header length h, the payload is L-h
@@ -488,12 +513,10 @@ module kangra_staging
   // flush). Every line count is L/64 less a small value, so the six
   // candidates from L/64+1 down to L/64-4 are formed at once and one is
   // picked.
-  assign select_zero        = select_low == 6'd0;
-  assign select_more        = select_low > select_shift;
-  assign select_fewer       = select_low < select_shift;
-  assign select_last_less   = 3'(select_skip) + 3'(select_zero) + 3'd1;
-  assign select_beats_less  = 3'(select_skip) - 3'(select_more) + 3'd1;
-  assign select_length_less = 3'(select_skip) + 3'(select_fewer) + 3'd1;
+  assign select_zero       = select_low == 6'd0;
+  assign select_more       = select_low > select_shift;
+  assign select_last_less  = 3'(select_skip) + 3'(select_zero) + 3'd1;
+  assign select_beats_less = 3'(select_skip) - 3'(select_more) + 3'd1;
 
   always_comb begin
     for (int less = 0; less < 6; less++)
@@ -509,20 +532,22 @@ module kangra_staging
     .gated_clock (setup_clock)
   );
 
+  // An open frame has no last line yet. Its counts are set beyond any
+  // frame, so that no line of the open pass is final, flushed or last.
   always_ff @(posedge setup_clock) begin
-    setup_entry  <= select_entry;
-    setup_start  <= select_first + 9'(select_skip);
-    setup_shift  <= select_shift;
-    setup_token  <= {select_lines, select_low} == {6'd0, select_skip, select_shift};
-    setup_last   <= select_candidate[select_last_less];
-    setup_close  <= select_candidate[select_last_less + 3'd1];
-    setup_beats  <= select_candidate[select_beats_less];
-    setup_flush  <= select_zero | select_more;
-    setup_tail   <= select_low + ~select_shift;
-    setup_length <= {select_candidate[select_length_less], select_low - select_shift};
-    setup_tag    <= select_tag;
-    setup_pool   <= select_pool;
-    setup_offset <= select_offset;
+    setup_entry   <= select_entry;
+    setup_open    <= select_is_open;
+    setup_follows <= select_follows;
+    setup_room    <= 2'd2 + 2'(select_shift != 6'd0);
+    setup_start   <= select_first + 9'(select_skip);
+    setup_shift   <= select_shift;
+    setup_token   <= !select_is_open & ({select_lines, select_low} == {6'd0, select_skip, select_shift});
+    setup_last    <= select_is_open ? 8'hff : select_candidate[select_last_less];
+    setup_close   <= select_is_open ? 8'hff : select_candidate[select_last_less + 3'd1];
+    setup_beats   <= select_is_open ? 8'hff : select_candidate[select_beats_less];
+    setup_flush   <= !select_is_open & (select_zero | select_more);
+    setup_tail    <= select_low + ~select_shift;
+    setup_offset  <= select_offset;
   end
 
   always_ff @(posedge clock) begin
@@ -539,6 +564,8 @@ module kangra_staging
   // ===========================================================================
 
   logic                  issue_active;
+  logic                  issue_open;
+  logic [1:0]            issue_room;
   logic                  issue_token;
   logic [8:0]            issue_number;
   logic [7:0]            issue_index;
@@ -549,23 +576,35 @@ module kangra_staging
   logic [7:0]            issue_beats;
   logic                  issue_flush;
   logic [5:0]            issue_tail;
-  logic [13:0]           issue_length;
-  logic [7:0]            issue_tag;
-  logic [2:0]            issue_pool;
   logic [2:0]            issue_offset;
 
   logic       issue_clock;
   logic       write_conflict;
+  logic       handover;
+  logic       open_written;
   logic       issue_fire;
   logic [7:0] take_index;
+  logic [8:0] take_number;
+  logic [8:0] open_end;
+  logic [8:0] issue_distance;
+  logic [8:0] setup_distance;
+  logic       issue_arriving;
+  logic       issue_ended;
+  logic       setup_arriving;
+  logic [8:0] status_end;
 
   // Writes win the bank. Because lines alternate banks, a read that loses
   // takes the other bank in the next cycle and the two streams fall into
-  // step.
+  // step. The closed selection of the open frame takes over the issue
+  // without a gap. It brings the frame's counts, and the line count goes
+  // on as before.
   assign write_conflict = beat_valid & (write_pointer[0] == issue_number[0]);
-  assign issue_fire     = issue_active & !restart_valid & (issue_token | !write_conflict);
-  assign issue_take     = setup_valid & !restart_valid & (!issue_active | (issue_fire & issue_final));
+  assign handover       = setup_valid & setup_follows & issue_active & issue_open;
+  assign issue_fire     = issue_active & !restart_valid & (issue_token | !write_conflict)
+                        & (!issue_open | open_written);
+  assign issue_take     = setup_valid & !restart_valid & (!issue_active | (issue_fire & issue_final) | handover);
   assign take_index     = resume_valid ? resume_index : 8'd0;
+  assign take_number    = resume_valid ? resume_number : setup_start;
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -578,6 +617,36 @@ module kangra_staging
       issue_active <= 1'b0;
   end
 
+  // Open pass
+  // A line of the open frame goes only when lines up to two past it
+  // (three when the header ends inside a line) are written, so that its
+  // beat is whole and not the frame's last. The count is a cycle old and
+  // asks for one line more to cover a fire in that cycle. Once the frame's
+  // status is in, later lines belong to the next frame, so the count ends
+  // at the frame's own last line, which is kept from the status until the
+  // next status arrives. At a take the count is formed for the new frame's
+  // first line.
+  always_ff @(posedge clock) begin
+    if (status_valid)
+      status_end <= write_pointer[8:0] + 9'(beat_valid);
+  end
+
+  assign issue_arriving = status_pointer == issue_entry;
+  assign issue_ended    = status_pointer == issue_entry + FRAME_BITS'(1);
+  assign setup_arriving = status_pointer == setup_entry;
+  assign open_end       = issue_arriving ? write_pointer[8:0] : status_end;
+  assign issue_distance = open_end - issue_number;
+  assign setup_distance = write_pointer[8:0] - setup_start;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      open_written <= 1'b0;
+    else if (issue_take & !handover)
+      open_written <= !resume_valid & setup_arriving & (setup_distance > 9'(setup_room));
+    else
+      open_written <= (issue_arriving | issue_ended) & (issue_distance > 9'(issue_room));
+  end
+
   // Frame fields
   kangra_clock_gate u_issue_gate (
     .clock       (clock),
@@ -587,6 +656,8 @@ module kangra_staging
   );
 
   always_ff @(posedge issue_clock) begin
+    issue_open   <= setup_open;
+    issue_room   <= setup_room;
     issue_token  <= setup_token;
     issue_close  <= setup_close;
     issue_entry  <= setup_entry;
@@ -594,9 +665,6 @@ module kangra_staging
     issue_beats  <= setup_beats;
     issue_flush  <= setup_flush;
     issue_tail   <= setup_tail;
-    issue_length <= setup_length;
-    issue_tag    <= setup_tag;
-    issue_pool   <= setup_pool;
     issue_offset <= setup_offset;
   end
 
@@ -605,8 +673,12 @@ module kangra_staging
   // compare of the line count. It is set when the index passes the line
   // before the last.
   always_ff @(posedge clock) begin
-    if (issue_take) begin
-      issue_number <= resume_valid ? resume_number : setup_start;
+    if (handover) begin
+      issue_number <= issue_number + 9'(issue_fire);
+      issue_index  <= issue_index + 8'(issue_fire);
+      issue_final  <= setup_token | (issue_fire ? (issue_index == setup_close) : (issue_index == setup_last));
+    end else if (issue_take) begin
+      issue_number <= take_number;
       issue_index  <= take_index;
       issue_final  <= setup_token | (take_index == setup_last);
     end else if (issue_fire) begin
@@ -630,9 +702,6 @@ module kangra_staging
   logic [7:0]            access_beats;
   logic                  access_flush;
   logic [5:0]            access_tail;
-  logic [13:0]           access_length;
-  logic [7:0]            access_tag;
-  logic [2:0]            access_pool;
   logic [2:0]            access_offset;
 
   logic                  fetch_valid;
@@ -669,9 +738,6 @@ module kangra_staging
     access_beats  <= issue_beats;
     access_flush  <= issue_flush;
     access_tail   <= issue_tail;
-    access_length <= issue_length;
-    access_tag    <= issue_tag;
-    access_pool   <= issue_pool;
     access_offset <= issue_offset;
 
     fetch_token  <= access_token;
@@ -683,9 +749,6 @@ module kangra_staging
     line_beats   <= access_beats;
     line_flush   <= access_flush;
     line_tail    <= access_tail;
-    line_length  <= access_length;
-    line_tag     <= access_tag;
-    line_pool    <= access_pool;
     line_offset  <= access_offset;
   end
 
@@ -765,6 +828,196 @@ module kangra_staging
   end
 
   // ===========================================================================
+  // Burst plan
+  // ===========================================================================
+
+  logic [FRAME_DEPTH-1:0] plan_mask;
+  logic                   plan_header_known;
+  logic                   plan_status_known;
+  logic [13:0]            plan_list_length;
+  logic [7:0]             plan_list_header;
+  logic [8:0]             plan_list_first;
+  logic [7:0]             plan_list_tag;
+  logic [2:0]             plan_list_pool;
+  logic [2:0]             plan_list_offset;
+
+  // The plan walks the list on its own pointer, ahead of the drain, and
+  // gives the write master each burst once its length is known. The
+  // write data of a burst can therefore lead its address.
+  assign plan_header_known = |(plan_mask & header_known);
+  assign plan_status_known = |(plan_mask & status_known);
+
+  always_comb begin
+    plan_list_length = '0;
+    plan_list_header = '0;
+    plan_list_first  = '0;
+    plan_list_tag    = '0;
+    plan_list_pool   = '0;
+    plan_list_offset = '0;
+    for (int entry = 0; entry < FRAME_DEPTH; entry++) begin
+      plan_list_length |= {14{plan_mask[entry]}} & entry_length[entry];
+      plan_list_header |= {8{plan_mask[entry]}} & entry_header[entry];
+      plan_list_first  |= {9{plan_mask[entry]}} & entry_first[entry];
+      plan_list_tag    |= {8{plan_mask[entry]}} & entry_tag[entry];
+      plan_list_pool   |= {3{plan_mask[entry]}} & entry_pool[entry];
+      plan_list_offset |= {3{plan_mask[entry]}} & entry_offset[entry];
+    end
+  end
+
+  logic                  frame_valid;
+  logic                  frame_closed;
+  logic                  frame_counted;
+  logic [FRAME_BITS-1:0] frame_index;
+  logic [7:0]            frame_tag;
+  logic [2:0]            frame_pool;
+  logic [2:0]            frame_offset;
+  logic [8:0]            frame_first;
+  logic [7:0]            frame_header;
+  logic [2:0]            frame_extra;
+  logic [13:0]           frame_payload;
+  logic [7:0]            frame_beats;
+  logic [7:0]            frame_base;
+  logic [7:0]            frame_end;
+  logic [6:0]            frame_size;
+  logic                  frame_page_first;
+  logic [8:0]            frame_need;
+  logic                  frame_settled;
+  logic                  frame_room;
+
+  logic       plan_load;
+  logic       plan_close;
+  logic       plan_free;
+  logic       plan_emit_closed;
+  logic       plan_emit_open;
+  logic       plan_emit;
+  logic       plan_done;
+  logic       plan_nothing;
+  logic       plan_last;
+  logic [7:0] plan_left;
+  logic [8:0] plan_margin;
+
+  // Frame fields
+  // A frame is loaded once its header length is stored. The pointer moves
+  // on when the payload length is taken, at the load or later at the
+  // status, so every entry read below is the loaded frame's own.
+  assign plan_load  = (plan_pointer != alloc_pointer) & plan_header_known & (!frame_valid | plan_done);
+  assign plan_close = frame_valid & !frame_closed & plan_status_known;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      plan_pointer <= '0;
+      plan_mask    <= FRAME_DEPTH'(1);
+    end else if ((plan_load & plan_status_known) | plan_close) begin
+      plan_pointer <= plan_pointer + (FRAME_BITS+1)'(1);
+      plan_mask    <= {plan_mask[FRAME_DEPTH-2:0], plan_mask[FRAME_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (plan_load) begin
+      frame_index  <= plan_pointer[FRAME_BITS-1:0];
+      frame_tag    <= plan_list_tag;
+      frame_pool   <= plan_list_pool;
+      frame_offset <= plan_list_offset;
+      frame_first  <= plan_list_first;
+      frame_header <= plan_list_header;
+      frame_extra  <= 3'(plan_list_header[7:6]) + 3'd1 + 3'(plan_list_header[5:0] != 6'd0);
+    end
+    if (plan_load | plan_close)
+      frame_payload <= plan_list_length - 14'(plan_load ? plan_list_header : frame_header);
+    frame_beats <= 8'((frame_payload + 14'd63) >> 6);
+  end
+
+  // Page sequence
+  // The first page holds 64 beats less the page offset, later pages 64.
+  always_ff @(posedge clock) begin
+    if (plan_load) begin
+      frame_base       <= 8'd0;
+      frame_end        <= 8'd64 - 8'(plan_list_offset);
+      frame_size       <= 7'd64 - 7'(plan_list_offset);
+      frame_page_first <= 1'b1;
+    end else if (plan_emit) begin
+      frame_base       <= frame_end;
+      frame_end        <= frame_end + 8'd64;
+      frame_size       <= 7'd64;
+      frame_page_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      frame_valid   <= 1'b0;
+      frame_closed  <= 1'b0;
+      frame_counted <= 1'b0;
+    end else begin
+      if (plan_load)
+        frame_valid <= 1'b1;
+      else if (plan_done)
+        frame_valid <= 1'b0;
+      if (plan_load)
+        frame_closed <= plan_status_known;
+      else if (plan_close)
+        frame_closed <= 1'b1;
+      frame_counted <= !plan_load & frame_valid & frame_closed;
+    end
+  end
+
+  // Open pages
+  // While the frame is still arriving, a page's burst is full and not the
+  // frame's last once the frame holds a byte past the page. With n lines
+  // written the frame has at least 64(n-1)+1 bytes, so the burst is
+  // planned when the frame's first line plus the page's end in beats plus
+  // the header lines plus one (two when the header ends inside a line) is
+  // written. The sums are registered and settle two cycles after a load
+  // or a plan.
+  assign plan_margin = 9'(frame_end) + 9'(frame_extra);
+
+  always_ff @(posedge clock) begin
+    frame_need <= frame_first + plan_margin;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      frame_settled <= 1'b0;
+      frame_room    <= 1'b0;
+    end else begin
+      frame_settled <= !plan_load & !plan_emit;
+      frame_room    <= !plan_load & !plan_emit & frame_settled & (status_pointer == frame_index)
+                     & !frame_closed & !(9'(write_pointer[8:0] - frame_need) >= 9'd256);
+    end
+  end
+
+  // Closed pages
+  assign plan_free        = !plan_valid | plan_ready;
+  assign plan_left        = frame_beats - frame_base;
+  assign plan_last        = plan_left <= 8'(frame_size);
+  assign plan_nothing     = frame_beats == 8'd0;
+  assign plan_emit_closed = frame_valid & frame_counted & plan_free;
+  assign plan_emit_open   = frame_valid & !frame_closed & frame_room & plan_free;
+  assign plan_emit        = plan_emit_closed | plan_emit_open;
+  assign plan_done        = plan_emit_closed & (plan_nothing | plan_last);
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      plan_valid <= 1'b0;
+    else if (plan_free)
+      plan_valid <= plan_emit;
+  end
+
+  always_ff @(posedge clock) begin
+    if (plan_free) begin
+      plan_empty  <= plan_emit_closed & plan_nothing;
+      plan_first  <= frame_page_first;
+      plan_final  <= plan_emit_closed & plan_last;
+      plan_beats  <= (plan_emit_closed & plan_last) ? plan_left[6:0] : frame_size;
+      plan_length <= frame_payload;
+      plan_tag    <= frame_tag;
+      plan_pool   <= frame_pool;
+      plan_offset <= frame_offset;
+    end
+  end
+
+  // ===========================================================================
   // Checks
   // ===========================================================================
 
@@ -791,7 +1044,17 @@ module kangra_staging
   assert property (@(posedge clock) disable iff (reset)
                    status_valid |-> write_pointer[8:0] + 9'(beat_valid) == status_first + status_lines);
   assert property (@(posedge clock) disable iff (reset) !(issue_read & beat_valid & (issue_number[0] == write_pointer[0])));
-  assert property (@(posedge clock) disable iff (reset) select_ready |-> 14'(list_header) <= list_length);
+  assert property (@(posedge clock) disable iff (reset)
+                   issue_read |-> (issue_distance != 9'd0) && (10'(issue_distance) <= lines_used));
+  assert property (@(posedge clock) disable iff (reset) issue_fire & issue_open |-> !issue_final && !issue_token);
+  assert property (@(posedge clock) disable iff (reset) handover & setup_token |-> !issue_fire);
+  assert property (@(posedge clock) disable iff (reset) handover |-> setup_entry == issue_entry);
+  assert property (@(posedge clock) disable iff (reset)
+                   plan_emit_closed |-> (plan_nothing ? (frame_base == 8'd0) : (frame_beats > frame_base)));
+  assert property (@(posedge clock) disable iff (reset) plan_emit |-> frame_base <= 8'd128);
+  assert property (@(posedge clock) disable iff (reset) plan_load |-> plan_mask == FRAME_DEPTH'(1) << plan_pointer[FRAME_BITS-1:0]);
+  assert property (@(posedge clock) disable iff (reset)
+                   select_load & !select_open |-> 14'(list_header) <= list_length);
   assert property (@(posedge clock) disable iff (reset) select_load |-> select_mask == FRAME_DEPTH'(1) << select_index);
   assert property (@(posedge clock) disable iff (reset)
                    retire_seen |-> retire_mask == FRAME_DEPTH'(1) << retire_pointer[FRAME_BITS-1:0]);

@@ -1002,9 +1002,9 @@ module kangra_tracker
 
   // A new pick rests on the mask that stage one of the search saw.
   message_pick_has_credit : assert property (@(posedge clock)
-    disable iff (reset || local_reset || $past(local_reset, 2))
-    message_pick_valid && $past(classify_ready || !message_pick_valid)
-    |-> $past(message_mask, 2)[message_pick_field[7:5]]
+    disable iff (reset || local_reset)
+    message_pick_valid && $past(classify_ready || !message_pick_valid) && !$past(local_reset, 2)
+    |-> |($past(message_mask, 2) & (8'd1 << message_pick_field[7:5]))
         && (!message_pick_field[9] || $past(message_poison_room, 2)));
 
   message_held_until_accepted : assert property (@(posedge clock) disable iff (reset || local_reset)
