@@ -240,7 +240,7 @@ Review of the changes made while building
 
 The changes that the build made to the plan were reviewed in the same way by
 working cases through the specification and the RTL. The changes are the
-store-and-forward drain with its 32-entry frame list, completions requested
+per-frame payload drain with its 32-entry frame list, completions requested
 after the notification's release, the egress per-tag store, 160 tracker
 entries, the poison wait counted at acceptance with one poison queue for all
 groups, the host link's decoded FIFO entries and core-led clear, and the pool
@@ -260,17 +260,18 @@ time.
      - Covered by
      - Open
    * - F1
-     - One 9,216-byte frame, then minimum frames at one start every two
-       cycles. The frame list is full about 30 minimum frames after the long
-       frame's last beat, while the long frame leaves the list only about 150
-       cycles after it. The ingress is held about 90 cycles in every repeat
-       (39.8% of cycles in the payload-path unit test).
+     - With a drain that starts a frame only after its last beat, one
+       9,216-byte frame, then minimum frames at one start every two cycles.
+       The frame list is full about 30 minimum frames after the long frame's
+       last beat, while the long frame leaves the list only about 150 cycles
+       after it. The ingress is held about 90 cycles in every repeat (39.8%
+       of cycles in the payload-path unit test).
      - high
-     - Drain each frame as soon as its header length is known and its lines
-       are written (cut-through), issuing each page's address after its data
-       where needed.
-     - test=workload, which contains the pattern.
-     - yes
+     - Cut-through drain with a burst plan. Each frame drains while it
+       arrives, and each burst's address is issued once its length is known.
+       The W beats lead the issued addresses by at most one burst.
+     - test=workload, which contains the pattern, figure line_rate_pct.
+     - no
    * - F2
      - Revised logic. The poison at the head of the poison queue waits for a
        credit of its group, so a poison of another group behind it cannot

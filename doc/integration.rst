@@ -116,9 +116,12 @@ AXI signals
 The write master drives only the signals of the interface specification. It
 has no read channels and no AWLOCK, AWCACHE, AWPROT, AWQOS, AWREGION or user
 signals, and the chip ties those at the slave to the values its memory system
-needs for ordinary writes. The slave must accept W beats before, with or after
-their burst's address, and must answer each burst once, with BID equal to the
-AWID of the burst.
+needs for ordinary writes. The W beats of a burst can be presented before its
+address, within the bound given in section 3 of the interface specification.
+The slave and the interconnect path to it must therefore accept W beats ahead
+of their address, or hold ``axi_wready`` low until they have the address, as
+AXI allows. The slave must answer each burst once, with BID equal to the AWID
+of the burst.
 
 Power
 =====

@@ -268,10 +268,27 @@ rounded up to whole beats.
 
 ``axi_wstrb`` is all ones except on the last beat of the frame's payload,
 where lanes 0 to (*P* - 1) mod 64 are set. ``axi_wlast`` marks the last beat of
-each burst. Bursts are issued in payload order, and frames in the
-order they arrived. W beats follow the order of their bursts. Whether a W beat
-leads or follows its burst's address is free, and the slave must accept both,
-as AXI allows.
+each burst. Bursts are issued in payload order, and frames in the order they
+arrived. W beats follow the order of their bursts.
+
+The W beats of a burst can be presented before its address, up to the whole
+burst. The address waits until the frame has passed the end of the page or
+has ended, because only then is the burst's length known, and until the pool
+has a page. The master presents the first W beat of a burst only after it
+has issued the previous burst's address, and it holds at most two addresses
+that the slave has not accepted. The bound seen at the port depends on
+``axi_awready``:
+
+* If the slave accepts each address in the cycle in which it is presented,
+  the first W beat of a burst is presented only after the previous burst's
+  address has been accepted. The W beats ahead of their address then belong to
+  one burst, at most 64 beats.
+* Otherwise the first W beat of burst *n* is presented only after the address
+  of burst *n* - 2 has been presented, and up to three bursts of W beats (192
+  beats) can be presented before their addresses are accepted.
+
+The slave may hold ``axi_wready`` low until it has accepted a burst's address,
+as AXI allows. A W beat can also follow its address by any number of cycles.
 
 ``axi_bready`` is high whenever the core domain is out of reset. A response
 other than OKAY sets the error flag of the frame's completion. The responses of
@@ -690,16 +707,8 @@ workload holds under these conditions:
 * The host keeps all pools supplied within its limit, and no frame has a CRC
   error.
 
-Known limitation
-----------------
-
-The staging buffer drains a frame only after its last beat has arrived, and it
-holds at most 32 frames. When a 9,216-byte frame is followed by 40 or more
-minimum frames, and the pattern repeats, the minimum frames fill the frame list
-while the long frame drains. The payload path unit test measured the ingress
-held for about 36% of cycles in this pattern. IMIX and uniformly random frame
-sizes keep line rate in the same test. The block does not meet line rate for
-this pattern, and the workload run contains it, so its line_rate_pct shows the loss.
+A maximum frame followed by minimum frames keeps line rate, because the
+staging buffer drains a frame while it arrives.
 
 Header latency
 --------------

@@ -183,11 +183,17 @@ conflict, since the macros are single-ported. The write wins and the drain
 takes the other bank in the next cycle, after which the two streams run in
 step.
 
-The staging buffer keeps a list of 32 frames. The drain is store-and-forward
-per frame. It starts a frame once the frame's last beat has been written and its
-header length is known, and it reads the frame's lines in ring order through the
-rotator to the write master. ``staging_ready`` stays high while, counting the
-arrivals of the current cycle, at least 4 lines and 2 list entries are free.
+The staging buffer keeps a list of 32 frames and drains each frame while it
+arrives (cut-through). The drain starts a frame once its header length is
+known, and it reads the frame's lines in ring order through the rotator to the
+write master. Until the frame's status arrives, the drain reads the line in
+which a payload beat starts only once the frame's next line has been written,
+or its next two lines when the header ends inside a line. The beat is then
+whole and cannot be the frame's last. Once the status is in, the drain takes
+the frame's counts and goes on to its last line without a gap.
+``staging_ready`` stays high while, counting the arrivals of the current
+cycle, at least 4 lines and 2 list entries are free. A list entry is free once
+both the drain and the burst plan have passed it.
 
 Because the page offset of each pool is a multiple of 64 bytes (0 to 448),
 payload byte *i* lands in byte lane *i* mod 64, and the rotator shifts by the
@@ -198,35 +204,46 @@ ingress beats. With a byte-granular offset this would not hold. A 128-byte
 frame with a 42-byte split and an offset of 255 would need three write beats for
 two ingress beats.
 
-A line that the rotator cannot pass on, because the write master is stalled or
-the frame's pool has no page, is dropped and read again from the staging
-buffer (a replay). A replay costs about 5 cycles and happens only under
-backpressure or with an empty pool.
+The burst plan walks the frame list on a pointer of its own and hands the
+write master each burst as soon as its length is known. While the frame
+arrives, a page's burst is full and is not the frame's last once the frame
+holds a byte past the page. A frame with *n* lines written holds at least
+64(*n* - 1) + 1 bytes. The burst of a page is therefore planned once the
+frame's first *s* + *e* + 1 lines are written, or *s* + *e* + 2 when the
+header ends inside a line, where *s* is the number of whole lines in the
+header and *e* the number of payload beats up to the end of that page. The
+frame's remaining bursts, its last among them, and the empty-frame event of a
+frame without payload are planned once the status is in. The W beats of a
+burst can therefore lead its address. The write master opens a burst on the
+data channel only after it has issued the previous burst's address, so the
+data leads the addresses by one burst at most.
 
-Store-and-forward leaves one traffic pattern below line rate. While a
-9,216-byte frame drains, minimum frames arrive at one per two cycles and fill
-the 32-entry frame list, and the ingress is then held until the list drains.
-The interface specification gives the pattern and its measured rate as a known
-limitation.
-
-The write master takes a page from the frame's pool only when payload needs
-one. It issues one burst per page region, at most 64 beats, with the tag as
+The write master takes a page from the frame's pool when it issues a planned
+burst. It issues one burst per page region, at most 64 beats, with the tag as
 AXI ID. A frame is at most 9,216 bytes and the first page offset at most 448
 bytes. Since 9,216 + 448 is less than 3 x 4,096, a frame uses at most three
-pages and three bursts. An empty pool stalls the drain. The staging buffer then
-fills and the ingress lowers ``mac_rx_tready``, and no frame is dropped for
-lack of a page. The address and data channels each have an output register and
-a skid register, and a W beat can be accepted in the same cycle as its address.
+pages and three bursts. An empty pool holds the burst's address, and the data
+channel stops after that burst's last beat, which stalls the drain. The
+staging buffer then fills and the ingress lowers ``mac_rx_tready``, and no
+frame is dropped for lack of a page. The plan input, the address channel and
+the data channel each have a skid register, and both channels drive their
+ports from output registers.
+
+A line that the rotator cannot pass on, because the data channel is stalled or
+waits for the previous burst's address, is dropped and read again from the
+staging buffer (a replay). A replay costs about 5 cycles. An address waits
+under backpressure on the address channel, with an empty pool, or until its
+burst's length is known.
 
 For each frame the write master reports each burst at its address handshake,
 with a flag on the frame's final burst ("last burst issued"), and each write
-response. It writes the frame's fragment map one cycle after it plans the
-final burst, so the map is always written before the final burst is reported.
-A frame without payload issues no burst. For such a frame the write master
-reports an empty-frame event once the frame's end is known, together with a
-fragment map of zeros, and the frame takes no page. The payload of a frame with
-a CRC error is written like any other, and its pages return to the pool or are
-held for the poison.
+response. It writes the frame's fragment map one cycle after it takes the
+page of the final burst, so the map is always written before the final burst
+is reported. A frame without payload issues no burst. For such a frame the
+write master reports an empty-frame event once the frame's end is known,
+together with a fragment map of zeros, and the frame takes no page. The
+payload of a frame with a CRC error is written like any other, and its pages
+return to the pool or are held for the poison.
 
 Page pools and host link
 ------------------------
