@@ -281,6 +281,40 @@ module kangra_hds_tb;
     end
   end
 
+  // After a host reset alone, hlink_ready rises at the third host_clk edge.
+  // The core side drains the FIFO during the 64 cycles of reset, so it is
+  // taken to have room then.
+  bit link_open_seen   = 0;
+  bit host_reset_alone = 0;
+  int host_release_edges = 0;
+
+  always @(negedge core_rst_n) begin
+    link_open_seen = 0;
+    host_reset_alone = 0;
+  end
+
+  always @(negedge host_rst_n) begin
+    host_reset_alone = core_rst_n && link_open_seen;
+    host_release_edges = 0;
+  end
+
+  always @(posedge host_clk) begin
+    if (core_rst_n && host_rst_n && hlink_ready)
+      link_open_seen = 1;
+    if (host_rst_n && host_reset_alone) begin
+      host_release_edges++;
+      if (host_release_edges <= 3 && hlink_ready)
+        fail($sformatf("hlink_ready high at host edge %0d after a host reset alone", host_release_edges));
+      if (host_release_edges == 4) begin
+        if (!hlink_ready)
+          fail("hlink_ready low after the third host edge of a host reset alone");
+        else
+          note("hlink_ready rose at the third host edge after a host reset alone");
+        host_reset_alone = 0;
+      end
+    end
+  end
+
   // Keep a reset edge clear of both clock edges
   task automatic step_off_edges();
     realtime now;
@@ -293,15 +327,24 @@ module kangra_hds_tb;
       #(0.05);
   endtask
 
+  // A frame and a host word wait at every release, so that each port is
+  // offered a transfer in its first cycle out of reset.
   task automatic pulse_core_reset(real length);
     core_rst_n = 0;
     #(length);
+    if (mac_queue.size() == 0)
+      send(random_frame(1, 300, 10));
     core_rst_n = 1;
   endtask
 
   task automatic pulse_host_reset(real length);
     host_rst_n = 0;
     #(length);
+    if (model.host_queue.size() == 0 && u_host.offered == null) begin
+      int pool;
+      pool = $urandom_range(7, 0);
+      model.queue_post(pool, model.take_host_page(pool));
+    end
     host_rst_n = 1;
   endtask
 
@@ -1053,6 +1096,75 @@ module kangra_hds_tb;
     settle(20000);
   endtask
 
+  // One credit at a time for a group whose notification and completion both
+  // wait for it. The completion that loses the credit must not hold the
+  // messages of the other groups while the group waits again.
+  task automatic case_single_credits(int held);
+    int others[$];
+    for (int g = 0; g < 8; g++)
+      if (g != held)
+        others.push_back(g);
+    settle(20000);
+    axi_latency_min = 10;
+    axi_latency_max = 30;
+    starve_group(held);
+
+    for (int round = 0; round < 8 && failures == 0; round++) begin
+      longint start;
+      longint granted_before;
+      send(shaped_frame(queue_for_group(held), short_header_shape(), 54 + 200, 0, 0));
+      wait_cycles(80);
+
+      // Exactly one credit
+      granted_before = model.granted[held];
+      credit_budget[held] = 1;
+      while (model.granted[held] == granted_before && failures == 0)
+        @(posedge core_clk);
+      credit_budget[held] = 0;
+
+      // The other groups keep receiving completions
+      start = core_cycle;
+      while (core_cycle - start < 300 && failures == 0) begin
+        longint completed;
+        if (mac_queue.size() < 2)
+          send(shaped_frame(queue_for_group(others[$urandom_range(6, 0)]), random_shape(0),
+                            random_length(60, 400), 0, 0));
+        @(posedge core_clk);
+        completed = start;
+        foreach (others[i])
+          if (model.group_complete_cycle[others[i]] > completed)
+            completed = model.group_complete_cycle[others[i]];
+        if (core_cycle - completed > 150) begin
+          report_unsettled();
+          fail($sformatf("no completion of another group for 150 cycles while group %0d waited for a credit", held));
+        end
+      end
+    end
+
+    credit_budget[held] = 32;
+    wait_mac_idle(30000);
+    settle(20000);
+  endtask
+
+  // A slow consumer keeps each notification in the read pipeline while the
+  // frame's writes complete, and the tracker fills. A third of the frames
+  // are header-only, whose writes are complete at once.
+  task automatic case_slow_consumer();
+    settle(20000);
+    axi_latency_min = 2;
+    axi_latency_max = 12;
+    ntf_ready_percent = 15;
+    for (int i = 0; i < 120; i++) begin
+      if ($urandom_range(2, 0) == 0)
+        send(shaped_frame($urandom_range(63, 0), short_header_shape(), 54, 0, 0));
+      else
+        send(random_frame(20, 300, 10));
+    end
+    wait_mac_idle(30000);
+    ntf_ready_percent = 100;
+    settle(20000);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Tests
   // ---------------------------------------------------------------------------
@@ -1237,10 +1349,13 @@ module kangra_hds_tb;
     end
     wait_mac_idle(30000);
 
-    // Errors long after the commit, and frames over the length limit
+    // Errors long after the commit, and frames over the length limit, one
+    // of them longer than 255 beats
     for (int i = 0; i < 24; i++) begin
       int length;
       length = ($urandom_range(5, 0) == 0) ? $urandom_range(9800, 9217) : $urandom_range(9216, 1200);
+      if (i == 5)
+        length = 17000;
       send(shaped_frame($urandom_range(63, 0), random_shape(0), length, $urandom_range(2, 0) == 0, 0));
       send(shaped_frame($urandom_range(63, 0), random_shape(0), $urandom_range(200, 60), $urandom_range(1, 0), 0));
     end
@@ -1317,6 +1432,11 @@ module kangra_hds_tb;
           fail($sformatf("%s ended before its notification, with a credit in its group", first.describe()));
       end
       credit_budget[group] = 0;
+
+      // An acknowledgment that arrives before the frame's status finds no
+      // poison, so it is dropped and counted
+      model.queue_bad_ack(first.tag, first.generation);
+      model.host_queue.push_front(model.host_queue.pop_back());
       send(shaped_frame(queue_for_group(group), random_shape(0), 100, 0, 0));
       send(shaped_frame(queue_for_group(group), random_shape(0), 100, 0, 0));
       wait_mac_idle(20000);
@@ -1400,11 +1520,41 @@ module kangra_hds_tb;
     wait_mac_idle(30000);
   endtask
 
-  // A group with a known balance sends exactly that many descriptors, then
-  // waits for a new credit.
+  // Every group at once spends exactly its balance of credits on
+  // configuration responses, then holds a notification until a new credit.
+  // Configuration responses leave in packet order, so one without credit
+  // would hold back those of the other groups.
   task automatic check_credit_balance();
-    for (int g = 0; g < 8 && failures == 0; g++)
-      check_group_balance(g);
+    longint balance[8];
+    longint received_before[8];
+    longint most;
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 0;
+    wait_cycles(4);
+    most = 0;
+    for (int g = 0; g < 8; g++) begin
+      balance[g] = model.granted[g] - model.received[g];
+      received_before[g] = model.received[g];
+      if (balance[g] > most)
+        most = balance[g];
+    end
+    for (int i = 0; i < most; i++)
+      for (int g = 0; g < 8; g++)
+        if (i < balance[g])
+          send_config(0, i, 0, g);
+    wait_mac_idle(20000);
+    for (int g = 0; g < 8; g++)
+      if (queue_for_group(g) >= 0)
+        send(page_frame_for(queue_for_group(g)));
+    wait_mac_idle(20000);
+    wait_cycles(150);
+    for (int g = 0; g < 8; g++)
+      if (model.received[g] - received_before[g] != balance[g])
+        fail($sformatf("group %0d sent %0d descriptors on a balance of %0d credits", g,
+                       model.received[g] - received_before[g], balance[g]));
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 32;
+    settle(20000);
   endtask
 
   task automatic test_credits();
@@ -1412,9 +1562,22 @@ module kangra_hds_tb;
     axi_latency_min = 1;
     axi_latency_max = 60;
 
-    // Credits returned from the first cycle after the reset are counted
+    // Credits offered through the power-up reset and at the first two edges
+    // after it are lost, and those from the third edge on are counted
     wait_cycles(40);
     check_credit_balance();
+
+    // The same after a core reset alone in traffic
+    for (int i = 0; i < 30; i++)
+      send(random_frame(20, 800, 10));
+    wait_cycles(150);
+    step_off_edges();
+    pulse_core_reset(reset_length);
+    wait_cycles(40);
+    check_credit_balance();
+    if (credits_lost == 0)
+      fail("testbench: no credit was offered at the first two edges after a reset");
+    early_credit_probe = 0;
 
     // Small budgets, credits returned while descriptors commit
     for (int g = 0; g < 8; g++)
@@ -1459,6 +1622,8 @@ module kangra_hds_tb;
     check_credit_balance();
 
     case_held_group(2);
+    case_single_credits(6);
+    case_slow_consumer();
   endtask
 
   task automatic test_headers();
@@ -1560,6 +1725,7 @@ module kangra_hds_tb;
 
   task automatic test_reset_core();
     busy_settings();
+    early_credit_probe = 1;
     traffic_on = 1;
     fork
       background_traffic(15, 3000);
@@ -1581,6 +1747,9 @@ module kangra_hds_tb;
       end
     join
     wait_mac_idle(30000);
+    calm_settings();
+    settle(20000);
+    check_credit_balance();
   endtask
 
   task automatic test_reset_host();
@@ -1611,6 +1780,7 @@ module kangra_hds_tb;
   task automatic test_reset_both();
     real offsets[7] = '{0.3, 1.0, 1.7, 2.5, 4.0, 7.0, 12.0};
     busy_settings();
+    early_credit_probe = 1;
     traffic_on = 1;
     fork
       background_traffic(15, 3000);
@@ -1665,6 +1835,9 @@ module kangra_hds_tb;
       end
     join
     wait_mac_idle(30000);
+    calm_settings();
+    settle(20000);
+    check_credit_balance();
   endtask
 
   task automatic test_random();
@@ -1684,6 +1857,53 @@ module kangra_hds_tb;
       send(random_frame(1, 4000, 15));
     end
     wait_mac_idle(30000);
+    full_tracker();
+  endtask
+
+  // Write responses are held until every tracker entry is busy, and the last
+  // frames to take an entry are poisoned. With no entry freed, entries are
+  // taken in a fixed order, so poisons and acknowledgments reach the entries
+  // that only a full tracker uses. In the first round the other frames are
+  // cancelled, so that every entry also meets a cancel.
+  task automatic full_tracker();
+    calm_settings();
+    settle(20000);
+    fill_pools(40);
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 64;
+    ack_delay_min = 0;
+    ack_delay_max = 80;
+    while ((model.host_queue.size() > 0 || u_host.offered != null) && failures == 0)
+      @(posedge core_clk);
+
+    for (int round = 0; round < 2 && failures == 0; round++) begin
+      tb_frame poisoned[$];
+      string tags;
+      axi_latency_min = 1500;
+      axi_latency_max = 1500;
+      for (int i = 0; i < 150; i++) begin
+        if (i < 118) begin
+          tb_frame frame;
+          frame = page_frame_for($urandom_range(63, 0));
+          frame.crc_error = (round == 0);
+          send(frame);
+        end else begin
+          tb_frame frame;
+          frame = shaped_frame($urandom_range(63, 0), short_header_shape(), 1100, 1, 0);
+          frame.must_notify = 1;
+          poisoned.push_back(frame);
+          send(frame);
+        end
+      end
+      wait_mac_idle(30000);
+      axi_latency_min = 2;
+      axi_latency_max = 12;
+      settle(20000);
+      tags = "";
+      foreach (poisoned[i])
+        tags = {tags, $sformatf(" %0d", poisoned[i].tag)};
+      note($sformatf("poisoned frames on a full tracker took tags%s", tags));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1697,9 +1917,15 @@ module kangra_hds_tb;
     core_rst_n = 0;
     host_rst_n = 0;
     scan_en = 0;
-    test_mode = 0;
     scan_in = '0;
-    #(reset_length + 1.3);
+
+    // test_mode passes each reset port straight to its domain. It is high for
+    // the first half of the power-up reset, where the port checks must hold.
+    test_mode = 1;
+    #(reset_length / 2.0);
+    test_mode = 0;
+    #(reset_length / 2.0 + 1.3);
+    early_credit_probe = (test_name == "credits");
     host_rst_n = 1;
     #(2.1);
     core_rst_n = 1;

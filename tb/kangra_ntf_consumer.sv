@@ -28,6 +28,7 @@ module kangra_ntf_consumer (
   tb_frame      second_beat_of;
   pending_ack_t pending_acks[$];
   longint       show_cycle;
+  int           run_edges;
 
   // Previous cycle, for the handshake rule
   logic         held;
@@ -38,6 +39,7 @@ module kangra_ntf_consumer (
     ntf_credit = '0;
     second_beat_of = null;
     show_cycle = 0;
+    run_edges = 0;
     held = 0;
     held_fields = '0;
   end
@@ -123,12 +125,14 @@ module kangra_ntf_consumer (
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       ntf_ready <= 0;
-      ntf_credit <= '0;
+      ntf_credit <= early_credit_probe ? '1 : '0;
+      run_edges = 0;
       second_beat_of = null;
       pending_acks.delete();
       acks_waiting = 0;
       held = 0;
     end else begin
+      run_edges++;
 
       // Handshake rules
       if (ntf_valid && !(ntf_desc_valid || ntf_data_valid))
@@ -144,9 +148,15 @@ module kangra_ntf_consumer (
         transfer();
 
       // Credits taken by the port in this cycle
+      // The core domain leaves reset at the second edge after the release, so
+      // a credit at the first or second edge is lost and the third counts.
       for (int g = 0; g < 8; g++)
-        if (ntf_credit[g])
-          model.granted[g]++;
+        if (ntf_credit[g]) begin
+          if (run_edges >= 3)
+            model.granted[g]++;
+          else
+            credits_lost++;
+        end
 
       // Acknowledgments go out over the host link
       while (pending_acks.size() > 0 && pending_acks[0].due_cycle <= core_cycle) begin
@@ -161,8 +171,11 @@ module kangra_ntf_consumer (
 
       // Next cycle
       ntf_ready <= !ntf_ready_hold_low && chance(ntf_ready_percent);
-      for (int g = 0; g < 8; g++)
-        ntf_credit[g] <= (model.granted[g] - model.received[g] < credit_budget[g]) && chance(credit_percent);
+      if (run_edges < 2)
+        ntf_credit <= early_credit_probe ? '1 : '0;
+      else
+        for (int g = 0; g < 8; g++)
+          ntf_credit[g] <= (model.granted[g] - model.received[g] < credit_budget[g]) && chance(credit_percent);
     end
   end
 

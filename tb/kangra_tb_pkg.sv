@@ -38,6 +38,7 @@ package kangra_tb_pkg;
   logic [511:0] device_memory[longint];
   int           axi_outstanding   = 0;
   int           acks_waiting      = 0;
+  longint       credits_lost      = 0;
   longint       ntf_last_transfer = 0;
 
   // ---------------------------------------------------------------------------
@@ -61,6 +62,7 @@ package kangra_tb_pkg;
   bit ntf_ready_hold_low    = 0;
   int credit_budget[8]      = '{default: 32};
   int credit_percent        = 100;
+  bit early_credit_probe    = 0;
   int ack_delay_min         = 2;
   int ack_delay_max         = 40;
   int duplicate_ack_percent = 0;

@@ -39,7 +39,7 @@ bench_files="$root/tb/kangra_mac_driver.sv $root/tb/kangra_axi_slave.sv $root/tb
 
 mkdir -p "$build"
 echo "building in $build"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --output-split-cfuncs 1000 --output-groups 4 \
       --top-module kangra_hds_tb -Mdir "$build/obj" \
       $bench_packages $RTL_FILES "$root"/tb/models/*.v $bench_files > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
