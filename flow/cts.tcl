@@ -40,6 +40,59 @@ estimate_parasitics -placement
 clock_tree_synthesis -balance_levels {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 
 # ----------------------------------------------------------------------------
+# Drivers of long clock nets
+# ----------------------------------------------------------------------------
+# Clock nets that span over 50 um, mostly the first net behind a clock gate,
+# read up to 23 ps more slew after extraction than on the M5 estimate,
+# because of their via stacks to M6 and M7 and their detours. Their buffers
+# are sized up, one step a round, until the estimate at every load is within
+# 38 ps, so the extracted slew stays under the 60 ps limit.
+set clock_buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+set long_clock_span 50.0
+set long_clock_slew 38.0
+set clock_drivers_sized {}
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set nets [lmap clock [all_clocks] {
+        [$block findBTerm [get_name [lindex [get_property $clock sources] 0]]] getNet
+    }]
+    set seen_nets [dict create]
+    set resized 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen_nets [$net getName]]} continue
+        dict set seen_nets [$net getName] 1
+        set driver ""
+        set worst 0.0
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+            set slew [get_property [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"] slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+        if {$driver eq "" || $worst <= $long_clock_slew} continue
+        set box [$net getTermBBox]
+        set span [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]
+        if {$span <= $long_clock_span} continue
+        if {![regexp {^BUFx([0-9]+f?)_(.*)$} [[$driver getMaster] getName] -> size suffix]} continue
+        set step [lsearch -exact $clock_buffer_sizes $size]
+        if {$step < 0 || $step == [llength $clock_buffer_sizes] - 1} continue
+        replace_cell [$driver getName] BUFx[lindex $clock_buffer_sizes $step+1]_$suffix
+        dict set clock_drivers_sized [$driver getName] 1
+        incr resized
+    }
+    if {!$resized} break
+}
+puts "clock tree: [dict size $clock_drivers_sized] drivers of long clock nets sized up"
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 # Port delays count from the mean arrival at the port registers, which the
