@@ -4,7 +4,7 @@
 
 SHELL          := /bin/bash
 BUILD          ?= build
-TRACKER_ENTRIES ?= 144
+TRACKER_ENTRIES ?= 152
 THREADS        ?= 8
 
 .PHONY: all lint bench model synth floorplan place cts route final gds views \

@@ -18,8 +18,14 @@ proc snap_up   {value} { expr {ceil($value / $::grid - 1e-9) * $::grid} }
 proc snap_site {value} { expr {round($value / 0.054) * 0.054} }
 
 # ----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline, fixed at RTL freeze
 # ----------------------------------------------------------------------------
+# The L is a 2:1 rectangle less a north-east notch of 0.35 W by 0.45 H. At
+# RTL freeze synthesis gave 14,035 um2 of cells and the macros take
+# 26,685 um2, and 62% of the L's own area gives W = 394.9 um. W snaps to the
+# nearest 4.32 um and the notch's corner to the 2.16 um grid, so the L is
+# 393.12 x 196.56 um with the notch's corner at (254.88, 110.16). The outline
+# no longer follows the netlist, so a later netlist is judged against it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,16 +38,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The L is a 2:1 rectangle less a north-east notch of 0.35 W by 0.45 H, and
-# cells and macros fill 62% of the L's own area.
-set utilization  0.62
-set notch_share  [expr {0.35 * 0.45}]
-set l_area       [expr {($cell_area + $macro_area) / $utilization}]
-set width        [expr {sqrt(2.0 * $l_area / (1.0 - $notch_share))}]
-set die_width    [expr {[snap_up [expr {$width / 2.0}]] * 2.0}]
-set die_height   [expr {$die_width / 2.0}]
-set notch_x      [snap_down [expr {0.65 * $die_width}]]
-set notch_y      [snap_up [expr {0.55 * $die_height}]]
+set die_width    393.12
+set die_height   196.56
+set notch_x      254.88
+set notch_y      110.16
 set margin       $grid
 
 set die_polygon [list \

@@ -5,7 +5,7 @@
 module kangra_hds
   import kangra_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 144
+  parameter int TRACKER_ENTRIES = 152
 ) (
   input  logic         core_clk,
   input  logic         host_clk,
