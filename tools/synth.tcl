@@ -9,7 +9,7 @@ proc setting {name default} {
 
 set rtl_dir         [setting RTL_DIR rtl]
 set out_dir         [setting SYNTH_DIR build/synth]
-set tracker_entries [setting TRACKER_ENTRIES 144]
+set tracker_entries [setting TRACKER_ENTRIES 152]
 set vt_list         [setting SYNTH_VT LVT]
 set sdc_file        [setting SDC_FUNC constraints/kangra_hds_func.sdc]
 set lib_dir         $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
