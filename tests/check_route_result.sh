@@ -14,7 +14,7 @@ for file in "$final_log" "$drc_report"; do
 done
 
 listed() {
-    [[ -f $pending ]] && grep -q "^kangra_hds:$1" "$pending"
+    [[ -f $pending ]] && grep -q "^$1" "$pending"
 }
 
 failures=0
@@ -22,7 +22,7 @@ failures=0
 # Router markers
 markers=$(grep -c -E '^ *(violation|Violation|type:)' "$drc_report" || true)
 if [[ $markers -gt 0 ]]; then
-    if listed routing; then
+    if listed kangra_hds:routing; then
         echo "route result: $markers router markers, listed in $pending"
     else
         echo "route result: FAIL, $markers router markers"
@@ -43,7 +43,7 @@ while read -r _ corner setup _ hold _; do
             echo "route result: FAIL, unreadable $kind slack '$value' at $corner"
             failures=$((failures + 1))
         elif [[ $value == -* ]]; then
-            if listed "slack"; then
+            if listed "route-slack "; then
                 echo "route result: $kind slack $value ps at $corner, listed in $pending"
             else
                 echo "route result: FAIL, $kind slack $value ps at $corner"
