@@ -108,31 +108,32 @@ limits use (table 2).
 Units and memories
 ==================
 
-Table 3 lists the units in data-flow order, with the cells of each in the first
-synthesis at 160 entries. These counts are synthesis estimates. The host link
-was a stub in that run, and its count is the plan's estimate.
+Table 3 lists the units in data-flow order, with the cells of each in the
+synthesis at RTL freeze (152 entries, run route_3). These counts are synthesis
+estimates, before scan, clock tree and repair.
 
 .. table:: Table 3. Units
 
    ======================  ==========================================================  ==============  ======
    Module                  Function                                                    Macros          Cells
    ======================  ==========================================================  ==============  ======
-   kangra_ingress          port registers, framing, tuser decode, configuration,       none             6,072
+   kangra_ingress          port registers, framing, tuser decode, configuration,       none             6,304
                            queue table, counters
-   kangra_parser           L2 to L4 header parse, split offset                         none               688
-   kangra_header_store     256 slots of 128 bytes, slot free list, read pipeline       8 x 256x128      6,895
-   kangra_staging          32 KiB ring in two banks, frame list, drain sequencer       8 x 256x128     10,069
-   kangra_rotator          aligns payload to the page offset, two stages               none             5,737
-   kangra_axi_writer       page addressing, burst split, responses, map writes         none             3,904
-   kangra_page_pools       eight 256-entry free-page rings, four page IDs prefetched   8 x 256x32       5,162
+   kangra_parser           L2 to L4 header parse, split offset                         none               565
+   kangra_header_store     256 slots of 128 bytes, slot free list, read pipeline       8 x 256x128      7,050
+   kangra_staging          32 KiB ring in two banks, frame list, cut-through drain,    8 x 256x128      8,727
+                           burst plan
+   kangra_rotator          aligns payload to the page offset, two stages               none             6,474
+   kangra_axi_writer       page addressing, burst issue, responses, map writes         none             5,229
+   kangra_page_pools       eight 256-entry free-page rings, four page IDs prefetched   8 x 256x32       6,009
                            in each
-   kangra_tracker          frame entries in flops, event decode, searches,             2 x 256x64      20,263
+   kangra_tracker          frame entries in flops, event decode, searches,             2 x 256x64      23,242
                            fragment maps
-   kangra_egress           group queues, credits, poison queue, skid and output        none            20,892
+   kangra_egress           group queues, credits, poison queue, skid and output        none            23,318
                            registers
-   kangra_host_link        input register, crossing FIFO, word decode                  none             1,500
-   kangra_hds              reset synchronizers, scan ports, top-level wiring           none               276
-   Total                                                                                               81,458
+   kangra_host_link        input register, crossing FIFO, word decode                  none             2,301
+   kangra_hds              reset synchronizers, scan ports, top-level wiring           none               318
+   Total                                                                                               89,537
    ======================  ==========================================================  ==============  ======
 
 Table 4 lists the macros. All macros have their pins on M4 along one vertical
@@ -540,17 +541,18 @@ lost 1.4% of cycles for want of a free tag at 136 entries, and none at 140 or
 144. Line rate at 256 cycles therefore needs about 140 entries, and the 128
 entries first proposed are too few.
 
-``TRACKER_ENTRIES`` is 144. The synthesis of run route_2 gave 84,086 cells at
-144 entries, the count nearest 82,000 that line rate allows. The tracker takes
-about 107 cells per entry plus about 2,500, and the egress holds its 37-bit
-per-tag store for every entry. At 144 entries the workload run kept 100.0% of
-the offered beats with every write answered 256 cycles after its last beat,
-before the payload path's drain gained two cycles. With that change the
-minimum-frame phase of the workload loses about 1.4% of its beats for want of
-a free tag, so the block's overhead *D* is now near the limit that 144 entries
-cover, and it is to be measured on the whole block.
+``TRACKER_ENTRIES`` is 152, the fewest entries that keep line rate in the
+whole block. The workload run, with every write answered 256 cycles after its
+last beat, gave ``line_rate_pct`` 99.53 at 144 entries, 99.95 at 152 and 100.0
+at 160, and synthesis gave 87,010, 89,537 and 90,422 cells. The block's own
+overhead *D* is therefore about 40 cycles, well above the tracker unit's 16,
+because it includes the payload drain, the write master's registers and the
+completion's path through the egress. The tracker takes about 107 cells per
+entry plus about 2,500, the egress holds its 37-bit per-tag store for every
+entry, and the credit mask of the message search adds about 13 cells per
+entry.
 
-Going from 144 to 40 entries removes about 12,000 cells (about 15%), the
+Going from 152 to 40 entries removes about 14,000 cells (about 16%), the
 tracker's entries and the egress's per-tag store. This deviates from the
 estimate given with the block's requirements, that the block loses about a
 third of its cells at 40 entries. The tracker is much smaller per entry than
@@ -606,23 +608,27 @@ its bounding box, so::
    W   = sqrt(A_L / 0.42125)
    H   = W / 2
 
-Table 8 derives the outline from the first synthesis at 160 entries. The
-outline is fixed at RTL freeze from the synthesized cell area of that netlist,
-and its bounding box then joins the specification's limits.
+Table 8 derives the outline from the synthesis at RTL freeze (152 entries,
+run route_3). The outline is fixed from that netlist, and its bounding box
+joins the specification's limits. The floorplan rounds *W* to the nearest
+4.32 um and the notch's corner to the 2.16 um grid of the rows and tracks, so
+the drawn L is 393.12 x 196.56 um with its notch's corner at (254.88, 110.16),
+a notch of 138.24 x 86.40 um (35.2% of *W* by 44.0% of *H*) and 62.3%
+utilization of its own area.
 
-.. table:: Table 8. Outline from the first synthesis at 160 entries
+.. table:: Table 8. Outline at RTL freeze
 
    ==================================  ======================
    Quantity                            Value
    ==================================  ======================
-   cell area *A_c*                     12,613 um2
+   cell area *A_c*                     14,035 um2
    macro area *A_m*                    26,685 um2
-   L area *A_L*                        63,384 um2
-   width *W*, height *H*               387.9 um, 194.0 um
-   notch (0.35 *W* x 0.45 *H*)         135.8 um x 87.3 um
-   bounding box *W* x *H*              75,234 um2
-   macros in *A_L*                     42%
-   cells in the area free of macros    34%
+   L area *A_L*                        65,677 um2
+   width *W*, height *H*               394.9 um, 197.4 um
+   notch (0.35 *W* x 0.45 *H*)         138.2 um x 88.8 um
+   drawn L, bounding box               393.12 x 196.56 um, 77,272 um2
+   drawn L, own area                   65,328 um2
+   macros in the drawn L               40.8%
    ==================================  ======================
 
 Macro rows and channels
@@ -893,7 +899,7 @@ testbench rely on.
    sign-off configurations         signoff/kangra_hds.toml, signoff/kangra_hds_eco.toml
    specification's limits          signoff/kangra_hds.limits.toml
    modes                           func, shift
-   sizing parameter                TRACKER_ENTRIES, 144
+   sizing parameter                TRACKER_ENTRIES, 152
    throughput figure               line_rate_pct (workload run)
    header latency figure           header_latency_cycles (isolated frames only)
    ==============================  ================================================================
