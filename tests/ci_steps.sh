@@ -64,8 +64,10 @@ skip_step() {
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
+# Coverage and mutants run since the testbench passed and the RTL was frozen.
 run_step function signoff \
-    signoff run signoff/kangra_hds.toml --only lock,design,bench --out build/signoff/ci-function
+    signoff run signoff/kangra_hds.toml --only lock,design,bench,coverage,mutants -j $threads \
+    --out build/signoff/ci-function
 
 # ----------------------------------------------------------------------------
 # Layout at full size, as far as the flow goes
