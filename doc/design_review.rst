@@ -241,12 +241,13 @@ Review of the changes made while building
 The changes that the build made to the plan were reviewed in the same way by
 working cases through the specification and the RTL. The changes are the
 per-frame payload drain with its 32-entry frame list, completions requested
-after the notification's release, the egress per-tag store, 160 tracker
+after the notification's release, the egress per-tag store, 152 tracker
 entries, the poison wait counted at acceptance with one poison queue for all
 groups, the host link's decoded FIFO entries and core-led clear, and the pool
-rule for a post and a return in one cycle. Table 3 lists the faults shown.
-F8 was not found by the review but by the four-state reset simulation of the
-netlist. The last column says whether the fault is open in the RTL at this
+rule for a post and a return in one cycle. The cut-through drain and the
+credit-masked message search, which the later fixes brought, were reviewed
+the same way. Table 3 lists the faults shown. F8 was not found by the review
+but by the four-state reset simulation of the netlist. The last column says whether the fault is open in the RTL at this
 time.
 
 .. list-table:: Table 3. Faults found in the changes
@@ -344,3 +345,30 @@ time.
        cycles of the release.
      - Four-state reset simulation of the netlist (``make reset-states``).
      - no
+   * - F9
+     - Revised logic. Group 2 has no credit. Frame A's notification took the
+       group's last credit and has left, frame B's notification is queued
+       behind it, and A then ends with a CRC error. The message search takes
+       a poison only while its group has a credit, so A's poison stays in the
+       tracker. When the consumer returns one credit, the scheduler grants it
+       to B's notification before the credit flag reaches the search, and B
+       starts ahead of the poison. The base revision allows that order.
+     - high
+     - The revised logic's change makes the search take a poison on room in
+       the poison queue alone, so the poison waits for its credit in the
+       egress, where it is granted ahead of the group's notifications. The
+       poison queue's size is reviewed with it (F10).
+     - ECO testbench, revised ordering, with the poison's group out of credit
+       and a later notification queued.
+     - yes, for the late change
+   * - F10
+     - Four poisons of one group fill the poison queue while their group has
+       no credit and its consumer holds its credits. The room flag then stays
+       low, and the search takes no poison of any other group until that
+       group's consumer returns a credit.
+     - medium
+     - None in the base revision, where poisons of a group without credit
+       wait anyway and the consumer must return credits. To be reviewed with
+       F9 for the late change.
+     - Not covered by a run.
+     - yes
