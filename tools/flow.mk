@@ -14,6 +14,7 @@ PLACED_DEF    := $(FLOW_DIR)/3_place.def
 PLACED_PNG    := $(FLOW_DIR)/3_place.png
 CTS_DB        := $(FLOW_DIR)/4_cts.odb
 ROUTE_DB      := $(FLOW_DIR)/5_route.odb
+ECO_DB        := $(FLOW_DIR)/5_eco.odb
 FINAL_DIR     := $(FLOW_DIR)/final
 FINAL_DB      := $(FINAL_DIR)/kangra_hds.odb
 FINAL_DEF     := $(FINAL_DIR)/kangra_hds.def
@@ -40,7 +41,7 @@ LAYPNR := laypnr -threads $(THREADS) -no_splash -exit
 # 40 ps on all skew leaves them.
 export CTS_ARGS := -max_skew 40
 
-.PHONY: FORCE synth floorplan place picture congestion cts route final gds final-picture power-sources
+.PHONY: FORCE synth floorplan place picture congestion cts route eco final gds final-picture power-sources
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -69,8 +70,11 @@ $(FLOW_DIR)/cts.key: $(PLACED_DB) FORCE
 $(FLOW_DIR)/route.key: $(CTS_DB) FORCE
 	$(call stage_key,$(CTS_DB) flow/setup.tcl flow/route.tcl flow/channels.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
 
-$(FLOW_DIR)/final.key: $(ROUTE_DB) FORCE
-	$(call stage_key,$(ROUTE_DB) flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+$(FLOW_DIR)/eco.key: $(ROUTE_DB) FORCE
+	$(call stage_key,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+
+$(FLOW_DIR)/final.key: $(ECO_DB) FORCE
+	$(call stage_key,$(ECO_DB) flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
 
 $(FLOW_DIR)/gds.key: $(FINAL_DEF) FORCE
 	$(call stage_key,$(FINAL_DEF) flow/gds.py,$(FLOW_VT),klayout -v)
@@ -119,11 +123,22 @@ $(ROUTE_DB): $(FLOW_DIR)/route.key
 	@grep -E '^congestion:|LPN-0001\] (global_route|detailed_route)' $(LOG_DIR)/5_route.log
 	@echo "route: $$(grep -c '^violation type' $(REPORT_DIR)/route_drc.rpt) violations left by the router"
 
+# The repair writes its own database even where it changes nothing, and
+# it rewrites the router's report for the routing that it hands on.
+eco: $(ECO_DB)
+$(ECO_DB): $(FLOW_DIR)/eco.key
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	FLOW_INPUT=$(ROUTE_DB) FLOW_OUTPUT=$(FLOW_DIR)/5_eco.tmp.odb $(LAYPNR) flow/eco.tcl > $(LOG_DIR)/5_eco.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/5_eco.log; exit 1; }
+	@mv $(FLOW_DIR)/5_eco.tmp.odb $@
+	@grep -E '^eco:|LPN-0001\] (repair_timing|detailed_route)' $(LOG_DIR)/5_eco.log
+	@echo "eco: $$(grep -c '^violation type' $(REPORT_DIR)/route_drc.rpt) violations left by the router"
+
 final: $(FINAL_DEF)
 $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_DB): $(FINAL_DEF)
 $(FINAL_DEF): $(FLOW_DIR)/final.key
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR) $(FINAL_DIR)
-	FLOW_INPUT=$(ROUTE_DB) FLOW_OUTPUT=$(FINAL_DIR)/kangra_hds.tmp.odb $(LAYPNR) flow/final.tcl > $(LOG_DIR)/6_final.log 2>&1 \
+	FLOW_INPUT=$(ECO_DB) FLOW_OUTPUT=$(FINAL_DIR)/kangra_hds.tmp.odb $(LAYPNR) flow/final.tcl > $(LOG_DIR)/6_final.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/6_final.log; exit 1; }
 	@for view in odb v spef def; do mv $(FINAL_DIR)/kangra_hds.tmp.$$view $(FINAL_DIR)/kangra_hds.$$view; done
 	@grep -E '^final:|^Design area' $(LOG_DIR)/6_final.log
