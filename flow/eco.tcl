@@ -55,6 +55,11 @@ proc report_slack {label} {
 }
 
 read_extracted_parasitics $stage.spef
+
+# The port budgets count from the mean clock arrival at the port registers.
+# Read again on the extracted tree, they take the reference register that
+# sign-off takes; the estimate's choice read ntf_ready paths 8 ps too kind.
+read_sdc $::env(SDC_FUNC)
 report_slack before
 
 set hold_slack [expr {min([worst_slack_ps slow min], [worst_slack_ps fast min])}]
@@ -93,8 +98,9 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Sizing alone goes first, since it keeps the netlist's connections. The
 # other moves follow only where sizing leaves a violation. The margin
-# covers the new wires of the changed nets.
-set setup_margin 3
+# covers the new wires of the changed nets and the corners that sign-off
+# times one at a time.
+set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 if {[worst_slack_ps slow max] < 0} {
     repair_timing -setup -setup_margin $setup_margin
