@@ -1881,8 +1881,8 @@ module kangra_hds_tb;
       string tags;
       axi_latency_min = 1500;
       axi_latency_max = 1500;
-      for (int i = 0; i < 150; i++) begin
-        if (i < 118) begin
+      for (int i = 0; i < 160; i++) begin
+        if (i < 128) begin
           tb_frame frame;
           frame = page_frame_for($urandom_range(63, 0));
           frame.crc_error = (round == 0);
