@@ -5,7 +5,8 @@ Runs of kangra_hds
 1. Runs
 =======
 
-Every run is of the full design at TRACKER_ENTRIES = 144, synthesized in LVT
+Every run is of the full design, at TRACKER_ENTRIES = 144 up to route_2 and
+at 152 from route_3 on (the frozen RTL), synthesized in LVT
 at the slow corner (SS, 0.63 V, 100 C), with scan flops and the instantiated
 clock gates. Timing is the functional mode at the slow corner with the 5%
 derates, 20 ps setup uncertainty and ideal clocks, on wires estimated from
@@ -30,6 +31,8 @@ place_2     3      placement -267.2    -113.0    not run  65 / 213 / 300        
 route_1     1      GDS       +8.5      0         +3.6 ps  32 / 234 / 197           0          43,472
 route_2     1      placement 0.0       0         not run  not routed               not routed 43,150
 route_2     1      GDS       +3.7      0         +1.9 ps  58 / 139 / 76            0          45,774
+route_3     1      GDS       -3.3      -0.015    +8.7 ps  25 / 45 / 40             0          46,683
+route_4     1      GDS       +4.5      0         +8.7 ps  25 / 45 / 40             0          46,684
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
@@ -55,3 +58,9 @@ router left.
 - ``route_2.rst``: 144 entries with the registered unit boundaries, setup
   repair at placement, and the first whole sign-off run on its layout
   (``route_2.png`` is its picture).
+- ``route_3.rst``: the frozen RTL at 152 entries with the new grid, scan
+  enable repair, channel and clock-tree changes, and the whole sign-off run
+  on its layout, which missed setup on ``ntf_ready`` paths (``route_3.png``
+  is its picture).
+- ``route_4.rst``: the timing ECO stage on the routed database of route_3's
+  flow, and the whole sign-off run on its layout.

@@ -11,36 +11,55 @@ cancels or poisons a frame whose CRC fails. The block is one flat level,
 `kangra_hds`, in ASAP7 at 1.41 GHz, with 26 SRAM macros in an L-shaped
 outline whose north-east notch holds the port's PTP timestamp unit.
 
-![Routed layout of kangra_hds (run route_2)](runs/route_2.png)
+![Routed layout of kangra_hds (run route_4)](runs/route_4.png)
 
-The design is **not signed off**. The last whole sign-off run ended
-SIGNOFF FAIL, and every open item is listed in `signoff/pending`.
+The sign-off command gives **SIGNOFF PASS** on the layout of run `route_4`
+(both modes, slow, typical and fast corners, every group), and the project's
+own scan, reset, SLVT and clock-slew checks pass on it. The design is still
+**not signed off as a whole**, because the project's channel check fails:
+global route leaves 25 tracks of overflow in 4 of the 21 macro channels.
+That item stands in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from commit 961204a or its parent RTL, run `route_2`
-(`runs/route_2.rst`) and the whole sign-off run recorded there, unless the
-row names another run. SRAM timing and power rest on typical-only views and
-are estimates.
+The figures come from the frozen RTL (commit fd120a5) and the flow of commit
+189714b, run `route_4` (`runs/route_4.rst`) and the whole sign-off run
+recorded there, unless the row names another run. SRAM timing and power rest
+on typical-only views and are estimates.
 
 | Target | Specification | Result | Run | Met |
 |---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +18 ps (sign-off), +3.7 ps (flow) | sign-off, route_2 | yes |
-| Hold, SS and FF | 8 ps uncertainty | +3.2 ps (sign-off), +1.9 ps at FF (flow) | sign-off, route_2 | yes |
-| Placed setup, func, SS | within about 35 ps | 0 ps (after placement repair) | route_2 | yes |
-| Router violations | 0 | 0 | route_2 | yes |
-| Global-route overflow in macro channels | 0 | 58 tracks in 7 of 21 channels | route_2 | no |
-| Static IR drop per rail | 3% | VDD 5.0%, VSS 10.6% | sign-off | no |
-| Clock-pin slew, clock skew at port registers | sign-off limits | pass | sign-off | yes |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 clock-gate SE pins at 355 ps of 320 | sign-off | no |
-| DRC, LVS | no marker beyond stock blocks | pass | sign-off | yes |
-| Line rate, sustained workload | 99.9% (`line_rate_pct`) | 95.1% with a long frame followed by minimum frames; 100.0% without it | test=workload | no |
-| Header delivery | 11 cycles (`header_latency_cycles`) | 11 | test=latency | yes |
-| Testbench runs | 12 of 12 pass | 10 of 12 | `make bench` | no |
-| Synthesized cells | about 82,000 | 84,086 at TRACKER_ENTRIES = 144 | route_2 | yes |
-| Starting utilization | 62% | 60.8% of the L (393.1 x 196.6 um) | route_2 | near |
-| SLVT share | at most 25% | no SLVT library is loaded; not counted by a script yet | route_2 | |
-| Power | none | 217 mW on the workload | sign-off | |
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +7.2 ps (sign-off), +4.5 ps (flow) | route_4 | yes |
+| Hold, every corner | 8 ps uncertainty | +9.4 ps at FF (sign-off), +8.7 ps (flow) | route_4 | yes |
+| Placed setup, func, SS | within about 35 ps | 0 ps after placement repair | route_3 | yes |
+| Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | route_4 | yes |
+| Global-route overflow in macro channels | 0 | 25 tracks in 4 of 21 channels | route_3 | no |
+| Static IR drop per rail | 3% | 1.42% (10.0 mV) | route_4 | yes |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | route_4 | yes |
+| Clock-path slew, every corner and mode | 60 ps (SDC) | 59.7 ps at SS (`make own-checks`) | route_4 | yes |
+| Skew at port registers | sign-off limit | 25.7 ps | route_4 | yes |
+| Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | route_4, test=workload | yes |
+| Header delivery | 11 cycles (`header_latency_cycles`) | 11 | route_4, test=latency | yes |
+| Testbench runs, RTL and netlists | 12 of 12 pass | 12 of 12, 33 s; netlists 24 of 24 | route_4 | yes |
+| Coverage | 90% of lines and branches | 99.6% and 99.3% | route_4 | yes |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | route_4 | yes |
+| Equivalence, routed netlist to RTL | proved | equivalent (30 s) | route_4 | yes |
+| Scan shift through every chain | no wrong bit | 32 chains, 0 wrong bits | route_4 | yes |
+| Control outputs after reset, four-state | none unknown | 13 of 13 known, RTL and netlist | route_4 | yes |
+| Synthesized cells | about 82,000 | 89,537 at TRACKER_ENTRIES = 152 | route_3 | near |
+| Starting utilization | 62% | 62.3% of the L (393.12 x 196.56 um) | route_3 | yes |
+| SLVT share | at most 25% | 0% | route_4 | yes |
+| Power | none | 221 mW on the workload | route_4 | |
+
+## RTL freeze
+
+The RTL was frozen at commit fd120a5, with TRACKER_ENTRIES = 152. From then
+on an RTL change needs a reason from a report, a review or a failing test.
+At freeze, synthesis gave 89,537 cells with 14,035 um2 of standard cells and
+26,685 um2 of macros. At 62% of the L's own area this gives W = 394.9 um and
+H = 197.4 um with a notch of 138.2 x 88.8 um; the floorplan draws the L on
+the row grid at 393.12 x 196.56 um (bounding box 77,272 um2) with the notch's
+corner at (254.88, 110.16), 62.3% of its own area.
 
 ## Layout of the repository
 
@@ -51,32 +70,49 @@ are estimates.
 | `tb/` | top-level testbench and reference model |
 | `model/` | Murphi models of the message protocol and the read pipeline (`make model`, outside CI) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and GDS scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, timing ECO, final, GDS and hand-off view scripts |
 | `tools/` | everything that names the implementation tools, with their versions (`tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `runs/` | run table and records |
+| `runs/` | run table, records and the sign-off figures (`runs/signoff.csv`) |
 | `tests/` | the project's own checks and their bad inputs (`tests/cases/`) |
 
 ## Use
 
 The build needs the sign-off command `signoff`, the synthesis, place-and-route,
 simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
-KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts. Make
-`build/` a link to a scratch folder first.
+KLayout, Yosys, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
+Make `build/` a link to a scratch folder first.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, macro, supply and route checks |
+| `make ci` | the test command: function checks with coverage and mutants, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, macro, supply and route checks |
 | `make bench` | the twelve testbench runs |
 | `make gds` | synthesis to GDS, each stage rerun only when its inputs' content changes |
+| `make views` | the hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `make own-checks` | scan shift through every chain, four-state reset, SLVT share and clock-path slew on the final layout |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make model` | the protocol models (about 15 minutes) |
 
 ## Status
 
-RTL freeze has not been declared. The open items, each with its figure,
-are in `signoff/pending`. The main ones are the line rate after a long frame
-(the payload drain is store-and-forward per frame), credits returned in the
-first two cycles after a core reset, the IR drop below the notch, the macro
-channel overflow, the host link crossing entries, and the equivalence check,
-which has ended inconclusive since the local reset copies were added.
+The RTL is frozen, and every check that the sign-off command makes passes on
+the layout of route_4. What is open:
+
+* Macro-channel overflow: 25 tracks in 4 of 21 channels (11 and 10 in the
+  staging pin channels 4 and 3). The staging read data and the rotator cells
+  that placement puts into the pin channels fill M6 over the south row.
+* Review findings F9 and F10 (`doc/design_review.rst`): in the revised
+  ordering a later notification can start ahead of a poison whose group is
+  out of credit, which the late change's patch must fix; four poisons of one
+  credit-starved group block other groups' poisons.
+* Thin margins: header latency is exactly at its limit of 11 cycles, the
+  worst clock-path slew is 59.7 ps of 60, and line rate is 99.948% of 99.9%.
+* The testbench does not run the revised ordering, and a slave that holds
+  `axi_wready` until it has the address is not among its runs.
+* The synthesized count is 9% above the planned 82,000 cells, because line
+  rate needs 152 tracker entries with the block's own overhead.
+* The hand-off Liberty views drop the exceptions with `-to` (the crossing
+  maximum delays and hold false paths), and the abstract LEF covers the
+  notch, since the kit's technology LEF has no overlap layer.
+
+The functional ECO and its revision are not built yet.
