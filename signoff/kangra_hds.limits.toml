@@ -73,3 +73,9 @@ min = 99.9
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: 62% starting utilization of the L gives
+# W = 394.9 um and H = 197.4 um, a bounding box of 77,955 um2
+[[goal]]
+figure = "die_area_um2"
+max = 77955
