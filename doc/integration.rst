@@ -21,14 +21,44 @@ The block is delivered as GDS, LEF, Liberty at the slow and fast corners, the
 netlist, SPEF, and SDC for the func and shift modes. Its ports, registers and
 message rules are given in the kangra-hds interface specification.
 
+Two revisions are delivered, both built from one frozen base layout (table 1).
+The revised logic is a functional change made on the base's routed database,
+so macros, pins, outline, clock tree and power grid are the same in both. The
+two have the same ports and port budgets, and differ only in the order of
+poison messages at the notification egress (section 4.5 of the interface
+specification). The chip takes the revision that matches the release of the
+queue engine that consumes the notifications.
+
+.. list-table:: Table 1. Revisions
+   :header-rows: 1
+   :widths: 12 46 26 16
+
+   * - Revision
+     - Poison order
+     - Queue engine
+     - Views
+   * - base
+     - after the first transfer of its own notification and of every earlier
+       notification of its group
+     - current release
+     - ``views/base``
+   * - revised
+     - ahead of every notification of its group that has not started
+     - next release, which approves the new order
+     - ``views/revised``
+
+``make views`` writes both folders under the build folder. Each holds the same
+set of views under the same file and cell names, so that the chip takes one
+folder or the other without other changes.
+
 Clocks
 ======
 
 The block has two functional clocks, which are asynchronous to each other
-(table 1). Both must run whenever either reset is asserted, because all flops
+(table 2). Both must run whenever either reset is asserted, because all flops
 beyond the reset synchronizers are reset synchronously.
 
-.. table:: Table 1. Clocks
+.. table:: Table 2. Clocks
 
    ========  ===================  ===================  ==================================
    Clock     func mode            shift mode           Use
@@ -39,6 +69,35 @@ beyond the reset synchronizers are reset synchronously.
 
 The only crossing between the clocks is inside the block, and the chip needs no
 timing relationship between them.
+
+Table 3 gives the clock insertion delay of the base layout of run route_4,
+with extracted parasitics and the 5% derates, from the clock port to the
+register clock pins. The revised logic keeps the base's clock tree, and its new
+flops hang on existing leaves. Over both corners, core_clk arrives between
+177.5 and 386.8 ps.
+
+.. table:: Table 3. Clock insertion delay, rising edge
+
+   ========  ======  ===========  ===========  ===========
+   Clock     Corner  Minimum      Maximum      Spread
+   ========  ======  ===========  ===========  ===========
+   core_clk  SS      288.9 ps     386.8 ps     97.9 ps
+   core_clk  FF      177.5 ps     241.7 ps     64.2 ps
+   host_clk  SS      89.5 ps      108.3 ps     18.9 ps
+   host_clk  FF      53.7 ps      65.3 ps      11.7 ps
+   ========  ======  ===========  ===========  ===========
+
+The largest skew between a launching and a capturing clock pin at SS is
+253.9 ps for setup and 183.5 ps for hold on core_clk, from
+``u_header_store.data_index[1]`` to the clock gate
+``u_header_store.u_transit_gate``, whose clock pin stands higher in the tree
+than the registers. On host_clk it is 29.9 ps for setup and -18.5 ps for hold.
+These paths are inside the block and are closed there. What the chip sees is
+the arrival at the port registers, which lie within 25.7 ps of their mean
+arrival (limit 30 ps). The Liberty views carry the insertion delay as
+clock-tree path arcs for each corner, for core_clk 290 to 353 ps at SS and 180
+to 223 ps at FF with an ideal clock edge at the port, and the chip's tree is
+balanced against those arcs.
 
 Resets
 ======
@@ -69,13 +128,28 @@ chip must handle the following:
   host must acknowledge again every poison that it cannot show as
   acknowledged, since one acknowledgment may have been lost.
 
+Both reset ports are asynchronous. Each enters only two-stage reset
+synchronizers, which retime its release, and core_rst_n reaches synchronizers
+on both clocks. The block bounds the path from each reset port to its
+synchronizers to one core_clk period (709 ps) and checks no removal there. The
+Liberty views carry that bound as setup arcs (section 6), which do not stand for
+a synchronous requirement. The chip therefore drives both resets without a
+timing relationship to either clock, sets a false path to both ports in the
+func mode, and needs no recovery or removal check at them. A release can fall
+in any cycle of either clock, and each domain leaves reset at the second edge
+of its clock after the release. The reset lines must be free of glitches,
+because even a short low pulse sets the synchronizers and starts a reset of
+its domain that is shorter than the minimum length. In
+the shift mode the resets act on the flops directly, and they are timed by the
+block's shift constraints.
+
 Pins
 ====
 
-The pins of each interface stand on one edge (table 2). The east edge below
+The pins of each interface stand on one edge (table 4). The east edge below
 the notch is the densest, and the specification gives the pitch of each edge.
 
-.. table:: Table 2. Pin edges
+.. table:: Table 4. Pin edges
 
    ================================  ==============================================  ======
    Edge                              Ports                                           Pins
@@ -90,12 +164,12 @@ Port timing
 ===========
 
 The port budgets are external delays, counted from the mean clock arrival at
-the block's port registers (table 3). The chip's timing of each interface must
+the block's port registers (table 5). The chip's timing of each interface must
 take the block's clock insertion delay from its Liberty view, so that the
 external logic keeps within these delays. Every block output comes straight
 from a flop, and every input goes straight to one.
 
-.. table:: Table 3. Port budgets, func mode
+.. table:: Table 5. Port budgets, func mode
 
    ===============  ========  ===========  ============
    Ports            Clock     Input delay  Output delay
@@ -108,7 +182,62 @@ from a flop, and every input goes straight to one.
 
 Every port is timed with a BUFx4_ASAP7_75t_L driver and a 4 fF load.
 Uncertainty is 20 ps for setup and 8 ps for hold. The scan ports have no
-budget, because they run at 100 MHz.
+interface budget of their own, and each takes a fifth of its clock's period in
+each mode (2 ns in the shift mode).
+
+Timing views
+============
+
+Each Liberty view models the block as one cell at one corner, SS or FF. It is
+written from the func mode constraints and the extracted parasitics of the
+final layout, without a driving cell on the inputs, so the chip's own driver
+of each input is counted once. Table 6 lists what the views give. Each view
+holds 3,963 timing arcs on 2,054 pins.
+
+.. list-table:: Table 6. Contents of the Liberty views
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Pins
+     - In the views
+     - Chip timing
+   * - 673 data inputs of ``mac_rx_*``, ``axi_*``, ``ntf_*``, ``hlink_*`` and
+       ``scan_in``
+     - setup and hold checks against the port's clock pin, with the block's
+       insertion delay to the port registers included
+     - from the views
+   * - 1,303 data outputs of the same interfaces and ``scan_out``
+     - clock-to-output arcs from the port's clock pin, a late and an early one
+     - from the views
+   * - core_clk, host_clk
+     - minimum and maximum clock-tree path (the insertion delay), minimum
+       period and minimum pulse width
+     - from the views, which set the chip's tree balance
+   * - core_rst_n, host_rst_n
+     - setup arcs only (core_rst_n against both clocks, host_rst_n against
+       host_clk), which stand for the block's bound of 709 ps from the port to
+       the reset synchronizers
+     - false path, with the rules of section 3
+   * - ``scan_in``, ``scan_out``
+     - arcs of the func mode, with a fifth of the period as budget
+     - untimed in func, shift mode timed from the shift constraints
+   * - scan_en, test_mode
+     - no arcs, held at 0 in the func mode
+     - held at 0 in func, shift mode timed from the shift constraints
+   * - 40 constant outputs (``axi_awaddr`` bits 0 to 5, 9 to 11 and 40 to 63,
+       ``axi_awlen[7:6]``, ``axi_awsize``, ``axi_awburst``) and 32 unused
+       inputs (``hlink_data`` bits 28 to 55 and 59 to 61, ``mac_rx_tkeep[0]``)
+     - no arcs
+     - none
+
+The views leave out the exceptions of the block's constraints that name a
+``-to`` or ``-through`` point, which are the bounds and hold false paths of the
+crossings between host_clk and core_clk. Those paths lie wholly inside the
+block and are signed off there, and no port path crosses between the clocks
+except through the reset synchronizers. The chip therefore sets no timing
+relationship between the two clocks at the block's pins. The views model the
+func mode only. For the shift mode the chip uses the shift constraints, the
+netlist and the SPEF.
 
 AXI signals
 ===========
@@ -144,14 +273,72 @@ A sparser plan is expected to break the block's limit, as the specification's
 power grid section shows. The SRAM power and the logic power that the drop
 rests on are given there too.
 
+The grid stops short of the notch. Each rail has 36 M9 straps: the 23 west of
+the notch run the full height of the block, and the 13 below the notch end at
+y = 109.16 um, 1.0 um below it. These straps are also the block's VDD and VSS
+pins in the LEF. No bump over the notch feeds the block.
+
+Notch
+=====
+
+The notch is the rectangle from (254.88, 110.16) to (393.12, 196.56) um in the
+block's coordinates, 138.24 um by 86.40 um, and it holds the port's PTP
+timestamp unit. It is open to the chip on its north and east sides, and its
+west and south edges border the block. The block draws nothing in the notch or
+on its edges on any layer: no cell, wire, via, grid strap or pin. In the GDS
+the die area layer (235/0) carries the L itself.
+
+The LEF gives the bounding box, 393.12 um by 196.56 um, as the block's SIZE,
+because a LEF macro has a rectangular outline and the kit's technology LEF has
+no overlap layer. Its obstructions cover the L on every layer from the wells
+to M9 and leave the notch free on every layer, so the chip can route over the
+notch on M1 to M9. The chip's router keeps each layer's spacing from the
+obstruction edges, cut layers included. Table 7 gives the block's shapes
+nearest to the notch. Each keeps at least its layer's minimum spacing from the
+notch's edges, so routing over the notch needs no further keep-out.
+
+.. table:: Table 7. Block shapes nearest to the notch
+
+   =========================  ============================  ==========
+   Layer                      Shapes                        Distance
+   =========================  ============================  ==========
+   rows and cells             standard cells, taps          2.16 um
+   M1                         grid rails                    2.15 um
+   M2, M3                     signal wires                  0.036 um
+   M4, M5                     signal wires                  0.120 um
+   M6                         signal wires                  0.102 um
+   M7                         signal wires                  0.128 um
+   M5, M6                     grid straps                   1.07 um
+   M7, M8                     grid straps                   2.60 um
+   M9                         grid straps and supply pins   1.00 um
+   M5, north edge             ``scan_out[30]`` pin          0.46 um
+   =========================  ============================  ==========
+
+Because the SIZE covers the notch, a placer that takes a block's bounding box
+as its footprint keeps standard cells out of the notch. In OpenROAD the rows
+under the box are cut, and detailed placement moves cells that stand in the
+notch out of it. The PTP unit is therefore hardened as a block of its own and
+placed in the notch, with its outline inside the notch rectangle. It may abut
+the notch's edges if its own shapes keep each layer's spacing from its outline,
+because the block's shapes keep theirs (table 7).
+
+No pin of the block stands on the notch's edges. The nearest are three scan
+pins on the north edge (``scan_in[30]``, ``scan_out[29]`` and ``scan_out[30]``),
+which end 0.46 to 0.84 um west of the notch's west edge, and the east edge
+pins end at y = 60.45 um, 49.7 um below the notch. The PTP unit reaches the
+chip through the notch's north and east sides without crossing the block. A
+connection from the notch to a point west or south of the block runs round
+it, because the obstructions block every layer over the L, M8 and M9 included,
+where the block's grid lies.
+
 Scan and test
 =============
 
 The block has 32 scan chains, each on one clock, with ``scan_in[31:0]`` and
 ``scan_out[31:0]``. The host domain has a separate chain. Chains shift at
-100 MHz in the shift mode (table 4).
+100 MHz in the shift mode (table 8).
 
-.. table:: Table 4. Test modes
+.. table:: Table 8. Test modes
 
    =====  =======  =========  ============================================================
    Mode   scan_en  test_mode  Effect
@@ -174,11 +361,11 @@ the static drop) is an estimate.
 Consumer and host
 =================
 
-The block relies on the rules of table 5 at its consumer and host. A
+The block relies on the rules of table 9 at its consumer and host. A
 violation is handled as the interface specification says, but the block does
 not then promise line rate or full use of its pages.
 
-.. list-table:: Table 5. Rules for the consumer and host
+.. list-table:: Table 9. Rules for the consumer and host
    :header-rows: 1
    :widths: 30 70
 

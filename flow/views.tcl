@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : hand-off views from the final database
+# views.tcl : hand-off views from a revision's final database
 # ============================================================================
 
 set flow_dir [file dirname [info script]]
@@ -52,8 +52,9 @@ write_sdc -mode shift $views/kangra_hds_shift.sdc
 # Abstract and netlist
 # ----------------------------------------------------------------------------
 # Extraction drops the router's patches from the wires, so the layout views
-# are written before it.
-write_abstract_lef -bloat_occupied_layers $views/kangra_hds.lef
+# are written before it. The abstract blocks the bounding box on every
+# layer, notch included, so a later step cuts it to the L.
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_ABSTRACT)
 
 set physical {}
 foreach library [[ord::get_db] getLibs] {
