@@ -172,11 +172,13 @@ set map_pairs     [facing_pairs fakeram_256x64 ""]
 # Units follow the data flow: ingress and parser along the west edge,
 # tracker and egress scheduler in a column between the macro field and the
 # notch, and the drain, pools and host link below the notch, beside their
-# pins. Only the egress output stage is fenced, into a strip along the east
-# edge, because its 650 ports leave little time for wire. The others find
-# their place under the density limits.
+# pins. The egress output stage is fenced into a strip along the east edge,
+# because its 650 ports leave little time for wire, and the rotator into a
+# strip along the south edge (see below). The others find their place under
+# the density limits.
 set unit_groups [dict create \
     west          {u_ingress u_parser} \
+    drain         {u_rotator} \
     egress_output {u_egress.u_output}]
 proc group_of {name} {
     dict for {group prefixes} $::unit_groups {
@@ -186,7 +188,7 @@ proc group_of {name} {
     }
     return ""
 }
-set group_area [dict create west 0.0 egress_output 0.0]
+set group_area [dict create west 0.0 drain 0.0 egress_output 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
@@ -329,29 +331,98 @@ set regions [dict create \
     below_notch   [list [list $core_notch_x $core_bottom $output_left $below_top]] \
     egress_output [list [list $output_left $core_bottom $core_right $below_top]]]
 
-set region [odb::dbRegion_create $block egress_output]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap value [lindex [dict get $regions egress_output] 0] { expr {round($value * $dbu)} }]
-set group [odb::dbGroup_create $region egress_output]
-set members 0
+# The rotator takes a strip along the south edge east of the field, between
+# the staging read registers and the write master. Left free, the placer
+# drew a fifth of its cells into the south pin channels, and the wires
+# among them crossed the macros in the lowest 30 um of the row, where M6
+# overflowed at the channels' east edges.
+set drain_top   [expr {$south_row_y + $bottom_strip}]
+set drain_left  [expr {$field_right + $macro_halo}]
+set drain_right [snap_site [expr {$drain_left + [region_width drain [expr {$drain_top - $core_bottom}]]}]]
+dict set regions drain [list [list $drain_left $core_bottom $drain_right $drain_top]]
+
+proc fence_group {group} {
+    set box [lindex [dict get $::regions $group] 0]
+    set region [odb::dbRegion_create $::block $group]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $::dbu)} }]
+    set members [odb::dbGroup_create $region $group]
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock] && [group_of [$inst getName]] eq $group} {
+            $members addInst $inst
+            incr count
+        }
+    }
+    lassign $box x0 y0 x1 y1
+    puts [format "floorplan: %s fenced in x %.2f to %.2f, y %.2f to %.2f, %d cells of %.0f um2" \
+        $group $x0 $x1 $y0 $y1 $count [dict get $::group_area $group]]
+}
+fence_group egress_output
+fence_group drain
+
+# The macros' read data pins all lie in the lowest 37 um of their west or
+# east edge. With the read registers beside them, all 512 bits of staging
+# read data crossed the row to the east in that band, where M6 holds about
+# 460 tracks, and the channels' east edges overflowed. Each slice's read
+# register is therefore spread up its pin channel in stripes, bit by bit, so
+# that the data leaves the channel over the full height of the row. The
+# router's placer closes a region to all other cells, so each stripe is a
+# box of 4.32 um in the channel's middle, between the mouths, which 16 scan
+# flops fill to a sixth.
+set read_stripes 8
+set stripe_width 4.32
+set read_registers [dict create]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [group_of [$inst getName]] eq "egress_output"} {
-        $group addInst $inst
-        incr members
+    if {[regexp {^u_staging\.slice_memory\\?\[(\d+)\\?\]\.line_word\\?\[(\d+)\\?\]} [$inst getName] -> slice bit]} {
+        dict lappend read_registers $slice [list $bit $inst]
     }
 }
-puts [format "floorplan: egress output fenced in x %.2f to %.2f, y %.2f to %.2f, %d cells of %.0f um2" \
-    $output_left $core_right $core_bottom $below_top $members [dict get $group_area egress_output]]
+foreach pair $staging_pairs {
+    lassign [pair_channel $pair] x0 y0 x1 y1
+    set y0 [expr {$y0 + $mouth_depth}]
+    set y1 [expr {$y1 - $mouth_depth}]
+    set slice [lindex [regexp -all -inline {\d+} [[lindex $pair 0] getName]] 0]
+    set bits [llength [dict get $read_registers $slice]]
+    set stripe_height [expr {($y1 - $y0) / $read_stripes}]
+    set middle [snap_site [expr {($x0 + $x1) / 2}]]
+    set stripes {}
+    for {set stripe 0} {$stripe < $read_stripes} {incr stripe} {
+        set name read_slice${slice}_$stripe
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region \
+            [expr {round(($middle - $stripe_width / 2) * $dbu)}] [expr {round(($y0 + $stripe * $stripe_height) * $dbu)}] \
+            [expr {round(($middle + $stripe_width / 2) * $dbu)}] [expr {round(($y0 + ($stripe + 1) * $stripe_height) * $dbu)}]
+        lappend stripes [odb::dbGroup_create $region $name]
+    }
+    foreach register [dict get $read_registers $slice] {
+        lassign $register bit inst
+        [lindex $stripes [expr {$bit * $read_stripes / $bits}]] addInst $inst
+    }
+}
+puts [format "floorplan: staging read registers spread over %d stripes of %.2f um in each of %d channels" \
+    $read_stripes $stripe_height [llength $staging_pairs]]
 
 # Every region and every pin channel is held to the density limit, so that
-# no part of the die piles up far above the mean.
+# no part of the die piles up far above the mean. The south row's pin
+# channels are held lower. At 60% the tracker spilled from the column into
+# the easternmost one, and its wires back to the column took the M6 tracks
+# over the last macro that the staging read data needs. The north row's
+# channels keep 60%, since the die has no room for both at 30%.
 set limited [concat {*}[dict values $regions]]
-foreach pair [concat $staging_pairs $header_pairs $small_pairs] {
+foreach pair [concat $header_pairs $small_pairs] {
     lassign [pair_channel $pair] x0 y0 x1 y1
     lappend limited [list [expr {$x0 + $macro_halo}] $y0 [expr {$x1 - $macro_halo}] $y1]
 }
 foreach box $limited {
     create_blockage -region $box -max_density [expr {round(100 * $region_density)}]
+}
+set staging_channel_density 0.30
+foreach pair $staging_pairs {
+    lassign [pair_channel $pair] x0 y0 x1 y1
+    create_blockage -region [list [expr {$x0 + $macro_halo}] $y0 [expr {$x1 - $macro_halo}] $y1] \
+        -max_density [expr {round(100 * $staging_channel_density)}]
 }
 
 # ----------------------------------------------------------------------------
