@@ -33,6 +33,7 @@ route_2     1      placement 0.0       0         not run  not routed            
 route_2     1      GDS       +3.7      0         +1.9 ps  58 / 139 / 76            0          45,774
 route_3     1      GDS       -3.3      -0.015    +8.7 ps  25 / 45 / 40             0          46,683
 route_4     1      GDS       +4.5      0         +8.7 ps  25 / 45 / 40             0          46,684
+route_5     1      GDS       +13.5     0         +8.0 ps  18 / 35 / 13             0          46,506
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
@@ -64,3 +65,6 @@ router left.
   is its picture).
 - ``route_4.rst``: the timing ECO stage on the routed database of route_3's
   flow, and the whole sign-off run on its layout.
+- ``route_5.rst``: the cut table of the south row, the cause of the
+  macro-channel overflow and five attempts at it; the base revision's
+  layout (``route_5.png`` is its picture).

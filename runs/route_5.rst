@@ -118,9 +118,53 @@ The router's reserve of 15% on M6 and M7, lowered from 25% at route_3, is
 justified by the detailed router. Route_3, route_4 and every attempt above
 were routed in detail with it and left no violation.
 
-4. Not done
+4. Sign-off
 ===========
 
-The layout of route_5 was rebuilt in the project's own build with the
-committed scripts, but no whole sign-off run was made on it in this
-session. The late change was not tried on it.
+The layout of route_5 was built in the project's own build with the
+committed scripts at six threads, and again at eight threads in a second
+checkout with the same figures (the flow repeats exactly at either count).
+The whole sign-off command ran once on it (``-j 8``, ``--record``, 48
+minutes, from a clean checkout of commit edfb610) and passed every group:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS kangra_hds: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The main figures, which ``runs/signoff.csv`` records, against route_4:
+
+=============================== ============== ==============
+Figure                          route_4        route_5
+=============================== ============== ==============
+setup slack, func SS            +7.2 ps        +19.7 ps
+hold slack, func FF             +9.4 ps        +7.2 ps
+static IR drop                  1.42%          1.87% (13.1 mV)
+power, workload                 221 mW         220 mW
+skew at the port registers      25.7 ps        17.8 ps
+die_area_um2                    77,272         77,272
+lines, branches covered         99.6%, 99.3%   99.6%, 99.3%
+mutants caught, all, control    90%, 100%      90%, 100%
+=============================== ============== ==============
+
+The project's own checks (``make own-checks``) pass on the same layout: 32
+scan chains with no wrong bit, every control output known after reset, 0%
+SLVT, and a worst clock-path slew of 54.8 ps at the slow corner against the
+SDC's 60 ps (59.7 ps at route_4). The channel check fails with the 18
+tracks above, so the base is not signed off as a whole.
+
+5. Not done
+===========
+
+The late change was not yet tried on this layout, so the room and slack
+that it needs in the egress output stage and the header-store read
+pipeline are not measured here.

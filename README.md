@@ -11,45 +11,46 @@ cancels or poisons a frame whose CRC fails. The block is one flat level,
 `kangra_hds`, in ASAP7 at 1.41 GHz, with 26 SRAM macros in an L-shaped
 outline whose north-east notch holds the port's PTP timestamp unit.
 
-![Routed layout of kangra_hds (run route_4)](runs/route_4.png)
+![Routed layout of kangra_hds (run route_5)](runs/route_5.png)
 
-The sign-off command gives **SIGNOFF PASS** on the layout of run `route_4`
-(both modes, slow, typical and fast corners, every group), and the project's
-own scan, reset, SLVT and clock-slew checks pass on it. The design is still
-**not signed off as a whole**, because the project's channel check fails:
-global route leaves 25 tracks of overflow in 4 of the 21 macro channels.
-That item stands in `signoff/pending`.
+The sign-off command gives **SIGNOFF PASS** on the layout of run `route_5`,
+the base revision (both modes, slow, typical and fast corners, every group),
+and the project's own scan, reset, SLVT and clock-slew checks pass on it.
+The design is still **not signed off as a whole**, because the project's
+channel check fails: global route leaves 18 tracks of overflow in 5 of the
+21 macro channels. That item stands in `signoff/pending`. The revised logic
+(the late change) is not built yet.
 
 ## Targets and results
 
 The figures come from the frozen RTL (commit fd120a5) and the flow of commit
-189714b, run `route_4` (`runs/route_4.rst`) and the whole sign-off run
+edfb610, run `route_5` (`runs/route_5.rst`) and the whole sign-off run
 recorded there, unless the row names another run. SRAM timing and power rest
 on typical-only views and are estimates.
 
 | Target | Specification | Result | Run | Met |
 |---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +7.2 ps (sign-off), +4.5 ps (flow) | route_4 | yes |
-| Hold, every corner | 8 ps uncertainty | +9.4 ps at FF (sign-off), +8.7 ps (flow) | route_4 | yes |
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +19.7 ps (sign-off), +13.5 ps (flow) | route_5 | yes |
+| Hold, every corner | 8 ps uncertainty | +7.2 ps at FF (sign-off), +8.0 ps (flow) | route_5 | yes |
 | Placed setup, func, SS | within about 35 ps | 0 ps after placement repair | route_3 | yes |
-| Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | route_4 | yes |
-| Global-route overflow in macro channels | 0 | 25 tracks in 4 of 21 channels | route_3 | no |
-| Static IR drop per rail | 3% | 1.42% (10.0 mV) | route_4 | yes |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | route_4 | yes |
-| Clock-path slew, every corner and mode | 60 ps (SDC) | 59.7 ps at SS (`make own-checks`) | route_4 | yes |
-| Skew at port registers | sign-off limit | 25.7 ps | route_4 | yes |
-| Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | route_4, test=workload | yes |
-| Header delivery | 11 cycles (`header_latency_cycles`) | 11 | route_4, test=latency | yes |
-| Testbench runs, RTL and netlists | 12 of 12 pass | 12 of 12, 33 s; netlists 24 of 24 | route_4 | yes |
-| Coverage | 90% of lines and branches | 99.6% and 99.3% | route_4 | yes |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | route_4 | yes |
-| Equivalence, routed netlist to RTL | proved | equivalent (30 s) | route_4 | yes |
-| Scan shift through every chain | no wrong bit | 32 chains, 0 wrong bits | route_4 | yes |
-| Control outputs after reset, four-state | none unknown | 13 of 13 known, RTL and netlist | route_4 | yes |
+| Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | route_5 | yes |
+| Global-route overflow in macro channels | 0 | 18 tracks in 5 of 21 channels | route_5 | no |
+| Static IR drop per rail | 3% | 1.87% (13.1 mV) | route_5 | yes |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | route_5 | yes |
+| Clock-path slew, every corner and mode | 60 ps (SDC) | 54.8 ps at SS (`make own-checks`) | route_5 | yes |
+| Skew at port registers | sign-off limit | 17.8 ps | route_5 | yes |
+| Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | route_5, test=workload | yes |
+| Header delivery | 11 cycles (`header_latency_cycles`) | 11 | route_5, test=latency | yes |
+| Testbench runs, RTL and netlists | 12 of 12 pass | 12 of 12; netlists 24 of 24 | route_5 | yes |
+| Coverage | 90% of lines and branches | 99.6% and 99.3% | route_5 | yes |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | route_5 | yes |
+| Equivalence, routed netlist to RTL | proved | equivalent (sign-off equiv and rtl) | route_5 | yes |
+| Scan shift through every chain | no wrong bit | 32 chains, 0 wrong bits | route_5 | yes |
+| Control outputs after reset, four-state | none unknown | 13 of 13 known, RTL and netlist | route_5 | yes |
 | Synthesized cells | about 82,000 | 89,537 at TRACKER_ENTRIES = 152 | route_3 | near |
 | Starting utilization | 62% | 62.3% of the L (393.12 x 196.56 um) | route_3 | yes |
-| SLVT share | at most 25% | 0% | route_4 | yes |
-| Power | none | 221 mW on the workload | route_4 | |
+| SLVT share | at most 25% | 0% | route_5 | yes |
+| Power | none | 220 mW on the workload | route_5 | |
 
 ## RTL freeze
 
@@ -88,7 +89,7 @@ Make `build/` a link to a scratch folder first.
 | `make ci` | the test command: function checks with coverage and mutants, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, macro, supply and route checks |
 | `make bench` | the twelve testbench runs |
 | `make gds` | synthesis to GDS, each stage rerun only when its inputs' content changes |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `make views` | the hand-off views of each revision under build/views/: GDS, abstract LEF (obstructions over the L only, checked), Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make own-checks` | scan shift through every chain, four-state reset, SLVT share and clock-path slew on the final layout |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make model` | the protocol models (about 15 minutes) |
@@ -96,23 +97,24 @@ Make `build/` a link to a scratch folder first.
 ## Status
 
 The RTL is frozen, and every check that the sign-off command makes passes on
-the layout of route_4. What is open:
+the layout of route_5, the base revision's layout. What is open:
 
-* Macro-channel overflow: 25 tracks in 4 of 21 channels (11 and 10 in the
-  staging pin channels 4 and 3). The staging read data and the rotator cells
-  that placement puts into the pin channels fill M6 over the south row.
-* Review findings F9 and F10 (`doc/design_review.rst`): in the revised
-  ordering a later notification can start ahead of a poison whose group is
-  out of credit, which the late change's patch must fix; four poisons of one
-  credit-starved group block other groups' poisons.
-* Thin margins: header latency is exactly at its limit of 11 cycles, the
-  worst clock-path slew is 59.7 ps of 60, and line rate is 99.948% of 99.9%.
-* The testbench does not run the revised ordering, and a slave that holds
-  `axi_wready` until it has the address is not among its runs.
+* Macro-channel overflow: 18 tracks in 5 of 21 channels (8 in the south
+  row's pin channel 4), after five attempts at its cause (`runs/route_5.rst`).
+  Clearing the pin channels needs them held well below the mean density, for
+  which the die at 62.3% has no room.
+* The late change: its RTL patch, testbench patch, gate-level patch and
+  routed-database stage are being written and have not landed, so the
+  revised revision has no netlist, GDS, proof or sign-off yet, and the room
+  it needs on route_5 is not measured.
+* Review findings F9 and F10 (`doc/design_review.rst`) belong to the late
+  change and are open with it.
+* Thin margins: header latency is exactly at its limit of 11 cycles, line
+  rate is 99.948% of 99.9%, and hold is +7.2 ps at the fast corner.
+* The testbench does not run the revised ordering, a slave that holds
+  `axi_wready` until it has the address, or a drifting host_clk.
 * The synthesized count is 9% above the planned 82,000 cells, because line
   rate needs 152 tracker entries with the block's own overhead.
 * The hand-off Liberty views drop the exceptions with `-to` (the crossing
-  maximum delays and hold false paths), and the abstract LEF covers the
-  notch, since the kit's technology LEF has no overlap layer.
-
-The functional ECO and its revision are not built yet.
+  maximum delays and hold false paths); the integration notes say how the
+  chip times those ports.
