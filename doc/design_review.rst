@@ -51,8 +51,10 @@ Table 1 lists the faults.
        skid registers, never the output register. A kill returns the credit,
        frees the slot and reports a release. Messages join only at the output
        register, so no killed beat carries one.
-     - ``make model``, revised ordering. The testbench does not yet run the
-       revised logic.
+     - ``make model``, revised ordering. test=revised_kill of ``make
+       bench-revised`` passes. Errors behind 1 to 8 held notifications kill
+       the notification, behind 9 to 12 they cancel it, and the group's
+       credits are exact at the end.
      - yes
    * - R3
      - A host reset alone clears the FIFO write pointer from 5 to 0 in one
@@ -189,8 +191,8 @@ change to the architecture is reviewed in the same way and added here.
      - No stage kills a tag whose first beat has entered the output
        register, and a second beat is killed only with its first. A poison
        enters only between notifications or rides a second beat.
-     - ``make model``, revised ordering. The testbench does not yet run the
-       revised logic.
+     - ``make model``, revised ordering. test=revised_order of ``make
+       bench-revised`` (``case_two_beat_kill``) passes.
      - yes
    * - C3
      - Revised logic. Notification A waits at the port, and B and C of later
@@ -202,8 +204,8 @@ change to the architecture is reviewed in the same way and added here.
      - The base design lets messages join only at the output register, where
        a poison has priority between notifications. The change ties
        each bit of ``poison_ordered`` to 1 and adds the kill.
-     - ``make model``, revised ordering. The testbench does not yet run the
-       revised logic.
+     - ``make model``, revised ordering. test=revised_kill of ``make
+       bench-revised`` (``case_poison_ahead_of_committed``) passes.
      - yes
    * - C4
      - An IPv6 TCP acknowledgment without options is 14 + 40 + 20 = 74 bytes,
@@ -247,7 +249,8 @@ groups, the host link's decoded FIFO entries and core-led clear, and the pool
 rule for a post and a return in one cycle. The cut-through drain and the
 credit-masked message search, which the later fixes brought, were reviewed
 the same way. Table 3 lists the faults shown. F8 was not found by the review
-but by the four-state reset simulation of the netlist. The last column says whether the fault is open in the RTL at this
+but by the four-state reset simulation of the netlist. F11 and F12 are cases
+at the ports that no run covered before, and neither shows a fault. The last column says whether the fault is open in the RTL at this
 time.
 
 .. list-table:: Table 3. Faults found in the changes
@@ -282,7 +285,8 @@ time.
      - In the base design the poison queue is ordered by age and grants the
        oldest poison that is eligible and whose group has a credit. Poisons
        of one group still leave in the order in which they were accepted.
-     - ECO testbench, revised ordering.
+     - test=revised_order of ``make bench-revised``
+       (``case_poison_past_starved``) passes.
      - no
    * - F3
      - A group whose consumer holds its credits blocks the tracker's single
@@ -305,7 +309,8 @@ time.
      - high
      - A kill frees the slot only while the last beat has not been captured.
        Later kills return the credit and report the release only.
-     - ``make model`` (rule 9 has the correct condition). ECO testbench.
+     - ``make model`` (rule 9 has the correct condition). test=revised_kill
+       of ``make bench-revised`` (``case_slot_after_kill``) passes.
      - yes, for the late change
    * - F5
      - A core reset leaves ``hlink_ready`` high for up to four host cycles,
@@ -358,8 +363,9 @@ time.
        the poison queue alone, so the poison waits for its credit in the
        egress, where it is granted ahead of the group's notifications. The
        poison queue's size is reviewed with it (F10).
-     - ECO testbench, revised ordering, with the poison's group out of credit
-       and a later notification queued.
+     - test=revised_order of ``make bench-revised`` passes, with the
+       poison's group out of credit and a later notification queued, also
+       with the credit returned while another group's poison is in flight.
      - yes, for the late change
    * - F10
      - Four poisons of one group fill the poison queue while their group has
@@ -367,8 +373,36 @@ time.
        low, and the search takes no poison of any other group until that
        group's consumer returns a credit.
      - medium
-     - None in the base revision, where poisons of a group without credit
-       wait anyway and the consumer must return credits. To be reviewed with
-       F9 for the late change.
-     - Not covered by a run.
-     - yes
+     - None. The interface specification states the wait for both
+       revisions. The first credit returned to the group goes to its oldest
+       poison, and the poison that was due follows within 64 cycles.
+     - test=credits in ``make bench`` and ``make bench-revised``. Four
+       poisons of group 4 fill the queue, and the poison of group 1 is held
+       600 cycles while the other groups flow, and leaves 13 cycles after one
+       credit returns to group 4. The revised logic takes one poison from
+       each of groups 2 to 5, and the poison of group 1 leaves 13 cycles
+       after one credit returns to group 2.
+     - no
+   * - F11
+     - The device memory holds ``axi_wready`` low until it has accepted the
+       address of the burst that the next W beat belongs to, as AXI allows.
+       The master presents W beats ahead of their address, so an address
+       that waited for its own W beats would never be accepted.
+     - high
+     - None needed. A burst's address waits only for its length and a page,
+       never for its W beats.
+     - test=wready_after_address, with minimum and maximum frames, every page
+       offset and ``axi_awready`` held low for 50 to 300 cycles. W beats wait
+       for their address in 370 cycles, up to 333 in a row, and the run
+       passes.
+     - no
+   * - F12
+     - host_clk drifts against core_clk, so resets and crossing words meet
+       every phase of both clocks. The reset runs used host_clk at 1.0 ns and
+       started each reset at one phase after a host_clk edge.
+     - medium
+     - None needed in the RTL.
+     - test=clock_drift, with host_clk at 1.0037 ns. It starts 24 core, 24
+       host and 24 joint resets of minimum length, each kind at 16 phases of
+       host_clk and in each of 8 host cycles of a crossing, and passes.
+     - no

@@ -38,6 +38,9 @@ module kangra_axi_slave (
   tb_burst     waiting_bursts[$];
   tb_burst     response;
   write_beat_t write_beats[$];
+  longint      wready_held_cycles;
+  longint      wready_held_run;
+  longint      wready_held_longest;
 
   // Previous cycle, for the handshake rules
   logic         held_aw;
@@ -52,6 +55,9 @@ module kangra_axi_slave (
     bid = '0;
     bresp = '0;
     response = null;
+    wready_held_cycles = 0;
+    wready_held_run = 0;
+    wready_held_longest = 0;
     held_aw = 0;
     held_aw_fields = '0;
     held_w = 0;
@@ -179,9 +185,32 @@ module kangra_axi_slave (
         end
       end
 
+      if (wvalid && axi_wready_on_address && addressed_beats() <= 0) begin
+        wready_held_cycles++;
+        wready_held_run++;
+        if (wready_held_run > wready_held_longest)
+          wready_held_longest = wready_held_run;
+      end else begin
+        wready_held_run = 0;
+      end
       awready <= chance(axi_awready_percent);
-      wready <= chance(axi_wready_percent);
+      wready <= chance(axi_wready_percent) && (!axi_wready_on_address || addressed_beats() > 0);
     end
   end
+
+  // Beats of accepted addresses that the W channel has not yet brought
+  function automatic int addressed_beats();
+    int beats;
+    beats = -write_beats.size();
+    foreach (open_bursts[i])
+      beats += open_bursts[i].beats - open_bursts[i].beats_seen;
+    return beats;
+  endfunction
+
+  function automatic string describe();
+    return $sformatf("awvalid %0d awready %0d wvalid %0d wready %0d, %0d bursts addressed with %0d beats to come, %0d beats ahead of their address, %0d responses due",
+                     awvalid, awready, wvalid, wready, open_bursts.size(), addressed_beats() > 0 ? addressed_beats() : 0,
+                     write_beats.size(), waiting_bursts.size() + (response != null));
+  endfunction
 
 endmodule

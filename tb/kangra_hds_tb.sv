@@ -169,12 +169,16 @@ module kangra_hds_tb;
   string  test_name   = "workload";
   int     seed        = 1;
   longint run_limit_ns = 60000;
+  realtime host_edge;
 
   initial begin
     core_clk = 0;
     host_clk = 0;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "clock_drift")
+      host_period = 1.0037;
+    void'($value$plusargs("host_period_ns=%f", host_period));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     reset_length = 64.0 * ((core_period > host_period) ? core_period : host_period) + 0.05;
@@ -183,10 +187,14 @@ module kangra_hds_tb;
         #(core_period / 2.0);
         core_clk = ~core_clk;
       end
+      // Edges are placed from the ideal time, so a period finer than the
+      // time precision still holds on average.
       begin
+        host_edge = host_phase;
         #(host_phase);
         forever begin
-          #(host_period / 2.0);
+          host_edge += host_period / 2.0;
+          #(host_edge - $realtime);
           host_clk = ~host_clk;
         end
       end
@@ -509,6 +517,7 @@ module kangra_hds_tb;
     shown = 0;
     note($sformatf("MAC busy %0d, bursts outstanding %0d, acknowledgments waiting %0d, host words %0d, configuration responses due %0d",
                    mac_busy, axi_outstanding, acks_waiting, model.host_queue.size(), model.config_expected.size()));
+    note($sformatf("device memory: %s", u_memory.describe()));
     for (int g = 0; g < 8; g++)
       if (model.granted[g] != model.received[g] || model.group_pending[g].size() > 0)
         note($sformatf("group %0d: credits granted %0d, descriptors %0d, notifications due %0d", g,
@@ -1146,6 +1155,150 @@ module kangra_hds_tb;
     settle(20000);
   endtask
 
+  // Exactly one more credit for a group that holds none
+  task automatic return_one_credit(int group);
+    longint granted_before;
+    longint start;
+    granted_before = model.granted[group];
+    credit_budget[group] = 1;
+    start = core_cycle;
+    while (model.granted[group] == granted_before && failures == 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 20)
+        fail($sformatf("testbench: group %0d holds %0d credits, no new one was returned", group,
+                       model.granted[group] - model.received[group]));
+    end
+    credit_budget[group] = 0;
+  endtask
+
+  // Four poisons of group 4. While ntf_ready is low the group's four
+  // notifications are committed and their poisons taken with two credits
+  // left, which the search needs, and two later notifications of the group
+  // then spend those credits. Each poison finds no credit once its own
+  // notification has started.
+  tb_frame queue_poisons[4];
+
+  task automatic fill_poison_queue();
+    tb_frame later[2];
+    int queue;
+    queue = queue_for_group(4);
+    hold_credits(4, 6);
+    ntf_ready_hold_low = 1;
+    foreach (queue_poisons[k]) begin
+      queue_poisons[k] = shaped_frame(queue, short_header_shape(), 54 + 1500, 1, 0);
+      queue_poisons[k].must_notify = 1;
+      send(queue_poisons[k]);
+    end
+    wait_mac_idle(3000);
+    wait_cycles(60);
+    foreach (later[k]) begin
+      later[k] = shaped_frame(queue, short_header_shape(), 54 + 100, 0, 0);
+      send(later[k]);
+    end
+    wait_mac_idle(3000);
+    wait_cycles(60);
+    ntf_ready_hold_low = 0;
+    wait_cycles(300);
+    foreach (later[k])
+      if (!later[k].notified)
+        fail($sformatf("testbench: %s was not notified, the case needs its credit spent", later[k].describe()));
+  endtask
+
+  // The poison queue full of poisons of groups without credit holds a poison
+  // of another group, and one credit releases the oldest poison and then
+  // that poison.
+  task automatic case_poison_queue_full(int other);
+    tb_frame late;
+    bit starved[8];
+    int others[$];
+    int first_group;
+    longint start;
+    longint released;
+    longint received_before;
+    int stalled;
+    settle(20000);
+    fill_poison_queue();
+    starved = '{default: 0};
+    foreach (queue_poisons[k]) begin
+      starved[queue_poisons[k].group] = 1;
+      if (!queue_poisons[k].notified || queue_poisons[k].poisoned)
+        fail($sformatf("testbench: %s notified %0d, poisoned %0d, the case needs its notification alone",
+                       queue_poisons[k].describe(), queue_poisons[k].notified, queue_poisons[k].poisoned));
+    end
+    for (int g = 0; g < 8; g++) begin
+      if (!starved[g])
+        others.push_back(g);
+      else if (model.granted[g] != model.received[g])
+        fail($sformatf("testbench: group %0d kept %0d credits", g, model.granted[g] - model.received[g]));
+    end
+    first_group = queue_poisons[0].group;
+
+    // A poison of another group is due while the other groups keep flowing
+    late = shaped_frame(queue_for_group(other), short_header_shape(), 54 + 1500, 1, 0);
+    late.must_notify = 1;
+    send(late);
+    wait_frame(late, REACH_ENDED, 3000);
+    start = core_cycle;
+    stalled = 0;
+    while (core_cycle - start < 600 && failures == 0) begin
+      longint notified;
+      longint completed;
+      if (mac_queue.size() < 2) begin
+        if ($urandom_range(7, 0) == 0)
+          send_config(0, 0, 0, others[$urandom_range(others.size() - 1, 0)]);
+        send(shaped_frame(queue_for_group(others[$urandom_range(others.size() - 1, 0)]), random_shape(0),
+                          random_length(60, 600), 0, 0));
+      end
+      @(posedge core_clk);
+      stalled = (mac_rx_tvalid && !mac_rx_tready) ? stalled + 1 : 0;
+      notified = start;
+      completed = start;
+      foreach (others[i]) begin
+        if (model.group_notify_cycle[others[i]] > notified)
+          notified = model.group_notify_cycle[others[i]];
+        if (model.group_complete_cycle[others[i]] > completed)
+          completed = model.group_complete_cycle[others[i]];
+      end
+      if (late.poisoned)
+        fail($sformatf("poison of %s left while four poisons of groups without credit filled the queue",
+                       late.describe()));
+      else if (stalled > 400)
+        fail("mac_rx_tready low for 400 cycles while poisons of groups without credit filled the queue");
+      else if (core_cycle - notified > 400 || core_cycle - completed > 400)
+        fail("no notification or completion of another group for 400 cycles while poisons of groups without credit filled the queue");
+    end
+    wait_mac_idle(3000);
+    wait_cycles(100);
+    if (model.config_expected.size() > 0)
+      fail($sformatf("%0d configuration responses of other groups held while poisons of groups without credit filled the queue",
+                     model.config_expected.size()));
+
+    // One credit: the oldest poison of the group, then the other group's poison
+    received_before = model.received[first_group];
+    return_one_credit(first_group);
+    released = core_cycle;
+    while (model.received[first_group] == received_before && failures == 0) begin
+      @(posedge core_clk);
+      if (core_cycle - released > 100)
+        fail($sformatf("group %0d sent nothing within 100 cycles of a credit", first_group));
+    end
+    if (!queue_poisons[0].poisoned)
+      fail($sformatf("the credit returned to group %0d did not go to the poison of %s", first_group,
+                     queue_poisons[0].describe()));
+    while (!late.poisoned && failures == 0) begin
+      @(posedge core_clk);
+      if (core_cycle - released > 64)
+        fail($sformatf("poison of %s not sent within 64 cycles of the credit that emptied a place in the queue",
+                       late.describe()));
+    end
+    note($sformatf("poison queue: group %0d poison %0d cycles and group %0d poison %0d cycles after the credit",
+                   first_group, queue_poisons[0].poison_cycle - released, other, late.poison_cycle - released));
+    for (int g = 0; g < 8; g++)
+      if (starved[g])
+        credit_budget[g] = 32;
+    settle(20000);
+  endtask
+
   // A slow consumer keeps each notification in the read pipeline while the
   // frame's writes complete, and the tracker fills. A third of the frames
   // are header-only, whose writes are complete at once.
@@ -1623,6 +1776,7 @@ module kangra_hds_tb;
 
     case_held_group(2);
     case_single_credits(6);
+    case_poison_queue_full(1);
     case_slow_consumer();
   endtask
 
@@ -1907,6 +2061,189 @@ module kangra_hds_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // W beats only for accepted addresses
+  // ---------------------------------------------------------------------------
+  bit address_stalls_on = 0;
+
+  // The address channel is held for 50 to 300 cycles at a time
+  task automatic address_stalls();
+    while (address_stalls_on && failures == 0) begin
+      axi_awready_percent = 70;
+      wait_cycles($urandom_range(400, 100));
+      axi_awready_percent = 0;
+      wait_cycles($urandom_range(300, 50));
+    end
+    axi_awready_percent = 70;
+  endtask
+
+  task automatic test_wready_after_address();
+    fill_pools(32);
+    axi_wready_on_address = 1;
+    axi_awready_percent = 70;
+    axi_wready_percent = 90;
+    axi_latency_min = 1;
+    axi_latency_max = 80;
+    axi_reorder = 1;
+    set_all_offsets();
+    wait_mac_idle(2000);
+
+    // Minimum frames, maximum frames, and a maximum frame followed by minimum frames
+    for (int i = 0; i < 600; i++)
+      send(minimum_frame());
+    wait_mac_idle(30000);
+    for (int i = 0; i < 12; i++)
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), 9216, 0, 0));
+    wait_mac_idle(30000);
+    for (int round = 0; round < 2; round++) begin
+      send(shaped_frame($urandom_range(63, 0), random_shape(0), 9216, 0, 0));
+      for (int i = 0; i < 100; i++)
+        send(minimum_frame());
+    end
+    wait_mac_idle(30000);
+
+    // Every page offset on one pool, with frames that cross page ends
+    for (int offset = 0; offset < 8; offset++) begin
+      send_config(2, 3, offset, $urandom_range(7, 0));
+      for (int i = 0; i < 8; i++)
+        send(shaped_frame(queue_for_pool(3), random_shape(0), random_length(60, 9216), 0, 0));
+    end
+    wait_mac_idle(30000);
+
+    // Address stalls under mixed traffic with errors and header-only frames
+    address_stalls_on = 1;
+    fork
+      address_stalls();
+      begin
+        for (int i = 0; i < 300; i++) begin
+          if ($urandom_range(5, 0) == 0)
+            send(shaped_frame($urandom_range(63, 0), short_header_shape(), 54, $urandom_range(3, 0) == 0, 0));
+          else
+            send(random_frame(60, 9216, 10));
+        end
+        wait_mac_idle(30000);
+        address_stalls_on = 0;
+      end
+    join
+    settle(20000);
+    note($sformatf("W beats waited for their address in %0d cycles, at most %0d in a row", u_memory.wready_held_cycles,
+                   u_memory.wready_held_longest));
+    if (u_memory.wready_held_cycles == 0)
+      fail("testbench: no W beat was presented ahead of its address");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets against a drifting host_clk
+  // ---------------------------------------------------------------------------
+  realtime core_edge_time = 0;
+  realtime host_edge_time = 0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  always @(posedge host_clk)
+    host_edge_time = $realtime;
+
+  // Distance from now to the nearest rising edge of either clock
+  function automatic real edge_distance();
+    real core_since;
+    real host_since;
+    real nearest;
+    core_since = $realtime - core_edge_time;
+    host_since = $realtime - host_edge_time;
+    nearest = core_since;
+    if (core_period - core_since < nearest)
+      nearest = core_period - core_since;
+    if (host_since < nearest)
+      nearest = host_since;
+    if (host_period - host_since < nearest)
+      nearest = host_period - host_since;
+    return nearest;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (edge_distance() < 0.01)
+      #(0.005);
+  endtask
+
+  // Called at a host_clk edge. The reset is asserted at a phase after it and
+  // released clear of both clocks.
+  task automatic drift_reset(bit core, bit host, real phase);
+    string kinds[3] = '{"core", "host", "both"};
+    #(phase);
+    clear_of_edges();
+    note($sformatf("%s reset asserted %0.0f ps after a host_clk edge and %0.0f ps after a core_clk edge",
+                   kinds[core ? (host ? 2 : 0) : 1], ($realtime - host_edge_time) * 1000.0,
+                   ($realtime - core_edge_time) * 1000.0));
+    if (core)
+      core_rst_n = 0;
+    if (host)
+      host_rst_n = 0;
+    #(reset_length);
+    clear_of_edges();
+    if (core && mac_queue.size() == 0)
+      send(random_frame(1, 300, 10));
+    if (host && model.host_queue.size() == 0 && u_host.offered == null) begin
+      int pool;
+      pool = $urandom_range(7, 0);
+      model.queue_post(pool, model.take_host_page(pool));
+    end
+    if (core)
+      core_rst_n = 1;
+    if (host)
+      host_rst_n = 1;
+  endtask
+
+  task automatic test_clock_drift();
+    real phases[$];
+    busy_settings();
+    ack_delay_max = 30;
+    stale_ack_percent = 10;
+    duplicate_ack_percent = 10;
+    early_credit_probe = 1;
+    for (int i = 0; i < 16; i++)
+      phases.push_back(host_period * (i + 0.5) / 16.0);
+    phases.shuffle();
+    note($sformatf("host_clk period %0.4f ns, core_clk period %0.4f ns, resets of %0.3f ns", host_period,
+                   core_period, reset_length));
+    traffic_on = 1;
+    fork
+      background_traffic(20, 2000);
+      begin
+        // Core, host and both, each at sixteen phases of host_clk, while the
+        // drift moves every start against core_clk
+        foreach (phases[i]) begin
+          for (int kind = 0; kind < 3 && failures == 0; kind++) begin
+            wait_cycles($urandom_range(400, 120));
+            @(posedge host_clk);
+            drift_reset(kind != 1, kind != 0, phases[i]);
+          end
+        end
+
+        // In each host cycle of a page post crossing to the core, at a phase
+        // that moves by an eighth of a cycle each time
+        for (int k = 0; k < 8 && failures == 0; k++) begin
+          for (int kind = 0; kind < 3 && failures == 0; kind++) begin
+            wait_cycles($urandom_range(300, 100));
+            for (int i = 0; i < 3; i++)
+              model.queue_post(i, model.take_host_page(i));
+            @(posedge host_clk);
+            while (!(hlink_valid && hlink_ready) && failures == 0)
+              @(posedge host_clk);
+            repeat (k) @(posedge host_clk);
+            drift_reset(kind != 1, kind != 0, host_period * (k + 0.5) / 8.0);
+          end
+        end
+        wait_cycles(800);
+        traffic_on = 0;
+      end
+    join
+    wait_mac_idle(30000);
+    calm_settings();
+    settle(20000);
+    check_credit_balance();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -1943,6 +2280,8 @@ module kangra_hds_tb;
       "reset_host": test_reset_host();
       "reset_both": test_reset_both();
       "random":     test_random();
+      "wready_after_address": test_wready_after_address();
+      "clock_drift":          test_clock_drift();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (failures == 0)

@@ -56,6 +56,7 @@ package kangra_tb_pkg;
   int axi_latency_max       = 20;
   bit axi_reorder           = 0;
   int axi_error_percent     = 0;
+  bit axi_wready_on_address = 0;
 
   // Notification consumer
   int ntf_ready_percent     = 100;

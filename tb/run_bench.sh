@@ -2,14 +2,18 @@
 # ============================================================================
 # run_bench.sh : build the testbench and run its tests
 # ============================================================================
-# BENCH_BUILD moves the build folder, and RTL_FILES replaces the design's
-# sources. Named tests are run alone.
+# BENCH_BUILD moves the build folder, RTL_FILES replaces the design's
+# sources, BENCH_THREADS and BENCH_OPT set the build threads and the C++
+# optimization, and BENCH_PLUSARGS is added to every run. Named tests are run
+# alone.
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 period_ns=${PERIOD_NS:-0.709}
+threads=${BENCH_THREADS:-4}
+opt=${BENCH_OPT:--O0}
 
 runs=(
   "+test=workload +seed=1"
@@ -24,6 +28,8 @@ runs=(
   "+test=reset_host +seed=10"
   "+test=reset_both +seed=11"
   "+test=random +seed=12"
+  "+test=wready_after_address +seed=13"
+  "+test=clock_drift +seed=14 +host_period_ns=1.0037"
 )
 
 # ----------------------------------------------------------------------------
@@ -38,8 +44,9 @@ bench_files="$root/tb/kangra_mac_driver.sv $root/tb/kangra_axi_slave.sv $root/tb
   $root/tb/kangra_host_model.sv $root/tb/kangra_hds_tb.sv"
 
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 echo "building in $build"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --output-split-cfuncs 1000 --output-groups 4 \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$threads" -MAKEFLAGS "OPT_FAST=$opt OPT_GLOBAL=-O1" --output-split-cfuncs 1000 --output-groups 4 \
       --top-module kangra_hds_tb -Mdir "$build/obj" \
       $bench_packages $RTL_FILES "$root"/tb/models/*.v $bench_files > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
@@ -69,12 +76,12 @@ for run in "${selected[@]}"; do
   name=$(echo "$run" | sed 's/^+test=\([a-z_]*\).*/\1/')
   log="$build/$name.log"
   start=$(date +%s.%N)
-  (cd "$root" && timeout 300 "$build/obj/Vkangra_hds_tb" $run +period_ns=$period_ns) > "$log" 2>&1
+  (cd "$root" && timeout 300 "$build/obj/Vkangra_hds_tb" $run +period_ns=$period_ns ${BENCH_PLUSARGS:-}) > "$log" 2>&1
   status=$?
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   figures=$(grep '^FIGURE' "$log" | tr '\n' ' ')
-  printf '%-11s %6.1f s  exit %-3s %s  %s\n' "$name" "$(echo "$end - $start" | bc)" "$status" "$last" "$figures"
+  printf '%-20s %6.1f s  exit %-3s %s  %s\n' "$name" "$(echo "$end - $start" | bc)" "$status" "$last" "$figures"
   if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
     failed=$((failed + 1))
     grep -m 4 'BENCH FAIL' "$log" | sed 's/^/    /'
