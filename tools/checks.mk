@@ -6,6 +6,7 @@ CHECKS_DIR     = $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_JOBS    ?= 2
 RTL_DIR       ?= rtl
+CHECK_NETLIST ?= $(FINAL_NETLIST)
 
 CELL_MODELS    = $(CHECKS_DIR)/cells.v
 SRAM_MODELS    = $(wildcard tb/models/fakeram*.v)
@@ -43,7 +44,7 @@ define scan_shift
 endef
 
 scan-shift: $(CELL_MODELS)
-	$(call scan_shift,$(FINAL_NETLIST),$(CHECKS_DIR)/scan_shift)
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_DIR)/scan_shift)
 
 # ----------------------------------------------------------------------------
 # Four-state reset
@@ -72,7 +73,7 @@ reset-states-rtl:
 	$(call reset_states,rtl,$(CHECK_RTL) tests/cells/clock_gate_cells.sv $(SRAM_MODELS),,$(CHECKS_DIR)/reset_states)
 
 reset-states-netlist: $(CELL_MODELS)
-	$(call reset_states,netlist,$(GATE_MODELS) $(FINAL_NETLIST),-nospecify,$(CHECKS_DIR)/reset_states)
+	$(call reset_states,netlist,$(GATE_MODELS) $(CHECK_NETLIST),-nospecify,$(CHECKS_DIR)/reset_states)
 
 # ----------------------------------------------------------------------------
 # Threshold flavors
