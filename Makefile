@@ -27,6 +27,8 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/views.mk
 include tools/checks.mk
+include tools/revision_flow.mk
+include eco/revision.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
@@ -48,14 +50,22 @@ clock-tree: final
 ci:
 	bash tests/ci_steps.sh
 
-# Every check runs, and the target fails at the end if any of them failed.
-signoff: gds
+# Both revisions: the base, then the late change on the base's final
+# database. Every check runs, and the target fails at the end if any of
+# them failed.
+SIGNOFF_ECO_CONFIG := signoff/kangra_hds_eco.toml
+
+signoff: gds revised-gds revised-netlist revised-rtl revised-tb
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
 	tclsh tests/check_floorplan.tcl $(PLACED_DEF) || failed="$$failed floorplan"; \
 	tclsh tests/check_macros_supply.tcl $(FINAL_DEF) || failed="$$failed macros"; \
 	tclsh tests/check_channels.tcl $(PLACED_DEF) $(REPORT_DIR)/route_congestion.rpt || failed="$$failed channels"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) || failed="$$failed signoff-eco"; \
+	$(MAKE) --no-print-directory check-frozen || failed="$$failed frozen"; \
+	$(MAKE) --no-print-directory revised-scan-shift || failed="$$failed revised-scan-shift"; \
+	$(MAKE) --no-print-directory revised-reset-states || failed="$$failed revised-reset-states"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
