@@ -79,9 +79,7 @@
       "+test=reset_core +seed=9",
       "+test=reset_host +seed=10",
       "+test=reset_both +seed=11",
-      "+test=random +seed=12",
-      "+test=wready_after_address +seed=13",
-      "+test=clock_drift +seed=14 +host_period_ns=1.0037"
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

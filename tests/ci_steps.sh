@@ -69,6 +69,11 @@ run_step function signoff \
     signoff run signoff/kangra_hds.toml --only lock,design,bench,coverage,mutants -j $threads \
     --out build/signoff/ci-function
 
+# The sign-off configuration takes at most twelve runs, so the bench's two
+# further runs (an AXI slave that holds wready until it has the address, and
+# host_clk drifting against core_clk) run here.
+run_step bench plain make bench TESTS="wready_after_address clock_drift"
+
 # ----------------------------------------------------------------------------
 # Layout at full size, as far as the flow goes
 # ----------------------------------------------------------------------------
