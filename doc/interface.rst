@@ -443,6 +443,22 @@ responses keep packet order, so a response that waits for a credit of its
 group holds the responses behind it, and ``mac_rx_tready`` falls once the
 configuration response queue is full.
 
+A poison whose group has no credit waits in the egress's poison queue, which
+holds four poisons. In the base revision the tracker hands a poison to the
+egress only while its group shows a credit, so a poison waits there only when
+the group's credits are spent after it was taken, for example by the
+notifications of its group that it follows. In the revised logic the tracker
+hands a poison over whenever the queue has room.
+While four poisons of groups without credit fill the queue, no poison of any
+other group is sent, however long the consumer holds those credits, and the
+notifications, completions and configuration responses of the other groups
+keep leaving. The first credit returned to such a group goes to its oldest
+poison that follows no notification still to start, ahead of the group's
+notifications and completions. A poison of another group that was due and
+whose group has a credit then leaves within 64 cycles of that credit. In the
+revised logic this bound holds only when no further poison of a group without
+credit is due, because the place freed in the queue can go to that poison.
+
 Ordering
 --------
 
@@ -469,9 +485,12 @@ the rules below are stated so that they can be checked at the ports.
   A poison never enters between the two transfers of one notification, but it
   may ride in the descriptor slot of a second transfer.
 * Revised logic. The poison of a frame appears before the first transfer of
-  every notification of its group that had not started when the poison reached
-  the egress. The frame's own notification appears in full if it had started
-  by then, and not at all otherwise. A notification that has started is always
+  every notification of its group that had not started when the egress granted
+  the poison, and of every notification of its group that the egress granted
+  after the poison reached its poison queue, whether or not the group had a
+  credit then. A notification granted earlier, which holds its credit, can start
+  while the poison waits for a credit. The frame's own notification appears in
+  full if it had started when the poison was granted, and not at all otherwise. A notification that has started is always
   sent in full, and a poison never enters between its two transfers. A
   descriptor that was to ride in the second transfer of a dropped notification
   is still sent.
@@ -579,7 +598,9 @@ Credits and commits
 A credit return and a commit in one group in one cycle are both counted, and the
 group's count is unchanged. A credit returned in cycle *t* is available to the
 egress no later than cycle *t* + 2. In the revised logic a killed notification
-returns its credit to its group.
+returns its credit to its group once. While a poison waits in the poison queue
+and its grant is blocked for a few cycles (an earlier poison on its way to the
+port, a kill in progress), no descriptor that needs a credit is granted.
 
 Configuration and frames
 ------------------------

@@ -248,3 +248,22 @@ frames is free, and a bounced poison takes its wait count when the egress later
 accepts it, so the rules of section 3 still hold. The egress's poison queue
 grants the oldest eligible poison whose group has a credit, which within one
 group is the order of acceptance that both models use.
+
+The revised logic was built differently from the pipeline model in three
+points, which the model does not follow. The model kills by a tag match in
+each register of the read pipeline, while the RTL compares only the beat at
+the head of the pipeline, in a window that stays open until ten beats have
+passed, and loads a killed beat into the output register without presenting
+it. The model frees the header slot of a killed notification at the kill,
+while the RTL lets the killed beats pass and frees the slot when the last beat
+is taken into the transit register. The model returns the credit and the
+release at the kill, while the RTL reports the release two cycles after the
+killed first beat reaches the output register and refunds the credit through
+the landing register of ``ntf_credit`` a cycle after that, or later when the
+consumer returns a credit to the same group in that cycle. The order at the
+ports, the credit count and page ownership that the model checks are the same
+in both. The search of the revised logic, which takes a poison on room in the
+poison queue alone (F9), and the credit hold that keeps other grants from a
+waiting poison's credit are in neither model, because neither holds the credit
+mask. The kill window, the refund and the credit hold are checked only by the
+testbench runs of the revised logic.

@@ -818,53 +818,152 @@ Late change
 
 The queue engine accepts a new poison order only from its next release, so two
 revisions ship, built from one frozen base (table 14). A notification has
-started once its first beat has entered the egress output register.
+started once its first beat has entered the egress output register. The
+revised logic is the frozen RTL with the patch ``eco/rtl.patch``, and it reaches
+the frozen netlist as a gate-level patch (``eco/revision.v``).
 
 .. table:: Table 14. Base and revised ordering
 
    =============================  ===========================================  ============================================
    Rule                           Base revision                                Revised logic
    =============================  ===========================================  ============================================
-   poison eligibility             after the first beat of each notification    at once, ahead of each notification of its
-                                  of its group queued or in flight when the    group that has not started
-                                  egress accepted the poison
+   poison in the message search   needs a credit of its group and room in      needs room in the poison queue only
+                                  the poison queue
+   poison grant                   oldest poison whose wait counts are zero     oldest poison whose group has a credit
+                                  and whose group has a credit
    poison entry point             output register, between notifications       same
-   own notification, committed    sent in full                                 dropped by a tag match at each stage
-                                                                               of the read pipeline, unless started
+   own notification, committed    sent in full                                 dropped, unless started when the poison
+                                                                               is granted
    notification once started      sent in full                                 sent in full
    =============================  ===========================================  ============================================
 
-The base design is built so that the change is small. Each poison queue entry
-has its eligibility in one bit of ``poison_ordered``, which the change ties to
-all ones. The grant of the oldest poison whose group has a credit is already
-in the base design, because the change could not add it within its limit of
-instances. The kill is triggered by a poison in the egress message stage
-(``message_stage_valid`` and ``message_stage_poison``) whose tag and generation
-match a notification in one of these registers:
+A poison is granted ahead of the notifications of every group, so once it is
+granted it enters the output register before the first beat of every
+notification that has not started. Its grant can be blocked for a few cycles: by
+an earlier poison between its grant and the output register, by an open kill
+window, or by a killed notification's refund (below). While a poison waits in
+the poison queue and its grant is blocked, the egress clears its credit flags,
+so that no notification, completion or configuration response takes a credit.
+A notification granted after a poison entered the poison queue therefore never
+starts ahead of it, whether or not the poison's group had a credit when it
+arrived (F9). The flags are cleared as they are registered, from the next state
+of the poison queue and of the busy flag, and from the kill's state of the cycle
+before, so the hold lasts up to two cycles longer than the block.
 
-* the commit stage, including its second beat,
-* read queue entries 0 to 4,
-* the data register beside the macros,
-* the transit register, and
-* the skid register.
+Kill window
+-----------
 
-No kill happens in the output register, and a second beat is killed only
-together with its first. Once a notification's first beat has entered the
-output register, no stage kills that tag, so a two-beat notification cannot be
-cut after its first beat. A killed notification returns its group credit, frees
-its header slot and is reported to the tracker as released, through the inputs
-that the base design already uses for cancelled notifications. No pipeline
-stage carries a riding descriptor, so a kill never removes a completion or a
-poison. In the revised logic the consumer can receive a poison whose
-notification was killed, and it acknowledges that poison like any other.
+The grant of a poison opens a kill window in the egress output stage as the
+poison leaves the message stage. The window compares the poison's tag and
+generation with the notice of the beat at the head of the read pipeline, in the
+skid register or else in the transit register. Each beat of a notification
+passes that point in order, so the one comparison covers the commit stage, the
+read queue, the data register beside the macros, the transit register and the
+skid register. The window stays open until ten beats have left the head, which
+is as many as the commit stage, the six read queue entries, the transit
+register and the skid register hold, or until all of them are empty. Both are
+seen one cycle late, from registers, so the window can stay open one beat
+longer. The generation keeps a later frame that takes the same tracker entry
+out of the window.
 
-The change is a script on the routed database, with any RTL change kept as a
-patch. It adds or resizes at most 300 instances and moves at most 800. New flops
-hang on existing clock-tree leaves and join an existing scan chain. Spare gates
-and flops are placed beside the egress scheduler and the read pipeline for it.
-Macros, pins, clock tree and power grid are frozen. The revised netlist is
-proved equivalent to the revised RTL and signed off against the same limits in
-a separate configuration, ``signoff/kangra_hds_eco.toml``.
+A matching beat moves into the output register as any other beat, but it is
+not presented (``ntf_valid``, ``ntf_desc_valid`` and ``ntf_data_valid`` stay
+low for it). A descriptor that rides in a killed second beat is presented
+alone. A notification whose first beat was presented before the window opened
+is never matched (C2), so it is sent in full, and a poison never enters between
+two beats. The killed notification's beats still pass the read pipeline, and
+its header slot is freed when its last beat is taken into the transit register,
+as for a sent notification, so the kill never frees a slot itself (F4).
+
+One cycle after a killed first beat is loaded, the output stage raises
+``kill_release``. A cycle later it reaches the egress's release landing
+register beside the tag that the output register passes on, and the tracker
+sees the notification released once. The landing register's own release cannot
+fall in that cycle, since the killed beat is not presented. The killed
+notification's credit is refunded once through the landing register of
+``ntf_credit`` from the cycle after ``kill_release``, with the group taken at the
+release. When the consumer returns a credit to the same group in that cycle,
+the two merge into one, so the refund stays pending for the next cycle. In the
+revised logic the consumer can receive a poison whose notification was killed,
+and it acknowledges that poison like any other.
+
+Registers
+---------
+
+Table 15 lists the registers that the revised logic adds and the frozen
+registers whose next state it changes. No other register of the frozen
+netlist changes its next state, except the stage-one registers of the
+tracker's message search, whose request term of each entry changes (F9).
+
+.. table:: Table 15. Registers of the revised logic
+
+   ==================================  ========  ==============================================
+   Register                            Change    Use
+   ==================================  ========  ==============================================
+   ``u_output.kill_count[3:0]``        new       beats left in the kill window
+   ``u_output.beat_counted``           new       a beat left the head while the window was open
+   ``u_output.kill_release``           new       release of a killed notification
+   ``u_egress.kill_notice``            new       that release, beside the release landing register
+   ``u_egress.pipeline_empty``         new       commit stage and read queue empty, a cycle late
+   ``u_egress.kill_busy``              new       kill window or refund, a cycle late, for the hold
+   ``u_egress.refund_pending``         new       credit of a killed notification, due
+   ``u_egress.refund_group[2:0]``      new       its group, taken at the release
+   ``u_output.output_valid``           changed   not set by a killed beat
+   ``u_output.output_desc_valid``      changed   not set by a killed first beat
+   ``u_output.output_data_valid``      changed   not set by a killed beat
+   ``u_egress.release_landed``         changed   also set by ``kill_notice``
+   ``u_egress.credit_return[7:0]``     changed   also set by a pending refund
+   ``u_egress.credit_ok[7:0]``         changed   cleared while the hold lasts
+   ==================================  ========  ==============================================
+
+Each bit of ``poison_ordered`` is held at one, so the counts behind it stay in
+the netlist and are no longer read.
+
+Size
+----
+
+The gate-level patch (``eco/revision.v``) adds 307 cells, 13 of them flops. A
+further 6 gates of the base take the poison term as an input of their own
+(a gate of one more input in the same place, counted as resized), and 4 gates
+of the grant terms lose the inputs that ``poison_ordered`` held. About 180
+cells of the patch form the message search term of the 152 tracker entries
+(F9), which no gate of the base computes once for all entries, and the kill
+window, the release, the refund and the credit hold take 125 cells. New flops
+hang on the clock leaves of ``u_output.poison_valid`` and
+``u_egress.poison_busy`` and join existing scan chains. Macros, pins, clock
+tree and power grid are frozen. The revised netlist is signed off against the same limits in a separate
+configuration, ``signoff/kangra_hds_eco.toml``, which holds the specification's
+limit of 300 added or resized and 800 moved instances as goals. With the
+timing repair of the tracker's search, the layout stage adds or resizes 584
+instances and moves 164 (run revision_1), so the limit of 300 is missed.
+
+Poison queue bound
+------------------
+
+The poison queue holds four poisons. In both revisions, while four poisons of
+groups without a credit fill it, no further poison is accepted from the
+tracker, while notifications and completions of other groups go on. A poison
+leaves the queue only with a credit of its group. The two revisions differ in
+how the queue fills and empties.
+
+* Base revision. The message search takes a poison only while its group has a
+  credit, so the queue fills this way only with poisons that were taken while
+  their group had a credit and that wait for earlier notifications of the group
+  until the credits are spent. A credit returned to the group can go to one of
+  those notifications first, so a poison may need several credits of its group
+  before it leaves.
+* Revised logic. The message search takes a poison on room alone, so poisons of
+  a group without credit fill the queue as soon as four of them are pending.
+  Each credit returned to such a group lets its oldest poison leave, since
+  the credit hold keeps every other grant from the credit while that poison's
+  grant is blocked. The search picks the lowest tag among pending messages,
+  whatever their group, so the freed entry can be taken by a further poison of
+  a group without credit, and a poison of another group waits until one of the
+  four entries goes to it.
+
+Poisoned frames keep their tracker entries and pages until they are
+acknowledged, so while the queue stays full, frames of every group keep being
+accepted only as long as tracker entries, header slots and pages remain.
 
 Protocol models
 ===============
@@ -887,10 +986,10 @@ kangra-hds protocol models. Each counterexample is a testbench case.
 Names
 =====
 
-Table 15 lists the names that the flow, the sign-off configuration and the
+Table 16 lists the names that the flow, the sign-off configuration and the
 testbench rely on.
 
-.. table:: Table 15. Names
+.. table:: Table 16. Names
 
    ==============================  ================================================================
    Item                            Name
