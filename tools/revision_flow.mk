@@ -27,7 +27,7 @@ REVISION_ENV = FLOW_REPORTS=$(REVISED_REPORT_DIR) REVISION_BASE_SPEF=$(FINAL_SPE
     REVISION_PATCH=$(REVISION_PATCH)
 
 .PHONY: revised-flow revised-sample revised-final revised-gds revised-picture revised-scan-shift \
-        revised-reset-states check-frozen check-frozen-cases
+        revised-reset-states revised-vt-share revised-clock-slew check-frozen check-frozen-cases
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -110,3 +110,9 @@ revised-scan-shift: $(REVISED_FINAL_NETLIST)
 revised-reset-states: $(REVISED_FINAL_NETLIST)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory reset-states-netlist \
 	    CHECK_NETLIST=$(REVISED_FINAL_NETLIST) CHECKS_DIR=$(REVISED_CHECKS_DIR)
+
+revised-vt-share: $(REVISED_FINAL_DEF) $(REVISED_FINAL_NETLIST)
+	tclsh tests/check_vt_share.tcl $(REVISED_FINAL_DEF) $(REVISED_FINAL_NETLIST)
+
+revised-clock-slew: $(REVISED_FINAL_DEF) $(REVISED_FINAL_SPEF)
+	CHECK_JOBS=$(CHECK_JOBS) tclsh tests/check_clock_tree.tcl $(REVISED_FINAL_DEF) $(REVISED_FINAL_SPEF)

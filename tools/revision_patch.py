@@ -567,6 +567,15 @@ def local_copy(netlist, register, net):
     return source
 
 
+def port_buffer(netlist, port):
+    """The output of the buffer behind an input port, so that the patch, as
+    every reader of the port, meets a buffer and not the pin."""
+    buffers = [name for name, _ in netlist.loads.get(port, []) if netlist.cells[name][0].startswith(('BUF', 'HB'))]
+    if len(buffers) != 1:
+        sys.exit('revision_patch: %d buffers behind port %s' % (len(buffers), port))
+    return netlist.output(buffers[0])
+
+
 def reset_tree(netlist, reset_net):
     """Every net of the buffer tree that carries the reset, with its
     polarity (True where the net is high in reset)."""
@@ -769,7 +778,7 @@ def build(netlist_path, out_dir):
 
     # Credit landing registers
     for group in range(8):
-        patch.add_input('ntf_credit_%d' % group, 'PORT:ntf_credit[%d]' % group)
+        patch.input_net('ntf_credit_%d' % group, port_buffer(netlist, 'ntf_credit[%d]' % group))
         patch.input_net('credit_return_d_%d' % group, netlist.d(egress + 'credit_return[%d]' % group))
         patch.add_output('credit_return_next_%d' % group, ['%s/D' % netlist.register[egress + 'credit_return[%d]' % group]])
 
