@@ -66,6 +66,8 @@ signoff: gds revised-gds revised-netlist revised-rtl revised-tb
 	$(MAKE) --no-print-directory check-frozen || failed="$$failed frozen"; \
 	$(MAKE) --no-print-directory revised-scan-shift || failed="$$failed revised-scan-shift"; \
 	$(MAKE) --no-print-directory revised-reset-states || failed="$$failed revised-reset-states"; \
+	$(MAKE) --no-print-directory revised-vt-share || failed="$$failed revised-vt-share"; \
+	$(MAKE) --no-print-directory revised-clock-slew || failed="$$failed revised-clock-slew"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

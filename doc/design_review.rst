@@ -361,8 +361,10 @@ time.
      - high
      - The revised logic's change makes the search take a poison on room in
        the poison queue alone, so the poison waits for its credit in the
-       egress, where it is granted ahead of the group's notifications. The
-       poison queue's size is reviewed with it (F10).
+       egress, where it is granted ahead of the group's notifications. While
+       a waiting poison's grant is blocked (an earlier poison, a kill window
+       or a refund), the egress's credit flags read zero, so no later grant
+       takes its credit. The poison queue's size is reviewed with it (F10).
      - test=revised_order of ``make bench-revised`` passes, with the
        poison's group out of credit and a later notification queued, also
        with the credit returned while another group's poison is in flight.

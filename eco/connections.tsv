@@ -64,21 +64,21 @@ input	output_valid_d	hold47723/Y
 input	output_desc_valid_d	u_egress.u_output._5459_/Y
 input	output_data_valid_d	u_egress.u_output._5461_/Y
 input	release_landed_d	u_egress._06363_/Y
-input	ntf_credit_0	PORT:ntf_credit[0]
+input	ntf_credit_0	input635/Y
 input	credit_return_d_0	u_egress._06359_/Y
-input	ntf_credit_1	PORT:ntf_credit[1]
+input	ntf_credit_1	rebuffer13959/Y
 input	credit_return_d_1	u_egress._06943_/Y
-input	ntf_credit_2	PORT:ntf_credit[2]
+input	ntf_credit_2	input637/Y
 input	credit_return_d_2	u_egress._06944_/Y
-input	ntf_credit_3	PORT:ntf_credit[3]
+input	ntf_credit_3	rebuffer15431/Y
 input	credit_return_d_3	hold42622/Y
-input	ntf_credit_4	PORT:ntf_credit[4]
+input	ntf_credit_4	input639/Y
 input	credit_return_d_4	hold45938/Y
-input	ntf_credit_5	PORT:ntf_credit[5]
+input	ntf_credit_5	rebuffer13960/Y
 input	credit_return_d_5	u_egress._07235_/Y
-input	ntf_credit_6	PORT:ntf_credit[6]
+input	ntf_credit_6	input641/Y
 input	credit_return_d_6	u_egress._06361_/Y
-input	ntf_credit_7	PORT:ntf_credit[7]
+input	ntf_credit_7	input642/Y
 input	credit_return_d_7	hold42676/Y
 input	poison_busy_d	u_egress._08033_/Y
 input	poison_entry_valid_d_0	u_egress._08036_/Y
