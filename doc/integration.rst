@@ -26,8 +26,11 @@ The revised logic is a functional change made on the base's routed database,
 so macros, pins, outline, clock tree and power grid are the same in both. The
 two have the same ports and port budgets, and differ only in the order of
 poison messages at the notification egress (section 4.5 of the interface
-specification). The chip takes the revision that matches the release of the
-queue engine that consumes the notifications.
+specification). In the revised logic a poisoned frame's notification may not
+appear at all, and while a poison waits for a blocked grant the egress grants
+no descriptor that needs a credit for a few cycles. The chip takes the
+revision that matches the release of the queue engine that consumes the
+notifications.
 
 .. list-table:: Table 1. Revisions
    :header-rows: 1

@@ -934,8 +934,8 @@ hang on the clock leaves of ``u_output.poison_valid`` and
 tree and power grid are frozen. The revised netlist is signed off against the same limits in a separate
 configuration, ``signoff/kangra_hds_eco.toml``, which holds the specification's
 limit of 300 added or resized and 800 moved instances as goals. With the
-timing repair of the tracker's search, the layout stage adds or resizes 584
-instances and moves 164 (run revision_1), so the limit of 300 is missed.
+timing repair of the tracker's search, the layout stage adds or resizes 545
+instances and moves 383 (run revision_1), so the limit of 300 is missed.
 
 Poison queue bound
 ------------------

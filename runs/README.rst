@@ -34,7 +34,7 @@ route_2     1      GDS       +3.7      0         +1.9 ps  58 / 139 / 76         
 route_3     1      GDS       -3.3      -0.015    +8.7 ps  25 / 45 / 40             0          46,683
 route_4     1      GDS       +4.5      0         +8.7 ps  25 / 45 / 40             0          46,684
 route_5     1      GDS       +13.5     0         +8.0 ps  18 / 35 / 13             0          46,506
-revision_1  1      GDS       +1.3      0         +6.9 ps  not run                  0          46,561
+revision_1  1      GDS       +2.5      0         +5.9 ps  not run                  0          46,556
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
@@ -71,6 +71,6 @@ router left.
 - ``route_5.rst``: the cut table of the south row, the cause of the
   macro-channel overflow and five attempts at it; the base revision's
   layout (``route_5.png`` is its picture).
-- ``revision_1.rst``: the late change on route_5's routed database, six
+- ``revision_1.rst``: the late change on route_5's routed database, seven
   attempts at its timing and count, the revised layout and its sign-off
   (``revision_1.png`` is its picture).

@@ -54,6 +54,7 @@ No.  Patch and stage                                              Added +   Move
 4    as 3, with sizing of the whole cones                         375       150    -14.5     +0.1
 5    as 3, with repair on the failing paths alone, four rounds    511       165    +0.5      +6.4
 6    as 5, search terms corrected (below)                         584       164    +1.3      +6.9
+7    as 6, ``ntf_credit`` read behind the ports' input buffers    545       383    +2.5      +5.9
 ==== ============================================================ ========= ====== ========= ========
 
 Attempt 1 failed on paths from ``ntf_ready`` and ``ntf_credit`` through about
@@ -77,11 +78,15 @@ synthesis (``output_desc[1:0]`` differ only there), so the revised sign-off
 compares the layout with the base's routed netlist plus the patch
 (``make revised-netlist``), and with the revised RTL in its rtl check.
 
+The sign-off run on attempt 6 failed one item: the patch read ``ntf_credit``
+at the ports, where the rule wants a buffer between a port and logic.
+Attempt 7 reads it behind the ports' input buffers.
+
 3. Result
 =========
 
-Attempt 6 is the revised layout. Its counts against the specification's
-limits are 432 added and 152 resized, 584 in all (limit 300), and 164 moved
+Attempt 7 is the revised layout. Its counts against the specification's
+limits are 391 added and 154 resized, 545 in all (limit 300), and 383 moved
 (limit 800). The limit of 300 is missed after the attempts above: the F9 term
 alone needs one change in each of the 152 tracker entries, the kill, refund
 and hold 125 cells, and the timing of the tracker's search the rest. The
@@ -93,17 +98,17 @@ The following lines are from the stage's summary
 ::
 
    figure                      value    limit
-   added or resized              584      300
-   added                         432        -
-   resized                       152        -
-   moved                         164      800
-   nets routed again            1559        -
+   added or resized              545      300
+   added                         391        -
+   resized                       154        -
+   moved                         383      800
+   nets routed again            1825        -
    router violations               0        0
 
    state    corner   setup_ps     tns_ns    hold_ps hold_tns_ns
    base     slow         13.5       0.00       10.1       0.00
-   revised  slow          1.3       0.00       10.2       0.00
-   revised  fast        151.1       0.00        6.9       0.00
+   revised  slow          2.5       0.00       10.1       0.00
+   revised  fast        150.8       0.00        5.9       0.00
 
 The project's checks on the revised layout:
 
