@@ -1117,11 +1117,13 @@ def tidy(synthesized, tidied):
 
     # Registers take the name of their RTL register, so that the layout's
     # netlist pairs with the revised synthesis by name.
+    # The suffix stays, as in the synthesized netlists, so that no name ends
+    # in a bit index, which the timer would read as a bus bit.
     def register(match):
         name = match.group(1).split('.')[-1]
         stage = 'u_egress.u_output.' if re.match(r'(kill_count|beat_counted|kill_release)\b', name) else 'u_egress.'
-        return '\\' + stage + name + ' '
-    text = re.sub(r'\\(u_kill\.[\w.\[\]]+)\$\S+\s', register, text)
+        return '\\' + stage + name + match.group(2) + ' '
+    text = re.sub(r'\\(u_kill\.[\w.\[\]]+)(\$\S+)\s', register, text)
     text = re.sub(r'^(\s+\w+\s+)_(\d+)_(\s*\()', r'\1cell_\2\3', text, flags=re.M)
     text = re.sub(r'\b_(\d+)_\b', r'net_\1', text)
     open(tidied, 'w').write(text)
