@@ -28,8 +28,8 @@ gds   = "build/revised/flow/final/kangra_hds.gds"
 start  = "build/flow/final/kangra_hds.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["u_egress.u_output.kill_count*", "u_egress.u_output.beat_counted", "u_egress.u_output.kill_release",
-          "u_egress.pipeline_empty", "u_egress.kill_busy", "u_egress.kill_notice", "u_egress.refund_pending",
+except = ["u_egress.u_output.kill_count*", "u_egress.u_output.beat_counted*", "u_egress.u_output.kill_release*",
+          "u_egress.pipeline_empty*", "u_egress.kill_busy*", "u_egress.kill_notice*", "u_egress.refund_pending*",
           "u_egress.refund_group*"]
 reason = "the late change's new flops are new sinks on existing clock leaves of the output stage and the scheduler"
 
