@@ -253,8 +253,9 @@ proc apply_revision_patch {patch_netlist connections} {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} { error "revision patch: no master $master_name" }
         # Gates take eco_ before their number, and registers keep the name
-        # of their RTL register.
-        set inst_name [expr {[string match u_* $name] ? $name : "eco_$name"}]
+        # of their RTL register, with its brackets escaped as the base's
+        # registers have them, so that DEF and parasitics name them alike.
+        set inst_name [expr {[string match u_* $name] ? [string map {[ \\[ ] \\]} $name] : "eco_$name"}]
         set inst [odb::dbInst_create $block $master $inst_name]
         if {$inst eq "NULL"} { error "revision patch: $inst_name exists already" }
         lappend added $inst_name
