@@ -80,7 +80,12 @@ compares the layout with the base's routed netlist plus the patch
 
 The sign-off run on attempt 6 failed one item: the patch read ``ntf_credit``
 at the ports, where the rule wants a buffer between a port and logic.
-Attempt 7 reads it behind the ports' input buffers.
+Attempt 7 reads it behind the ports' input buffers. Its sign-off runs then
+found the nets of the 13 new flops without parasitics: the flops were named
+with bare brackets (``u_egress.refund_group[0]...``), while the base's
+registers carry escaped ones, so the timer and the extraction named them
+differently. The layout of attempt 7 was built again with escaped names;
+cells, places and wires are unchanged.
 
 3. Result
 =========
@@ -124,3 +129,35 @@ The project's checks on the revised layout:
   unrelated SRAM inputs after the checker found no register pairing ("hints
   data only"); it is not a proof either way, and the sign-off command's
   equiv and rtl checks stand for it.
+
+4. Sign-off
+===========
+
+One whole sign-off run of ``signoff/kangra_hds_eco.toml`` on commit 68e8016
+(``-j 10 --record``, 46 minutes) gave SIGNOFF OPEN: 28 groups pass, and the
+goals group is open on the listed instance count. Its main lines:
+
+::
+
+   PASS  frozen       9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  goals        4 of 5 items passed
+           fail eco_instances: 545 (at most 300)
+   figures: setup_slack_ns=0.008212 hold_slack_ns=0.005353 power_mw=220.22 eco_instances=545
+   SIGNOFF OPEN kangra_hds_eco (not signed off): 28 passed; open: goals
+
+The static drop is 1.89% (13.2 mV), line rate 99.948% and header latency 11
+cycles on the revised RTL, coverage 99.6% of lines and 99.3% of branches,
+and 90% of the mutants are caught. The earlier runs of attempt 7 failed the
+parasitics group on the new flops' names (section 2). The revised views
+(``make views-revised``) pass the notch check with 3,963 Liberty arcs per
+corner.
+

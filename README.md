@@ -13,44 +13,52 @@ outline whose north-east notch holds the port's PTP timestamp unit.
 
 ![Routed layout of kangra_hds (run route_5)](runs/route_5.png)
 
-The sign-off command gives **SIGNOFF PASS** on the layout of run `route_5`,
-the base revision (both modes, slow, typical and fast corners, every group),
-and the project's own scan, reset, SLVT and clock-slew checks pass on it.
-The design is still **not signed off as a whole**, because the project's
-channel check fails: global route leaves 18 tracks of overflow in 5 of the
-21 macro channels. That item stands in `signoff/pending`. The revised logic
-(the late change) is not built yet.
+Two revisions are delivered from one frozen base layout. The base revision
+is the layout of run `route_5`. The revised logic (the late change of the
+poison order) is a gate-level patch placed and routed on route_5's database
+by a scripted stage, run `revision_1` (`runs/revision_1.rst`), with macros,
+pins, clock tree and power grid unchanged.
+
+Neither revision is signed off as a whole. On the base, the last whole
+sign-off run (commit 89ca1e4) passed every group but one: its design group
+failed because the run list had grown to 14 runs and the sign-off command
+takes at most 12. The two new runs were then moved to a CI step of their own
+and the design and bench groups passed again with 12 runs (`--only`); the
+whole run was not repeated. The project's channel check still fails on the
+base (18 tracks of overflow in 5 of 21 macro channels). The revised logic
+gives **SIGNOFF OPEN** on the whole sign-off run of commit 68e8016: 28
+groups pass, and the one open item is listed, since the late change adds or
+resizes 545 instances against the specification's limit of 300. Both open
+items stand in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from the frozen RTL (commit fd120a5) and the flow of commit
-edfb610, run `route_5` (`runs/route_5.rst`) and the whole sign-off run
-recorded there, unless the row names another run. SRAM timing and power rest
-on typical-only views and are estimates.
+The base figures come from the frozen RTL (commit fd120a5) and the flow of
+commit edfb610, run `route_5`, and its whole sign-off run; the revised
+figures from run `revision_1` (commit 68e8016) and its whole sign-off run.
+SRAM timing and power rest on typical-only views and are estimates.
 
-| Target | Specification | Result | Run | Met |
+| Target | Specification | Base (route_5) | Revised (revision_1) | Met |
 |---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +19.7 ps (sign-off), +13.5 ps (flow) | route_5 | yes |
-| Hold, every corner | 8 ps uncertainty | +7.2 ps at FF (sign-off), +8.0 ps (flow) | route_5 | yes |
-| Placed setup, func, SS | within about 35 ps | 0 ps after placement repair | route_3 | yes |
-| Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | route_5 | yes |
-| Global-route overflow in macro channels | 0 | 18 tracks in 5 of 21 channels | route_5 | no |
-| Static IR drop per rail | 3% | 1.87% (13.1 mV) | route_5 | yes |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | route_5 | yes |
-| Clock-path slew, every corner and mode | 60 ps (SDC) | 54.8 ps at SS (`make own-checks`) | route_5 | yes |
-| Skew at port registers | sign-off limit | 17.8 ps | route_5 | yes |
-| Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | route_5, test=workload | yes |
-| Header delivery | 11 cycles (`header_latency_cycles`) | 11 | route_5, test=latency | yes |
-| Testbench runs, RTL and netlists | 12 of 12 pass | 12 of 12; netlists 24 of 24 | route_5 | yes |
-| Coverage | 90% of lines and branches | 99.6% and 99.3% | route_5 | yes |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | route_5 | yes |
-| Equivalence, routed netlist to RTL | proved | equivalent (sign-off equiv and rtl) | route_5 | yes |
-| Scan shift through every chain | no wrong bit | 32 chains, 0 wrong bits | route_5 | yes |
-| Control outputs after reset, four-state | none unknown | 13 of 13 known, RTL and netlist | route_5 | yes |
-| Synthesized cells | about 82,000 | 89,537 at TRACKER_ENTRIES = 152 | route_3 | near |
-| Starting utilization | 62% | 62.3% of the L (393.12 x 196.56 um) | route_3 | yes |
-| SLVT share | at most 25% | 0% | route_5 | yes |
-| Power | none | 220 mW on the workload | route_5 | |
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +19.7 ps (sign-off), +13.5 ps (flow) | +8.2 ps (sign-off), +2.5 ps (flow) | yes |
+| Hold, every corner | 8 ps uncertainty | +7.2 ps at FF (sign-off) | +5.4 ps at FF (sign-off), +5.9 ps (flow) | yes |
+| Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | 0, pass, pass | yes |
+| Global-route overflow in macro channels | 0 | 18 tracks in 5 of 21 channels | not routed again (macros and their channels unchanged) | no |
+| Static IR drop per rail | 3% | 1.87% | 1.89% (13.2 mV) | yes |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | yes |
+| Clock-path slew, every corner and mode | 60 ps (SDC) | 54.8 ps at SS | 54.8 ps at SS (`make revised-clock-slew`) | yes |
+| Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | 99.948% | yes |
+| Header delivery | 11 cycles (`header_latency_cycles`) | 11 | 11 | yes |
+| Testbench runs on RTL | every run passes | 14 of 14 (`make bench`) | 16 of 16 (`make bench-revised`); sign-off 12 runs, gatesim 24 of 24 | yes |
+| Coverage and mutants | 90% lines and branches | 99.6% / 99.3%, mutants 27 of 30 | 99.6% / 99.3%, mutants 90% | yes |
+| Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and the revised RTL (sign-off equiv and rtl) | yes |
+| Frozen macros, pins, outline, clock tree, grid | unchanged | | pass (sign-off frozen, `make check-frozen`) | yes |
+| Instances added or resized, moved | 300, 800 | | 545, 383 | no, yes |
+| Scan shift through every chain | no wrong bit | 32 chains, 0 wrong | 32 chains, 0 wrong | yes |
+| Control outputs after reset, four-state | none unknown | 13 of 13 known | 13 of 13 known | yes |
+| SLVT share | at most 25% | 0% | 0% | yes |
+| Synthesized cells | about 82,000 | 89,537 at TRACKER_ENTRIES = 152 | 89,537 plus the patch | near |
+| Power | none | 220 mW on the workload | 220 mW on the workload | |
 
 ## RTL freeze
 
@@ -71,11 +79,12 @@ corner at (254.88, 110.16), 62.3% of its own area.
 | `tb/` | top-level testbench and reference model |
 | `model/` | Murphi models of the message protocol and the read pipeline (`make model`, outside CI) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, timing ECO, final, GDS and hand-off view scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, timing ECO, late change, final, GDS and hand-off view scripts |
 | `tools/` | everything that names the implementation tools, with their versions (`tools/README.rst`) |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
 | `runs/` | run table, records and the sign-off figures (`runs/signoff.csv`) |
 | `tests/` | the project's own checks and their bad inputs (`tests/cases/`) |
+| `eco/` | the late change: RTL and testbench patches, gate-level patch, its connections and design description |
 
 ## Use
 
@@ -86,35 +95,47 @@ Make `build/` a link to a scratch folder first.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, macro, supply and route checks |
-| `make bench` | the twelve testbench runs |
+| `make ci` | the test command: function checks with coverage and mutants, the two bench runs beyond the sign-off list, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, macro, supply and route checks |
+| `make bench` | the fourteen testbench runs (twelve of them are the sign-off's) |
+| `make bench-revised` | every run on the revised RTL, with its own cases |
 | `make gds` | synthesis to GDS, each stage rerun only when its inputs' content changes |
 | `make views` | the hand-off views of each revision under build/views/: GDS, abstract LEF (obstructions over the L only, checked), Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make own-checks` | scan shift through every chain, four-state reset, SLVT share and clock-path slew on the final layout |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make signoff` | both revisions from a clean checkout to GDS, the late change included, both sign-off configurations and the project's own checks |
+| `make revised-flow` | the late change on the base's final database (`flow/revision.tcl`) |
 | `make model` | the protocol models (about 15 minutes) |
 
 ## Status
 
-The RTL is frozen, and every check that the sign-off command makes passes on
-the layout of route_5, the base revision's layout. What is open:
+What is open:
 
-* Macro-channel overflow: 18 tracks in 5 of 21 channels (8 in the south
-  row's pin channel 4), after five attempts at its cause (`runs/route_5.rst`).
-  Clearing the pin channels needs them held well below the mean density, for
-  which the die at 62.3% has no room.
-* The late change: its RTL patch, testbench patch, gate-level patch and
-  routed-database stage are being written and have not landed, so the
-  revised revision has no netlist, GDS, proof or sign-off yet, and the room
-  it needs on route_5 is not measured.
-* Review findings F9 and F10 (`doc/design_review.rst`) belong to the late
-  change and are open with it.
+* Base revision: the last whole sign-off run (commit 89ca1e4) passed every
+  group but the design group, whose run list then held 14 runs against the
+  command's limit of 12. With the two new runs moved to a CI step of their
+  own, the design and bench groups pass (`--only`, 12 runs); the whole run
+  was not repeated with that list.
+* Macro-channel overflow on the base: 18 tracks in 5 of 21 channels (8 in
+  the south row's pin channel 4), after five attempts at its cause
+  (`runs/route_5.rst`). Clearing the pin channels needs them held well below
+  the mean density, for which the die at 62.3% has no room. The late change
+  does not route the channels again.
+* The late change adds or resizes 545 instances against the specification's
+  limit of 300 (383 moved, limit 800), after seven attempts
+  (`runs/revision_1.rst`). The F9 term needs a change in each of the 152
+  tracker entries, the kill, refund and credit hold take 125 cells, and the
+  timing of the tracker's search paths the rest.
+* The project's own eqcheck proof of the revised layout's netlist against the
+  revised RTL found no register pairing and ended with a counterexample in
+  unrelated SRAM inputs; it proves nothing either way. The sign-off
+  command's equiv (against the base's routed netlist with the patch) and rtl
+  (against the revised RTL) checks pass, and eqcheck proves the revised
+  synthesis against the revised RTL.
 * Thin margins: header latency is exactly at its limit of 11 cycles, line
-  rate is 99.948% of 99.9%, and hold is +7.2 ps at the fast corner.
-* The testbench does not run the revised ordering, a slave that holds
-  `axi_wready` until it has the address, or a drifting host_clk.
+  rate is 99.948% of 99.9%, base hold is +7.2 ps at the fast corner, and
+  the revised layout's setup is +8.2 ps at sign-off.
 * The synthesized count is 9% above the planned 82,000 cells, because line
   rate needs 152 tracker entries with the block's own overhead.
 * The hand-off Liberty views drop the exceptions with `-to` (the crossing
   maximum delays and hold false paths); the integration notes say how the
   chip times those ports.
+* No release run was made, since `signoff/pending` is not empty.
