@@ -138,4 +138,11 @@ What is open:
 * The hand-off Liberty views drop the exceptions with `-to` (the crossing
   maximum delays and hold false paths); the integration notes say how the
   chip times those ports.
+* Synthesis warns (SV-222) that the egress queue's `arrival_cancelled` is a
+  continuous assignment of a function that reads `cancelled_by_tag`,
+  `cancel_landed` and `cancel_landed_tag` besides its argument. The netlist
+  and Verilator follow those at once, so the bench, the sign-off runs and
+  the gate-level runs agree; an event-driven simulator would update the
+  assignment only when `arrival_tag` changes. The frozen RTL keeps it; a
+  later RTL revision should pass them as arguments.
 * No release run was made, since `signoff/pending` is not empty.
