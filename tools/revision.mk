@@ -41,8 +41,9 @@ revision-patch: $(FINAL_NETLIST)
 # ----------------------------------------------------------------------------
 # Proofs against the revised RTL
 # ----------------------------------------------------------------------------
-# Arguments: check name, netlist, hint folder, extra reference options. As
-# equiv_check, with the revised RTL for the reference.
+# Arguments: check name, netlist, hint folder, extra reference options, and
+# optionally extra job lines (with @ for a line break) that replace the
+# template's claim. As equiv_check, with the revised RTL for the reference.
 REVISED_EQUIV_RTL = $(REVISED_RTL)/kangra_pkg.sv $(filter-out %/kangra_pkg.sv,$(sort $(wildcard $(REVISED_RTL)/*.sv)))
 
 define revision_equiv
@@ -58,7 +59,8 @@ define revision_equiv
 	     -e "s|@THREADS@|$(THREADS)|" \
 	     -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
 	     -e "s|@OUT@|equiv/$(1)|g" \
-	     tools/equiv_job.yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	     tools/equiv_job.yaml $(if $(5),| sed -e '/^mode: /d') > $(EQUIV_DIR)/$(1)/job.yaml
+	$(if $(5),@echo '$(5)' | tr '@' '\n' >> $(EQUIV_DIR)/$(1)/job.yaml)
 	@echo "equiv $(1): eqcheck of $(2), log $(EQUIV_DIR)/$(1)/eqcheck.log"
 	@cd "$$(realpath $(BUILD))" && { \
 	    eqcheck --config equiv/$(1)/job.yaml > equiv/$(1)/eqcheck.out 2>&1; status=$$?; \
@@ -67,7 +69,7 @@ define revision_equiv
 endef
 
 
-.PHONY: equiv-revised-synth equiv-revised-routed equiv-revised-cases revised-netlist
+.PHONY: equiv-revised-synth equiv-revised-routed equiv-revised-routed-reset equiv-revised-cases revised-netlist
 
 # The revised netlist: the base's routed netlist with the gate-level patch,
 # before the layout stage places and repairs it. The revised sign-off
@@ -98,6 +100,12 @@ $(REVISED_EQUIV_ROUTED): $(REVISED_FINAL_DB)
 
 equiv-revised-routed: $(REVISED_EQUIV_ROUTED) $(REVISED_MARK)
 	$(call revision_equiv,revised_routed,$(REVISED_EQUIV_ROUTED),$(SYNTH_DIR)/stages,--remove-port scan_out)
+
+# The same netlist from the reset alone (both domains held in reset for 16
+# ticks), a weaker claim than every power-up. The base's poison counters,
+# which the revised RTL no longer has, stay in the layout behind the patch.
+equiv-revised-routed-reset: $(REVISED_EQUIV_ROUTED) $(REVISED_MARK)
+	$(call revision_equiv,revised_routed_reset,$(REVISED_EQUIV_ROUTED),$(SYNTH_DIR)/stages,--remove-port scan_out,mode: reset@reset: {core_rst_n: 0$(equiv_comma) host_rst_n: 0}@reset_cycles: 16)
 
 # The same proof on a copy in which the output register's valid and data
 # valid swap their frozen next states must fail (exit 1), neither pass nor
