@@ -52,19 +52,22 @@ ci:
 
 # Both revisions: the base, then the late change on the base's final
 # database. Every check runs, and the target fails at the end if any of
-# them failed.
+# them failed. A sign-off run counts as passed only with its SIGNOFF PASS
+# line, since SIGNOFF OPEN (an item listed in signoff/pending) exits 0.
 SIGNOFF_ECO_CONFIG := signoff/kangra_hds_eco.toml
 # SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS      ?=
 
 signoff: gds revised-gds revised-netlist revised-rtl revised-tb
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_base.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_base.log || failed="$$failed signoff"; \
 	tclsh tests/check_floorplan.tcl $(PLACED_DEF) || failed="$$failed floorplan"; \
 	tclsh tests/check_macros_supply.tcl $(FINAL_DEF) || failed="$$failed macros"; \
 	tclsh tests/check_channels.tcl $(PLACED_DEF) $(REPORT_DIR)/route_congestion.rpt || failed="$$failed channels"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco"; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_eco.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_eco.log || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory check-frozen || failed="$$failed frozen"; \
 	$(MAKE) --no-print-directory revised-scan-shift || failed="$$failed revised-scan-shift"; \
 	$(MAKE) --no-print-directory revised-reset-states || failed="$$failed revised-reset-states"; \
