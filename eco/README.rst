@@ -67,5 +67,9 @@ Target                    Result
 ``revised-gds``
 ``equiv-revised-synth``   revised synthesized netlist proved against the
                           revised RTL
+``equiv-revised-routed``  the revised layout's netlist against the revised
+                          RTL, from every power-up (no answer so far)
+``equiv-revised-routed-`` the same from the reset alone (no answer so far,
+``reset``                 ``runs/release_1.rst``)
 ``check-frozen``          macros, pins, outline and grid against the base
 ========================= ======================================================

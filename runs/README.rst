@@ -74,3 +74,7 @@ router left.
 - ``revision_1.rst``: the late change on route_5's routed database, seven
   attempts at its timing and count, the revised layout and its sign-off
   (``revision_1.png`` is its picture).
+- ``release_1.rst``: ``make signoff`` from a clean checkout, which rebuilt
+  both layouts bit for bit and ran both sign-off configurations and the own
+  checks; the eqcheck runs on the revised layout; release 1.0 without a
+  release run.

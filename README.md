@@ -19,23 +19,24 @@ poison order) is a gate-level patch placed and routed on route_5's database
 by a scripted stage, run `revision_1` (`runs/revision_1.rst`), with macros,
 pins, clock tree and power grid unchanged.
 
-Neither revision is signed off as a whole. On the base, the last whole
-sign-off run (commit 89ca1e4) passed every group but one: its design group
-failed because the run list had grown to 14 runs and the sign-off command
-takes at most 12. The two new runs were then moved to a CI step of their own
-and the design and bench groups passed again with 12 runs (`--only`); the
-whole run was not repeated. The project's channel check still fails on the
-base (18 tracks of overflow in 5 of 21 macro channels). The revised logic
-gives **SIGNOFF OPEN** on the whole sign-off run of commit 68e8016: 28
-groups pass, and the one open item is listed, since the late change adds or
-resizes 545 instances against the specification's limit of 300. Both open
-items stand in `signoff/pending`.
+Neither revision is signed off as a whole. Run `release_1`
+(`runs/release_1.rst`) rebuilt both revisions with `make signoff` from a
+clean checkout of commit 688ee9d, bit for bit equal to route_5 and
+revision_1, and ran both sign-off configurations on them. The base gives
+**SIGNOFF PASS** (28 groups), but the project's channel check fails on it
+(18 tracks of overflow in 5 of 21 macro channels). The revised logic gives
+**SIGNOFF OPEN**: 28 groups pass, and the one open item is listed, since
+the late change adds or resizes 545 instances against the specification's
+limit of 300. Both open items stand in `signoff/pending`, so no release run
+was made; release 1.0 is these two layouts as they stand.
 
 ## Targets and results
 
 The base figures come from the frozen RTL (commit fd120a5) and the flow of
-commit edfb610, run `route_5`, and its whole sign-off run; the revised
-figures from run `revision_1` (commit 68e8016) and its whole sign-off run.
+commit edfb610, run `route_5`; the revised figures from run `revision_1`
+(commit 68e8016). The sign-off figures of both are those of run
+`release_1`, which rebuilt both layouts unchanged from a clean checkout of
+commit 688ee9d and gave the same figures as the earlier whole runs.
 SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Specification | Base (route_5) | Revised (revision_1) | Met |
@@ -109,11 +110,6 @@ Make `build/` a link to a scratch folder first.
 
 What is open:
 
-* Base revision: the last whole sign-off run (commit 89ca1e4) passed every
-  group but the design group, whose run list then held 14 runs against the
-  command's limit of 12. With the two new runs moved to a CI step of their
-  own, the design and bench groups pass (`--only`, 12 runs); the whole run
-  was not repeated with that list.
 * Macro-channel overflow on the base: 18 tracks in 5 of 21 channels (8 in
   the south row's pin channel 4), after five attempts at its cause
   (`runs/route_5.rst`). Clearing the pin channels needs them held well below
@@ -124,12 +120,14 @@ What is open:
   (`runs/revision_1.rst`). The F9 term needs a change in each of the 152
   tracker entries, the kill, refund and credit hold take 125 cells, and the
   timing of the tracker's search paths the rest.
-* The project's own eqcheck proof of the revised layout's netlist against the
-  revised RTL found no register pairing and ended with a counterexample in
-  unrelated SRAM inputs; it proves nothing either way. The sign-off
-  command's equiv (against the base's routed netlist with the patch) and rtl
-  (against the revised RTL) checks pass, and eqcheck proves the revised
-  synthesis against the revised RTL.
+* No eqcheck proof of the revised layout's netlist against the revised RTL:
+  four runs (every power-up, and from the reset with 8 or 16 ticks, up to
+  3600 s) ended INCONCLUSIVE (`runs/release_1.rst`). 170 registers of the
+  layout, the base's poison counters that the patch leaves in place behind
+  its gates, have no partner in the revised RTL. The sign-off command's
+  equiv (against the base's routed netlist with the patch) and rtl (against
+  the revised RTL) checks pass, and eqcheck proves the revised synthesis
+  against the revised RTL.
 * Thin margins: header latency is exactly at its limit of 11 cycles, line
   rate is 99.948% of 99.9%, base hold is +7.2 ps at the fast corner, and
   the revised layout's setup is +8.2 ps at sign-off.
@@ -145,4 +143,9 @@ What is open:
   the gate-level runs agree; an event-driven simulator would update the
   assignment only when `arrival_tag` changes. The frozen RTL keeps it; a
   later RTL revision should pass them as arguments.
-* No release run was made, since `signoff/pending` is not empty.
+* No release run (`signoff run --release`) was made on either
+  configuration, since `signoff/pending` is not empty.
+* Run `release_1` used the Makefile of commit 688ee9d, which judged a
+  sign-off run by its exit status; SIGNOFF OPEN exits 0, so its final line
+  named only the channel check. `make signoff` now counts a run as passed
+  only on its SIGNOFF PASS line; it was not run again with that change.
