@@ -112,7 +112,8 @@ every power-up (mode replace)   1800 s  INCONCLUSIVE: no relation between
 from the reset, 8 ticks         1800 s  INCONCLUSIVE: 18 points differ under
                                         the pairing it tried (the write data
                                         register of the AXI writer)
-from the reset, 16 ticks        3600 s  INCONCLUSIVE, as above
+from the reset, 16 ticks (the   3600 s  INCONCLUSIVE, as above; the
+make target below)                      search's share used up at 2483 s
 from the reset, 8 ticks, with   3600 s  INCONCLUSIVE: no relation found
 the revised synthesis's hints
 =============================== ======= ====================================
