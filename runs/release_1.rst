@@ -95,7 +95,11 @@ The target ended with ``make signoff: failed: channels``. The Makefile of
 commit 688ee9d judged each sign-off run by its exit status, and SIGNOFF OPEN
 exits 0, so the revised logic's open goal was missing from that list. The
 target now reads each run's verdict line and counts only SIGNOFF PASS as
-passed (commit 59ffa50); this run was not repeated with that change.
+passed (commit 59ffa50). A second run the same way, from a clean checkout
+of commit 8b4e7fb with another empty build folder (125 minutes), rebuilt
+the same two layouts (same checksums), recorded the same figures, passed
+the same own checks and ended with ``make signoff: failed: channels
+signoff-eco``.
 
 4. Equivalence of the revised layout by eqcheck
 ===============================================

@@ -145,7 +145,9 @@ What is open:
   later RTL revision should pass them as arguments.
 * No release run (`signoff run --release`) was made on either
   configuration, since `signoff/pending` is not empty.
-* Run `release_1` used the Makefile of commit 688ee9d, which judged a
-  sign-off run by its exit status; SIGNOFF OPEN exits 0, so its final line
-  named only the channel check. `make signoff` now counts a run as passed
-  only on its SIGNOFF PASS line; it was not run again with that change.
+* `make signoff` from a clean checkout ends with `make signoff: failed:
+  channels signoff-eco` (run `release_1`, second run, commit 8b4e7fb). The
+  first run of `release_1` used the Makefile of commit 688ee9d, which judged
+  a sign-off run by its exit status; SIGNOFF OPEN exits 0, so its final
+  line named only the channel check. The target now counts a run as passed
+  only on its SIGNOFF PASS line.
