@@ -76,5 +76,5 @@ router left.
   (``revision_1.png`` is its picture).
 - ``release_1.rst``: ``make signoff`` from a clean checkout, which rebuilt
   both layouts bit for bit and ran both sign-off configurations and the own
-  checks; the eqcheck runs on the revised layout; release 1.0 without a
+  checks; the equivalence runs on the revised layout; release 1.0 without a
   release run.

@@ -101,25 +101,26 @@ the same two layouts (same checksums), recorded the same figures, passed
 the same own checks and ended with ``make signoff: failed: channels
 signoff-eco``.
 
-4. Equivalence of the revised layout by eqcheck
-===============================================
+4. Equivalence of the revised layout
+====================================
 
 The project's direct proof of the revised layout's netlist against the
-revised RTL was tried again (eqcheck, hints from the frozen synthesis):
+revised RTL was tried again with the equivalence checker, guided by the
+frozen synthesis. The four claims and their results are listed below.
 
 =============================== ======= ====================================
 Claim                           Budget  Result
 =============================== ======= ====================================
-every power-up (mode replace)   1800 s  INCONCLUSIVE: no relation between
-                                        the registers; the checker names the
-                                        reset
-from the reset, 8 ticks         1800 s  INCONCLUSIVE: 18 points differ under
+every power-up                  1800 s  inconclusive, no relation between
+                                        the registers (the checker names the
+                                        reset)
+from the reset, 8 ticks         1800 s  inconclusive, 18 points differ under
                                         the pairing it tried (the write data
                                         register of the AXI writer)
-from the reset, 16 ticks (the   3600 s  INCONCLUSIVE, as above; the
+from the reset, 16 ticks (the   3600 s  inconclusive as above, with the
 make target below)                      search's share used up at 2483 s
-from the reset, 8 ticks, with   3600 s  INCONCLUSIVE: no relation found
-the revised synthesis's hints
+from the reset, 8 ticks, guided 3600 s  inconclusive, no relation found
+by the revised synthesis
 =============================== ======= ====================================
 
 In every run 170 registers of the layout have no partner in the revised RTL:
@@ -129,8 +130,8 @@ has and which the gate-level patch leaves in place, masked behind the
 patch's gates. None of these runs is a proof either way. The sign-off
 command's equiv check (layout against the base's routed netlist with the
 patch) and rtl check (that netlist against the revised RTL) pass, and
-eqcheck proves the revised synthesis equal to the revised RTL. The
-reset-based claim is ``make equiv-revised-routed-reset``.
+the equivalence checker proves the revised synthesis equal to the revised
+RTL. The reset-based claim is ``make equiv-revised-routed-reset``.
 
 5. Release
 ==========

@@ -122,13 +122,13 @@ The project's checks on the revised layout:
 - ``make revised-scan-shift``: 32 chains, 0 wrong bits; passes.
 - ``make revised-reset-states``: 13 of 13 control outputs known after reset;
   passes.
-- ``make equiv-revised-synth``: the revised synthesized netlist is
-  equivalent to the revised RTL (eqcheck).
+- ``make equiv-revised-synth``: the equivalence checker proves the revised
+  synthesized netlist equal to the revised RTL.
 - ``make equiv-revised-routed``: the direct proof of the layout's netlist
-  against the revised RTL ended NOT-EQUIVALENT with a counterexample in
-  unrelated SRAM inputs after the checker found no register pairing ("hints
-  data only"); it is not a proof either way, and the sign-off command's
-  equiv and rtl checks stand for it.
+  against the revised RTL ended not equivalent, with a counterexample in
+  unrelated SRAM inputs, after the checker found no register pairing. It is
+  not a proof either way, and the sign-off command's equiv and rtl checks
+  stand for it.
 
 4. Sign-off
 ===========

@@ -76,7 +76,7 @@ as 203 ps of setup skew between a gate's enable register and the gate.
 4. Causes and fixes
 ===================
 
-The egress output fence kept the tree's buffers out, since laypnr admits
+The egress output fence kept the tree's buffers out, since placement admits
 only the group's own cells into a region. Its leaf buffers stood in a row
 along the fence's west edge, 25 um from their registers, and 48 register
 clock pins saw 62 to 65 ps of slew at the slow corner. The clock tree stage

@@ -106,6 +106,22 @@ Make `build/` a link to a scratch folder first.
 | `make revised-flow` | the late change on the base's final database (`flow/revision.tcl`) |
 | `make model` | the protocol models (about 15 minutes) |
 
+## Releases
+
+A release is a commit on `main`. It is rebuilt by checking out that commit
+and running `make signoff` (for release 1.0, `git checkout 086a674` and then
+`make signoff`), with `build/` linked as above. The releases are listed
+below.
+
+| Release | Commit | Content |
+|---|---|---|
+| 1.0 | 086a674 | base layout of run `route_5` and revised layout of run `revision_1`, both built by `make signoff`, checked in run `release_1` |
+
+Run `release_1` rebuilt both layouts of release 1.0 bit for bit from clean
+checkouts of commits 688ee9d and 8b4e7fb. Between 8b4e7fb and 086a674 only
+the README and the run record changed. Release 1.1 will be built from a new
+frozen base, and its commit will be named here when that base is frozen.
+
 ## Status
 
 What is open:
@@ -120,14 +136,15 @@ What is open:
   (`runs/revision_1.rst`). The F9 term needs a change in each of the 152
   tracker entries, the kill, refund and credit hold take 125 cells, and the
   timing of the tracker's search paths the rest.
-* No eqcheck proof of the revised layout's netlist against the revised RTL:
-  four runs (every power-up, and from the reset with 8 or 16 ticks, up to
-  3600 s) ended INCONCLUSIVE (`runs/release_1.rst`). 170 registers of the
-  layout, the base's poison counters that the patch leaves in place behind
-  its gates, have no partner in the revised RTL. The sign-off command's
-  equiv (against the base's routed netlist with the patch) and rtl (against
-  the revised RTL) checks pass, and eqcheck proves the revised synthesis
-  against the revised RTL.
+* The equivalence checker has no proof of the revised layout's netlist
+  against the revised RTL. Four runs (every power-up, and from the reset
+  with 8 or 16 ticks, up to 3600 s) ended inconclusive
+  (`runs/release_1.rst`). 170 registers of the layout, the base's poison
+  counters that the patch leaves in place behind its gates, have no partner
+  in the revised RTL. The sign-off command's equiv (against the base's
+  routed netlist with the patch) and rtl (against the revised RTL) checks
+  pass, and the equivalence checker proves the revised synthesis against
+  the revised RTL.
 * Thin margins: header latency is exactly at its limit of 11 cycles, line
   rate is 99.948% of 99.9%, base hold is +7.2 ps at the fast corner, and
   the revised layout's setup is +8.2 ps at sign-off.
