@@ -147,16 +147,25 @@ proc west_macro_pin_edge {x} {
 # Places a row of facing pairs from x_start eastwards at height y, with the
 # backs of neighbouring pairs abutting. The first macro of a pair is mirrored
 # so that both pin edges face the channel, and the channel takes up to half a
-# gcell more or less, so that the second pin edge lies on the gcells too.
-proc place_facing_row {pairs x_start y channel} {
+# gcell more or less, so that the second pin edge lies on the gcells too. A
+# bay of at least bay_width can be left after the pair numbered bay_after;
+# the bay's west and east edges are then in ::bay_edges.
+proc place_facing_row {pairs x_start y channel {bay_after -1} {bay_width 0}} {
     lassign [master_size $pairs] macro_width macro_height
     set x $x_start
+    set index 0
     foreach pair $pairs {
         lassign $pair west east
         place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
         set east_x [east_macro_pin_edge [expr {$x + $macro_width + $channel}]]
         place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
         set x [expr {$east_x + $macro_width}]
+        if {$index == $bay_after} {
+            set bay_west $x
+            set x [expr {[west_macro_pin_edge [expr {$x + $bay_width + $macro_width}]] - $macro_width}]
+            set ::bay_edges [list $bay_west $x]
+        }
+        incr index
     }
     return $x
 }
@@ -171,16 +180,20 @@ set map_pairs     [facing_pairs fakeram_256x64 ""]
 # ----------------------------------------------------------------------------
 # Units follow the data flow: ingress and parser along the west edge,
 # tracker and egress scheduler in a column between the macro field and the
-# notch, and the drain, pools and host link below the notch, beside their
-# pins. The egress output stage is fenced into a strip along the east edge,
-# because its 650 ports leave little time for wire, and the rotator into a
-# strip along the south edge (see below). The others find their place under
-# the density limits.
+# notch, and the write master's control, pools and host link below the
+# notch, beside their pins. The egress output stage is fenced into a strip
+# along the east edge, because its 650 ports leave little time for wire.
+# The rotator and the write master's W data register are fenced into a bay
+# in the middle of the south row (see below). The others find their place
+# under the density limits.
 set unit_groups [dict create \
     west          {u_ingress u_parser} \
-    drain         {u_rotator} \
+    drain         {u_rotator u_axi_writer.axi_wdata u_axi_writer.axi_wstrb u_axi_writer.axi_wlast
+                   u_axi_writer.axi_wvalid u_axi_writer.w_skid} \
     egress_output {u_egress.u_output}]
+set cone_members [dict create]
 proc group_of {name} {
+    if {[dict exists $::cone_members $name]} { return [dict get $::cone_members $name] }
     dict for {group prefixes} $::unit_groups {
         foreach prefix $prefixes {
             if {[string match $prefix* $name]} { return $group }
@@ -188,6 +201,40 @@ proc group_of {name} {
     }
     return ""
 }
+
+# The W register's data and strobe multiplexers and its output inverters
+# carry no register's name. Logic of the write master whose every load is in
+# the drain group or a W channel pin joins it, so that the fence does not
+# shut it out.
+proc load_groups {inst} {
+    set groups {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load getIoType] eq "OUTPUT"} continue
+            lappend groups [group_of [[$load getInst] getName]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend groups [expr {[string match axi_w* [$bterm getName]] ? "drain" : "port"}]
+        }
+    }
+    lsort -unique $groups
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match u_axi_writer.* $name] || [group_of $name] ne ""} continue
+        if {[load_groups $inst] eq "drain"} {
+            dict set cone_members $name drain
+            set changed 1
+        }
+    }
+}
+puts "floorplan: [dict size $cone_members] cells of the write master's W path join the drain group"
 set group_area [dict create west 0.0 drain 0.0 egress_output 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -212,28 +259,40 @@ proc region_width {group height} {
 # ----------------------------------------------------------------------------
 # Large macro rows, west of the notch
 # ----------------------------------------------------------------------------
-# The west strip is as wide as the ingress and parser need, the pin channels
-# are 12 um, and the column takes what is left.
+# The west strip is as wide as the ingress and parser need, and the north
+# row's pin channels are 12 um.
 set west_strip   [expr {max(10.0, [region_width west [expr {$core_top - $core_bottom}]])}]
 set pin_channel  12.0
 lassign [master_size $staging_pairs] large_width large_height
 set field_left   [expr {[west_macro_pin_edge [expr {$core_left + $west_strip + $large_width}]] - $large_width}]
 
-# A strip under the south row carries the staging read data east to the
-# rotator beside M6, the one horizontal layer over the macros. Where the
-# data of all four pin channels crosses the last macro, M6 alone was full at
-# a strip of 6.48 um, so the strip is 10.8 um, about 500 tracks of M2, M4
-# and M6 after the router's reserve. It is kept free of cells, so that all
-# of it serves routing.
+# A strip under the south row carries the staging read data to the drain
+# bay beside M6, the one horizontal layer over the macros. It is kept free
+# of cells, so that all of it serves routing.
 set bottom_strip 10.8
 set south_row_y  [expr {$core_bottom + $bottom_strip}]
 set north_row_y  [snap_down [expr {$core_top - $large_height}]]
-place_facing_row $staging_pairs $field_left $south_row_y $pin_channel
+
+# The drain bay stands between the second and third staging pairs, where
+# the read data of the row's two halves meet, so that no cut of the row
+# carries more than two slices (256 bits). It holds the rotator and the W
+# data register at the region density, over the row and its strip. Its
+# width comes from the south pin channels, 9 um instead of 12 um (about 560
+# vertical tracks for about 400 nets), and the rest from the column.
+set bay_height         [expr {$south_row_y + $large_height - $core_bottom}]
+set south_pin_channel  9.0
+set bay_after          [expr {[llength $staging_pairs] / 2 - 1}]
+set bay_width          [expr {[dict get $group_area drain] * $repair_growth / $region_density / $bay_height + 2 * $macro_halo}]
+set south_right  [place_facing_row $staging_pairs $field_left $south_row_y $south_pin_channel $bay_after $bay_width]
+lassign $bay_edges bay_left bay_right
 set field_right  [place_facing_row $header_pairs $field_left $north_row_y $pin_channel]
 set column_width [expr {$core_notch_x - $field_right}]
+set column_foot  [expr {$core_notch_x - $south_right}]
 set row_channel  [expr {$north_row_y - $south_row_y - $large_height}]
-puts [format "floorplan: west strip %.2f um, macro field x %.2f to %.2f, column %.2f um, channel between rows %.2f um" \
-    [expr {$field_left - $core_left}] $field_left $field_right $column_width $row_channel]
+puts [format "floorplan: west strip %.2f um, north row x %.2f to %.2f, south row x %.2f to %.2f, channel between rows %.2f um" \
+    [expr {$field_left - $core_left}] $field_left $field_right $field_left $south_right $row_channel]
+puts [format "floorplan: drain bay x %.2f to %.2f (%.2f um), column %.2f um wide, %.2f um beside the south row" \
+    $bay_left $bay_right [expr {$bay_right - $bay_left}] $column_width $column_foot]
 
 # ----------------------------------------------------------------------------
 # Small macros along the notch's south side
@@ -270,9 +329,13 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Rows, taps and keep-outs
 # ----------------------------------------------------------------------------
-# The rows under the south row are cut back to the parts outside the field.
-set strip_left  [expr {round($field_left * $dbu)}]
-set strip_right [expr {round($field_right * $dbu)}]
+# The rows under the south row are cut back to the bay and the parts
+# outside the row.
+proc on_site {x x0 site_width direction} {
+    set sites [expr {($x - $x0) / double($site_width)}]
+    expr {$x0 + round($direction eq "down" ? floor($sites) : ceil($sites)) * $site_width}
+}
+set strip_cuts [list [list $field_left $bay_left] [list $bay_right $south_right]]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= round($south_row_y * $dbu)} continue
@@ -281,10 +344,14 @@ foreach row [$block getRows] {
     set name [$row getName]
     set orient [$row getOrient]
     set x0 [$box xMin]
-    set left_end  [expr {$x0 + ($strip_left - $x0) / $site_width * $site_width}]
-    set right_end [expr {$x0 + ($strip_right - $x0 + $site_width - 1) / $site_width * $site_width}]
-    set pieces [list [list $x0 [expr {min([$box xMax], $left_end)}]] \
-                     [list [expr {max($x0, $right_end)}] [$box xMax]]]
+    set start $x0
+    set pieces {}
+    foreach cut $strip_cuts {
+        lassign $cut cut_left cut_right
+        lappend pieces [list $start [on_site [expr {round($cut_left * $dbu)}] $x0 $site_width down]]
+        set start [on_site [expr {round($cut_right * $dbu)}] $x0 $site_width up]
+    }
+    lappend pieces [list $start [$box xMax]]
     odb::dbRow_destroy $row
     set piece_index 0
     foreach piece $pieces {
@@ -320,26 +387,20 @@ foreach pair [concat $staging_pairs $header_pairs $small_pairs] {
 }
 
 # The tracker and egress need more room than the column gives at the density
-# limit, so their region takes in the channel between the rows as well.
-set below_top [expr {$small_bottom - $macro_halo}]
+# limit, so their region takes in the channel between the rows as well. The
+# column's foot, beside the south row, is narrower by the bay's share.
+set below_top   [expr {$small_bottom - $macro_halo}]
 set output_left [snap_site [expr {$core_right - [region_width egress_output [expr {$below_top - $core_bottom}]]}]]
+set rows_top    [expr {$south_row_y + $large_height + $macro_halo}]
 set regions [dict create \
     west          [list [list $core_left $core_bottom [expr {$field_left - $macro_halo}] $core_top]] \
-    column        [list [list [expr {$field_right + $macro_halo}] $core_bottom $core_notch_x $core_top] \
-                        [list $field_left [expr {$south_row_y + $large_height + $macro_halo}] \
-                              $field_right [expr {$north_row_y - $macro_halo}]]] \
+    column        [list [list [expr {$south_right + $macro_halo}] $core_bottom $core_notch_x $rows_top] \
+                        [list [expr {$field_right + $macro_halo}] $rows_top $core_notch_x $core_top] \
+                        [list $field_left $rows_top $field_right [expr {$north_row_y - $macro_halo}]]] \
     below_notch   [list [list $core_notch_x $core_bottom $output_left $below_top]] \
-    egress_output [list [list $output_left $core_bottom $core_right $below_top]]]
-
-# The rotator takes a strip along the south edge east of the field, between
-# the staging read registers and the write master. Left free, the placer
-# drew a fifth of its cells into the south pin channels, and the wires
-# among them crossed the macros in the lowest 30 um of the row, where M6
-# overflowed at the channels' east edges.
-set drain_top   [expr {$south_row_y + $bottom_strip}]
-set drain_left  [expr {$field_right + $macro_halo}]
-set drain_right [snap_site [expr {$drain_left + [region_width drain [expr {$drain_top - $core_bottom}]]}]]
-dict set regions drain [list [list $drain_left $core_bottom $drain_right $drain_top]]
+    egress_output [list [list $output_left $core_bottom $core_right $below_top]] \
+    drain         [list [list [expr {$bay_left + $macro_halo}] $core_bottom \
+                              [expr {$bay_right - $macro_halo}] [expr {$south_row_y + $large_height}]]]]
 
 proc fence_group {group} {
     set box [lindex [dict get $::regions $group] 0]
@@ -425,6 +486,21 @@ foreach pair $staging_pairs {
         -max_density [expr {round(100 * $staging_channel_density)}]
 }
 
+# Regions and pin channels by name, for the density table of placement
+set region_list [open $::env(FLOW_REPORTS)/regions.txt w]
+dict for {name boxes} $regions {
+    foreach box $boxes { puts $region_list "$name $box" }
+}
+foreach {row pairs} [list south $staging_pairs north $header_pairs small $small_pairs] {
+    set index 0
+    foreach pair $pairs {
+        lassign [pair_channel $pair] x0 y0 x1 y1
+        puts $region_list "${row}_channel_$index [expr {$x0 + $macro_halo}] $y0 [expr {$x1 - $macro_halo}] $y1"
+        incr index
+    }
+}
+close $region_list
+
 # ----------------------------------------------------------------------------
 # Pins by edge
 # ----------------------------------------------------------------------------
@@ -437,7 +513,15 @@ proc ports {pattern} {
 set pin_clearance 4.32
 set east_top [expr {$small_bottom - $pin_clearance}]
 set_io_pin_constraint -pin_names [ports mac_rx_*] -region left:*
-set_io_pin_constraint -pin_names [ports axi_*] \
+# The W channel's pins stand under the bay and beside it, about eight pins a
+# micron as the pin placer packs them on M5 and M7. The AW and B pins stay
+# below the notch, beside the write master's control.
+set w_pins      [concat [ports axi_w*]]
+set w_pin_span  [expr {max($bay_right - $bay_left, [llength $w_pins] / 8.0)}]
+set bay_middle  [expr {($bay_left + $bay_right) / 2}]
+set_io_pin_constraint -pin_names $w_pins \
+    -region bottom:[expr {$bay_middle - $w_pin_span / 2}]-[expr {$bay_middle + $w_pin_span / 2}]
+set_io_pin_constraint -pin_names [concat [ports axi_aw*] [ports axi_b*]] \
     -region bottom:[expr {$notch_x + $pin_clearance}]-[expr {$die_width - $pin_clearance}]
 set_io_pin_constraint -pin_names [concat [ports ntf_*] [ports hlink_*] host_clk host_rst_n] \
     -region right:$pin_clearance-$east_top

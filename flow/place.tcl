@@ -21,6 +21,32 @@ scan_stitch_chains $reports/scan_chains.txt
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 buffer_ports
+
+# A fence admits only its own group's cells, so a port buffer joins the
+# group of the cells on its inner net. Otherwise the W data pins' buffers
+# would be pushed out of the drain bay above them.
+set joined 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {[$buffer getGroup] ne "NULL" || ![string match {BUF*} [[$buffer getMaster] getName]]} continue
+        foreach other [$buffer getITerms] {
+            set inner [$other getNet]
+            if {$inner eq "NULL" || $inner eq $net || [$inner getSigType] ne "SIGNAL"} continue
+            foreach member [$inner getITerms] {
+                set group [[$member getInst] getGroup]
+                if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+                    $group addInst $buffer
+                    incr joined
+                    break
+                }
+            }
+        }
+    }
+}
+puts "place: $joined port buffers joined the fenced group of their cells"
 global_placement -timing_driven -skip_initial_place -density $density
 
 # ----------------------------------------------------------------------------
@@ -105,6 +131,45 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     dict set cells_in $key [expr {([dict exists $cells_in $key] ? [dict get $cells_in $key] : 0) + $area}]
 }
+# Density of each region and pin channel that the floorplan drew: cell
+# area over its row area, the taps included
+set density_table [open $reports/place_regions.txt w]
+puts $density_table [format "%-18s %9s %9s %8s" region row_um2 cell_um2 density]
+set region_file [open $reports/regions.txt]
+set region_boxes [dict create]
+foreach line [split [string trim [read $region_file]] \n] {
+    dict lappend region_boxes [lindex $line 0] [lmap value [lrange $line 1 4] { expr {round($value * $dbu)} }]
+}
+close $region_file
+proc overlap_area {box x0 y0 x1 y1} {
+    lassign $box bx0 by0 bx1 by1
+    set width  [expr {min($bx1, $x1) - max($bx0, $x0)}]
+    set height [expr {min($by1, $y1) - max($by0, $y0)}]
+    expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}
+}
+dict for {name boxes} $region_boxes {
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach region_box $boxes {
+            set row_area [expr {$row_area + [overlap_area $region_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+        }
+    }
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$inst getBBox]
+        foreach region_box $boxes {
+            set cell_area [expr {$cell_area + [overlap_area $region_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+        }
+    }
+    if {$row_area <= 0} continue
+    puts $density_table [format "%-18s %9.0f %9.0f %7.1f%%" $name [expr {$row_area / $dbu / $dbu}] \
+        [expr {$cell_area / $dbu / $dbu}] [expr {100.0 * $cell_area / $row_area}]]
+}
+close $density_table
+
 set die [$block getDieArea]
 set map [open $reports/place_density.txt w]
 puts $map "cell area over row area in 16 um bins, in tenths; x marks a bin without rows"
