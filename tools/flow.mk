@@ -191,3 +191,22 @@ $(REPORT_DIR)/congestion_summary.txt: $(PLACED_DB) flow/congestion.tcl flow/chan
 	FLOW_INPUT=$(PLACED_DB) $(LAYPNR) flow/congestion.tcl > $(LOG_DIR)/congestion.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/congestion.log; exit 1; }
 	@grep '^congestion:' $(LOG_DIR)/congestion.log
+
+# ----------------------------------------------------------------------------
+# Cut tables
+# ----------------------------------------------------------------------------
+# The planned table counts the nets across each vertical cut from the
+# floorplan alone, the measured one the routed wires across the same cuts.
+.PHONY: cut-plan cut-table
+cut-plan: $(REPORT_DIR)/cut_plan.txt
+$(REPORT_DIR)/cut_plan.txt: $(FLOORPLAN_DB) flow/cut_plan.tcl
+	FLOW_INPUT=$(FLOORPLAN_DB) $(LAYPNR) flow/cut_plan.tcl > $(LOG_DIR)/cut_plan.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/cut_plan.log; exit 1; }
+	@grep '^cut_plan:' $(LOG_DIR)/cut_plan.log
+
+cut-table: $(REPORT_DIR)/cut_measured.txt
+$(REPORT_DIR)/cut_measured.txt: $(REPORT_DIR)/cut_plan.txt $(FINAL_DEF) flow/cut_table.py
+	python3 flow/cut_table.py $(FINAL_DEF) \
+	    $$(awk 'NR > 2 && $$1 + 0 > 0 { print $$1 }' $(REPORT_DIR)/cut_plan.txt | sort -un | paste -sd,) > $@.tmp
+	@mv $@.tmp $@
+	@echo "cut-table: $@"
