@@ -200,7 +200,9 @@ check channel_mouths [expr {$channels > 0 && $bare == 0}] "$channels pin channel
 # ----------------------------------------------------------------------------
 set sides {
     mac_rx_*   west  "west edge"
-    axi_*      south "south edge, below the notch"
+    axi_aw*    south "south edge, below the notch"
+    axi_b*     south "south edge, below the notch"
+    axi_w*     field "south edge, under the staging row"
     ntf_*      east  "east edge, below the notch"
     hlink_*    east  "east edge, below the notch"
     scan_*     north "north edge, west of the notch"
@@ -218,6 +220,7 @@ foreach {pattern side text} $sides {
         switch $side {
             west  { set ok [expr {$x < 0.5}] }
             south { set ok [expr {$y < 0.5 && $x > $notch_x}] }
+            field { set ok [expr {$y < 0.5 && $x < $notch_x}] }
             east  { set ok [expr {$x > $width - 0.5 && $y < $notch_y}] }
             north { set ok [expr {$y > $height - 0.5 && $x < $notch_x}] }
         }
