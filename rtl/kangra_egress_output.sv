@@ -385,11 +385,16 @@ module kangra_egress_output
     message_stage_valid && message_stage_poison |-> !poison_valid);
 
   // A completion must not pass the first beat of its own notification. The
-  // tracker requests it only after the notification has left.
-  function automatic logic first_beat_behind(input logic [7:0] tag);
-    first_beat_behind = skid_valid && skid_first && (skid_notice[DESC_TAG_LSB +: 8] == tag);
+  // tracker requests it only after the notification has left. The beats are
+  // passed as arguments, so the assertion samples them with the tag.
+  function automatic logic first_beat_behind(input logic                        skid_head,
+                                             input logic [7:0]                    skid_tag,
+                                             input logic [FLIGHT_POINTS-1:0]      point_valid,
+                                             input logic [FLIGHT_POINTS-1:0][7:0] point_tag,
+                                             input logic [7:0]                    tag);
+    first_beat_behind = skid_head && (skid_tag == tag);
     for (int point = 0; point < FLIGHT_POINTS; point++) begin
-      if (flight_valid[point] && (flight_tag[point] == tag)) begin
+      if (point_valid[point] && (point_tag[point] == tag)) begin
         first_beat_behind = 1'b1;
       end
     end
@@ -397,6 +402,7 @@ module kangra_egress_output
 
   completion_after_notice : assert property (@(posedge clock) disable iff (reset)
     take_buffer && (buffer_descriptor[buffer_read][DESC_TYPE_LSB +: 4] == DESC_COMPLETION) |->
-      !first_beat_behind(buffer_descriptor[buffer_read][DESC_TAG_LSB +: 8]));
+      !first_beat_behind(skid_valid && skid_first, skid_notice[DESC_TAG_LSB +: 8], flight_valid, flight_tag,
+                         buffer_descriptor[buffer_read][DESC_TAG_LSB +: 8]));
 
 endmodule

@@ -69,12 +69,19 @@ module kangra_egress_queue
   logic [TRACKER_ENTRIES-1:0] cancelled;
   logic [TAG_SPACE-1:0]       cancelled_by_tag;
 
-  function automatic logic landed_hit(input logic [7:0] tag);
-    landed_hit = cancel_landed && (cancel_landed_tag == tag);
+  // The lookups take the cancel state as arguments, because a continuous
+  // assignment that calls a function follows only the function's arguments.
+  function automatic logic landed_hit(input logic       landed,
+                                      input logic [7:0] landed_tag,
+                                      input logic [7:0] tag);
+    landed_hit = landed && (landed_tag == tag);
   endfunction
 
-  function automatic logic cancelled_now(input logic [7:0] tag);
-    cancelled_now = cancelled_by_tag[tag] || landed_hit(tag);
+  function automatic logic cancelled_now(input logic [TAG_SPACE-1:0] by_tag,
+                                         input logic                 landed,
+                                         input logic [7:0]           landed_tag,
+                                         input logic [7:0]           tag);
+    cancelled_now = by_tag[tag] || landed_hit(landed, landed_tag, tag);
   endfunction
 
   assign status_cancel = status_valid && status_error;
@@ -147,7 +154,7 @@ module kangra_egress_queue
   logic [7:0]            append_last;
 
   assign arrival_fields    = {arrival_generation, arrival_slot, arrival_pool, arrival_queue, arrival_length[6:0]};
-  assign arrival_cancelled = cancelled_now(arrival_tag);
+  assign arrival_cancelled = cancelled_now(cancelled_by_tag, cancel_landed, cancel_landed_tag, arrival_tag);
   assign arrival_to_head   = arrival_valid && group_idle[arrival_group];
   assign arrival_to_list   = arrival_valid && !group_idle[arrival_group];
   assign arrival_dropped   = arrival_to_list && arrival_cancelled;
@@ -186,7 +193,7 @@ module kangra_egress_queue
     fetched_fields    <= store_fields[fetch_tag];
     fetched_stored    <= store_next[fetch_tag];
     fetched_behind    <= append && list_busy[arrival_group] && (append_last == fetch_tag);
-    fetched_cancelled <= cancelled_now(fetch_tag);
+    fetched_cancelled <= cancelled_now(cancelled_by_tag, cancel_landed, cancel_landed_tag, fetch_tag);
   end
 
   always_comb begin
@@ -332,8 +339,8 @@ module kangra_egress_queue
           next_valid[group] <= 1'b0;
         end else if (fetched_for[group]) begin
           next_valid[group]     <= 1'b1;
-          next_cancelled[group] <= fetched_cancelled || landed_hit(list_first[group]);
-        end else if (landed_hit(list_first[group])) begin
+          next_cancelled[group] <= fetched_cancelled || landed_hit(cancel_landed, cancel_landed_tag, list_first[group]);
+        end else if (landed_hit(cancel_landed, cancel_landed_tag, list_first[group])) begin
           next_cancelled[group] <= 1'b1;
         end
       end
@@ -380,8 +387,8 @@ module kangra_egress_queue
         if (arrival_to_head && (arrival_group == 3'(group))) begin
           head_cancelled[group] <= arrival_cancelled;
         end else if (move[group]) begin
-          head_cancelled[group] <= next_cancelled_now[group] || landed_hit(list_first[group]);
-        end else if (landed_hit(head_tag[group])) begin
+          head_cancelled[group] <= next_cancelled_now[group] || landed_hit(cancel_landed, cancel_landed_tag, list_first[group]);
+        end else if (landed_hit(cancel_landed, cancel_landed_tag, head_tag[group])) begin
           head_cancelled[group] <= 1'b1;
         end
       end
