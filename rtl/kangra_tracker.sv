@@ -611,24 +611,30 @@ module kangra_tracker
   // room in its queue. The mask is registered again here, and it is about six
   // cycles old when a picked message reaches the egress, so a message whose
   // group has lost its credit meanwhile comes back as a bounce.
+  //
+  // The poison's condition is registered per group beside the mask, and each
+  // entry selects its group's term by its poisoned bit. The late change (a
+  // poison needs room only) then alters the eight group terms and no entry.
+  // A poison term formed in each entry is folded by synthesis back into the
+  // notification term.
   logic [7:0]                 message_mask;
-  logic                       message_poison_room;
+  logic [7:0]                 message_poison_mask;
   logic [TRACKER_ENTRIES-1:0] message_eligible;
 
   always_ff @(posedge clock) begin
     if (local_reset) begin
       message_mask        <= '0;
-      message_poison_room <= 1'b0;
+      message_poison_mask <= '0;
     end else begin
       message_mask        <= credit_mask;
-      message_poison_room <= poison_room;
+      message_poison_mask <= credit_mask & {8{poison_room}};
     end
   end
 
   always_comb begin
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      message_eligible[i] = entry_message_request[i] && message_mask[entry_group[i]]
-                            && (!entry_poisoned[i] || message_poison_room);
+      message_eligible[i] = entry_message_request[i]
+                            && (entry_poisoned[i] ? message_poison_mask[entry_group[i]] : message_mask[entry_group[i]]);
     end
   end
 
@@ -1000,12 +1006,12 @@ module kangra_tracker
     && (message_commit_valid -> message_commit_tag < TAG_LIMIT)
     && (message_release_valid -> message_release_tag < TAG_LIMIT));
 
-  // A new pick rests on the mask that stage one of the search saw.
+  // A new pick rests on the group term that stage one of the search saw.
   message_pick_has_credit : assert property (@(posedge clock)
     disable iff (reset || local_reset)
     message_pick_valid && $past(classify_ready || !message_pick_valid) && !$past(local_reset, 2)
-    |-> |($past(message_mask, 2) & (8'd1 << message_pick_field[7:5]))
-        && (!message_pick_field[9] || $past(message_poison_room, 2)));
+    |-> |((message_pick_field[9] ? $past(message_poison_mask, 2) : $past(message_mask, 2))
+          & (8'd1 << message_pick_field[7:5])));
 
   message_held_until_accepted : assert property (@(posedge clock) disable iff (reset || local_reset)
     message_valid && !message_ready |=> message_valid && $stable(message_descriptor));
