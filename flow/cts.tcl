@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 set flow_corners {slow fast}
 source $flow_dir/setup.tcl
+source $flow_dir/change_margin.tcl
 
 set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]

@@ -6,6 +6,7 @@ set flow_dir [file dirname [info script]]
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
+source $flow_dir/change_margin.tcl
 
 set reports $::env(FLOW_REPORTS)
 set stage [file rootname $::env(FLOW_OUTPUT)]

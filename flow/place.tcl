@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
+source $flow_dir/change_margin.tcl
 
 set reports $::env(FLOW_REPORTS)
 set density 0.55
