@@ -43,11 +43,11 @@ proc set_change_margin {class margin args} {
 # ----------------------------------------------------------------------------
 # Tracker message search
 # ----------------------------------------------------------------------------
-# The group terms feed each entry's eligibility, which the stage-one
-# registers of the search take.
+# The late change alters the next state of the eight group terms of the
+# poison's condition, not the search behind them, so the margin measured on
+# revision_1's search terms goes on the paths into the group registers.
 set_change_margin search 48 \
-    -from cells {u_tracker.message_mask* u_tracker.message_poison_mask*} \
-    -to   pins  {u_tracker.u_message_search.group_*/D}
+    -to   pins  {u_tracker.message_poison_mask*/D}
 
 # ----------------------------------------------------------------------------
 # Egress output register

@@ -266,10 +266,13 @@ set pin_channel  12.0
 lassign [master_size $staging_pairs] large_width large_height
 set field_left   [expr {[west_macro_pin_edge [expr {$core_left + $west_strip + $large_width}]] - $large_width}]
 
-# A strip under the south row carries the staging read data to the drain
-# bay beside M6, the one horizontal layer over the macros. It is kept free
-# of cells, so that all of it serves routing.
-set bottom_strip 10.8
+# A strip under the south row is kept free of cells for the wires that turn
+# into the pin channels' mouths. It was 10.8 um while all 512 bits of
+# staging read data crossed the row to the east. With the drain bay in the
+# middle of the row, at most 256 bits cross any cut, which M6 over the
+# macros carries, so the strip is 4.32 um and the channel between the rows
+# takes the rest.
+set bottom_strip 4.32
 set south_row_y  [expr {$core_bottom + $bottom_strip}]
 set north_row_y  [snap_down [expr {$core_top - $large_height}]]
 
@@ -420,6 +423,12 @@ proc fence_group {group} {
         $group $x0 $x1 $y0 $y1 $count [dict get $::group_area $group]]
 }
 fence_group egress_output
+
+# The ingress and parser are fenced into the west strip. Left open, the
+# strip drew 800 um2 of the staging buffer's frame tables, which the ingress
+# writes, and the ingress spilled into the north pin channels, whose east
+# edges then overflowed with its wires.
+fence_group west
 fence_group drain
 
 # The macros' read data pins all lie in the lowest 37 um of their west or
