@@ -245,15 +245,16 @@ foreach inst [$block getInsts] {
         [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Regions are held to 60% density. They are sized so that their group, with
-# the tenth that repair adds, fills half of them, and a halo's width of rows
-# is lost beside the macros.
+# Regions are held to 60% density. A fenced group's region is sized so that
+# the group, with the tenth that repair adds, fills it to that limit, since
+# no other cell may enter it, and a halo's width of rows is lost beside the
+# macros. Every row that a fence does not need is left to the open regions,
+# which were near the limit.
 set macro_halo     1.08
 set region_density 0.60
-set sizing_density 0.50
 set repair_growth  1.10
 proc region_width {group height} {
-    expr {[dict get $::group_area $group] * $::repair_growth / $::sizing_density / $height + $::macro_halo}
+    expr {[dict get $::group_area $group] * $::repair_growth / $::region_density / $height + $::macro_halo}
 }
 
 # ----------------------------------------------------------------------------
@@ -285,7 +286,7 @@ set north_row_y  [snap_down [expr {$core_top - $large_height}]]
 set bay_height         [expr {$south_row_y + $large_height - $core_bottom}]
 set south_pin_channel  9.0
 set bay_after          [expr {[llength $staging_pairs] / 2 - 1}]
-set bay_width          [expr {[dict get $group_area drain] * $repair_growth / $region_density / $bay_height + 2 * $macro_halo}]
+set bay_width          [expr {[region_width drain $bay_height] + $macro_halo}]
 set south_right  [place_facing_row $staging_pairs $field_left $south_row_y $south_pin_channel $bay_after $bay_width]
 lassign $bay_edges bay_left bay_right
 set field_right  [place_facing_row $header_pairs $field_left $north_row_y $pin_channel]
