@@ -399,8 +399,8 @@ set rows_top    [expr {$south_row_y + $large_height + $macro_halo}]
 set regions [dict create \
     west          [list [list $core_left $core_bottom [expr {$field_left - $macro_halo}] $core_top]] \
     column        [list [list [expr {$south_right + $macro_halo}] $core_bottom $core_notch_x $rows_top] \
-                        [list [expr {$field_right + $macro_halo}] $rows_top $core_notch_x $core_top] \
-                        [list $field_left $rows_top $field_right [expr {$north_row_y - $macro_halo}]]] \
+                        [list [expr {$field_right + $macro_halo}] $rows_top $core_notch_x $core_top]] \
+    between       [list [list $field_left $rows_top $field_right [expr {$north_row_y - $macro_halo}]]] \
     below_notch   [list [list $core_notch_x $core_bottom $output_left $below_top]] \
     egress_output [list [list $output_left $core_bottom $core_right $below_top]] \
     drain         [list [list [expr {$bay_left + $macro_halo}] $core_bottom \
@@ -488,6 +488,15 @@ foreach pair [concat $header_pairs $small_pairs] {
 }
 foreach box $limited {
     create_blockage -region $box -max_density [expr {round(100 * $region_density)}]
+}
+
+# The channel between the rows carries the ingress beat to the pin channels
+# of both rows. Filled to the limit by the egress queue and the staging
+# frame tables, its east part overflowed where the beat turns into the
+# third south pin channel, so it is held lower.
+set between_density 0.45
+foreach box [dict get $regions between] {
+    create_blockage -region $box -max_density [expr {round(100 * $between_density)}]
 }
 set staging_channel_density 0.30
 foreach pair $staging_pairs {
