@@ -16,10 +16,17 @@ proc microns {value} { expr {$value / double($::dbu)} }
 # the routing stage's reserve (a quarter of M2 to M5, 15% of M6 and M7).
 # Over a macro only M6 is free. Straps take about 5% of M6, and the M1 and
 # M2 rails one M2 track in eight.
-set south_row_y 12.96
-set rows_top    96.96
-set north_row_y 110.16
-set core_top    194.40
+set row_heights {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        lappend row_heights [microns [[$inst getBBox] yMin]] [microns [[$inst getBBox] yMax]]
+    }
+}
+set south_row_y [tcl::mathfunc::min {*}$row_heights]
+set north_top   [tcl::mathfunc::max {*}$row_heights]
+set rows_top    [expr {$south_row_y + 84.0}]
+set north_row_y [expr {$north_top - 84.0}]
+set core_top    [microns [[$block getCoreArea] yMax]]
 set bands [list \
     strip   2.16         $south_row_y {M2 M4 M6} \
     south   $south_row_y $rows_top    {M6} \

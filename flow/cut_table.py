@@ -8,11 +8,11 @@
 import re, sys, collections
 path = sys.argv[1]
 cuts_x = [float(v) for v in sys.argv[2].split(',')]
-bands = [("strip", 2.16, 12.96), ("south", 12.96, 96.96), ("between", 96.96, 110.16), ("north", 110.16, 194.16)]
 profile_x = float(sys.argv[3]) if len(sys.argv) > 3 else None
 profile = collections.Counter()
 
 masters = {}
+row_heights = set()
 nets = {}
 section = None
 name = None
@@ -31,6 +31,8 @@ with open(path) as f:
         if section == 'c':
             m = re.match(r'\s*- (\S+) (\S+)', line)
             if m: masters[m.group(1)] = m.group(2)
+            m = re.search(r"fakeram_256x128 .*(?:PLACED|FIXED) \( (\d+) (\d+) \)", line)
+            if m: row_heights.add(int(m.group(2)) / 1000)
         elif section == 'n':
             s = line.strip()
             if s.startswith('- '):
@@ -47,6 +49,11 @@ with open(path) as f:
                 y2 = y1 if y2 == '*' else int(y2)
                 segs.append((layer, x1 / 1000, y1 / 1000, x2 / 1000, y2 / 1000))
 if name: nets[name] = (conns, segs)
+
+# Bands from the two rows of large macros, 84 um high
+south_y, north_y = min(row_heights), max(row_heights)
+bands = [("strip", 2.16, south_y), ("south", south_y, south_y + 84.0),
+         ("between", south_y + 84.0, north_y), ("north", north_y, north_y + 84.0)]
 
 def unit(inst):
     u = inst.split('.')[0]
@@ -87,8 +94,8 @@ for n, (conns, segs) in nets.items():
     for layer, x1, y1, x2, y2 in segs:
         if y1 != y2 or x1 == x2: continue
         lo, hi = min(x1, x2), max(x1, x2)
-        if profile_x is not None and lo < profile_x < hi and 12.96 <= y1 < 96.96:
-            profile[(int((y1 - 12.96) // 6), layer)] += 1
+        if profile_x is not None and lo < profile_x < hi and south_y <= y1 < south_y + 84.0:
+            profile[(int((y1 - south_y) // 6), layer)] += 1
         for X in cuts_x:
             if lo < X < hi:
                 for b, b0, b1 in bands:
@@ -107,5 +114,5 @@ for X in cuts_x:
 if profile_x is not None:
     print('wires crossing x = %.2f in the south row, by 6 um of height' % profile_x)
     for band in range(14):
-        y0 = 12.96 + 6 * band
+        y0 = south_y + 6 * band
         print('  y %6.2f to %6.2f  M6 %4d  (capacity about %d after straps and reserve)' % (y0, y0 + 6, profile[(band, 'M6')], int(6 / 0.064 * 0.93 * 0.85)))
