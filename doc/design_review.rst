@@ -408,3 +408,84 @@ time.
        host and 24 joint resets of minimum length, each kind at 16 phases of
        host_clk and in each of 8 host cycles of a crossing, and passes.
      - no
+
+Review of revision 1.1
+======================
+
+The changes of revision 1.1 to the base were reviewed once in the same way,
+by working cases through the requirements and the plan. The changes are the
+drain bay in the south macro row, the group terms of the tracker's message
+search and the flow's setup margin for the late change. Four faults were
+shown (table 4). The fix column gives the fix as built, and the held column
+says what the runs show of it.
+
+.. list-table:: Table 4. Faults found in revision 1.1
+   :header-rows: 1
+   :widths: 5 33 8 28 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Held
+   * - V1
+     - The drain bay has no room. Four pairs fill 181.8 um of the 182.5 um
+       field, the rotator and the W data register need about 2,040 um2 at
+       60% density (about 22 um of width), and the outline cannot grow.
+       Taken from the column alone, the bay leaves the column at 67% to 73%
+       density.
+     - high
+     - The bay is 34.65 um wide, between the second and third staging pairs.
+       The south pin channels are 9 um instead of 12 um and the strip under
+       the south row 4.32 um instead of 10.8 um. The fenced regions are
+       sized to the 60% limit (west strip 12.6 um), which returns their
+       spare rows to the open regions, and the channel between the rows is a
+       region of its own held to 45%.
+     - Run route_6, with the region densities at placement and the planned
+       and measured cut tables in its run record.
+     - Yes for room. The regions are at 56.6% to 60.3%, the bay holds its
+       group at 58.2% and the channel between the rows is at 43.0%. One
+       small pin channel is at 67.5%. The channel check still fails by 1
+       track, in one gcell of the channel between the rows.
+   * - V2
+     - The group terms do not survive synthesis. Each entry's poison
+       selection equals its notification selection together with the room
+       flag, so synthesis removes the second selection. The late change then
+       again needs about 180 cells in the entries, 305 with the kill logic,
+       before any repair.
+     - medium
+     - The eight group terms (``message_poison_mask``) are registered beside
+       the credit mask from the same inputs, and each entry takes its
+       group's bit of one or the other by whether its frame is poisoned.
+     - The proof of the restructured RTL against the frozen RTL (``make
+       equiv-frozen-rtl``), verdict in run record route_6. The group-term
+       check on the synthesized netlist (``tests/check_group_terms.py``),
+       which fails on release 1.0's netlist.
+     - Registers kept. The timing reports of run route_6 show
+       ``message_poison_mask`` bits 0, 3, 4 and 6 on their paths. Proof: see
+       run record route_6.
+   * - V3
+     - The limit of 300 is not shown. If the repair of revision_1 was not all
+       on the search paths, a margin there does not remove it. The eight
+       group terms, the 125 cells of the kill window, release, refund and
+       credit hold, and 240 cells of repair give 373.
+     - high
+     - The flow keeps a setup margin on every class of path where the change
+       lands: into the group terms 48 ps, from ``ntf_ready`` and through the
+       kill compare 29 ps each, credit return 58 ps, credit hold 31 ps and
+       slot return 46 ps. The sign-off constraints do not read it.
+     - The trial of the late change on the new base (run revision_2), its
+       counts against 300 and 800 and the slack of the changed paths.
+     - Not shown yet. No count of run revision_2 is recorded.
+   * - V4
+     - Header delivery has no spare cycle. The plan's cycle table shows two
+       cycles of margin, but release 1.0 measured exactly 11 cycles, and any
+       register that revision 1.1 adds on that path gives 12.
+     - medium
+     - No register is added between the header's last beat and
+       ``ntf_data``. The group terms are formed in the credit mask's cycle,
+       and the drain bay is off the path.
+     - test=latency on the new base's bench, figure header_latency_cycles,
+       given in run record route_6.
+     - Not measured yet on the new base.

@@ -149,19 +149,26 @@ block's shift constraints.
 Pins
 ====
 
-The pins of each interface stand on one edge (table 4). The east edge below
-the notch is the densest, and the specification gives the pitch of each edge.
+The pins of each interface stand on one edge (table 4). The write master's
+pins are split along the south edge. The W channel's pins stand under the
+middle of the south macro row, below the drain bay (x 99.23 to 133.89 um) that
+holds the W data register. The AW and B channels' pins stand below the notch,
+beside the write master's control. The W field is the densest, and the
+specification gives the span and pitch of each field.
 
 .. table:: Table 4. Pin edges
 
-   ================================  ==============================================  ======
-   Edge                              Ports                                           Pins
-   ================================  ==============================================  ======
-   west                              ``mac_rx_*``                                    587
-   south, below the notch region     ``axi_*``                                       678
-   east, below the notch             ``ntf_*``, ``hlink_*``, host_clk, host_rst_n    721
-   north, west of the notch          ``scan_*``, test_mode, core_clk, core_rst_n     68
-   ================================  ==============================================  ======
+   ========================================  ==============================================  ======
+   Edge                                      Ports                                           Pins
+   ========================================  ==============================================  ======
+   west                                      ``mac_rx_*``                                    587
+   south, under the drain bay,               ``axi_w*``                                      579
+   x 98.96 to 135.95 um
+   south, below the notch,                   ``axi_aw*``, ``axi_b*``                         99
+   x 259.21 to 338.60 um
+   east, below the notch                     ``ntf_*``, ``hlink_*``, host_clk, host_rst_n    721
+   north, west of the notch                  ``scan_*``, test_mode, core_clk, core_rst_n     68
+   ========================================  ==============================================  ======
 
 Port timing
 ===========

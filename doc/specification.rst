@@ -422,13 +422,24 @@ registers them again at its boundary, as it does its event inputs. The search
 therefore sees a grant two cycles after it, and the mask is about six cycles
 old when a picked message reaches the egress. A message that has lost its
 credit by then comes back as a bounce (table 6), and it is picked again once
-its group has a credit. The tracker hands the egress up to two messages in
-three cycles. A completion reads the fragment maps for its pages and a poison
-reads nothing. The two 256x64 maps are banks chosen by tag parity. A tag's own
-bank holds its page count, payload length and page 0, and the other bank holds
-pages 1 and 2, at the same address. A one-page frame then takes one bank for
-its map write and one for its completion read. Writes win a bank, and a
-completion read and a page-return read of one bank take turns.
+its group has a credit.
+
+The boundary register of the search has two sets of eight flops, which are
+formed from the same inputs in the same cycle, so the group terms add no cycle
+to the search. The credit mask (``message_mask``) holds the credit flags.
+Beside it, the group terms of the poison condition (``message_poison_mask``)
+hold each group's credit flag together with the room flag. Each entry takes its
+group's bit of the credit mask, or of the group terms when its frame is
+poisoned (an error status after the notification was sent), so no entry forms a
+term of its own for the room.
+
+The tracker hands the egress up to two messages in three cycles. A completion
+reads the fragment maps for its pages and a poison reads nothing. The two
+256x64 maps are banks chosen by tag parity. A tag's own bank holds its page
+count, payload length and page 0, and the other bank holds pages 1 and 2, at
+the same address. A one-page frame then takes one bank for its map write and
+one for its completion read. Writes win a bank, and a completion read and a
+page-return read of one bank take turns.
 
 A page is always in one place only: its pool, a frame in flight, the
 consumer (after a completion) or held for an unacknowledged poison.
@@ -514,7 +525,10 @@ macro row and gets its register beside that row. The header beats travel 250
 to 340 um from the north row to the east edge, past the notch's inner corner,
 and get one transit register. Half B of a two-beat header is read one cycle
 after half A and follows it one stage behind. The first beat leaves in cycle
-10, which leaves one cycle of margin.
+10, which leaves one cycle of margin. Revision 1.1 of the base adds no
+register between the beat that completes the header and ``ntf_data``. The
+drain bay is off this path, and the group terms of the tracker's message
+search are formed in the same cycle as the credit mask.
 
 The unit test of the header store and egress measured 9 cycles, because its
 model of the ingress and parser delivers the parser result one cycle earlier
@@ -550,7 +564,8 @@ because it includes the payload drain, the write master's registers and the
 completion's path through the egress. The tracker takes about 107 cells per
 entry plus about 2,500, the egress holds its 37-bit per-tag store for every
 entry, and the credit mask of the message search adds about 13 cells per
-entry.
+entry. The eight group terms of the poison condition take the place of a
+single flop of the room flag.
 
 Going from 152 to 40 entries removes about 14,000 cells (about 16%), the
 tracker's entries and the egress's per-tag store. This deviates from the
@@ -634,97 +649,179 @@ utilization of its own area.
 Macro rows and channels
 -----------------------
 
-The floorplan follows the data flow. The figures below use the outline of
-table 8 and are recomputed by the floorplan script from the outline, finding
-all objects by query.
+The floorplan follows the data flow. The floorplan script computes every
+figure below from the outline of table 8 and finds all objects by query. The
+figures are those of run route_6, whose netlist has 14,137 um2 of cells, 62.5%
+of the L with the macros.
 
 * The 16 large macros stand in two rows west of the notch, the staging buffer
   in the south row and the header store in the north row. Each row has four
   facing pairs, so that macro *k* of bank 0 faces macro *k* of bank 1 (and half
-  A faces half B) across a pin channel about 12 um wide. Both macros of a pair
-  take the same 128-bit slice of the ingress beat, so the write data runs once
-  up each channel. A row is 4 x (2 x 16.72 + 12) = 181.8 um wide.
-* The two rows are 168 um high together. Of the 194.0 um height, 26.0 um is
-  left, and the horizontal channel between the rows takes about 20 um. It
-  carries the ingress beat from the west edge to the four pin channels.
-* The ingress and parser take a strip about 30 um wide along the west edge.
-* A full-height column between the macro field and the notch's west edge holds
-  the tracker and the egress scheduler, which commits notifications and issues
-  header reads. Its narrow links reach all units. West of the notch is 0.65 *W*
-  = 252.1 um wide, and the column gets 252.1 - 30 - 181.8 = 40.3 um.
-* The region below the notch, 135.8 um x 106.7 um, holds the rotator, the
-  write master, the egress output stage, the host link, the page pools and the
-  fragment maps. The ten small macros stand along the notch's south side and
-  take 8 x 8.36 + 2 x 16.72 = 100.3 um of its 135.8 um, which leaves 35.5 um
-  for their pin access.
-* Staging read data leaves the pin channels and crosses the south row eastward
-  to the rotator. Header read data crosses the north row and turns east past
-  the notch's inner corner. These buses run over the rows on M6, the only
-  horizontal signal layer above the macros' obstructions.
+  A faces half B) across a pin channel. Both macros of a pair take the same
+  128-bit slice of the ingress beat, so the write data runs once up each
+  channel. Each row is 84 um high, the south row from y 6.48 um and the north
+  row from y 110.16 um.
+* The north row's pin channels are 12 um wide, and the row runs from x 14.76
+  to 197.30 um.
+* The south row has a drain bay between its second and third pairs, from
+  x 99.23 to 133.89 um (34.65 um), where the staging read data of the row's
+  two halves meet. The bay holds the rotator and the write master's W data
+  register, together with the W path's logic whose every load is in the bay
+  or on a W channel pin (1,730 cells). Its width comes from the south pin
+  channels, which are 9 um wide, and from the column. The row runs from
+  x 14.76 to 218.36 um.
+* A strip 4.32 um high under the south row is kept free of cells outside the
+  bay, for the wires that turn into the pin channels' mouths. The channel
+  between the rows is 19.68 um high and carries the ingress beat from the
+  west edge to the pin channels of both rows.
+* The ingress and parser are fenced into a strip 12.60 um wide along the west
+  edge. Left open, the strip drew 800 um2 of the staging buffer's frame
+  tables, which the ingress writes, and the ingress spilled into the north pin
+  channels.
+* A full-height column between the macro field and the notch's west edge
+  holds the tracker and the egress scheduler, which commits notifications and
+  issues header reads. Its narrow links reach all units. The column is
+  55.42 um wide beside the north row and 34.36 um beside the south row, which
+  the bay makes longer.
+* The region below the notch holds the write master's control (address and
+  response channels, burst state), the host link, the page pools and the
+  fragment maps. The ten small macros stand along the notch's south side,
+  from x 254.88 to 388.41 um and y 64.80 to 108.00 um, as five facing pairs
+  with pin channels 6.56 um wide. The egress output stage is fenced into a
+  strip 23.7 um wide along the east edge, from x 367.25 to 390.96 um and up to
+  y 63.72 um, because its 650 ports leave little time for wire.
+* Staging read data leaves the pin channels toward the bay. The two western
+  slices cross the row eastward and the two eastern slices westward, so no
+  cut of the row carries more than two slices (256 bits). The macros' read
+  data pins lie in the lowest 37 um of their edge, so each slice's read
+  register is spread up its pin channel in eight stripes of 4.32 x 9.00 um,
+  and the data leaves the channel over the row's full height. Header read
+  data crosses the north row and turns east past the notch's inner corner.
+  These buses run over the rows on M6, the only horizontal signal layer above
+  the macros' obstructions.
+
+In release 1.0 the rotator and every ``axi_`` pin stood below the notch, so
+all 512 bits of staging read data crossed the whole south row on M6, and
+global route left 18 tracks of overflow in 5 of the 21 macro channels (run
+route_5).
 
 Table 9 compares each channel's tracks with the nets it carries. Vertical
-tracks are on M3 (36 nm pitch), M5 (48 nm) and M7 (64 nm), and horizontal
-tracks on M4 (48 nm) and M6 (64 nm). Power straps take at most 15% of M5 to M7
-over the macro rows.
+tracks are on M3 (36 nm pitch), M5 (48 nm) and M7 (64 nm) and are counted
+whole. Horizontal tracks are on M2, M4 (48 nm) and M6 (64 nm) and are
+counted after the power straps and the routing stage's reserve (a quarter of
+M2 to M5, 15% of M6 and M7), as the cut plan counts them. Over a macro only M6
+is free.
 
 .. table:: Table 9. Channel capacity
 
    ===============================  =================  ===============  =============================
    Channel                          Tracks             Nets             Note
    ===============================  =================  ===============  =============================
-   pin channel, 12 um               770 (M3, M5, M7)   about 400        128 write, 2 x 128 read,
-                                                                        address and control
-   horizontal channel, 20 um        730 (M4, M6)       about 550        at the west end, falling by a
-                                                                        quarter at each pin channel
-   over one row, M6, 84 um          1,115 after        512              read data after the
-                                    straps                              bank or half select
+   south pin channel, 9 um          about 560          about 400        128 write, 2 x 128 read,
+                                    (M3, M5, M7)                        address and control
+   north pin channel, 12 um         about 780          about 400        as in the south row
+                                    (M3, M5, M7)
+   channel between the rows,        890                about 550        at the west end, falling by a
+   19.68 um                         (M2, M4, M6)                        quarter at each pin channel
+   strip under the south row,       195                                 wires turning into the pin
+   4.32 um                          (M2, M4, M6)                        channels' mouths
+   over one row, 84 um              1,059 (M6)         256 read bits    at most two slices of read
+                                                       and control      data at any cut
    ===============================  =================  ===============  =============================
 
-The horizontal channel is the tightest, at about 75% of its tracks at the west
-end, and the beat can spill onto M6 over the rows if the congestion map asks
-for it. Since cells take about a third of the area free of macros, no region
-may be left far above that. The floorplan sets a density limit for each region
-(60% at first) and soft blockages in the mouths of the macro channels. Each
-channel width, row position and pin span is checked at the first global route
+The pin channels are 8.73 to 8.86 um (south) and 12.14 to 12.26 um (north) as
+placed, because each pin edge is moved onto the global router's gcells. The
+channel between the rows is the tightest, at about 62% of its tracks at the
+west end, and the beat can spill onto M6 over the rows if the congestion map
+asks for it. At the cuts of the cut table, the routed layout of run route_6
+uses at most 582 of the 1,059 M6 tracks over a south macro (55%), against 844
+over the last macro in release 1.0. The planned and routed wire counts of each
+cut are given in the run record of route_6.
+
+Cells take about a third of the area free of macros, so no region may be left
+far above that. Each region and each pin channel has a density limit. The
+regions and the north and small pin channels are held to 60%. The channel
+between the rows is held to 45%, so that the egress queue and the staging
+frame tables leave it to the ingress beat. The south pin channels are held to
+30%, which keeps the tracker out of them. A fenced region is sized so that
+its group, with a tenth added for repair, fills it to 60%, and each port
+buffer joins the fence of the cells that it serves (1,942 in run route_6).
+Soft blockages 6 um deep keep cells out of the mouths of the pin channels.
+
+Table 10 gives the densities at placement in run route_6. A row area is the
+area of the placement rows in the region.
+
+.. table:: Table 10. Region densities at placement, run route_6
+
+   ===================================  =========  ==========  ================  =====
+   Region                               Rows um2   Cells um2   Density           Limit
+   ===================================  =========  ==========  ================  =====
+   west strip, fenced                   2,212      1,328       60.1%             60%
+   column                               8,556      5,158       60.3%             60%
+   channel between the rows             3,168      1,363       43.0%             45%
+   below the notch                      7,051      4,156       58.9%             60%
+   egress output strip, fenced          1,459        826       56.6%             60%
+   drain bay, fenced                    2,866      1,670       58.2%             60%
+   south pin channels, 4                2,222        521       22.6% to 24.1%    30%
+   north pin channels, 4                3,361      1,913       56.2% to 57.3%    60%
+   small pin channels, 5                  936        544       53.5% to 67.5%    60%
+   ===================================  =========  ==========  ================  =====
+
+The west strip and the column end 0.1 and 0.3 points above their limit, and
+the fifth small pin channel, between the last pair of pools, at 67.5%. Every
+other region is within its limit.
+
+Each channel width, row position and pin span is checked at global route
 against the congestion map, and no macro channel may show global-route
-overflow.
+overflow. Run route_6 leaves 1 track of overflow in 1 of the 21 macro
+channels, in one gcell of the channel between the rows above the bay's west
+edge, so this rule is not yet met.
 
 Pin edges
 ---------
 
-The pins of each interface stand on one edge, as table 10 shows. The pitch is
-the edge length divided by the pin count. Pins on the east and west edges use
-M4 and M6, and pins on the north and south edges use M5 and M7.
+The pins of each interface stand on one edge, as table 11 shows. The length
+is the span of the pins on their edge in run route_6, and the pitch is that
+length divided by the pin count. Pins on the east and west edges use M4 and
+M6, and pins on the north and south edges use M5 and M7.
 
-.. table:: Table 10. Pin edges
+.. table:: Table 11. Pin edges
 
    ================================  ===============  ======  ==========  ==========
    Edge                              Interface        Pins    Length      Pitch
    ================================  ===============  ======  ==========  ==========
-   west                              ``mac_rx_``      587     194.0 um    330 nm
-   south, below the notch region     ``axi_``         678     135.8 um    200 nm
-   east, below the notch             ``ntf_``,        721     106.7 um    148 nm
-                                     ``hlink_``,
+   west                              ``mac_rx_``      587     192.9 um    329 nm
+   south, under the drain bay,       ``axi_w``        579     37.0 um     64 nm
+   x 98.96 to 135.95 um
+   south, below the notch,           ``axi_aw``,      99      79.4 um     802 nm
+   x 259.21 to 338.60 um             ``axi_b``
+   east, below the notch,            ``ntf_``,        721     56.1 um     78 nm
+   y 4.33 to 60.43 um                ``hlink_``,
                                      host_clk,
                                      host_rst_n
-   north, west of the notch          ``scan_``,       68      252.1 um    3.7 um
+   north, west of the notch          ``scan_``,       68      239.6 um    3.5 um
                                      test_mode,
                                      core_clk,
                                      core_rst_n
    ================================  ===============  ======  ==========  ==========
 
-The east edge below the notch is the densest. M4 and M6 together offer about
-3,890 tracks along it, or 1,945 when alternate tracks are kept free, against
-721 pins. The edges of the notch face the PTP unit and carry no pins.
+The W channel's pins stand under the drain bay and just beyond its edges, so
+that the W data register drives them straight down from the bay. The address
+and response channels' pins stand below the notch, beside the write master's
+control. The W field is the densest. M5 and M7 offer about 1,350 tracks
+along it, or 675 when alternate tracks are kept free, against 579 pins. The
+east edge offers about 2,050 tracks on M4 and M6 along its pins, or 1,020 with
+alternate tracks free, against 721 pins. The edges of the notch face the PTP
+unit and carry no pins.
 
 Timing
 ======
 
 Setup and hold are signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also
-at FF. Uncertainty is 20 ps for setup and 8 ps for hold. Table 11 shows how the
+at FF. Uncertainty is 20 ps for setup and 8 ps for hold. Table 12 shows how the
 core_clk period is spent on a register-to-register path.
 
-.. table:: Table 11. Period budget, core_clk
+.. table:: Table 12. Period budget, core_clk
 
    ==================================================  ==========
    Item                                                ps
@@ -743,10 +840,10 @@ SRAM input setup is 50 ps, 55 ps derated, which leaves 634 ps for the launching
 flop and the wire to the macro pin.
 
 Port budgets are external delays counted from the mean clock arrival at the
-port registers. Table 12 gives the share left inside the block, the period less
+port registers. Table 13 gives the share left inside the block, the period less
 the budget and the setup uncertainty.
 
-.. table:: Table 12. Port budgets
+.. table:: Table 13. Port budgets
 
    ===============  ========  ==========  ==============  ================================
    Interface        Clock     Budget      Inside block    Consequence
@@ -770,9 +867,9 @@ M6 straps that reach the macros' M4 supply pins, M7 straps, and the main mesh on
 M8 and M9. The static drop must stay within 3% of 0.63 V, 18.9 mV, on each rail
 (VDD and VSS) at the block level.
 
-Table 13 gives the SRAM power that the specification assumes.
+Table 14 gives the SRAM power that the specification assumes.
 
-.. table:: Table 13. SRAM power
+.. table:: Table 14. SRAM power
 
    ===============  =====  =============  ==========
    Macro            Count  Each (mW)      Total (mW)
@@ -817,12 +914,12 @@ Late change
 ===========
 
 The queue engine accepts a new poison order only from its next release, so two
-revisions ship, built from one frozen base (table 14). A notification has
+revisions ship, built from one frozen base (table 15). A notification has
 started once its first beat has entered the egress output register. The
 revised logic is the frozen RTL with the patch ``eco/rtl.patch``, and it reaches
 the frozen netlist as a gate-level patch (``eco/revision.v``).
 
-.. table:: Table 14. Base and revised ordering
+.. table:: Table 15. Base and revised ordering
 
    =============================  ===========================================  ============================================
    Rule                           Base revision                                Revised logic
@@ -890,12 +987,12 @@ and it acknowledges that poison like any other.
 Registers
 ---------
 
-Table 15 lists the registers that the revised logic adds and the frozen
+Table 16 lists the registers that the revised logic adds and the frozen
 registers whose next state it changes. No other register of the frozen
 netlist changes its next state, except the stage-one registers of the
 tracker's message search, whose request term of each entry changes (F9).
 
-.. table:: Table 15. Registers of the revised logic
+.. table:: Table 16. Registers of the revised logic
 
    ==================================  ========  ==============================================
    Register                            Change    Use
@@ -936,6 +1033,45 @@ configuration, ``signoff/kangra_hds_eco.toml``, which holds the specification's
 limit of 300 added or resized and 800 moved instances as goals. With the
 timing repair of the tracker's search, the layout stage adds or resizes 545
 instances and moves 383 (run revision_1), so the limit of 300 is missed.
+
+Readiness of the base
+---------------------
+
+Revision 1.1 of the base is laid out for the change. Under the revised rule a
+poison needs room in the poison queue only, which is a term of its group, not
+of its entry. The base registers that term for each group beside the credit
+mask (section 5), so the late change alters the next state of the eight group
+terms (``u_tracker.message_poison_mask[7:0]``), from the group's credit flag
+and the room flag to the room flag alone, and no term of the 152 entries. A
+poison term formed in each entry would be folded by synthesis back into the
+notification term, which it equals together with the room flag, and the change
+would again need a gate in every entry. The register list of table 16 and the
+size above are those of the change on release 1.0, where the request term of
+each entry changed.
+
+The flow keeps a setup margin on the paths where the change lands (table 17).
+Each margin is the delay that the change's gates added on those paths in run
+revision_1 against run route_5. On release 1.0 the patch itself had 307 cells,
+and the repair of the paths that its gates slowed brought the added and resized
+instances to 545. The margin keeps that slack in the base layout, so that the
+change can land without that repair. The placement, clock tree, routing and
+repair stages read the margin from ``flow/change_margin.tcl`` as a maximum
+delay of the period less the margin on those paths alone. The sign-off
+constraints, the final stage's reports and the views do not read it, so it
+binds the flow only and changes no limit of the block.
+
+.. table:: Table 17. Setup margin of the flow for the late change
+
+   ===============  ======  ==========================================================
+   Class            Margin  Paths
+   ===============  ======  ==========================================================
+   search           48 ps   into the eight group terms of the message search
+   ntf_ready        29 ps   from ``ntf_ready`` to the output stage's three valid flags
+   kill             29 ps   every path to those three flags (kill window compare)
+   credit_return    58 ps   to ``u_egress.credit_return[7:0]``
+   credit_hold      31 ps   to ``u_egress.credit_ok[7:0]``
+   slot_return      46 ps   to ``u_egress.release_landed``
+   ===============  ======  ==========================================================
 
 Poison queue bound
 ------------------
@@ -986,10 +1122,10 @@ kangra-hds protocol models. Each counterexample is a testbench case.
 Names
 =====
 
-Table 16 lists the names that the flow, the sign-off configuration and the
+Table 18 lists the names that the flow, the sign-off configuration and the
 testbench rely on.
 
-.. table:: Table 16. Names
+.. table:: Table 18. Names
 
    ==============================  ================================================================
    Item                            Name
