@@ -6,7 +6,8 @@ Runs of kangra_hds
 =======
 
 Every run is of the full design, at TRACKER_ENTRIES = 144 up to route_2 and
-at 152 from route_3 on (the frozen RTL), synthesized in LVT
+at 152 from route_3 on (the frozen RTL of release 1.0, and from route_6 on
+that of revision 1.1), synthesized in LVT
 at the slow corner (SS, 0.63 V, 100 C), with scan flops and the instantiated
 clock gates. Timing is the functional mode at the slow corner with the 5%
 derates, 20 ps setup uncertainty and ideal clocks, on wires estimated from
@@ -35,6 +36,7 @@ route_3     1      GDS       -3.3      -0.015    +8.7 ps  25 / 45 / 40          
 route_4     1      GDS       +4.5      0         +8.7 ps  25 / 45 / 40             0          46,684
 route_5     1      GDS       +13.5     0         +8.0 ps  18 / 35 / 13             0          46,506
 revision_1  1      GDS       +2.5      0         +5.9 ps  not run                  0          46,556
+route_6     1      GDS       +13.1     0         +13.2 ps 1 / 8 / 7                0          46,517
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
@@ -74,6 +76,10 @@ router left.
 - ``revision_1.rst``: the late change on route_5's routed database, seven
   attempts at its timing and count, the revised layout and its sign-off
   (``revision_1.png`` is its picture).
+- ``route_6.rst``: base revision 1.1, with the drain bay in the middle of
+  the south row, the group terms of the message search and the margin for
+  the late change; the planned and measured cut tables and three attempts
+  at the channel overflow.
 - ``release_1.rst``: ``make signoff`` from a clean checkout, which rebuilt
   both layouts bit for bit and ran both sign-off configurations and the own
   checks; the equivalence runs on the revised layout; release 1.0 without a
