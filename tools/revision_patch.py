@@ -4,10 +4,10 @@
 # ============================================================================
 # Usage: revision_patch.py NETLIST OUT_DIR
 #
-# Finds the nets of the frozen synthesized netlist that the revised logic
-# reads or replaces, writes the patch top (kangra_revision_patch.sv) and
-# eco/connections.tsv, and checks each replaced net against the revised
-# function by simulation with every value of the entry's own registers.
+# Finds the nets of the base's routed netlist that the revised logic reads
+# or replaces, writes the patch top (kangra_revision_patch.sv) and
+# eco/connections.tsv, and checks each changed gate against the revised
+# function by simulation over every value of its inputs.
 # tools/revision.mk synthesizes the top into eco/revision.v.
 
 import gzip
@@ -20,7 +20,6 @@ import sys
 
 OUTPUT_PINS = {'Y', 'QN', 'Q', 'CON', 'SN', 'GCLK', 'H', 'L'}
 REGISTER_CELLS = ('DFF', 'SDF')
-ENTRIES = 152
 
 
 # ----------------------------------------------------------------------------
@@ -60,10 +59,6 @@ class Netlist:
 
     def d(self, register):
         return self.cells[self.register[register]][1]['D']
-
-    def pin_of(self, net):
-        name, pin = self.driver[net]
-        return '%s/%s' % (name, pin)
 
     def forward(self, nets, depth):
         seen = set()
@@ -151,145 +146,78 @@ def column(index, width):
 
 
 # ----------------------------------------------------------------------------
-# Poison search of one tracker entry
+# Group terms of the poison's search condition
 # ----------------------------------------------------------------------------
-# The frozen search term of an entry is its request, its group's credit and,
-# for a poison, room in the poison queue, less the entry held in the pick
-# register. The revised term takes a poison on room alone. Each entry was
-# built differently, so the nets that the patch reads are found by function.
-FLAGS = ['busy', 'message_taken', 'status_seen', 'sent', 'error_seen', 'notification_released', 'last_issued']
+# Each group register's next state is its group's credit flag, room in the
+# poison queue and not the tracker's reset. The revised next state drops the
+# credit flag, so it is the same for every group.
+GROUPS = 8
+GROUP_SOURCES = ['u_tracker.local_reset', 'u_egress.poison_room'] + ['u_egress.credit_ok[%d]' % group for group in range(GROUPS)]
 
 
-def entry_nets(netlist, functions, entry):
-    width = 16
+def group_terms(netlist, functions):
+    width = len(GROUP_SOURCES)
     sim = Simulator(netlist, functions, 1 << width)
-    rng = random.Random(entry)
-    columns = iter(column(k, width) for k in range(width))
     value = {}
-
-    def drive(key, register, exhaustive):
-        value[key] = next(columns) if exhaustive else rng.getrandbits(1 << width)
-        sim.set_register(register, value[key])
-
-    prefix = 'u_tracker.g_entry[%d].u_entry.' % entry
-    for group in range(8):
-        drive('mask%d' % group, 'u_tracker.message_mask[%d]' % group, False)
-    drive('room', 'u_tracker.message_poison_room', True)
-    for bit in range(3):
-        drive('group%d' % bit, prefix + 'group[%d]' % bit, True)
-    for flag in FLAGS:
-        drive(flag, prefix + flag, True)
-    for bit in range(2):
-        drive('outstanding%d' % bit, prefix + 'outstanding[%d]' % bit, True)
-    for index in range(10):
-        drive('high%d' % index, 'u_tracker.u_message_search.pick_high[%d]' % index, index == entry // 16)
-    for index in range(16):
-        drive('low%d' % index, 'u_tracker.u_message_search.pick_low[%d]' % index, index == entry % 16)
-
+    for index, register in enumerate(GROUP_SOURCES):
+        value[register] = column(index, width)
+        sim.set_register(register, value[register])
     mask = sim.mask
-    inverse = lambda a: ~a & mask
-    writes_done = value['last_issued'] & inverse(value['outstanding0']) & inverse(value['outstanding1'])
-    request = (value['busy'] & inverse(value['message_taken']) & value['status_seen'] & value['sent'] &
-               (value['error_seen'] | (writes_done & value['notification_released'])))
-    poisoned = value['status_seen'] & value['error_seen'] & value['sent']
-    credit = 0
-    for group in range(8):
-        select = mask
-        for bit in range(3):
-            select &= value['group%d' % bit] if (group >> bit) & 1 else inverse(value['group%d' % bit])
-        credit |= select & value['mask%d' % group]
-    picked = value['high%d' % (entry // 16)] & value['low%d' % (entry % 16)]
-    room = value['room']
-    functions_of = {
-        'search':        request & inverse(picked) & (inverse(poisoned) | room) & credit,
-        'search_room':   request & inverse(picked) & (inverse(poisoned) | room),
-        'poison_search': request & poisoned & room & inverse(picked),
-        'waiting':       value['busy'] & inverse(value['message_taken']) & value['status_seen'] &
-                         value['sent'] & inverse(picked),
-        'held':          value['busy'] & inverse(value['message_taken']) & value['status_seen'] & value['sent'],
-        'credit':        credit,
-    }
-    revised = request & inverse(picked) & ((poisoned & room) | (inverse(poisoned) & credit))
-    value['credit_revised_base'] = lambda flag: request & inverse(picked) & (inverse(poisoned) | room) & flag
+    revised = value['u_egress.poison_room'] & ~value['u_tracker.local_reset'] & mask
+    terms = []
+    for group in range(GROUPS):
+        register = 'u_tracker.message_poison_mask[%d]' % group
+        if register not in netlist.register:
+            sys.exit('revision_patch: no register %s' % register)
+        net = netlist.d(register)
+        if sim.known(net) != value['u_egress.credit_ok[%d]' % group] & revised:
+            sys.exit('revision_patch: the next state of %s is not its credit flag, room and not reset' % register)
+        terms.append((register, net))
+    return sim, revised, terms
 
-    found = {}
-    sources = [netlist.q_n(prefix + 'group[%d]' % bit) for bit in range(3)] + [netlist.q_n(prefix + 'busy')]
-    for net in sorted(netlist.forward(sources, 6)):
+
+def same_gate_rewire(netlist, sim, net, wanted, added_loads):
+    """A pin of the gate that drives the net, and another pin of the same
+    gate whose net it takes, such that the gate then gives the wanted
+    function; the source net with the fewest loads is taken."""
+    gate, out_pin = netlist.driver[net]
+    cell, pins = netlist.cells[gate]
+    if cell.startswith(REGISTER_CELLS + ('ICG', 'fakeram')) or (cell, out_pin) not in sim.functions:
+        return None
+    inputs = {pin: sim.known(source) for pin, source in pins.items() if pin not in OUTPUT_PINS}
+    if any(value is None for value in inputs.values()):
+        return None
+    mask = sim.mask
+    function = sim.compile(cell, out_pin)
+    best = None
+    for pin in sorted(inputs):
+        for source in sorted(inputs):
+            if pins[source] == pins[pin]:
+                continue
+            trial = dict(inputs)
+            trial[pin] = inputs[source]
+            if function(trial, lambda a: ~a & mask) & mask != wanted:
+                continue
+            loads = len(netlist.loads.get(pins[source], [])) + added_loads.get(pins[source], 0)
+            if best is None or loads < best[0]:
+                best = (loads, pin, source)
+    if best is None:
+        return None
+    added_loads[pins[best[2]]] = added_loads.get(pins[best[2]], 0) + 1
+    return gate, best[1], best[2]
+
+
+def function_net(netlist, sim, sources, wanted):
+    """A net within a few gates of the sources with the wanted function, or
+    its complement, with True where it is the complement."""
+    mask = sim.mask
+    for net in sorted(netlist.forward(sources, 3) | set(sources)):
         result = sim.known(net)
-        if result is None:
-            continue
-        for key, function in functions_of.items():
-            if result == function:
-                found.setdefault(key, net)
-            elif result == inverse(function):
-                found.setdefault(key + '_n', net)
-    error_n = netlist.q_n(prefix + 'error_seen')
-    for name, pin in netlist.loads[error_n]:
-        if netlist.cells[name][0].startswith('INV'):
-            found['error'] = netlist.output(name)
-    found['error_n'] = error_n
-    for flag in ('busy', 'message_taken', 'status_seen', 'sent'):
-        found[flag + '_n'] = netlist.q_n(prefix + flag)
-    return found, sim, revised, value
-
-
-def plan_entry(netlist, found, entry):
-    """Chooses the nets to replace and the term that a poison adds."""
-    inverted = any(flag for _, flag in targets_of(netlist, found))
-    if inverted or 'error' not in found:
-        found = dict(found)
-        found.pop('error', None)
-    if 'poison_search' in found:
-        term = ['poison_search'], 'entry_poison_search'
-    elif 'poison_search_n' in found:
-        term = ['poison_search_n'], '~entry_poison_search_n'
-    elif 'search_room' in found or 'search_room_n' in found:
-        room_net = 'search_room' if 'search_room' in found else 'search_room_n'
-        room_term = 'entry_search_room' if room_net == 'search_room' else '~entry_search_room_n'
-        error = ['error'] if 'error' in found else ['error_n']
-        error_term = 'entry_error' if 'error' in found else '~entry_error_n'
-        term = [room_net] + error, '%s & %s' % (room_term, error_term)
-    elif 'waiting' in found or 'waiting_n' in found:
-        waiting = 'waiting' if 'waiting' in found else 'waiting_n'
-        waiting_term = 'entry_waiting' if waiting == 'waiting' else '~entry_waiting_n'
-        error = ['error'] if 'error' in found else ['error_n']
-        error_term = 'entry_error' if 'error' in found else '~entry_error_n'
-        term = [waiting] + error, '%s & %s & ~poison_room_n' % (waiting_term, error_term)
-    else:
-        if 'held' in found:
-            held, held_term = ['held'], 'entry_held'
-        elif 'held_n' in found:
-            held, held_term = ['held_n'], '~entry_held_n'
-        else:
-            held = ['busy_n', 'message_taken_n', 'status_seen_n', 'sent_n']
-            held_term = '~entry_busy_n & entry_message_taken_n & ~entry_status_seen_n & ~entry_sent_n'
-        error = ['error'] if 'error' in found else ['error_n']
-        error_term = 'entry_error' if 'error' in found else '~entry_error_n'
-        term = held + error, '%s & %s & ~poison_room_n & (pick_high_n_%d | pick_low_n_%d)' % (
-            held_term, error_term, entry // 16, entry % 16)
-    return targets_of(netlist, found), term
-
-
-def targets_of(netlist, found):
-    targets = []
-    search = found.get('search')
-    search_n = found.get('search_n')
-
-    def inverter_of(source, net):
-        name, _ = netlist.driver[net]
-        cell, pins = netlist.cells[name]
-        return cell.startswith('INV') and pins['A'] == source
-
-    if search and (not search_n or inverter_of(search, search_n)):
-        targets.append(('search', False))
-    elif search_n and (not search or inverter_of(search_n, search)):
-        targets.append(('search_n', True))
-    elif search and search_n:
-        targets += [('search', False), ('search_n', True)]
-    else:
-        targets.append(('credit', False))
-    return targets
-
+        if result == wanted:
+            return net, False
+        if result == ~wanted & mask:
+            return net, True
+    return None
 
 # ----------------------------------------------------------------------------
 # Patch
@@ -302,6 +230,7 @@ class Patch:
         self.lines = []
         self.port_names = set()
         self.absorbs = []
+        self.rewires = []
 
     def add_input(self, port, pin):
         assert port not in self.port_names, port
@@ -317,44 +246,15 @@ class Patch:
     def absorb(self, gate, master, pins):
         self.absorbs.append((gate, master, pins))
 
+    def rewire(self, pin, source):
+        self.rewires.append((pin, source))
+
     def input_net(self, port, net):
         name, pin = self.netlist.driver[net]
         self.add_input(port, '%s/%s' % (name, pin))
 
     def input_register(self, port, register):
         self.add_input(port, '%s/QN' % self.netlist.register[register])
-
-    def loads_of(self, net, keep=(), inverted=False):
-        """Functional loads of a net, each with its polarity. The scan chain
-        keeps its own path, so a buffer or inverter that also feeds a scan
-        input is passed through, and the loads behind an inverter take the
-        complement."""
-        pins = []
-        for name, pin in self.netlist.loads.get(net, []):
-            if (name, pin) in keep or pin == 'SI':
-                continue
-            cell = self.netlist.cells[name][0]
-            if self.reaches_scan(name):
-                pins += self.loads_of(self.netlist.output(name), keep, inverted ^ cell.startswith('INV'))
-            else:
-                pins.append(('%s/%s' % (name, pin), inverted))
-        return pins
-
-    def add_output_pair(self, port, inverse_port, loads):
-        """One output for the loads of each polarity."""
-        for name, polarity in ((port, False), (inverse_port, True)):
-            pins = [pin for pin, inverted in loads if inverted == polarity]
-            if pins:
-                self.add_output(name, pins)
-
-    def reaches_scan(self, name):
-        cell = self.netlist.cells[name][0]
-        if not cell.startswith(('BUF', 'HB', 'INV')):
-            return False
-        for load, pin in self.netlist.loads.get(self.netlist.output(name), []):
-            if pin == 'SI' or self.reaches_scan(load):
-                return True
-        return False
 
 
 def find_beat_nets(netlist, functions):
@@ -449,122 +349,61 @@ def find_order_pins(netlist, functions):
     return pins
 
 
-def mask_tree(netlist):
-    """Every net of the buffer trees of the credit mask, with True where it
-    carries the complement of the mask bit."""
-    tree = {}
-    for group in range(8):
-        frontier = [(netlist.q_n('u_tracker.message_mask[%d]' % group), True)]
-        while frontier:
-            net, complement = frontier.pop()
-            if net in tree:
-                continue
-            tree[net] = complement
-            for name, _ in netlist.loads.get(net, []):
-                cell = netlist.cells[name][0]
-                if cell.startswith(('BUF', 'HB', 'INV')):
-                    frontier.append((netlist.output(name), complement ^ cell.startswith('INV')))
-    return tree
+def gate_table(netlist, functions, gate):
+    """The gate's pins, its input pins, and its function over a truth table
+    of every value of its inputs; None for a register or a cell without a
+    function."""
+    cell, pins = netlist.cells[gate]
+    out_pin = [pin for pin in pins if pin in OUTPUT_PINS][0]
+    if cell.startswith(REGISTER_CELLS + ('ICG', 'fakeram')) or (cell, out_pin) not in functions:
+        return None
+    inputs = sorted(pin for pin in pins if pin not in OUTPUT_PINS)
+    sim = Simulator(None, functions, 1 << len(inputs))
+    mask = sim.mask
+    columns = {pin: column(index, len(inputs)) for index, pin in enumerate(inputs)}
+    compiled = sim.compile(cell, out_pin)
+    return pins, inputs, columns, mask, lambda values: compiled(values, lambda a: ~a & mask) & mask
 
 
-def mask_pins(netlist, tree, entry, stops):
-    """The pins of the entry's gates that read the credit mask, where some
-    of those gates reach a register by a path that passes none of the stop
-    nets; None where every path passes a stop net."""
-    prefix = 'u_tracker.g_entry[%d].u_entry.' % entry
-    cone = netlist.forward([netlist.q_n(prefix + 'group[%d]' % bit) for bit in range(3)], 3)
-    pins = []
-    outputs = []
-    for net in sorted(cone):
-        name, _ = netlist.driver[net]
-        cell, cell_pins = netlist.cells[name]
-        readers = [(pin, source) for pin, source in sorted(cell_pins.items())
-                   if pin not in OUTPUT_PINS and source in tree]
-        if readers:
-            pins += [('%s/%s' % (name, pin), tree[source], source) for pin, source in readers]
-            outputs.append(net)
-    seen = set(stops)
-    frontier = [net for net in outputs if net not in seen]
-    while frontier:
-        net = frontier.pop()
-        if net in seen:
+def tied_rewire(netlist, functions, gate, tied):
+    """A pin of the gate, not tied, whose net the tied pins can take, where
+    the gate then gives its function with those pins held at one."""
+    table = gate_table(netlist, functions, gate)
+    if table is None:
+        return None
+    pins, inputs, columns, mask, function = table
+    held = dict(columns)
+    for pin in tied:
+        held[pin] = mask
+    wanted = function(held)
+    for source in inputs:
+        if source in tied:
             continue
-        seen.add(net)
-        for name, _ in netlist.loads.get(net, []):
-            if netlist.cells[name][0].startswith(REGISTER_CELLS):
-                return pins
-            frontier.append(netlist.output(name))
+        trial = dict(columns)
+        for pin in tied:
+            trial[pin] = columns[source]
+        if function(trial) == wanted:
+            return source
     return None
 
 
-def search_clones(netlist, sim, entry, net):
-    """Nets of the entry's logic that carry the search term, or its
-    complement, apart from the given net and its own buffers and inverters:
-    copies that the flow's repair made. Each is returned with True where it
-    is the complement."""
-    def chain(start):
-        nets = {start}
-        frontier = [start]
-        while frontier:
-            current = frontier.pop()
-            for name, _ in netlist.loads.get(current, []):
-                if netlist.cells[name][0].startswith(('BUF', 'HB', 'INV')):
-                    output = netlist.output(name)
-                    if output not in nets:
-                        nets.add(output)
-                        frontier.append(output)
-        return nets
-    mask = sim.mask
-    own = sim.net(net)
-    below = chain(net)
-    prefix = 'u_tracker.g_entry[%d].u_entry.' % entry
-    sources = [netlist.q_n(prefix + 'group[%d]' % bit) for bit in range(3)] + [netlist.q_n(prefix + 'busy')]
-    clones = []
-    for other in sorted(netlist.forward(sources, 8)):
-        if other in below:
-            continue
-        value = sim.known(other)
-        if value not in (own, ~own & mask) or net in chain(other):
-            continue
-        clones.append((other, value != own))
-    return clones
-
-
-def local_copy(netlist, register, net):
-    """The branch of a register's buffer tree, with the polarity of its
-    output, that the logic before the given net reads, so that a term of
-    the patch adds no load to the register's own far-reaching net."""
-    source = netlist.q_n(register)
-    same = {source}
-    frontier = [(source, True)]
-    while frontier:
-        current, polarity = frontier.pop()
-        for name, _ in netlist.loads.get(current, []):
-            cell = netlist.cells[name][0]
-            if cell.startswith(('BUF', 'HB', 'INV')):
-                output = netlist.output(name)
-                following = polarity ^ cell.startswith('INV')
-                if following:
-                    same.add(output)
-                frontier.append((output, following))
-    frontier = [net]
-    for _ in range(8):
-        following = []
-        for current in frontier:
-            if current not in netlist.driver:
-                continue
-            name, _ = netlist.driver[current]
-            cell, pins = netlist.cells[name]
-            if cell.startswith(REGISTER_CELLS):
-                continue
-            for pin, input_net in sorted(pins.items()):
-                if pin in OUTPUT_PINS:
-                    continue
-                if input_net in same and input_net != source:
-                    return input_net
-                following.append(input_net)
-        frontier = following
-    return source
+def low_pins(netlist, functions, register):
+    """Each net at the gate before the register's data pin whose value low
+    at all of its pins there holds the gate's output low, with those pins."""
+    gate = netlist.driver[netlist.d(register)][0]
+    table = gate_table(netlist, functions, gate)
+    if table is None:
+        return {}
+    pins, inputs, columns, mask, function = table
+    found = {}
+    for net in sorted(set(pins[pin] for pin in inputs)):
+        held = [pin for pin in inputs if pins[pin] == net]
+        values = dict(columns)
+        for pin in held:
+            values[pin] = 0
+        if function(values) == 0 and net in netlist.driver:
+            found[net] = ['%s/%s' % (gate, pin) for pin in held]
+    return found
 
 
 def port_buffer(netlist, port):
@@ -626,12 +465,12 @@ def local_reset_n(netlist, tree, register):
 
 
 # ----------------------------------------------------------------------------
-# Gates that take the error flag as an input of their own
+# Gates that lose tied pins
 # ----------------------------------------------------------------------------
-# A gate whose pin would take (pin | error) or (pin & error_n) is replaced by
-# a library gate of one more input with that function, found by comparing
-# truth tables over every order of its pins. Drive strengths below x1 are
-# barred in the flow, so they are left out.
+# A gate whose pins are tied high is replaced by a library gate of fewer
+# inputs with that function, found by comparing truth tables over every
+# order of its pins. Drive strengths below x1 are barred in the flow, so they
+# are left out.
 class Absorber:
     def __init__(self, functions):
         self.functions = functions
@@ -646,51 +485,6 @@ class Absorber:
     def table(self, cell, values):
         mask = (1 << 128) - 1
         return self.sim.compile(cell, 'Y')(values, lambda a: ~a & mask) & mask
-
-    def find(self, cell, pin, joined):
-        if (cell, 'Y') not in self.functions:
-            return None
-        inputs = sorted(set(re.findall(r'\b([A-Z][A-Z0-9]*)\b', self.functions[(cell, 'Y')])))
-        names = inputs + ['@']
-        columns = {name: column(index, 7) for index, name in enumerate(names)}
-        old = dict(columns)
-        old[pin] = (columns[pin] | columns['@']) if joined == 'or' else (columns[pin] & columns['@'])
-        wanted = self.table(cell, old)
-        ones = bin(wanted).count('1')
-        drive = int(re.search(r'x(\d+)', cell).group(1))
-        best = None
-        for candidate, pins in self.by_inputs.get(len(names), []):
-            trial = {pin_name: columns[names[0]] for pin_name in pins}
-            if bin(self.table(candidate, {p: columns[names[k]] for k, p in enumerate(pins)})).count('1') != ones:
-                continue
-            for order in itertools.permutations(names):
-                values = {p: columns[name] for p, name in zip(pins, order)}
-                if self.table(candidate, values) == wanted:
-                    strength = int(re.search(r'x(\d+)', candidate).group(1))
-                    rank = (abs(strength - drive), -strength, candidate)
-                    if best is None or rank < best[0]:
-                        best = (rank, candidate, dict(zip(pins, order)))
-                    break
-        return None if best is None else (best[1], best[2])
-
-    def find_output(self, cell, literals, inverted):
-        """A gate for Y | (l1 & l2), or Y & ~(l1 & l2) where inverted, with
-        each literal a new input or its complement."""
-        if (cell, 'Y') not in self.functions:
-            return None
-        inputs = sorted(set(re.findall(r'\b([A-Z][A-Z0-9]*)\b', self.functions[(cell, 'Y')])))
-        extra = ['@%d' % index for index in range(len(literals))]
-        names = inputs + extra
-        if len(names) > 7:
-            return None
-        mask = (1 << 128) - 1
-        columns = {name: column(index, 7) for index, name in enumerate(names)}
-        term = mask
-        for name, negated in zip(extra, literals):
-            term &= (~columns[name] & mask) if negated else columns[name]
-        own = self.table(cell, columns)
-        wanted = (own & ~term & mask) if inverted else (own | term)
-        return self.search(names, columns, wanted, int(re.search(r'x(\d+)', cell).group(1)))
 
     def find_constant(self, cell, tied):
         """A gate for the function with the tied pins held at one."""
@@ -727,7 +521,6 @@ def build(netlist_path, out_dir):
     netlist = Netlist(netlist_path)
     functions = cell_functions()
     absorber = Absorber(functions)
-    masks = mask_tree(netlist)
     patch = Patch(netlist)
     output_stage = 'u_egress.u_output.'
     egress = 'u_egress.'
@@ -782,253 +575,102 @@ def build(netlist_path, out_dir):
         patch.input_net('credit_return_d_%d' % group, netlist.d(egress + 'credit_return[%d]' % group))
         patch.add_output('credit_return_next_%d' % group, ['%s/D' % netlist.register[egress + 'credit_return[%d]' % group]])
 
-    # Credit hold, on the next state of the credit flags
+    # Credit hold. Where a net low at some pins of the gate before a credit
+    # flag's data pin holds the flag low, those pins take that net and
+    # credit_open, in one gate for each such net; other flags take it at
+    # their data pin.
     patch.input_net('poison_busy_d', netlist.d(egress + 'poison_busy'))
     for entry in range(4):
         patch.input_net('poison_entry_valid_d_%d' % entry, netlist.d(egress + 'poison_entry_valid[%d]' % entry))
-    for group in range(8):
+    hold_lines = []
+    low = {group: low_pins(netlist, functions, egress + 'credit_ok[%d]' % group) for group in range(GROUPS)}
+    open_groups = set(range(GROUPS))
+    index = 0
+    while open_groups:
+        counts = {}
+        for group in open_groups:
+            for net in low[group]:
+                counts[net] = counts.get(net, 0) + 1
+        if not counts:
+            break
+        net = max(sorted(counts), key=lambda name: counts[name])
+        groups = sorted(group for group in open_groups if net in low[group])
+        port = 'credit_low_%d' % index
+        patch.input_net(port, net)
+        patch.add_output(port + '_next', [pin for group in groups for pin in low[group][net]])
+        hold_lines.append('  assign %s_next = %s & credit_open;' % (port, port))
+        open_groups -= set(groups)
+        index += 1
+    for group in sorted(open_groups):
         register = egress + 'credit_ok[%d]' % group
         patch.input_net('credit_ok_d_%d' % group, netlist.d(register))
         patch.add_output('credit_ok_next_%d' % group, ['%s/D' % netlist.register[register]])
+        hold_lines.append('  assign credit_ok_next_%d = credit_ok_d_%d & credit_open;' % (group, group))
 
     # Poison order. Each entry's grant term reads its two zero counts in
-    # one gate, whose two pins are tied high.
+    # one gate, whose two pins are tied high. Where the gate gives the same
+    # function with those pins on the net of another of its pins, they take
+    # that net, and the gate stays as it is.
     tied = {}
     for pin in find_order_pins(netlist, functions):
         gate, name = pin.rsplit('/', 1)
         tied.setdefault(gate, []).append(name)
     ordered_pins = []
     for gate, names in sorted(tied.items()):
-        absorbed = absorber.find_constant(netlist.cells[gate][0], names)
-        if absorbed:
+        source = tied_rewire(netlist, functions, gate, names)
+        absorbed = None if source else absorber.find_constant(netlist.cells[gate][0], names)
+        if source:
+            for name in names:
+                patch.rewire('%s/%s' % (gate, name), '%s/%s' % (gate, source))
+        elif absorbed:
             patch.absorb(gate, absorbed[0], absorbed[1])
         else:
             ordered_pins += ['%s/%s' % (gate, name) for name in names]
     if ordered_pins:
         patch.add_output('poison_ordered', ordered_pins)
 
-    # Poison search, one term for each tracker entry
-    patch.input_register('poison_room_n', 'u_tracker.message_poison_room')
-    for index in range(10):
-        patch.input_register('pick_high_n_%d' % index, 'u_tracker.u_message_search.pick_high[%d]' % index)
-    for index in range(16):
-        patch.input_register('pick_low_n_%d' % index, 'u_tracker.u_message_search.pick_low[%d]' % index)
-    entry_lines = []
-    for entry in range(ENTRIES):
-        found, sim, revised, value = entry_nets(netlist, functions, entry)
-        targets, (term_nets, term) = plan_entry(netlist, found, entry)
-        mask = sim.mask
-        port = lambda key: 'entry%d_%s' % (entry, key)
+    # Group terms of the poison's condition. One pin of the gate that forms
+    # each group's next state takes the net of another of its pins, where
+    # that gives room and not reset. The other groups' data pins take one
+    # new gate of room and not reset.
+    sim, revised, terms = group_terms(netlist, functions)
+    added_loads = {}
+    remaining = []
+    for register, net in terms:
+        rewire = same_gate_rewire(netlist, sim, net, revised, added_loads)
+        if rewire:
+            gate, pin, source = rewire
+            patch.rewire('%s/%s' % (gate, pin), '%s/%s' % (gate, source))
+        else:
+            remaining.append('%s/D' % netlist.register[register])
+    group_lines = []
+    if remaining:
+        sources = [netlist.q_n(register) for register in GROUP_SOURCES[:2]]
+        room = function_net(netlist, sim, sources, sim.net(sources[1]) ^ sim.mask)
+        reset = function_net(netlist, sim, sources, sim.net(sources[0]))
+        if not room or not reset:
+            sys.exit('revision_patch: no net of room or of not reset beside the group registers')
+        room_port = 'poison_room_n' if room[1] else 'poison_room'
+        reset_port = 'local_reset' if reset[1] else 'local_reset_n'
+        patch.input_net(room_port, room[0])
+        patch.input_net(reset_port, reset[0])
+        room_term = ('~' if room[1] else '') + room_port
+        reset_term = ('~' if reset[1] else '') + reset_port
+        patch.add_output('poison_mask_next', remaining)
+        group_lines.append('  assign poison_mask_next = %s & %s;' % (room_term, reset_term))
+        check = (~sim.net(room[0]) if room[1] else sim.net(room[0])) & (~sim.net(reset[0]) if reset[1] else sim.net(reset[0]))
+        if check & sim.mask != revised:
+            sys.exit('revision_patch: the new group term differs from the revised one')
 
-        # Where the entry has a net of its own for its group's credit flag,
-        # that net takes (credit | error) at every reader: with the error,
-        # the request already holds a poisoned frame, so the term becomes
-        # room alone, whatever form synthesis gave the rest of the search.
-        credit_key = 'credit' if 'credit' in found else ('credit_n' if 'credit_n' in found else None)
-        if credit_key:
-            net = found[credit_key]
-            loads = patch.loads_of(net)
-            for clone, complement in search_clones(netlist, sim, entry, net):
-                loads += [(pin, flag ^ complement) for pin, flag in patch.loads_of(clone)]
-            patch.input_net(port(credit_key), net)
-            if 'error' in found:
-                patch.input_net(port('error'), found['error'])
-                error_term = port('error')
-            else:
-                patch.input_net(port('error_n'), found['error_n'])
-                error_term = '~' + port('error_n')
-            patch.add_output_pair(port(credit_key + '_next'), port(credit_key + '_next_n'), loads)
-            if credit_key == 'credit':
-                entry_lines.append('  assign %s = %s | %s;' % (port('credit_next'), port('credit'), error_term))
-            else:
-                entry_lines.append('  assign %s = %s & ~%s;' % (port('credit_n_next'), port('credit_n'), error_term))
-            if any(flag for _, flag in loads):
-                entry_lines.append('  assign %s = ~%s;' % (port(credit_key + '_next_n'), port(credit_key + '_next')))
-
-            # Check: the search term with the new flag is the revised one
-            credit_value = sim.net(net) if credit_key == 'credit' else ~sim.net(net) & mask
-            error_value = ~sim.net(found['error_n']) & mask
-            search_new = value['credit_revised_base'](credit_value | error_value)
-            if search_new != revised:
-                sys.exit('revision_patch: entry %d, the credit flag with the error does not give the revised term' % entry)
-            continue
-
-        # Where synthesis merged the credit flag into other terms of the
-        # entry, and a reader of the mask reaches the search registers past
-        # the search term, each pin that reads the mask takes (mask | error).
-        stops = set(found[key] for key in ('search', 'search_n') if key in found)
-        leaky = mask_pins(netlist, masks, entry, stops)
-        if leaky:
-            if 'error' in found:
-                patch.input_net(port('error'), found['error'])
-                error_term = port('error')
-            else:
-                patch.input_net(port('error_n'), found['error_n'])
-                error_term = '~' + port('error_n')
-            for index, (pin, complement, source) in enumerate(leaky):
-                name = port('mask_%d' % index)
-                patch.input_net(name, source)
-                patch.add_output(name + '_next', [pin])
-                if complement:
-                    entry_lines.append('  assign %s_next = %s & ~%s;' % (name, name, error_term))
-                else:
-                    entry_lines.append('  assign %s_next = %s | %s;' % (name, name, error_term))
-            continue
-
-        # Copies of the search term that repair made take the new term too,
-        # so such an entry is patched at its nets, not at one gate's pin.
-        clones = {}
-        own_nets = set(found[target] for target, _ in targets if target in found)
-        for target, _ in targets:
-            clones[target] = [(net, complement) for net, complement in search_clones(netlist, sim, entry, found[target])
-                              if net not in own_nets] if target in found else []
-
-        # One input of the gate that forms the search term takes the error
-        # flag, where that alone gives the revised term.
-        choices = [pin_choice(netlist, sim, found, revised, target, inverted) for target, inverted in targets]
-        if any(clones.values()):
-            choices = [None]
-        if all(choices):
-            # A gate whose function takes one more input of its own kind takes
-            # the error flag there, in place of a gate of the patch.
-            pending = []
-            for gate, pin, net, joined in choices:
-                source = found.get('error') if joined == 'or' else found['error_n']
-                absorbed = absorber.find(netlist.cells[gate][0], pin, joined) if source else None
-                if absorbed:
-                    pins = {new: ('@' + netlist.pin_of(source)) if old == '@' else old
-                            for new, old in absorbed[1].items()}
-                    patch.absorb(gate, absorbed[0], pins)
-                else:
-                    pending.append((gate, pin, net, joined))
-            joins = set(joined for _, _, _, joined in pending)
-            use_true = 'or' in joins and 'error' in found
-            if pending and use_true:
-                patch.input_net(port('error'), found['error'])
-            if pending and ('and_not' in joins or not use_true):
-                patch.input_net(port('error_n'), found['error_n'])
-            for index, (gate, pin, net, joined) in enumerate(pending):
-                suffix = '' if len(pending) == 1 else '_%d' % index
-                source = port('search_input' + suffix)
-                patch.input_net(source, net)
-                patch.add_output(source + '_next', ['%s/%s' % (gate, pin)])
-                if joined == 'or':
-                    error_term = port('error') if use_true else '~' + port('error_n')
-                    entry_lines.append('  assign %s_next = %s | %s;' % (source, source, error_term))
-                else:
-                    entry_lines.append('  assign %s_next = %s & %s;' % (source, source, port('error_n')))
-            continue
-        # The gate that drives the search term takes the poison's two terms
-        # as inputs of its own, where the library has such a gate.
-        literals = re.findall(r'(~?)entry_(\w+)', term)
-        if not any(clones.values()) and len(targets) == 1 and targets[0][0] in ('search', 'search_n') and len(literals) == 2 \
-                and re.fullmatch(r'~?entry_\w+ & ~?entry_\w+', term):
-            target, inverted = targets[0]
-            gate = netlist.driver[found[target]][0]
-            absorbed = None
-            if not netlist.cells[gate][0].startswith(REGISTER_CELLS + ('ICG',)):
-                absorbed = absorber.find_output(netlist.cells[gate][0], [bool(neg) for neg, _ in literals], inverted)
-            if absorbed:
-                sources = {'@%d' % index: '@' + netlist.pin_of(found[key]) for index, (_, key) in enumerate(literals)}
-                patch.absorb(gate, absorbed[0], {new: sources.get(old, old) for new, old in absorbed[1].items()})
-                continue
-        for key in term_nets:
-            patch.input_net(port(key), found[key])
-        for target, inverted in targets:
-            patch.input_net(port(target), found[target])
-            keep = ()
-            if target == 'credit':
-                # Every reader of the credit term also reads the room term,
-                # so the credit term may take the poison in its place.
-                readers = netlist.loads[found[target]]
-                if not all(found.get('search_room') in netlist.cells[name][1].values() for name, _ in readers):
-                    sys.exit('revision_patch: entry %d has no search term to replace' % entry)
-            loads = patch.loads_of(found[target], keep)
-            for clone, complement in clones.get(target, []):
-                loads += [(pin, flag ^ complement) for pin, flag in patch.loads_of(clone, keep)]
-            patch.add_output_pair(port(target + '_next'), port(target + '_next_n'), loads)
-            expression = term.replace('entry_', 'entry%d_' % entry)
-
-            # Shared flags from the branch of their tree beside the entry
-            for shared, register in [('poison_room_n', 'u_tracker.message_poison_room')] + \
-                    [('pick_high_n_%d' % index, 'u_tracker.u_message_search.pick_high[%d]' % index) for index in range(10)] + \
-                    [('pick_low_n_%d' % index, 'u_tracker.u_message_search.pick_low[%d]' % index) for index in range(16)]:
-                if not re.search(r'\b%s\b' % shared, expression):
-                    continue
-                local = port(shared)
-                if local not in patch.port_names:
-                    patch.input_net(local, local_copy(netlist, register, found[target]))
-                expression = re.sub(r'\b%s\b' % shared, local, expression)
-            if inverted:
-                entry_lines.append('  assign %s = %s & ~(%s);' % (port(target + '_next'), port(target), expression))
-            else:
-                entry_lines.append('  assign %s = %s | (%s);' % (port(target + '_next'), port(target), expression))
-            if any(flag for _, flag in loads):
-                entry_lines.append('  assign %s = ~%s;' % (port(target + '_next_n'), port(target + '_next')))
-
-            # Check the new term against the revised search term
-            names = {'poison_room_n': ~value['room'] & mask}
-            for index in range(10):
-                names['pick_high_n_%d' % index] = ~value['high%d' % index] & mask
-            for index in range(16):
-                names['pick_low_n_%d' % index] = ~value['low%d' % index] & mask
-            for key in list(names):
-                names['entry%d_%s' % (entry, key)] = names[key]
-            for key in found:
-                result = sim.known(found[key])
-                if result is not None:
-                    names['entry%d_%s' % (entry, key)] = result
-            check = eval_expression(expression, names, mask)
-            own = sim.net(found[target])
-            new = (own & ~check & mask) if inverted else (own | check)
-            if target == 'credit':
-                new = new & sim.net(found['search_room'])
-            expected = (~revised & mask) if inverted else revised
-            if new != expected:
-                sys.exit('revision_patch: entry %d, the new %s term differs from the revised one' % (entry, target))
-
-    # Inputs that no term reads are left out
-    text = '\n'.join(entry_lines)
-    used = set(re.findall(r'\w+', text)) | set(KILL_SCALARS) | set(
-        '%s_%d' % (name, bit) for name, width in KILL_PORTS.items() for bit in range(width))
-    patch.inputs = [(port, pin) for port, pin in patch.inputs if port in used]
-
-    write_top(patch, entry_lines, out_dir)
+    write_top(patch, [('Credit hold on the credit flags', hold_lines),
+                      ('Group terms of the message search, a poison on room alone', group_lines)], out_dir)
     write_connections(patch, [('clock', clock_pin), ('scheduler_clock', scheduler_clock_pin)], out_dir)
-    print('revision_patch: %d inputs, %d outputs, %d rewired pins, %d gates take an input' %
-          (len(patch.inputs), len(patch.outputs), sum(len(p) for _, p in patch.outputs), len(patch.absorbs)))
-
-
-def pin_choice(netlist, sim, found, revised, target, inverted):
-    if target not in ('search', 'search_n'):
-        return None
-    gate = netlist.driver[found[target]][0]
-    cell, pins = netlist.cells[gate]
-    if cell.startswith(REGISTER_CELLS + ('ICG',)):
-        return None
-    out_pin = netlist.driver[found[target]][1]
-    inputs = {pin: sim.known(net) for pin, net in pins.items() if pin not in OUTPUT_PINS}
-    if any(value is None for value in inputs.values()):
-        return None
-    mask = sim.mask
-    error = sim.net(found['error_n']) ^ mask
-    expected = (revised ^ mask) if inverted else revised
-    function = sim.compile(cell, out_pin)
-    for pin, net in sorted(pins.items()):
-        if pin in OUTPUT_PINS:
-            continue
-        for joined, value in (('or', inputs[pin] | error), ('and_not', inputs[pin] & ~error & mask)):
-            trial = dict(inputs)
-            trial[pin] = value
-            if function(trial, lambda a: ~a & mask) & mask == expected:
-                return gate, pin, net, joined
-    return None
-
-
-def eval_expression(expression, names, mask):
-    text = re.sub(r'~\s*(\w+)', r'(mask ^ \1)', expression)
-    text = re.sub(r'~\s*\(', '(mask ^ ', text)
-    return eval(text, {'mask': mask}, names) & mask
+    print('revision_patch: %d inputs, %d outputs, %d pins on the outputs, %d pins on nets of the base, %d gates replaced' %
+          (len(patch.inputs), len(patch.outputs), sum(len(p) for _, p in patch.outputs), len(patch.rewires),
+           len(patch.absorbs)))
+    print('revision_patch: %d of %d group terms by a pin on its own gate' % (GROUPS - len(remaining), GROUPS))
+    print('revision_patch: credit hold in %d gates at the credit flags\' gates, %d at their data pins' %
+          (index, len(open_groups)))
 
 
 # ----------------------------------------------------------------------------
@@ -1037,8 +679,7 @@ def eval_expression(expression, names, mask):
 KILL_PORTS = {
     'skid_tag_n': 8, 'transit_tag_n': 8, 'skid_generation_n': 4, 'transit_generation_n': 4, 'poison_tag_n': 8,
     'poison_generation_n': 4, 'poison_group_n': 3, 'read_space_n': 3, 'ntf_credit': 8,
-    'credit_return_d': 8, 'credit_return_next': 8, 'credit_ok_d': 8, 'credit_ok_next': 8,
-    'poison_entry_valid_d': 4,
+    'credit_return_d': 8, 'credit_return_next': 8, 'poison_entry_valid_d': 4,
 }
 KILL_SCALARS = [
     'output_reset_n', 'credit_reset_n', 'scheduler_reset_n', 'output_data_valid_n', 'take_beat',
@@ -1046,11 +687,12 @@ KILL_SCALARS = [
     'message_stage_valid_n', 'message_stage_poison_n', 'commit_stage_valid_n',
     'output_valid_d', 'output_desc_valid_d', 'output_data_valid_d', 'release_landed_d',
     'output_valid_next', 'output_desc_valid_next', 'output_data_valid_next', 'release_landed_next',
-    'poison_busy_d',
+    'poison_busy_d', 'credit_open',
 ]
+KILL_WIRES = ['credit_open']
 
 
-def write_top(patch, entry_lines, out_dir):
+def write_top(patch, sections, out_dir):
     ports = ['  input  logic clock', '  input  logic scheduler_clock'] + ['  input  logic %s' % name for name, _ in patch.inputs] + \
             ['  output logic %s' % name for name, _ in patch.outputs]
     text = ['// ' + '=' * 76,
@@ -1070,6 +712,7 @@ def write_top(patch, entry_lines, out_dir):
               if '%s_%d' % (name, bit) not in declared]
     if unused:
         text += ['  // Outputs without loads'] + ['  logic %s;' % name for name in unused] + ['']
+    text += ['  logic %s;' % name for name in KILL_WIRES] + ['']
     connections = []
     for name in KILL_SCALARS:
         connections.append('    .%s (%s)' % (name, name))
@@ -1079,11 +722,10 @@ def write_top(patch, entry_lines, out_dir):
     text += ['  kangra_revision_kill u_kill (', '    .clock (clock),', '    .scheduler_clock (scheduler_clock),', ',\n'.join(connections), '  );', '']
     if 'poison_ordered' in declared:
         text += ['  // Each poison queue entry is ordered at once', '  assign poison_ordered = 1\'b1;', '']
-    text += ['  // ' + '-' * 73,
-             '  // Message search of the tracker, a poison on room alone',
-             '  // ' + '-' * 73]
-    text += entry_lines
-    text += ['', 'endmodule', '']
+    for title, lines in sections:
+        if lines:
+            text += ['  // ' + '-' * 73, '  // ' + title, '  // ' + '-' * 73] + lines + ['']
+    text += ['endmodule', '']
     open(os.path.join(out_dir, 'kangra_revision_patch.sv'), 'w').write('\n'.join(text))
 
 
@@ -1099,6 +741,8 @@ def write_connections(patch, clocks, out_dir):
     for port, pins in patch.outputs:
         for pin in pins:
             lines.append('output\t%s\t%s' % (port, pin))
+    for pin, source in patch.rewires:
+        lines.append('rewire\t%s\t%s' % (pin, source))
     for gate, master, pins in patch.absorbs:
         mapping = ','.join('%s:%s' % (new, old) for new, old in sorted(pins.items()))
         lines.append('absorb\t%s\t%s\t%s' % (master, gate, mapping))
