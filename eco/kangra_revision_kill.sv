@@ -56,8 +56,7 @@ module kangra_revision_kill (
   input  logic [7:0] ntf_credit,
   input  logic [7:0] credit_return_d,
   output logic [7:0] credit_return_next,
-  input  logic [7:0] credit_ok_d,
-  output logic [7:0] credit_ok_next,
+  output logic       credit_open,
 
   // Poison queue
   input  logic       poison_busy_d,
@@ -164,26 +163,44 @@ module kangra_revision_kill (
   assign release_landed_next = release_landed_d || (kill_notice && scheduler_reset_n);
 
   always_ff @(posedge scheduler_clock) begin
-    if (!credit_reset_n) begin
-      refund_pending <= 1'b0;
-    end else begin
-      refund_pending <= kill_release || (refund_pending && ntf_credit[refund_group]);
-    end
-  end
-
-  always_ff @(posedge scheduler_clock) begin
     if (kill_release) begin
       refund_group <= ~poison_group_n;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Credit refund and hold
+  // Credit refund
   // ---------------------------------------------------------------------------
-  logic credit_hold;
+  // ntf_credit arrives late from the port, so each group's credit meets its
+  // refund select in the first gate and the pending flag's next state takes
+  // one gate more. The reset is folded into the select and the start.
+  logic [7:0] refund_select;
+  logic [2:0] refund_merged;
+  logic       refund_start;
+  logic       refund_pending_next;
 
-  assign credit_return_next = credit_return_d | ({8{refund_pending && credit_reset_n}} & (8'd1 << refund_group));
-  assign credit_hold        = (poison_busy_d || kill_busy) && (poison_entry_valid_d != 4'd0);
-  assign credit_ok_next     = credit_ok_d & ~{8{credit_hold}};
+  assign refund_select      = {8{refund_pending && credit_reset_n}} & (8'd1 << refund_group);
+  assign refund_start       = kill_release && credit_reset_n;
+  assign credit_return_next = credit_return_d | refund_select;
+
+  AO222x2_ASAP7_75t_L u_merge_low (.A1(ntf_credit[0]), .A2(refund_select[0]), .B1(ntf_credit[1]), .B2(refund_select[1]),
+                                   .C1(ntf_credit[2]), .C2(refund_select[2]), .Y(refund_merged[0]));
+  AO222x2_ASAP7_75t_L u_merge_mid (.A1(ntf_credit[3]), .A2(refund_select[3]), .B1(ntf_credit[4]), .B2(refund_select[4]),
+                                   .C1(ntf_credit[5]), .C2(refund_select[5]), .Y(refund_merged[1]));
+  AO221x2_ASAP7_75t_L u_merge_high (.A1(ntf_credit[6]), .A2(refund_select[6]), .B1(ntf_credit[7]), .B2(refund_select[7]),
+                                    .C(refund_start), .Y(refund_merged[2]));
+  OR3x2_ASAP7_75t_L   u_pending_next (.A(refund_merged[0]), .B(refund_merged[1]), .C(refund_merged[2]),
+                                      .Y(refund_pending_next));
+
+  always_ff @(posedge scheduler_clock) begin
+    refund_pending <= refund_pending_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Credit hold
+  // ---------------------------------------------------------------------------
+  // credit_open is low while the credit flags must read zero. The patch top
+  // joins it to the credit flags' next states.
+  assign credit_open = !((poison_busy_d || kill_busy) && (poison_entry_valid_d != 4'd0));
 
 endmodule

@@ -61,6 +61,16 @@ foreach corner $flow_corners {
 read_sdc $::env(SDC_FUNC)
 report_slack base
 
+# Endpoints near the margin, with their slack before the patch, so that the
+# repair can tell the paths that the change made worse from those that the
+# base signed off as they are.
+set base_window [expr {$setup_margin + 30}]
+set base_slack {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $base_window -group_path_count 5000 \
+                      -endpoint_path_count 1 -scenes slow] {
+    dict set base_slack [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+}
+
 # ----------------------------------------------------------------------------
 # Frozen objects
 # ----------------------------------------------------------------------------
@@ -122,6 +132,20 @@ set cells_before {}
 foreach inst [$block getInsts] {
     if {[physical $inst]} continue
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [cell_nets $inst]]
+}
+
+# The step that first added or resized each cell, for the cell report
+set first_step {}
+proc note_step {label} {
+    global cells_before first_step
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $first_step $name] || [physical $inst]} continue
+        if {![dict exists $cells_before $name]
+                || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            dict set first_step $name $label
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -589,29 +613,45 @@ proc below {slack limit} {
     return [expr {$slack ne "none" && $slack < $limit}]
 }
 
-# The timer's pins are taken anew each time, since a resized cell's pins
-# are new objects to the timer.
-proc new_cell_pins {} {
-    global new_cells
-    set pins {}
+# The changed paths pass through a new cell, a base pin that the patch moved
+# to another net, or the driver of a net that gained a load. The timer's
+# pins are taken anew each time, since a resized cell's pins are new objects
+# to the timer.
+set moved_pins [dict get $patch rewired]
+proc changed_pins {} {
+    global new_cells moved_pins
+    set block [ord::get_db_block]
+    set iterms {}
     foreach name [dict keys $new_cells] {
-        set inst [[ord::get_db_block] findInst $name]
+        set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-            lappend pins [sta::db_to_sta_pin $iterm]
+            lappend iterms $iterm
         }
     }
-    return $pins
+    foreach spec $moved_pins {
+        if {![string match PORT:* $spec]} { lappend iterms [find_base_pin $spec] }
+    }
+    set pins {}
+    foreach iterm $iterms {
+        lappend pins [sta::db_to_sta_pin $iterm]
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { lappend pins [sta::db_to_sta_pin $other] }
+        }
+    }
+    return [lsort -unique $pins]
 }
 
 proc changed_slack {side corner} {
-    return [path_slack -through [new_cell_pins] $side $corner]
+    return [path_slack -through [changed_pins] $side $corner]
 }
 
 set changed_lines [list [format "%-8s %-6s %10s %10s" state corner setup_ps hold_ps]]
 proc report_changed {label} {
     global flow_corners changed_lines
+    note_step $label
     foreach corner $flow_corners {
         set line [format "%-8s %-6s %10s %10s" $label $corner [changed_slack max $corner] [changed_slack min $corner]]
         lappend changed_lines $line
@@ -621,7 +661,7 @@ proc report_changed {label} {
 
 proc report_changed_paths {file} {
     global flow_corners
-    set pins [new_cell_pins]
+    set pins [changed_pins]
     foreach corner $flow_corners {
         report_checks -through $pins -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} >> $file
         report_checks -through $pins -path_delay min -scenes $corner -group_path_count 10 -fields {slew cap fanout} >> $file
@@ -686,9 +726,9 @@ report_changed strong
 # ----------------------------------------------------------------------------
 # Repair works in widening rings, so that the base is changed only where the
 # patch's own cells cannot meet the margin: first the new cells, sized
-# alone, then with the cells that drive or load them, and last the whole
-# fan-in cones with every move. Cells and nets outside a ring are held for
-# the repair and freed after it.
+# alone, then with the cells that drive or load them, and last the cells of
+# the paths that still fail. Cells and nets outside a ring are held for the
+# repair and freed after it.
 proc hold_outside {ring} {
     set block [ord::get_db_block]
     set held {}
@@ -741,26 +781,35 @@ foreach ring [list $own_ring $near_ring] {
     report_changed sized
 }
 # What is left is repaired on the cells of the failing paths alone, a few
-# rounds at most, each on the paths that still fail.
-proc failing_path_cells {} {
-    global stage
-    global setup_margin
-    report_checks -path_delay max -slack_max $setup_margin -group_path_count 40 -endpoint_path_count 1 \
-        -scenes slow > $stage.paths
-    set file [open $stage.paths]
+# rounds at most, each on the paths that still fail. A path fails where its
+# endpoint is below the margin and below its slack in the base. Besides the
+# paths through the patch, that takes in paths whose gates now see inputs
+# switch together: the router's timer adds up to 10 ps at each such gate,
+# and on the base the group terms' readers saw none.
+proc failing_path_cells {label} {
+    global setup_margin base_slack base_window repair_lines
     set cells {}
-    foreach {- name} [regexp -all -line -inline {^\s*(?:[-0-9.]+\s+){2,5}[\^v]\s+(\S+)/\w+\s+\(} [read $file]] {
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
-        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} { dict set cells [$inst getName] 1 }
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
+                          -endpoint_path_count 1 -scenes slow] {
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        set before [expr {[dict exists $base_slack $endpoint] ? [dict get $base_slack $endpoint] : $base_window}]
+        set slack [get_property $path_end slack]
+        if {$slack > $before - 0.5} continue
+        lappend repair_lines [format "%-8s %-64s %10.1f %10s" $label $endpoint $slack \
+            [expr {[dict exists $base_slack $endpoint] ? [format %.1f $before] : "-"}]]
+        foreach point [get_property $path_end points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm eq "NULL" || [$iterm getTypeName] ne "dbITerm"} continue
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} { dict set cells [$inst getName] 1 }
+        }
     }
-    close $file
-    file delete $stage.paths
     return $cells
 }
 
-for {set round 0} {$round < 4 && [below [changed_slack max slow] $setup_margin]} {incr round} {
-    set ring [failing_path_cells]
+set repair_lines [list [format "%-8s %-64s %10s %10s" round endpoint setup_ps base_ps]]
+for {set round 0} {$round < 4} {incr round} {
+    set ring [failing_path_cells "path$round"]
     if {![dict size $ring]} break
     set held [hold_outside $ring]
     repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_cell_moves -skip_gate_cloning
@@ -772,6 +821,7 @@ set fenced [hold_outside $near_ring]
 if {[below [changed_slack min slow] 0] || [below [changed_slack min fast] 0]} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 }
+note_step hold
 
 # The new and joined scan links are timed with the scan controls free, as
 # in shift. Hold is period-free, so the functional clocks serve.
@@ -801,6 +851,7 @@ if {[llength $scan_inputs]} {
         repair_timing -hold -hold_margin $scan_hold_margin -skip_cell_moves
         report_checks -to $scan_inputs -path_delay min -scenes fast -format end -group_path_count 100 >> $reports/revision_scan_hold.txt
     }
+    note_step scan
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
@@ -955,29 +1006,39 @@ proc microns {point} {
     return [format "%.3f %.3f" [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
 }
 
+proc step_of {name} {
+    global first_step
+    return [expr {[dict exists $first_step $name] ? [dict get $first_step $name] : "-"}]
+}
+
 set file [open $reports/revision_cells.txt w]
-puts $file [format "%-8s %-48s %-24s %-24s %s" change name master before after]
+puts $file [format "%-8s %-8s %-48s %-24s %-24s %s" change step name master before after]
 dict for {name inst} $added {
-    puts $file [format "%-8s %-48s %-24s %-24s %s" added $name [[$inst getMaster] getName] - [microns [$inst getLocation]]]
+    puts $file [format "%-8s %-8s %-48s %-24s %-24s %s" added [step_of $name] $name [[$inst getMaster] getName] - \
+        [microns [$inst getLocation]]]
 }
 dict for {name inst} $resized {
     set before [dict get $cells_before $name]
-    puts $file [format "%-8s %-48s %-24s %-24s %s" resized $name "[lindex $before 0] > [[$inst getMaster] getName]" \
-        [microns [lindex $before 1]] [microns [$inst getLocation]]]
+    puts $file [format "%-8s %-8s %-48s %-24s %-24s %s" resized [step_of $name] $name \
+        "[lindex $before 0] > [[$inst getMaster] getName]" [microns [lindex $before 1]] [microns [$inst getLocation]]]
 }
 foreach name $removed {
     set before [dict get $cells_before $name]
-    puts $file [format "%-8s %-48s %-24s %-24s %s" removed $name [lindex $before 0] [microns [lindex $before 1]] -]
+    puts $file [format "%-8s %-8s %-48s %-24s %-24s %s" removed - $name [lindex $before 0] [microns [lindex $before 1]] -]
 }
 dict for {name inst} $moved {
     set before [dict get $cells_before $name]
-    puts $file [format "%-8s %-48s %-24s %-24s %s" moved $name [[$inst getMaster] getName] \
+    puts $file [format "%-8s %-8s %-48s %-24s %-24s %s" moved - $name [[$inst getMaster] getName] \
         [microns [lindex $before 1]] [microns [$inst getLocation]]]
 }
 close $file
 
 set file [open $reports/revision_nets.txt w]
 puts $file [join [lsort $rerouted] \n]
+close $file
+
+set file [open $reports/revision_repair.txt w]
+puts $file [join $repair_lines \n]
 close $file
 
 set file [open $reports/revision_scan.txt w]

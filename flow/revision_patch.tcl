@@ -41,8 +41,8 @@ proc revision_read_patch {path} {
 # Connections
 # ----------------------------------------------------------------------------
 # Each line is a kind, a patch port and a pin of the base, INST/PIN or
-# PORT:name. The instance name may hold slashes of its own, so the pin is
-# the part after the last one.
+# PORT:name, or for a rewire two pins of the base. The instance name may
+# hold slashes of its own, so the pin is the part after the last one.
 proc revision_read_connections {path} {
     set lines {}
     set file [open $path]
@@ -50,7 +50,7 @@ proc revision_read_connections {path} {
         set line [string trim [regsub {#.*} $line {}]]
         if {$line eq ""} continue
         set kind [lindex $line 0]
-        if {!(([llength $line] == 3 && $kind in {input output clock}) || ([llength $line] == 4 && $kind eq "absorb"))} {
+        if {!(([llength $line] == 3 && $kind in {input output clock rewire}) || ([llength $line] == 4 && $kind eq "absorb"))} {
             close $file
             error "revision patch: bad connection line '$line'"
         }
@@ -232,7 +232,7 @@ proc apply_revision_patch {patch_netlist connections} {
     set port_net {}
     foreach line $lines {
         lassign $line kind port where
-        if {$kind eq "absorb"} continue
+        if {$kind in {absorb rewire}} continue
         if {![dict exists $directions $port]} { error "revision patch: $port is not a port of the patch" }
         if {$kind eq "output"} continue
         set pin [revision_base_pin $block $where]
@@ -279,9 +279,30 @@ proc apply_revision_patch {patch_netlist connections} {
     # Gates that take an input, before any base net changes
     set absorbed [revision_absorb $block $lines]
 
-    # Output pins leave their nets for the patch's
-    set rewired {}
+    # Base pins that take the net of another base pin, each source read
+    # before any of them moves
+    set moves {}
+    foreach line $lines {
+        lassign $line kind where source
+        if {$kind ne "rewire"} continue
+        set pin [revision_base_pin $block $where]
+        if {[$pin isOutputSignal]} { error "revision patch: $where is not an input pin" }
+        set net [[revision_base_pin $block $source] getNet]
+        if {$net eq "NULL"} { error "revision patch: $source has no net" }
+        lappend moves [list $where $pin $net]
+    }
     set left {}
+    set rewired {}
+    foreach move $moves {
+        lassign $move where pin net
+        set old [$pin getNet]
+        revision_disconnect $pin
+        revision_connect $pin $net
+        if {$old ne "NULL"} { lappend left [$old getName] }
+        lappend rewired $where
+    }
+
+    # Output pins leave their nets for the patch's
     foreach line $lines {
         lassign $line kind port where
         if {$kind ne "output"} continue
