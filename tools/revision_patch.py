@@ -756,7 +756,9 @@ def write_connections(patch, clocks, out_dir):
 # layout stage adds eco_.
 def tidy(synthesized, tidied):
     text = open(synthesized).read()
-    banner = ('// ' + '=' * 76 + '\n// revision.v : gate-level revision patch, synthesized\n// ' + '=' * 76 + '\n')
+    banner = ('// ' + '=' * 76 + '\n// revision.v : gate-level revision patch, synthesized\n// ' + '=' * 76 + '\n'
+              '// Written by make revision-patch: kangra_revision_patch.sv and kangra_revision_kill.sv\n'
+              '// synthesized by tools/revision_patch.tcl, names tidied by tools/revision_patch.py.\n')
     text = re.sub(r'^/\*.*?\*/\n', banner, text, flags=re.S)
 
     # Registers take the name of their RTL register, so that the layout's
