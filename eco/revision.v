@@ -1,6 +1,8 @@
 // ============================================================================
 // revision.v : gate-level revision patch, synthesized
 // ============================================================================
+// Written by make revision-patch: kangra_revision_patch.sv and kangra_revision_kill.sv
+// synthesized by tools/revision_patch.tcl, names tidied by tools/revision_patch.py.
 module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_reset_n, scheduler_reset_n, take_beat, buffer_ready, skid_valid_n,
     skid_tag_n_0, skid_tag_n_1, skid_tag_n_2, skid_tag_n_3, skid_tag_n_4, skid_tag_n_5, skid_tag_n_6, skid_tag_n_7,
     skid_generation_n_0, skid_generation_n_1, skid_generation_n_2, skid_generation_n_3, transit_valid_n, transit_tag_n_0, transit_tag_n_1, transit_tag_n_2,
