@@ -331,21 +331,38 @@ def find_order_pins(netlist, functions):
                 sources.append(netlist.q_n(register))
                 any_bit |= bit_value
             wanted[(entry, label)] = ~any_bit & sim.mask
-    zero_nets = {}
+    # Timing repair may have built a zero count more than once, or split it
+    # over several nets that one gate joins. A gate is a grant term where the
+    # nets it reads that hold whenever the waiting count is zero join to
+    # exactly that zero count, and the same for the flight count.
+    known = {}
     for net in sorted(netlist.forward(sources, 4)):
         result = sim.known(net)
-        for key, function in wanted.items():
-            if result == function and key not in zero_nets:
-                zero_nets[key] = net
+        if result is not None and result != sim.mask:
+            known[net] = result
     for entry in range(4):
-        waiting = zero_nets.get((entry, 'waiting'))
-        flight = zero_nets.get((entry, 'flight'))
-        grants = [name for name, _ in netlist.loads.get(waiting, []) if flight in netlist.cells[name][1].values()]
-        if len(grants) != 1:
+        zero = {label: wanted[(entry, label)] for label in ('waiting', 'flight')}
+        parts = {label: set(net for net, result in known.items() if result & function == function)
+                 for label, function in zero.items()}
+        grants = []
+        for gate in sorted(set(name for nets in parts.values() for net in nets
+                               for name, _ in netlist.loads.get(net, []))):
+            inputs = [net for pin, net in netlist.cells[gate][1].items() if pin not in OUTPUT_PINS]
+            joined = {}
+            for label, function in zero.items():
+                value = sim.mask
+                for net in inputs:
+                    if net in parts[label]:
+                        value &= known[net]
+                joined[label] = value
+            if all(joined[label] == zero[label] for label in zero):
+                grants.append(gate)
+        if not grants:
             sys.exit('revision_patch: no grant term found for poison queue entry %d' % entry)
-        for pin, net in netlist.cells[grants[0]][1].items():
-            if net in (waiting, flight) and pin not in OUTPUT_PINS:
-                pins.append('%s/%s' % (grants[0], pin))
+        for grant in grants:
+            for pin, net in netlist.cells[grant][1].items():
+                if pin not in OUTPUT_PINS and (net in parts['waiting'] or net in parts['flight']):
+                    pins.append('%s/%s' % (grant, pin))
     return pins
 
 
