@@ -13,9 +13,10 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     output_data_valid_n, output_valid_d, output_desc_valid_d, output_data_valid_d, release_landed_d, ntf_credit_0, credit_return_d_0, ntf_credit_1,
     credit_return_d_1, ntf_credit_2, credit_return_d_2, ntf_credit_3, credit_return_d_3, ntf_credit_4, credit_return_d_4, ntf_credit_5,
     credit_return_d_5, ntf_credit_6, credit_return_d_6, ntf_credit_7, credit_return_d_7, poison_busy_d, poison_entry_valid_d_0, poison_entry_valid_d_1,
-    poison_entry_valid_d_2, poison_entry_valid_d_3, credit_low_0, credit_low_1, credit_ok_d_3, credit_ok_d_4, output_valid_next, output_desc_valid_next,
-    output_data_valid_next, release_landed_next, credit_return_next_0, credit_return_next_1, credit_return_next_2, credit_return_next_3, credit_return_next_4, credit_return_next_5,
-    credit_return_next_6, credit_return_next_7, credit_low_0_next, credit_low_1_next, credit_ok_next_3, credit_ok_next_4);
+    poison_entry_valid_d_2, poison_entry_valid_d_3, credit_low_0, credit_low_1, credit_low_2, credit_ok_d_0, credit_ok_d_3, credit_ok_d_4,
+    credit_ok_d_7, poison_room, local_reset_n, output_valid_next, output_desc_valid_next, output_data_valid_next, release_landed_next, credit_return_next_0,
+    credit_return_next_1, credit_return_next_2, credit_return_next_3, credit_return_next_4, credit_return_next_5, credit_return_next_6, credit_return_next_7, credit_low_0_next,
+    credit_low_1_next, credit_low_2_next, credit_ok_next_0, credit_ok_next_3, credit_ok_next_4, credit_ok_next_7, poison_mask_next);
   input clock;
   input scheduler_clock;
   input output_reset_n;
@@ -100,8 +101,13 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   input poison_entry_valid_d_3;
   input credit_low_0;
   input credit_low_1;
+  input credit_low_2;
+  input credit_ok_d_0;
   input credit_ok_d_3;
   input credit_ok_d_4;
+  input credit_ok_d_7;
+  input poison_room;
+  input local_reset_n;
   output output_valid_next;
   output output_desc_valid_next;
   output output_data_valid_next;
@@ -116,8 +122,12 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   output credit_return_next_7;
   output credit_low_0_next;
   output credit_low_1_next;
+  output credit_low_2_next;
+  output credit_ok_next_0;
   output credit_ok_next_3;
   output credit_ok_next_4;
+  output credit_ok_next_7;
+  output poison_mask_next;
   wire net_001;
   wire net_002;
   wire net_003;
@@ -228,12 +238,12 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   AND2x2_ASAP7_75t_L \u_kill.u_release  (
     .Y(net_096),
     .A(take_beat),
-    .B(net_069)
+    .B(net_066)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_counted  (
     .Y(net_099),
     .A(take_beat),
-    .B(net_053)
+    .B(net_063)
   );
   OR3x2_ASAP7_75t_L \u_kill.u_pending_next  (
     .Y(net_105),
@@ -270,57 +280,57 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   AND2x2_ASAP7_75t_L \u_kill.u_data_next  (
     .Y(output_data_valid_next),
     .A(output_data_valid_d),
-    .B(net_068)
+    .B(net_065)
   );
   NAND2x1_ASAP7_75t_L \u_kill.u_data_kill  (
-    .Y(net_068),
+    .Y(net_065),
     .A(take_beat),
-    .B(net_067)
+    .B(net_064)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_desc_next  (
     .Y(output_desc_valid_next),
     .A(output_desc_valid_d),
-    .B(net_070)
+    .B(net_067)
   );
   NAND2x1_ASAP7_75t_L \u_kill.u_desc_kill  (
-    .Y(net_070),
+    .Y(net_067),
     .A(take_beat),
-    .B(net_069)
+    .B(net_066)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_valid_next  (
     .Y(output_valid_next),
     .A(output_valid_d),
-    .B(net_073)
+    .B(net_070)
   );
   NAND2x1_ASAP7_75t_L \u_kill.u_valid_kill  (
-    .Y(net_073),
+    .Y(net_070),
     .A(take_beat),
-    .B(net_072)
+    .B(net_069)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_group[0]$_DFFE_PP_  (
     .QN(net_001),
     .CLK(scheduler_clock),
-    .D(net_075)
+    .D(net_072)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_group[1]$_DFFE_PP_  (
     .QN(net_002),
     .CLK(scheduler_clock),
-    .D(net_076)
+    .D(net_073)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_group[2]$_DFFE_PP_  (
     .QN(net_003),
     .CLK(scheduler_clock),
-    .D(net_077)
+    .D(net_074)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[0]$_SDFFE_PP0P_  (
     .QN(net_004),
     .CLK(clock),
-    .D(net_087)
+    .D(net_084)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[1]$_SDFFE_PP0P_  (
     .QN(net_005),
     .CLK(clock),
-    .D(net_091)
+    .D(net_089)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[2]$_SDFFE_PP0P_  (
     .QN(net_006),
@@ -424,514 +434,536 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     .B(net_021)
   );
   AND2x2_ASAP7_75t_L cell_120 (
-    .Y(credit_ok_next_3),
-    .A(credit_ok_d_3),
-    .B(net_023)
-  );
-  AND2x2_ASAP7_75t_L cell_121 (
     .Y(credit_low_1_next),
     .A(credit_low_1),
     .B(net_023)
   );
+  AND2x2_ASAP7_75t_L cell_121 (
+    .Y(credit_ok_next_3),
+    .A(credit_ok_d_3),
+    .B(net_023)
+  );
   AND2x2_ASAP7_75t_L cell_122 (
+    .Y(credit_ok_next_7),
+    .A(credit_ok_d_7),
+    .B(net_023)
+  );
+  AND2x2_ASAP7_75t_L cell_123 (
+    .Y(credit_low_2_next),
+    .A(credit_low_2),
+    .B(net_023)
+  );
+  AND2x2_ASAP7_75t_L cell_124 (
     .Y(credit_ok_next_4),
     .A(credit_ok_d_4),
     .B(net_023)
   );
-  AND2x2_ASAP7_75t_L cell_123 (
+  AND2x2_ASAP7_75t_L cell_125 (
     .Y(credit_low_0_next),
     .A(credit_low_0),
     .B(net_023)
   );
-  AND3x1_ASAP7_75t_L cell_124 (
+  AND2x2_ASAP7_75t_L cell_126 (
+    .Y(credit_ok_next_0),
+    .A(credit_ok_d_0),
+    .B(net_023)
+  );
+  AND2x2_ASAP7_75t_L cell_127 (
+    .Y(poison_mask_next),
+    .A(local_reset_n),
+    .B(poison_room)
+  );
+  AND3x1_ASAP7_75t_L cell_128 (
     .Y(net_024),
     .A(credit_reset_n),
     .B(net_003),
     .C(net_015)
   );
-  AND3x1_ASAP7_75t_L cell_125 (
+  AND3x1_ASAP7_75t_L cell_129 (
     .Y(net_025),
     .A(net_018),
     .B(net_019),
     .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_126 (
+  OR2x2_ASAP7_75t_L cell_130 (
     .Y(credit_return_next_3),
     .A(net_025),
     .B(credit_return_d_3)
   );
-  INVx1_ASAP7_75t_L cell_127 (
+  INVx1_ASAP7_75t_L cell_131 (
     .Y(net_026),
     .A(net_013)
   );
-  AO21x1_ASAP7_75t_L cell_128 (
+  AO21x1_ASAP7_75t_L cell_132 (
     .Y(release_landed_next),
     .A1(scheduler_reset_n),
     .A2(net_026),
     .B(release_landed_d)
   );
-  AND3x1_ASAP7_75t_L cell_129 (
+  AND3x1_ASAP7_75t_L cell_133 (
     .Y(net_027),
     .A(net_001),
     .B(net_019),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_130 (
+  OR2x2_ASAP7_75t_L cell_134 (
     .Y(credit_return_next_6),
     .A(net_027),
     .B(credit_return_d_6)
   );
-  AND3x1_ASAP7_75t_L cell_131 (
+  AND3x1_ASAP7_75t_L cell_135 (
     .Y(net_028),
     .A(net_002),
     .B(net_018),
     .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_132 (
+  OR2x2_ASAP7_75t_L cell_136 (
     .Y(credit_return_next_1),
     .A(net_028),
     .B(credit_return_d_1)
   );
-  AND3x1_ASAP7_75t_L cell_133 (
+  AND3x1_ASAP7_75t_L cell_137 (
     .Y(net_029),
     .A(net_002),
     .B(net_018),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_134 (
+  OR2x2_ASAP7_75t_L cell_138 (
     .Y(credit_return_next_5),
     .A(net_029),
     .B(credit_return_d_5)
   );
-  AND3x1_ASAP7_75t_L cell_135 (
+  AND3x1_ASAP7_75t_L cell_139 (
     .Y(net_030),
     .A(net_001),
     .B(net_019),
     .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_136 (
+  OR2x2_ASAP7_75t_L cell_140 (
     .Y(credit_return_next_2),
     .A(net_030),
     .B(credit_return_d_2)
   );
-  AND3x1_ASAP7_75t_L cell_137 (
+  AND3x1_ASAP7_75t_L cell_141 (
     .Y(net_031),
     .A(net_001),
     .B(net_002),
     .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_138 (
+  OR2x2_ASAP7_75t_L cell_142 (
     .Y(credit_return_next_0),
     .A(net_031),
     .B(credit_return_d_0)
   );
-  INVx1_ASAP7_75t_L cell_139 (
+  INVx1_ASAP7_75t_L cell_143 (
     .Y(net_032),
     .A(skid_valid_n)
   );
-  AO32x1_ASAP7_75t_L cell_140 (
-    .Y(net_033),
-    .A1(net_032),
-    .A2(skid_tag_n_3),
-    .A3(skid_tag_n_3),
-    .B1(transit_tag_n_3),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_141 (
-    .Y(net_034),
-    .A(poison_tag_n_3),
-    .B(net_033)
-  );
-  AO32x1_ASAP7_75t_L cell_142 (
-    .Y(net_035),
-    .A1(net_032),
-    .A2(skid_tag_n_4),
-    .A3(skid_tag_n_4),
-    .B1(transit_tag_n_4),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_143 (
-    .Y(net_036),
-    .A(poison_tag_n_4),
-    .B(net_035)
-  );
   AO32x1_ASAP7_75t_L cell_144 (
-    .Y(net_037),
-    .A1(net_032),
-    .A2(skid_tag_n_5),
-    .A3(skid_tag_n_5),
-    .B1(transit_tag_n_5),
+    .Y(net_033),
+    .A1(skid_generation_n_0),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_generation_n_0),
     .B2(skid_valid_n)
   );
   XNOR2x2_ASAP7_75t_L cell_145 (
-    .Y(net_038),
-    .A(poison_tag_n_5),
-    .B(net_037)
+    .Y(net_034),
+    .A(poison_generation_n_0),
+    .B(net_033)
   );
   AO32x1_ASAP7_75t_L cell_146 (
-    .Y(net_039),
-    .A1(net_032),
-    .A2(skid_tag_n_6),
-    .A3(skid_tag_n_6),
-    .B1(transit_tag_n_6),
+    .Y(net_035),
+    .A1(skid_generation_n_1),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_generation_n_1),
     .B2(skid_valid_n)
   );
   XNOR2x2_ASAP7_75t_L cell_147 (
-    .Y(net_040),
-    .A(poison_tag_n_6),
-    .B(net_039)
+    .Y(net_036),
+    .A(poison_generation_n_1),
+    .B(net_035)
   );
-  AND4x1_ASAP7_75t_L cell_148 (
-    .Y(net_041),
-    .A(net_034),
-    .B(net_036),
-    .C(net_038),
-    .D(net_040)
+  OR2x2_ASAP7_75t_L cell_148 (
+    .Y(net_037),
+    .A(within_notice_n),
+    .B(output_data_valid_n)
   );
   AO32x1_ASAP7_75t_L cell_149 (
-    .Y(net_042),
-    .A1(net_032),
-    .A2(skid_generation_n_3),
-    .A3(skid_generation_n_3),
-    .B1(transit_generation_n_3),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_150 (
-    .Y(net_043),
-    .A(poison_generation_n_3),
-    .B(net_042)
-  );
-  AO32x1_ASAP7_75t_L cell_151 (
-    .Y(net_044),
-    .A1(net_032),
-    .A2(skid_tag_n_0),
-    .A3(skid_tag_n_0),
-    .B1(transit_tag_n_0),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_152 (
-    .Y(net_045),
-    .A(poison_tag_n_0),
-    .B(net_044)
-  );
-  AO32x1_ASAP7_75t_L cell_153 (
-    .Y(net_046),
-    .A1(net_032),
-    .A2(skid_tag_n_1),
-    .A3(skid_tag_n_1),
-    .B1(transit_tag_n_1),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_154 (
-    .Y(net_047),
-    .A(poison_tag_n_1),
-    .B(net_046)
-  );
-  AO32x1_ASAP7_75t_L cell_155 (
-    .Y(net_048),
-    .A1(net_032),
-    .A2(skid_tag_n_2),
-    .A3(skid_tag_n_2),
-    .B1(transit_tag_n_2),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_156 (
-    .Y(net_049),
-    .A(poison_tag_n_2),
-    .B(net_048)
-  );
-  AO32x1_ASAP7_75t_L cell_157 (
-    .Y(net_050),
+    .Y(net_038),
     .A1(skid_generation_n_2),
     .A2(net_032),
     .A3(net_032),
     .B1(transit_generation_n_2),
     .B2(skid_valid_n)
   );
-  AND2x2_ASAP7_75t_L cell_158 (
-    .Y(net_051),
-    .A(net_004),
-    .B(net_005)
+  XNOR2x2_ASAP7_75t_L cell_150 (
+    .Y(net_039),
+    .A(poison_generation_n_2),
+    .B(net_038)
   );
-  AND3x1_ASAP7_75t_L cell_159 (
-    .Y(net_052),
-    .A(net_006),
-    .B(net_007),
-    .C(net_051)
+  AND4x1_ASAP7_75t_L cell_151 (
+    .Y(net_040),
+    .A(net_034),
+    .B(net_036),
+    .C(net_037),
+    .D(net_039)
   );
-  INVx1_ASAP7_75t_L cell_160 (
-    .Y(net_053),
-    .A(net_052)
+  AO32x1_ASAP7_75t_L cell_152 (
+    .Y(net_041),
+    .A1(skid_tag_n_3),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_3),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_153 (
+    .Y(net_042),
+    .A(poison_tag_n_3),
+    .B(net_041)
+  );
+  AO32x1_ASAP7_75t_L cell_154 (
+    .Y(net_043),
+    .A1(skid_tag_n_4),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_4),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_155 (
+    .Y(net_044),
+    .A(poison_tag_n_4),
+    .B(net_043)
+  );
+  AO32x1_ASAP7_75t_L cell_156 (
+    .Y(net_045),
+    .A1(skid_tag_n_5),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_5),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_157 (
+    .Y(net_046),
+    .A(poison_tag_n_5),
+    .B(net_045)
+  );
+  AO32x1_ASAP7_75t_L cell_158 (
+    .Y(net_047),
+    .A1(skid_tag_n_6),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_6),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_159 (
+    .Y(net_048),
+    .A(poison_tag_n_6),
+    .B(net_047)
+  );
+  AND4x1_ASAP7_75t_L cell_160 (
+    .Y(net_049),
+    .A(net_042),
+    .B(net_044),
+    .C(net_046),
+    .D(net_048)
   );
   AO32x1_ASAP7_75t_L cell_161 (
+    .Y(net_050),
+    .A1(skid_tag_n_1),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_1),
+    .B2(skid_valid_n)
+  );
+  AO32x1_ASAP7_75t_L cell_162 (
+    .Y(net_051),
+    .A1(skid_tag_n_0),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_0),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_163 (
+    .Y(net_052),
+    .A(poison_tag_n_0),
+    .B(net_051)
+  );
+  XNOR2x2_ASAP7_75t_L cell_164 (
+    .Y(net_053),
+    .A(poison_tag_n_1),
+    .B(net_050)
+  );
+  AO32x1_ASAP7_75t_L cell_165 (
     .Y(net_054),
+    .A1(skid_tag_n_2),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_2),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_166 (
+    .Y(net_055),
+    .A(poison_tag_n_2),
+    .B(net_054)
+  );
+  AO32x1_ASAP7_75t_L cell_167 (
+    .Y(net_056),
+    .A1(skid_generation_n_3),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_generation_n_3),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_168 (
+    .Y(net_057),
+    .A(poison_generation_n_3),
+    .B(net_056)
+  );
+  AND4x1_ASAP7_75t_L cell_169 (
+    .Y(net_058),
+    .A(net_053),
+    .B(net_052),
+    .C(net_055),
+    .D(net_057)
+  );
+  AO32x1_ASAP7_75t_L cell_170 (
+    .Y(net_059),
     .A1(net_032),
     .A2(skid_tag_n_7),
     .A3(skid_tag_n_7),
     .B1(transit_tag_n_7),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_162 (
-    .Y(net_055),
-    .A(poison_generation_n_2),
-    .B(net_050)
-  );
-  AO32x1_ASAP7_75t_L cell_163 (
-    .Y(net_056),
-    .A1(net_032),
-    .A2(skid_generation_n_0),
-    .A3(skid_generation_n_0),
-    .B1(transit_generation_n_0),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_164 (
-    .Y(net_057),
-    .A(poison_generation_n_0),
-    .B(net_056)
-  );
-  AO32x1_ASAP7_75t_L cell_165 (
-    .Y(net_058),
-    .A1(net_032),
-    .A2(skid_generation_n_1),
-    .A3(skid_generation_n_1),
-    .B1(transit_generation_n_1),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_166 (
-    .Y(net_059),
-    .A(poison_generation_n_1),
-    .B(net_058)
-  );
-  INVx1_ASAP7_75t_L cell_167 (
+  XNOR2x2_ASAP7_75t_L cell_171 (
     .Y(net_060),
-    .A(net_010)
+    .A(poison_tag_n_7),
+    .B(net_059)
   );
-  INVx1_ASAP7_75t_L cell_168 (
+  AND2x2_ASAP7_75t_L cell_172 (
     .Y(net_061),
-    .A(net_004)
-  );
-  AO32x1_ASAP7_75t_L cell_169 (
-    .Y(net_062),
-    .A1(net_004),
-    .A2(net_060),
-    .A3(net_053),
-    .B1(net_061),
-    .B2(net_010)
-  );
-  XNOR2x2_ASAP7_75t_L cell_170 (
-    .Y(net_063),
-    .A(net_054),
-    .B(poison_tag_n_7)
-  );
-  OA211x2_ASAP7_75t_L cell_171 (
-    .Y(net_064),
-    .A1(output_data_valid_n),
-    .A2(within_notice_n),
-    .B(net_053),
-    .C(net_055)
-  );
-  AND4x1_ASAP7_75t_L cell_172 (
-    .Y(net_065),
-    .A(net_059),
-    .B(net_057),
-    .C(net_063),
-    .D(net_064)
+    .A(net_004),
+    .B(net_005)
   );
   AND3x1_ASAP7_75t_L cell_173 (
+    .Y(net_062),
+    .A(net_006),
+    .B(net_007),
+    .C(net_061)
+  );
+  INVx1_ASAP7_75t_L cell_174 (
+    .Y(net_063),
+    .A(net_062)
+  );
+  AND5x1_ASAP7_75t_L cell_175 (
+    .Y(net_064),
+    .A(net_063),
+    .B(net_060),
+    .C(net_040),
+    .D(net_049),
+    .E(net_058)
+  );
+  AND2x2_ASAP7_75t_L cell_176 (
     .Y(net_066),
-    .A(net_043),
-    .B(net_047),
-    .C(net_045)
-  );
-  AND4x1_ASAP7_75t_L cell_174 (
-    .Y(net_067),
-    .A(net_049),
-    .B(net_041),
-    .C(net_065),
-    .D(net_066)
-  );
-  AND2x2_ASAP7_75t_L cell_175 (
-    .Y(net_069),
     .A(within_notice_n),
-    .B(net_067)
+    .B(net_064)
   );
-  INVx1_ASAP7_75t_L cell_176 (
-    .Y(net_071),
+  INVx1_ASAP7_75t_L cell_177 (
+    .Y(net_068),
     .A(buffer_ready)
   );
-  AO32x1_ASAP7_75t_L cell_177 (
-    .Y(net_072),
-    .A1(net_067),
+  AO32x1_ASAP7_75t_L cell_178 (
+    .Y(net_069),
+    .A1(net_064),
     .A2(poison_valid_n),
-    .A3(net_071),
-    .B1(net_067),
+    .A3(net_068),
+    .B1(net_064),
     .B2(within_notice_n)
   );
-  INVx1_ASAP7_75t_L cell_178 (
-    .Y(net_074),
+  INVx1_ASAP7_75t_L cell_179 (
+    .Y(net_071),
     .A(net_008)
   );
-  OAI22x1_ASAP7_75t_L cell_179 (
-    .Y(net_075),
+  OAI22x1_ASAP7_75t_L cell_180 (
+    .Y(net_072),
     .A1(net_008),
     .A2(poison_group_n_0),
-    .B1(net_074),
+    .B1(net_071),
     .B2(net_001)
   );
-  OAI22x1_ASAP7_75t_L cell_180 (
-    .Y(net_076),
+  OAI22x1_ASAP7_75t_L cell_181 (
+    .Y(net_073),
     .A1(net_008),
     .A2(poison_group_n_1),
-    .B1(net_074),
+    .B1(net_071),
     .B2(net_002)
   );
-  OAI22x1_ASAP7_75t_L cell_181 (
-    .Y(net_077),
+  OAI22x1_ASAP7_75t_L cell_182 (
+    .Y(net_074),
     .A1(net_008),
     .A2(poison_group_n_2),
-    .B1(net_074),
+    .B1(net_071),
     .B2(net_003)
   );
-  OR2x2_ASAP7_75t_L cell_182 (
-    .Y(net_078),
+  NOR2x1_ASAP7_75t_L cell_183 (
+    .Y(net_075),
     .A(message_stage_poison_n),
     .B(message_stage_valid_n)
   );
-  INVx1_ASAP7_75t_L cell_183 (
-    .Y(net_079),
+  INVx1_ASAP7_75t_L cell_184 (
+    .Y(net_076),
     .A(net_009)
   );
-  AND3x1_ASAP7_75t_L cell_184 (
-    .Y(net_080),
-    .A(net_079),
+  AND3x1_ASAP7_75t_L cell_185 (
+    .Y(net_077),
+    .A(transit_valid_n),
     .B(skid_valid_n),
-    .C(transit_valid_n)
+    .C(net_076)
   );
-  INVx1_ASAP7_75t_L cell_185 (
-    .Y(net_081),
-    .A(net_080)
+  INVx1_ASAP7_75t_L cell_186 (
+    .Y(net_078),
+    .A(net_077)
   );
-  OA211x2_ASAP7_75t_L cell_186 (
-    .Y(net_082),
-    .A1(net_010),
-    .A2(net_052),
-    .B(net_081),
-    .C(net_078)
-  );
-  INVx1_ASAP7_75t_L cell_187 (
-    .Y(net_083),
-    .A(net_082)
-  );
-  AND2x2_ASAP7_75t_L cell_188 (
-    .Y(net_084),
-    .A(net_051),
-    .B(net_083)
-  );
-  NOR2x1_ASAP7_75t_L cell_189 (
-    .Y(net_085),
+  NOR2x1_ASAP7_75t_L cell_187 (
+    .Y(net_079),
     .A(read_space_n_1),
     .B(read_space_n_2)
   );
-  XNOR2x2_ASAP7_75t_L cell_190 (
+  OA211x2_ASAP7_75t_L cell_188 (
+    .Y(net_080),
+    .A1(message_stage_valid_n),
+    .A2(message_stage_poison_n),
+    .B(output_reset_n),
+    .C(net_078)
+  );
+  INVx1_ASAP7_75t_L cell_189 (
+    .Y(net_081),
+    .A(net_010)
+  );
+  INVx1_ASAP7_75t_L cell_190 (
+    .Y(net_082),
+    .A(net_004)
+  );
+  AND2x2_ASAP7_75t_L cell_191 (
+    .Y(net_083),
+    .A(net_081),
+    .B(net_063)
+  );
+  AO33x2_ASAP7_75t_L cell_192 (
+    .Y(net_084),
+    .A1(net_080),
+    .A2(net_082),
+    .A3(net_010),
+    .B1(net_080),
+    .B2(net_004),
+    .B3(net_083)
+  );
+  OR3x1_ASAP7_75t_L cell_193 (
+    .Y(net_085),
+    .A(net_077),
+    .B(net_075),
+    .C(net_083)
+  );
+  INVx1_ASAP7_75t_L cell_194 (
     .Y(net_086),
-    .A(net_006),
-    .B(net_084)
+    .A(net_085)
   );
-  AND4x1_ASAP7_75t_L cell_191 (
+  INVx1_ASAP7_75t_L cell_195 (
     .Y(net_087),
-    .A(net_062),
-    .B(net_081),
-    .C(output_reset_n),
-    .D(net_078)
-  );
-  INVx1_ASAP7_75t_L cell_192 (
-    .Y(net_088),
     .A(net_005)
   );
-  INVx1_ASAP7_75t_L cell_193 (
-    .Y(net_089),
-    .A(net_078)
-  );
-  AO331x1_ASAP7_75t_L cell_194 (
-    .Y(net_090),
-    .A1(net_081),
-    .A2(net_051),
-    .A3(net_051),
-    .B1(net_081),
-    .B2(net_061),
-    .B3(net_088),
-    .C(net_089)
-  );
-  AO33x2_ASAP7_75t_L cell_195 (
-    .Y(net_091),
-    .A1(output_reset_n),
-    .A2(net_083),
-    .A3(net_090),
-    .B1(output_reset_n),
+  AO331x1_ASAP7_75t_L cell_196 (
+    .Y(net_088),
+    .A1(net_078),
+    .A2(net_061),
+    .A3(net_061),
+    .B1(net_078),
     .B2(net_082),
-    .B3(net_088)
+    .B3(net_087),
+    .C(net_075)
   );
-  AND4x1_ASAP7_75t_L cell_196 (
+  AO33x2_ASAP7_75t_L cell_197 (
+    .Y(net_089),
+    .A1(output_reset_n),
+    .A2(net_085),
+    .A3(net_088),
+    .B1(output_reset_n),
+    .B2(net_086),
+    .B3(net_087)
+  );
+  INVx1_ASAP7_75t_L cell_198 (
+    .Y(net_090),
+    .A(net_006)
+  );
+  XOR2x2_ASAP7_75t_L cell_199 (
+    .Y(net_091),
+    .A(net_090),
+    .B(net_061)
+  );
+  AO33x2_ASAP7_75t_L cell_200 (
     .Y(net_092),
-    .A(net_081),
-    .B(output_reset_n),
-    .C(net_086),
-    .D(net_078)
+    .A1(net_085),
+    .A2(net_080),
+    .A3(net_091),
+    .B1(net_086),
+    .B2(net_090),
+    .B3(output_reset_n)
   );
-  AO331x1_ASAP7_75t_L cell_197 (
+  AO331x1_ASAP7_75t_L cell_201 (
     .Y(net_093),
-    .A1(net_051),
-    .A2(net_060),
+    .A1(net_061),
+    .A2(net_081),
     .A3(net_006),
-    .B1(net_079),
+    .B1(net_076),
     .B2(skid_valid_n),
     .B3(transit_valid_n),
     .C(net_007)
   );
-  INVx1_ASAP7_75t_L cell_198 (
+  INVx1_ASAP7_75t_L cell_202 (
     .Y(net_094),
     .A(net_093)
   );
-  OA21x2_ASAP7_75t_L cell_199 (
+  OA21x2_ASAP7_75t_L cell_203 (
     .Y(net_095),
     .A1(net_094),
-    .A2(net_089),
+    .A2(net_075),
     .B(output_reset_n)
   );
-  AND2x2_ASAP7_75t_L cell_200 (
+  AND2x2_ASAP7_75t_L cell_204 (
     .Y(net_097),
     .A(output_reset_n),
     .B(net_096)
   );
-  AND4x1_ASAP7_75t_L cell_201 (
+  AND4x1_ASAP7_75t_L cell_205 (
     .Y(net_098),
     .A(commit_stage_valid_n),
     .B(read_space_n_0),
     .C(scheduler_reset_n),
-    .D(net_085)
+    .D(net_079)
   );
-  AND2x2_ASAP7_75t_L cell_202 (
+  AND2x2_ASAP7_75t_L cell_206 (
     .Y(net_100),
     .A(output_reset_n),
     .B(net_099)
   );
-  AND2x2_ASAP7_75t_L cell_203 (
+  AND2x2_ASAP7_75t_L cell_207 (
     .Y(net_103),
     .A(credit_reset_n),
-    .B(net_074)
+    .B(net_071)
   );
-  OA33x2_ASAP7_75t_L cell_204 (
+  OA33x2_ASAP7_75t_L cell_208 (
     .Y(net_106),
     .A1(scheduler_reset_n),
     .A2(scheduler_reset_n),
     .A3(scheduler_reset_n),
-    .B1(net_053),
+    .B1(net_063),
     .B2(net_015),
-    .B3(net_089)
+    .B3(net_075)
   );
-  AND2x2_ASAP7_75t_L cell_205 (
+  AND2x2_ASAP7_75t_L cell_209 (
     .Y(net_107),
     .A(scheduler_reset_n),
-    .B(net_074)
+    .B(net_071)
   );
 endmodule
