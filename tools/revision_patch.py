@@ -12,7 +12,6 @@
 
 import gzip
 import glob
-import itertools
 import os
 import random
 import re
@@ -229,7 +228,6 @@ class Patch:
         self.outputs = []
         self.lines = []
         self.port_names = set()
-        self.absorbs = []
         self.rewires = []
 
     def add_input(self, port, pin):
@@ -242,9 +240,6 @@ class Patch:
         assert pins, port
         self.port_names.add(port)
         self.outputs.append((port, pins))
-
-    def absorb(self, gate, master, pins):
-        self.absorbs.append((gate, master, pins))
 
     def rewire(self, pin, source):
         self.rewires.append((pin, source))
@@ -312,41 +307,144 @@ def find_beat_nets(netlist, functions):
     return found
 
 
-def find_order_pins(netlist, functions):
-    width = 12
-    sim = Simulator(netlist, functions, 1 << width)
-    rng = random.Random(5)
-    egress = 'u_egress.'
-    pins = []
-    wanted = {}
-    sources = []
-    for entry in range(4):
-        for label, count, bits in (('waiting', 'poison_entry_waiting', 8), ('flight', 'poison_entry_flight', 4)):
-            any_bit = 0
-            for bit in range(bits):
-                register = egress + '%s[%d]' % (count, bits * entry + bit)
-                # Mostly zero, so that a zero count is common
-                bit_value = rng.getrandbits(1 << width) & rng.getrandbits(1 << width) & rng.getrandbits(1 << width)
-                sim.set_register(register, bit_value)
-                sources.append(netlist.q_n(register))
-                any_bit |= bit_value
-            wanted[(entry, label)] = ~any_bit & sim.mask
-    zero_nets = {}
-    for net in sorted(netlist.forward(sources, 4)):
-        result = sim.known(net)
-        for key, function in wanted.items():
-            if result == function and key not in zero_nets:
-                zero_nets[key] = net
-    for entry in range(4):
-        waiting = zero_nets.get((entry, 'waiting'))
-        flight = zero_nets.get((entry, 'flight'))
-        grants = [name for name, _ in netlist.loads.get(waiting, []) if flight in netlist.cells[name][1].values()]
-        if len(grants) != 1:
-            sys.exit('revision_patch: no grant term found for poison queue entry %d' % entry)
-        for pin, net in netlist.cells[grants[0]][1].items():
-            if net in (waiting, flight) and pin not in OUTPUT_PINS:
-                pins.append('%s/%s' % (grants[0], pin))
-    return pins
+# ----------------------------------------------------------------------------
+# Poison order
+# ----------------------------------------------------------------------------
+# The revised logic holds each poison queue entry's order term at one, which
+# the base forms from the entry's waiting and flight counts. The counts reach
+# the rest of the logic through the zero tests of the order term and any
+# copies of them that repair made, so the patch works at the edge of the
+# logic that is constant once the counts are zero: each pin there takes the
+# constant's value, which the counts then cannot change.
+COUNT_PATTERN = r'u_egress\.poison_entry_(waiting|flight)\['
+CONSTANT_NETS = {0: '<zero>', 1: '<one>'}
+
+
+class RandomSimulator(Simulator):
+    """A simulator in which every register output and port is random,
+    with scan held off, unless its value is given."""
+
+    def __init__(self, netlist, functions, width, seed, values=None):
+        Simulator.__init__(self, netlist, functions, width)
+        self.rng = random.Random(seed)
+        self.sources = dict(values or {})
+
+    def net(self, net):
+        if net in self.values:
+            return self.values[net]
+        driver = self.netlist.driver.get(net)
+        if net in CONSTANT_NETS.values():
+            self.values[net] = self.mask if net == CONSTANT_NETS[1] else 0
+            return self.values[net]
+        if driver is None or self.netlist.cells[driver[0]][0].startswith(REGISTER_CELLS + ('ICG', 'fakeram')):
+            if net not in self.sources:
+                self.sources[net] = 0 if net in ('scan_en', 'test_mode') else self.rng.getrandbits(self.width)
+            self.values[net] = self.sources[net]
+            return self.values[net]
+        return Simulator.net(self, net)
+
+
+def count_region(netlist, counts):
+    """Gates in the combinational fan-out of the counts, and what else they
+    reach: registers, clock gates and macros."""
+    region = set()
+    reached = set()
+    frontier = [netlist.output(name) for name in counts]
+    while frontier:
+        net = frontier.pop()
+        for name, pin in netlist.loads.get(net, []):
+            if pin == 'SI' or name in counts or name in region:
+                continue
+            if netlist.cells[name][0].startswith(REGISTER_CELLS + ('ICG', 'fakeram')):
+                reached.add(name)
+                continue
+            region.add(name)
+            frontier.append(netlist.output(name))
+    return region, reached
+
+
+def order_pins(netlist, functions):
+    """Pins at the edge of the logic that is constant once the counts are
+    zero, each with the value that it must take. A gate's output is taken as
+    constant only where its truth table gives one value for every value of
+    its other inputs."""
+    counts = set(netlist.register[name] for name in netlist.register if re.match(COUNT_PATTERN, name))
+    if len(counts) != 48:
+        sys.exit('revision_patch: %d registers of the poison counts found, 48 expected' % len(counts))
+    region, reached = count_region(netlist, counts)
+    constant = {netlist.output(name): 1 for name in counts}
+    changed = True
+    while changed:
+        changed = False
+        for name in region:
+            out = netlist.output(name)
+            if out in constant:
+                continue
+            table = gate_table(netlist, functions, name)
+            if table is None:
+                continue
+            pins, inputs, columns, mask, function = table
+            values = dict(columns)
+            held = False
+            for pin in inputs:
+                if pins[pin] in constant:
+                    values[pin] = mask if constant[pins[pin]] else 0
+                    held = True
+            if held and function(values) in (0, mask):
+                constant[out] = 1 if function(values) else 0
+                changed = True
+
+    # Gates of the region from which something outside the counts is reached
+    live = set()
+    frontier = [net for name in reached - counts for pin, net in netlist.cells[name][1].items()
+                if pin not in OUTPUT_PINS and pin not in ('SI', 'CLK')]
+    while frontier:
+        net = frontier.pop()
+        gate = netlist.driver.get(net, (None,))[0]
+        if gate not in region or gate in live:
+            continue
+        live.add(gate)
+        frontier += [source for pin, source in netlist.cells[gate][1].items() if pin not in OUTPUT_PINS]
+    pins = {}
+    for net, value in constant.items():
+        for name, pin in netlist.loads.get(net, []):
+            if pin == 'SI' or name in counts:
+                continue
+            if (name in live and netlist.output(name) not in constant) or name in reached:
+                pins['%s/%s' % (name, pin)] = value
+    return counts, reached, pins
+
+
+def order_check(netlist, functions, counts, reached, moves):
+    """Once the pins have moved, the inputs of all that the counts reached
+    must not depend on the counts, and must be as in the base with counts of
+    zero. Gives the first input that fails, or None."""
+    width = 1 << 12
+    mask = (1 << width) - 1
+    nets = sorted(set(net for name in reached - counts for pin, net in netlist.cells[name][1].items()
+                      if pin not in OUTPUT_PINS and pin not in ('SI', 'CLK') and net in netlist.driver))
+    zero_counts = {netlist.output(name): mask for name in counts}
+    for seed in (7, 8, 9):
+        base = RandomSimulator(netlist, functions, width, seed, zero_counts)
+        expected = {net: base.net(net) for net in nets}
+        saved = {}
+        for pin, net in moves.items():
+            gate, name = pin.rsplit('/', 1)
+            saved[(gate, name)] = netlist.cells[gate][1][name]
+            netlist.cells[gate][1][name] = net
+        try:
+            patched = RandomSimulator(netlist, functions, width, seed, base.sources)
+            other = dict(base.sources)
+            for name in counts:
+                other[netlist.output(name)] = patched.rng.getrandbits(width)
+            shuffled = RandomSimulator(netlist, functions, width, seed, other)
+            for net in nets:
+                if patched.net(net) != expected[net] or shuffled.net(net) != expected[net]:
+                    return net
+        finally:
+            for (gate, name), net in saved.items():
+                netlist.cells[gate][1][name] = net
+    return None
 
 
 def gate_table(netlist, functions, gate):
@@ -367,17 +465,18 @@ def gate_table(netlist, functions, gate):
 
 def tied_rewire(netlist, functions, gate, tied):
     """A pin of the gate, not tied, whose net the tied pins can take, where
-    the gate then gives its function with those pins held at one."""
+    the gate then gives its function with those pins held at their values
+    (a map of pin to 0 or 1)."""
     table = gate_table(netlist, functions, gate)
     if table is None:
         return None
     pins, inputs, columns, mask, function = table
     held = dict(columns)
-    for pin in tied:
-        held[pin] = mask
+    for pin, value in tied.items():
+        held[pin] = mask if value else 0
     wanted = function(held)
     for source in inputs:
-        if source in tied:
+        if source in tied or pins[source] in [pins[pin] for pin in tied]:
             continue
         trial = dict(columns)
         for pin in tied:
@@ -464,63 +563,9 @@ def local_reset_n(netlist, tree, register):
     sys.exit('revision_patch: no reset beside %s' % register)
 
 
-# ----------------------------------------------------------------------------
-# Gates that lose tied pins
-# ----------------------------------------------------------------------------
-# A gate whose pins are tied high is replaced by a library gate of fewer
-# inputs with that function, found by comparing truth tables over every
-# order of its pins. Drive strengths below x1 are barred in the flow, so they
-# are left out.
-class Absorber:
-    def __init__(self, functions):
-        self.functions = functions
-        self.sim = Simulator(None, functions, 1 << 7)
-        self.by_inputs = {}
-        for (cell, pin), text in functions.items():
-            if pin != 'Y' or 'xp' in cell or not cell.endswith('_L'):
-                continue
-            inputs = sorted(set(re.findall(r'\b([A-Z][A-Z0-9]*)\b', text)))
-            self.by_inputs.setdefault(len(inputs), []).append((cell, inputs))
-
-    def table(self, cell, values):
-        mask = (1 << 128) - 1
-        return self.sim.compile(cell, 'Y')(values, lambda a: ~a & mask) & mask
-
-    def find_constant(self, cell, tied):
-        """A gate for the function with the tied pins held at one."""
-        if (cell, 'Y') not in self.functions:
-            return None
-        inputs = sorted(set(re.findall(r'\b([A-Z][A-Z0-9]*)\b', self.functions[(cell, 'Y')])))
-        names = [name for name in inputs if name not in tied]
-        mask = (1 << 128) - 1
-        columns = {name: column(index, 7) for index, name in enumerate(names)}
-        values = dict(columns)
-        for name in tied:
-            values[name] = mask
-        wanted = self.table(cell, values)
-        return self.search(names, columns, wanted, int(re.search(r'x(\d+)', cell).group(1)))
-
-    def search(self, names, columns, wanted, drive):
-        ones = bin(wanted).count('1')
-        best = None
-        for candidate, pins in self.by_inputs.get(len(names), []):
-            if bin(self.table(candidate, {p: columns[names[k]] for k, p in enumerate(pins)})).count('1') != ones:
-                continue
-            for order in itertools.permutations(names):
-                values = {p: columns[name] for p, name in zip(pins, order)}
-                if self.table(candidate, values) == wanted:
-                    strength = int(re.search(r'x(\d+)', candidate).group(1))
-                    rank = (abs(strength - drive), -strength, candidate)
-                    if best is None or rank < best[0]:
-                        best = (rank, candidate, dict(zip(pins, order)))
-                    break
-        return None if best is None else (best[1], best[2])
-
-
 def build(netlist_path, out_dir):
     netlist = Netlist(netlist_path)
     functions = cell_functions()
-    absorber = Absorber(functions)
     patch = Patch(netlist)
     output_stage = 'u_egress.u_output.'
     egress = 'u_egress.'
@@ -607,27 +652,35 @@ def build(netlist_path, out_dir):
         patch.add_output('credit_ok_next_%d' % group, ['%s/D' % netlist.register[register]])
         hold_lines.append('  assign credit_ok_next_%d = credit_ok_d_%d & credit_open;' % (group, group))
 
-    # Poison order. Each entry's grant term reads its two zero counts in
-    # one gate, whose two pins are tied high. Where the gate gives the same
-    # function with those pins on the net of another of its pins, they take
-    # that net, and the gate stays as it is.
+    # Poison order. Each pin at the edge of the logic that the counts hold
+    # constant takes the net of another pin of its gate where that gives the
+    # constant's effect, and otherwise a constant of the patch. The base's
+    # next states must then not depend on the counts.
+    counts, reached, order = order_pins(netlist, functions)
     tied = {}
-    for pin in find_order_pins(netlist, functions):
+    for pin, value in order.items():
         gate, name = pin.rsplit('/', 1)
-        tied.setdefault(gate, []).append(name)
-    ordered_pins = []
-    for gate, names in sorted(tied.items()):
-        source = tied_rewire(netlist, functions, gate, names)
-        absorbed = None if source else absorber.find_constant(netlist.cells[gate][0], names)
-        if source:
-            for name in names:
+        tied.setdefault(gate, {})[name] = value
+    moves = {}
+    constants = {0: [], 1: []}
+    for gate, held in sorted(tied.items()):
+        source = None
+        if not netlist.cells[gate][0].startswith(REGISTER_CELLS + ('ICG', 'fakeram')):
+            source = tied_rewire(netlist, functions, gate, held)
+        for name, value in sorted(held.items()):
+            if source:
                 patch.rewire('%s/%s' % (gate, name), '%s/%s' % (gate, source))
-        elif absorbed:
-            patch.absorb(gate, absorbed[0], absorbed[1])
-        else:
-            ordered_pins += ['%s/%s' % (gate, name) for name in names]
-    if ordered_pins:
-        patch.add_output('poison_ordered', ordered_pins)
+                moves['%s/%s' % (gate, name)] = netlist.cells[gate][1][source]
+            else:
+                constants[value].append('%s/%s' % (gate, name))
+                moves['%s/%s' % (gate, name)] = CONSTANT_NETS[value]
+    for value, port in ((1, 'poison_ordered'), (0, 'poison_unordered')):
+        if constants[value]:
+            patch.add_output(port, constants[value])
+    failing = order_check(netlist, functions, counts, reached, moves)
+    if failing:
+        sys.exit('revision_patch: %s still depends on the poison counts, or differs from the base with counts of zero'
+                 % failing)
 
     # Group terms of the poison's condition. One pin of the gate that forms
     # each group's next state takes the net of another of its pins, where
@@ -665,9 +718,8 @@ def build(netlist_path, out_dir):
     write_top(patch, [('Credit hold on the credit flags', hold_lines),
                       ('Group terms of the message search, a poison on room alone', group_lines)], out_dir)
     write_connections(patch, [('clock', clock_pin), ('scheduler_clock', scheduler_clock_pin)], out_dir)
-    print('revision_patch: %d inputs, %d outputs, %d pins on the outputs, %d pins on nets of the base, %d gates replaced' %
-          (len(patch.inputs), len(patch.outputs), sum(len(p) for _, p in patch.outputs), len(patch.rewires),
-           len(patch.absorbs)))
+    print('revision_patch: %d inputs, %d outputs, %d pins on the outputs, %d pins on nets of the base' %
+          (len(patch.inputs), len(patch.outputs), sum(len(p) for _, p in patch.outputs), len(patch.rewires)))
     print('revision_patch: %d of %d group terms by a pin on its own gate' % (GROUPS - len(remaining), GROUPS))
     print('revision_patch: credit hold in %d gates at the credit flags\' gates, %d at their data pins' %
           (index, len(open_groups)))
@@ -720,8 +772,11 @@ def write_top(patch, sections, out_dir):
         bits = ', '.join('%s_%d' % (name, bit) for bit in reversed(range(width)))
         connections.append('    .%s ({%s})' % (name, bits))
     text += ['  kangra_revision_kill u_kill (', '    .clock (clock),', '    .scheduler_clock (scheduler_clock),', ',\n'.join(connections), '  );', '']
-    if 'poison_ordered' in declared:
-        text += ['  // Each poison queue entry is ordered at once', '  assign poison_ordered = 1\'b1;', '']
+    if 'poison_ordered' in declared or 'poison_unordered' in declared:
+        text += ['  // Each poison queue entry is ordered at once']
+        text += ['  assign poison_ordered = 1\'b1;'] if 'poison_ordered' in declared else []
+        text += ['  assign poison_unordered = 1\'b0;'] if 'poison_unordered' in declared else []
+        text += ['']
     for title, lines in sections:
         if lines:
             text += ['  // ' + '-' * 73, '  // ' + title, '  // ' + '-' * 73] + lines + ['']
@@ -743,9 +798,6 @@ def write_connections(patch, clocks, out_dir):
             lines.append('output\t%s\t%s' % (port, pin))
     for pin, source in patch.rewires:
         lines.append('rewire\t%s\t%s' % (pin, source))
-    for gate, master, pins in patch.absorbs:
-        mapping = ','.join('%s:%s' % (new, old) for new, old in sorted(pins.items()))
-        lines.append('absorb\t%s\t%s\t%s' % (master, gate, mapping))
     open(os.path.join(out_dir, 'connections.tsv'), 'w').write('\n'.join(lines) + '\n')
 
 
