@@ -115,6 +115,8 @@ output	credit_low_1_next	u_egress._08791_/A1
 output	credit_low_1_next	u_egress._08791_/B1
 output	credit_ok_next_3	u_egress.credit_ok[3]$_SDFF_PP0_/D
 output	credit_ok_next_4	u_egress.credit_ok[4]$_SDFF_PP0_/D
+rewire	remap17473/B	remap17473/A
+rewire	remap18355/A	remap18355/B
 rewire	remap18370/A	remap18370/C
 rewire	remap18370/B	remap18370/C
 rewire	u_egress._06265_/A	u_egress._06265_/C
