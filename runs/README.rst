@@ -35,12 +35,14 @@ route_3     1      GDS       -3.3      -0.015    +8.7 ps  25 / 45 / 40          
 route_4     1      GDS       +4.5      0         +8.7 ps  25 / 45 / 40             0          46,684
 route_5     1      GDS       +13.5     0         +8.0 ps  18 / 35 / 13             0          46,506
 revision_1  1      GDS       +2.5      0         +5.9 ps  not run                  0          46,556
+revision_2  1      GDS       +4.6      0         +7.7 ps  not run                  0          46,602
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
-buffers. The revision_1 row is the layout stage of the late change on
-route_5's database, with the incremental route of its changed nets; its
-macro channels were not routed again. Hold is not timed before the clock tree is built.
+buffers. The revision_1 and revision_2 rows are the layout stage of the
+late change on route_5's database and on the 1.1 base of commit cce4ec8,
+with the incremental route of their changed nets; their macro channels were
+not routed again. Hold is not timed before the clock tree is built.
 
 A routed run is timed with propagated clocks on the router's extraction.
 Its WNS and TNS are those of the slow corner, and its hold is the worst of
@@ -78,3 +80,7 @@ router left.
   both layouts bit for bit and ran both sign-off configurations and the own
   checks; the equivalence runs on the revised layout; release 1.0 without a
   release run.
+- ``revision_2.rst``: trial of the late change on the 1.1 base (commit
+  cce4ec8) before its freeze, with the patch's cost by part, the counts
+  against 300 and 800, where the repair went, and the slack of the changed
+  paths before and after.
