@@ -1,10 +1,10 @@
 .. ============================================================================
-.. revision_2.rst : trial of the late change on the 1.1 base
+.. revision_2.rst : the late change on the 1.1 base, trial and final
 .. ============================================================================
 
-==================================================
-revision_2: the late change on the 1.1 base, trial
-==================================================
+=============================================
+revision_2: the late change on the 1.1 base
+=============================================
 
 1. Run
 ======
@@ -202,3 +202,56 @@ the change does not touch. The cause was not found.
 
 Not run: the whole sign-off run of either configuration, and the
 equivalence run from every power-up (``make equiv-revised-routed``).
+
+6. On the frozen base
+=====================
+
+The base was then frozen as route_6 (three floorplan attempts later than
+commit cce4ec8), and the same stage ran on its final database. The patch
+generator found the poison order's edge on route_6 in the same way (repair
+had again split entry 1's zero test over two nets that one gate joins), and
+3 of the 8 group terms by a pin of their own gate. The other five group
+registers take one new gate, the room flag and not the reset. The patch is
+127 cells, 13 of them flops.
+
+The sign-off command's frozen check (``signoff run
+signoff/kangra_hds_eco.toml --only frozen``) gives the figures below, equal
+to the stage's own count. Its equiv and rtl checks (``--only equiv,rtl``)
+pass 6 of 6 each.
+
+================= ======= ======= ==========================================
+Figure            Value   Limit   Cells
+================= ======= ======= ==========================================
+cells_added       158     -       127 patch, 19 setup repair, 12 hold
+                                  buffers on the new flops' scan links
+cells_resized     62      -       12 when the new cells were sized, 50 in
+                                  setup repair
+added + resized   220     300     goal ``eco_instances``
+cells_moved       85      800     goal ``cells_moved``
+cells_removed     12      -       gates left without loads
+================= ======= ======= ==========================================
+
+The revised final database gives setup +13.6 ps at SS and hold +13.2 ps at
+FF, against +13.1 and +13.2 ps for the base, and the router left no
+violations. The following table gives the worst slack of the paths where the
+change lands, timed as in section 4.
+
+======================================= ============ ============ ============ ============
+Paths                                   Setup SS     Setup SS     Hold FF      Hold FF
+                                        before (ps)  after (ps)   before (ps)  after (ps)
+======================================= ============ ============ ============ ============
+group terms' data pins                  +276.8       +260.1       +45.0        +62.0
+group terms to the search               +47.1        +31.8        +20.3        +20.3
+``ntf_ready`` to the output flags       +51.4        +22.5        +29.0        +26.8
+every path to the output flags          +51.4        +22.5        +29.0        +26.8
+kill window and refund registers        -            +36.8        -            +23.9
+credit return (``credit_return``)       +83.3        +39.3        +19.7        +35.6
+credit hold (``credit_ok``)             +69.8        +21.2        +35.2        +40.1
+slot return (``release_landed``)        +199.4       +151.4       +104.0       +48.9
+======================================= ============ ============ ============ ============
+
+The project's checks pass on this revised layout: ``make check-frozen``,
+``make revised-scan-shift`` (32 chains, 0 wrong bits), ``make
+revised-reset-states``, ``make revised-vt-share`` and ``make
+revised-clock-slew``. The whole sign-off runs of both revisions are
+recorded in run release_2.
