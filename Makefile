@@ -8,7 +8,7 @@ TRACKER_ENTRIES ?= 152
 THREADS        ?= 8
 
 .PHONY: all lint bench model synth floorplan place cts route final gds views \
-        check channels clock-tree early equiv ci signoff clean
+        check channels clock-tree early equiv group-terms ci signoff clean
 
 all: place
 
@@ -46,6 +46,12 @@ channels: route
 
 clock-tree: final
 	tclsh tests/check_clock_tree.tcl $(FINAL_DEF) $(FINAL_SPEF)
+
+# The eight group terms of the tracker's message search must stay registers.
+GROUP_TERMS_NETLIST ?= $(SYNTH_NETLIST)
+
+group-terms: $(GROUP_TERMS_NETLIST)
+	python3 tests/check_group_terms.py $(GROUP_TERMS_NETLIST)
 
 ci:
 	bash tests/ci_steps.sh

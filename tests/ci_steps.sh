@@ -81,7 +81,13 @@ flow_target=final
 placed_def=build/flow/3_place.def
 final_def=build/flow/final/kangra_hds.def
 
-if run_step flow plain make "$flow_target" THREADS=$threads; then
+run_step flow plain make "$flow_target" THREADS=$threads
+flow_status=$?
+
+# Synthesis must keep the message search's eight group terms as registers
+run_step terms plain make group-terms THREADS=$threads
+
+if [[ $flow_status -eq 0 ]]; then
     run_step early signoff \
         signoff run signoff/kangra_hds.toml --early "$placed_def" -j $threads --out build/signoff/ci-early
     run_step equiv plain make equiv-routed THREADS=$threads EQUIV_WALL_S=900
