@@ -1,6 +1,6 @@
 diff -ru a/rtl/kangra_egress.sv b/rtl/kangra_egress.sv
---- a/rtl/kangra_egress.sv
-+++ b/rtl/kangra_egress.sv
+--- a/rtl/kangra_egress.sv	2026-12-25 06:19:23.306982008 +0000
++++ b/rtl/kangra_egress.sv	2026-12-25 06:19:23.317943626 +0000
 @@ -98,6 +98,11 @@
  
    assign status_cancel = status_valid && status_error;
@@ -235,8 +235,8 @@ diff -ru a/rtl/kangra_egress.sv b/rtl/kangra_egress.sv
      .start_group              (start_group),
      .notice_release_valid     (notice_release_valid),
 diff -ru a/rtl/kangra_egress_output.sv b/rtl/kangra_egress_output.sv
---- a/rtl/kangra_egress_output.sv
-+++ b/rtl/kangra_egress_output.sv
+--- a/rtl/kangra_egress_output.sv	2026-12-25 06:19:23.307073620 +0000
++++ b/rtl/kangra_egress_output.sv	2026-12-25 06:19:23.318464591 +0000
 @@ -44,6 +44,12 @@
    input  logic [FLIGHT_POINTS-1:0]        flight_valid,
    input  logic [FLIGHT_POINTS-1:0][7:0]   flight_tag,
@@ -339,9 +339,9 @@ diff -ru a/rtl/kangra_egress_output.sv b/rtl/kangra_egress_output.sv
      message_stage_valid && message_stage_poison |-> !poison_valid);
  
 diff -ru a/rtl/kangra_tracker.sv b/rtl/kangra_tracker.sv
---- a/rtl/kangra_tracker.sv
-+++ b/rtl/kangra_tracker.sv
-@@ -607,10 +607,13 @@
+--- a/rtl/kangra_tracker.sv	2026-12-25 06:19:23.310236760 +0000
++++ b/rtl/kangra_tracker.sv	2026-12-25 06:19:26.946107513 +0000
+@@ -607,16 +607,16 @@
    end
  
    // Credit mask
@@ -355,34 +355,22 @@ diff -ru a/rtl/kangra_tracker.sv b/rtl/kangra_tracker.sv
 -  // group has lost its credit meanwhile comes back as a bounce.
 +  // group has lost its credit, or a poison that finds the queue full, comes
 +  // back as a bounce.
+   //
+   // The poison's condition is registered per group beside the mask, and each
+-  // entry selects its group's term by its poisoned bit. The late change (a
+-  // poison needs room only) then alters the eight group terms and no entry.
+-  // A poison term formed in each entry is folded by synthesis back into the
+-  // notification term.
++  // entry selects its group's term by its poisoned bit.
    logic [7:0]                 message_mask;
-   logic                       message_poison_room;
+   logic [7:0]                 message_poison_mask;
    logic [TRACKER_ENTRIES-1:0] message_eligible;
-@@ -627,8 +630,8 @@
- 
-   always_comb begin
-     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
--      message_eligible[i] = entry_message_request[i] && message_mask[entry_group[i]]
--                            && (!entry_poisoned[i] || message_poison_room);
-+      message_eligible[i] = entry_message_request[i]
-+                            && (entry_poisoned[i] ? message_poison_room : message_mask[entry_group[i]]);
+@@ -627,7 +627,7 @@
+       message_poison_mask <= '0;
+     end else begin
+       message_mask        <= credit_mask;
+-      message_poison_mask <= credit_mask & {8{poison_room}};
++      message_poison_mask <= {8{poison_room}};
      end
    end
  
-@@ -1000,12 +1003,13 @@
-     && (message_commit_valid -> message_commit_tag < TAG_LIMIT)
-     && (message_release_valid -> message_release_tag < TAG_LIMIT));
- 
--  // A new pick rests on the mask that stage one of the search saw.
-+  // A new pick rests on the mask and the room flag that stage one of the
-+  // search saw.
-   message_pick_has_credit : assert property (@(posedge clock)
-     disable iff (reset || local_reset)
-     message_pick_valid && $past(classify_ready || !message_pick_valid) && !$past(local_reset, 2)
--    |-> |($past(message_mask, 2) & (8'd1 << message_pick_field[7:5]))
--        && (!message_pick_field[9] || $past(message_poison_room, 2)));
-+    |-> (message_pick_field[9] ? $past(message_poison_room, 2)
-+                               : |($past(message_mask, 2) & (8'd1 << message_pick_field[7:5]))));
- 
-   message_held_until_accepted : assert property (@(posedge clock) disable iff (reset || local_reset)
-     message_valid && !message_ready |=> message_valid && $stable(message_descriptor));
