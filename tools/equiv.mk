@@ -21,14 +21,16 @@ equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
 EQUIV_LIBERTY_LIST := $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBERTY),'$(lib)')))
 
-.PHONY: equiv equiv-placed equiv-routed
+.PHONY: equiv equiv-placed equiv-routed equiv-frozen-rtl
 
 # ----------------------------------------------------------------------------
 # Check of one netlist
 # ----------------------------------------------------------------------------
-# Arguments: check name, netlist, extra reference options. eqcheck refuses a
-# path through a symbolic link and inputs in its own folder, so it runs in
-# the resolved build folder with every input in a folder below.
+# Arguments: check name, netlist, extra reference options, and optionally
+# extra job lines (with @ for a line break) that replace the template's
+# claim. eqcheck refuses a path through a symbolic link and inputs
+# in its own folder, so it runs in the resolved build folder with every
+# input in a folder below.
 define equiv_check
 	@mkdir -p $(EQUIV_DIR)/$(1)
 	@echo "equiv $(1): reference from $(RTL_DIR), $(EQUIV_DIR)/$(1)/reference.v"
@@ -42,7 +44,8 @@ define equiv_check
 	     -e "s|@THREADS@|$(THREADS)|" \
 	     -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
 	     -e "s|@OUT@|equiv/$(1)|g" \
-	     tools/equiv_job.yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	     tools/equiv_job.yaml $(if $(4),| sed -e '/^mode: /d') > $(EQUIV_DIR)/$(1)/job.yaml
+	$(if $(4),@echo '$(4)' | tr '@' '\n' >> $(EQUIV_DIR)/$(1)/job.yaml)
 	@echo "equiv $(1): eqcheck of $(2), log $(EQUIV_DIR)/$(1)/eqcheck.log"
 	@cd "$$(realpath $(BUILD))" && { \
 	    eqcheck --config equiv/$(1)/job.yaml > equiv/$(1)/eqcheck.out 2>&1; status=$$?; \
@@ -74,3 +77,25 @@ equiv-routed: $(FINAL_DB)
 	FLOW_INPUT=$(FINAL_DB) FLOW_OUTPUT=$(EQUIV_ROUTED) $(LAYPNR) tools/equiv_netlist.tcl \
 	    > $(EQUIV_DIR)/routed/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/routed/netlist.log; exit 1; }
 	$(call equiv_check,routed,$(EQUIV_ROUTED),--remove-port scan_out)
+
+# ----------------------------------------------------------------------------
+# Frozen RTL
+# ----------------------------------------------------------------------------
+# The synthesized netlist of this checkout against the RTL of the frozen
+# release. With make equiv, which proves the same netlist against this
+# checkout's RTL, it carries the RTL back to the frozen one. The tracker's
+# poison room flag became eight group terms, so the registers differ in
+# number and the proof starts from the reset (both domains held for 16
+# ticks).
+FROZEN_REV       ?= 086a674
+FROZEN_DIR       := $(EQUIV_DIR)/frozen_rtl
+FROZEN_RESET_JOB := mode: reset@reset: {core_rst_n: 0$(equiv_comma) host_rst_n: 0}@reset_cycles: 16
+
+equiv-frozen-rtl: $(SYNTH_NETLIST)
+	@rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN_REV) rtl | tar -x -C $(FROZEN_DIR)
+	@$(MAKE) --no-print-directory frozen-rtl-proof RTL_DIR=$(FROZEN_DIR)/rtl
+
+.PHONY: frozen-rtl-proof
+frozen-rtl-proof:
+	$(call equiv_check,frozen_rtl,$(SYNTH_NETLIST),,$(FROZEN_RESET_JOB))

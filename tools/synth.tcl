@@ -90,6 +90,11 @@ report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 
+# Paths into the stage-one registers of the tracker's message search, where
+# the late change adds its gates
+set search_ends [get_pins -hierarchical -filter "direction == input" {u_tracker/u_message_search.group_*/D}]
+report_checks -to $search_ends -path_count 200 -format end > $out_dir/search_paths.txt
+
 write_netlist -flat -paths $out_dir/kangra_hds.v
 write_register_record -flat $out_dir/registers.tsv
 
