@@ -2058,6 +2058,135 @@ module kangra_hds_tb;
         tags = {tags, $sformatf(" %0d", poisoned[i].tag)};
       note($sformatf("poisoned frames on a full tracker took tags%s", tags));
     end
+    if (failures == 0)
+      held_poisons();
+    if (failures == 0)
+      held_cancels();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every tracker entry held at once
+  // ---------------------------------------------------------------------------
+  localparam int TRACKER_ENTRIES = 152;
+
+  // One queue per frame, taking the pools in turn so that none runs dry
+  function automatic int spread_queue(int index);
+    int queue;
+    queue = queue_for_pool(index % 8);
+    return (queue < 0) ? $urandom_range(63, 0) : queue;
+  endfunction
+
+  // A frame that arrives while every entry is held must wait for one to free
+  task automatic check_tracker_held(string holder, int cycles);
+    tb_frame probe;
+    probe = page_frame_for(spread_queue(0));
+    send(probe);
+    wait_cycles(cycles);
+    if (probe.bursts_issued > 0 || probe.notified)
+      fail($sformatf("%s was accepted while every tracker entry held %s", probe.describe(), holder));
+  endtask
+
+  // Exactly one credit for every group that holds none
+  task automatic one_credit_each();
+    longint start;
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 1;
+    start = core_cycle;
+    for (int g = 0; g < 8 && failures == 0; g++)
+      while (model.granted[g] == model.received[g] && failures == 0) begin
+        @(posedge core_clk);
+        if (core_cycle - start > 50)
+          fail($sformatf("testbench: group %0d was given no credit", g));
+      end
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 0;
+  endtask
+
+  // Poisoned frames take every entry, one frame per group in each round. A
+  // round's notifications spend the one credit of their groups, and an
+  // acknowledgment of each frame arrives before its poison finds a credit.
+  // That acknowledgment is dropped, and the consumer's own acknowledgments
+  // are held until the end, so that no entry frees.
+  task automatic held_poisons();
+    int groups[$];
+    int sent;
+    settle(20000);
+    fill_pools(48);
+    for (int g = 0; g < 8; g++)
+      if (queue_for_group(g) >= 0)
+        groups.push_back(g);
+    ack_delay_min = 1000000;
+    ack_delay_max = 1000000;
+    while ((model.host_queue.size() > 0 || u_host.offered != null) && failures == 0)
+      @(posedge core_clk);
+    for (int g = 0; g < 8 && failures == 0; g++)
+      starve_group(g);
+
+    sent = 0;
+    while (sent < TRACKER_ENTRIES && failures == 0) begin
+      tb_frame round[$];
+      one_credit_each();
+      foreach (groups[i]) begin
+        tb_frame frame;
+        if (sent == TRACKER_ENTRIES)
+          break;
+        frame = shaped_frame(queue_for_group(groups[i]), short_header_shape(), 800, 1, 0);
+        frame.must_notify = 1;
+        round.push_back(frame);
+        send(frame);
+        sent++;
+      end
+      wait_mac_idle(3000);
+      wait_cycles(40);
+      foreach (round[i])
+        model.queue_bad_ack(round[i].tag, round[i].generation);
+      while ((model.host_queue.size() > 0 || u_host.offered != null) && failures == 0)
+        @(posedge core_clk);
+      wait_cycles(30);
+      one_credit_each();
+      foreach (round[i])
+        wait_frame(round[i], REACH_POISONED, 500);
+    end
+
+    // The consumer's acknowledgments go out only after the check
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 64;
+    check_tracker_held("an unacknowledged poison", 800);
+    foreach (u_consumer.pending_acks[i])
+      u_consumer.pending_acks[i].due_cycle = core_cycle;
+    ack_delay_min = 0;
+    ack_delay_max = 80;
+    settle(20000);
+  endtask
+
+  // Each entry holds a frame whose notification is queued behind one without
+  // credit, and all but the first of each group are then cancelled. Their
+  // entries stay held until the queue moves, since the cancelled
+  // notifications still name their tags.
+  task automatic held_cancels();
+    int queues[$];
+    bit head[8];
+    head = '{default: 0};
+    settle(20000);
+    for (int g = 0; g < 8 && failures == 0; g++)
+      starve_group(g);
+
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      tb_frame frame;
+      int queue;
+      queue = spread_queue(i);
+      frame = shaped_frame(queue, short_header_shape(), 700, head[model.queue_group[queue]], 0);
+      frame.must_cancel = frame.crc_error;
+      head[model.queue_group[queue]] = 1;
+      send(frame);
+    end
+    wait_mac_idle(30000);
+    wait_cycles(100);
+
+    check_tracker_held("a frame queued for the egress", 800);
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 64;
+    settle(20000);
   endtask
 
   // ---------------------------------------------------------------------------
