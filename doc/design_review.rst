@@ -462,9 +462,11 @@ says what the runs show of it.
        equiv-frozen-rtl``), verdict in run record route_6. The group-term
        check on the synthesized netlist (``tests/check_group_terms.py``),
        which fails on release 1.0's netlist.
-     - Registers kept. The timing reports of run route_6 show
-       ``message_poison_mask`` bits 0, 3, 4 and 6 on their paths. Proof: see
-       run record route_6.
+     - Partly. The eight registers are kept (``make group-terms`` finds
+       them, with loads), and the late change moves a pin at three of them and
+       adds one gate for the other five (run revision_2). The equivalence
+       checker gave no proof of the restructured RTL against the frozen RTL
+       (inconclusive, run record route_6).
    * - V3
      - The limit of 300 is not shown. If the repair of revision_1 was not all
        on the search paths, a margin there does not remove it. The eight
@@ -477,7 +479,9 @@ says what the runs show of it.
        slot return 46 ps. The sign-off constraints do not read it.
      - The trial of the late change on the new base (run revision_2), its
        counts against 300 and 800 and the slack of the changed paths.
-     - Not shown yet. No count of run revision_2 is recorded.
+     - Yes. On the frozen base the sign-off frozen check counts 158 added
+       and 62 resized (220 of 300) and 85 moved (of 800), run revision_2,
+       and the revised logic gives SIGNOFF PASS in run release_2.
    * - V4
      - Header delivery has no spare cycle. The plan's cycle table shows two
        cycles of margin, but release 1.0 measured exactly 11 cycles, and any
@@ -488,4 +492,5 @@ says what the runs show of it.
        and the drain bay is off the path.
      - test=latency on the new base's bench, figure header_latency_cycles,
        given in run record route_6.
-     - Not measured yet on the new base.
+     - Yes. header_latency_cycles is 11 on the new base's bench and in both
+       sign-off runs of release_2.

@@ -109,31 +109,33 @@ Units and memories
 ==================
 
 Table 3 lists the units in data-flow order, with the cells of each in the
-synthesis at RTL freeze (152 entries, run route_3). These counts are synthesis
-estimates, before scan, clock tree and repair.
+synthesis of the revision 1.1 RTL (152 entries, run route_6), which adds the
+group terms of the message search to the RTL frozen at route_3 (89,537
+cells). These counts are synthesis estimates, before scan, clock tree and
+repair.
 
 .. table:: Table 3. Units
 
    ======================  ==========================================================  ==============  ======
    Module                  Function                                                    Macros          Cells
    ======================  ==========================================================  ==============  ======
-   kangra_ingress          port registers, framing, tuser decode, configuration,       none             6,304
+   kangra_ingress          port registers, framing, tuser decode, configuration,       none             6,335
                            queue table, counters
-   kangra_parser           L2 to L4 header parse, split offset                         none               565
-   kangra_header_store     256 slots of 128 bytes, slot free list, read pipeline       8 x 256x128      7,050
-   kangra_staging          32 KiB ring in two banks, frame list, cut-through drain,    8 x 256x128      8,727
+   kangra_parser           L2 to L4 header parse, split offset                         none               559
+   kangra_header_store     256 slots of 128 bytes, slot free list, read pipeline       8 x 256x128      7,042
+   kangra_staging          32 KiB ring in two banks, frame list, cut-through drain,    8 x 256x128      8,653
                            burst plan
-   kangra_rotator          aligns payload to the page offset, two stages               none             6,474
-   kangra_axi_writer       page addressing, burst issue, responses, map writes         none             5,229
-   kangra_page_pools       eight 256-entry free-page rings, four page IDs prefetched   8 x 256x32       6,009
+   kangra_rotator          aligns payload to the page offset, two stages               none             6,410
+   kangra_axi_writer       page addressing, burst issue, responses, map writes         none             5,205
+   kangra_page_pools       eight 256-entry free-page rings, four page IDs prefetched   8 x 256x32       5,892
                            in each
-   kangra_tracker          frame entries in flops, event decode, searches,             2 x 256x64      23,242
+   kangra_tracker          frame entries in flops, event decode, searches,             2 x 256x64      24,222
                            fragment maps
-   kangra_egress           group queues, credits, poison queue, skid and output        none            23,318
+   kangra_egress           group queues, credits, poison queue, skid and output        none            23,160
                            registers
-   kangra_host_link        input register, crossing FIFO, word decode                  none             2,301
-   kangra_hds              reset synchronizers, scan ports, top-level wiring           none               318
-   Total                                                                                               89,537
+   kangra_host_link        input register, crossing FIFO, word decode                  none             2,311
+   kangra_hds              reset synchronizers, scan ports, top-level wiring           none               321
+   Total                                                                                               90,110
    ======================  ==========================================================  ==============  ======
 
 Table 4 lists the macros. All macros have their pins on M4 along one vertical

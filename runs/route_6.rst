@@ -303,24 +303,34 @@ bay is +18.1 ps. None of these paths is the worst of the layout. The group
 terms' next state has +276.8 ps, well above the 48 ps that the flow keeps
 there for the late change.
 
-8. Not checked
+8. Restructured RTL and bench
+=============================
+
+The group terms (commit efb7b4d) add 573 cells to the synthesis of the
+frozen RTL (90,110 against 89,537, of which 980 in the tracker) and no
+cycle. On the synthesis estimate the worst path into the search's stage-one
+registers moved from -45.8 ps to -4.4 ps (ideal clock, 31 failing endpoints
+before and 7 after), and on the routed layout the group registers' paths to
+the search have +47.1 ps. The group-term check (``make group-terms``) finds
+the eight registers in the synthesized netlist and fails on release 1.0's.
+The bench on the new RTL gives header_latency_cycles 11 and line_rate_pct
+99.948, as on release 1.0.
+
+The equivalence checker did not prove the restructured RTL equal to the
+frozen RTL: ``make equiv-frozen-rtl`` (from the reset, 16 ticks, 1800 s)
+ended inconclusive after 1402 s with no relation found between the
+registers, and tracker-only and netlist-against-netlist set-ups ended the
+same way. A 152-entry model of the change alone is proved in 2 s.
+
+9. Not checked
 ==============
 
-The following were not run on this layout, and their results are not in this
-record.
+The cause of the fifth small pin channel's density of 67.5% was not looked
+into.
 
-- The proof of the restructured RTL against the frozen RTL (``make
-  equiv-frozen-rtl``) and the group-term check on the synthesized netlist
-  (``tests/check_group_terms.py``).
-- The bench figures header_latency_cycles and line_rate_pct of the new base.
-- The trial of the late change on this layout (run revision_2), with its
-  counts against 300 and 800.
-- The detailed router's violations, the static drop, power and the clock
-  tree's figures, which the sign-off run gives.
-- The cause of the fifth small pin channel's density of 67.5%.
+10. Sign-off
+============
 
-9. Sign-off
-===========
-
-The whole sign-off run of this layout is recorded in the run record of
-release 1.1.
+The whole sign-off run of this layout is recorded in run release_2: SIGNOFF
+PASS in 28 groups, setup +4.7 ps, hold +13.6 ps, static drop 1.46%, with the
+project's channel check failing by the track above.

@@ -11,55 +11,57 @@ cancels or poisons a frame whose CRC fails. The block is one flat level,
 `kangra_hds`, in ASAP7 at 1.41 GHz, with 26 SRAM macros in an L-shaped
 outline whose north-east notch holds the port's PTP timestamp unit.
 
-![Routed layout of kangra_hds (run route_5)](runs/route_5.png)
+![Routed layout of kangra_hds (run route_6)](runs/route_6.png)
 
 Two revisions are delivered from one frozen base layout. The base revision
-is the layout of run `route_5`. The revised logic (the late change of the
-poison order) is a gate-level patch placed and routed on route_5's database
-by a scripted stage, run `revision_1` (`runs/revision_1.rst`), with macros,
-pins, clock tree and power grid unchanged.
+is the layout of run `route_6`: the rotator and the write master's W data
+register stand in a drain bay in the middle of the staging row, and the
+tracker's message search forms the poison's condition once per group. The
+revised logic (the late change of the poison order) is a gate-level patch
+placed and routed on route_6's database by a scripted stage, run
+`revision_2` (`runs/revision_2.rst`), with macros, pins, clock tree and power
+grid unchanged.
 
-Neither revision is signed off as a whole. Run `release_1`
-(`runs/release_1.rst`) rebuilt both revisions with `make signoff` from a
-clean checkout of commit 688ee9d, bit for bit equal to route_5 and
-revision_1, and ran both sign-off configurations on them. The base gives
-**SIGNOFF PASS** (28 groups), but the project's channel check fails on it
-(18 tracks of overflow in 5 of 21 macro channels). The revised logic gives
-**SIGNOFF OPEN**: 28 groups pass, and the one open item is listed, since
-the late change adds or resizes 545 instances against the specification's
-limit of 300. Both open items stand in `signoff/pending`, so no release run
-was made; release 1.0 is these two layouts as they stand.
+Run `release_2` (`runs/release_2.rst`) rebuilt both revisions with
+`make signoff` from a clean checkout of commit 52f643e, bit for bit equal to
+route_6 and revision_2, and ran both sign-off configurations on them. The
+revised logic gives **SIGNOFF PASS** (29 groups, the late change's limits
+among them), with 220 instances added or resized of 300 and 85 moved of 800.
+The base gives **SIGNOFF PASS** (28 groups), but the project's channel check
+fails on it by one track of global-route overflow in one of the 21 macro
+channels, after three attempts at the cause (`runs/route_6.rst`). That item
+stands in `signoff/pending`, so no release run was made, and the base is not
+signed off as a whole.
 
 ## Targets and results
 
-The base figures come from the frozen RTL (commit fd120a5) and the flow of
-commit edfb610, run `route_5`; the revised figures from run `revision_1`
-(commit 68e8016). The sign-off figures of both are those of run
-`release_1`, which rebuilt both layouts unchanged from a clean checkout of
-commit 688ee9d and gave the same figures as the earlier whole runs.
+The figures come from the RTL and flow of commit 52f643e: the flow's own
+figures from runs `route_6` and `revision_2`, the sign-off figures from run
+`release_2`, which rebuilt both layouts unchanged from a clean checkout.
 SRAM timing and power rest on typical-only views and are estimates.
 
-| Target | Specification | Base (route_5) | Revised (revision_1) | Met |
+| Target | Specification | Base (route_6) | Revised (revision_2) | Met |
 |---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +19.7 ps (sign-off), +13.5 ps (flow) | +8.2 ps (sign-off), +2.5 ps (flow) | yes |
-| Hold, every corner | 8 ps uncertainty | +7.2 ps at FF (sign-off) | +5.4 ps at FF (sign-off), +5.9 ps (flow) | yes |
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +4.7 ps (sign-off), +13.1 ps (flow) | +8.2 ps (sign-off), +13.6 ps (flow) | yes |
+| Hold, every corner | 8 ps uncertainty | +13.6 ps at FF (sign-off) | +13.6 ps at FF (sign-off) | yes |
 | Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | 0, pass, pass | yes |
-| Global-route overflow in macro channels | 0 | 18 tracks in 5 of 21 channels | not routed again (macros and their channels unchanged) | no |
-| Static IR drop per rail | 3% | 1.87% | 1.89% (13.2 mV) | yes |
+| Global-route overflow in macro channels | 0 | 1 track in 1 of 21 channels | not routed again (macros and their channels unchanged) | no |
+| Static IR drop per rail | 3% | 1.46% (10.2 mV) | 1.46% (10.2 mV) | yes |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | yes |
-| Clock-path slew, every corner and mode | 60 ps (SDC) | 54.8 ps at SS | 54.8 ps at SS (`make revised-clock-slew`) | yes |
+| Clock-path slew, every corner and mode | 60 ps (SDC) | 52.8 ps at SS | 52.9 ps at SS | yes |
+| Port registers' clock arrival | within 30 ps of the mean | 21.0 ps | 20.9 ps | yes |
 | Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | 99.948% | yes |
 | Header delivery | 11 cycles (`header_latency_cycles`) | 11 | 11 | yes |
-| Testbench runs on RTL | every run passes | 14 of 14 (`make bench`) | 16 of 16 (`make bench-revised`); sign-off 12 runs, gatesim 24 of 24 | yes |
-| Coverage and mutants | 90% lines and branches | 99.6% / 99.3%, mutants 27 of 30 | 99.6% / 99.3%, mutants 90% | yes |
+| Testbench runs on RTL | every run passes | 14 of 14 (`make bench`); sign-off 16 of 16, gatesim 24 of 24 | 16 of 16 (`make bench-revised`); sign-off 16 of 16, gatesim 24 of 24 | yes |
+| Coverage and mutants | 90% lines and branches | 99.7% / 99.4%, mutants 90%, control 95% | 99.6% / 99.3%, mutants 90%, control 95% | yes |
 | Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and the revised RTL (sign-off equiv and rtl) | yes |
 | Frozen macros, pins, outline, clock tree, grid | unchanged | | pass (sign-off frozen, `make check-frozen`) | yes |
-| Instances added or resized, moved | 300, 800 | | 545, 383 | no, yes |
+| Instances added or resized, moved | 300, 800 | | 220, 85 | yes |
 | Scan shift through every chain | no wrong bit | 32 chains, 0 wrong | 32 chains, 0 wrong | yes |
 | Control outputs after reset, four-state | none unknown | 13 of 13 known | 13 of 13 known | yes |
 | SLVT share | at most 25% | 0% | 0% | yes |
-| Synthesized cells | about 82,000 | 89,537 at TRACKER_ENTRIES = 152 | 89,537 plus the patch | near |
-| Power | none | 220 mW on the workload | 220 mW on the workload | |
+| Synthesized cells | about 82,000 | 90,084 at TRACKER_ENTRIES = 152 | 90,084 plus the patch | near |
+| Power | none | 218.3 mW on the workload | 218.4 mW on the workload | |
 
 ## RTL freeze
 
@@ -70,6 +72,15 @@ At freeze, synthesis gave 89,537 cells with 14,035 um2 of standard cells and
 H = 197.4 um with a notch of 138.2 x 88.8 um; the floorplan draws the L on
 the row grid at 393.12 x 196.56 um (bounding box 77,272 um2) with the notch's
 corner at (254.88, 110.16), 62.3% of its own area.
+
+Revision 1.1 changed the frozen RTL twice, for reasons from the review of
+release 1.0. The tracker's message search registers the poison's condition
+once per group beside the credit mask (commit efb7b4d), so that the late
+change alters eight group terms instead of a term in each of the 152
+entries; it costs 573 cells and no cycle. The egress queue's and output
+stage's functions take the state they read as arguments (commit df94072),
+which synthesis had warned of. The outline was kept: the netlist of
+revision 1.1 fills 62.5% of the L's own area.
 
 ## Layout of the repository
 
@@ -105,6 +116,8 @@ Make `build/` a link to a scratch folder first.
 | `make signoff` | both revisions from a clean checkout to GDS, the late change included, both sign-off configurations and the project's own checks |
 | `make revised-flow` | the late change on the base's final database (`flow/revision.tcl`) |
 | `make model` | the protocol models (about 15 minutes) |
+| `make group-terms` | checks that the synthesized netlist keeps the message search's eight group terms as registers |
+| `make cut-plan`, `make cut-table` | the planned and the routed wire counts across vertical cuts of the macro rows |
 
 ## Releases
 
@@ -116,55 +129,48 @@ below.
 | Release | Commit | Content |
 |---|---|---|
 | 1.0 | 086a674 | base layout of run `route_5` and revised layout of run `revision_1`, both built by `make signoff`, checked in run `release_1` |
+| 1.1 | 52f643e (layouts), with the checks and records of the commits after it on `main` | base layout of run `route_6` and revised layout of run `revision_2`, both built by `make signoff`, checked in run `release_2` |
 
 Run `release_1` rebuilt both layouts of release 1.0 bit for bit from clean
-checkouts of commits 688ee9d and 8b4e7fb. Between 8b4e7fb and 086a674 only
-the README and the run record changed. Release 1.1 will be built from a new
-frozen base, and its commit will be named here when that base is frozen.
+checkouts of commits 688ee9d and 8b4e7fb. Run `release_2` rebuilt both
+layouts of release 1.1 bit for bit from a clean checkout of commit 52f643e.
+The commits after it add the group-term check, the equivalence targets, two
+rounds of the testbench's random run, documents and records; none changes
+an input of either layout (the synthesized netlist is byte for byte the
+same).
 
 ## Status
 
 What is open:
 
-* Macro-channel overflow on the base: 18 tracks in 5 of 21 channels (8 in
-  the south row's pin channel 4), after five attempts at its cause
-  (`runs/route_5.rst`). Clearing the pin channels needs them held well below
-  the mean density, for which the die at 62.3% has no room. The late change
-  does not route the channels again.
-* The late change adds or resizes 545 instances against the specification's
-  limit of 300 (383 moved, limit 800), after seven attempts
-  (`runs/revision_1.rst`). The F9 term needs a change in each of the 152
-  tracker entries, the kill, refund and credit hold take 125 cells, and the
-  timing of the tracker's search paths the rest.
+* Macro-channel overflow on the base: 1 track in 1 of 21 channels (one
+  gcell of the channel between the rows above the drain bay's west edge),
+  after three structurally different attempts (`runs/route_6.rst`): the
+  drain bay, which removed the cause found on route_5 (18 tracks in 5
+  channels); the header store's transit register at the notch corner; and
+  the channel between the rows held to 45%. Every region of the die is at
+  or near its 60% density limit, and small changes move the last tracks
+  between channels.
+* The equivalence checker has no proof of the revision 1.1 RTL against the
+  frozen RTL of release 1.0: `make equiv-frozen-rtl` (from the reset, 1800 s)
+  and eight other set-ups ended inconclusive or, with units boxed out, not
+  equivalent at the boxes' pins while the reset was held. The bench gives
+  the same figures on both, and the equivalence checker proves the
+  synthesized netlist against the new RTL.
 * The equivalence checker has no proof of the revised layout's netlist
-  against the revised RTL. Four runs (every power-up, and from the reset
-  with 8 or 16 ticks, up to 3600 s) ended inconclusive
-  (`runs/release_1.rst`). 170 registers of the layout, the base's poison
-  counters that the patch leaves in place behind its gates, have no partner
-  in the revised RTL. The sign-off command's equiv (against the base's
-  routed netlist with the patch) and rtl (against the revised RTL) checks
-  pass, and the equivalence checker proves the revised synthesis against
-  the revised RTL.
-* Thin margins: header latency is exactly at its limit of 11 cycles, line
-  rate is 99.948% of 99.9%, base hold is +7.2 ps at the fast corner, and
-  the revised layout's setup is +8.2 ps at sign-off.
-* The synthesized count is 9% above the planned 82,000 cells, because line
+  against the revised RTL (inconclusive on the trial base of revision_2, as
+  on release 1.0): 170 registers of the base's poison counts stay in the
+  layout behind the patch with no partner in the revised RTL. The sign-off
+  command's equiv and rtl checks pass.
+* Thin margins: base setup is +4.7 ps at sign-off, header latency is exactly
+  at its limit of 11 cycles, and line rate is 99.948% of 99.9%.
+* Two mutants survive that no port can show (`runs/release_2.rst`).
+* The fifth small pin channel is placed at 67.5% density, above the 60%
+  limit of the other regions; its cause was not looked into.
+* The synthesized count is 10% above the planned 82,000 cells, because line
   rate needs 152 tracker entries with the block's own overhead.
 * The hand-off Liberty views drop the exceptions with `-to` (the crossing
   maximum delays and hold false paths); the integration notes say how the
   chip times those ports.
-* Synthesis warns (SV-222) that the egress queue's `arrival_cancelled` is a
-  continuous assignment of a function that reads `cancelled_by_tag`,
-  `cancel_landed` and `cancel_landed_tag` besides its argument. The netlist
-  and Verilator follow those at once, so the bench, the sign-off runs and
-  the gate-level runs agree; an event-driven simulator would update the
-  assignment only when `arrival_tag` changes. The frozen RTL keeps it; a
-  later RTL revision should pass them as arguments.
 * No release run (`signoff run --release`) was made on either
   configuration, since `signoff/pending` is not empty.
-* `make signoff` from a clean checkout ends with `make signoff: failed:
-  channels signoff-eco` (run `release_1`, second run, commit 8b4e7fb). The
-  first run of `release_1` used the Makefile of commit 688ee9d, which judged
-  a sign-off run by its exit status; SIGNOFF OPEN exits 0, so its final
-  line named only the channel check. The target now counts a run as passed
-  only on its SIGNOFF PASS line.
