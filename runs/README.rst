@@ -86,7 +86,11 @@ router left.
   both layouts bit for bit and ran both sign-off configurations and the own
   checks; the equivalence runs on the revised layout; release 1.0 without a
   release run.
-- ``revision_2.rst``: trial of the late change on the 1.1 base (commit
-  cce4ec8) before its freeze, with the patch's cost by part, the counts
-  against 300 and 800, where the repair went, and the slack of the changed
-  paths before and after.
+- ``revision_2.rst``: the late change on the 1.1 base, first as a trial
+  (commit cce4ec8) before its freeze and then on the frozen base route_6,
+  with the patch's cost by part, the counts against 300 and 800, where the
+  repair went, and the slack of the changed paths before and after
+  (``revision_2.png`` is its picture, ``route_6.png`` that of the base).
+- ``release_2.rst``: ``make signoff`` from a clean checkout of release 1.1,
+  which rebuilt both layouts bit for bit and ran both sign-off
+  configurations and the own checks.
