@@ -115,8 +115,12 @@ The testbench gained two rounds of the random run after commit 52f643e
 (commit 83718d9), which catch the two tracker mutants that survived (an
 acknowledgment matched ahead of its poison's commit, and a cancel freeing its
 entry before its notification's release). The layouts do not change with
-it. The function groups of the base were run again on the final commit, as
-recorded in the README. Two survivors remain that no port can show: a
+it. The base's function groups were run again on the final testbench
+(``signoff run signoff/kangra_hds.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 8``, 16 minutes): all six pass,
+lines 99.7% and branches 99.4% covered, 28 of 30 mutants caught (93.3%) and
+20 of 20 control mutants (100%). ``make bench-revised`` passes 16 of 16 runs
+on the revised RTL with the same testbench. Two survivors remain that no port can show: a
 constant of the header slot search that matters only with more slots held
 than entries exist, and a write enable of pool 7's ring held high, whose
 write lands in the entry just read and is overwritten before it is read
@@ -125,7 +129,9 @@ again.
 6. Equivalence
 ==============
 
-The sign-off command's equiv and rtl checks pass on both layouts. The
+The sign-off command's equiv and rtl checks pass on both layouts, and the
+equivalence checker proves the base's routed netlist equal to the RTL of
+revision 1.1 (``make equiv-routed``, EQUIVALENT in 27 s). The
 project's own proof of the restructured RTL against the frozen RTL of
 release 1.0 (``make equiv-frozen-rtl``, from the reset, 16 ticks, 1800 s)
 ended inconclusive: the equivalence checker found no relation between the

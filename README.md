@@ -53,7 +53,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | 99.948% | yes |
 | Header delivery | 11 cycles (`header_latency_cycles`) | 11 | 11 | yes |
 | Testbench runs on RTL | every run passes | 14 of 14 (`make bench`); sign-off 16 of 16, gatesim 24 of 24 | 16 of 16 (`make bench-revised`); sign-off 16 of 16, gatesim 24 of 24 | yes |
-| Coverage and mutants | 90% lines and branches | 99.7% / 99.4%, mutants 90%, control 95% | 99.6% / 99.3%, mutants 90%, control 95% | yes |
+| Coverage and mutants | 90% lines and branches | 99.7% / 99.4%, mutants 93.3%, control 100% (function groups on the final testbench); 90% and 95% in release_2 | 99.6% / 99.3%, mutants 90%, control 95% (release_2) | yes |
 | Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and the revised RTL (sign-off equiv and rtl) | yes |
 | Frozen macros, pins, outline, clock tree, grid | unchanged | | pass (sign-off frozen, `make check-frozen`) | yes |
 | Instances added or resized, moved | 300, 800 | | 220, 85 | yes |
@@ -164,7 +164,9 @@ What is open:
   command's equiv and rtl checks pass.
 * Thin margins: base setup is +4.7 ps at sign-off, header latency is exactly
   at its limit of 11 cycles, and line rate is 99.948% of 99.9%.
-* Two mutants survive that no port can show (`runs/release_2.rst`).
+* Two mutants survive that no port can show (`runs/release_2.rst`); the
+  revised logic's function groups were not run again on the final testbench
+  (its bench, `make bench-revised`, passes 16 of 16 on it).
 * The fifth small pin channel is placed at 67.5% density, above the 60%
   limit of the other regions; its cause was not looked into.
 * The synthesized count is 10% above the planned 82,000 cells, because line
