@@ -8,7 +8,8 @@ TRACKER_ENTRIES ?= 152
 THREADS        ?= 8
 
 .PHONY: all lint bench model synth floorplan place cts route final gds views \
-        check channels clock-tree early equiv group-terms ci signoff clean
+        check channels clock-tree early equiv equiv-frozen-open group-terms ci \
+        signoff clean
 
 all: place
 
@@ -55,6 +56,15 @@ group-terms: $(GROUP_TERMS_NETLIST)
 
 ci:
 	bash tests/ci_steps.sh
+
+# Revision 1.1 against the RTL of release 1.0, one module at a time with the
+# open equivalence tools. Modules lists any of queue, output and tracker.
+EQUIV_OPEN_RTL     ?= rtl
+EQUIV_OPEN_JOBS    ?= 4
+EQUIV_OPEN_MODULES ?=
+
+equiv-frozen-open:
+	bash tests/equiv_frozen/run.sh $(BUILD)/equiv_frozen $(EQUIV_OPEN_RTL) $(EQUIV_OPEN_JOBS) $(EQUIV_OPEN_MODULES)
 
 # Both revisions: the base, then the late change on the base's final
 # database. Every check runs, and the target fails at the end if any of
