@@ -459,14 +459,16 @@ says what the runs show of it.
        the credit mask from the same inputs, and each entry takes its
        group's bit of one or the other by whether its frame is poisoned.
      - The proof of the restructured RTL against the frozen RTL (``make
-       equiv-frozen-rtl``), verdict in run record route_6. The group-term
+       equiv-frozen-rtl``, and ``make equiv-frozen-open`` where that ended
+       inconclusive), verdicts in run record route_6. The group-term
        check on the synthesized netlist (``tests/check_group_terms.py``),
        which fails on release 1.0's netlist.
      - Partly. The eight registers are kept (``make group-terms`` finds
        them, with loads), and the late change moves a pin at three of them and
        adds one gate for the other five (run revision_2). The equivalence
        checker gave no proof of the restructured RTL against the frozen RTL
-       (inconclusive, run record route_6).
+       (inconclusive); the open equivalence tools prove the changed modules
+       equal (``make equiv-frozen-open``, run record route_6).
    * - V3
      - The limit of 300 is not shown. If the repair of revision_1 was not all
        on the search paths, a margin there does not remove it. The eight

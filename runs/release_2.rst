@@ -136,7 +136,8 @@ project's own proof of the restructured RTL against the frozen RTL of
 release 1.0 (``make equiv-frozen-rtl``, from the reset, 16 ticks, 1800 s)
 ended inconclusive: the equivalence checker found no relation between the
 registers at the design's size, while a 152-entry model of the same change
-is proved in 2 s. The project's own proof of the revised layout against the
+is proved in 2 s. The open equivalence tools prove the three changed modules
+equal to release 1.0's (``make equiv-frozen-open``, run record route_6). The project's own proof of the revised layout against the
 revised RTL from the reset was tried on the trial base of revision_2 and
 ended inconclusive as on release 1.0, since the 170 registers of the base's
 poison counts stay in the layout with no partner. It was not run on this

@@ -322,6 +322,19 @@ ended inconclusive after 1402 s with no relation found between the
 registers, and tracker-only and netlist-against-netlist set-ups ended the
 same way. A 152-entry model of the change alone is proved in 2 s.
 
+The open equivalence tools stand in for that step (``make
+equiv-frozen-open``, 4 jobs): the egress queue (561 s) and the egress output
+stage (31 s), whose changes are a combinational refactor and an assertion,
+match register by register, and the tracker (813 s) is proved by temporal
+induction with the credit mask inside the partition of the message
+eligibility, so that release 1.0's room register and the eight group terms
+are compared through the 152 eligibility bits they feed. The proof starts
+from equal shared registers and holds for every input sequence after that;
+the SRAM and clock-gate cells are boxes matched by instance, and assertions
+are not compared. With ``message_poison_mask <= credit_mask`` in a copy of
+the RTL the tracker proof fails (every eligibility partition unknown, 1221
+s).
+
 9. Not checked
 ==============
 

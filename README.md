@@ -116,6 +116,7 @@ Make `build/` a link to a scratch folder first.
 | `make signoff` | both revisions from a clean checkout to GDS, the late change included, both sign-off configurations and the project's own checks |
 | `make revised-flow` | the late change on the base's final database (`flow/revision.tcl`) |
 | `make model` | the protocol models (about 15 minutes) |
+| `make equiv-frozen-open` | proves the modules that revision 1.1 changed equal to release 1.0's with the open equivalence tools (about 25 minutes) |
 | `make group-terms` | checks that the synthesized netlist keeps the message search's eight group terms as registers |
 | `make cut-plan`, `make cut-table` | the planned and the routed wire counts across vertical cuts of the macro rows |
 
@@ -154,9 +155,12 @@ What is open:
 * The equivalence checker has no proof of the revision 1.1 RTL against the
   frozen RTL of release 1.0: `make equiv-frozen-rtl` (from the reset, 1800 s)
   and eight other set-ups ended inconclusive or, with units boxed out, not
-  equivalent at the boxes' pins while the reset was held. The bench gives
-  the same figures on both, and the equivalence checker proves the
-  synthesized netlist against the new RTL.
+  equivalent at the boxes' pins while the reset was held. The open
+  equivalence tools stand in for that step: `make equiv-frozen-open` proves
+  the three changed modules (egress queue, egress output stage, tracker)
+  equal to release 1.0's, module by module from equal shared registers, and
+  fails on a tracker with a wrong group term. Assertions are not compared,
+  and the rest of the chip rests on its files being unchanged.
 * The equivalence checker has no proof of the revised layout's netlist
   against the revised RTL (inconclusive on the trial base of revision_2, as
   on release 1.0): 170 registers of the base's poison counts stay in the
