@@ -138,10 +138,11 @@ ended inconclusive: the equivalence checker found no relation between the
 registers at the design's size, while a 152-entry model of the same change
 is proved in 2 s. The open equivalence tools prove the three changed modules
 equal to release 1.0's (``make equiv-frozen-open``, run record route_6). The project's own proof of the revised layout against the
-revised RTL from the reset was tried on the trial base of revision_2 and
-ended inconclusive as on release 1.0, since the 170 registers of the base's
-poison counts stay in the layout with no partner. It was not run on this
-layout.
+revised RTL from the reset (``make equiv-revised-routed-reset``, 4 threads,
+1800 s) ended inconclusive on this layout as on the trial base of revision_2
+and on release 1.0: the search for a relation used up its share after
+1457 s, and the 170 registers of the base's poison counts stay in the layout
+with no partner in the revised RTL.
 
 7. Release
 ==========

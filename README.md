@@ -162,8 +162,8 @@ What is open:
   fails on a tracker with a wrong group term. Assertions are not compared,
   and the rest of the chip rests on its files being unchanged.
 * The equivalence checker has no proof of the revised layout's netlist
-  against the revised RTL (inconclusive on the trial base of revision_2, as
-  on release 1.0): 170 registers of the base's poison counts stay in the
+  against the revised RTL (`make equiv-revised-routed-reset` inconclusive
+  after 1457 s on revision_2, as on release 1.0): 170 registers of the base's poison counts stay in the
   layout behind the patch with no partner in the revised RTL. The sign-off
   command's equiv and rtl checks pass.
 * Thin margins: base setup is +4.7 ps at sign-off, header latency is exactly
