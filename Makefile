@@ -8,7 +8,7 @@ TRACKER_ENTRIES ?= 152
 THREADS        ?= 8
 
 .PHONY: all lint bench model synth floorplan place cts route final gds views \
-        check channels clock-tree early equiv equiv-frozen-open group-terms ci \
+        check channels macro-channels channel-cases clock-tree early equiv equiv-frozen-open group-terms ci \
         signoff clean
 
 all: place
@@ -44,6 +44,14 @@ check: place
 
 channels: route
 	tclsh tests/check_channels.tcl $(PLACED_DEF) $(REPORT_DIR)/route_congestion.rpt
+
+# The channels counted on the frozen base stay counted at any width. The list
+# is rewritten only when a new base is frozen.
+macro-channels: route
+	-WRITE_MACRO_CHANNELS=flow/macro_channels.txt tclsh tests/check_channels.tcl $(PLACED_DEF) $(REPORT_DIR)/route_congestion.rpt
+
+channel-cases:
+	bash tests/check_channel_cases.sh
 
 clock-tree: final
 	tclsh tests/check_clock_tree.tcl $(FINAL_DEF) $(FINAL_SPEF)

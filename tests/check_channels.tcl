@@ -49,6 +49,15 @@ file delete $congestion_summary
 # Verdict
 # ----------------------------------------------------------------------------
 set amount [dict get $overflow channels]
+if {[llength $missing_channels]} {
+    puts "FAIL channels            [llength $missing_channels] listed macro channels no longer face each other"
+    foreach pair $missing_channels { puts "     $pair" }
+    exit 1
+}
+if {$listed_count == 0} {
+    puts "FAIL channels            no list of the base's macro channels (flow/macro_channels.txt)"
+    exit 1
+}
 if {![llength $channels]} {
     puts "FAIL channels            no macro channel found in the layout"
     exit 1

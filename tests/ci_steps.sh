@@ -84,6 +84,9 @@ final_def=build/flow/final/kangra_hds.def
 run_step flow plain make "$flow_target" THREADS=$threads
 flow_status=$?
 
+# The channel check on its own cases, one of them a widened channel
+run_step cases plain make channel-cases
+
 # Synthesis must keep the message search's eight group terms as registers
 run_step terms plain make group-terms THREADS=$threads
 
@@ -92,11 +95,12 @@ if [[ $flow_status -eq 0 ]]; then
         signoff run signoff/kangra_hds.toml --early "$placed_def" -j $threads --out build/signoff/ci-early
     run_step equiv plain make equiv-routed THREADS=$threads EQUIV_WALL_S=900
     run_step floorplan plain make check THREADS=$threads
+    run_step channels plain make channels THREADS=$threads
     run_step macros plain tclsh tests/check_macros_supply.tcl "$final_def"
     run_step route plain bash tests/check_route_result.sh \
         build/flow/logs/6_final.log build/flow/reports/route_drc.rpt signoff/pending
 else
-    for name in early equiv floorplan macros route; do
+    for name in early equiv floorplan channels macros route; do
         skip_step $name "the flow failed"
     done
 fi
