@@ -68,7 +68,7 @@ $(FLOW_DIR)/cts.key: $(PLACED_DB) FORCE
 	$(call stage_key,$(PLACED_DB) flow/setup.tcl flow/cts.tcl flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT) $(CTS_ARGS),laypnr -version)
 
 $(FLOW_DIR)/route.key: $(CTS_DB) FORCE
-	$(call stage_key,$(CTS_DB) flow/setup.tcl flow/route.tcl flow/channels.tcl flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+	$(call stage_key,$(CTS_DB) flow/setup.tcl flow/route.tcl flow/channels.tcl flow/macro_channels.txt flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
 
 $(FLOW_DIR)/eco.key: $(ROUTE_DB) FORCE
 	$(call stage_key,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
