@@ -41,6 +41,12 @@ foreach corner $flow_corners {
     read_spef -corner $corner $final.spef
 }
 
+# The constraints are read again on the extracted tree, as sign-off reads
+# them. Port budgets count from the register nearest the mean clock
+# arrival, chosen at the read, and the first read saw no wires: it took a
+# register 18 ps early, so input paths read up to 18 ps kinder.
+read_sdc $::env(SDC_FUNC)
+
 # ----------------------------------------------------------------------------
 # Timing by corner, functional mode
 # ----------------------------------------------------------------------------
