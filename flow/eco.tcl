@@ -63,8 +63,13 @@ read_extracted_parasitics $stage.spef
 read_sdc $::env(SDC_FUNC)
 report_slack before
 
+# The routed layout keeps 5 ps of setup and 14 ps of hold on its extracted
+# wires. Release 1.1 was signed off at +4.7 and +13.6 ps, and the final
+# extraction reads within a picosecond of sign-off.
+set setup_margin 5
+set hold_margin  14
 set hold_slack [expr {min([worst_slack_ps slow min], [worst_slack_ps fast min])}]
-if {[worst_slack_ps slow max] >= 0 && $hold_slack >= 0} {
+if {[worst_slack_ps slow max] >= $setup_margin && $hold_slack >= $hold_margin} {
     puts "eco: nothing to repair, 0 cells changed"
     file delete $stage.spef
     exit
@@ -98,24 +103,19 @@ global_route -start_incremental
 # Setup repair
 # ----------------------------------------------------------------------------
 # Sizing alone goes first, since it keeps the netlist's connections. The
-# other moves follow only where sizing leaves a violation. The margin
-# covers the new wires of the changed nets and the corners that sign-off
-# times one at a time.
-set setup_margin 5
+# other moves follow only where sizing leaves a miss.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-if {[worst_slack_ps slow max] < 0} {
+if {[worst_slack_ps slow max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
 
 # ----------------------------------------------------------------------------
 # Hold check
 # ----------------------------------------------------------------------------
-# Hold is repaired only if the setup repair broke it. The margin is small,
-# so that endpoints that meet hold narrowly get no new delay cells.
 set hold_slack [expr {min([worst_slack_ps slow min], [worst_slack_ps fast min])}]
 puts [format "eco: hold after setup repair %.1f ps" $hold_slack]
-if {$hold_slack < 0} {
-    repair_timing -hold -hold_margin 5
+if {$hold_slack < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
 }
 
 # ----------------------------------------------------------------------------
@@ -151,6 +151,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+fence_buffers_by_loads eco
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

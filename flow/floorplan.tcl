@@ -395,6 +395,11 @@ foreach pair [concat $staging_pairs $header_pairs $small_pairs] {
 # column's foot, beside the south row, is narrower by the bay's share.
 set below_top   [expr {$small_bottom - $macro_halo}]
 set output_left [snap_site [expr {$core_right - [region_width egress_output [expr {$below_top - $core_bottom}]]}]]
+
+# The egress output fence stands under the last pair of pools. Reaching up
+# to their halo, it left pool 7's logic no rows below its macro, and the
+# fifth small pin channel was placed at 67.5%. Its top is a grid step lower.
+set output_top  [expr {$below_top - $grid}]
 set rows_top    [expr {$south_row_y + $large_height + $macro_halo}]
 set regions [dict create \
     west          [list [list $core_left $core_bottom [expr {$field_left - $macro_halo}] $core_top]] \
@@ -402,7 +407,7 @@ set regions [dict create \
                         [list [expr {$field_right + $macro_halo}] $rows_top $core_notch_x $core_top]] \
     between       [list [list $field_left $rows_top $field_right [expr {$north_row_y - $macro_halo}]]] \
     below_notch   [list [list $core_notch_x $core_bottom $output_left $below_top]] \
-    egress_output [list [list $output_left $core_bottom $core_right $below_top]] \
+    egress_output [list [list $output_left $core_bottom $core_right $output_top]] \
     drain         [list [list [expr {$bay_left + $macro_halo}] $core_bottom \
                               [expr {$bay_right - $macro_halo}] [expr {$south_row_y + $large_height}]]]]
 

@@ -28,6 +28,12 @@ global_route -allow_congestion -congestion_report_file $reports/route_congestion
 # Repair on global routes
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+
+# Port budgets count from the register nearest the mean clock arrival,
+# chosen when the constraints are read. Read at the stage's start with no
+# wires, they took a register 18 ps early, and the repair worked against
+# that, so they are read again on the global routes.
+read_sdc $::env(SDC_FUNC)
 report_wns
 report_tns
 repair_design_with_scan
@@ -36,6 +42,7 @@ repair_timing -setup
 # faster at the fast corner than the global-route estimate, so hold keeps
 # 20 ps here.
 repair_timing -hold -hold_margin 20
+fence_buffers_by_loads route
 detailed_placement
 check_placement
 

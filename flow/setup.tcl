@@ -95,3 +95,59 @@ proc repair_design_with_scan {} {
     repair_design -slew_margin 20
     set_case_analysis 0 $controls
 }
+
+# ----------------------------------------------------------------------------
+# Buffers and inverters by the fence of their loads
+# ----------------------------------------------------------------------------
+# A fence admits only its own group's cells, and its members stay inside it
+# through every legalization. A buffer, inverter or delay cell belongs to
+# the fence of its loads when all of them are in one fenced group, so that
+# the legalizer keeps it beside them, and to no fence otherwise, so that a
+# driver of far loads is not held in a fence. Port buffers keep their group.
+# Chains settle from the load end. Placement only lets cells leave, since
+# the fences were sized without the cells that would join them.
+proc fence_of_loads {inst} {
+    set target ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getBTerms]]} { return KEEP }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            set group [[$load getInst] getGroup]
+            if {$group eq "NULL" || [$group getRegion] eq "NULL"
+                    || ($target ne "" && $group ne $target)} {
+                return NULL
+            }
+            set target $group
+        }
+    }
+    expr {$target eq "" ? "KEEP" : $target}
+}
+
+proc fence_buffers_by_loads {stage {may_join 1}} {
+    set block [ord::get_db_block]
+    set joined 0
+    set left 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            set target [fence_of_loads $inst]
+            if {$target eq "KEEP"} continue
+            set group [$inst getGroup]
+            if {$group ne "NULL" && [$group getRegion] eq "NULL"} continue
+            if {$group eq $target || ($target ne "NULL" && !$may_join)} continue
+            if {$group ne "NULL"} {
+                $group removeInst $inst
+                incr left
+            }
+            if {$target ne "NULL"} {
+                $target addInst $inst
+                incr joined
+            }
+            set changed 1
+        }
+    }
+    puts "$stage: $joined buffers and inverters joined the fence of their loads, $left left one"
+}
