@@ -19,8 +19,9 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 
 set added_limit   300
 set moved_limit   800
+# The changed paths keep the margins of the base's routed ECO.
 set setup_margin  5
-set hold_margin   5
+set hold_margin   14
 
 # A scan link is a short wire from one flop to the next, whose hold moved by
 # up to 6 ps from placement to the routed extraction.
@@ -771,6 +772,23 @@ foreach inst [dict values $new_cells] {
     }
 }
 
+# A long net from a base register to the patch (the header store's transit
+# notices reach the kill compare beside the output stage over 120 to 175 um)
+# is buffered by its slew and load before any path is sized, since sizing
+# alone cannot drive it and repair would size every path behind it.
+set held [hold_outside $near_ring]
+repair_design -slew_margin 20
+release $held
+set buffered {}
+foreach inst [$block getInsts] {
+    if {![physical $inst] && ![dict exists $cells_before [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
+        dict set buffered [$inst getName] $inst
+    }
+}
+puts "revision: [dict size $buffered] buffers on the new long nets"
+if {[dict size $buffered]} { legalize $buffered }
+report_changed buffered
+
 # The margin covers the new wires and the corners that sign-off times one
 # at a time.
 foreach ring [list $own_ring $near_ring] {
@@ -819,7 +837,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 set fenced [hold_outside $near_ring]
-if {[below [changed_slack min slow] 0] || [below [changed_slack min fast] 0]} {
+if {[below [changed_slack min slow] $hold_margin] || [below [changed_slack min fast] $hold_margin]} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 }
 note_step hold
