@@ -5,10 +5,10 @@
 
 clock	clock	u_egress.u_output.poison_valid$_DFFE_PP_/CLK
 clock	scheduler_clock	u_egress.poison_busy$_SDFFE_PP0P_/CLK
-input	output_reset_n	rebuffer20317/Y
-input	credit_reset_n	rebuffer9961/Y
-input	scheduler_reset_n	rebuffer9961/Y
-input	take_beat	remap15538/Y
+input	output_reset_n	rebuffer10157/Y
+input	credit_reset_n	rebuffer10069/Y
+input	scheduler_reset_n	rebuffer10067/Y
+input	take_beat	rebuffer17636/Y
 input	buffer_ready	u_egress.u_output._4091_/Y
 input	skid_valid_n	u_egress.u_output.skid_valid$_DFF_P_/QN
 input	skid_tag_n_0	u_egress.u_output.skid_notice[8]$_DFFE_PP_/QN
@@ -64,36 +64,32 @@ input	output_valid_d	u_egress.u_output._5224_/Y
 input	output_desc_valid_d	u_egress.u_output._5223_/Y
 input	output_data_valid_d	u_egress.u_output._5227_/Y
 input	release_landed_d	u_egress._08318_/Y
-input	ntf_credit_0	hold33936/Y
-input	credit_return_d_0	u_egress._08109_/Y
-input	ntf_credit_1	hold33841/Y
-input	credit_return_d_1	u_egress._08312_/Y
+input	ntf_credit_0	input635/Y
+input	credit_return_d_0	hold63155/Y
+input	ntf_credit_1	input636/Y
+input	credit_return_d_1	hold60250/Y
 input	ntf_credit_2	input637/Y
-input	credit_return_d_2	hold33843/Y
+input	credit_return_d_2	hold63703/Y
 input	ntf_credit_3	input638/Y
-input	credit_return_d_3	hold33762/Y
+input	credit_return_d_3	hold62781/Y
 input	ntf_credit_4	input639/Y
-input	credit_return_d_4	hold34601/Y
+input	credit_return_d_4	hold60199/Y
 input	ntf_credit_5	input640/Y
-input	credit_return_d_5	hold37491/Y
+input	credit_return_d_5	hold61070/Y
 input	ntf_credit_6	input641/Y
-input	credit_return_d_6	hold33950/Y
+input	credit_return_d_6	hold62950/Y
 input	ntf_credit_7	input642/Y
-input	credit_return_d_7	hold33745/Y
+input	credit_return_d_7	hold62432/Y
 input	poison_busy_d	u_egress._08329_/Y
 input	poison_entry_valid_d_0	u_egress._08327_/Y
 input	poison_entry_valid_d_1	u_egress._08331_/Y
 input	poison_entry_valid_d_2	u_egress._08332_/Y
 input	poison_entry_valid_d_3	u_egress._08333_/Y
-input	credit_low_0	rebuffer9960/Y
-input	credit_low_1	rebuffer10061/Y
-input	credit_low_2	rebuffer9927/Y
-input	credit_ok_d_0	remap19761/Y
+input	credit_low_0	rebuffer11069/Y
+input	credit_low_1	rebuffer18103/Y
+input	credit_low_2	rebuffer10067/Y
 input	credit_ok_d_3	u_egress._08843_/Y
-input	credit_ok_d_4	remap20234/Y
-input	credit_ok_d_7	remap19751/Y
-input	poison_room	u_egress._05767_/Y
-input	local_reset_n	rebuffer10678/Y
+input	credit_ok_d_4	u_egress._09012_/Y
 output	output_valid_next	u_egress.u_output.output_valid$_DFFE_PP_/D
 output	output_desc_valid_next	u_egress.u_output.output_desc_valid$_DFFE_PP_/D
 output	output_data_valid_next	u_egress.u_output.output_data_valid$_DFFE_PP_/D
@@ -106,34 +102,33 @@ output	credit_return_next_4	u_egress.credit_return[4]$_SDFF_PP0_/D
 output	credit_return_next_5	u_egress.credit_return[5]$_SDFF_PP0_/D
 output	credit_return_next_6	u_egress.credit_return[6]$_SDFF_PP0_/D
 output	credit_return_next_7	u_egress.credit_return[7]$_SDFF_PP0_/D
-output	credit_low_0_next	u_egress._08808_/A2
+output	credit_low_0_next	u_egress._08808_/A1
 output	credit_low_0_next	u_egress._08808_/B2
-output	credit_low_0_next	u_egress._08934_/A2
-output	credit_low_0_next	u_egress._08934_/B2
-output	credit_low_1_next	u_egress._08949_/A1
-output	credit_low_1_next	u_egress._08949_/B2
-output	credit_low_2_next	u_egress._08955_/A1
-output	credit_low_2_next	u_egress._08955_/B2
-output	credit_ok_next_0	u_egress.credit_ok[0]$_SDFF_PP0_/D
+output	credit_low_0_next	u_egress._08955_/A1
+output	credit_low_0_next	u_egress._08955_/B1
+output	credit_low_0_next	u_egress._08949_/A1
+output	credit_low_0_next	u_egress._08949_/B2
+output	credit_low_1_next	u_egress._08934_/A1
+output	credit_low_1_next	u_egress._08934_/B2
+output	credit_low_1_next	u_egress._08791_/A1
+output	credit_low_1_next	u_egress._08791_/B1
+output	credit_low_2_next	u_egress._09026_/A1
+output	credit_low_2_next	u_egress._09026_/B3
 output	credit_ok_next_3	u_egress.credit_ok[3]$_SDFF_PP0_/D
 output	credit_ok_next_4	u_egress.credit_ok[4]$_SDFF_PP0_/D
-output	credit_ok_next_7	u_egress.credit_ok[7]$_SDFF_PP0_/D
-output	poison_mask_next	u_tracker.message_poison_mask[0]$_SDFF_PP0_/D
-output	poison_mask_next	u_tracker.message_poison_mask[3]$_SDFF_PP0_/D
-output	poison_mask_next	u_tracker.message_poison_mask[4]$_SDFF_PP0_/D
-output	poison_mask_next	u_tracker.message_poison_mask[5]$_SDFF_PP0_/D
-output	poison_mask_next	u_tracker.message_poison_mask[6]$_SDFF_PP0_/D
-rewire	remap18226/A	remap18226/C
-rewire	remap18226/B	remap18226/C
-rewire	remap20366/A	remap20366/B
-rewire	remap20366/C	remap20366/B
-rewire	remap20366/D	remap20366/B
+rewire	u_egress._06255_/B	u_egress._06255_/A
+rewire	u_egress._06255_/C	u_egress._06255_/A
 rewire	u_egress._06265_/B	u_egress._06265_/A
 rewire	u_egress._06265_/C	u_egress._06265_/A
 rewire	u_egress._06273_/B	u_egress._06273_/A
 rewire	u_egress._06273_/C	u_egress._06273_/A
 rewire	u_egress._06443_/B	u_egress._06443_/A
 rewire	u_egress._06443_/C	u_egress._06443_/A
+rewire	u_tracker._30062_/B	u_tracker._30062_/A
 rewire	u_tracker._30063_/A	u_tracker._30063_/B
 rewire	u_tracker._30064_/B	u_tracker._30064_/A
+rewire	u_tracker._30065_/A	u_tracker._30065_/B
+rewire	u_tracker._30066_/A	u_tracker._30066_/B
+rewire	u_tracker._30052_/A	u_tracker._30052_/B
+rewire	u_tracker._30055_/B	u_tracker._30055_/A
 rewire	u_tracker._30056_/A	u_tracker._30056_/B

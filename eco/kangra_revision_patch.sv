@@ -89,12 +89,8 @@ module kangra_revision_patch (
   input  logic credit_low_0,
   input  logic credit_low_1,
   input  logic credit_low_2,
-  input  logic credit_ok_d_0,
   input  logic credit_ok_d_3,
   input  logic credit_ok_d_4,
-  input  logic credit_ok_d_7,
-  input  logic poison_room,
-  input  logic local_reset_n,
   output logic output_valid_next,
   output logic output_desc_valid_next,
   output logic output_data_valid_next,
@@ -110,11 +106,8 @@ module kangra_revision_patch (
   output logic credit_low_0_next,
   output logic credit_low_1_next,
   output logic credit_low_2_next,
-  output logic credit_ok_next_0,
   output logic credit_ok_next_3,
-  output logic credit_ok_next_4,
-  output logic credit_ok_next_7,
-  output logic poison_mask_next
+  output logic credit_ok_next_4
 );
 
   // -------------------------------------------------------------------------
@@ -168,14 +161,7 @@ module kangra_revision_patch (
   assign credit_low_0_next = credit_low_0 & credit_open;
   assign credit_low_1_next = credit_low_1 & credit_open;
   assign credit_low_2_next = credit_low_2 & credit_open;
-  assign credit_ok_next_0 = credit_ok_d_0 & credit_open;
   assign credit_ok_next_3 = credit_ok_d_3 & credit_open;
   assign credit_ok_next_4 = credit_ok_d_4 & credit_open;
-  assign credit_ok_next_7 = credit_ok_d_7 & credit_open;
-
-  // -------------------------------------------------------------------------
-  // Group terms of the message search, a poison on room alone
-  // -------------------------------------------------------------------------
-  assign poison_mask_next = poison_room & local_reset_n;
 
 endmodule
