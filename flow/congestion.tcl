@@ -15,7 +15,7 @@ set reports $::env(FLOW_REPORTS)
 # comes up from below, so they keep 15%.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.15
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+global_route_with_report $reports/congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Overflow by place

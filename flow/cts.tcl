@@ -11,15 +11,13 @@ set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Fences
+# Fence
 # ----------------------------------------------------------------------------
-# The egress output fence serves global placement only. Its registers feed
-# the output ports, and the tree's buffers reach them best from anywhere
-# around, so the fence is dissolved and its cells stay where they were
-# placed. The other fences stay through every repair, so that no cell of
-# theirs is moved out into the channels.
+# The egress output fence serves global placement only. Cells outside its
+# group may not enter it, so the tree's buffers would stand at its west edge
+# and reach the registers inside over long wires. The fence is dissolved and
+# its cells stay where they were placed.
 foreach group [$block getGroups] {
-    if {[$group getName] ne "egress_output"} continue
     set region [$group getRegion]
     foreach inst [$group getInsts] { $group removeInst $inst }
     odb::dbGroup_destroy $group
@@ -41,7 +39,6 @@ foreach group [$block getGroups] {
 # at the SRAM pins.
 estimate_parasitics -placement
 clock_tree_synthesis -balance_levels {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-fence_buffers_by_loads "clock tree"
 
 # ----------------------------------------------------------------------------
 # Drivers of long clock nets
@@ -121,7 +118,6 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_design_with_scan
 repair_timing -setup
 repair_timing -hold -hold_margin 10
-fence_buffers_by_loads "clock tree"
 detailed_placement
 check_placement
 

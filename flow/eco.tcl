@@ -151,7 +151,6 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-fence_buffers_by_loads eco
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

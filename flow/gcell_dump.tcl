@@ -2,8 +2,9 @@
 # gcell_dump.tcl : guides, pins, cells and track blockages by window
 # ============================================================================
 
-# Runs on a loaded database. DUMP_WINDOW is x0 y0 x1 y1 in um, and only
-# guides and power shapes inside it are written.
+# DUMP_DB is the database to read. DUMP_WINDOW is x0 y0 x1 y1 in um, and
+# only guides and power shapes inside it are written.
+read_db $::env(DUMP_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out_dir $::env(DUMP_DIR)

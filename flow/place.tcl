@@ -61,7 +61,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 estimate_parasitics -placement
 repair_design_with_scan
-fence_buffers_by_loads place 0
+release_far_drivers place
 detailed_placement
 improve_placement
 

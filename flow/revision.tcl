@@ -495,7 +495,6 @@ proc clock_sink {inst} {
 
 proc legalize {movable} {
     set block [ord::get_db_block]
-    fence_buffers_by_loads revision
     set targets {}
     dict for {name inst} $movable {
         dict set targets $name [$inst getLocation]

@@ -22,7 +22,7 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 # comes up from below, so they keep 15%.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.15
-global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+global_route_with_report $reports/route_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
@@ -42,13 +42,12 @@ repair_timing -setup
 # faster at the fast corner than the global-route estimate, so hold keeps
 # 20 ps here.
 repair_timing -hold -hold_margin 20
-fence_buffers_by_loads route
 detailed_placement
 check_placement
 
 # The repairs moved and added cells, so the nets are routed again, and the
 # overflow is counted on the routes that the detailed router follows.
-global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+global_route_with_report $reports/route_congestion.rpt
 set congestion_report $reports/route_congestion.rpt
 set congestion_summary $reports/route_congestion_summary.txt
 source $flow_dir/channels.tcl

@@ -97,57 +97,54 @@ proc repair_design_with_scan {} {
 }
 
 # ----------------------------------------------------------------------------
-# Buffers and inverters by the fence of their loads
+# Fenced drivers of far loads
 # ----------------------------------------------------------------------------
-# A fence admits only its own group's cells, and its members stay inside it
-# through every legalization. A buffer, inverter or delay cell belongs to
-# the fence of its loads when all of them are in one fenced group, so that
-# the legalizer keeps it beside them, and to no fence otherwise, so that a
-# driver of far loads is not held in a fence. Port buffers keep their group.
-# Chains settle from the load end. Placement only lets cells leave, since
-# the fences were sized without the cells that would join them.
-proc fence_of_loads {inst} {
-    set target ""
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[llength [[$iterm getNet] getBTerms]]} { return KEEP }
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isOutputSignal]} continue
-            set group [[$load getInst] getGroup]
-            if {$group eq "NULL" || [$group getRegion] eq "NULL"
-                    || ($target ne "" && $group ne $target)} {
-                return NULL
+# A fence holds its group's cells through legalization. A buffer or inverter
+# of a fenced unit leaves its group when a load of it stands in no fence or
+# its loads are in more than one, so that a driver of far loads (the ingress
+# drives a synchronous reset across the die) is not held at the fence's
+# edge. Port buffers keep their group.
+proc release_far_drivers {stage} {
+    set released 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [$group getRegion] eq "NULL"} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set far 0
+        set load_group ""
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[llength [[$iterm getNet] getBTerms]]} { set far 0; break }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                set other [[$load getInst] getGroup]
+                if {$other eq "NULL" || [$other getRegion] eq "NULL"
+                        || ($load_group ne "" && $other ne $load_group)} {
+                    set far 1
+                }
+                set load_group $other
             }
-            set target $group
+        }
+        if {$far} {
+            $group removeInst $inst
+            incr released
         }
     }
-    expr {$target eq "" ? "KEEP" : $target}
+    puts "$stage: $released buffers and inverters with loads outside their fence left it"
 }
 
-proc fence_buffers_by_loads {stage {may_join 1}} {
-    set block [ord::get_db_block]
-    set joined 0
-    set left 0
-    set changed 1
-    while {$changed} {
-        set changed 0
-        foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-            set target [fence_of_loads $inst]
-            if {$target eq "KEEP"} continue
-            set group [$inst getGroup]
-            if {$group ne "NULL" && [$group getRegion] eq "NULL"} continue
-            if {$group eq $target || ($target ne "NULL" && !$may_join)} continue
-            if {$group ne "NULL"} {
-                $group removeInst $inst
-                incr left
-            }
-            if {$target ne "NULL"} {
-                $target addInst $inst
-                incr joined
-            }
-            set changed 1
-        }
+# ----------------------------------------------------------------------------
+# Global route with its congestion report
+# ----------------------------------------------------------------------------
+# The router writes its congestion report only when an edge is over its
+# adjusted capacity. The old report is removed ahead of each route, so that
+# it is never read again, and a clean route leaves a report that says so.
+proc global_route_with_report {report} {
+    file delete -force $report
+    global_route -allow_congestion -congestion_report_file $report
+    if {![file exists $report]} {
+        set file [open $report w]
+        puts $file "# global route: no gcell edge over its adjusted capacity"
+        close $file
     }
-    puts "$stage: $joined buffers and inverters joined the fence of their loads, $left left one"
 }
