@@ -210,3 +210,15 @@ $(REPORT_DIR)/cut_measured.txt: $(REPORT_DIR)/cut_plan.txt $(FINAL_DEF) flow/cut
 	    $$(awk 'NR > 2 && $$1 + 0 > 0 { print $$1 }' $(REPORT_DIR)/cut_plan.txt | sort -un | paste -sd,) > $@.tmp
 	@mv $@.tmp $@
 	@echo "cut-table: $@"
+
+# ----------------------------------------------------------------------------
+# Gcell dump
+# ----------------------------------------------------------------------------
+# Cells, guides, tracks and power shapes in a window of one stage's
+# database, which flow/gcell_map.py turns into the tables of the run records.
+GCELL_DB     ?= $(FLOW_DIR)/5_global_route.odb
+GCELL_WINDOW ?= 10 0 260 196.56
+.PHONY: gcell-dump
+gcell-dump:
+	DUMP_DB=$(GCELL_DB) DUMP_DIR=$(REPORT_DIR)/gcell_$(basename $(notdir $(GCELL_DB))) DUMP_WINDOW="$(GCELL_WINDOW)" \
+	    $(LAYPNR) flow/gcell_dump.tcl > $(LOG_DIR)/gcell_dump.log 2>&1 || { tail -20 $(LOG_DIR)/gcell_dump.log; exit 1; }
