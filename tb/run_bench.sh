@@ -43,12 +43,16 @@ bench_packages="$root/tb/kangra_tb_pkg.sv $root/tb/kangra_hds_model.sv"
 bench_files="$root/tb/kangra_mac_driver.sv $root/tb/kangra_axi_slave.sv $root/tb/kangra_ntf_consumer.sv
   $root/tb/kangra_host_model.sv $root/tb/kangra_hds_tb.sv"
 
+# Checks on the design's internal state are bound in here only, because the
+# sign-off bench must stay at the ports.
+bound_checks="$root/tb/kangra_hds_checks.sv $root/tb/kangra_hds_binds.sv"
+
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 echo "building in $build"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$threads" -MAKEFLAGS "OPT_FAST=$opt OPT_GLOBAL=-O1" --output-split-cfuncs 1000 --output-groups 4 \
       --top-module kangra_hds_tb -Mdir "$build/obj" \
-      $bench_packages $RTL_FILES "$root"/tb/models/*.v $bench_files > "$build/build.log" 2>&1; then
+      $bench_packages $RTL_FILES "$root"/tb/models/*.v $bound_checks $bench_files > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
   echo "build failed, see $build/build.log"
   exit 1
