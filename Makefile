@@ -7,9 +7,9 @@ BUILD          ?= build
 TRACKER_ENTRIES ?= 152
 THREADS        ?= 8
 
-.PHONY: all lint bench model synth floorplan place cts route final gds views \
-        check channels clock-tree early equiv equiv-frozen-open group-terms ci \
-        signoff clean
+.PHONY: all lint bench model ring-proof ring-proof-case synth floorplan place cts \
+        route final gds views check channels clock-tree early equiv \
+        equiv-frozen-open group-terms ci signoff clean
 
 all: place
 
@@ -20,6 +20,25 @@ include tb/bench.mk
 
 model:
 	$(MAKE) -C model model
+
+# Every entry of a page pool's ring is read once per write, for all inputs of
+# the pool (about 6 minutes, outside CI). The case, a pool that reads its
+# ring while empty, must fail the proof.
+RING_PROOF_CASE := $(BUILD)/ring_proof_case
+
+ring-proof:
+	bash tests/ring_proof/run.sh $(BUILD)/ring_proof rtl
+
+ring-proof-case:
+	rm -rf $(RING_PROOF_CASE)
+	mkdir -p $(RING_PROOF_CASE)
+	cp -r rtl $(RING_PROOF_CASE)/rtl
+	patch -d $(RING_PROOF_CASE) -p1 --no-backup-if-mismatch -s < tests/cases/bad_ring_read.patch
+	@if bash tests/ring_proof/run.sh $(RING_PROOF_CASE)/proof $(RING_PROOF_CASE)/rtl > $(RING_PROOF_CASE)/run.log 2>&1; then \
+	    echo "FAIL ring-proof-case: the proof passed a bad input"; exit 1; \
+	elif grep -q 'failed assertion .*ring_read_written' $(RING_PROOF_CASE)/proof/ring.out; then \
+	    echo "ok   ring-proof-case: failed as expected, $$(grep -m1 'failed assertion .*ring_read_written' $(RING_PROOF_CASE)/proof/ring.out | sed 's/^SBY [0-9:]* \[ring\] summary: *//')"; \
+	else echo "FAIL ring-proof-case: failed for another reason, log $(RING_PROOF_CASE)/run.log"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Implementation (tool invocations live in tools/)
