@@ -443,11 +443,11 @@ says what the runs show of it.
        spare rows to the open regions, and the channel between the rows is a
        region of its own held to 45%.
      - Run route_6, with the region densities at placement and the planned
-       and measured cut tables in its run record.
-     - Yes for room. The regions are at 56.6% to 60.3%, the bay holds its
-       group at 58.2% and the channel between the rows is at 43.0%. One
-       small pin channel is at 67.5%. The channel check still fails by 1
-       track, in one gcell of the channel between the rows.
+       and measured cut tables in its run record, and run route_7, with the
+       channel check on its global route.
+     - Yes. On run route_7 the regions are at 56.6% to 58.8%, the bay holds
+       its group at 58.1%, the channel between the rows is at 42.1%, and no
+       macro channel overflows. One small pin channel is at 65.9%.
    * - V2
      - The group terms do not survive synthesis. Each entry's poison
        selection equals its notification selection together with the room
@@ -465,7 +465,8 @@ says what the runs show of it.
        which fails on release 1.0's netlist.
      - Partly. The eight registers are kept (``make group-terms`` finds
        them, with loads), and the late change moves a pin at three of them and
-       adds one gate for the other five (run revision_2). The equivalence
+       adds one gate for the other five (run revision_2), and moves a pin at
+       all eight on the base of release 1.2 (run revision_3). The equivalence
        checker gave no proof of the restructured RTL against the frozen RTL
        (inconclusive); the open equivalence tools prove the changed modules
        equal (``make equiv-frozen-open``, run record route_6).
@@ -476,9 +477,10 @@ says what the runs show of it.
        credit hold, and 240 cells of repair give 373.
      - high
      - The flow keeps a setup margin on every class of path where the change
-       lands: into the group terms 48 ps, from ``ntf_ready`` and through the
-       kill compare 29 ps each, credit return 58 ps, credit hold 31 ps and
-       slot return 46 ps. The sign-off constraints do not read it.
+       lands: from ``ntf_ready`` and through the kill compare 29 ps each,
+       credit return 58 ps, credit hold 31 ps and slot return 46 ps. The
+       group terms kept 48 ps until revision_2 showed them +276.8 ps with the
+       change in place. The sign-off constraints do not read the margin.
      - The trial of the late change on the new base (run revision_2), its
        counts against 300 and 800 and the slack of the changed paths.
      - Yes. On the frozen base the sign-off frozen check counts 158 added

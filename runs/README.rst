@@ -38,13 +38,18 @@ route_5     1      GDS       +13.5     0         +8.0 ps  18 / 35 / 13          
 revision_1  1      GDS       +2.5      0         +5.9 ps  not run                  0          46,556
 route_6     1      GDS       +13.1     0         +13.2 ps 1 / 8 / 7                0          46,517
 revision_2  1      GDS       +13.6     0         +13.2 ps not run                  0          46,543
+route_7     1      GDS       +16.6     0         +16.9 ps 0 / 1 / 2                0          46,660
+revision_3  1      GDS       +7.0      0         +13.7 ps not run                  0          46,687
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
 buffers. The revision_1 and revision_2 rows are the layout stage of the
 late change on route_5's database and on the 1.1 base of commit cce4ec8,
-with the incremental route of their changed nets; their macro channels were
-not routed again. Hold is not timed before the clock tree is built.
+with the incremental route of their changed nets, and revision_3 that on
+route_7; their macro channels were not routed again. Up to route_6 the final
+stage read the port budgets before its extraction, so the setup of those
+routed runs can be kinder than sign-off's. Route_6 read +13.1 ps against
+sign-off's +4.7 ps (run record route_7). Hold is not timed before the clock tree is built.
 
 A routed run is timed with propagated clocks on the router's extraction.
 Its WNS and TNS are those of the slow corner, and its hold is the worst of
@@ -94,3 +99,12 @@ router left.
 - ``release_2.rst``: ``make signoff`` from a clean checkout of release 1.1,
   which rebuilt both layouts bit for bit and ran both sign-off
   configurations and the own checks.
+- ``route_7.rst``: base of release 1.2, with the cause of route_6's last
+  track, the flow's timing against sign-off's, three attempts and their
+  forms, the channel map before and after, and the fifth small pin channel
+  (``route_7.png`` is its picture).
+- ``revision_3.rst``: the late change on route_7, with the buffering of its
+  long new nets and the counts against 300 and 800 (``revision_3.png`` is
+  its picture).
+- ``release_3.rst``: ``make signoff`` from a clean checkout of release 1.2
+  and the release runs of both configurations.
