@@ -107,7 +107,7 @@ Make `build/` a link to a scratch folder first.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants, the two bench runs beyond the sign-off list, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, macro, supply and route checks |
+| `make ci` | the test command: function checks with coverage and mutants, the two bench runs beyond the sign-off list, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, channel, macro, supply and route checks, and the channel check on its own cases |
 | `make bench` | the fourteen testbench runs (twelve of them are the sign-off's) |
 | `make bench-revised` | every run on the revised RTL, with its own cases |
 | `make gds` | synthesis to GDS, each stage rerun only when its inputs' content changes |
@@ -119,6 +119,9 @@ Make `build/` a link to a scratch folder first.
 | `make equiv-frozen-open` | proves the modules that revision 1.1 changed equal to release 1.0's with the open equivalence tools (about 25 minutes) |
 | `make group-terms` | checks that the synthesized netlist keeps the message search's eight group terms as registers |
 | `make cut-plan`, `make cut-table` | the planned and the routed wire counts across vertical cuts of the macro rows |
+| `make channels`, `make channel-cases` | the channel check on the routed layout, and on its own cases (a widened channel between the rows must still fail) |
+| `make gcell-dump` | cells, guides, tracks and power shapes of a window of a stage's database, for `flow/gcell_map.py` |
+| `make bench-check-cases`, `make ring-proof`, `make ring-proof-case` | the bench's checks of the two surviving mutants' conditions on bad copies of the RTL, and the proof of the ring check for one page pool (outside CI) |
 
 ## Releases
 
