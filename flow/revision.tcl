@@ -391,6 +391,90 @@ for {set pass 0} {$pass < 20} {incr pass} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock leaves of the new flops
+# ----------------------------------------------------------------------------
+# The patch names one leaf for each of its clocks. Its seven flops on one
+# leaf took that leaf's slew to 66 ps at SS against the limit of 60 ps, and
+# two on one leaf took another to 60.1 ps, so a leaf keeps one new flop. The
+# others move to the nearest leaves that pass the same gates to the same
+# clock port, one on each.
+set leaf_flops 1
+proc leaf_gates {net} {
+    set gates {}
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            return [concat $gates [lmap bterm [$net getBTerms] { $bterm getName }]]
+        }
+        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { lappend gates [$driver getName] }
+        set net ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq ""} { return $gates }
+    }
+}
+
+proc leaf_driver_center {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [box_center [[$iterm getInst] getBBox]] }
+    }
+}
+
+set gained [dict create]
+dict for {name flop} $new_flops {
+    dict lappend gained [[[$flop findITerm CLK] getNet] getName] $flop
+}
+set moved_flops 0
+dict for {leaf_name flops} $gained {
+    if {[llength $flops] <= $leaf_flops} continue
+    set leaf [$block findNet $leaf_name]
+    set gates [leaf_gates $leaf]
+    set candidates {}
+    foreach net $clock_nets {
+        if {$net eq $leaf || [dict exists $gained [$net getName]] || ![clock_leaf $net]} continue
+        if {[leaf_gates $net] ne $gates} continue
+        lappend candidates $net
+    }
+    foreach flop [lrange $flops $leaf_flops end] {
+        lassign [box_center [$flop getBBox]] x y
+        set best ""
+        set best_distance 0
+        foreach net $candidates {
+            if {[dict exists $gained [$net getName]] && [llength [dict get $gained [$net getName]]] >= $leaf_flops} continue
+            lassign [leaf_driver_center $net] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "revision: no leaf of [$leaf getName]'s gates left for [$flop getName]" }
+        set clock_pin [$flop findITerm CLK]
+        $leaf setDoNotTouch 0
+        $best setDoNotTouch 0
+        $clock_pin disconnect
+        $clock_pin connect $best
+        $leaf setDoNotTouch 1
+        $best setDoNotTouch 1
+        dict set leaves [$best getName] $best
+        dict lappend gained [$best getName] $flop
+        incr moved_flops
+    }
+}
+puts "revision: $moved_flops new flops moved to other leaves of the same gates, at most $leaf_flops a leaf"
+for {set pass 0} {$pass < 20} {incr pass} {
+    dict for {name inst} $new_cells {
+        place_at_centroid $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Chain stitching
 # ----------------------------------------------------------------------------
 # A new flop enters the chain at the nearest flop of its clock domain whose
