@@ -26,25 +26,41 @@ On route_7 the header store's transit notice registers stand at x 199 um,
 stage reaches them over 115 to 175 um. On attempt 4p of route_7 the stage
 repaired such paths one by one with 244 added and 145 resized cells, over
 the limit of 300. The stage now buffers the new long nets by their slew and
-load before it sizes any path. On route_7 that takes 16 buffers, after which
-the changed paths fail by 36.7 ps instead of 150.2 ps before sizing. The
-stage's summary reads as follows.
+load before it sizes any path. On route_7 that takes 15 buffers, after which
+the changed paths fail by 37.9 ps instead of 154.9 ps before sizing.
+
+3. Clock leaves
+===============
+
+The patch names one clock leaf for the output stage's new flops and one for
+the scheduler's. The first build of revision_3 (clean checkout of commit
+81d9c85) hung seven flops on the output stage's leaf, a BUFx3 with 13 sinks,
+and the project's clock check failed on the revised layout with 66.0 ps of
+slew at SS on 42 pins (limit 60 ps). The sign-off command's clock check,
+which reads the typical corner, passed at 44.1 ps. The stage now keeps one
+new flop on a leaf and moves the others to the nearest leaves that pass the
+same gates to the same clock port (11 flops). With two a leaf, one leaf
+still read 60.1 ps. With one, the worst clock-path slew of the revised
+layout is 54.2 ps at SS.
+
+The stage's summary reads as follows.
 
 .. code-block:: text
 
-   revision: changed paths placed   slow       -303.2       26.5
-   revision: changed paths strong   slow       -150.2       34.4
-   revision: 16 buffers on the new long nets
-   revision: changed paths buffered slow        -36.7       34.4
-   revision: changed paths path0    slow          5.0       34.4
-   revision: revised  slow          7.0       0.00       39.1       0.00
-   revision: revised  fast        151.0       0.00       13.7       0.00
-   revision: 222 added, 16 resized, 1 removed, 58 moved, 568 nets routed again, 0 router violations
+   revision: 11 new flops moved to other leaves of the same gates, at most 1 a leaf
+   revision: changed paths placed   slow       -169.8       26.3
+   revision: changed paths strong   slow       -154.9       34.9
+   revision: 15 buffers on the new long nets
+   revision: changed paths buffered slow        -37.9       34.9
+   revision: changed paths path0    slow          5.9       34.9
+   revision: revised  slow          3.3       0.00       39.1       0.00
+   revision: revised  fast        150.7       0.00       16.7       0.00
+   revision: 208 added, 11 resized, 1 removed, 43 moved, 509 nets routed again, 0 router violations
 
 The changed paths keep the base ECO's 14 ps of hold. Their hold repair adds
 delay cells where a changed path would read under that at either corner.
 
-3. Result
+4. Result
 =========
 
 The following table compares revision_3 with revision_2. The figures are
@@ -55,13 +71,14 @@ Figure                              revision_2            revision_3
 =================================== ===================== =====================
 base                                route_6               route_7
 patch cells                         127 (12 removed)      126 (1 removed)
-added, resized (limit 300)          158, 62 (220)         222, 16 (238)
-moved (limit 800)                   85                    58
-nets routed again                   522                   568
-setup slack, slow corner            +13.6 ps (read        +7.0 ps
+added, resized (limit 300)          158, 62 (220)         208, 11 (219)
+moved (limit 800)                   85                    43
+nets routed again                   522                   509
+setup slack, slow corner            +13.6 ps (read        +3.3 ps
                                     before extraction)
-hold slack, fast corner             +13.2 ps              +13.7 ps
+hold slack, fast corner             +13.2 ps              +16.7 ps
+clock-path slew, SS                 52.9 ps               54.2 ps
 router violations                   0                     0
 =================================== ===================== =====================
 
-The sign-off run of both layouts is recorded in run release_3.
+The sign-off runs of both layouts are recorded in run release_3.
