@@ -2,19 +2,19 @@ name,figure,value
 kangra_hds,bench_cycles,22483
 kangra_hds,bench_header_latency_cycles,11
 kangra_hds,bench_line_rate_pct,99.948
-kangra_hds,cell_area_um2,19482.7
+kangra_hds,cell_area_um2,19626.1
 kangra_hds,core_area_um2,74742.9
 kangra_hds,die_area_um2,77271.7
 kangra_hds,excepted_endpoints,3458
 kangra_hds,exceptions,10
-kangra_hds,hold_slack_ns,0.013634
+kangra_hds,hold_slack_ns,0.016525
 kangra_hds,max_delays_ns,10.709
 kangra_hds,period_ns,0.709
-kangra_hds,power_mw,218.334
-kangra_hds,setup_slack_ns,0.004675
+kangra_hds,power_mw,218.186
+kangra_hds,setup_slack_ns,0.019893
 kangra_hds,synth_cells,90084
 kangra_hds,timed_endpoints,117244
-kangra_hds,wire_length_um,1.20234e+06
+kangra_hds,wire_length_um,1.2082e+06
 kangra_hds_eco,bench_cycles,22483
 kangra_hds_eco,bench_header_latency_cycles,11
 kangra_hds_eco,bench_line_rate_pct,99.948
