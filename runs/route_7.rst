@@ -349,3 +349,10 @@ whose second route was clean shows the overflow of its first route, before
 repair. Those rows can only overstate the overflow. Route_7 was run twice,
 in the working build and in a clean clone, with the same databases and
 report. No cut table was written for route_7.
+
+9. Sign-off
+===========
+
+The whole sign-off runs of this layout are recorded in run release_3: SIGNOFF
+PASS in 28 groups, setup +19.9 ps, hold +16.5 ps, static drop 1.79%, with
+every project check passing, the channel check among them.
