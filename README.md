@@ -11,57 +11,55 @@ cancels or poisons a frame whose CRC fails. The block is one flat level,
 `kangra_hds`, in ASAP7 at 1.41 GHz, with 26 SRAM macros in an L-shaped
 outline whose north-east notch holds the port's PTP timestamp unit.
 
-![Routed layout of kangra_hds (run route_6)](runs/route_6.png)
+![Routed layout of kangra_hds (run route_7)](runs/route_7.png)
 
 Two revisions are delivered from one frozen base layout. The base revision
-is the layout of run `route_6`: the rotator and the write master's W data
-register stand in a drain bay in the middle of the staging row, and the
-tracker's message search forms the poison's condition once per group. The
-revised logic (the late change of the poison order) is a gate-level patch
-placed and routed on route_6's database by a scripted stage, run
-`revision_2` (`runs/revision_2.rst`), with macros, pins, clock tree and power
-grid unchanged.
+is the layout of run `route_7` (`runs/route_7.rst`): the rotator and the
+write master's W data register stand in a drain bay in the middle of the
+staging row, and the tracker's message search forms the poison's condition
+once per group. The revised logic (the late change of the poison order) is a
+gate-level patch placed and routed on route_7's database by a scripted
+stage, run `revision_3` (`runs/revision_3.rst`), with macros, pins, clock
+tree and power grid unchanged.
 
-Run `release_2` (`runs/release_2.rst`) rebuilt both revisions with
-`make signoff` from a clean checkout of commit 52f643e, bit for bit equal to
-route_6 and revision_2, and ran both sign-off configurations on them. The
-revised logic gives **SIGNOFF PASS** (29 groups, the late change's limits
-among them), with 220 instances added or resized of 300 and 85 moved of 800.
-The base gives **SIGNOFF PASS** (28 groups), but the project's channel check
-fails on it by one track of global-route overflow in one of the 21 macro
-channels, after three attempts at the cause (`runs/route_6.rst`). That item
-stands in `signoff/pending`, so no release run was made, and the base is not
-signed off as a whole.
+Run `release_3` (`runs/release_3.rst`) built both revisions in a clean
+checkout, bit for bit equal to the project's own build: `make signoff` at
+commit 81d9c85, and the revised layout again at commit 060580e after its new
+flops were spread over the clock leaves. Both configurations give **SIGNOFF
+PASS** in runs with `--record`, every project check passes on both, and the
+routing stage's global route leaves no overflow in any of the 21 macro
+channels. The release runs (`signoff run --release`) of both
+configurations pass too, with their figures compared against the record.
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit 52f643e: the flow's own
-figures from runs `route_6` and `revision_2`, the sign-off figures from run
-`release_2`, which rebuilt both layouts unchanged from a clean checkout.
-SRAM timing and power rest on typical-only views and are estimates.
+The figures come from the RTL and flow of commit 060580e: the flow's own
+figures from runs `route_7` and `revision_3`, the sign-off figures from run
+`release_3`. SRAM timing and power rest on typical-only views and are
+estimates.
 
-| Target | Specification | Base (route_6) | Revised (revision_2) | Met |
+| Target | Specification | Base (route_7) | Revised (revision_3) | Met |
 |---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +4.7 ps (sign-off), +13.1 ps (flow) | +8.2 ps (sign-off), +13.6 ps (flow) | yes |
-| Hold, every corner | 8 ps uncertainty | +13.6 ps at FF (sign-off) | +13.6 ps at FF (sign-off) | yes |
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +19.9 ps (sign-off), +16.6 ps (flow) | +0.5 ps (sign-off), +3.3 ps (flow) | yes |
+| Hold, every corner | 8 ps uncertainty | +16.5 ps at FF (sign-off) | +16.4 ps at FF (sign-off) | yes |
 | Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | 0, pass, pass | yes |
-| Global-route overflow in macro channels | 0 | 1 track in 1 of 21 channels | not routed again (macros and their channels unchanged) | no |
-| Static IR drop per rail | 3% | 1.46% (10.2 mV) | 1.46% (10.2 mV) | yes |
+| Global-route overflow in macro channels | 0 | 0 in 21 channels (1 track over the macros, 2 elsewhere) | not routed again (macros and their channels unchanged) | yes |
+| Static IR drop per rail | 3% | 1.79% (12.6 mV) | 1.79% (12.6 mV) | yes |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | yes |
-| Clock-path slew, every corner and mode | 60 ps (SDC) | 52.8 ps at SS | 52.9 ps at SS | yes |
-| Port registers' clock arrival | within 30 ps of the mean | 21.0 ps | 20.9 ps | yes |
+| Clock-path slew, every corner and mode | 60 ps (SDC) | 52.8 ps at SS | 54.2 ps at SS | yes |
+| Port registers' clock arrival | within 30 ps of the mean | 23.1 ps | 23.0 ps | yes |
 | Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | 99.948% | yes |
 | Header delivery | 11 cycles (`header_latency_cycles`) | 11 | 11 | yes |
 | Testbench runs on RTL | every run passes | 14 of 14 (`make bench`); sign-off 16 of 16, gatesim 24 of 24 | 16 of 16 (`make bench-revised`); sign-off 16 of 16, gatesim 24 of 24 | yes |
-| Coverage and mutants | 90% lines and branches | 99.7% / 99.4%, mutants 93.3%, control 100% (function groups on the final testbench); 90% and 95% in release_2 | 99.6% / 99.3%, mutants 90%, control 95% (release_2) | yes |
+| Coverage and mutants | 90% lines and branches | 99.7% / 99.4%, mutants 93.3%, control 100% | 99.6% / 99.3%, mutants 93.3%, control 95% | yes |
 | Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and the revised RTL (sign-off equiv and rtl) | yes |
 | Frozen macros, pins, outline, clock tree, grid | unchanged | | pass (sign-off frozen, `make check-frozen`) | yes |
-| Instances added or resized, moved | 300, 800 | | 220, 85 | yes |
+| Instances added or resized, moved | 300, 800 | | 219 (208 added, 11 resized), 43 moved | yes |
 | Scan shift through every chain | no wrong bit | 32 chains, 0 wrong | 32 chains, 0 wrong | yes |
 | Control outputs after reset, four-state | none unknown | 13 of 13 known | 13 of 13 known | yes |
 | SLVT share | at most 25% | 0% | 0% | yes |
 | Synthesized cells | about 82,000 | 90,084 at TRACKER_ENTRIES = 152 | 90,084 plus the patch | near |
-| Power | none | 218.3 mW on the workload | 218.4 mW on the workload | |
+| Power | none | 218.2 mW on the workload | 218.3 mW on the workload | |
 
 ## RTL freeze
 
@@ -134,52 +132,69 @@ below.
 |---|---|---|
 | 1.0 | 086a674 | base layout of run `route_5` and revised layout of run `revision_1`, both built by `make signoff`, checked in run `release_1` |
 | 1.1 | 52f643e (layouts), with the checks and records of the commits after it on `main` | base layout of run `route_6` and revised layout of run `revision_2`, both built by `make signoff`, checked in run `release_2` |
+| 1.2 | 060580e (layouts), with the records of the commits after it on `main` | base layout of run `route_7` and revised layout of run `revision_3`, both built from a clean checkout, checked in run `release_3` |
 
 Run `release_1` rebuilt both layouts of release 1.0 bit for bit from clean
 checkouts of commits 688ee9d and 8b4e7fb. Run `release_2` rebuilt both
 layouts of release 1.1 bit for bit from a clean checkout of commit 52f643e.
-The commits after it add the group-term check, the equivalence targets, two
-rounds of the testbench's random run, documents and records; none changes
-an input of either layout (the synthesized netlist is byte for byte the
-same).
+Run `release_3` built both layouts of release 1.2 from a clean checkout, bit
+for bit equal to the project's own build. The commits after 060580e add
+documents and records only.
 
 ## Status
 
+What is closed in release 1.2:
+
+* No global-route overflow in any macro channel. The channel check counts
+  the 21 channels of route_6 by their macros whatever their width, and a
+  case with the rows moved apart shows that it still fails there
+  (`make channel-cases`).
+* Every region is at or under its density limit at placement (west strip
+  56.6%, column 58.8%).
+* The flow's final timing reads the port budgets as sign-off does (+3.6 ps
+  against sign-off's +4.7 ps on route_6), and the routing stage repairs
+  against them.
+* Base setup +19.9 ps and hold +16.5 ps at sign-off, above release 1.1's
+  +4.7 and +13.6 ps.
+* Both surviving mutants have a check of the condition that hides them in
+  the testbench (`tb/README.rst`, section 9), each seen to fail on a broken
+  copy of the RTL.
+* The equivalence checker proves route_7's routed netlist equal to the RTL
+  (`make equiv-routed`, EQUIVALENT in 30 s).
+
 What is open:
 
-* Macro-channel overflow on the base: 1 track in 1 of 21 channels (one
-  gcell of the channel between the rows above the drain bay's west edge),
-  after three structurally different attempts (`runs/route_6.rst`): the
-  drain bay, which removed the cause found on route_5 (18 tracks in 5
-  channels); the header store's transit register at the notch corner; and
-  the channel between the rows held to 45%. Every region of the die is at
-  or near its 60% density limit, and small changes move the last tracks
-  between channels.
+* The fifth small pin channel is placed at 65.9% density, above the 60%
+  limit of the other pin channels (67.5% in route_6). The egress output
+  fence under the last pool pair leaves that pair's logic few rows below
+  its macros (`runs/route_7.rst`, section 6).
+* The two mutant checks run in `make bench` and `make bench-revised`, not in
+  sign-off's bench, which may not reach inside the design. The mutants
+  still survive there (28 of 30), as they cannot be seen at the ports.
 * The equivalence checker has no proof of the revision 1.1 RTL against the
-  frozen RTL of release 1.0: `make equiv-frozen-rtl` (from the reset, 1800 s)
-  and eight other set-ups ended inconclusive or, with units boxed out, not
-  equivalent at the boxes' pins while the reset was held. The open
-  equivalence tools stand in for that step: `make equiv-frozen-open` proves
-  the three changed modules (egress queue, egress output stage, tracker)
-  equal to release 1.0's, module by module from equal shared registers, and
-  fails on a tracker with a wrong group term. Assertions are not compared,
-  and the rest of the chip rests on its files being unchanged.
+  frozen RTL of release 1.0 (`make equiv-frozen-rtl` inconclusive); the open
+  equivalence tools stand in (`make equiv-frozen-open`).
 * The equivalence checker has no proof of the revised layout's netlist
-  against the revised RTL (`make equiv-revised-routed-reset` inconclusive
-  after 1457 s on revision_2, as on release 1.0): 170 registers of the base's poison counts stay in the
-  layout behind the patch with no partner in the revised RTL. The sign-off
-  command's equiv and rtl checks pass.
-* Thin margins: base setup is +4.7 ps at sign-off, header latency is exactly
-  at its limit of 11 cycles, and line rate is 99.948% of 99.9%.
-* Two mutants survive that no port can show (`runs/release_2.rst`); the
-  revised logic's function groups were not run again on the final testbench
-  (its bench, `make bench-revised`, passes 16 of 16 on it).
-* The fifth small pin channel is placed at 67.5% density, above the 60%
-  limit of the other regions; its cause was not looked into.
+  against the revised RTL (inconclusive on revision_2); 170 registers of
+  the base's poison counts stay in the layout behind the patch. The
+  sign-off command's equiv and rtl checks pass.
+* Thin margins: the revised logic's setup is +0.5 ps at sign-off, on the
+  input path from `ntf_credit[3]` into the new `refund_pending` register
+  (+3.3 ps in the flow; the gap was not traced), header
+  latency is exactly at its limit of 11 cycles, and line rate is 99.948%
+  of 99.9%.
+* The routed ECO adds 3,503 delay cells to keep 14 ps of hold after
+  extraction. Its detailed route left no violation, but the channel check
+  reads the routing stage's global route before them.
+* `make signoff` ran from the clean checkout at commit 81d9c85 and ended
+  with the revised layout's clock check failing (66.0 ps of slew). After the
+  fix, the revised layout was rebuilt by its own targets in the same clone
+  and signed off again, but `make signoff` as a whole was not run again.
+* The layout is sensitive to small changes: forms of one attempt moved the
+  global route's overflow by up to 18 tracks (`runs/route_7.rst`, section
+  3), so a change of the netlist or the flow may bring overflow back.
 * The synthesized count is 10% above the planned 82,000 cells, because line
   rate needs 152 tracker entries with the block's own overhead.
 * The hand-off Liberty views drop the exceptions with `-to` (the crossing
   maximum delays and hold false paths); the integration notes say how the
   chip times those ports.
-* No release run (`signoff run --release`) was made on either
-  configuration, since `signoff/pending` is not empty.
