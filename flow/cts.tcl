@@ -40,6 +40,12 @@ foreach group [$block getGroups] {
 estimate_parasitics -placement
 clock_tree_synthesis -balance_levels {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 
+# The tree builder stops at a sink barred from change, so the spare flops
+# are barred only once they hang on the tree.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # ----------------------------------------------------------------------------
 # Drivers of long clock nets
 # ----------------------------------------------------------------------------
@@ -116,7 +122,13 @@ report_tns
 # and then needs a third fewer cells.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_design_with_scan
-repair_timing -setup
+
+# Setup keeps 12 ps at the tree. With the spare clusters in place the
+# routed base came out at +7.7 ps without it, and the routed repair could
+# not size past the port paths from ntf_ready. The same margin at the
+# global route put three tracks of overflow into the channel between the
+# rows, while here the global route sees the repaired cells.
+repair_timing -setup -setup_margin 12
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -63,10 +63,11 @@ read_extracted_parasitics $stage.spef
 read_sdc $::env(SDC_FUNC)
 report_slack before
 
-# The routed layout keeps 5 ps of setup and 14 ps of hold on its extracted
-# wires. Release 1.1 was signed off at +4.7 and +13.6 ps, and the final
-# extraction reads within a picosecond of sign-off.
-set setup_margin 5
+# The routed layout keeps 12 ps of setup and 14 ps of hold on its extracted
+# wires. Sign-off asks for +10 ps of setup, hold buffers added after the
+# setup repair cost about a picosecond, and the final extraction reads
+# within a picosecond of sign-off.
+set setup_margin 12
 set hold_margin  14
 set hold_slack [expr {min([worst_slack_ps slow min], [worst_slack_ps fast min])}]
 if {[worst_slack_ps slow max] >= $setup_margin && $hold_slack >= $hold_margin} {

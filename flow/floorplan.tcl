@@ -480,6 +480,28 @@ foreach pair $staging_pairs {
 puts [format "floorplan: staging read registers spread over %d stripes of %.2f um in each of %d channels" \
     $read_stripes $stripe_height [llength $staging_pairs]]
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters stand in the open and fenced regions, clear of the macro
+# channels, their mouths and the small pin channels, before any cell is
+# placed, so that the placer fills around them.
+source $flow_dir/spares.tcl
+set spare_regions {}
+foreach name {west column drain below_notch egress_output} {
+    set index 0
+    foreach box [dict get $regions $name] {
+        lappend spare_regions ${name}_$index $box
+        incr index
+    }
+}
+set spare_keepouts [dict get $regions between]
+foreach pair [concat $staging_pairs $header_pairs $small_pairs] {
+    lassign [pair_channel $pair] x0 y0 x1 y1
+    lappend spare_keepouts [list $x0 [expr {$y0 - $mouth_depth}] $x1 [expr {$y1 + $mouth_depth}]]
+}
+place_spare_clusters $spare_regions $spare_keepouts
+
 # Every region and every pin channel is held to the density limit, so that
 # no part of the die piles up far above the mean. The south row's pin
 # channels are held lower. At 60% the tracker spilled from the column into
