@@ -59,7 +59,7 @@ $(FLOW_DIR)/synth.key: FORCE
 	$(call stage_key,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(TRACKER_ENTRIES) $(SYNTH_VT),gatesyn --version)
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_NETLIST) FORCE
-	$(call stage_key,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+	$(call stage_key,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/spares.tcl flow/scan.tcl flow/pdn.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
 
 $(FLOW_DIR)/place.key: $(FLOORPLAN_DB) FORCE
 	$(call stage_key,$(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
