@@ -5,10 +5,10 @@
 
 clock	clock	u_egress.u_output.poison_valid$_DFFE_PP_/CLK
 clock	scheduler_clock	u_egress.poison_busy$_SDFFE_PP0P_/CLK
-input	output_reset_n	rebuffer10115/Y
-input	credit_reset_n	rebuffer11103/Y
-input	scheduler_reset_n	rebuffer12643/Y
-input	take_beat	remap29570/Y
+input	output_reset_n	rebuffer10021/Y
+input	credit_reset_n	rebuffer17206/Y
+input	scheduler_reset_n	rebuffer12854/Y
+input	take_beat	remap25255/Y
 input	buffer_ready	u_egress.u_output._4091_/Y
 input	skid_valid_n	u_egress.u_output.skid_valid$_DFF_P_/QN
 input	skid_tag_n_0	u_egress.u_output.skid_notice[8]$_DFFE_PP_/QN
@@ -60,38 +60,37 @@ input	read_space_n_0	u_egress.read_space[0]$_SDFF_PP0_/QN
 input	read_space_n_1	u_egress.read_space[1]$_SDFF_PP1_/QN
 input	read_space_n_2	u_egress.read_space[2]$_SDFF_PP1_/QN
 input	output_data_valid_n	u_egress.u_output.output_data_valid$_DFFE_PP_/QN
-input	output_valid_d	u_egress.u_output._5224_/Y
+input	output_valid_d	hold39230/Y
 input	output_desc_valid_d	u_egress.u_output._5223_/Y
 input	output_data_valid_d	u_egress.u_output._5227_/Y
 input	release_landed_d	u_egress._08318_/Y
 input	ntf_credit_0	input635/Y
-input	credit_return_d_0	u_egress._08109_/Y
+input	credit_return_d_0	hold38130/Y
 input	ntf_credit_1	input636/Y
 input	credit_return_d_1	u_egress._08312_/Y
 input	ntf_credit_2	input637/Y
-input	credit_return_d_2	u_egress._08313_/Y
+input	credit_return_d_2	remap14810/Y
 input	ntf_credit_3	input638/Y
-input	credit_return_d_3	u_egress._08110_/Y
+input	credit_return_d_3	hold62107/Y
 input	ntf_credit_4	input639/Y
-input	credit_return_d_4	u_egress._08111_/Y
+input	credit_return_d_4	hold64133/Y
 input	ntf_credit_5	input640/Y
 input	credit_return_d_5	u_egress._08314_/Y
 input	ntf_credit_6	input641/Y
 input	credit_return_d_6	u_egress._08315_/Y
 input	ntf_credit_7	input642/Y
-input	credit_return_d_7	u_egress._08316_/Y
+input	credit_return_d_7	remap14750/Y
 input	poison_busy_d	u_egress._08329_/Y
 input	poison_entry_valid_d_0	u_egress._08327_/Y
 input	poison_entry_valid_d_1	u_egress._08331_/Y
 input	poison_entry_valid_d_2	u_egress._08332_/Y
 input	poison_entry_valid_d_3	u_egress._08333_/Y
-input	credit_low_0	rebuffer10079/Y
-input	credit_low_1	rebuffer10107/Y
-input	credit_low_2	rebuffer10147/Y
-input	credit_low_3	rebuffer12694/Y
-input	credit_low_4	u_page_pools.u_pool[7].u_page_pool._0986_/Y
+input	credit_low_0	rebuffer10069/Y
+input	credit_low_1	rebuffer12534/Y
+input	credit_low_2	rebuffer10080/Y
+input	credit_ok_d_1	remap37853/Y
 input	credit_ok_d_3	u_egress._08843_/Y
-input	credit_ok_d_4	remap15939/Y
+input	credit_ok_d_4	remap25584/Y
 output	output_valid_next	u_egress.u_output.output_valid$_DFFE_PP_/D
 output	output_desc_valid_next	u_egress.u_output.output_desc_valid$_DFFE_PP_/D
 output	output_data_valid_next	u_egress.u_output.output_data_valid$_DFFE_PP_/D
@@ -104,32 +103,29 @@ output	credit_return_next_4	u_egress.credit_return[4]$_SDFF_PP0_/D
 output	credit_return_next_5	u_egress.credit_return[5]$_SDFF_PP0_/D
 output	credit_return_next_6	u_egress.credit_return[6]$_SDFF_PP0_/D
 output	credit_return_next_7	u_egress.credit_return[7]$_SDFF_PP0_/D
-output	credit_low_0_next	u_egress._08808_/A1
-output	credit_low_0_next	u_egress._08808_/B2
-output	credit_low_0_next	u_egress._08949_/A1
-output	credit_low_0_next	u_egress._08949_/B2
-output	credit_low_1_next	u_egress._08791_/A1
-output	credit_low_1_next	u_egress._08791_/B2
-output	credit_low_2_next	u_egress._08955_/A3
+output	credit_low_0_next	u_egress._09026_/A2
+output	credit_low_0_next	u_egress._09026_/B1
+output	credit_low_0_next	u_egress._08791_/A2
+output	credit_low_0_next	u_egress._08791_/B1
+output	credit_low_1_next	u_egress._08934_/A2
+output	credit_low_1_next	u_egress._08934_/B2
+output	credit_low_1_next	u_egress._08949_/A1
+output	credit_low_1_next	u_egress._08949_/B2
+output	credit_low_2_next	u_egress._08955_/A2
 output	credit_low_2_next	u_egress._08955_/B2
-output	credit_low_3_next	u_egress._09026_/A1
-output	credit_low_3_next	u_egress._09026_/B1
-output	credit_low_4_next	u_egress._08934_/A2
-output	credit_low_4_next	u_egress._08934_/B2
+output	credit_ok_next_1	u_egress.credit_ok[1]$_SDFF_PP0_/D
 output	credit_ok_next_3	u_egress.credit_ok[3]$_SDFF_PP0_/D
 output	credit_ok_next_4	u_egress.credit_ok[4]$_SDFF_PP0_/D
-rewire	remap29189/B	remap29189/A
-rewire	remap29190/B	remap29190/A
-rewire	remap29406/A	remap29406/C
-rewire	remap29406/B	remap29406/C
-rewire	remap29450/A	remap29450/B
-rewire	remap29450/C	remap29450/B
+rewire	remap25118/A	remap25118/C
+rewire	remap25118/B	remap25118/C
+rewire	remap25223/B	remap25223/A
+rewire	remap25223/C	remap25223/A
 rewire	u_egress._06265_/B	u_egress._06265_/A
 rewire	u_egress._06265_/C	u_egress._06265_/A
-rewire	u_egress._06273_/B	u_egress._06273_/A
-rewire	u_egress._06273_/C	u_egress._06273_/A
-rewire	u_egress._06443_/A	u_egress._06443_/C
-rewire	u_egress._06443_/B	u_egress._06443_/C
+rewire	u_egress._06273_/A	u_egress._06273_/C
+rewire	u_egress._06273_/B	u_egress._06273_/C
+rewire	u_egress._06443_/B	u_egress._06443_/A
+rewire	u_egress._06443_/C	u_egress._06443_/A
 rewire	u_tracker._30062_/B	u_tracker._30062_/A
 rewire	u_tracker._30063_/A	u_tracker._30063_/B
 rewire	u_tracker._30064_/B	u_tracker._30064_/A

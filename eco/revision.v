@@ -13,10 +13,10 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     output_data_valid_n, output_valid_d, output_desc_valid_d, output_data_valid_d, release_landed_d, ntf_credit_0, credit_return_d_0, ntf_credit_1,
     credit_return_d_1, ntf_credit_2, credit_return_d_2, ntf_credit_3, credit_return_d_3, ntf_credit_4, credit_return_d_4, ntf_credit_5,
     credit_return_d_5, ntf_credit_6, credit_return_d_6, ntf_credit_7, credit_return_d_7, poison_busy_d, poison_entry_valid_d_0, poison_entry_valid_d_1,
-    poison_entry_valid_d_2, poison_entry_valid_d_3, credit_low_0, credit_low_1, credit_low_2, credit_low_3, credit_low_4, credit_ok_d_3,
-    credit_ok_d_4, output_valid_next, output_desc_valid_next, output_data_valid_next, release_landed_next, credit_return_next_0, credit_return_next_1, credit_return_next_2,
-    credit_return_next_3, credit_return_next_4, credit_return_next_5, credit_return_next_6, credit_return_next_7, credit_low_0_next, credit_low_1_next, credit_low_2_next,
-    credit_low_3_next, credit_low_4_next, credit_ok_next_3, credit_ok_next_4);
+    poison_entry_valid_d_2, poison_entry_valid_d_3, credit_low_0, credit_low_1, credit_low_2, credit_ok_d_1, credit_ok_d_3, credit_ok_d_4,
+    output_valid_next, output_desc_valid_next, output_data_valid_next, release_landed_next, credit_return_next_0, credit_return_next_1, credit_return_next_2, credit_return_next_3,
+    credit_return_next_4, credit_return_next_5, credit_return_next_6, credit_return_next_7, credit_low_0_next, credit_low_1_next, credit_low_2_next, credit_ok_next_1,
+    credit_ok_next_3, credit_ok_next_4);
   input clock;
   input scheduler_clock;
   input output_reset_n;
@@ -102,8 +102,7 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   input credit_low_0;
   input credit_low_1;
   input credit_low_2;
-  input credit_low_3;
-  input credit_low_4;
+  input credit_ok_d_1;
   input credit_ok_d_3;
   input credit_ok_d_4;
   output output_valid_next;
@@ -121,8 +120,7 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   output credit_low_0_next;
   output credit_low_1_next;
   output credit_low_2_next;
-  output credit_low_3_next;
-  output credit_low_4_next;
+  output credit_ok_next_1;
   output credit_ok_next_3;
   output credit_ok_next_4;
   wire net_001;
@@ -232,47 +230,48 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   wire net_105;
   wire net_106;
   wire net_107;
+  wire net_108;
   AND2x2_ASAP7_75t_L \u_kill.u_release  (
-    .Y(net_096),
+    .Y(net_097),
     .A(take_beat),
     .B(net_067)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_counted  (
-    .Y(net_099),
+    .Y(net_100),
     .A(take_beat),
-    .B(net_064)
+    .B(net_040)
   );
   OR3x2_ASAP7_75t_L \u_kill.u_pending_next  (
-    .Y(net_105),
-    .A(net_101),
-    .B(net_102),
-    .C(net_104)
+    .Y(net_106),
+    .A(net_102),
+    .B(net_103),
+    .C(net_105)
   );
   AO222x2_ASAP7_75t_L \u_kill.u_merge_mid  (
-    .Y(net_102),
+    .Y(net_103),
     .A1(ntf_credit_3),
-    .A2(net_026),
+    .A2(net_027),
     .B1(ntf_credit_4),
     .B2(net_017),
     .C1(ntf_credit_5),
-    .C2(net_030)
-  );
-  AO222x2_ASAP7_75t_L \u_kill.u_merge_low  (
-    .Y(net_101),
-    .A1(ntf_credit_0),
-    .A2(net_032),
-    .B1(ntf_credit_1),
-    .B2(net_029),
-    .C1(ntf_credit_2),
     .C2(net_031)
   );
+  AO222x2_ASAP7_75t_L \u_kill.u_merge_low  (
+    .Y(net_102),
+    .A1(ntf_credit_0),
+    .A2(net_033),
+    .B1(ntf_credit_1),
+    .B2(net_030),
+    .C1(ntf_credit_2),
+    .C2(net_032)
+  );
   AO221x2_ASAP7_75t_L \u_kill.u_merge_high  (
-    .Y(net_104),
+    .Y(net_105),
     .A1(ntf_credit_6),
-    .A2(net_028),
+    .A2(net_029),
     .B1(ntf_credit_7),
     .B2(net_020),
-    .C(net_103)
+    .C(net_104)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_data_next  (
     .Y(output_data_valid_next),
@@ -327,363 +326,357 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[1]$_SDFFE_PP0P_  (
     .QN(net_005),
     .CLK(clock),
-    .D(net_091)
+    .D(net_090)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[2]$_SDFFE_PP0P_  (
     .QN(net_006),
     .CLK(clock),
-    .D(net_092)
+    .D(net_093)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[3]$_SDFFE_PP0P_  (
     .QN(net_007),
     .CLK(clock),
-    .D(net_095)
+    .D(net_096)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_release$_SDFF_PP0_  (
     .QN(net_008),
     .CLK(clock),
-    .D(net_097)
+    .D(net_098)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.pipeline_empty$_SDFF_PP0_  (
     .QN(net_009),
     .CLK(scheduler_clock),
-    .D(net_098)
+    .D(net_099)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.beat_counted$_SDFF_PP0_  (
     .QN(net_010),
     .CLK(clock),
-    .D(net_100)
+    .D(net_101)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_pending$_DFF_P_  (
     .QN(net_011),
     .CLK(scheduler_clock),
-    .D(net_105)
+    .D(net_106)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.kill_busy$_SDFF_PP0_  (
     .QN(net_012),
     .CLK(scheduler_clock),
-    .D(net_106)
+    .D(net_107)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.kill_notice$_SDFF_PP0_  (
     .QN(net_013),
     .CLK(scheduler_clock),
-    .D(net_107)
+    .D(net_108)
   );
-  INVx1_ASAP7_75t_L cell_108 (
+  INVx1_ASAP7_75t_L cell_109 (
     .Y(net_014),
     .A(net_003)
   );
-  INVx1_ASAP7_75t_L cell_109 (
+  INVx1_ASAP7_75t_L cell_110 (
     .Y(net_015),
     .A(net_011)
   );
-  AND3x1_ASAP7_75t_L cell_110 (
+  AND3x1_ASAP7_75t_L cell_111 (
     .Y(net_016),
     .A(credit_reset_n),
     .B(net_014),
     .C(net_015)
   );
-  AND3x1_ASAP7_75t_L cell_111 (
+  AND3x1_ASAP7_75t_L cell_112 (
     .Y(net_017),
     .A(net_001),
     .B(net_002),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_112 (
+  OR2x2_ASAP7_75t_L cell_113 (
     .Y(credit_return_next_4),
     .A(net_017),
     .B(credit_return_d_4)
   );
-  INVx1_ASAP7_75t_L cell_113 (
+  INVx1_ASAP7_75t_L cell_114 (
     .Y(net_018),
     .A(net_001)
   );
-  INVx1_ASAP7_75t_L cell_114 (
+  INVx1_ASAP7_75t_L cell_115 (
     .Y(net_019),
     .A(net_002)
   );
-  AND3x1_ASAP7_75t_L cell_115 (
+  AND3x1_ASAP7_75t_L cell_116 (
     .Y(net_020),
     .A(net_018),
     .B(net_019),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_116 (
+  OR2x2_ASAP7_75t_L cell_117 (
     .Y(credit_return_next_7),
     .A(net_020),
     .B(credit_return_d_7)
   );
-  NOR2x1_ASAP7_75t_L cell_117 (
-    .Y(net_021),
-    .A(read_space_n_2),
-    .B(read_space_n_1)
-  );
   INVx1_ASAP7_75t_L cell_118 (
-    .Y(net_022),
-    .A(net_012)
+    .Y(net_021),
+    .A(skid_valid_n)
   );
-  OR4x1_ASAP7_75t_L cell_119 (
+  AO22x1_ASAP7_75t_L cell_119 (
+    .Y(net_022),
+    .A1(skid_generation_n_1),
+    .A2(net_021),
+    .B1(transit_generation_n_1),
+    .B2(skid_valid_n)
+  );
+  OR4x1_ASAP7_75t_L cell_120 (
     .Y(net_023),
-    .A(poison_entry_valid_d_1),
-    .B(poison_entry_valid_d_2),
+    .A(poison_entry_valid_d_2),
+    .B(poison_entry_valid_d_1),
     .C(poison_entry_valid_d_3),
     .D(poison_entry_valid_d_0)
   );
-  OAI21x1_ASAP7_75t_L cell_120 (
+  INVx1_ASAP7_75t_L cell_121 (
     .Y(net_024),
+    .A(net_012)
+  );
+  OAI21x1_ASAP7_75t_L cell_122 (
+    .Y(net_025),
     .A1(poison_busy_d),
-    .A2(net_022),
+    .A2(net_024),
     .B(net_023)
   );
-  AND2x2_ASAP7_75t_L cell_121 (
-    .Y(credit_low_1_next),
-    .A(credit_low_1),
-    .B(net_024)
-  );
-  AND2x2_ASAP7_75t_L cell_122 (
-    .Y(credit_low_4_next),
-    .A(credit_low_4),
-    .B(net_024)
-  );
   AND2x2_ASAP7_75t_L cell_123 (
-    .Y(credit_low_3_next),
-    .A(credit_low_3),
-    .B(net_024)
-  );
-  AND2x2_ASAP7_75t_L cell_124 (
     .Y(credit_low_2_next),
     .A(credit_low_2),
-    .B(net_024)
+    .B(net_025)
+  );
+  AND2x2_ASAP7_75t_L cell_124 (
+    .Y(credit_low_1_next),
+    .A(credit_low_1),
+    .B(net_025)
   );
   AND2x2_ASAP7_75t_L cell_125 (
-    .Y(credit_ok_next_4),
-    .A(credit_ok_d_4),
-    .B(net_024)
-  );
-  AND2x2_ASAP7_75t_L cell_126 (
-    .Y(credit_ok_next_3),
-    .A(credit_ok_d_3),
-    .B(net_024)
-  );
-  AND2x2_ASAP7_75t_L cell_127 (
     .Y(credit_low_0_next),
     .A(credit_low_0),
-    .B(net_024)
+    .B(net_025)
   );
-  AND3x1_ASAP7_75t_L cell_128 (
-    .Y(net_025),
+  AND2x2_ASAP7_75t_L cell_126 (
+    .Y(credit_ok_next_4),
+    .A(credit_ok_d_4),
+    .B(net_025)
+  );
+  AND2x2_ASAP7_75t_L cell_127 (
+    .Y(credit_ok_next_1),
+    .A(credit_ok_d_1),
+    .B(net_025)
+  );
+  AND2x2_ASAP7_75t_L cell_128 (
+    .Y(credit_ok_next_3),
+    .A(credit_ok_d_3),
+    .B(net_025)
+  );
+  AND3x1_ASAP7_75t_L cell_129 (
+    .Y(net_026),
     .A(credit_reset_n),
     .B(net_003),
     .C(net_015)
   );
-  AND3x1_ASAP7_75t_L cell_129 (
-    .Y(net_026),
+  AND3x1_ASAP7_75t_L cell_130 (
+    .Y(net_027),
     .A(net_018),
     .B(net_019),
-    .C(net_025)
+    .C(net_026)
   );
-  OR2x2_ASAP7_75t_L cell_130 (
+  OR2x2_ASAP7_75t_L cell_131 (
     .Y(credit_return_next_3),
-    .A(net_026),
+    .A(net_027),
     .B(credit_return_d_3)
   );
-  INVx1_ASAP7_75t_L cell_131 (
-    .Y(net_027),
+  INVx1_ASAP7_75t_L cell_132 (
+    .Y(net_028),
     .A(net_013)
   );
-  AO21x1_ASAP7_75t_L cell_132 (
+  AO21x1_ASAP7_75t_L cell_133 (
     .Y(release_landed_next),
     .A1(scheduler_reset_n),
-    .A2(net_027),
+    .A2(net_028),
     .B(release_landed_d)
   );
-  AND3x1_ASAP7_75t_L cell_133 (
-    .Y(net_028),
+  AND3x1_ASAP7_75t_L cell_134 (
+    .Y(net_029),
     .A(net_001),
     .B(net_019),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_134 (
+  OR2x2_ASAP7_75t_L cell_135 (
     .Y(credit_return_next_6),
-    .A(net_028),
+    .A(net_029),
     .B(credit_return_d_6)
   );
-  AND3x1_ASAP7_75t_L cell_135 (
-    .Y(net_029),
-    .A(net_002),
-    .B(net_018),
-    .C(net_025)
-  );
-  OR2x2_ASAP7_75t_L cell_136 (
-    .Y(credit_return_next_1),
-    .A(net_029),
-    .B(credit_return_d_1)
-  );
-  AND3x1_ASAP7_75t_L cell_137 (
+  AND3x1_ASAP7_75t_L cell_136 (
     .Y(net_030),
     .A(net_002),
     .B(net_018),
+    .C(net_026)
+  );
+  OR2x2_ASAP7_75t_L cell_137 (
+    .Y(credit_return_next_1),
+    .A(net_030),
+    .B(credit_return_d_1)
+  );
+  AND3x1_ASAP7_75t_L cell_138 (
+    .Y(net_031),
+    .A(net_002),
+    .B(net_018),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_138 (
+  OR2x2_ASAP7_75t_L cell_139 (
     .Y(credit_return_next_5),
-    .A(net_030),
+    .A(net_031),
     .B(credit_return_d_5)
   );
-  AND3x1_ASAP7_75t_L cell_139 (
-    .Y(net_031),
-    .A(net_001),
-    .B(net_019),
-    .C(net_025)
-  );
-  OR2x2_ASAP7_75t_L cell_140 (
-    .Y(credit_return_next_2),
-    .A(net_031),
-    .B(credit_return_d_2)
-  );
-  AND3x1_ASAP7_75t_L cell_141 (
+  AND3x1_ASAP7_75t_L cell_140 (
     .Y(net_032),
     .A(net_001),
-    .B(net_002),
-    .C(net_025)
+    .B(net_019),
+    .C(net_026)
   );
-  OR2x2_ASAP7_75t_L cell_142 (
-    .Y(credit_return_next_0),
+  OR2x2_ASAP7_75t_L cell_141 (
+    .Y(credit_return_next_2),
     .A(net_032),
-    .B(credit_return_d_0)
+    .B(credit_return_d_2)
   );
-  INVx1_ASAP7_75t_L cell_143 (
+  AND3x1_ASAP7_75t_L cell_142 (
     .Y(net_033),
-    .A(skid_valid_n)
+    .A(net_001),
+    .B(net_002),
+    .C(net_026)
+  );
+  OR2x2_ASAP7_75t_L cell_143 (
+    .Y(credit_return_next_0),
+    .A(net_033),
+    .B(credit_return_d_0)
   );
   AO32x1_ASAP7_75t_L cell_144 (
     .Y(net_034),
-    .A1(net_033),
-    .A2(skid_generation_n_0),
-    .A3(skid_generation_n_0),
-    .B1(transit_generation_n_0),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_145 (
-    .Y(net_035),
-    .A(poison_generation_n_0),
-    .B(net_034)
-  );
-  AO32x1_ASAP7_75t_L cell_146 (
-    .Y(net_036),
-    .A1(net_033),
-    .A2(skid_generation_n_1),
-    .A3(skid_generation_n_1),
-    .B1(transit_generation_n_1),
-    .B2(skid_valid_n)
-  );
-  AO32x1_ASAP7_75t_L cell_147 (
-    .Y(net_037),
-    .A1(skid_generation_n_2),
-    .A2(net_033),
-    .A3(net_033),
-    .B1(transit_generation_n_2),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_148 (
-    .Y(net_038),
-    .A(poison_generation_n_2),
-    .B(net_037)
-  );
-  XNOR2x2_ASAP7_75t_L cell_149 (
-    .Y(net_039),
-    .A(poison_generation_n_1),
-    .B(net_036)
-  );
-  AND3x1_ASAP7_75t_L cell_150 (
-    .Y(net_040),
-    .A(net_038),
-    .B(net_035),
-    .C(net_039)
-  );
-  OA21x2_ASAP7_75t_L cell_151 (
-    .Y(net_041),
-    .A1(output_data_valid_n),
-    .A2(within_notice_n),
-    .B(net_040)
-  );
-  AO32x1_ASAP7_75t_L cell_152 (
-    .Y(net_042),
-    .A1(skid_tag_n_3),
-    .A2(net_033),
-    .A3(net_033),
-    .B1(transit_tag_n_3),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_153 (
-    .Y(net_043),
-    .A(poison_tag_n_3),
-    .B(net_042)
-  );
-  AO32x1_ASAP7_75t_L cell_154 (
-    .Y(net_044),
-    .A1(skid_tag_n_4),
-    .A2(net_033),
-    .A3(net_033),
-    .B1(transit_tag_n_4),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_155 (
-    .Y(net_045),
-    .A(poison_tag_n_4),
-    .B(net_044)
-  );
-  AO32x1_ASAP7_75t_L cell_156 (
-    .Y(net_046),
     .A1(skid_tag_n_6),
-    .A2(net_033),
-    .A3(net_033),
+    .A2(net_021),
+    .A3(net_021),
     .B1(transit_tag_n_6),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_157 (
-    .Y(net_047),
-    .A(poison_tag_n_6),
-    .B(net_046)
+  NOR2x1_ASAP7_75t_L cell_145 (
+    .Y(net_035),
+    .A(read_space_n_1),
+    .B(read_space_n_2)
   );
-  AO32x1_ASAP7_75t_L cell_158 (
-    .Y(net_048),
+  AO32x1_ASAP7_75t_L cell_146 (
+    .Y(net_036),
+    .A1(net_021),
+    .A2(skid_tag_n_4),
+    .A3(skid_tag_n_4),
+    .B1(transit_tag_n_4),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_147 (
+    .Y(net_037),
+    .A(poison_tag_n_4),
+    .B(net_036)
+  );
+  AND2x2_ASAP7_75t_L cell_148 (
+    .Y(net_038),
+    .A(net_004),
+    .B(net_005)
+  );
+  AND3x1_ASAP7_75t_L cell_149 (
+    .Y(net_039),
+    .A(net_006),
+    .B(net_007),
+    .C(net_038)
+  );
+  INVx1_ASAP7_75t_L cell_150 (
+    .Y(net_040),
+    .A(net_039)
+  );
+  AO32x1_ASAP7_75t_L cell_151 (
+    .Y(net_041),
+    .A1(skid_tag_n_7),
+    .A2(net_021),
+    .A3(net_021),
+    .B1(transit_tag_n_7),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_152 (
+    .Y(net_042),
+    .A(poison_tag_n_7),
+    .B(net_041)
+  );
+  OA211x2_ASAP7_75t_L cell_153 (
+    .Y(net_043),
+    .A1(output_data_valid_n),
+    .A2(within_notice_n),
+    .B(net_040),
+    .C(net_042)
+  );
+  XNOR2x2_ASAP7_75t_L cell_154 (
+    .Y(net_044),
+    .A(poison_tag_n_6),
+    .B(net_034)
+  );
+  AO32x1_ASAP7_75t_L cell_155 (
+    .Y(net_045),
+    .A1(skid_tag_n_3),
+    .A2(net_021),
+    .A3(net_021),
+    .B1(transit_tag_n_3),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_156 (
+    .Y(net_046),
+    .A(poison_tag_n_3),
+    .B(net_045)
+  );
+  AO32x1_ASAP7_75t_L cell_157 (
+    .Y(net_047),
     .A1(skid_tag_n_5),
-    .A2(net_033),
-    .A3(net_033),
+    .A2(net_021),
+    .A3(net_021),
     .B1(transit_tag_n_5),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_159 (
-    .Y(net_049),
+  XNOR2x2_ASAP7_75t_L cell_158 (
+    .Y(net_048),
     .A(poison_tag_n_5),
-    .B(net_048)
+    .B(net_047)
   );
-  AND4x1_ASAP7_75t_L cell_160 (
+  AND4x1_ASAP7_75t_L cell_159 (
+    .Y(net_049),
+    .A(net_037),
+    .B(net_046),
+    .C(net_044),
+    .D(net_048)
+  );
+  AO32x1_ASAP7_75t_L cell_160 (
     .Y(net_050),
-    .A(net_045),
-    .B(net_043),
-    .C(net_047),
-    .D(net_049)
-  );
-  AO32x1_ASAP7_75t_L cell_161 (
-    .Y(net_051),
-    .A1(net_033),
-    .A2(skid_generation_n_3),
-    .A3(skid_generation_n_3),
+    .A1(skid_generation_n_3),
+    .A2(net_021),
+    .A3(net_021),
     .B1(transit_generation_n_3),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_162 (
-    .Y(net_052),
+  XNOR2x2_ASAP7_75t_L cell_161 (
+    .Y(net_051),
     .A(poison_generation_n_3),
-    .B(net_051)
+    .B(net_050)
+  );
+  AO32x1_ASAP7_75t_L cell_162 (
+    .Y(net_052),
+    .A1(skid_generation_n_0),
+    .A2(net_021),
+    .A3(net_021),
+    .B1(transit_generation_n_0),
+    .B2(skid_valid_n)
   );
   AO32x1_ASAP7_75t_L cell_163 (
     .Y(net_053),
     .A1(skid_tag_n_0),
-    .A2(net_033),
-    .A3(net_033),
+    .A2(net_021),
+    .A3(net_021),
     .B1(transit_tag_n_0),
     .B2(skid_valid_n)
   );
@@ -695,8 +688,8 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   AO32x1_ASAP7_75t_L cell_165 (
     .Y(net_055),
     .A1(skid_tag_n_1),
-    .A2(net_033),
-    .A3(net_033),
+    .A2(net_021),
+    .A3(net_021),
     .B1(transit_tag_n_1),
     .B2(skid_valid_n)
   );
@@ -708,8 +701,8 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   AO32x1_ASAP7_75t_L cell_167 (
     .Y(net_057),
     .A1(skid_tag_n_2),
-    .A2(net_033),
-    .A3(net_033),
+    .A2(net_021),
+    .A3(net_021),
     .B1(transit_tag_n_2),
     .B2(skid_valid_n)
   );
@@ -718,48 +711,48 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     .A(poison_tag_n_2),
     .B(net_057)
   );
-  AND4x1_ASAP7_75t_L cell_169 (
+  AND5x1_ASAP7_75t_L cell_169 (
     .Y(net_059),
-    .A(net_052),
-    .B(net_054),
-    .C(net_056),
-    .D(net_058)
+    .A(net_049),
+    .B(net_051),
+    .C(net_054),
+    .D(net_056),
+    .E(net_058)
   );
-  AO32x1_ASAP7_75t_L cell_170 (
+  XNOR2x2_ASAP7_75t_L cell_170 (
     .Y(net_060),
-    .A1(skid_tag_n_7),
-    .A2(net_033),
-    .A3(net_033),
-    .B1(transit_tag_n_7),
-    .B2(skid_valid_n)
+    .A(poison_generation_n_0),
+    .B(net_052)
   );
   XNOR2x2_ASAP7_75t_L cell_171 (
     .Y(net_061),
-    .A(poison_tag_n_7),
-    .B(net_060)
+    .A(poison_generation_n_1),
+    .B(net_022)
   );
-  AND2x2_ASAP7_75t_L cell_172 (
+  AO32x1_ASAP7_75t_L cell_172 (
     .Y(net_062),
-    .A(net_004),
-    .B(net_005)
+    .A1(skid_generation_n_2),
+    .A2(net_021),
+    .A3(net_021),
+    .B1(transit_generation_n_2),
+    .B2(skid_valid_n)
   );
-  AND3x1_ASAP7_75t_L cell_173 (
+  XNOR2x2_ASAP7_75t_L cell_173 (
     .Y(net_063),
-    .A(net_006),
-    .B(net_007),
-    .C(net_062)
+    .A(poison_generation_n_2),
+    .B(net_062)
   );
-  INVx1_ASAP7_75t_L cell_174 (
+  AND4x1_ASAP7_75t_L cell_174 (
     .Y(net_064),
-    .A(net_063)
+    .A(net_060),
+    .B(net_063),
+    .C(net_061),
+    .D(net_043)
   );
-  AND5x1_ASAP7_75t_L cell_175 (
+  AND2x2_ASAP7_75t_L cell_175 (
     .Y(net_065),
-    .A(net_041),
-    .B(net_050),
-    .C(net_059),
-    .D(net_061),
-    .E(net_064)
+    .A(net_059),
+    .B(net_064)
   );
   AND2x2_ASAP7_75t_L cell_176 (
     .Y(net_067),
@@ -773,8 +766,8 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   AO32x1_ASAP7_75t_L cell_178 (
     .Y(net_070),
     .A1(net_065),
-    .A2(poison_valid_n),
-    .A3(net_069),
+    .A2(net_069),
+    .A3(poison_valid_n),
     .B1(net_065),
     .B2(within_notice_n)
   );
@@ -803,7 +796,7 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     .B1(net_072),
     .B2(net_003)
   );
-  NOR2x1_ASAP7_75t_L cell_183 (
+  OR2x2_ASAP7_75t_L cell_183 (
     .Y(net_076),
     .A(message_stage_poison_n),
     .B(message_stage_valid_n)
@@ -812,48 +805,50 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     .Y(net_077),
     .A(net_009)
   );
-  AND3x1_ASAP7_75t_L cell_185 (
+  INVx1_ASAP7_75t_L cell_185 (
     .Y(net_078),
-    .A(net_077),
-    .B(skid_valid_n),
-    .C(transit_valid_n)
+    .A(transit_valid_n)
   );
-  INVx1_ASAP7_75t_L cell_186 (
+  OR3x1_ASAP7_75t_L cell_186 (
     .Y(net_079),
-    .A(net_078)
+    .A(net_009),
+    .B(net_021),
+    .C(net_078)
   );
-  NOR2x1_ASAP7_75t_L cell_187 (
+  AND3x1_ASAP7_75t_L cell_187 (
     .Y(net_080),
-    .A(net_076),
-    .B(net_078)
+    .A(net_079),
+    .B(output_reset_n),
+    .C(net_076)
   );
   INVx1_ASAP7_75t_L cell_188 (
     .Y(net_081),
     .A(net_010)
   );
-  INVx1_ASAP7_75t_L cell_189 (
+  AND2x2_ASAP7_75t_L cell_189 (
     .Y(net_082),
+    .A(net_081),
+    .B(net_040)
+  );
+  INVx1_ASAP7_75t_L cell_190 (
+    .Y(net_083),
     .A(net_004)
   );
-  AO32x1_ASAP7_75t_L cell_190 (
-    .Y(net_083),
-    .A1(net_004),
-    .A2(net_081),
-    .A3(net_064),
-    .B1(net_082),
-    .B2(net_010)
-  );
-  AND3x1_ASAP7_75t_L cell_191 (
+  AO33x2_ASAP7_75t_L cell_191 (
     .Y(net_084),
-    .A(net_080),
-    .B(net_083),
-    .C(output_reset_n)
+    .A1(net_080),
+    .A2(net_083),
+    .A3(net_010),
+    .B1(net_080),
+    .B2(net_004),
+    .B3(net_082)
   );
-  OA21x2_ASAP7_75t_L cell_192 (
+  OA211x2_ASAP7_75t_L cell_192 (
     .Y(net_085),
-    .A1(net_063),
-    .A2(net_010),
-    .B(net_080)
+    .A1(net_010),
+    .A2(net_039),
+    .B(net_079),
+    .C(net_076)
   );
   INVx1_ASAP7_75t_L cell_193 (
     .Y(net_086),
@@ -863,44 +858,50 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     .Y(net_087),
     .A(net_005)
   );
-  AND2x2_ASAP7_75t_L cell_195 (
+  INVx1_ASAP7_75t_L cell_195 (
     .Y(net_088),
-    .A(net_062),
-    .B(net_086)
+    .A(net_076)
   );
-  XNOR2x2_ASAP7_75t_L cell_196 (
+  AO331x1_ASAP7_75t_L cell_196 (
     .Y(net_089),
-    .A(net_006),
-    .B(net_088)
-  );
-  AO331x1_ASAP7_75t_L cell_197 (
-    .Y(net_090),
     .A1(net_079),
-    .A2(net_062),
-    .A3(net_062),
+    .A2(net_038),
+    .A3(net_038),
     .B1(net_079),
-    .B2(net_082),
+    .B2(net_083),
     .B3(net_087),
-    .C(net_076)
+    .C(net_088)
   );
-  AO33x2_ASAP7_75t_L cell_198 (
-    .Y(net_091),
+  AO33x2_ASAP7_75t_L cell_197 (
+    .Y(net_090),
     .A1(output_reset_n),
     .A2(net_086),
-    .A3(net_090),
+    .A3(net_089),
     .B1(output_reset_n),
     .B2(net_085),
     .B3(net_087)
   );
-  AND3x1_ASAP7_75t_L cell_199 (
-    .Y(net_092),
-    .A(output_reset_n),
-    .B(net_080),
-    .C(net_089)
+  XNOR2x2_ASAP7_75t_L cell_198 (
+    .Y(net_091),
+    .A(net_006),
+    .B(net_038)
   );
-  AO331x1_ASAP7_75t_L cell_200 (
+  INVx1_ASAP7_75t_L cell_199 (
+    .Y(net_092),
+    .A(net_006)
+  );
+  AO33x2_ASAP7_75t_L cell_200 (
     .Y(net_093),
-    .A1(net_062),
+    .A1(net_086),
+    .A2(net_080),
+    .A3(net_091),
+    .B1(net_085),
+    .B2(net_092),
+    .B3(output_reset_n)
+  );
+  AO331x1_ASAP7_75t_L cell_201 (
+    .Y(net_094),
+    .A1(net_038),
     .A2(net_081),
     .A3(net_006),
     .B1(net_077),
@@ -908,49 +909,49 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     .B3(transit_valid_n),
     .C(net_007)
   );
-  INVx1_ASAP7_75t_L cell_201 (
-    .Y(net_094),
-    .A(net_093)
-  );
-  OA21x2_ASAP7_75t_L cell_202 (
+  INVx1_ASAP7_75t_L cell_202 (
     .Y(net_095),
-    .A1(net_094),
-    .A2(net_076),
+    .A(net_094)
+  );
+  OA21x2_ASAP7_75t_L cell_203 (
+    .Y(net_096),
+    .A1(net_095),
+    .A2(net_088),
     .B(output_reset_n)
   );
-  AND2x2_ASAP7_75t_L cell_203 (
-    .Y(net_097),
-    .A(output_reset_n),
-    .B(net_096)
-  );
-  AND4x1_ASAP7_75t_L cell_204 (
+  AND2x2_ASAP7_75t_L cell_204 (
     .Y(net_098),
-    .A(commit_stage_valid_n),
-    .B(read_space_n_0),
-    .C(scheduler_reset_n),
-    .D(net_021)
-  );
-  AND2x2_ASAP7_75t_L cell_205 (
-    .Y(net_100),
     .A(output_reset_n),
-    .B(net_099)
+    .B(net_097)
+  );
+  AND4x1_ASAP7_75t_L cell_205 (
+    .Y(net_099),
+    .A(read_space_n_0),
+    .B(commit_stage_valid_n),
+    .C(scheduler_reset_n),
+    .D(net_035)
   );
   AND2x2_ASAP7_75t_L cell_206 (
-    .Y(net_103),
+    .Y(net_101),
+    .A(output_reset_n),
+    .B(net_100)
+  );
+  AND2x2_ASAP7_75t_L cell_207 (
+    .Y(net_104),
     .A(credit_reset_n),
     .B(net_072)
   );
-  OA33x2_ASAP7_75t_L cell_207 (
-    .Y(net_106),
+  OA33x2_ASAP7_75t_L cell_208 (
+    .Y(net_107),
     .A1(scheduler_reset_n),
     .A2(scheduler_reset_n),
     .A3(scheduler_reset_n),
-    .B1(net_064),
+    .B1(net_040),
     .B2(net_015),
-    .B3(net_076)
+    .B3(net_088)
   );
-  AND2x2_ASAP7_75t_L cell_208 (
-    .Y(net_107),
+  AND2x2_ASAP7_75t_L cell_209 (
+    .Y(net_108),
     .A(scheduler_reset_n),
     .B(net_072)
   );

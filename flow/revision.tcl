@@ -19,8 +19,12 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 
 set added_limit   300
 set moved_limit   800
-# The changed paths keep the margins of the base's routed ECO.
-set setup_margin  5
+# Hold keeps the margin of the base's routed ECO. In release 1.2 a changed
+# input path (ntf_credit[3] into refund_pending) lost 2.7 ps of setup to
+# its new routes and 2.8 ps more at sign-off, whose extraction lumps the
+# long port wire and moves the port budgets' reference register 1.6 ps
+# later. Setup keeps 11 ps, so that sign-off reads at least +5 ps.
+set setup_margin  11
 set hold_margin   14
 
 # A scan link is a short wire from one flop to the next, whose hold moved by
@@ -872,8 +876,8 @@ puts "revision: [dict size $buffered] buffers on the new long nets"
 if {[dict size $buffered]} { legalize $buffered }
 report_changed buffered
 
-# The margin covers the new wires and the corners that sign-off times one
-# at a time.
+# The margin covers the new wires and sign-off's own extraction and port
+# budget reference.
 foreach ring [list $own_ring $near_ring] {
     if {![below [changed_slack max slow] $setup_margin]} break
     set held [hold_outside $ring]
