@@ -8,7 +8,7 @@ TRACKER_ENTRIES ?= 152
 THREADS        ?= 8
 
 .PHONY: all lint bench model ring-proof ring-proof-case synth floorplan place cts \
-        route final gds views check channels macro-channels channel-cases clock-tree early equiv \
+        route final gds views check channels macro-channels channel-cases spares revised-spares spare-cases clock-tree early equiv \
         equiv-frozen-open group-terms ci signoff clean
 
 all: place
@@ -49,6 +49,8 @@ include tools/views.mk
 include tools/checks.mk
 include tools/revision_flow.mk
 include eco/revision.mk
+include eco/metal.mk
+include tools/metal_flow.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
@@ -71,6 +73,21 @@ macro-channels: route
 
 channel-cases:
 	bash tests/check_channel_cases.sh
+
+# Spare cells stand where the floorplan put them, with their ties, clock and
+# scan links, on the base and on the revised layout, which takes none.
+SPARE_LIST ?= $(REPORT_DIR)/spares.txt
+
+spares: final
+	python3 tests/check_spares.py $(SPARE_LIST) $(FINAL_DEF)
+
+revised-spares: revised-final
+	python3 tests/check_spares.py $(SPARE_LIST) $(REVISED_FINAL_DEF)
+
+# The committed case first, then altered copies of the final layout.
+spare-cases: final
+	bash tests/check_spare_cases.sh
+	bash tests/check_spare_cases.sh $(SPARE_LIST) $(FINAL_DEF) $(BUILD)/checks/spare_cases
 
 clock-tree: final
 	tclsh tests/check_clock_tree.tcl $(FINAL_DEF) $(FINAL_SPEF)

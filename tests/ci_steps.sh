@@ -74,6 +74,11 @@ run_step function signoff \
 # host_clk drifting against core_clk) run here.
 run_step bench plain make bench TESTS="wready_after_address clock_drift"
 
+# Revision 1.3: the page-0 test fails on the revised RTL and on two broken
+# guards, then passes on the guard with one short run beside it
+run_step metal-case plain make bench-metal-case
+run_step metal plain make bench-metal TESTS="page_zero headers"
+
 # ----------------------------------------------------------------------------
 # Layout at full size, as far as the flow goes
 # ----------------------------------------------------------------------------
