@@ -5,6 +5,7 @@
 VIEWS_ROOT         := $(BUILD)/views
 VIEWS_FILES        := .gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc
 VIEWS_REVISED_FLOW := $(BUILD)/revised/flow
+VIEWS_METAL_FLOW   := $(BUILD)/metal/flow
 SDC_SHIFT          := constraints/kangra_hds_shift.sdc
 
 .PHONY: views views-base views-revised lef-notch-cases
@@ -50,6 +51,7 @@ endef
 
 $(eval $(call revision_views,base,$(FLOW_DIR)))
 $(eval $(call revision_views,revised,$(VIEWS_REVISED_FLOW)))
+$(eval $(call revision_views,metal,$(VIEWS_METAL_FLOW)))
 
 # ----------------------------------------------------------------------------
 # Bad abstracts
