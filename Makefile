@@ -110,15 +110,16 @@ EQUIV_OPEN_MODULES ?=
 equiv-frozen-open:
 	bash tests/equiv_frozen/run.sh $(BUILD)/equiv_frozen $(EQUIV_OPEN_RTL) $(EQUIV_OPEN_JOBS) $(EQUIV_OPEN_MODULES)
 
-# Both revisions: the base, then the late change on the base's final
-# database. Every check runs, and the target fails at the end if any of
-# them failed. A sign-off run counts as passed only with its SIGNOFF PASS
+# All three configurations: the base, the late change on the base's final
+# database, and the metal-only change on the revised layout. Every check
+# runs, and the target fails at the end if any of them failed. A sign-off run counts as passed only with its SIGNOFF PASS
 # line, since SIGNOFF OPEN (an item listed in signoff/pending) exits 0.
 SIGNOFF_ECO_CONFIG := signoff/kangra_hds_eco.toml
-# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
+SIGNOFF_METAL_CONFIG := signoff/kangra_hds_metal.toml
+# SIGNOFF_FLAGS=--record writes every run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS      ?=
 
-signoff: gds revised-gds revised-netlist revised-rtl revised-tb
+signoff: gds revised-gds revised-netlist revised-rtl revised-tb metal-gds metal-netlist metal-rtl metal-tb
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_base.log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_base.log || failed="$$failed signoff"; \
@@ -126,6 +127,7 @@ signoff: gds revised-gds revised-netlist revised-rtl revised-tb
 	tclsh tests/check_macros_supply.tcl $(FINAL_DEF) || failed="$$failed macros"; \
 	tclsh tests/check_channels.tcl $(PLACED_DEF) $(REPORT_DIR)/route_congestion.rpt || failed="$$failed channels"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory spares || failed="$$failed spares"; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_eco.log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_eco.log || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory check-frozen || failed="$$failed frozen"; \
@@ -133,6 +135,10 @@ signoff: gds revised-gds revised-netlist revised-rtl revised-tb
 	$(MAKE) --no-print-directory revised-reset-states || failed="$$failed revised-reset-states"; \
 	$(MAKE) --no-print-directory revised-vt-share || failed="$$failed revised-vt-share"; \
 	$(MAKE) --no-print-directory revised-clock-slew || failed="$$failed revised-clock-slew"; \
+	$(MAKE) --no-print-directory revised-spares || failed="$$failed revised-spares"; \
+	signoff run $(SIGNOFF_METAL_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_metal.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_metal.log || failed="$$failed signoff-metal"; \
+	$(MAKE) --no-print-directory metal-checks || failed="$$failed metal-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
