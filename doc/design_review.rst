@@ -498,3 +498,98 @@ says what the runs show of it.
        given in run record route_6.
      - Yes. header_latency_cycles is 11 on the new base's bench and in both
        sign-off runs of release_2.
+
+Review of revision 1.3
+======================
+
+Revision 1.3 puts spare cells in the base and makes a guard on page 0 in metal
+alone on the revised layout. Its plan was reviewed once in the same way, with
+the requirements, the plan and the project as released in 1.2. Five faults were
+shown (table 5). The fix column gives the fix in the specification. The held
+column stays open until the runs named are recorded for the new base and the
+metal change.
+
+.. list-table:: Table 5. Faults found in revision 1.3
+   :header-rows: 1
+   :widths: 5 33 8 28 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Held
+   * - S1
+     - Spare flops with their clock pins tied are unclocked registers, so the
+       constrained item of sign-off, a clean check_setup, fails on every
+       layout that holds them. The spare flop that a change uses is on no
+       scan chain, and full scan is lost.
+     - high
+     - Every spare flop is a scan flop with its data input tied low and its
+       scan enable on ``scan_en``. It is stitched by location into the chain
+       of its strip, and its clock pin is on its region's clock port from the
+       floorplan on.
+     - Sign-off timing on the base with spares, with its constrained item
+       (check_setup). The scan shift simulation through every chain on the
+       metal-changed layout (``make metal-scan-shift``).
+     - open
+   * - S2
+     - A spare flop joined to the nearest clock leaf only when the change is
+       made can take the wrong clock or a gated leaf. The crossing FIFO's
+       host_clk flops stand beside the post register, and the drop pulse would
+       then reach counter 3 without a synchronizer. Behind the clock gates of
+       the write master's page stock the pulse would be held, and counter 3
+       would count every cycle. A leaf near its slew limit cannot be mended in
+       metal.
+     - high
+     - The spare flops are clocked at the base, each from an ungated leaf of
+       its own region's clock. Every cluster of the host link's region has its
+       first flop on host_clk and its second on core_clk. The metal change
+       keeps the clock tree.
+     - Sign-off clocks and crossings on the metal-changed layout, and the own
+       clock-path slew check (``make metal-clock-slew``). The spare check
+       (``make spares``) traces each spare flop's clock pin to its port
+       through no clock gate.
+     - open
+   * - S3
+     - The change does not fit the spares near it. A zero detect over 28 bits
+       needs about 27 input reductions and a cluster gives about 7, so the
+       change takes 20 to 25 cells over five or six clusters, on the one-cycle
+       path from the post register to the enables of the eight ring SRAMs.
+     - medium
+     - The cluster mix takes the page-0 guard as its worked case, with two OR4
+       in every cluster. The zero flag is formed a cycle ahead from the post
+       register's next page into a spare flop, so the post's path gains one
+       AND4. The guard takes 16 cells over about six clusters.
+     - Trial of the metal change on the new base before it is frozen, with
+       the cells used, the clusters and the slack of the changed paths in the
+       run records.
+     - open
+   * - S4
+     - A drop pulse formed from post valid and the zero flag alone counts a
+       page-0 post once in every cycle that it waits behind a return, about
+       14,000 counts in 10 us.
+     - medium
+     - The drop is registered from post valid, post ready and the flag, so a
+       page-0 post is counted once, when its pool is free to take it, also
+       when the pool is full, and not while it waits.
+     - The page-0 test of ``make bench-metal``, with a page-0 post alone, to a
+       full pool, behind a return and interleaved with other posts, and
+       counter 3 read back. It passes on the guard's RTL, and ``make
+       bench-metal-case`` runs it on the revised RTL, where it must fail.
+     - open
+   * - S5
+     - Spares inserted after placement reopen the channel and density
+       budgets. Run route_7 left no overflow in the macro channels only after
+       attempts in which small changes of placement moved the overflow by up
+       to 18 tracks. Four regions stand at 58.1% to 58.8% and the fifth small
+       pin channel at 65.9%.
+     - medium
+     - The clusters are fixed cells placed at the floorplan before any logic,
+       inside each region's density limit, and outside the 21 macro channels,
+       their 6 um mouths, the small pin channels and the channel between the
+       rows. They take 0.7% to 1.3% of a region's area.
+     - The channel check on the new base (``make channels``) and its region
+       densities at placement. The late change on the new base, counted
+       against 300 and 800 instances by the frozen check of sign-off.
+     - open

@@ -220,7 +220,8 @@ Table 9 lists the counters.
    0      normal frames, at their first beat
    1      normal frames that end with error status, at their last beat
    2      poison acknowledgments dropped
-   3      page posts dropped at a full pool
+   3      page posts dropped at a full pool, and in revision 1.3 also page
+          posts with page ID 0
    =====  ===================================================================
 
 A write takes effect for frames whose first beat is accepted after the
@@ -244,7 +245,9 @@ Payload writes
 ==============
 
 The payload of a frame is written to pages of the frame's pool. A page is
-4 KiB, and a page ID can be any 28-bit value, 0 included. Table 10 gives the write address fields.
+4 KiB. A page ID can be any 28-bit value, 0 included, in the base and the
+revised logic, and any value but 0 in revision 1.3 (section 5). Table 10 gives
+the write address fields.
 
 .. table:: Table 10. Write address
 
@@ -522,8 +525,13 @@ the FIFO fills only when a post waits at its pool (section 6.2) in many cycles.
 A post to a pool that holds 256 or more page IDs is dropped and counted in
 counter 3. The host must keep at most 256 pages of each pool posted and not yet
 completed, counting pages that returned to the pool after a cancel or a poison
-as still posted. Then no post is dropped. Which page of a pool a frame gets is
-free, and pages are not taken in the order they were posted.
+as still posted. Then no post is dropped at a full pool. Which page of a pool a
+frame gets is free, and pages are not taken in the order they were posted.
+
+Revision 1.3 is the revised logic with page ID 0 reserved. A post whose page
+ID is 0 never enters a pool, so page 0 is never handed to a frame, and the post
+is dropped and counted once in counter 3, also when its pool is full. In the
+base and the revised logic a post of page 0 is taken like any other.
 
 An acknowledgment must carry the tag and generation of a poison that the
 consumer has received. It matches only a poison committed in an earlier cycle
@@ -576,9 +584,11 @@ One page pool
 -------------
 
 A post and a return can reach one pool in one cycle. The return is stored and
-the post waits for a later cycle. A return is never dropped, even to a pool
-that holds 256 IDs. Only a host that breaks its limit can fill a pool's 260
-places, and returns to that pool then wait. A post to an empty pool for which a
+the post waits for a later cycle. In revision 1.3 a post of page 0 waits in the
+same way. It is counted in counter 3 once, when the pool is free to take it,
+and not while it waits. A return is never dropped, even to a pool that holds
+256 IDs. Only a host that breaks its limit can fill a pool's 260 places, and
+returns to that pool then wait. A post to an empty pool for which a
 frame waits is taken by that frame some cycles later, and the delay is free.
 
 One header slot

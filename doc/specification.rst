@@ -261,7 +261,8 @@ dropped and counted, so the host link never waits on a full pool. A waiting
 post would block the single FIFO, and with it the posts for other pools and
 the poison acknowledgments. Returns are never dropped. A pool refuses a return
 only when its ring and prefetch hold 260 IDs, which the host's posting limit
-rules out.
+rules out. In revision 1.3 a post of page 0 is also dropped and counted, and
+never reaches a pool (section 13.6).
 
 The host link registers each word on host_clk. Words of unknown kind are
 dropped there, and page posts and acknowledgments pass through the crossing
@@ -884,23 +885,35 @@ M6 straps that reach the macros' M4 supply pins, M7 straps, and the main mesh on
 M8 and M9. The static drop must stay within 3% of 0.63 V, 18.9 mV, on each rail
 (VDD and VSS) at the block level.
 
-Table 14 gives the SRAM power that the specification assumes.
+The specification assumes 3.0 mW for each fakeram_256x128 (16), 1.0 mW for
+each fakeram7_256x32 (8) and 1.6 mW for each fakeram_256x64 (2), 59.2 mW for
+the 26 macros. Table 14 compares the early estimate with the power that the
+sign-off run of the base layout of release 1.3 (run route_8) measured over the
+workload test (15.96 us at the TT corner, activity without cell delays).
 
-.. table:: Table 14. SRAM power
+.. table:: Table 14. Power, early estimate and sign-off
 
-   ===============  =====  =============  ==========
-   Macro            Count  Each (mW)      Total (mW)
-   ===============  =====  =============  ==========
-   fakeram_256x128  16     3.0            48.0
-   fakeram7_256x32  8      1.0            8.0
-   fakeram_256x64   2      1.6            3.2
-   Total                                  59.2
-   ===============  =====  =============  ==========
+   ===========================  ==============  =============
+   Part                         Estimate (mW)   Sign-off (mW)
+   ===========================  ==============  =============
+   SRAMs, specified figures     59.2            59.20
+   SRAMs, their views' power    not counted     102.45
+   Clock tree                                   13.72
+   Sequential cells                             30.10
+   Combinational cells                          13.01
+   Logic                        65 to 80        56.84
+   Total                        124 to 139      218.49
+   ===========================  ==============  =============
 
-With logic power estimated at 65 to 80 mW, the block draws 124 to 139 mW,
-about 200 to 220 mA, or about 2 W/mm2 on average over the L and up to about
-4 W/mm2 locally. The sign-off run replaces the logic estimate with the activity
-of the workload run.
+By kind, the cells and the SRAM views draw 134.66 mW internal, 21.11 mW
+switching and 3.52 mW leakage power, and the specified SRAM figures add
+59.20 mW. The logic estimate was about right (8 to 23 mW high). The SRAM part
+was wrong: the estimate counted only the specified figures, while the SRAM
+views also carry internal power on every access (63.15 mW in the 256x128
+macros, 31.38 mW in the pools and 7.92 mW in the fragment maps), which sign-off
+adds. The views are models, so the SRAM part of the total stays an estimate.
+The block draws about 350 mA, about 3.3 W/mm2 over the L. No power recovery
+is made in release 1.3.
 
 The grid is fed at points on its M9 straps that stand for the chip's bumps. The
 points of one rail are at most 35 um apart along each strap, spread along the
@@ -1118,40 +1131,225 @@ Poisoned frames keep their tracker entries and pages until they are
 acknowledged, so while the queue stays full, frames of every group keep being
 accepted only as long as tracker entries, header slots and pages remain.
 
-Protocol models
-===============
+Revision 1.3
+------------
 
-The message protocol between the tracker, the egress, the pools and the
-consumer was model-checked before the tracker RTL was written. ``make model``
-runs two Murphi models at the smallest size at which requests collide.
+Revision 1.3 is the revised logic with page ID 0 reserved, made on the revised
+layout with metal and via changes alone. Its RTL is the revised RTL with the
+patch ``eco/metal/rtl.patch``, and the base and revised RTL do not change.
 
-* The message model covers notifications, completions, poisons,
-  acknowledgments and credits. A message that a state does not expect is an
-  error.
-* The pipeline model follows the tracker update and the header read pipeline
-  cycle by cycle, in the base and the revised ordering.
+A page post whose page ID is 0 never enters a pool, so page 0 is never handed
+to a frame, and the post is counted once in counter 3. A page-0 post to a full
+pool is also counted once. A page-0 post that meets a return to its pool waits
+as any post does, is not counted while it waits, and is counted when its pool
+would have taken it. Counter 3 therefore counts page posts dropped at a full
+pool in the base and the revised logic, and page posts dropped at a full pool
+or with page ID 0 in revision 1.3.
 
-Both check page ownership (a page is never lost or held twice), the order of
-each group's messages and freedom from deadlock. Their runs, the rules that
-they settled, the faults they show and what each leaves out are given in the
-kangra-hds protocol models. Each counterexample is a testbench case.
+Two zero flags, each for 14 bits of the page ID, are loaded with the post
+register from the crossing FIFO's head, so a flag is ready a cycle ahead of the
+post that it marks. The post valid into the pools takes one gate more, with
+both flags, so the one-cycle path from the post register to the enables of the
+eight ring SRAMs gains one gate. The drop is registered from post valid, post
+ready and the flags, so a post makes one pulse however long it waits, and the
+pulse joins the pools' drop into counter 3. Table 18 lists the registers that
+revision 1.3 adds and changes. Each pool also no longer stores a page-0 post or
+counts it as a drop at a full pool, and no other register changes its next
+state.
 
-Names
-=====
+.. table:: Table 18. Registers of revision 1.3
 
-Table 18 lists the names that the flow, the sign-off configuration and the
+   ===================================  ========  ==============================================
+   Register                             Change    Use
+   ===================================  ========  ==============================================
+   ``u_host_link.post_page_zero[1:0]``  new       14 bits of the loaded page ID are all zero
+   ``u_page_pools.zero_drop``           new       page-0 post taken, one cycle late
+   ``u_ingress.post_drop_arrived``      changed   also set by ``zero_drop``
+   ===================================  ========  ==============================================
+
+In the layout both new registers are spare flops, and every gate of the change
+is a spare cell (section 14.5). The change is a stage on the final database of
+the revised layout: a gate-level patch that names only spare and tie cells, the
+rewiring, an incremental global route of the touched nets and a detailed route.
+No cell is added, removed, resized or moved, and fill stays as it is. Revision
+1.3 is signed off in its own configuration, ``signoff/kangra_hds_metal.toml``,
+whose frozen check starts from the revised layout and keeps the base layers,
+ports, pins, pin order, outline and clock tree.
+
+Spare cells
+===========
+
+The base layout carries spare cells, so that a change found after its base
+layers are at the mask shop can be made with metal and via changes alone. The
+spares stand in clusters on a regular grid over every standard-cell region,
+and every cluster holds the same mix. The late change uses no spare cell, so
+the revised layout holds every spare of the base. Revision 1.3 is the first
+change made with them.
+
+Cluster
+-------
+
+A metal change can only rewire cells that stand in the base, so the mix
+follows the usual kinds of change:
+
+* A gate added on a path takes a NAND2 or NOR2, or an AND4 or OR4 with its
+  unused inputs tied.
+* An inverted condition takes an inverter, or the XOR2 as an inverter under
+  control of another signal.
+* A condition widened by a second term takes the AOI22 or OAI22.
+* A wide compare or zero detect takes the AND4 and OR4 as a reduction tree, and
+  the XOR2 for a bit compare.
+* An added register takes a scan flop. Two in a cluster let a change register
+  a flag and a pulse in one place.
+* A long new net takes the BUFx4f.
+* A partly used gate takes its constant inputs from the tie cells.
+
+Table 19 lists the mix. The cells are LVT, the default flavor, so the spares
+add nothing to the SLVT share. The flops, AND4 and OR4 form one row of
+4.21 um and the other cells a second row of 4.05 um, so a cluster is 0.54 um
+tall and at most 4.32 um wide.
+
+.. table:: Table 19. Cluster mix
+
+   ==========  =====  ==================================================
+   Cell        Count  Change served
+   ==========  =====  ==================================================
+   SDFHx1      2      added register
+   AND4x1      2      added gate, wide compare
+   OR4x1       2      added gate, zero detect
+   AOI22x1     1      widened condition
+   OAI22x1     1      widened condition
+   XOR2x2      1      inverter under control, bit compare
+   NAND2x1     2      added gate
+   NOR2x1      2      added gate
+   INVx1       2      inverted condition
+   BUFx4f      1      long new net
+   TIELOx1     1      every spare input, constant low of a used gate
+   TIEHIx1     1      constant high of a used gate
+   Total       18     2.23 um2 of cells
+   ==========  =====  ==================================================
+
+Grid
+----
+
+Each standard-cell region is cut into equal grid cells of at most 19.44 um a
+side, with a cluster at the middle of each. Where the middle is taken, the
+cluster moves to the nearest free place within its grid cell that stays
+0.54 um clear of tap cells and macro halos. No cluster stands in the 21 macro
+channels, their 6 um mouths, the small pin channels or the channel between the
+rows. No place in a region is then farther from a cluster than the diagonal of
+its grid cell, at most 25 um. The cells in the macro channels are farther, up
+to 84 um in the north pin channels (24,461 of 142,734 cells of the routed base
+beyond 30 um), and a change there needs longer wires. Table 20 gives the grid
+of each region, in grid cells across by grid cells up, and the share of the
+region's area that its clusters take.
+
+.. table:: Table 20. Spare clusters by region
+
+   ====================  ================  ===============  ======  ========  =====
+   Region                x (um)            y (um)           Grid    Clusters  Share
+   ====================  ================  ===============  ======  ========  =====
+   west strip            2.16 to 13.68     2.16 to 194.40   1 x 10  10        1.0%
+   column foot           219.44 to 252.72  2.16 to 91.56    2 x 5   10        0.7%
+   column                198.38 to 252.72  91.56 to 194.40  3 x 6   18        0.7%
+   drain bay             100.31 to 132.81  2.16 to 90.48    2 x 5   10        0.8%
+   below the notch       252.72 to 367.25  2.16 to 63.72    6 x 4   24        0.8%
+   egress output strip   367.25 to 390.96  2.16 to 61.56    2 x 4   8         1.3%
+   Total                                                            80
+   ====================  ================  ===============  ======  ========  =====
+
+The 80 clusters hold 1,440 cells and 178.5 um2, about 0.9% of the 19,975 um2
+of standard cells in the routed base of release 1.2 (46,660 um2 of design
+area less 26,685 um2 of macros). The clusters are placed at the floorplan
+before any logic cell, and they count against each region's density limit.
+On the new base (run route_8) the column and the egress output strip stand at
+59.6%, the drain bay at 58.9%, the region below the notch at 58.8% and the west
+strip at 57.4%.
+
+Connections
+-----------
+
+In each cluster every logic input and each flop's data input are joined to the
+cluster's tie-low cell. The tie-high cell is left open, and every output is
+open. A change rewires only the inputs that it uses. The unused inputs of an
+OR4 stay on the tie-low net, and those of an AND4 move to the tie-high cell.
+
+Each spare flop is a scan flop with its scan enable on ``scan_en``, stitched by
+location into the chain of its strip like any other flop, so a used spare
+keeps full scan. At the floorplan its clock pin is joined to the net of its
+region's clock port, and the tree builder hangs it on an ungated leaf of that
+clock. A used spare flop therefore needs no change to the clock tree.
+
+The host link's region, from x 330.48 to 367.25 um and y 2.16 to 30.24 um
+below the notch beside the host link's pins, holds the crossing FIFO on
+host_clk and the post register on core_clk side by side. The first flop of
+each of its four clusters is on host_clk, in the host chain, and the second is
+on core_clk. Elsewhere both flops are on core_clk.
+
+Protection
+----------
+
+Every spare is placed as a fixed (firm) cell at the floorplan. The logic
+spares, the tie cells and the tie nets are barred from change from the
+floorplan on, and the flops from the clock tree on, because the tree builder
+refuses a sink that is barred from change. No repair, sizing, threshold swap
+or legalization moves or changes a spare.
+
+Worked case
+-----------
+
+The page-0 guard of revision 1.3 (section 13.6) is the case from which the mix
+was sized. In the layout the FIFO head's page ID is not one net a bit: the
+read multiplexer's last gates feed the post register's next-value logic. The
+patch therefore reads, for each bit, the nets of that logic whose values mark
+the head bit as zero, 34 in all (22 that must be one and 12 that must be zero).
+They arrive late behind the read pointer's decode, so the latest of them pass
+the fewest gates, and the post register's load enable enters only at the last
+two. Table 21 gives the gates, which flow/metal_patch.py picks from the
+clusters nearest the nets that they join.
+
+.. table:: Table 21. Gates of the page-0 guard
+
+   ===============  ========================  ===============================================
+   Function         Cells                     Connections
+   ===============  ========================  ===============================================
+   compare          6 NOR2, 6 AND4            zero-marking nets in pairs into NOR2, then with
+                                              the one-marking nets into AND4 trees, a tree
+                                              for each flag
+   load             2 AND4                    the load enable and three tree outputs
+   select, flag     2 AOI22, 2 SDFH           the load term and the last tree output, or the
+                                              flag itself while the register holds
+   post gate        AOI22, BUFx4f             the two flags and the post valid register's
+                                              inverted output, buffered, into the pools
+   drop pulse       AND4, INVx1, SDFH         post valid, post ready and both flags
+   drop merge       OR4                       the page-0 drop and the pools' drop
+   Total            25                        10 AND4, 6 NOR2, 3 AOI22, 3 SDFH, OR4, BUFx4f,
+                                              INVx1
+   ===============  ========================  ===============================================
+
+All three flops are on core_clk. AND4 gates, two a cluster, set the number of
+clusters that the guard takes: eight near the host link's post register and
+the pools' inputs. The post's path from the post register to the enables of
+the eight ring SRAMs gains only the buffer and the AOI22 in place of the
+inverter that drove it. The clusters used and the slack of the changed paths
+are given in the run record of the metal change.
+
+Table 22 lists the names that the flow, the sign-off configuration and the
 testbench rely on.
 
-.. table:: Table 18. Names
+.. table:: Table 22. Names
 
    ==============================  ================================================================
    Item                            Name
    ==============================  ================================================================
    level and top module            kangra_hds
-   sign-off configurations         signoff/kangra_hds.toml, signoff/kangra_hds_eco.toml
+   sign-off configurations         signoff/kangra_hds.toml, signoff/kangra_hds_eco.toml,
+                                   signoff/kangra_hds_metal.toml (revision 1.3)
    specification's limits          signoff/kangra_hds.limits.toml
    modes                           func, shift
    sizing parameter                TRACKER_ENTRIES, 152
    throughput figure               line_rate_pct (workload run)
    header latency figure           header_latency_cycles (isolated frames only)
+   spare cells                     ``spare_<cluster>_<kind>_<index>``, tie net
+                                   ``spare_<cluster>_tie_low``
    ==============================  ================================================================
