@@ -396,12 +396,15 @@ TREE_DELAY = {"and4": 40.0, "or4": 50.0, "nor2": 20.0}
 
 def combine(guard, items, kind, role, pad, limit, group):
     """Huffman tree: the earliest items are combined first, so that the
-    latest literals pass the fewest gates. Items are (arrival, net)."""
+    latest literals pass the fewest gates. Items are (arrival, net). An AND
+    pads with a repeated input, since a tie-high that is first connected
+    would read as a cell added to the netlist."""
     items = sorted(items)
     while len(items) > limit:
         taken, items = items[:group], items[group:]
         output = f"{role}_{len(guard)}"
-        inputs = [net for _, net in taken] + [pad] * (4 - len(taken))
+        inputs = [net for _, net in taken]
+        inputs += [inputs[-1] if pad == "repeat" else pad] * (4 - len(taken))
         guard.append((output, kind, dict(zip("ABCD" if group == 4 else "AB", inputs)), output))
         items = sorted(items + [(max(arrival for arrival, _ in taken) + TREE_DELAY[kind], output)])
     return items
@@ -434,8 +437,8 @@ def build_guard(anchors, slack):
             nets = [net for _, net in pair] + ["tie_low"] * (2 - len(pair))
             guard.append((output, "nor2", {"A": nets[0], "B": nets[1]}, output))
             ones.append((max(arrival for arrival, _ in pair) + TREE_DELAY["nor2"], output))
-        ones = combine(guard, ones, "and4", f"head_and_{part}", "tie_high", 4, 4)
-        early = [net for _, net in ones[:-1]] + ["tie_high"] * (4 - len(ones))
+        ones = combine(guard, ones, "and4", f"head_and_{part}", "repeat", 4, 4)
+        early = [net for _, net in ones[:-1]] + ["load"] * (4 - len(ones))
         flag = f"page_zero_{part}"
         guard += [
             (f"zero_load_{part}", "and4", dict(zip("ABCD", ["load"] + early)), f"head_zero_load_{part}"),

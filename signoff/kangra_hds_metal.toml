@@ -16,6 +16,16 @@ def   = "build/metal/flow/final/kangra_hds.def"
 gds   = "build/metal/flow/final/kangra_hds.gds"
 
 # ----------------------------------------------------------------------------
+# Registers of the change
+# ----------------------------------------------------------------------------
+# The guard's registers are spare flops of the base layout, whose instance
+# names a metal-only change cannot change, so the rtl check finds no partner
+# for them by name. What they feed rests on the check's random runs.
+[[retimed]]
+registers = ["post_page_zero*", "u_page_pools.zero_drop"]
+reason    = "the page-0 guard's flags and drop register are spare flops of the base, named spare_<cluster>_flop_<index> in the layout"
+
+# ----------------------------------------------------------------------------
 # Frozen revised layout
 # ----------------------------------------------------------------------------
 # The change is made in metal and vias alone: every cell, its place and the

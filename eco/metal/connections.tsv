@@ -44,7 +44,6 @@ input	post_valid	rebuffer3789/Y
 input	post_valid_n	u_host_link.post_valid$_SDFFE_PP0P_/QN
 input	post_ready	_3693_/Y
 input	pool_drop	remap16795/Y
-tie	tie_high_64	spare_64_tiehi_0/H
 tie	tie_low_66	spare_66_tielo_0/L
 output	post_valid_pools	_3643_/C
 output	post_valid_pools	_3644_/A

@@ -4,7 +4,7 @@
 // Written by flow/metal_patch.py from the revised layout; do not edit.
 // Pins left out keep their base connections (clock, scan enable and
 // scan input of the flops, tied inputs of partly used gates).
-module kangra_metal_patch(head_one_0, head_one_1, head_one_2, head_one_3, head_one_4, head_one_5, head_one_6, head_one_7, head_one_8, head_one_9, head_one_10, head_one_11, head_zero_12, head_one_13, head_zero_14, head_one_15, head_zero_16, head_zero_17, head_zero_18, head_zero_19, head_one_20, head_zero_21, head_zero_22, head_zero_23, head_one_24, head_one_25, head_one_26, head_zero_27, head_zero_28, head_one_29, head_one_30, head_one_31, head_one_32, head_zero_33, load, load_n, post_valid, post_valid_n, post_ready, pool_drop, tie_high_64, tie_low_66, post_valid_pools, post_drop);
+module kangra_metal_patch(head_one_0, head_one_1, head_one_2, head_one_3, head_one_4, head_one_5, head_one_6, head_one_7, head_one_8, head_one_9, head_one_10, head_one_11, head_zero_12, head_one_13, head_zero_14, head_one_15, head_zero_16, head_zero_17, head_zero_18, head_zero_19, head_one_20, head_zero_21, head_zero_22, head_zero_23, head_one_24, head_one_25, head_one_26, head_zero_27, head_zero_28, head_one_29, head_one_30, head_one_31, head_one_32, head_zero_33, load, load_n, post_valid, post_valid_n, post_ready, pool_drop, tie_low_66, post_valid_pools, post_drop);
   input head_one_0;
   input head_one_1;
   input head_one_2;
@@ -45,7 +45,6 @@ module kangra_metal_patch(head_one_0, head_one_1, head_one_2, head_one_3, head_o
   input post_valid_n;
   input post_ready;
   input pool_drop;
-  input tie_high_64;
   input tie_low_66;
   output post_valid_pools;
   output post_drop;
@@ -75,7 +74,7 @@ module kangra_metal_patch(head_one_0, head_one_1, head_one_2, head_one_3, head_o
   AOI22x1_ASAP7_75t_L spare_65_aoi22_0 (.A1(head_zero_load_0), .A2(head_and_0_5), .B1(load_n), .B2(page_zero_0), .Y(page_nonzero_next_0));  // zero_select_0
   AOI22x1_ASAP7_75t_L spare_64_aoi22_0 (.A1(head_zero_load_1), .A2(head_and_1_15), .B1(load_n), .B2(page_zero_1), .Y(page_nonzero_next_1));  // zero_select_1
   AND4x1_ASAP7_75t_L spare_65_and4_0 (.A(load), .B(head_nor_0_1), .C(head_and_0_3), .D(head_and_0_4), .Y(head_zero_load_0));  // zero_load_0
-  AND4x1_ASAP7_75t_L spare_64_and4_0 (.A(load), .B(head_nor_1_12), .C(head_and_1_14), .D(tie_high_64), .Y(head_zero_load_1));  // zero_load_1
+  AND4x1_ASAP7_75t_L spare_64_and4_0 (.A(load), .B(head_nor_1_12), .C(head_and_1_14), .D(load), .Y(head_zero_load_1));  // zero_load_1
   NOR2x1_ASAP7_75t_L spare_59_nor2_0 (.A(head_zero_14), .B(head_zero_12), .Y(head_nor_0_0));  // head_nor_0_0
   NOR2x1_ASAP7_75t_L spare_65_nor2_0 (.A(head_zero_17), .B(head_zero_16), .Y(head_nor_0_1));  // head_nor_0_1
   AND4x1_ASAP7_75t_L spare_59_and4_0 (.A(head_one_10), .B(head_one_9), .C(head_one_13), .D(head_one_6), .Y(head_and_0_2));  // head_and_0_2
