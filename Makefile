@@ -8,7 +8,7 @@ TRACKER_ENTRIES ?= 152
 THREADS        ?= 8
 
 .PHONY: all lint bench model ring-proof ring-proof-case synth floorplan place cts \
-        route final gds views check channels macro-channels channel-cases spares revised-spares spare-cases clock-tree early equiv \
+        route final gds views check channels macro-channels channel-cases spares revised-spares spare-cases spare-map clock-tree early equiv \
         equiv-frozen-open group-terms ci signoff clean
 
 all: place
@@ -83,6 +83,14 @@ spares: final
 
 revised-spares: revised-final
 	python3 tests/check_spares.py $(SPARE_LIST) $(REVISED_FINAL_DEF)
+
+# Outline, macros and spare clusters of the base, drawn to scale
+SPARE_MAP := $(FINAL_DIR)/kangra_hds_spares.png
+
+spare-map: $(SPARE_MAP)
+$(SPARE_MAP): $(FINAL_DEF) flow/spare_map.py
+	python3 flow/spare_map.py $(FINAL_DEF) $(SPARE_LIST) $(FLOW_HOME)/platforms/asap7/lef $(FINAL_DIR)/kangra_hds_spares_large.png
+	magick $(FINAL_DIR)/kangra_hds_spares_large.png -resize 1000x $@
 
 # The committed case first, then altered copies of the final layout.
 spare-cases: final

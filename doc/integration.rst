@@ -21,7 +21,7 @@ The block is delivered as GDS, LEF, Liberty at the slow and fast corners, the
 netlist, SPEF, and SDC for the func and shift modes. Its ports, registers and
 message rules are given in the kangra-hds interface specification.
 
-Two revisions are delivered, both built from one frozen base layout (table 1).
+Three revisions are delivered, all built from one frozen base layout (table 1).
 The revised logic is a functional change made on the base's routed database,
 so macros, pins, outline, clock tree and power grid are the same in both. The
 two have the same ports and port budgets, and differ only in the order of
@@ -49,8 +49,16 @@ notifications.
      - ahead of every notification of its group that has not started
      - next release, which approves the new order
      - ``views/revised``
+   * - 1.3
+     - as revised, and page ID 0 reserved (a post of page 0 is dropped and
+       counted in counter 3)
+     - next release, with hosts that never post page 0
+     - ``views/metal``
 
-``make views`` writes both folders under the build folder. Each holds the same
+Revision 1.3 is made on the revised layout in metal and vias alone, from the
+base's spare cells (section 13), so its cells, their places and the fill are
+those of the revised layout. ``make views`` writes the three folders under the
+build folder. Each holds the same
 set of views under the same file and cell names, so that the chip takes one
 folder or the other without other changes.
 
@@ -396,3 +404,42 @@ not then promise line rate or full use of its pages.
    * - MAC
      - Keeps ``tkeep`` full on all but the last beat, and starts frames at
        least two cycles apart.
+
+Spare cells and metal changes
+=============================
+
+The base layout carries 80 clusters of spare cells, placed at the floorplan
+on a grid of at most 19.44 um in every standard-cell region and kept out of
+the macro channels, their mouths and the small pin channels. Table 10 gives
+the regions. A cluster holds two SDFHx1, two AND4x1, two OR4x1, an AOI22x1,
+an OAI22x1, an XOR2x2, two NAND2x1, two NOR2x1, two INVx1, a BUFx4f, a
+TIELOx1 and a TIEHIx1, all LVT, in two rows of 4.32 um. Every input is tied
+low and every output is open. The flops are on scan chains and on ungated
+clock leaves, on core_clk, and in the four clusters beside the host link
+(x 330 to 367 um, y 2 to 30 um) the first flop is on host_clk. The build
+writes each spare's name, master, place and clock to
+``flow/reports/spares.txt``, and the names are
+``spare_<cluster>_<kind>_<index>``.
+
+.. table:: Table 10. Spare clusters
+
+   ======================  =================  ===============  ========
+   Region                  x (um)             y (um)           Clusters
+   ======================  =================  ===============  ========
+   west strip              2.16 to 13.68      2.16 to 194.40   10
+   column foot             219.44 to 252.72   2.16 to 91.56    10
+   column                  198.38 to 252.72   91.56 to 194.40  18
+   drain bay               100.31 to 132.81   2.16 to 90.48    10
+   below the notch         252.72 to 367.25   2.16 to 63.72    24
+   egress output strip     367.25 to 390.96   2.16 to 61.56    8
+   ======================  =================  ===============  ========
+
+Revision 1.3 uses 25 spares in eight clusters below the notch (52, 58, 59,
+64, 65, 66, 70 and 71) and the tie cells of some of them. A later change
+follows the same procedure (``eco/README.rst``, section 5): its RTL as a
+patch, a gate-level patch that names only spare and tie cells, the rewiring,
+an incremental route of the touched nets, and a sign-off run whose frozen
+check starts from the layout that it changes and keeps the base layers,
+ports, pins, outline and clock tree. Cells in the macro channels can be up to
+84 um from a cluster, so a change there needs longer wires.
+
