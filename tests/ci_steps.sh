@@ -92,6 +92,9 @@ flow_status=$?
 # The channel check on its own cases, one of them a widened channel
 run_step cases plain make channel-cases
 
+# The spare check on its own cases
+run_step spare-cases plain bash tests/check_spare_cases.sh
+
 # Synthesis must keep the message search's eight group terms as registers
 run_step terms plain make group-terms THREADS=$threads
 
@@ -102,10 +105,11 @@ if [[ $flow_status -eq 0 ]]; then
     run_step floorplan plain make check THREADS=$threads
     run_step channels plain make channels THREADS=$threads
     run_step macros plain tclsh tests/check_macros_supply.tcl "$final_def"
+    run_step spares plain make spares THREADS=$threads
     run_step route plain bash tests/check_route_result.sh \
         build/flow/logs/6_final.log build/flow/reports/route_drc.rpt signoff/pending
 else
-    for name in early equiv floorplan channels macros route; do
+    for name in early equiv floorplan channels macros spares route; do
         skip_step $name "the flow failed"
     done
 fi
