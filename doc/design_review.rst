@@ -505,9 +505,8 @@ Review of revision 1.3
 Revision 1.3 puts spare cells in the base and makes a guard on page 0 in metal
 alone on the revised layout. Its plan was reviewed once in the same way, with
 the requirements, the plan and the project as released in 1.2. Five faults were
-shown (table 5). The fix column gives the fix in the specification. The held
-column stays open until the runs named are recorded for the new base and the
-metal change.
+shown (table 5). The fix column gives the fix in the specification, and the
+held column the run that shows it holding.
 
 .. list-table:: Table 5. Faults found in revision 1.3
    :header-rows: 1
@@ -532,7 +531,9 @@ metal change.
      - Sign-off timing on the base with spares, with its constrained item
        (check_setup). The scan shift simulation through every chain on the
        metal-changed layout (``make metal-scan-shift``).
-     - open
+     - held: route_8 signed off with every check passing, constrained
+       included; 32 chains, 0 wrong bits on the metal-changed layout
+       (metal_1)
    * - S2
      - A spare flop joined to the nearest clock leaf only when the change is
        made can take the wrong clock or a gated leaf. The crossing FIFO's
@@ -550,21 +551,24 @@ metal change.
        clock-path slew check (``make metal-clock-slew``). The spare check
        (``make spares``) traces each spare flop's clock pin to its port
        through no clock gate.
-     - open
+     - held: crossings and clocks pass on the metal-changed layout, slew
+       53.6 ps at SS, every spare flop's clock traced (metal_1, release_4)
    * - S3
      - The change does not fit the spares near it. A zero detect over 28 bits
        needs about 27 input reductions and a cluster gives about 7, so the
        change takes 20 to 25 cells over five or six clusters, on the one-cycle
        path from the post register to the enables of the eight ring SRAMs.
      - medium
-     - The cluster mix takes the page-0 guard as its worked case, with two OR4
-       in every cluster. The zero flag is formed a cycle ahead from the post
-       register's next page into a spare flop, so the post's path gains one
-       AND4. The guard takes 16 cells over about six clusters.
+     - The cluster mix takes the page-0 guard as its worked case. Two zero
+       flags, each for 14 bits of the page, are formed a cycle ahead from the
+       FIFO head's nets into spare flops, with the load enable at their last
+       gates, so the post's path gains one AOI22. The guard takes 25 cells
+       over eight clusters.
      - Trial of the metal change on the new base before it is frozen, with
        the cells used, the clusters and the slack of the changed paths in the
        run records.
-     - open
+     - held: 25 cells in eight clusters, changed paths +9.9 ps of setup
+       and +10.9 ps of hold at sign-off (metal_1)
    * - S4
      - A drop pulse formed from post valid and the zero flag alone counts a
        page-0 post once in every cycle that it waits behind a return, about
@@ -577,7 +581,8 @@ metal change.
        full pool, behind a return and interleaved with other posts, and
        counter 3 read back. It passes on the guard's RTL, and ``make
        bench-metal-case`` runs it on the revised RTL, where it must fail.
-     - open
+     - held: passes on the guard, fails on the revised RTL at its first
+       case and on two broken guards (metal_1)
    * - S5
      - Spares inserted after placement reopen the channel and density
        budgets. Run route_7 left no overflow in the macro channels only after
@@ -592,4 +597,5 @@ metal change.
      - The channel check on the new base (``make channels``) and its region
        densities at placement. The late change on the new base, counted
        against 300 and 800 instances by the frozen check of sign-off.
-     - open
+     - held: 0 tracks in the 21 channels, regions at most 59.6%, 232 and
+       29 instances (route_8, revision_4)

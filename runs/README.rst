@@ -40,13 +40,19 @@ route_6     1      GDS       +13.1     0         +13.2 ps 1 / 8 / 7             
 revision_2  1      GDS       +13.6     0         +13.2 ps not run                  0          46,543
 route_7     1      GDS       +16.6     0         +16.9 ps 0 / 1 / 2                0          46,660
 revision_3  1      GDS       +7.0      0         +13.7 ps not run                  0          46,687
+route_8     1      GDS       +16.8     0         +17.5 ps 0 / 4 / 6                0          47,002
+revision_4  1      GDS       +14.5     0         +11.5 ps not run                  0          47,031
+metal_1     1      GDS       -6.0      -0.01     +11.5 ps not run                  0          47,031
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
 buffers. The revision_1 and revision_2 rows are the layout stage of the
 late change on route_5's database and on the 1.1 base of commit cce4ec8,
 with the incremental route of their changed nets, and revision_3 that on
-route_7; their macro channels were not routed again. Up to route_6 the final
+route_7, and revision_4 that on route_8; their macro channels were not
+routed again. Route_8 is route_7 with the spare cells, and metal_1 the
+metal-only change on revision_4, which adds no cell and reads -6.0 ps in the
+flow against +9.9 ps at sign-off. Up to route_6 the final
 stage read the port budgets before its extraction, so the setup of those
 routed runs can be kinder than sign-off's. Route_6 read +13.1 ps against
 sign-off's +4.7 ps (run record route_7). Hold is not timed before the clock tree is built.
@@ -108,3 +114,14 @@ router left.
   its picture).
 - ``release_3.rst``: ``make signoff`` from a clean checkout of release 1.2
   and the release runs of both configurations.
+- ``route_8.rst``: base of release 1.3, route_7 with 80 clusters of spare
+  cells, the setup margin that the clusters asked for, densities, the spare
+  check and the base's sign-off run (``route_8.png`` is its picture,
+  ``route_8_spares.png`` the spare clusters on the outline).
+- ``revision_4.rst``: the late change on route_8, the trace of release 1.2's
+  setup gap on the path from ``ntf_credit[3]`` and the stage's new margin,
+  and the revised layout's sign-off run.
+- ``metal_1.rst``: the page-0 guard made in metal on revision_4, the forms
+  of its compare, the spares that it uses and its checks.
+- ``release_4.rst``: ``make signoff`` from a clean checkout of release 1.3
+  and the release runs of the three configurations.
