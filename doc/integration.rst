@@ -81,32 +81,32 @@ beyond the reset synchronizers are reset synchronously.
 The only crossing between the clocks is inside the block, and the chip needs no
 timing relationship between them.
 
-Table 3 gives the clock insertion delay of the base layout of run route_7,
+Table 3 gives the clock insertion delay of the base layout of run route_8,
 with extracted parasitics and the 5% derates, from the clock port to the
-register clock pins. The revised logic keeps the base's clock tree, and its new
-flops hang on existing leaves. Over both corners, core_clk arrives between
-159.1 and 356.4 ps.
+register clock pins. The revised logic and revision 1.3 keep the base's clock
+tree, and the revised logic's new flops hang on existing leaves. Over both
+corners, core_clk arrives between 157.4 and 348.2 ps.
 
 .. table:: Table 3. Clock insertion delay, rising edge
 
    ========  ======  ===========  ===========  ===========
    Clock     Corner  Minimum      Maximum      Spread
    ========  ======  ===========  ===========  ===========
-   core_clk  SS      258.2 ps     356.4 ps     98.3 ps
-   core_clk  FF      159.1 ps     224.6 ps     65.5 ps
-   host_clk  SS      83.8 ps      101.6 ps     17.7 ps
-   host_clk  FF      50.3 ps      61.0 ps      10.7 ps
+   core_clk  SS      259.3 ps     348.2 ps     88.9 ps
+   core_clk  FF      157.4 ps     219.4 ps     62.0 ps
+   host_clk  SS      84.5 ps      102.5 ps     18.0 ps
+   host_clk  FF      50.6 ps      61.7 ps      11.1 ps
    ========  ======  ===========  ===========  ===========
 
-The largest skew between a launching and a capturing clock pin at SS is
-201.6 ps for setup and 136.5 ps for hold on core_clk. The setup case runs
-from ``u_ingress.beat_index[7]`` to the clock gate
+The largest skew between a launching and a capturing clock pin at SS, with
+uncertainty and reconvergence included, is 209.5 ps for setup and 137.0 ps
+for hold on core_clk (the router's skew report of route_8). The setup case
+runs from ``u_ingress.beat_index[2]`` to the clock gate
 ``u_header_store.u_write_gate``, whose clock pin stands higher in the tree
-than the registers. On host_clk it is 29.6 ps for setup and -17.9 ps for hold.
+than the registers. On host_clk it is 29.5 ps for setup and -17.4 ps for hold.
 These paths are inside the block and are closed there. What the chip sees is
-the arrival at the port registers, which lie within 21.0 ps of their mean
-arrival at SS and 23.1 ps at FF (limit 30 ps, base of the sign-off run of
-release_3). The Liberty views carry the insertion delay as clock-tree path
+the arrival at the port registers, which lie within 16.2 ps of their mean
+arrival (limit 30 ps, base of the sign-off run of route_8). The Liberty views carry the insertion delay as clock-tree path
 arcs for each corner, and the chip's tree is balanced against those arcs.
 
 Resets
