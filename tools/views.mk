@@ -8,9 +8,9 @@ VIEWS_REVISED_FLOW := $(BUILD)/revised/flow
 VIEWS_METAL_FLOW   := $(BUILD)/metal/flow
 SDC_SHIFT          := constraints/kangra_hds_shift.sdc
 
-.PHONY: views views-base views-revised lef-notch-cases
+.PHONY: views views-base views-revised views-metal lef-notch-cases
 
-views: views-base views-revised
+views: views-base views-revised views-metal
 
 # ----------------------------------------------------------------------------
 # Views of one revision
