@@ -57,8 +57,12 @@ count, so the AND gates repeat an input instead.
 3. Spares used
 ==============
 
-Table 2 lists the spares that the guard takes. The distance is that from
-the spare to the mean of the pins that it joins.
+Table 2 lists the spares that the guard takes. Each stands 0.4 to 24.7 um
+(median 10.2 um) from the point that the generator aims at, the mean of the
+pins that it joins or, for the flags and their selects, a point between
+their inputs and the pools' gate. The stage routed 73 nets again, and
+sign-off's frozen check counts 75 nets rerouted, two more than the stage
+touched.
 
 .. table:: Table 2. Spares of the page-0 guard
 

@@ -11,55 +11,57 @@ cancels or poisons a frame whose CRC fails. The block is one flat level,
 `kangra_hds`, in ASAP7 at 1.41 GHz, with 26 SRAM macros in an L-shaped
 outline whose north-east notch holds the port's PTP timestamp unit.
 
-![Routed layout of kangra_hds (run route_7)](runs/route_7.png)
+![Routed layout of kangra_hds (run route_8)](runs/route_8.png)
 
-Two revisions are delivered from one frozen base layout. The base revision
-is the layout of run `route_7` (`runs/route_7.rst`): the rotator and the
-write master's W data register stand in a drain bay in the middle of the
-staging row, and the tracker's message search forms the poison's condition
-once per group. The revised logic (the late change of the poison order) is a
-gate-level patch placed and routed on route_7's database by a scripted
-stage, run `revision_3` (`runs/revision_3.rst`), with macros, pins, clock
-tree and power grid unchanged.
+![Spare clusters (red) on the outline and macros of run route_8](runs/route_8_spares.png)
 
-Run `release_3` (`runs/release_3.rst`) built both revisions in a clean
-checkout, bit for bit equal to the project's own build: `make signoff` at
-commit 81d9c85, and the revised layout again at commit 060580e after its new
-flops were spread over the clock leaves. Both configurations give **SIGNOFF
-PASS** in runs with `--record`, every project check passes on both, and the
-routing stage's global route leaves no overflow in any of the 21 macro
-channels. The release runs (`signoff run --release`) of both
-configurations pass too, with their figures compared against the record.
+Three configurations are delivered from one frozen base layout. The base
+revision is the layout of run `route_8` (`runs/route_8.rst`): route_7's
+floorplan with 80 clusters of spare cells placed at the floorplan on a grid
+over every standard-cell region, outside the macro channels. The revised
+logic (the late change of the poison order) is a gate-level patch placed and
+routed on route_8's database by a scripted stage, run `revision_4`
+(`runs/revision_4.rst`). Revision 1.3, the page-0 guard, is made on the
+revised layout in metal and vias alone, from 25 of the base's spare cells,
+run `metal_1` (`runs/metal_1.rst`): no cell is added, removed, resized or
+moved.
+
+Run `release_4` (`runs/release_4.rst`) built the three configurations in a
+clean checkout of commit 58d1a50, bit for bit equal to the project's own
+build, and signed them off with `make signoff` and `--record`.
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit 060580e: the flow's own
-figures from runs `route_7` and `revision_3`, the sign-off figures from run
-`release_3`. SRAM timing and power rest on typical-only views and are
-estimates.
+The figures come from the RTL and flow of commit 58d1a50: the flow's own
+figures from runs `route_8`, `revision_4` and `metal_1`, the sign-off figures
+from run `release_4` (`make signoff` with `--record` in a clean checkout).
+SRAM timing and power rest on typical-only views and are estimates.
 
-| Target | Specification | Base (route_7) | Revised (revision_3) | Met |
-|---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty | +19.9 ps (sign-off), +16.6 ps (flow) | +0.5 ps (sign-off), +3.3 ps (flow) | yes |
-| Hold, every corner | 8 ps uncertainty | +16.5 ps at FF (sign-off) | +16.4 ps at FF (sign-off) | yes |
-| Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | 0, pass, pass | yes |
-| Global-route overflow in macro channels | 0 | 0 in 21 channels (1 track over the macros, 2 elsewhere) | not routed again (macros and their channels unchanged) | yes |
-| Static IR drop per rail | 3% | 1.79% (12.6 mV) | 1.79% (12.6 mV) | yes |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | yes |
-| Clock-path slew, every corner and mode | 60 ps (SDC) | 52.8 ps at SS | 54.2 ps at SS | yes |
-| Port registers' clock arrival | within 30 ps of the mean | 23.1 ps | 23.0 ps | yes |
-| Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | 99.948% | yes |
-| Header delivery | 11 cycles (`header_latency_cycles`) | 11 | 11 | yes |
-| Testbench runs on RTL | every run passes | 14 of 14 (`make bench`); sign-off 16 of 16, gatesim 24 of 24 | 16 of 16 (`make bench-revised`); sign-off 16 of 16, gatesim 24 of 24 | yes |
-| Coverage and mutants | 90% lines and branches | 99.7% / 99.4%, mutants 93.3%, control 100% | 99.6% / 99.3%, mutants 93.3%, control 95% | yes |
-| Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and the revised RTL (sign-off equiv and rtl) | yes |
-| Frozen macros, pins, outline, clock tree, grid | unchanged | | pass (sign-off frozen, `make check-frozen`) | yes |
-| Instances added or resized, moved | 300, 800 | | 219 (208 added, 11 resized), 43 moved | yes |
-| Scan shift through every chain | no wrong bit | 32 chains, 0 wrong | 32 chains, 0 wrong | yes |
-| Control outputs after reset, four-state | none unknown | 13 of 13 known | 13 of 13 known | yes |
-| SLVT share | at most 25% | 0% | 0% | yes |
-| Synthesized cells | about 82,000 | 90,084 at TRACKER_ENTRIES = 152 | 90,084 plus the patch | near |
-| Power | none | 218.2 mW on the workload | 218.3 mW on the workload | |
+| Target | Specification | Base (route_8) | Revised (revision_4) | Revision 1.3 (metal_1) | Met |
+|---|---|---|---|---|---|
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +19.8 ps (sign-off), +16.8 ps (flow) | +18.7 ps (sign-off), +14.5 ps (flow) | +9.9 ps (sign-off), -6.0 ps (flow) | yes |
+| Hold, every corner | 8 ps uncertainty; base at least +6 ps | +17.1 ps at FF (sign-off) | +10.9 ps at FF (sign-off) | +10.9 ps at FF (sign-off) | yes |
+| Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
+| Global-route overflow in macro channels | 0, and not above route_6's 8 tracks over the macros and 7 elsewhere | 0 in 21 channels, 4 over the macros, 6 elsewhere | not routed again | not routed again | yes |
+| Region density at placement | 60% | at most 59.6% (column, egress output) | as base | as base | yes |
+| Static IR drop per rail | 3% | 1.55% (10.8 mV) | 1.55% | 1.55% | yes |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | pass | yes |
+| Clock-path slew, every corner and mode | 60 ps (SDC) | 53.6 ps at SS | 53.6 ps at SS | 53.6 ps at SS | yes |
+| Port registers' clock arrival | within 30 ps of the mean | 16.2 ps | 16.1 ps | 16.1 ps | yes |
+| Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | 99.948% | 99.948% | yes |
+| Header delivery | 11 cycles (`header_latency_cycles`) | 11 | 11 | 11 | yes |
+| Testbench runs on RTL | every run passes | 14 of 14 (`make bench`); sign-off 16 of 16 | `make bench-revised`; sign-off 16 of 16 | `make bench-metal` 17 of 17; sign-off 16 of 16 with the page-0 test | yes |
+| Page-0 guard | fails without it, passes with it | | | passes; fails on the revised RTL and two broken guards (`make bench-metal-case`) | yes |
+| Coverage and mutants | 90% lines and branches | 99.7% / 99.4%, mutants 93.3%, control 100% | 99.6% / 99.3%, mutants 93.3%, control 95% | 99.8% / 99.6%, mutants 93.3%, control 95% | yes |
+| Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and RTL | equivalent to the patched netlist; rtl passes with 1,283 of 84,551 points on random cycles (guard registers listed as retimed) | see status |
+| Frozen start | unchanged | | macros, pins, outline, clock tree, grid | base layers, fill, ports, pins, pin order, outline, clock tree, grid | yes |
+| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 232 (211 added, 21 resized), 29 moved | 0 added, removed, resized or moved; 75 nets routed again | yes |
+| Spare cells | every spare in place, ties, clock, scan | 1,440 in 80 clusters | all 1,440 untouched | 25 used, the rest untouched | yes |
+| Scan shift through every chain | no wrong bit | 32 chains, 0 wrong | 32 chains, 0 wrong | 32 chains, 0 wrong | yes |
+| Control outputs after reset, four-state | none unknown | 13 of 13 known | 13 of 13 known | 13 of 13 known | yes |
+| SLVT share | at most 25% | 0% | 0% | 0% | yes |
+| Synthesized cells | about 82,000 | 90,084 at TRACKER_ENTRIES = 152 | 90,084 plus the patch | as revised | near |
+| Power | none | 218.5 mW on the workload | 218.6 mW | 218.6 mW | |
 
 ## RTL freeze
 
@@ -89,12 +91,12 @@ revision 1.1 fills 62.5% of the L's own area.
 | `tb/` | top-level testbench and reference model |
 | `model/` | Murphi models of the message protocol and the read pipeline (`make model`, outside CI) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, timing ECO, late change, final, GDS and hand-off view scripts |
+| `flow/` | floorplan, spare cells, power grid, scan, placement, clock tree, routing, timing ECO, late change, metal-only change, final, GDS and hand-off view scripts |
 | `tools/` | everything that names the implementation tools, with their versions (`tools/README.rst`) |
-| `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of the three configurations, locked limits and the list of open items |
 | `runs/` | run table, records and the sign-off figures (`runs/signoff.csv`) |
 | `tests/` | the project's own checks and their bad inputs (`tests/cases/`) |
-| `eco/` | the late change: RTL and testbench patches, gate-level patch, its connections and design description |
+| `eco/` | the late change (RTL and testbench patches, gate-level patch, its connections and design description) and, in `eco/metal/`, the same for revision 1.3 |
 
 ## Use
 
@@ -108,11 +110,16 @@ Make `build/` a link to a scratch folder first.
 | `make ci` | the test command: function checks with coverage and mutants, the two bench runs beyond the sign-off list, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, channel, macro, supply and route checks, and the channel check on its own cases |
 | `make bench` | the fourteen testbench runs (twelve of them are the sign-off's) |
 | `make bench-revised` | every run on the revised RTL, with its own cases |
+| `make bench-metal`, `make bench-metal-case` | every revised run and the page-0 test on the revision 1.3 RTL, and the page-0 test on the revised RTL and two broken guards, where it must fail |
 | `make gds` | synthesis to GDS, each stage rerun only when its inputs' content changes |
 | `make views` | the hand-off views of each revision under build/views/: GDS, abstract LEF (obstructions over the L only, checked), Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make own-checks` | scan shift through every chain, four-state reset, SLVT share and clock-path slew on the final layout |
-| `make signoff` | both revisions from a clean checkout to GDS, the late change included, both sign-off configurations and the project's own checks |
+| `make signoff` | the three configurations from a clean checkout to GDS, the late change and the metal-only change included, the three sign-off configurations and the project's own checks on each layout |
 | `make revised-flow` | the late change on the base's final database (`flow/revision.tcl`) |
+| `make metal-patch`, `make metal-flow` | the page-0 guard's gate-level patch on spare cells, found on the revised layout (`flow/metal_patch.py`), and the metal-only stage on the revised layout's final database (`flow/metal.tcl`) |
+| `make spares`, `make revised-spares`, `make metal-spares`, `make spare-cases` | the spare check on each layout (every spare in place, with its ties, clock and scan links, or in the change's used list), and on its own bad cases |
+| `make metal-checks` | scan shift, four-state reset, SLVT share, clock-path slew and the spare check on the metal-changed layout |
+| `make spare-map` | the picture of the outline, macros and spare clusters |
 | `make model` | the protocol models (about 15 minutes) |
 | `make equiv-frozen-open` | proves the modules that revision 1.1 changed equal to release 1.0's with the open equivalence tools (about 25 minutes) |
 | `make group-terms` | checks that the synthesized netlist keeps the message search's eight group terms as registers |
@@ -133,68 +140,86 @@ below.
 | 1.0 | 086a674 | base layout of run `route_5` and revised layout of run `revision_1`, both built by `make signoff`, checked in run `release_1` |
 | 1.1 | 52f643e (layouts), with the checks and records of the commits after it on `main` | base layout of run `route_6` and revised layout of run `revision_2`, both built by `make signoff`, checked in run `release_2` |
 | 1.2 | 060580e (layouts), with the records of the commits after it on `main` | base layout of run `route_7` and revised layout of run `revision_3`, both built from a clean checkout, checked in run `release_3` |
+| 1.3 | 58d1a50 (layouts), with the records of the commits after it on `main` | base layout with spare cells of run `route_8`, revised layout of run `revision_4` and the metal-only page-0 guard of run `metal_1`, the three built and signed off by one `make signoff` from a clean checkout, checked in run `release_4` |
 
 Run `release_1` rebuilt both layouts of release 1.0 bit for bit from clean
 checkouts of commits 688ee9d and 8b4e7fb. Run `release_2` rebuilt both
 layouts of release 1.1 bit for bit from a clean checkout of commit 52f643e.
 Run `release_3` built both layouts of release 1.2 from a clean checkout, bit
 for bit equal to the project's own build. The commits after 060580e add
-documents and records only.
+documents and records only. Run `release_4` built the three layouts of
+release 1.3 from a clean checkout, bit for bit equal to the project's own
+build. The commits after 58d1a50 add documents, records, CI steps and the
+metal views to `make views`.
 
 ## Status
 
-What is closed in release 1.2:
+What is closed in release 1.3:
 
-* No global-route overflow in any macro channel. The channel check counts
-  the 21 channels of route_6 by their macros whatever their width, and a
-  case with the rows moved apart shows that it still fails there
-  (`make channel-cases`).
-* Every region is at or under its density limit at placement (west strip
-  56.6%, column 58.8%).
-* The flow's final timing reads the port budgets as sign-off does (+3.6 ps
-  against sign-off's +4.7 ps on route_6), and the routing stage repairs
-  against them.
-* Base setup +19.9 ps and hold +16.5 ps at sign-off, above release 1.1's
-  +4.7 and +13.6 ps.
-* Both surviving mutants have a check of the condition that hides them in
-  the testbench (`tb/README.rst`, section 9), each seen to fail on a broken
-  copy of the RTL.
-* The equivalence checker proves route_7's routed netlist equal to the RTL
-  (`make equiv-routed`, EQUIVALENT in 30 s).
+* The base carries 80 clusters of 18 spare cells (1,440 cells, 178.5 um2,
+  0.9% of the standard-cell area) on a grid over every standard-cell region,
+  fixed at the floorplan, tied, on scan chains and on ungated clock leaves.
+  `make spares` finds every one in place on the base and revised layouts,
+  and the metal change's used list on revision 1.3; `make spare-cases` shows
+  that it fails on moved, resized, removed, rewired, wrongly clocked and
+  unchained spares.
+* The new base closes as route_7 did: no overflow in the 21 macro channels,
+  4 tracks over the macros and 6 elsewhere (route_6 had 8 and 7), every
+  region at or under 60%, clock-path slew 53.6 ps, port register skew
+  16.2 ps, setup +19.8 ps and hold +17.1 ps at sign-off.
+* The late change uses no spare and stays within its limits (232 added or
+  resized, 29 moved). Release 1.2's revised setup gap was traced to
+  sign-off's extraction of a long port wire and its port reference register
+  (`runs/revision_4.rst`); the stage keeps 11 ps of setup, and the revised
+  layout reads +18.7 ps at sign-off.
+* Revision 1.3 reserves page ID 0. Its testbench cases fail on the revised
+  RTL and pass on the guard, in `make bench-metal` and CI. The guard is
+  made in metal alone from 25 spares in eight clusters: sign-off's frozen
+  check finds no cell added, removed, resized or moved and the base layers
+  and fill unchanged, and its changed paths read +9.9 ps of setup.
+* The specification gives sign-off's power breakdown in place of the early
+  estimate: the logic estimate was close (56.8 mW against 65 to 80 mW), the
+  SRAM part was not (161.7 mW against 59.2 mW), because the SRAM views' own
+  access power comes on top of the specified figures.
 
 What is open:
 
-* The fifth small pin channel is placed at 65.9% density, above the 60%
-  limit of the other pin channels (67.5% in route_6). The egress output
-  fence under the last pool pair leaves that pair's logic few rows below
-  its macros (`runs/route_7.rst`, section 6).
+* Revision 1.3's rtl check rests on random cycles for 1,283 of 84,551
+  compare points: the guard's flags and drop register are spare flops under
+  their base names, which the check cannot pair with the RTL's registers by
+  name, so they are listed as retimed. The sign-off equiv check proves the
+  layout equal to the patched netlist, and the page-0 testbench cases pass
+  on the RTL; no equivalence-checker proof of the metal-changed layout
+  against its RTL was run.
+* Revision 1.3's setup in the flow's own timing is -6.0 ps (+9.9 ps at
+  sign-off): the flow's extraction reads the changed wires slower than
+  sign-off. The hand-off Liberty views of revision 1.3 carry the flow's
+  timing.
+* Cells in the macro channels are up to 84 um from a spare cluster (24,461
+  of 142,734 cells beyond 30 um), because clusters may not stand there; a
+  change inside a channel needs longer wires.
+* The spare mix was sized before the guard was built: the guard took ten of
+  the 160 AND4 gates and almost none of the OR4 gates, and AND4 gates set
+  how many clusters it spread over.
+* The fifth small pin channel is placed at 65.5% density, above the 60%
+  limit of the other pin channels (`runs/route_7.rst`, section 6).
 * The two mutant checks run in `make bench` and `make bench-revised`, not in
-  sign-off's bench, which may not reach inside the design. The mutants
-  still survive there (28 of 30), as they cannot be seen at the ports.
+  sign-off's bench, which may not reach inside the design; the mutants
+  still survive there (28 of 30).
 * The equivalence checker has no proof of the revision 1.1 RTL against the
-  frozen RTL of release 1.0 (`make equiv-frozen-rtl` inconclusive); the open
-  equivalence tools stand in (`make equiv-frozen-open`).
-* The equivalence checker has no proof of the revised layout's netlist
-  against the revised RTL (inconclusive on revision_2); 170 registers of
-  the base's poison counts stay in the layout behind the patch. The
-  sign-off command's equiv and rtl checks pass.
-* Thin margins: the revised logic's setup is +0.5 ps at sign-off, on the
-  input path from `ntf_credit[3]` into the new `refund_pending` register
-  (+3.3 ps in the flow; the gap was not traced), header
-  latency is exactly at its limit of 11 cycles, and line rate is 99.948%
-  of 99.9%.
-* The routed ECO adds 3,503 delay cells to keep 14 ps of hold after
-  extraction. Its detailed route left no violation, but the channel check
-  reads the routing stage's global route before them.
-* `make signoff` ran from the clean checkout at commit 81d9c85 and ended
-  with the revised layout's clock check failing (66.0 ps of slew). After the
-  fix, the revised layout was rebuilt by its own targets in the same clone
-  and signed off again, but `make signoff` as a whole was not run again.
+  frozen RTL of release 1.0, nor of the revised layout against the revised
+  RTL; the open equivalence tools and the sign-off checks stand in.
+* The routed ECO adds 4,814 delay cells to keep 14 ps of hold after
+  extraction, after the global route that the channel check reads.
 * The layout is sensitive to small changes: forms of one attempt moved the
-  global route's overflow by up to 18 tracks (`runs/route_7.rst`, section
-  3), so a change of the netlist or the flow may bring overflow back.
+  global route's overflow by up to 18 tracks (`runs/route_7.rst`), and a
+  margin at the global route put 3 tracks back into the channel between the
+  rows (`runs/route_8.rst`).
 * The synthesized count is 10% above the planned 82,000 cells, because line
   rate needs 152 tracker entries with the block's own overhead.
 * The hand-off Liberty views drop the exceptions with `-to` (the crossing
   maximum delays and hold false paths); the integration notes say how the
   chip times those ports.
+* `make views` at the release commit builds the base and revised views
+  only; the metal views need `make views-metal` there (fixed on `main`
+  after the release commit).
