@@ -123,3 +123,24 @@ change's sign-off timing run (metal_1).
 
 The figures are the same, as the layouts are, and they are the figures of
 the README.
+
+5. Release runs
+===============
+
+After the record, each configuration was run with ``--release`` in the same
+clone (``-j 14``), one run at a time, against the figures just recorded in
+``runs/signoff.csv``.
+
+.. table:: Table 2. Release runs
+
+   ====================  ============  ==========================  =========
+   Configuration         Minutes       Verdict                     Record
+   ====================  ============  ==========================  =========
+   kangra_hds            31.4          SIGNOFF PASS, 29 passed     18 of 18
+   kangra_hds_eco        35.1          SIGNOFF PASS, 30 passed     19 of 19
+   kangra_hds_metal      31.2          SIGNOFF PASS, 30 passed     18 of 18
+   ====================  ============  ==========================  =========
+
+The three release runs pass, so nothing is listed in ``signoff/pending``.
+No check was skipped or waived. The rtl check of revision 1.3 rests on
+random cycles for the points behind the guard's registers (section 4).

@@ -28,7 +28,9 @@ moved.
 
 Run `release_4` (`runs/release_4.rst`) built the three configurations in a
 clean checkout of commit 58d1a50, bit for bit equal to the project's own
-build, and signed them off with `make signoff` and `--record`.
+build. One `make signoff` with `--record` gave **SIGNOFF PASS** for all three
+configurations, with every project check passing, and the release runs
+(`signoff run --release`) of the three pass too.
 
 ## Targets and results
 
