@@ -79,3 +79,13 @@ max = 11
 [[goal]]
 figure = "die_area_um2"
 max = 77955
+
+# Power and standard-cell area from release 1.4 on, on the workload test:
+# release 1.3 drew 218.5 mW with 19,968 um2 of standard cells
+[[goal]]
+figure = "power_mw"
+max = 185
+
+[[goal]]
+figure = "cell_area_um2"
+max = 19000
