@@ -17,6 +17,7 @@ all: place
 # Function
 # ----------------------------------------------------------------------------
 include tb/bench.mk
+include tests/gates/gates.mk
 
 model:
 	$(MAKE) -C model model

@@ -275,6 +275,9 @@ module kangra_hds
   logic         post_ready;
   logic         post_drop;
 
+  logic [7:0]   post_due;
+  logic [7:0]   return_due;
+
   // ===========================================================================
   // Units
   // ===========================================================================
@@ -519,6 +522,7 @@ module kangra_hds
   kangra_page_pools u_page_pools (
     .clock             (core_clk),
     .reset             (core_reset),
+    .test_enable       (scan_en),
     .post_valid        (post_valid),
     .post_pool         (post_pool),
     .post_page         (post_page),
@@ -531,7 +535,9 @@ module kangra_hds
     .take_valid        (take_valid),
     .take_pool         (take_pool),
     .take_available    (take_available),
-    .take_page         (take_page)
+    .take_page         (take_page),
+    .post_due          (post_due),
+    .return_due        (return_due)
   );
 
   kangra_tracker #(
@@ -563,6 +569,7 @@ module kangra_hds
     .return_pool           (return_pool),
     .return_page           (return_page),
     .return_ready          (return_ready),
+    .return_due            (return_due),
     .ack_valid             (ack_valid),
     .ack_tag               (ack_tag),
     .ack_generation        (ack_generation),
@@ -678,7 +685,8 @@ module kangra_hds
     .post_ready      (post_ready),
     .ack_valid       (ack_valid),
     .ack_tag         (ack_tag),
-    .ack_generation  (ack_generation)
+    .ack_generation  (ack_generation),
+    .post_due        (post_due)
   );
 
 endmodule

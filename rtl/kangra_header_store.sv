@@ -358,12 +358,14 @@ module kangra_header_store
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
       kangra_sram_256x128 u_sram (
-        .clk        (clock),
-        .enable     (half_enable),
-        .write      (half_write),
-        .address    (half_address),
-        .write_data (write_data[SLICE_BITS*slice +: SLICE_BITS]),
-        .read_data  (macro_data[half][SLICE_BITS*slice +: SLICE_BITS])
+        .clk         (clock),
+        .gate_enable (half_enable),
+        .test_enable (test_enable),
+        .enable      (half_enable),
+        .write       (half_write),
+        .address     (half_address),
+        .write_data  (write_data[SLICE_BITS*slice +: SLICE_BITS]),
+        .read_data   (macro_data[half][SLICE_BITS*slice +: SLICE_BITS])
       );
     end
   end

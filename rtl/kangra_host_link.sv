@@ -22,7 +22,9 @@ module kangra_host_link
 
   output logic                       ack_valid,
   output logic [TAG_BITS-1:0]        ack_tag,
-  output logic [GENERATION_BITS-1:0] ack_generation
+  output logic [GENERATION_BITS-1:0] ack_generation,
+
+  output logic [7:0]                 post_due
 );
 
   // ---------------------------------------------------------------------------
@@ -241,6 +243,17 @@ module kangra_host_link
   assign head_entry          = fifo_entry[read_binary[3:0]];
   assign head_acknowledgment = head_entry[ENTRY_BITS-1];
   assign pop                 = head_valid & (!post_valid | post_ready);
+
+  // Pools that the post register can address in the next cycle, for their
+  // clock gates. It keeps a post that waits or takes the FIFO head, which
+  // counts whether or not it is popped or is an acknowledgment, so the
+  // deep pop stays out of the gates' path.
+  always_comb begin
+    for (int pool = 0; pool < POOL_COUNT; pool++) begin
+      post_due[pool] = (post_valid & !post_ready & (post_pool == 3'(pool)))
+                     | (head_valid & (head_entry[PAGE_ID_BITS +: 3] == 3'(pool)));
+    end
+  end
 
   // The read pointer is cleared with the write pointer, after the host has
   // stopped, so it never jumps while the host side still uses it.

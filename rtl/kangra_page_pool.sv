@@ -18,7 +18,11 @@ module kangra_page_pool (
   input  logic        take_valid,
   input  logic        offer_turn,
   output logic        give_valid,
-  output logic [27:0] give_page
+  output logic [27:0] give_page,
+
+  input  logic        test_enable,
+  input  logic        post_due,
+  input  logic        return_due
 );
 
   localparam int RING_DEPTH     = 256;
@@ -91,14 +95,32 @@ module kangra_page_pool (
   logic [7:0]  ring_write;
   logic [7:0]  ring_read;
   logic [31:0] ring_data;
+  logic        ring_gate;
+
+  // The ring's enable settles late, behind the post register, so its clock
+  // gate takes a register loaded a cycle ahead with a superset of the next
+  // cycle's accesses: a post or return due for this pool, or a read, which
+  // needs a page in the ring and room in the prefetch. The ring gains a page
+  // only while the prefetch is full. A ring that holds a page fills a slot
+  // of the prefetch in this cycle, so the prefetch keeps room only if it had
+  // two free slots or gives a page now. The post term comes from the host
+  // link's post register and FIFO head, not from post_valid here, so logic
+  // that later removes posts at this input reaches neither the gate nor its
+  // timing.
+  always_ff @(posedge clock) begin
+    ring_gate <= post_due | return_due
+               | (((ring_count != 9'd0) | !prefetch_room) & ((reserved < 3'(PREFETCH_DEPTH - 1)) | give_valid));
+  end
 
   kangra_sram_256x32 u_ring_memory (
-    .clk        (clock),
-    .enable     (push_ring | read_issue),
-    .write      (push_ring),
-    .address    (push_ring ? ring_write : ring_read),
-    .write_data ({4'd0, push_page}),
-    .read_data  (ring_data)
+    .clk         (clock),
+    .gate_enable (ring_gate),
+    .test_enable (test_enable),
+    .enable      (push_ring | read_issue),
+    .write       (push_ring),
+    .address     (push_ring ? ring_write : ring_read),
+    .write_data  ({4'd0, push_page}),
+    .read_data   (ring_data)
   );
 
   // Ring pointers

@@ -7,6 +7,7 @@ module kangra_page_pools
 (
   input  logic        clock,
   input  logic        reset,
+  input  logic        test_enable,
 
   input  logic        post_valid,
   input  logic [2:0]  post_pool,
@@ -22,7 +23,10 @@ module kangra_page_pools
   input  logic        take_valid,
   input  logic [2:0]  take_pool,
   output logic        take_available,
-  output logic [27:0] take_page
+  output logic [27:0] take_page,
+
+  input  logic [7:0]  post_due,
+  input  logic [7:0]  return_due
 );
 
   logic [POOL_COUNT-1:0]       pool_post_ready;
@@ -48,7 +52,10 @@ module kangra_page_pools
       .take_valid   (take_valid & (take_pool == 3'(pool))),
       .offer_turn   (!take_valid & (take_pool == 3'(pool))),
       .give_valid   (pool_give_valid[pool]),
-      .give_page    (pool_give_page[pool])
+      .give_page    (pool_give_page[pool]),
+      .test_enable  (test_enable),
+      .post_due     (post_due[pool]),
+      .return_due   (return_due[pool])
     );
   end
 

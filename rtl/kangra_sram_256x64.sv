@@ -1,9 +1,11 @@
 // ============================================================================
-// kangra_sram_256x64.sv : single-port 256 x 64 SRAM wrapper
+// kangra_sram_256x64.sv : single-port 256 x 64 SRAM wrapper with clock gate
 // ============================================================================
 
 module kangra_sram_256x64 (
   input  logic         clk,
+  input  logic         gate_enable,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -11,8 +13,17 @@ module kangra_sram_256x64 (
   output logic [63:0]  read_data
 );
 
+  logic macro_clock;
+
+  kangra_clock_gate u_clock_gate (
+    .clock       (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gated_clock (macro_clock)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -764,7 +764,7 @@ module kangra_staging
   logic [1:0]      memory_write;
   logic [1:0][7:0] memory_address;
 
-  // The macro pins are driven straight from these registers.
+  // The macro pins and their clock gates are driven straight from these registers.
   assign issue_read = issue_fire & !issue_token;
 
   always_ff @(posedge clock) begin
@@ -804,12 +804,14 @@ module kangra_staging
 
     for (genvar bank = 0; bank < 2; bank++) begin : bank_memory
       kangra_sram_256x128 u_memory (
-        .clk        (clock),
-        .enable     (memory_enable[bank]),
-        .write      (memory_write[bank]),
-        .address    (memory_address[bank]),
-        .write_data (write_word),
-        .read_data  (read_word[bank])
+        .clk         (clock),
+        .gate_enable (memory_enable[bank]),
+        .test_enable (test_enable),
+        .enable      (memory_enable[bank]),
+        .write       (memory_write[bank]),
+        .address     (memory_address[bank]),
+        .write_data  (write_word),
+        .read_data   (read_word[bank])
       );
     end
 

@@ -39,6 +39,7 @@ module kangra_tracker
   output logic [2:0]   return_pool,
   output logic [27:0]  return_page,
   input  logic         return_ready,
+  output logic [7:0]   return_due,
 
   // Poison acknowledgments from the host link
   input  logic         ack_valid,
@@ -520,6 +521,7 @@ module kangra_tracker
 
   // Banks
   logic [1:0]  map_enable;
+  logic [1:0]  map_gate;
   logic [7:0]  map_address    [2];
   logic [63:0] map_write_word [2];
   logic [63:0] map_read_word  [2];
@@ -543,21 +545,25 @@ module kangra_tracker
   end
 
   kangra_sram_256x64 u_fragment_map_0 (
-    .clk        (clock),
-    .enable     (map_enable[0]),
-    .write      (write_bank[0]),
-    .address    (map_address[0]),
-    .write_data (map_write_word[0]),
-    .read_data  (map_read_word[0])
+    .clk         (clock),
+    .gate_enable (map_gate[0]),
+    .test_enable (test_enable),
+    .enable      (map_enable[0]),
+    .write       (write_bank[0]),
+    .address     (map_address[0]),
+    .write_data  (map_write_word[0]),
+    .read_data   (map_read_word[0])
   );
 
   kangra_sram_256x64 u_fragment_map_1 (
-    .clk        (clock),
-    .enable     (map_enable[1]),
-    .write      (write_bank[1]),
-    .address    (map_address[1]),
-    .write_data (map_write_word[1]),
-    .read_data  (map_read_word[1])
+    .clk         (clock),
+    .gate_enable (map_gate[1]),
+    .test_enable (test_enable),
+    .enable      (map_enable[1]),
+    .write       (write_bank[1]),
+    .address     (map_address[1]),
+    .write_data  (map_write_word[1]),
+    .read_data   (map_read_word[1])
   );
 
   // Read words by role
@@ -853,6 +859,31 @@ module kangra_tracker
     end
   end
 
+  // ===========================================================================
+  // Fragment map clock gates
+  // ===========================================================================
+  // The bank enables settle too late for the gates beside the macros, so each
+  // gate takes a register loaded with every bank that the next cycle can
+  // access: the map write now at the port, and the reads of both classify
+  // stages, whether each holds its pick or loads the search's next one. The
+  // bank enable still decides the access.
+  logic [1:0] map_gate_next;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      map_gate_next[b] = (map_write_valid && ((map_write_tag[0] == 1'(b)) || map_write_data[113]))
+                         || (classify_valid && !classify_kind && ((classify_tag[0] == 1'(b)) || classify_multi_page))
+                         || (message_pick_valid && !message_pick_field[9]
+                             && ((message_pick_tag[0] == 1'(b)) || message_pick_field[8]))
+                         || (return_classify_valid && ((return_classify_tag[0] == 1'(b)) || return_classify_multi_page))
+                         || (return_pick_valid && ((return_pick_tag[0] == 1'(b)) || return_pick_field[0]));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    map_gate <= map_gate_next;
+  end
+
   // Read stage
   logic           return_read_valid;
   logic [2:0]     return_read_pool;
@@ -939,6 +970,18 @@ module kangra_tracker
     end
     if (return_finish) begin
       done_tag <= return_out.tag;
+    end
+  end
+
+  // Pools that the next cycle's return can address
+  // The output register then holds its own record, the next buffer's or the
+  // read stage's, so all three count. The pools load their ring gates from
+  // this a cycle ahead.
+  always_comb begin
+    for (int pool = 0; pool < POOL_COUNT; pool++) begin
+      return_due[pool] = (return_out_valid && (return_out.pool == 3'(pool)))
+                         || (return_next_valid && (return_next.pool == 3'(pool)))
+                         || (return_read_valid && (return_read_pool == 3'(pool)));
     end
   end
 

@@ -3,9 +3,9 @@
 # run_bench.sh : build the testbench and run its tests
 # ============================================================================
 # BENCH_BUILD moves the build folder, RTL_FILES replaces the design's
-# sources, BENCH_THREADS and BENCH_OPT set the build threads and the C++
-# optimization, and BENCH_PLUSARGS is added to every run. Named tests are run
-# alone.
+# sources, BENCH_EXTRA_FILES adds checks after the bound ones, BENCH_THREADS
+# and BENCH_OPT set the build threads and the C++ optimization, and
+# BENCH_PLUSARGS is added to every run. Named tests are run alone.
 
 set -u
 
@@ -52,7 +52,7 @@ build=$(cd "$build" && pwd)
 echo "building in $build"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$threads" -MAKEFLAGS "OPT_FAST=$opt OPT_GLOBAL=-O1" --output-split-cfuncs 1000 --output-groups 4 \
       --top-module kangra_hds_tb -Mdir "$build/obj" \
-      $bench_packages $RTL_FILES "$root"/tb/models/*.v $bound_checks $bench_files > "$build/build.log" 2>&1; then
+      $bench_packages $RTL_FILES "$root"/tb/models/*.v $bound_checks ${BENCH_EXTRA_FILES:-} $bench_files > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
   echo "build failed, see $build/build.log"
   exit 1
@@ -83,7 +83,7 @@ for run in "${selected[@]}"; do
   (cd "$root" && timeout 300 "$build/obj/Vkangra_hds_tb" $run +period_ns=$period_ns ${BENCH_PLUSARGS:-}) > "$log" 2>&1
   status=$?
   end=$(date +%s.%N)
-  last=$(grep -v '^- ' "$log" | tail -n 1)
+  last=$(grep -v -e '^- ' -e '^GATES ' "$log" | tail -n 1)
   figures=$(grep '^FIGURE' "$log" | tr '\n' ' ')
   printf '%-20s %6.1f s  exit %-3s %s  %s\n' "$name" "$(echo "$end - $start" | bc)" "$status" "$last" "$figures"
   if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then

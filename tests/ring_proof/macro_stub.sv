@@ -1,5 +1,5 @@
 // ============================================================================
-// macro_stub.sv : 256 x 32 SRAM macro as a black box
+// macro_stub.sv : 256 x 32 SRAM macro and clock gate cell as black boxes
 // ============================================================================
 
 (* blackbox *)
@@ -10,5 +10,14 @@ module fakeram7_256x32 (
   input  logic [31:0] wd_in,
   input  logic        clk,
   input  logic        ce_in
+);
+endmodule
+
+(* blackbox *)
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
 );
 endmodule

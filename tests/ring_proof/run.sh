@@ -22,7 +22,7 @@ if grep -q -- '|->' "$work/kangra_page_pool.sv"; then
     echo "ring-proof: an implication in the pool's assertions was not rewritten"
     exit 1
 fi
-cp "$rtl/kangra_sram_256x32.sv" "$root/tb/kangra_hds_checks.sv" "$here/ring_proof.sv" \
+cp "$rtl/kangra_sram_256x32.sv" "$rtl/kangra_clock_gate.sv" "$root/tb/kangra_hds_checks.sv" "$here/ring_proof.sv" \
    "$here/macro_stub.sv" "$here/ring.sby" "$work/"
 
 start=$SECONDS
