@@ -5,11 +5,11 @@
 
 clock	clock	u_egress.u_output.poison_valid$_DFFE_PP_/CLK
 clock	scheduler_clock	u_egress.poison_busy$_SDFFE_PP0P_/CLK
-input	output_reset_n	rebuffer10021/Y
-input	credit_reset_n	rebuffer17206/Y
-input	scheduler_reset_n	rebuffer12854/Y
-input	take_beat	remap25255/Y
-input	buffer_ready	u_egress.u_output._4091_/Y
+input	output_reset_n	rebuffer15286/Y
+input	credit_reset_n	rebuffer12616/Y
+input	scheduler_reset_n	rebuffer12616/Y
+input	take_beat	remap15426/Y
+input	buffer_ready	rebuffer10753/Y
 input	skid_valid_n	u_egress.u_output.skid_valid$_DFF_P_/QN
 input	skid_tag_n_0	u_egress.u_output.skid_notice[8]$_DFFE_PP_/QN
 input	skid_tag_n_1	u_egress.u_output.skid_notice[9]$_DFFE_PP_/QN
@@ -60,37 +60,37 @@ input	read_space_n_0	u_egress.read_space[0]$_SDFF_PP0_/QN
 input	read_space_n_1	u_egress.read_space[1]$_SDFF_PP1_/QN
 input	read_space_n_2	u_egress.read_space[2]$_SDFF_PP1_/QN
 input	output_data_valid_n	u_egress.u_output.output_data_valid$_DFFE_PP_/QN
-input	output_valid_d	hold39230/Y
-input	output_desc_valid_d	u_egress.u_output._5223_/Y
-input	output_data_valid_d	u_egress.u_output._5227_/Y
-input	release_landed_d	u_egress._08318_/Y
+input	output_valid_d	hold22768/Y
+input	output_desc_valid_d	hold26664/Y
+input	output_data_valid_d	u_egress.u_output._5436_/Y
+input	release_landed_d	u_egress._08418_/Y
 input	ntf_credit_0	input635/Y
-input	credit_return_d_0	hold38130/Y
+input	credit_return_d_0	u_egress._08271_/Y
 input	ntf_credit_1	input636/Y
-input	credit_return_d_1	u_egress._08312_/Y
+input	credit_return_d_1	u_egress._08247_/Y
 input	ntf_credit_2	input637/Y
-input	credit_return_d_2	remap14810/Y
+input	credit_return_d_2	u_egress._08248_/Y
 input	ntf_credit_3	input638/Y
-input	credit_return_d_3	hold62107/Y
+input	credit_return_d_3	u_egress._08272_/Y
 input	ntf_credit_4	input639/Y
-input	credit_return_d_4	hold64133/Y
+input	credit_return_d_4	u_egress._08273_/Y
 input	ntf_credit_5	input640/Y
-input	credit_return_d_5	u_egress._08314_/Y
+input	credit_return_d_5	u_egress._08274_/Y
 input	ntf_credit_6	input641/Y
-input	credit_return_d_6	u_egress._08315_/Y
+input	credit_return_d_6	hold27791/Y
 input	ntf_credit_7	input642/Y
-input	credit_return_d_7	remap14750/Y
-input	poison_busy_d	u_egress._08329_/Y
-input	poison_entry_valid_d_0	u_egress._08327_/Y
-input	poison_entry_valid_d_1	u_egress._08331_/Y
-input	poison_entry_valid_d_2	u_egress._08332_/Y
-input	poison_entry_valid_d_3	u_egress._08333_/Y
-input	credit_low_0	rebuffer10069/Y
-input	credit_low_1	rebuffer12534/Y
-input	credit_low_2	rebuffer10080/Y
-input	credit_ok_d_1	remap37853/Y
-input	credit_ok_d_3	u_egress._08843_/Y
-input	credit_ok_d_4	remap25584/Y
+input	credit_return_d_7	hold27837/Y
+input	poison_busy_d	u_egress._08532_/Y
+input	poison_entry_valid_d_0	u_egress._08641_/Y
+input	poison_entry_valid_d_1	u_egress._08563_/Y
+input	poison_entry_valid_d_2	u_egress._08642_/Y
+input	poison_entry_valid_d_3	u_egress._08565_/Y
+input	credit_low_0	rebuffer10168/Y
+input	credit_low_1	rebuffer12543/Y
+input	credit_ok_d_1	u_egress._08551_/Y
+input	credit_ok_d_2	u_egress._09166_/Y
+input	credit_ok_d_3	u_egress._08735_/Y
+input	credit_ok_d_4	u_egress._09159_/Y
 output	output_valid_next	u_egress.u_output.output_valid$_DFFE_PP_/D
 output	output_desc_valid_next	u_egress.u_output.output_desc_valid$_DFFE_PP_/D
 output	output_data_valid_next	u_egress.u_output.output_data_valid$_DFFE_PP_/D
@@ -103,34 +103,30 @@ output	credit_return_next_4	u_egress.credit_return[4]$_SDFF_PP0_/D
 output	credit_return_next_5	u_egress.credit_return[5]$_SDFF_PP0_/D
 output	credit_return_next_6	u_egress.credit_return[6]$_SDFF_PP0_/D
 output	credit_return_next_7	u_egress.credit_return[7]$_SDFF_PP0_/D
-output	credit_low_0_next	u_egress._09026_/A2
-output	credit_low_0_next	u_egress._09026_/B1
-output	credit_low_0_next	u_egress._08791_/A2
-output	credit_low_0_next	u_egress._08791_/B1
-output	credit_low_1_next	u_egress._08934_/A2
-output	credit_low_1_next	u_egress._08934_/B2
-output	credit_low_1_next	u_egress._08949_/A1
-output	credit_low_1_next	u_egress._08949_/B2
-output	credit_low_2_next	u_egress._08955_/A2
-output	credit_low_2_next	u_egress._08955_/B2
+output	credit_low_0_next	u_egress._09083_/A1
+output	credit_low_0_next	u_egress._09083_/B2
+output	credit_low_0_next	remap23909/B
+output	credit_low_1_next	u_egress._08734_/A1
+output	credit_low_1_next	u_egress._08734_/B2
+output	credit_low_1_next	u_egress._08665_/A1
+output	credit_low_1_next	u_egress._08665_/B1
 output	credit_ok_next_1	u_egress.credit_ok[1]$_SDFF_PP0_/D
+output	credit_ok_next_2	u_egress.credit_ok[2]$_SDFF_PP0_/D
 output	credit_ok_next_3	u_egress.credit_ok[3]$_SDFF_PP0_/D
 output	credit_ok_next_4	u_egress.credit_ok[4]$_SDFF_PP0_/D
-rewire	remap25118/A	remap25118/C
-rewire	remap25118/B	remap25118/C
-rewire	remap25223/B	remap25223/A
-rewire	remap25223/C	remap25223/A
-rewire	u_egress._06265_/B	u_egress._06265_/A
-rewire	u_egress._06265_/C	u_egress._06265_/A
-rewire	u_egress._06273_/A	u_egress._06273_/C
-rewire	u_egress._06273_/B	u_egress._06273_/C
-rewire	u_egress._06443_/B	u_egress._06443_/A
-rewire	u_egress._06443_/C	u_egress._06443_/A
-rewire	u_tracker._30062_/B	u_tracker._30062_/A
-rewire	u_tracker._30063_/A	u_tracker._30063_/B
-rewire	u_tracker._30064_/B	u_tracker._30064_/A
-rewire	u_tracker._30065_/A	u_tracker._30065_/B
-rewire	u_tracker._30066_/A	u_tracker._30066_/B
-rewire	u_tracker._30052_/A	u_tracker._30052_/B
-rewire	u_tracker._30055_/B	u_tracker._30055_/A
-rewire	u_tracker._30056_/A	u_tracker._30056_/B
+rewire	u_egress._06629_/B	u_egress._06629_/A
+rewire	u_egress._06629_/C	u_egress._06629_/A
+rewire	u_egress._07233_/B	u_egress._07233_/A
+rewire	u_egress._07233_/C	u_egress._07233_/A
+rewire	u_egress._07260_/B	u_egress._07260_/A
+rewire	u_egress._07260_/C	u_egress._07260_/A
+rewire	u_egress._07426_/B	u_egress._07426_/A
+rewire	u_egress._07426_/C	u_egress._07426_/A
+rewire	u_tracker._32015_/B	u_tracker._32015_/A
+rewire	u_tracker._32016_/B	u_tracker._32016_/A
+rewire	u_tracker._32017_/A	u_tracker._32017_/B
+rewire	u_tracker._32018_/A	u_tracker._32018_/B
+rewire	u_tracker._32553_/B	u_tracker._32553_/A
+rewire	u_tracker._32554_/A	u_tracker._32554_/B
+rewire	u_tracker._32019_/B	u_tracker._32019_/A
+rewire	u_tracker._32555_/A	u_tracker._32555_/B

@@ -88,8 +88,8 @@ module kangra_revision_patch (
   input  logic poison_entry_valid_d_3,
   input  logic credit_low_0,
   input  logic credit_low_1,
-  input  logic credit_low_2,
   input  logic credit_ok_d_1,
+  input  logic credit_ok_d_2,
   input  logic credit_ok_d_3,
   input  logic credit_ok_d_4,
   output logic output_valid_next,
@@ -106,8 +106,8 @@ module kangra_revision_patch (
   output logic credit_return_next_7,
   output logic credit_low_0_next,
   output logic credit_low_1_next,
-  output logic credit_low_2_next,
   output logic credit_ok_next_1,
+  output logic credit_ok_next_2,
   output logic credit_ok_next_3,
   output logic credit_ok_next_4
 );
@@ -162,8 +162,8 @@ module kangra_revision_patch (
   // -------------------------------------------------------------------------
   assign credit_low_0_next = credit_low_0 & credit_open;
   assign credit_low_1_next = credit_low_1 & credit_open;
-  assign credit_low_2_next = credit_low_2 & credit_open;
   assign credit_ok_next_1 = credit_ok_d_1 & credit_open;
+  assign credit_ok_next_2 = credit_ok_d_2 & credit_open;
   assign credit_ok_next_3 = credit_ok_d_3 & credit_open;
   assign credit_ok_next_4 = credit_ok_d_4 & credit_open;
 

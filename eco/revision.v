@@ -13,9 +13,9 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     output_data_valid_n, output_valid_d, output_desc_valid_d, output_data_valid_d, release_landed_d, ntf_credit_0, credit_return_d_0, ntf_credit_1,
     credit_return_d_1, ntf_credit_2, credit_return_d_2, ntf_credit_3, credit_return_d_3, ntf_credit_4, credit_return_d_4, ntf_credit_5,
     credit_return_d_5, ntf_credit_6, credit_return_d_6, ntf_credit_7, credit_return_d_7, poison_busy_d, poison_entry_valid_d_0, poison_entry_valid_d_1,
-    poison_entry_valid_d_2, poison_entry_valid_d_3, credit_low_0, credit_low_1, credit_low_2, credit_ok_d_1, credit_ok_d_3, credit_ok_d_4,
+    poison_entry_valid_d_2, poison_entry_valid_d_3, credit_low_0, credit_low_1, credit_ok_d_1, credit_ok_d_2, credit_ok_d_3, credit_ok_d_4,
     output_valid_next, output_desc_valid_next, output_data_valid_next, release_landed_next, credit_return_next_0, credit_return_next_1, credit_return_next_2, credit_return_next_3,
-    credit_return_next_4, credit_return_next_5, credit_return_next_6, credit_return_next_7, credit_low_0_next, credit_low_1_next, credit_low_2_next, credit_ok_next_1,
+    credit_return_next_4, credit_return_next_5, credit_return_next_6, credit_return_next_7, credit_low_0_next, credit_low_1_next, credit_ok_next_1, credit_ok_next_2,
     credit_ok_next_3, credit_ok_next_4);
   input clock;
   input scheduler_clock;
@@ -101,8 +101,8 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   input poison_entry_valid_d_3;
   input credit_low_0;
   input credit_low_1;
-  input credit_low_2;
   input credit_ok_d_1;
+  input credit_ok_d_2;
   input credit_ok_d_3;
   input credit_ok_d_4;
   output output_valid_next;
@@ -119,8 +119,8 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   output credit_return_next_7;
   output credit_low_0_next;
   output credit_low_1_next;
-  output credit_low_2_next;
   output credit_ok_next_1;
+  output credit_ok_next_2;
   output credit_ok_next_3;
   output credit_ok_next_4;
   wire net_001;
@@ -441,8 +441,8 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     .B(net_023)
   );
   AND2x2_ASAP7_75t_L cell_123 (
-    .Y(credit_low_2_next),
-    .A(credit_low_2),
+    .Y(credit_ok_next_1),
+    .A(credit_ok_d_1),
     .B(net_025)
   );
   AND2x2_ASAP7_75t_L cell_124 (
@@ -451,23 +451,23 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     .B(net_025)
   );
   AND2x2_ASAP7_75t_L cell_125 (
-    .Y(credit_low_0_next),
-    .A(credit_low_0),
-    .B(net_025)
-  );
-  AND2x2_ASAP7_75t_L cell_126 (
     .Y(credit_ok_next_4),
     .A(credit_ok_d_4),
     .B(net_025)
   );
+  AND2x2_ASAP7_75t_L cell_126 (
+    .Y(credit_ok_next_2),
+    .A(credit_ok_d_2),
+    .B(net_025)
+  );
   AND2x2_ASAP7_75t_L cell_127 (
-    .Y(credit_ok_next_1),
-    .A(credit_ok_d_1),
+    .Y(credit_ok_next_3),
+    .A(credit_ok_d_3),
     .B(net_025)
   );
   AND2x2_ASAP7_75t_L cell_128 (
-    .Y(credit_ok_next_3),
-    .A(credit_ok_d_3),
+    .Y(credit_low_0_next),
+    .A(credit_low_0),
     .B(net_025)
   );
   AND3x1_ASAP7_75t_L cell_129 (

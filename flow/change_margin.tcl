@@ -81,3 +81,21 @@ set_change_margin credit_hold 31 \
 # Slot release
 set_change_margin slot_return 46 \
     -to   pins  {u_egress.release_landed$*/D}
+
+# ----------------------------------------------------------------------------
+# Page-0 guard of revision 1.3
+# ----------------------------------------------------------------------------
+# The guard is made in metal from spare cells, so the base must leave room
+# for it. Its zero flags compare the FIFO head's page ID at the end of the
+# post register's read mux, and on the first 1.4 base that compare, 127 ps
+# of spare gates, read -28.5 ps where the mux kept +96 ps. Its gate on post
+# valid took 111 ps from the paths into the pools, which kept +99 ps.
+# Placement takes neither margin: with them its timing-driven spreading
+# put 10 tracks of overflow over the macros and 10 elsewhere.
+if {![info exists placement_stage]} {
+    set_change_margin guard_head 135 \
+        -to   pins  {u_host_link.post_page[*]$*/D}
+
+    set_change_margin guard_pools 125 \
+        -from pins  {u_host_link.post_valid$*/CLK}
+}

@@ -40,6 +40,23 @@ foreach group [$block getGroups] {
 estimate_parasitics -placement
 clock_tree_synthesis -balance_levels {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 
+# Each SRAM clock gate drives its macro pin through a buffer of its own.
+source $flow_dir/macro_gates.tcl
+macro_gates_buffer BUFx4f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# Chains stitched at placement crossed leaves and clock gates at most links,
+# and hold repair then put a delay on most of them. They are stitched again
+# within their strips, with the tree's arrivals at the fast corner read on
+# placement estimates.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+source $flow_dir/scan.tcl
+scan_reorder_by_leaf $reports/scan_reorder.txt
+
 # The tree builder stops at a sink barred from change, so the spare flops
 # are barred only once they hang on the tree.
 foreach inst [$block getInsts] {
@@ -129,7 +146,7 @@ repair_design_with_scan
 # global route put three tracks of overflow into the channel between the
 # rows, while here the global route sees the repaired cells.
 repair_timing -setup -setup_margin 12
-repair_timing -hold -hold_margin 10
+repair_hold_by_class {sram 10 reg 0 scan 0}
 detailed_placement
 check_placement
 

@@ -28,14 +28,6 @@ drt::check_drc -output_file $reports/route_drc.rpt
 # ----------------------------------------------------------------------------
 # Parasitics and slack
 # ----------------------------------------------------------------------------
-proc read_extracted_parasitics {spef} {
-    global platform_dir flow_corners
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner $flow_corners {
-        read_spef -corner $corner $spef
-    }
-}
 
 # The timer's scene queries give seconds, not the constraints' units.
 proc worst_slack_ps {corner side} {
@@ -55,7 +47,7 @@ proc report_slack {label} {
     }
 }
 
-read_extracted_parasitics $stage.spef
+read_signoff_extraction $stage.spef
 
 # The port budgets count from the mean clock arrival at the port registers.
 # Read again on the extracted tree, they take the reference register that
@@ -63,12 +55,14 @@ read_extracted_parasitics $stage.spef
 read_sdc $::env(SDC_FUNC)
 report_slack before
 
-# The routed layout keeps 12 ps of setup and 14 ps of hold on its extracted
-# wires. Sign-off asks for +10 ps of setup, hold buffers added after the
-# setup repair cost about a picosecond, and the final extraction reads
-# within a picosecond of sign-off.
+# The routed layout keeps 12 ps of setup on its extracted wires, since
+# sign-off asks for +10 ps and hold buffers added after the setup repair
+# cost about a picosecond. Hold keeps each class's worst gap between this
+# extraction and sign-off's at the fast corner, plus the 6 ps that sign-off
+# must show.
 set setup_margin 12
-set hold_margin  14
+set hold_margins [dict create sram 7 reg 7 scan 7]
+set hold_margin [tcl::mathfunc::max {*}[dict values $hold_margins]]
 set hold_slack [expr {min([worst_slack_ps slow min], [worst_slack_ps fast min])}]
 if {[worst_slack_ps slow max] >= $setup_margin && $hold_slack >= $hold_margin} {
     puts "eco: nothing to repair, 0 cells changed"
@@ -116,7 +110,7 @@ if {[worst_slack_ps slow max] < $setup_margin} {
 set hold_slack [expr {min([worst_slack_ps slow min], [worst_slack_ps fast min])}]
 puts [format "eco: hold after setup repair %.1f ps" $hold_slack]
 if {$hold_slack < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold_by_class $hold_margins
 }
 
 # ----------------------------------------------------------------------------
@@ -219,7 +213,7 @@ puts "eco: $changed cells changed ([dict size $added] added, [dict size $resized
 # ----------------------------------------------------------------------------
 write_db $::env(FLOW_OUTPUT)
 
-read_extracted_parasitics $stage.spef
+read_signoff_extraction $stage.spef
 report_slack after
 report_design_area
 file delete $stage.spef

@@ -33,13 +33,7 @@ write_verilog -remove_cells $physical $final.v
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# The kit has one set of extraction rules. The file is read for each corner,
-# so that both corners time the same wires.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final.spef
-foreach corner $flow_corners {
-    read_spef -corner $corner $final.spef
-}
+read_signoff_extraction $final.spef
 
 # The constraints are read again on the extracted tree, as sign-off reads
 # them. Port budgets count from the register nearest the mean clock

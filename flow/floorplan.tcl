@@ -532,6 +532,19 @@ foreach pair $staging_pairs {
         -max_density [expr {round(100 * $staging_channel_density)}]
 }
 
+# The drain bay's top corners and the tracker's search block overflowed
+# the global route by a track or two in every base from route_8 on, where
+# the bay's wires turn north past the staging macros' corners and where the
+# search's group terms cross. Both are held lower.
+set corner_density 0.45
+set bay_top [expr {$south_row_y + $large_height}]
+foreach box [list \
+        [list $bay_left [expr {$bay_top - 14.0}] [expr {$bay_left + $macro_halo + 8.0}] $bay_top] \
+        [list [expr {$bay_right - $macro_halo - 8.0}] [expr {$bay_top - 14.0}] $bay_right $bay_top] \
+        {266.0 38.0 281.0 53.0}] {
+    create_blockage -region $box -max_density [expr {round(100 * $corner_density)}]
+}
+
 # Regions and pin channels by name, for the density table of placement
 set region_list [open $::env(FLOW_REPORTS)/regions.txt w]
 dict for {name boxes} $regions {

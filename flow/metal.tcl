@@ -172,12 +172,12 @@ if {$violations} { error "metal: the router left $violations violations" }
 # ----------------------------------------------------------------------------
 # Changed paths on extracted wires
 # ----------------------------------------------------------------------------
+# The router's own extraction reads about 17% more wire capacitance than
+# sign-off's on the median net, and put the pool path 16 ps behind sign-off.
+# The changed paths are timed on sign-off's extraction instead, which
+# OpenROAD makes from a DEF of the routed layout.
 set spef [file rootname $::env(FLOW_OUTPUT)].spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach corner $flow_corners {
-    read_spef -corner $corner $spef
-}
+read_signoff_extraction $spef
 read_sdc $::env(SDC_FUNC)
 set table [open $reports/metal_paths.txt w]
 puts $table [format "%-22s %-18s %10s %10s" net cell setup hold]

@@ -254,8 +254,11 @@ def head_bits(cells, driver, loads, functions):
                     if inner_pin not in OUTPUT_PINS:
                         sources.add(source_of(cells, driver, inner)[0])
         shared = sources if shared is None else shared & sources
-    if not shared or len(shared) != 1:
-        fail(f"the post register's bits share {len(shared or [])} sources, not one enable")
+    # Inputs of a shared source's own gate are shared through it and go.
+    shared = {net for net in shared or ()
+              if not any(net in cells[driver[other][0]][1].values() for other in shared if other != net and other in driver)}
+    if len(shared) != 1:
+        fail(f"the post register's bits share {len(shared)} sources, not one enable")
     load = shared.pop()
 
     literals = []
@@ -304,9 +307,17 @@ def find_anchors(cells, driver, loads, functions):
                 pool_nets.add(net)
             else:
                 other_loads.append((name, pin, net, inverted))
-    if len(pool_nets) != 1 or len(pool_loads) < 2:
+    if not pool_nets or len(pool_loads) < 2:
         fail(f"post valid reaches the pools over {len(pool_nets)} nets, {len(pool_loads)} loads")
-    anchors["post_valid"] = pool_nets.pop()
+    # Where repair split the pools' loads over buffers, the gate takes the
+    # net nearest the register and drives them all.
+    def depth(net):
+        steps = 0
+        while net in driver and BUFFERS.match(cells[driver[net][0]][0]):
+            net = cells[driver[net][0]][1]["A"]
+            steps += 1
+        return steps
+    anchors["post_valid"] = min(pool_nets, key=lambda net: (depth(net), net))
     anchors["post_valid_n"] = cells[valid_flop][1]["QN"]
     anchors["pool_loads"] = pool_loads
 
@@ -319,9 +330,17 @@ def find_anchors(cells, driver, loads, functions):
     for pin, net in pins.items():
         if pin in OUTPUT_PINS or net not in driver:
             continue
-        source, _ = driver[net]
-        if cells[source][0].startswith("INV") and source.startswith("u_host_link."):
-            candidate = cells[source][1]["A"]
+        # The inverted ready comes through inverters and buffers, or from a
+        # NOR whose other input is the inverted post valid.
+        root, inverted = source_of(cells, driver, net)
+        if inverted:
+            candidates = [root]
+        elif root in driver and cells[driver[root][0]][0].startswith("NOR2"):
+            nor = cells[driver[root][0]][1]
+            candidates = [source for source, parity in (source_of(cells, driver, nor[pin]) for pin in ("A", "B")) if not parity]
+        else:
+            continue
+        for candidate in candidates:
             inputs = fan_in_registers(cells, driver, candidate)
             if any(".post_pool[" in name for name in inputs) and any(name.startswith("u_tracker.") for name in inputs):
                 ready = candidate

@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
+set placement_stage 1
 source $flow_dir/change_margin.tcl
 
 set reports $::env(FLOW_REPORTS)
@@ -49,6 +50,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "place: $joined port buffers joined the fenced group of their cells"
 global_placement -timing_driven -skip_initial_place -density $density
+
+# Each SRAM clock gate stands beside its macro's clock pin.
+source $flow_dir/macro_gates.tcl
+macro_gates_place
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legal placement

@@ -19,17 +19,17 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 
 set added_limit   300
 set moved_limit   800
-# Hold keeps the margin of the base's routed ECO. In release 1.2 a changed
-# input path (ntf_credit[3] into refund_pending) lost 2.7 ps of setup to
-# its new routes and 2.8 ps more at sign-off, whose extraction lumps the
-# long port wire and moves the port budgets' reference register 1.6 ps
-# later. Setup keeps 11 ps, so that sign-off reads at least +5 ps.
+# Hold keeps the margin of the base's routed ECO, read on the same
+# extraction as sign-off. In release 1.2 a changed input path (ntf_credit[3]
+# into refund_pending) lost 2.7 ps of setup to its new routes and 2.8 ps
+# more at sign-off, whose extraction lumps the long port wire and moves the
+# port budgets' reference register 1.6 ps later. Setup keeps 11 ps, so that
+# sign-off reads at least +5 ps.
 set setup_margin  11
-set hold_margin   14
+set hold_margin   7
 
-# A scan link is a short wire from one flop to the next, whose hold moved by
-# up to 6 ps from placement to the routed extraction.
-set scan_hold_margin 12
+# New and joined scan links keep the base's scan-link margin.
+set scan_hold_margin 7
 
 # ----------------------------------------------------------------------------
 # Slack by corner
@@ -530,26 +530,37 @@ dict for {name flop} $new_flops {
     set candidates {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $new_flops [$inst getName]]
-                || [string match *first_stage* [$inst getName]]} continue
+                || [string match *first_stage* [$inst getName]] || [$inst isDoNotTouch]} continue
         lassign [box_center [$inst getBBox]] other_x other_y
         lappend candidates [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $inst]
     }
     # Both links of the new flop span at least 8 um, since a shorter one
-    # held its hold only by a few ps once routed.
+    # held its hold only by a few ps once routed. A link between the new
+    # flop's own leaf and its neighbours is taken where one lies within
+    # 40 um, as the base's chains keep each link on one leaf: a link from an
+    # earlier leaf to a later one lost 22 ps of hold once routed.
     set previous ""
     set span [expr {8 * $dbu}]
-    foreach candidate [lsort -integer -index 0 $candidates] {
-        if {[lindex $candidate 0] < $span} continue
-        set inst [lindex $candidate 1]
-        set qn_net [[$inst findITerm QN] getNet]
-        if {$qn_net eq "NULL" || [llength [scan_successors $qn_net]] != 1 || [flop_domain $inst] ne $domain} continue
-        set next [lindex [scan_successors $qn_net] 0]
-        if {[$next getTypeName] eq "dbITerm"} {
-            lassign [box_center [[$next getInst] getBBox]] next_x next_y
-            if {abs($next_x - $x) + abs($next_y - $y) < $span} continue
+    set leaf [[$flop findITerm CLK] getNet]
+    foreach same_leaf {1 0} {
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            if {[lindex $candidate 0] < $span} continue
+            if {$same_leaf && [lindex $candidate 0] > 40 * $dbu} break
+            set inst [lindex $candidate 1]
+            set qn_net [[$inst findITerm QN] getNet]
+            if {$qn_net eq "NULL" || [llength [scan_successors $qn_net]] != 1 || [flop_domain $inst] ne $domain} continue
+            if {$same_leaf && [[$inst findITerm CLK] getNet] ne $leaf} continue
+            set next [lindex [scan_successors $qn_net] 0]
+            if {[$next getTypeName] eq "dbITerm"} {
+                if {[[$next getInst] isDoNotTouch]} continue
+                if {$same_leaf && [[[$next getInst] findITerm CLK] getNet] ne $leaf} continue
+                lassign [box_center [[$next getInst] getBBox]] next_x next_y
+                if {abs($next_x - $x) + abs($next_y - $y) < $span} continue
+            } elseif {$same_leaf} continue
+            set previous $inst
+            break
         }
-        set previous $inst
-        break
+        if {$previous ne ""} break
     }
     if {$previous eq ""} { error "revision: no chain of $domain takes $name" }
 
@@ -1092,11 +1103,7 @@ if {[file exists $reports/revision_drc.rpt]} {
 # database is saved before it.
 write_db $::env(FLOW_OUTPUT)
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage.spef
-foreach corner $flow_corners {
-    read_spef -corner $corner $stage.spef
-}
+read_signoff_extraction $stage.spef
 read_sdc $::env(SDC_FUNC)
 report_slack revised
 report_changed routed

@@ -38,10 +38,13 @@ report_wns
 report_tns
 repair_design_with_scan
 repair_timing -setup
-# Extraction after detailed routing read the SRAM address pins up to 11 ps
-# faster at the fast corner than the global-route estimate, so hold keeps
-# 20 ps here.
-repair_timing -hold -hold_margin 20
+# The global-route estimate reads the SRAM address and data pins up to
+# 30 ps kinder than sign-off, and those pins take their hold here, ahead of
+# the detailed route, since they need about five delay cells each. Scan
+# links and register paths read their clocks 16 ps later here than
+# sign-off on average, so their misses here are mostly not real. The routed
+# repair finishes them on sign-off's extraction.
+repair_hold_by_class {sram 20}
 detailed_placement
 check_placement
 

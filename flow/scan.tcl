@@ -227,3 +227,211 @@ proc scan_stitch_chains {report_file} {
         incr x $pitch
     }
 }
+
+# ----------------------------------------------------------------------------
+# Chain order by clock leaf, after the clock tree
+# ----------------------------------------------------------------------------
+# The chain's next flop behind a net: the scan flop whose SI the net reaches,
+# directly or through buffers and inverters.
+proc scan_next_flop {net} {
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set cell [[$inst getMaster] getName]
+            if {[string match SDFH* $cell] && [[$term getMTerm] getName] eq "SI"} { return $inst }
+            if {[regexp {^(BUF|INV)} $cell]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} { lappend nets $next }
+            }
+        }
+    }
+    return ""
+}
+
+# The terminal that takes a chain's last output: the scan_out port, or the
+# input of the buffer that drives it.
+proc scan_out_term {block chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+            return [[$term getInst] findITerm A]
+        }
+    }
+    return $port
+}
+
+# Each chain keeps its flops. They are grouped by the leaf net on their
+# clock pin, the groups follow one another in the chain's old order (by
+# their mean position in it), and a synchronizer's second stage stays
+# behind its first. A link between groups goes from the later leaf to the
+# earlier one where two groups stand at nearly the same place in the old
+# order; the remaining links that run from an earlier leaf to a later one
+# are left to hold repair.
+proc scan_reorder_by_leaf {report_file} {
+    set block [ord::get_db_block]
+    set report [open $report_file w]
+    puts $report [format "%-6s %6s %7s %12s %12s %14s" chain flops leaves links_before cross_after early_to_late]
+    set total_before 0
+    set total_after 0
+    set total_early 0
+    for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+        set in_port [$block findBTerm "scan_in\[$chain\]"]
+        set out_term [scan_out_term $block $chain]
+
+        # Walk the chain
+        set flops {}
+        set first_net "NULL"
+        set flop [scan_next_flop [$in_port getNet]]
+        while {$flop ne ""} {
+            if {$first_net eq "NULL"} { set first_net [[$flop findITerm SI] getNet] }
+            lappend flops $flop
+            set net [[$flop findITerm QN] getNet]
+            if {$net eq "NULL"} break
+            set flop [scan_next_flop $net]
+        }
+        if {![llength $flops]} { error "scan: chain $chain has no flops" }
+
+        # Leaves, with the second stages tied to their first
+        set second_of [dict create]
+        set is_second [dict create]
+        foreach inst $flops {
+            if {![string match *first_stage* [$inst getName]]} continue
+            set next [scan_reached_flop [[$inst findITerm QN] getNet]]
+            if {$next ne "" && $next in $flops} {
+                dict set second_of $inst $next
+                dict set is_second $next 1
+            }
+        }
+        set position [dict create]
+        set leaf_of [dict create]
+        set leaf_members [dict create]
+        set leaf_sum [dict create]
+        set crossings_before 0
+        set previous_leaf ""
+        set index 0
+        foreach inst $flops {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr crossings_before }
+            set previous_leaf $leaf
+            dict set position $inst $index
+            incr index
+            if {[dict exists $is_second $inst]} continue
+            dict set leaf_of $inst $leaf
+            dict lappend leaf_members $leaf $inst
+            dict set leaf_sum $leaf [expr {([dict exists $leaf_sum $leaf] ? [dict get $leaf_sum $leaf] : 0) + [dict get $position $inst]}]
+        }
+        set arrival [dict create]
+        set keyed {}
+        dict for {leaf members} $leaf_members {
+            set sample [lindex $members 0]
+            dict set arrival $leaf [get_property [get_pins "[$sample getName]/CLK"] arrival_min_rise]
+            lappend keyed [list [expr {double([dict get $leaf_sum $leaf]) / [llength $members]}] $leaf]
+        }
+        set keyed [lsort -real -index 0 $keyed]
+
+        # Neighbouring groups within a sixteenth of the chain swap where the
+        # link then runs from the later leaf to the earlier one.
+        set window [expr {[llength $flops] / 16.0}]
+        for {set pass 0} {$pass < 4} {incr pass} {
+            for {set i 0} {$i + 2 < [llength $keyed]} {incr i} {
+                lassign [lindex $keyed $i] key_a leaf_a
+                lassign [lindex $keyed [expr {$i + 1}]] key_b leaf_b
+                lassign [lindex $keyed [expr {$i + 2}]] key_c leaf_c
+                if {$key_c - $key_a > $window} continue
+                set a [dict get $arrival $leaf_a]
+                set b [dict get $arrival $leaf_b]
+                set c [dict get $arrival $leaf_c]
+                if {$a >= $c && $c >= $b && !($a >= $b && $b >= $c)} {
+                    set keyed [lreplace $keyed [expr {$i + 1}] [expr {$i + 2}] [lindex $keyed [expr {$i + 2}]] [lindex $keyed [expr {$i + 1}]]]
+                }
+            }
+        }
+
+        set order {}
+        foreach entry $keyed {
+            set members [lsort -command [list scan_by_position $position] [dict get $leaf_members [lindex $entry 1]]]
+            foreach inst $members {
+                lappend order $inst
+                if {[dict exists $second_of $inst]} { lappend order [dict get $second_of $inst] }
+            }
+        }
+        if {[llength $order] != [llength $flops]} { error "scan: chain $chain lost flops in the new order" }
+
+        # Stitch again
+        foreach inst $flops { [$inst findITerm SI] disconnect }
+        set source $first_net
+        set crossings_after 0
+        set early_to_late 0
+        set previous ""
+        foreach inst $order {
+            [$inst findITerm SI] connect $source
+            if {$previous ne ""} {
+                set leaf_a [[[$previous findITerm CLK] getNet] getName]
+                set leaf_b [[[$inst findITerm CLK] getNet] getName]
+                if {$leaf_a ne $leaf_b} {
+                    incr crossings_after
+                    set launch [get_property [get_pins "[$previous getName]/CLK"] arrival_min_rise]
+                    set capture [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+                    if {$launch < $capture} { incr early_to_late }
+                }
+            }
+            set previous $inst
+            set source [[$inst findITerm QN] getNet]
+            if {$source eq "NULL"} {
+                set source [odb::dbNet_create $block "[$inst getName]_scan"]
+                [$inst findITerm QN] connect $source
+            }
+        }
+        if {[$out_term getNet] ne $source} {
+            $out_term disconnect
+            $out_term connect $source
+        }
+        puts $report [format "%-6d %6d %7d %12d %12d %14d" $chain [llength $flops] [dict size $leaf_members] \
+            $crossings_before $crossings_after $early_to_late]
+        incr total_before $crossings_before
+        incr total_after $crossings_after
+        incr total_early $early_to_late
+    }
+
+    # Buffers and inverters left without loads go, with their nets.
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+            set output [$inst findITerm Y]
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            if {$input ne "NULL" && ![llength [$input getITerms]] && ![llength [$input getBTerms]]} { odb::dbNet_destroy $input }
+            incr removed
+            set changed 1
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set terms [$net getITerms]
+        if {[llength $terms] == 1 && [[lindex $terms 0] isOutputSignal]
+                && [string match SDFH* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+            [lindex $terms 0] disconnect
+            odb::dbNet_destroy $net
+        }
+    }
+    puts $report [format "%-6s %6s %7s %12d %12d %14d" all "" "" $total_before $total_after $total_early]
+    close $report
+    puts "scan: chains ordered by clock leaf, links across leaves $total_before before and $total_after after, $total_early from an earlier leaf to a later one, $removed buffers without loads removed"
+}
+
+proc scan_by_position {position a b} {
+    expr {[dict get $position $a] - [dict get $position $b]}
+}

@@ -148,3 +148,83 @@ proc global_route_with_report {report} {
         close $file
     }
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair by class of endpoint
+# ----------------------------------------------------------------------------
+# Each class keeps its own hold margin: the worst gap measured between the
+# stage's reading and sign-off's extraction at the fast corner, plus the
+# 6 ps that sign-off must show. A pass repairs one class while the others'
+# hold checks are set false, and the exceptions go again after it.
+proc hold_class_pins {} {
+    global sram_masters
+    set pins [dict create sram {} scan {} reg {}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set cell [$master getName]
+        set name [$inst getName]
+        if {$cell in $sram_masters} {
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isInputSignal] && $pin ne "clk" && [$iterm getNet] ne "NULL"} { dict lappend pins sram "$name/$pin" }
+            }
+        } elseif {[string match SDFH* $cell]} {
+            dict lappend pins scan "$name/SI"
+            dict lappend pins reg "$name/D"
+        } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $cell]} {
+            dict lappend pins reg "$name/D"
+        } elseif {[string match ICG* $cell]} {
+            dict lappend pins reg "$name/ENA"
+        }
+    }
+    return $pins
+}
+
+proc repair_hold_by_class {margins} {
+    set pins [hold_class_pins]
+    set outputs [all_outputs]
+    dict for {class margin} $margins {
+        set others {}
+        dict for {other list} $pins {
+            if {$other ne $class} { lappend others {*}$list }
+        }
+        set held [get_pins $others]
+        if {$class ne "reg"} {
+            set_false_path -hold -to $held
+            set_false_path -hold -to $outputs
+        } else {
+            set_false_path -hold -to $held
+        }
+        puts [format "hold repair: %-5s %5.1f ps, %d endpoints" $class $margin [llength [dict get $pins $class]]]
+        repair_timing -hold -hold_margin $margin
+        unset_path_exceptions -hold -to $held
+        if {$class ne "reg"} { unset_path_exceptions -hold -to $outputs }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction as sign-off makes it
+# ----------------------------------------------------------------------------
+# The router's own extraction reads about 17% more wire capacitance than
+# sign-off's on the median net (9% in total), which put routed setup and
+# hold readings up to 16 ps behind sign-off's. OpenROAD's extraction of the
+# routed DEF equals sign-off's, so the routed stages read that instead. The
+# kit has one set of rules, and every corner reads the same file.
+set extract_script [file join [file dirname [info script]] extract.tcl]
+
+proc read_signoff_extraction {spef} {
+    global flow_corners extract_script
+    set def [file rootname $spef].extract.def
+    write_def $def
+    set ::env(EXTRACT_DEF)  $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -no_splash -exit $extract_script >@ stdout 2>@ stderr
+    file delete $def
+    if {[llength $flow_corners] == 1} {
+        read_spef $spef
+        return
+    }
+    foreach corner $flow_corners {
+        read_spef -corner $corner $spef
+    }
+}

@@ -23,7 +23,7 @@ source $flow_dir/setup.tcl
 if {$step ne "layout"} {
     read_spef $views/kangra_hds_$step.spef
     write_timing_model -library_name kangra_hds_$step -cell_name kangra_hds $views/kangra_hds_$step.lib
-    report_wns
+    report_worst_slack -max
     report_worst_slack -min
     exit
 }
@@ -51,9 +51,8 @@ write_sdc -mode shift $views/kangra_hds_shift.sdc
 # ----------------------------------------------------------------------------
 # Abstract and netlist
 # ----------------------------------------------------------------------------
-# Extraction drops the router's patches from the wires, so the layout views
-# are written before it. The abstract blocks the bounding box on every
-# layer, notch included, so a later step cuts it to the L.
+# The abstract blocks the bounding box on every layer, notch included, so a
+# later step cuts it to the L.
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_ABSTRACT)
 
 set physical {}
@@ -71,8 +70,13 @@ write_verilog -remove_cells $physical $views/kangra_hds.v
 # Parasitics by corner
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so both corners carry the same
-# extraction, as in the final stage and at sign-off.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $flow_corners {
-    write_spef $views/kangra_hds_$corner.spef
+# extraction. It is sign-off's, which OpenROAD makes from the final DEF,
+# because the router's own reads about 17% more wire capacitance on the
+# median net.
+set first [lindex $flow_corners 0]
+set ::env(EXTRACT_DEF)  [file rootname $::env(FLOW_INPUT)].def
+set ::env(EXTRACT_SPEF) $views/kangra_hds_$first.spef
+exec openroad -no_init -no_splash -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+foreach corner [lrange $flow_corners 1 end] {
+    file copy -force $views/kangra_hds_$first.spef $views/kangra_hds_$corner.spef
 }

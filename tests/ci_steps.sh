@@ -79,6 +79,11 @@ run_step bench plain make bench TESTS="wready_after_address clock_drift"
 run_step metal-case plain make bench-metal-case
 run_step metal plain make bench-metal TESTS="page_zero headers"
 
+# SRAM clock gates: the gate checks fail on three bad copies of the RTL,
+# then pass on the design in two short runs
+run_step gates-case plain make bench-gates-case
+run_step gates plain make bench-gates TESTS="headers pool"
+
 # ----------------------------------------------------------------------------
 # Layout at full size, as far as the flow goes
 # ----------------------------------------------------------------------------
