@@ -62,19 +62,19 @@ $(FLOW_DIR)/floorplan.key: $(SYNTH_NETLIST) FORCE
 	$(call stage_key,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/spares.tcl flow/scan.tcl flow/pdn.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
 
 $(FLOW_DIR)/place.key: $(FLOORPLAN_DB) FORCE
-	$(call stage_key,$(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+	$(call stage_key,$(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/macro_gates.tcl flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
 
 $(FLOW_DIR)/cts.key: $(PLACED_DB) FORCE
-	$(call stage_key,$(PLACED_DB) flow/setup.tcl flow/cts.tcl flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT) $(CTS_ARGS),laypnr -version)
+	$(call stage_key,$(PLACED_DB) flow/setup.tcl flow/cts.tcl flow/scan.tcl flow/macro_gates.tcl flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT) $(CTS_ARGS),laypnr -version)
 
 $(FLOW_DIR)/route.key: $(CTS_DB) FORCE
 	$(call stage_key,$(CTS_DB) flow/setup.tcl flow/route.tcl flow/channels.tcl flow/macro_channels.txt flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
 
 $(FLOW_DIR)/eco.key: $(ROUTE_DB) FORCE
-	$(call stage_key,$(ROUTE_DB) flow/setup.tcl flow/eco.tcl flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+	$(call stage_key,$(ROUTE_DB) flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/change_margin.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version; openroad -version)
 
 $(FLOW_DIR)/final.key: $(ECO_DB) FORCE
-	$(call stage_key,$(ECO_DB) flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+	$(call stage_key,$(ECO_DB) flow/setup.tcl flow/extract.tcl flow/final.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version; openroad -version)
 
 $(FLOW_DIR)/gds.key: $(FINAL_DEF) FORCE
 	$(call stage_key,$(FINAL_DEF) flow/gds.py,$(FLOW_VT),klayout -v)

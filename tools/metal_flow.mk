@@ -18,11 +18,11 @@ METAL_NETLIST       := $(BUILD)/metal/netlist/kangra_hds.v
 .PHONY: metal-flow metal-final metal-gds metal-netlist metal-picture
 
 $(METAL_FLOW_DIR)/metal.key: $(REVISED_FINAL_DB) FORCE
-	$(call stage_key,$(REVISED_FINAL_DB) flow/setup.tcl flow/metal.tcl eco/metal/patch.v eco/metal/connections.tsv \
-	    $(SDC_FILES),$(FLOW_VT),laypnr -version)
+	$(call stage_key,$(REVISED_FINAL_DB) flow/setup.tcl flow/extract.tcl flow/metal.tcl eco/metal/patch.v \
+	    eco/metal/connections.tsv $(SDC_FILES),$(FLOW_VT),laypnr -version; openroad -version)
 
 $(METAL_FLOW_DIR)/final.key: $(METAL_DB) FORCE
-	$(call stage_key,$(METAL_DB) flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+	$(call stage_key,$(METAL_DB) flow/setup.tcl flow/extract.tcl flow/final.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version; openroad -version)
 
 $(METAL_FLOW_DIR)/gds.key: $(METAL_FINAL_DEF) FORCE
 	$(call stage_key,$(METAL_FINAL_DEF) flow/gds.py,$(FLOW_VT),klayout -v)

@@ -33,11 +33,11 @@ REVISION_ENV = FLOW_REPORTS=$(REVISED_REPORT_DIR) REVISION_BASE_SPEF=$(FINAL_SPE
 # Stage keys
 # ----------------------------------------------------------------------------
 $(REVISED_FLOW_DIR)/revision.key: $(FINAL_DB) $(FINAL_SPEF) FORCE
-	$(call stage_key,$(FINAL_DB) $(FINAL_SPEF) flow/setup.tcl flow/revision.tcl $(REVISION_PATCH) \
-	    $(REVISION_NETLIST) $(REVISION_CONNECTIONS) $(SDC_FILES),$(FLOW_VT),laypnr -version)
+	$(call stage_key,$(FINAL_DB) $(FINAL_SPEF) flow/setup.tcl flow/extract.tcl flow/revision.tcl $(REVISION_PATCH) \
+	    $(REVISION_NETLIST) $(REVISION_CONNECTIONS) $(SDC_FILES),$(FLOW_VT),laypnr -version; openroad -version)
 
 $(REVISED_FLOW_DIR)/final.key: $(REVISED_DB) FORCE
-	$(call stage_key,$(REVISED_DB) flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version)
+	$(call stage_key,$(REVISED_DB) flow/setup.tcl flow/extract.tcl flow/final.tcl $(SDC_FILES),$(FLOW_VT),laypnr -version; openroad -version)
 
 $(REVISED_FLOW_DIR)/gds.key: $(REVISED_FINAL_DEF) FORCE
 	$(call stage_key,$(REVISED_FINAL_DEF) flow/gds.py,$(FLOW_VT),klayout -v)

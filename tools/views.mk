@@ -24,7 +24,8 @@ views-$(1): $(addprefix $(VIEWS_ROOT)/$(1)/kangra_hds,$(VIEWS_FILES))
 
 # Abstract, netlist, parasitics and constraints
 $(addprefix $(VIEWS_ROOT)/$(1)/kangra_hds,.v _slow.spef _fast.spef _func.sdc _shift.sdc) \
-$(2)/views_abstract.lef $(2)/views_model_func.sdc &: $(2)/final/kangra_hds.odb flow/setup.tcl flow/views.tcl $(SDC_FILES)
+$(2)/views_abstract.lef $(2)/views_model_func.sdc &: $(2)/final/kangra_hds.odb flow/setup.tcl flow/views.tcl flow/extract.tcl \
+    $(SDC_FILES)
 	@mkdir -p $(VIEWS_ROOT)/$(1) $(2)/logs
 	FLOW_INPUT=$(2)/final/kangra_hds.odb VIEWS_DIR=$(VIEWS_ROOT)/$(1) VIEWS_STEP=layout SDC_SHIFT=$(SDC_SHIFT) \
 	    VIEWS_ABSTRACT=$(2)/views_abstract.lef VIEWS_MODEL_SDC=$(2)/views_model_func.sdc \
