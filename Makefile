@@ -52,6 +52,7 @@ include tools/revision_flow.mk
 include eco/revision.mk
 include eco/metal.mk
 include tools/metal_flow.mk
+include tools/metal_equiv.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
