@@ -599,3 +599,80 @@ held column the run that shows it holding.
        against 300 and 800 instances by the frozen check of sign-off.
      - held: 0 tracks in the 21 channels, regions at most 59.6%, 232 and
        29 instances (route_8, revision_4)
+
+Review of release 1.4
+=====================
+
+Release 1.4 gates the clock of each SRAM macro, sets hold margins by class of
+endpoint, stitches the scan chains again by clock leaf and holds the power and
+cell area to new goals. Its plan was reviewed once in the same way, with the
+requirements, the plan and the project as released in 1.3. Four faults were
+shown (table 6). The fix column gives the fix in the specification. The held
+column stays open until the runs named are recorded for the new base.
+
+.. list-table:: Table 6. Faults found in release 1.4
+   :header-rows: 1
+   :widths: 5 33 8 28 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Held
+   * - P1
+     - The gate cell cannot drive a macro clock pin. Into the 25 fF pin its
+       rising slew is about 270 ps at SS, against the 60 ps limit, and its
+       delay 134 ps. One gate for the four macros of a bank word drives
+       100 fF over pins 136 to 149 um apart, above the largest gate's 92 fF,
+       and spreads their clocks by tens of ps.
+     - high
+     - Each macro has its own gate, moved after global placement beside its
+       clock pin. The tree builder gives each gate one buffer that drives only
+       the macro pin (BUFx12f on route_9) and balances the pin, through the
+       gate and the buffer, with the register tree. Macros accessed together
+       share the enable, not the gate.
+     - The project's clock-path slew check at every corner and mode (``make
+       clock-tree``, ``make revised-clock-slew``). Sign-off hold at the SRAM
+       pins. Clock insertion to the macro pins in the integration notes.
+     - open
+   * - P2
+     - An exact gate on a ring SRAM breaks the page-0 guard made in metal. The
+       guard's one-cycle path from the post register (+9.9 ps at sign-off in
+       release 1.3) would also end at the gate's enable pin, which is due 35
+       to 60 ps earlier than the macro's enable, and metal alone cannot add a
+       register.
+     - high
+     - Each ring gate takes a register loaded a cycle ahead with a superset of
+       the ring's accesses, from the next state of the host link's post
+       register, the tracker's return records and the pool's own state. It
+       reads neither the post's page nor the pools' post valid, so the guard
+       adds a gate to the ring enables only.
+     - The metal-change trial on the new base, with the slack at the ring
+       macros' enables and at the gates' enable pins. Sign-off of the revision
+       1.3 configuration.
+     - open
+   * - P3
+     - Margins equal to the measured gap miss the +6 ps hold bar. A 10 ps
+       margin at the routing stage ended at +2.7 ps, a gap of about 7 ps, and
+       a routed ECO or scan repair that keeps only the gap ends near 0 ps at
+       sign-off.
+     - medium
+     - The routed stages read OpenROAD's extraction, which equals sign-off's.
+       The routed ECO repairs each class (SRAM pins, register paths, scan
+       links) to 7 ps, the class's gap on that extraction (0 ps) plus the
+       6 ps bar and 1 ps for the wires of its own buffers.
+     - Sign-off hold at FF on every configuration. The table of measured gaps
+       by class in the base's run record.
+     - open
+   * - P4
+     - The levers do not reach the first area goal of 18,800 um2. Hold cells
+       average about 0.06 um2, so removing every scan-link hold cell gives
+       about 18,870 um2, before the gates and their buffers.
+     - medium
+     - The goal is 19,000 um2. The specification gives an area budget by
+       class of cell from run route_9, a trial from placement through the
+       routed ECO (18,265.1 um2).
+     - Sign-off's cell_area_um2 goal. Area by class of cell in the base's run
+       record.
+     - open

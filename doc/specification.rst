@@ -887,33 +887,35 @@ M8 and M9. The static drop must stay within 3% of 0.63 V, 18.9 mV, on each rail
 
 The specification assumes 3.0 mW for each fakeram_256x128 (16), 1.0 mW for
 each fakeram7_256x32 (8) and 1.6 mW for each fakeram_256x64 (2), 59.2 mW for
-the 26 macros. Table 14 compares the early estimate with the power that the
-sign-off run of the base layout of release 1.3 (run route_8) measured over the
-workload test (15.96 us at the TT corner, activity without cell delays).
+the 26 macros. Table 14 compares the early estimate with the power that
+sign-off measured over the workload test (15.96 us at the TT corner, activity
+without cell delays) on the base layout of release 1.3 (run route_8) and on
+the first trial of the release 1.4 base (run route_9).
 
-.. table:: Table 14. Power, early estimate and sign-off
+.. table:: Table 14. Power, early estimate and sign-off of runs route_8 and route_9
 
-   ===========================  ==============  =============
-   Part                         Estimate (mW)   Sign-off (mW)
-   ===========================  ==============  =============
-   SRAMs, specified figures     59.2            59.20
-   SRAMs, their views' power    not counted     102.45
-   Clock tree                                   13.72
-   Sequential cells                             30.10
-   Combinational cells                          13.01
-   Logic                        65 to 80        56.84
-   Total                        124 to 139      218.49
-   ===========================  ==============  =============
+   ===========================  ==============  =============  ==============
+   Part                         Estimate (mW)   route_8 (mW)   route_9 (mW)
+   ===========================  ==============  =============  ==============
+   SRAMs, specified figures     59.2            59.20          59.20
+   SRAMs, their views' power    not counted     102.45         31.35
+   Clock tree                                   13.72          13.39
+   Sequential cells                             30.10          30.70
+   Combinational cells                          13.01          12.15
+   Logic                        65 to 80        56.84          56.25
+   Total                        124 to 139      218.49         146.80
+   ===========================  ==============  =============  ==============
 
-By kind, the cells and the SRAM views draw 134.66 mW internal, 21.11 mW
-switching and 3.52 mW leakage power, and the specified SRAM figures add
-59.20 mW. The logic estimate was about right (8 to 23 mW high). The SRAM part
+On route_8, by kind, the cells and the SRAM views draw 134.66 mW internal,
+21.11 mW switching and 3.52 mW leakage power, and the specified SRAM figures
+add 59.20 mW. The logic estimate was about right (8 to 23 mW high). The SRAM part
 was wrong: the estimate counted only the specified figures, while the SRAM
 views also carry internal power on every access (63.15 mW in the 256x128
 macros, 31.38 mW in the pools and 7.92 mW in the fragment maps), which sign-off
 adds. The views are models, so the SRAM part of the total stays an estimate.
-The block draws about 350 mA, about 3.3 W/mm2 over the L. No power recovery
-is made in release 1.3.
+The block draws about 350 mA, about 3.3 W/mm2 over the L. Release 1.3 made no
+power recovery. Release 1.4 gates the clock of every macro (section 15.1), and
+route_9 draws about 233 mA, about 2.2 W/mm2.
 
 The grid is fed at points on its M9 straps that stand for the chip's bumps. The
 points of one rail are at most 35 um apart along each strap, spread along the
@@ -930,15 +932,17 @@ Test
 
 Full scan is inserted after synthesis, with 32 chains. Each chain is on one
 clock, and the host domain has a separate chain. The chains are stitched by
-location after a first global placement. A reset synchronizer flop or the first
-stage of a synchronizer never ends a chain. In the shift mode both clocks run
+location after a first global placement, and from release 1.4 they are
+stitched again by clock leaf after the clock tree (section 15.2). A reset
+synchronizer flop or the first stage of a synchronizer never ends a chain. In the shift mode both clocks run
 at 100 MHz, ``scan_en`` opens all clock gates, and ``test_mode`` makes each
 reset synchronizer follow its reset port, so the tester controls reset. The
 chain lengths follow from the flop counts of the first synthesis.
 
 Clock gates are ICG cells behind a wrapper, with their test enable on
 ``scan_en``. They gate the wide pipeline registers and the tracker's per-entry
-fields. A scan shift simulation runs a pattern through each chain.
+fields, and from release 1.4 each SRAM macro (section 15.1). A scan shift
+simulation runs a pattern through each chain.
 
 Late change
 ===========
@@ -1353,3 +1357,290 @@ testbench rely on.
    spare cells                     ``spare_<cluster>_<kind>_<index>``, tie net
                                    ``spare_<cluster>_tie_low``
    ==============================  ================================================================
+
+Power and area recovery
+=======================
+
+Release 1.4 is a new set of base layers for the three configurations of
+release 1.3 (base, revised logic and revision 1.3 made in metal). Function,
+outline, macros, pins, clocks and limits stay as they are, and power and
+standard-cell area come down. The power on the workload must be at most
+185 mW and the standard-cell area at most 19,000 um2 on every configuration,
+both held as goals in the specification's limits. The base of release 1.3
+signed off at 218.49 mW and 19,967.9 um2 (run route_8). Every other bar stays
+as in release 1.3, and the spare clusters keep the grid, mix and protection of
+section 14.
+
+The plans below give the figures of run route_9, the first trial of the 1.4
+base from placement through the routed ECO. It has the gated RTL, the scan
+chains stitched again by clock leaf after the clock tree, hold margins by class
+of endpoint, and routed stages that read sign-off's extraction. Its sign-off
+run passed every check except the comparison with release 1.3's recorded
+figures, which fails because power and area have changed. It read +31.4 ps of
+setup and +11.2 ps of hold. The final figures of release 1.4 are given in the base's run
+record.
+
+Power plan
+----------
+
+Sign-off of release 1.3 put 102.45 mW of its 218.49 mW in the SRAM views
+(table 14). The views charge about 1.35 pJ on every clock edge, whether the
+macro is enabled or not, which is 3.8 to 3.96 mW per macro at 1.41 GHz. The
+RTL of release 1.3 enabled each macro only for an access but clocked every
+macro in every cycle.
+
+In release 1.4 each of the 26 macros has its own clock gate. The gate is the
+project's clock gate wrapper (``kangra_clock_gate``, an ICGx1 cell) inside the
+SRAM wrapper (``kangra_sram_256x128``, ``kangra_sram_256x64`` or
+``kangra_sram_256x32``), which gains the inputs ``gate_enable`` and
+``test_enable``. The gate is open in every cycle in which its macro is enabled
+for a read or a write, and the macro's own enable (``ce_in``) still decides the
+access. ``test_enable`` is ``scan_en``, so every macro gate is open in scan
+shift, as the other clock gates are. The change is made in the RTL after RTL
+freeze, with the sign-off power breakdown of release 1.3 as its reason.
+
+Table 23 gives the gate enable of each group of macros. An exact enable is
+high only in cycles with an access. A superset enable is a register loaded a
+cycle ahead with every access that the next cycle can make, and it is used
+where the macro's own enable settles too late for a gate ahead of the macro
+pin.
+
+.. table:: Table 23. Clock gate enables of the SRAM macros
+
+   ================  ==========================  ==================================  ========
+   Group             Macros                      Gate enable                         Kind
+   ================  ==========================  ==================================  ========
+   staging           8, two bank words of four   ``memory_enable[bank]``, register   exact
+   header store      8, two halves of four       ``half_enable``, shallow logic      exact
+                                                 from registers
+   fragment maps     2                           ``map_gate``, register              superset
+   page-pool rings   8                           ``ring_gate``, register             superset
+   ================  ==========================  ==================================  ========
+
+The four macros of a bank word or of a header half share the enable, and each
+keeps its own gate, because their clock pins are 136 to 149 um apart.
+
+The fragment maps' bank enable settles late. On route_8 it had 117 ps of setup
+slack at ``ce_in``, and a gate ahead of the macro pin needs its enable 60 to
+90 ps before the macro does. ``map_gate`` of each bank is therefore loaded with
+every access that the next cycle can make to it: a map write at the tracker's
+input, and the message and return reads of both classify stages, whether a
+stage holds its pick or takes a new one.
+
+Each page pool loads its ring gate as follows.
+
+::
+
+   ring_gate <= post_due | return_due
+              | ((ring_count != 0 | !prefetch_room) & (reserved < 3 | give_valid))
+
+``post_due`` is formed from the next state of the host link's post register. It
+is set for a pool while a post to that pool waits in the register or the
+crossing FIFO's head names that pool in its pool bits. ``return_due`` is formed
+from the tracker's return output, next and read-stage records. The last term
+covers a ring read in the next cycle. The enable reads neither ``post_page``
+nor the pools' ``post_valid`` input. The page-0 guard of revision 1.3 gates
+``post_valid`` into the pools, so the guard made in metal adds a gate to the
+ring enables and nothing to the gates' enable pins. The guard only removes
+posts, and the enable therefore stays a superset under it.
+
+Every macro is gated. Table 24 gives the access and gate-open cycles of each
+macro in the workload test (``+test=workload +seed=1``, 22,387 cycles from
+reset), as ``make bench-gates`` prints them. Even the staging banks are idle
+in 45% of the cycles.
+
+.. table:: Table 24. Access and gate-open cycles per macro, workload test
+
+   =======================  ==============  ==============  ==============  ==============
+   Macros                   Access cycles   Gate open       Idle            Gate closed
+   =======================  ==============  ==============  ==============  ==============
+   staging bank 0 (4)       12,338          12,338          44.9%           44.9%
+   staging bank 1 (4)       12,355          12,355          44.8%           44.8%
+   header half 0 (4)        10,100          10,100          54.9%           54.9%
+   header half 1 (4)        264             264             98.8%           98.8%
+   page pools 0 to 7        1,144 to 1,252  1,174 to 1,289  94.4% to 94.9%  94.2% to 94.8%
+   fragment map 0           5,426           6,739           75.8%           69.9%
+   fragment map 1           4,764           6,096           78.7%           72.8%
+   all 26, summed           160,076         163,027         72.5%           72.0%
+   =======================  ==============  ==============  ==============  ==============
+
+A checker in a file of its own (``tests/gates/kangra_macro_gates.sv``) is bound
+to the top. It fails a run if a macro is enabled while its gate is closed, if
+an exact gate is open outside scan shift in a cycle without an access, or if a
+ring gate's register differs from the superset that the checker forms from the
+pool's state. ``make bench-gates`` runs every testbench run with the checker,
+and all 14 pass. ``make bench-gates-case`` runs the workload on three bad
+copies of the RTL from ``tests/cases/gates/`` (a staging gate held open, a pool
+gate held open, and header gates closed for writes), and each fails at the
+checker. The testbench is unchanged. The bench runs of the base, the revised
+logic and revision 1.3 pass, the page-0 test fails on the revised RTL as
+before, and the patches of the late change and of the page-0 guard apply to
+the gated RTL unchanged.
+
+After global placement each gate is moved beside its macro's clock pin, on the
+macro edge nearest the pin, and on an edge outside the macro channels where the
+macro has one. The tree builder gives each gate's output one buffer that
+drives only the macro pin (BUFx12f on route_9), and it balances the macro
+pin, through the gate and the buffer, with the register tree. On route_9 the clock reaches the
+macro pins at 333 to 360 ps at the slow corner, against a register mean of
+331 ps, and the slew at the macro pins is 25 to 27 ps, within the 60 ps limit
+on clock paths.
+
+Table 25 gives the views' power by group: ungated on route_8, expected with the
+gates (the route_8 figure times the gate-open share of table 24), and measured
+by sign-off on route_9.
+
+.. table:: Table 25. SRAM views' power by group, runs route_8 and route_9
+
+   ===============  ======  =============  ==========  =============  ==============
+   Group            Macros  route_8 (mW)   Gate open   Expected (mW)  route_9 (mW)
+   ===============  ======  =============  ==========  =============  ==============
+   staging          8       31.70          55.2%       17.5           18.00
+   header store     8       31.45          23.2%       7.3            8.13
+   page pools       8       31.38          5.6%        1.7            2.74
+   fragment maps    2       7.92           28.7%       2.3            2.48
+   all              26      102.45         28.0%       28.8           31.35
+   ===============  ======  =============  ==========  =============  ==============
+
+Each measured figure lies 0.2 to 1.0 mW above its expected one. The 26 gates
+draw 0.04 mW and their buffers 0.19 mW. With the logic at 56.25 mW (table 14),
+route_9 draws 146.80 mW on the workload, 38.2 mW under the goal of 185 mW. No
+power is recovered by threshold voltage, because the leakage is only 3.52 mW.
+
+Hold plan
+---------
+
+Release 1.3 repaired every endpoint at the routing stage to the 20 ps margin
+that the SRAM address pins need, and its scan chains, stitched at placement,
+crossed clock gates and leaves at most links. Its base layout carries 40,445
+hold cells (2,488.3 um2), 30,371 of them on scan links. Release 1.4 sets the
+hold margin of each class of endpoint from the measured gap between the flow's
+reading and sign-off's extraction, and stitches the chains again by clock leaf
+after the clock tree.
+
+An endpoint belongs to one of three classes: sram (the input pins of an SRAM
+macro), scan (the scan input of a scan flop) and reg (the data input of a flop
+and the enable of a clock gate). A hold cell takes the class of the endpoints
+that it drives, through any buffers. The counts below also show cells that
+drive an output port (port), and cells that drive logic or more than one class
+(other).
+
+The gap of an endpoint is its hold slack at FF in the flow's reading less its
+slack at sign-off, taken over the endpoints whose sign-off slack is under
+60 ps, with the same netlist for every reading. Table 26 gives the worst gap
+and the 99th percentile of each class, on the final layout of route_8 and of
+route_9.
+
+.. table:: Table 26. Hold gap at FF by reading and class, worst / 99th percentile (ps)
+
+   =============================  ===========  ===========  ===========  ===========  ===========  ===========
+   Reading                        route_8                                route_9
+   -----------------------------  -------------------------------------  -------------------------------------
+   \                              sram         scan         reg          sram         scan         reg
+   =============================  ===========  ===========  ===========  ===========  ===========  ===========
+   placement estimate             56.4 / 37.8  54.4 / 5.1   39.1 / 13.2  42.5 / 26.9  46.2 / 6.0   30.5 / 10.0
+   global-route estimate          30.3 / 17.0  24.2 / 7.2   30.6 / 9.4   39.2 / 16.6  27.1 / 5.6   20.7 / 7.4
+   the router's own extraction    12.2 / 6.3   9.4 / 3.5    10.4 / 3.8   not read     not read     not read
+   OpenROAD's extraction          not read     not read     not read     0.00         0.00         0.00
+   =============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The router's own extraction reads about 17% more wire capacitance than
+sign-off's on the median net, and 9% more in total. OpenROAD's extraction of
+the routed DEF equals sign-off's SPEF, so from release 1.4 the routed stages
+(routed ECO, final, late change, metal change and hand-off views) read that
+extraction instead.
+
+Table 27 gives the hold margin of each stage and class. Only the routed ECO's
+margins must carry to sign-off. Each is the class's gap on sign-off's
+extraction (0 ps), plus the 6 ps that sign-off must show, plus 1 ps for the
+wires of the repair's own buffers, which the repair estimates before they are
+routed. The SRAM pins need about 50 ps of hold at every corner, about five
+delay cells a pin, so most of their repair is made before the detailed route.
+The routing stage leaves the other classes alone, because its estimate reads
+register and scan-link clocks 16 ps later than sign-off on average, and most
+of its misses there are not real.
+
+.. table:: Table 27. Hold margins by stage and class (ps)
+
+   ==================================  ======================  ====  ====  ====
+   Stage                               Reading                 sram  reg   scan
+   ==================================  ======================  ====  ====  ====
+   clock tree                          placement estimate      10    0     0
+   routing, before the detailed route  global-route estimate   20    none  none
+   routed ECO                          OpenROAD's extraction   7     7     7
+   ==================================  ======================  ====  ====  ====
+
+Scan links are repaired under the functional constraints. The hold arc of a
+scan flop's scan input carries no condition, so it is timed in the functional
+mode too. In shift mode the router's timer passes no clock edge through a clock
+gate whose test enable is held at 1, and sign-off times the shift mode itself.
+On route_9 the worst hold at FF at sign-off is 11.2 ps on scan links, 12.9 ps
+on register paths, 20.7 ps at SRAM pins and 25.3 ps at ports.
+
+After the clock tree each chain is stitched again by the following rule:
+
+* A chain keeps its flops, within its strip.
+* Its flops are grouped by the leaf net on their clock pin.
+* The groups follow in the chain's old order, by their mean position.
+* A synchronizer's second stage stays behind its first.
+* Between adjacent groups within a sixteenth of the chain, the link is
+  turned to run from the later-clocked leaf to the earlier one.
+
+On route_9 the links across leaves fall from 15,446 to 2,731, and hold repair
+takes the 1,140 of them that run from an earlier leaf to a later one. A new
+flop of the late change joins a chain on its own leaf where one lies within
+40 um.
+
+Table 28 counts the hold cells that each stage adds, by class. The goal for
+scan-link hold cells is a quarter of the 18,559 that run route_7 recorded at
+the routing stage, 4,640. Run route_9 places 1,740 in all stages together.
+
+.. table:: Table 28. Hold cells by stage and class, runs route_8 and route_9
+
+   ===========  =======  ========  =======  ========  =======  ========
+   Class        Clock tree         Routing            Routed ECO
+   -----------  -----------------  -----------------  -----------------
+   \            route_8  route_9  route_8  route_9  route_8  route_9
+   ===========  =======  ========  =======  ========  =======  ========
+   sram         1,225    1,402     1,389    1,672     201      102
+   scan         8,656    522       18,299   734       3,416    484
+   reg          1,620    1,648     2,411    2,359     1,096    350
+   port         0        0         371      15        2        38
+   other        198      221       1,462    470       99       46
+   all          11,699   3,793     23,932   5,250     4,814    1,020
+   area (um2)   798.6    295.8     1,408.9  309.3     280.8    59.5
+   ===========  =======  ========  =======  ========  =======  ========
+
+Area budget
+-----------
+
+Sign-off's ``cell_area_um2`` counts the core cells and the tie cells, and not
+fill, decap, tap cells or macros. Its goal is at most 19,000 um2. Synthesis of
+the gated RTL, made as for table 3, gives 90,121 cells against 90,110, with 26
+more ICG cells (627 in all) and 4.5 um2 more standard-cell area. Table 29 gives
+the budget by class of cell.
+
+.. table:: Table 29. Standard-cell area by class, runs route_8 and route_9 (um2)
+
+   ======================================  ==========  ==========
+   Class                                   route_8     route_9
+   ======================================  ==========  ==========
+   sequential cells from synthesis         9,891.0     9,933.3
+   combinational cells from synthesis      6,021.7     6,080.1
+   hold cells, sram                        186.7       215.7
+   hold cells, scan                        1,825.7     105.7
+   hold cells, reg                         348.6       294.1
+   hold cells, port                        21.9        3.1
+   hold cells, other                       105.3       46.1
+   clock tree                              423.4       419.1
+   SRAM clock gates                        0           6.8
+   buffers of the SRAM clock gates         0           6.8
+   other repair buffers                    961.0       971.8
+   spare cells                             178.5       178.5
+   tie cells                               4.1         4.0
+   total                                   19,967.9    18,265.1
+   ======================================  ==========  ==========
+
+The hold cells shrink by 1,823.7 um2, of which 1,720.0 um2 are on scan links,
+and the gates and their buffers add 13.6 um2. Run route_9 stays 734.9 um2 under
+the goal.

@@ -84,6 +84,15 @@ stage's functions take the state they read as arguments (commit df94072),
 which synthesis had warned of. The outline was kept: the netlist of
 revision 1.1 fills 62.5% of the L's own area.
 
+Release 1.4 changed the RTL once more, for a reason from release 1.3's
+sign-off power breakdown. The SRAM views drew 102.5 mW of the 218.5 mW, nearly
+all of it as a fixed energy on each clock edge, while the macros are idle in
+72.5% of the workload's cycles. Each of the 26 macros now has its own clock
+gate in its SRAM wrapper (commit d18767e). The gates of the staging buffer
+and the header store follow the macros' own enables, and those of the
+fragment maps and the page-pool rings take a superset formed a cycle ahead.
+The function, the outline and the testbench are unchanged.
+
 ## Layout of the repository
 
 | Folder | Contents |
