@@ -1600,7 +1600,7 @@ the routing stage, 4,640. Run route_9 places 1,740 in all stages together.
    ===========  =======  ========  =======  ========  =======  ========
    Class        Clock tree         Routing            Routed ECO
    -----------  -----------------  -----------------  -----------------
-   \            route_8  route_9  route_8  route_9  route_8  route_9
+   \            route_8  route_9   route_8  route_9   route_8  route_9
    ===========  =======  ========  =======  ========  =======  ========
    sram         1,225    1,402     1,389    1,672     201      102
    scan         8,656    522       18,299   734       3,416    484

@@ -36,18 +36,16 @@ and ``flow/hold_gap.py``). Every reading is of the same final netlist.
 
 .. table:: Table 1. Hold gap, flow reading less sign-off, worst / 99th percentile (ps)
 
-   ====================  ==============  ==============  ==============
-   Reading, run          SRAM pins       Scan links      Registers
-   ====================  ==============  ==============  ==============
-   placement, route_8    56.4 / 37.8     54.4 / 5.1      39.1 / 13.2
-   placement, route_9    42.5 / 26.9     46.2 / 6.0      30.5 / 10.0
-   global route, route_8 30.3 / 17.0     24.2 / 7.2      30.6 / 9.4
-   global route, route_9 39.2 / 16.6     27.1 / 5.6      20.7 / 7.4
-   router's extraction,  12.2 / 6.3      9.4 / 3.5       10.4 / 3.8
-   route_8
-   sign-off's            0.00 / 0.00     0.00 / 0.00     0.00 / 0.00
-   extraction, route_9
-   ====================  ==============  ==============  ==============
+   ================================  ==============  ==============  ==============
+   Reading, run                      SRAM pins       Scan links      Registers
+   ================================  ==============  ==============  ==============
+   placement, route_8                56.4 / 37.8     54.4 / 5.1      39.1 / 13.2
+   placement, route_9                42.5 / 26.9     46.2 / 6.0      30.5 / 10.0
+   global route, route_8             30.3 / 17.0     24.2 / 7.2      30.6 / 9.4
+   global route, route_9             39.2 / 16.6     27.1 / 5.6      20.7 / 7.4
+   router's extraction, route_8      12.2 / 6.3      9.4 / 3.5       10.4 / 3.8
+   sign-off's extraction, route_9    0.00 / 0.00     0.00 / 0.00     0.00 / 0.00
+   ================================  ==============  ==============  ==============
 
 The estimates read the clocks later than sign-off on average (8 ps at
 placement, 16 ps at the global route), so most of their hold misses are not
