@@ -245,13 +245,32 @@ proc scan_next_flop {net} {
             set inst [$term getInst]
             set cell [[$inst getMaster] getName]
             if {[string match SDFH* $cell] && [[$term getMTerm] getName] eq "SI"} { return $inst }
-            if {[regexp {^(BUF|INV)} $cell]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
                 set next [[$inst findITerm Y] getNet]
                 if {$next ne "NULL"} { lappend nets $next }
             }
         }
     }
     return ""
+}
+
+# Whether a net reaches another through buffers and inverters.
+proc scan_reaches {net target} {
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq $target} { return 1 }
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[[$term getInst] getMaster] getName]]} {
+                lappend nets [[[$term getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
 }
 
 # The terminal that takes a chain's last output: the scan_out port, or the
@@ -297,6 +316,9 @@ proc scan_reorder_by_leaf {report_file} {
             set flop [scan_next_flop $net]
         }
         if {![llength $flops]} { error "scan: chain $chain has no flops" }
+        if {![scan_reaches [[[lindex $flops end] findITerm QN] getNet] [$out_term getNet]]} {
+            error "scan: the walk of chain $chain ends at [[lindex $flops end] getName], away from its scan output"
+        }
 
         # Leaves, with the second stages tied to their first
         set second_of [dict create]
@@ -406,7 +428,7 @@ proc scan_reorder_by_leaf {report_file} {
     while {$changed} {
         set changed 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
             set output [$inst findITerm Y]
             set net [$output getNet]
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
