@@ -5,7 +5,7 @@
 
 clock	clock	u_egress.u_output.poison_valid$_DFFE_PP_/CLK
 clock	scheduler_clock	u_egress.poison_busy$_SDFFE_PP0P_/CLK
-input	output_reset_n	rebuffer15286/Y
+input	output_reset_n	rebuffer9986/Y
 input	credit_reset_n	rebuffer12616/Y
 input	scheduler_reset_n	rebuffer12616/Y
 input	take_beat	remap15426/Y
@@ -60,8 +60,8 @@ input	read_space_n_0	u_egress.read_space[0]$_SDFF_PP0_/QN
 input	read_space_n_1	u_egress.read_space[1]$_SDFF_PP1_/QN
 input	read_space_n_2	u_egress.read_space[2]$_SDFF_PP1_/QN
 input	output_data_valid_n	u_egress.u_output.output_data_valid$_DFFE_PP_/QN
-input	output_valid_d	hold22768/Y
-input	output_desc_valid_d	hold26664/Y
+input	output_valid_d	hold23028/Y
+input	output_desc_valid_d	hold27681/Y
 input	output_data_valid_d	u_egress.u_output._5436_/Y
 input	release_landed_d	u_egress._08418_/Y
 input	ntf_credit_0	input635/Y
@@ -77,9 +77,9 @@ input	credit_return_d_4	u_egress._08273_/Y
 input	ntf_credit_5	input640/Y
 input	credit_return_d_5	u_egress._08274_/Y
 input	ntf_credit_6	input641/Y
-input	credit_return_d_6	hold27791/Y
+input	credit_return_d_6	u_egress._08249_/Y
 input	ntf_credit_7	input642/Y
-input	credit_return_d_7	hold27837/Y
+input	credit_return_d_7	u_egress._08275_/Y
 input	poison_busy_d	u_egress._08532_/Y
 input	poison_entry_valid_d_0	u_egress._08641_/Y
 input	poison_entry_valid_d_1	u_egress._08563_/Y
@@ -104,10 +104,10 @@ output	credit_return_next_5	u_egress.credit_return[5]$_SDFF_PP0_/D
 output	credit_return_next_6	u_egress.credit_return[6]$_SDFF_PP0_/D
 output	credit_return_next_7	u_egress.credit_return[7]$_SDFF_PP0_/D
 output	credit_low_0_next	u_egress._09083_/A1
-output	credit_low_0_next	u_egress._09083_/B2
-output	credit_low_0_next	remap23909/B
+output	credit_low_0_next	u_egress._09083_/B1
+output	credit_low_0_next	u_egress._08686_/A
 output	credit_low_1_next	u_egress._08734_/A1
-output	credit_low_1_next	u_egress._08734_/B2
+output	credit_low_1_next	u_egress._08734_/B1
 output	credit_low_1_next	u_egress._08665_/A1
 output	credit_low_1_next	u_egress._08665_/B1
 output	credit_ok_next_1	u_egress.credit_ok[1]$_SDFF_PP0_/D

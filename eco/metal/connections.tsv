@@ -33,16 +33,16 @@ input	head_zero_25	u_host_link._3196_/Y
 input	head_zero_26	u_host_link._3204_/Y
 input	head_zero_27	u_host_link._3598_/Y
 input	load	u_host_link._3867_/Y
-input	load_n	u_host_link._3868_/Y
+input	load_n	rebuffer9425/Y
 input	post_valid	rebuffer3816/Y
 input	post_valid_n	u_host_link.post_valid$_SDFFE_PP0P_/QN
 input	post_ready	_3849_/Y
-input	pool_drop	remap19484/Y
-tie	tie_low_00	spare_00_tielo_0/L
+input	pool_drop	_3666_/Y
+tie	tie_low_65	spare_65_tielo_0/L
 tie	tie_low_71	spare_71_tielo_0/L
 output	post_valid_pools	_3653_/B
-output	post_valid_pools	_3668_/B
+output	post_valid_pools	_3668_/A
 output	post_valid_pools	_3673_/B
 output	post_valid_pools	_3674_/B
 output	post_valid_pools	_3677_/A
-output	post_drop	remap19485/B
+output	post_drop	rebuffer8453/A
