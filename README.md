@@ -11,59 +11,67 @@ cancels or poisons a frame whose CRC fails. The block is one flat level,
 `kangra_hds`, in ASAP7 at 1.41 GHz, with 26 SRAM macros in an L-shaped
 outline whose north-east notch holds the port's PTP timestamp unit.
 
-![Routed layout of kangra_hds (run route_8)](runs/route_8.png)
+![Routed layout of kangra_hds (run route_10)](runs/route_10.png)
 
 ![Spare clusters (red) on the outline and macros of run route_8](runs/route_8_spares.png)
 
-Three configurations are delivered from one frozen base layout. The base
-revision is the layout of run `route_8` (`runs/route_8.rst`): route_7's
-floorplan with 80 clusters of spare cells placed at the floorplan on a grid
-over every standard-cell region, outside the macro channels. The revised
-logic (the late change of the poison order) is a gate-level patch placed and
-routed on route_8's database by a scripted stage, run `revision_4`
-(`runs/revision_4.rst`). Revision 1.3, the page-0 guard, is made on the
-revised layout in metal and vias alone, from 25 of the base's spare cells,
-run `metal_1` (`runs/metal_1.rst`): no cell is added, removed, resized or
+Three configurations are delivered from one frozen base layout. Release 1.4
+is a new set of base layers for the same three configurations, with a clock
+gate on each SRAM macro and hold repaired by cause, to cut power and
+standard-cell area. Its base revision is the layout of run `route_10`
+(`runs/route_10.rst`): route_8's floorplan and spare clusters, the SRAM
+clock gates beside their macros' clock pins, scan chains stitched again by
+clock leaf after the tree, hold margins by class of endpoint, and routed
+stages that read sign-off's own extraction. The revised logic (the late
+change of the poison order) is a gate-level patch placed and routed on
+route_10's database by a scripted stage, run `revision_5`
+(`runs/revision_5.rst`). Revision 1.3, the page-0 guard, is made on the
+revised layout in metal and vias alone, from 29 of the base's spare cells,
+run `metal_2` (`runs/metal_2.rst`): no cell is added, removed, resized or
 moved.
 
-Run `release_4` (`runs/release_4.rst`) built the three configurations in a
-clean checkout of commit 58d1a50, bit for bit equal to the project's own
-build. One `make signoff` with `--record` gave **SIGNOFF PASS** for all three
-configurations, with every project check passing, and the release runs
-(`signoff run --release`) of the three pass too.
+The project's own build of release 1.4 was signed off by one `make signoff`
+with `--record` (run `route_10`, `revision_5` and `metal_2`): **SIGNOFF PASS** for all three configurations (base 28 checks, revised 29, revision 1.3 29), with every project check passing but the channel check, whose 1 track of overflow in one macro channel is listed in `signoff/pending`. The
+clean-checkout run and the release runs (`signoff run --release`) of
+release 1.4 are not made yet. Release 1.3 (commit 58d1a50) stays buildable
+from its commit and was checked in run `release_4`.
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit 58d1a50: the flow's own
-figures from runs `route_8`, `revision_4` and `metal_1`, the sign-off figures
-from run `release_4` (`make signoff` with `--record` in a clean checkout).
-SRAM timing and power rest on typical-only views and are estimates.
+The figures come from the RTL and flow of commit 63d4a31: the flow's own
+figures from runs `route_10`, `revision_5` and `metal_2`, the sign-off
+figures from the project's own build signed off by `make signoff` with
+`--record`. SRAM timing and power rest on typical-only views and are
+estimates. Release 1.3's figures are in `runs/release_4.rst`.
 
-| Target | Specification | Base (route_8) | Revised (revision_4) | Revision 1.3 (metal_1) | Met |
+| Target | Specification | Base (route_10) | Revised (revision_5) | Revision 1.3 (metal_2) | Met |
 |---|---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +19.8 ps (sign-off), +16.8 ps (flow) | +18.7 ps (sign-off), +14.5 ps (flow) | +9.9 ps (sign-off), -6.0 ps (flow) | yes |
-| Hold, every corner | 8 ps uncertainty; base at least +6 ps | +17.1 ps at FF (sign-off) | +10.9 ps at FF (sign-off) | +10.9 ps at FF (sign-off) | yes |
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +17.7 ps (sign-off), +19.0 ps (flow) | +19.6 ps (sign-off), +19.6 ps (flow) | +19.7 ps (sign-off), +19.6 ps (flow); guard paths +25.1 ps | yes |
+| Hold, every corner | 8 ps uncertainty; base at least +6 ps | +11.7 ps at FF (sign-off) | +11.7 ps at FF (sign-off) | +11.7 ps at FF (sign-off) | yes |
+| Power on the workload | at most 185 mW (goal) | 146.93 mW (218.49 in release 1.3) | 147.02 mW | 147.03 mW | yes |
+| Standard-cell area | at most 19,000 um2 (goal) | 18,066 um2 (19,968 in release 1.3) | 18,089 um2 | 18,089 um2 | yes |
+| Scan-link hold cells | at most a quarter of release 1.3's 18,559 (4,640) | 1,396 (route_8: 30,371 over all stages) | | | yes |
 | Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
-| Global-route overflow in macro channels | 0, and not above route_6's 8 tracks over the macros and 7 elsewhere | 0 in 21 channels, 4 over the macros, 6 elsewhere | not routed again | not routed again | yes |
-| Region density at placement | 60% | at most 59.6% (column, egress output) | as base | as base | yes |
-| Static IR drop per rail | 3% | 1.55% (10.8 mV) | 1.55% | 1.55% | yes |
+| Global-route overflow at the routing stage | 0 in the 21 macro channels, at most 8 tracks over the macros and 7 elsewhere | 1 track in 1 of 21 channels, 1 over the macros, 4 elsewhere | not routed again | not routed again | no, listed in `signoff/pending` |
+| Region density at placement | 60% | at most 59.5% (column, egress output); fifth small pin channel 66.2% | as base | as base | regions yes |
+| Static IR drop per rail | 3% | 1.03% (7.2 mV) | 1.03% | 1.03% | yes |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | pass | yes |
-| Clock-path slew, every corner and mode | 60 ps (SDC) | 53.6 ps at SS | 53.6 ps at SS | 53.6 ps at SS | yes |
-| Port registers' clock arrival | within 30 ps of the mean | 16.2 ps | 16.1 ps | 16.1 ps | yes |
+| Clock-path slew, every corner and mode | 60 ps (SDC) | 53.2 ps at SS | 53.2 ps at SS (as base) | 53.2 ps at SS (metal checks) | yes |
+| Port registers' clock arrival | within 30 ps of the mean | 19.7 ps | 19.8 ps | 19.9 ps | yes |
 | Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | 99.948% | 99.948% | yes |
 | Header delivery | 11 cycles (`header_latency_cycles`) | 11 | 11 | 11 | yes |
 | Testbench runs on RTL | every run passes | 14 of 14 (`make bench`); sign-off 16 of 16 | `make bench-revised`; sign-off 16 of 16 | `make bench-metal` 17 of 17; sign-off 16 of 16 with the page-0 test | yes |
+| SRAM clock gates | closed only in idle cycles; exact gates open only in access cycles | `make bench-gates` 14 of 14; fails on three bad copies (`make bench-gates-case`); gates closed in 72.0% of macro cycles on the workload | | | yes |
 | Page-0 guard | fails without it, passes with it | | | passes; fails on the revised RTL and two broken guards (`make bench-metal-case`) | yes |
-| Coverage and mutants | 90% lines and branches | 99.7% / 99.4%, mutants 93.3%, control 100% | 99.6% / 99.3%, mutants 93.3%, control 95% | 99.8% / 99.6%, mutants 93.3%, control 95% | yes |
-| Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and RTL | equivalent to the patched netlist; rtl passes with 1,283 of 84,551 points on random cycles (guard registers listed as retimed) | see status |
+| Coverage and mutants | 90% lines and branches | 99.7% / 99.4%, mutants 93.3%, control 100% | 99.6% / 99.3%, mutants 93.3%, control 100% | 99.8% / 99.6%, mutants 93.3%, control 100% | yes |
+| Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and RTL | equivalent to the patched netlist; rtl passes with 1,300 of 84,655 points on random cycles (guard registers listed as retimed); the equivalence checker's proof against the RTL with a register map ends undecided (`make equiv-metal`) | see status |
 | Frozen start | unchanged | | macros, pins, outline, clock tree, grid | base layers, fill, ports, pins, pin order, outline, clock tree, grid | yes |
-| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 232 (211 added, 21 resized), 29 moved | 0 added, removed, resized or moved; 75 nets routed again | yes |
-| Spare cells | every spare in place, ties, clock, scan | 1,440 in 80 clusters | all 1,440 untouched | 25 used, the rest untouched | yes |
+| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 147 (146 added, 1 resized), 9 moved | 0 added, removed, resized or moved; 72 nets routed again | yes |
+| Spare cells | every spare in place, ties, clock, scan | 1,440 in 80 clusters | all 1,440 untouched | 29 used, with the tie cells of two clusters (31 in the used list), the rest untouched | yes |
 | Scan shift through every chain | no wrong bit | 32 chains, 0 wrong | 32 chains, 0 wrong | 32 chains, 0 wrong | yes |
 | Control outputs after reset, four-state | none unknown | 13 of 13 known | 13 of 13 known | 13 of 13 known | yes |
 | SLVT share | at most 25% | 0% | 0% | 0% | yes |
-| Synthesized cells | about 82,000 | 90,084 at TRACKER_ENTRIES = 152 | 90,084 plus the patch | as revised | near |
-| Power | none | 218.5 mW on the workload | 218.6 mW | 218.6 mW | |
+| Synthesized cells | about 82,000 | 90,095 at TRACKER_ENTRIES = 152 | 90,095 plus the patch | as revised | near |
 
 ## RTL freeze
 
@@ -122,6 +130,8 @@ Make `build/` a link to a scratch folder first.
 | `make bench` | the fourteen testbench runs (twelve of them are the sign-off's) |
 | `make bench-revised` | every run on the revised RTL, with its own cases |
 | `make bench-metal`, `make bench-metal-case` | every revised run and the page-0 test on the revision 1.3 RTL, and the page-0 test on the revised RTL and two broken guards, where it must fail |
+| `make bench-gates`, `make bench-gates-case` | every run with the SRAM clock gate checks bound in, with the table of access and open cycles per macro, and the workload run on three bad copies of the RTL, where the checks must fail |
+| `make equiv-metal`, `make equiv-metal-cases` | the equivalence checker's proof of the revision 1.3 layout against its RTL, with the guard's registers paired to their spare flops, and its bad input (outside CI; the proof ends undecided today) |
 | `make gds` | synthesis to GDS, each stage rerun only when its inputs' content changes |
 | `make views` | the hand-off views of each revision under build/views/: GDS, abstract LEF (obstructions over the L only, checked), Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make own-checks` | scan shift through every chain, four-state reset, SLVT share and clock-path slew on the final layout |
@@ -152,6 +162,7 @@ below.
 | 1.1 | 52f643e (layouts), with the checks and records of the commits after it on `main` | base layout of run `route_6` and revised layout of run `revision_2`, both built by `make signoff`, checked in run `release_2` |
 | 1.2 | 060580e (layouts), with the records of the commits after it on `main` | base layout of run `route_7` and revised layout of run `revision_3`, both built from a clean checkout, checked in run `release_3` |
 | 1.3 | 58d1a50 (layouts), with the records of the commits after it on `main` | base layout with spare cells of run `route_8`, revised layout of run `revision_4` and the metal-only page-0 guard of run `metal_1`, the three built and signed off by one `make signoff` from a clean checkout, checked in run `release_4` |
+| 1.4 | not released yet | base layout with gated SRAM clocks of run `route_10`, revised layout of run `revision_5` and the metal-only page-0 guard of run `metal_2`, signed off by one `make signoff` on the project's own build; the clean-checkout run and the release runs are still to be made |
 
 Run `release_1` rebuilt both layouts of release 1.0 bit for bit from clean
 checkouts of commits 688ee9d and 8b4e7fb. Run `release_2` rebuilt both
@@ -165,72 +176,78 @@ metal views to `make views`.
 
 ## Status
 
-What is closed in release 1.3:
+What is closed on the way to release 1.4 (project's own build):
 
-* The base carries 80 clusters of 18 spare cells (1,440 cells, 178.5 um2,
-  0.9% of the standard-cell area) on a grid over every standard-cell region,
-  fixed at the floorplan, tied, on scan chains and on ungated clock leaves.
-  `make spares` finds every one in place on the base and revised layouts,
-  and the metal change's used list on revision 1.3; `make spare-cases` shows
-  that it fails on moved, resized, removed, rewired, wrongly clocked and
-  unchained spares.
-* The new base closes as route_7 did: no overflow in the 21 macro channels,
-  4 tracks over the macros and 6 elsewhere (route_6 had 8 and 7), every
-  region at or under 60%, clock-path slew 53.6 ps, port register skew
-  16.2 ps, setup +19.8 ps and hold +17.1 ps at sign-off.
-* The late change uses no spare and stays within its limits (232 added or
-  resized, 29 moved). Release 1.2's revised setup gap was traced to
-  sign-off's extraction of a long port wire and its port reference register
-  (`runs/revision_4.rst`); the stage keeps 11 ps of setup, and the revised
-  layout reads +18.7 ps at sign-off.
-* Revision 1.3 reserves page ID 0. Its testbench cases fail on the revised
-  RTL and pass on the guard, in `make bench-metal` and CI. The guard is
-  made in metal alone from 25 spares in eight clusters: sign-off's frozen
-  check finds no cell added, removed, resized or moved and the base layers
-  and fill unchanged, and its changed paths read +9.9 ps of setup.
-* The specification gives sign-off's power breakdown in place of the early
-  estimate: the logic estimate was close (56.8 mW against 65 to 80 mW), the
-  SRAM part was not (161.7 mW against 59.2 mW), because the SRAM views' own
-  access power comes on top of the specified figures.
+* Power on the workload is 146.93 mW on the base (218.49 mW in release 1.3)
+  and standard-cell area 18,066 um2 (19,968 um2), within the locked goals of
+  185 mW and 19,000 um2. Each of the 26 SRAM macros has its own clock gate
+  beside its clock pin, with one buffer to the pin (slew at most 27.4 ps);
+  the SRAM views fell from 102.45 to about 31 mW. The bound gate checks pass
+  on every testbench run and fail on three bad copies of the RTL. The ring
+  gates take a superset formed a cycle ahead that the page-0 guard does not
+  reach: on the metal layout no timing path runs from a spare flop to a ring
+  gate's enable pin, whose slack is 438 to 491 ps.
+* Hold is repaired by cause. The scan chains are stitched again by clock
+  leaf after the tree (links across leaves 16,193 before, 2,933 after), the
+  routing stage repairs only the SRAM pins, and the routed stages read
+  OpenROAD's extraction of the routed DEF, which equals sign-off's; the
+  router's own extraction read 9% more wire capacitance. Hold cells fell
+  from 40,445 (2,488 um2) to 7,213 (489.5 um2), 1,396 of them on scan links
+  (`runs/route_10.rst`).
+* Revision 1.3's metal stage now reads sign-off's timing: release 1.3's
+  -6.0 ps against +9.9 ps on the pool path was 15.9 ps of the router's
+  extraction (`runs/metal_2.rst`), and the hand-off views of all three
+  configurations carry that extraction. `make views` builds the three.
+* The late change takes 146 added and 1 resized cells and moves 9, with no
+  spare; the page-0 guard is made again from 29 spares in eight clusters
+  with no cell added, removed, resized or moved.
+* The specification gives the power plan, the hold plan and the area budget
+  (section "Power and area recovery"), and the design review rows P1 to P4.
 
 What is open:
 
-* Revision 1.3's rtl check rests on random cycles for 1,283 of 84,551
-  compare points: the guard's flags and drop register are spare flops under
-  their base names, which the check cannot pair with the RTL's registers by
-  name, so they are listed as retimed. The sign-off equiv check proves the
-  layout equal to the patched netlist, and the page-0 testbench cases pass
-  on the RTL; no equivalence-checker proof of the metal-changed layout
-  against its RTL was run.
-* Revision 1.3's setup in the flow's own timing is -6.0 ps (+9.9 ps at
-  sign-off): the flow's extraction reads the changed wires slower than
-  sign-off. The hand-off Liberty views of revision 1.3 carry the flow's
-  timing.
-* Cells in the macro channels are up to 84 um from a spare cluster (24,461
-  of 142,734 cells beyond 30 um), because clusters may not stand there; a
-  change inside a channel needs longer wires.
-* The spare mix was sized before the guard was built: the guard took ten of
-  the 160 AND4 gates and almost none of the OR4 gates, and AND4 gates set
-  how many clusters it spread over.
-* The fifth small pin channel is placed at 65.5% density, above the 60%
-  limit of the other pin channels (`runs/route_7.rst`, section 6).
+* Release 1.4 is not released: its clean-checkout `make signoff`, the
+  comparison with this README and the release runs (`signoff run
+  --release`) of the three configurations are still to be made.
+* The routing stage's global route leaves 1 track of overflow in one of the
+  21 macro channels (one gcell at the macro edge of staging slice 1's pin
+  channel), listed in `signoff/pending`. Forms of the same flow reached 0
+  tracks, and the layout moves by a few tracks with small changes
+  (`runs/route_10.rst`).
+* Revision 1.3's rtl check rests on random cycles for the compare points
+  behind the guard's flags and drop register, which are spare flops under
+  their base names and stay listed as retimed. `make equiv-metal` pairs them
+  with their RTL registers by a map from the used spares, but the
+  equivalence checker's proof ends without an answer, as the revised
+  layout's proof does; the target fails and is outside CI.
+* The SRAM clock pins arrive up to 28 ps after the mean of the register
+  clock pins at SS (balanced within the tree's 40 ps bound, not to the
+  register mean).
+* The fragment maps' gates open about 6% of cycles more than their access
+  needs, since the superset leaves out the message grant for timing.
+* The base keeps 135 ps of setup on the FIFO head paths and 125 ps on the
+  paths from post valid for the page-0 guard, which its metal change needs.
+* Cells in the macro channels are up to 83.6 um from a spare cluster (18,198
+  of 109,962 cells beyond 30 um on route_10), because clusters may not stand
+  there; a change inside a channel needs longer wires.
+* The spare mix was sized before the guard was built: the guard took few of
+  the 160 AND4 gates and almost none of the OR4 gates.
+* The fifth small pin channel is placed at 66.2% density (65.5% in route_8),
+  above the 60% limit of the other pin channels: the fragment maps' word
+  registers stand beside their pins there (`runs/route_7.rst`, section 6).
 * The two mutant checks run in `make bench` and `make bench-revised`, not in
   sign-off's bench, which may not reach inside the design; the mutants
   still survive there (28 of 30).
 * The equivalence checker has no proof of the revision 1.1 RTL against the
   frozen RTL of release 1.0, nor of the revised layout against the revised
   RTL; the open equivalence tools and the sign-off checks stand in.
-* The routed ECO adds 4,814 delay cells to keep 14 ps of hold after
-  extraction, after the global route that the channel check reads.
-* The layout is sensitive to small changes: forms of one attempt moved the
-  global route's overflow by up to 18 tracks (`runs/route_7.rst`), and a
-  margin at the global route put 3 tracks back into the channel between the
-  rows (`runs/route_8.rst`).
+* The routed ECO adds 2,929 hold cells after the global route that the
+  channel check reads (192 at SRAM pins, 1,905 on register paths, 832 on
+  scan links).
 * The synthesized count is 10% above the planned 82,000 cells, because line
   rate needs 152 tracker entries with the block's own overhead.
 * The hand-off Liberty views drop the exceptions with `-to` (the crossing
   maximum delays and hold false paths); the integration notes say how the
   chip times those ports.
-* `make views` at the release commit builds the base and revised views
-  only; the metal views need `make views-metal` there (fixed on `main`
-  after the release commit).
+* `make views` at release 1.3's commit builds the base and revised views
+  only; the metal views need `make views-metal` there.
