@@ -81,33 +81,47 @@ beyond the reset synchronizers are reset synchronously.
 The only crossing between the clocks is inside the block, and the chip needs no
 timing relationship between them.
 
-Table 3 gives the clock insertion delay of the base layout of run route_8,
+Table 3 gives the clock insertion delay of the base layout of run route_10,
 with extracted parasitics and the 5% derates, from the clock port to the
 register clock pins. The revised logic and revision 1.3 keep the base's clock
 tree, and the revised logic's new flops hang on existing leaves. Over both
-corners, core_clk arrives between 157.4 and 348.2 ps.
+corners, core_clk arrives between 165.8 and 371.9 ps.
 
 .. table:: Table 3. Clock insertion delay, rising edge
 
    ========  ======  ===========  ===========  ===========
    Clock     Corner  Minimum      Maximum      Spread
    ========  ======  ===========  ===========  ===========
-   core_clk  SS      259.3 ps     348.2 ps     88.9 ps
-   core_clk  FF      157.4 ps     219.4 ps     62.0 ps
-   host_clk  SS      84.5 ps      102.5 ps     18.0 ps
-   host_clk  FF      50.6 ps      61.7 ps      11.1 ps
+   core_clk  SS      274.3 ps     371.9 ps     97.6 ps
+   core_clk  FF      165.8 ps     236.0 ps     70.2 ps
+   host_clk  SS      86.7 ps      104.7 ps     18.0 ps
+   host_clk  FF      51.9 ps      63.0 ps      11.2 ps
    ========  ======  ===========  ===========  ===========
 
-The largest skew between a launching and a capturing clock pin at SS, with
-uncertainty and reconvergence included, is 209.5 ps for setup and 137.0 ps
-for hold on core_clk (the router's skew report of route_8). The setup case
-runs from ``u_ingress.beat_index[2]`` to the clock gate
-``u_header_store.u_write_gate``, whose clock pin stands higher in the tree
-than the registers. On host_clk it is 29.5 ps for setup and -17.4 ps for hold.
-These paths are inside the block and are closed there. What the chip sees is
-the arrival at the port registers, which lie within 16.2 ps of their mean
-arrival (limit 30 ps, base of the sign-off run of route_8). The Liberty views carry the insertion delay as clock-tree path
-arcs for each corner, and the chip's tree is balanced against those arcs.
+The largest skew between a launching and a capturing clock pin, with
+uncertainty and reconvergence included, is 213.7 ps for setup and 139.7 ps
+for hold on core_clk (the final stage's skew report of route_10). The setup
+case runs from ``u_header_store.transit_valid`` to the clock gate
+``u_header_store.u_transit_gate``, and the hold case from
+``u_ingress.beat_index[1]`` to the clock gate ``u_header_store.u_write_gate``.
+Both gates' clock pins stand higher in the tree than the registers. On
+host_clk it is 29.7 ps for setup and -17.5 ps for hold. These paths are inside
+the block and are closed there. What the chip sees is the arrival at the port
+registers, which lie within 19.7 ps of their mean arrival (limit 30 ps, base of
+the sign-off run of route_10). The Liberty views carry the insertion delay as
+clock-tree path arcs for each corner, and the chip's tree is balanced against
+those arcs.
+
+Each of the 26 SRAM macros has its own clock gate beside its clock pin,
+followed by one buffer that drives only that pin. The tree is balanced to the
+macro pins through the gate and the buffer. The gate is open in every cycle in
+which its macro is enabled for a read or a write. The staging and header store
+gates take an exact enable, and the fragment map and page-pool ring gates take
+a superset loaded a cycle ahead. ``scan_en`` opens every macro gate in scan
+shift, as it opens the other clock gates. On the final layout of route_10 the
+clock reaches the macro pins at 337.4 to 372.7 ps at SS and 175.3 to 195.8 ps
+at FF, against a register mean of 346.0 ps and 182.3 ps, with a slew of at
+most 28.0 ps at the macro pins.
 
 Resets
 ======
@@ -434,9 +448,9 @@ writes each spare's name, master, place and clock to
    egress output strip     367.25 to 390.96   2.16 to 61.56    8
    ======================  =================  ===============  ========
 
-Revision 1.3 uses 25 spares in eight clusters below the notch (52, 58, 59,
-64, 65, 66, 70 and 71) and the tie cells of some of them. A later change
-follows the same procedure (``eco/README.rst``, section 5): its RTL as a
+Revision 1.3 uses 29 spares in eight clusters below the notch (52, 53, 58,
+59, 64, 65, 70 and 71) and the tie cells of two of them (run metal_2). A
+later change follows the same procedure (``eco/README.rst``, section 5): its RTL as a
 patch, a gate-level patch that names only spare and tie cells, the rewiring,
 an incremental route of the touched nets, and a sign-off run whose frozen
 check starts from the layout that it changes and keeps the base layers,

@@ -43,21 +43,31 @@ revision_3  1      GDS       +7.0      0         +13.7 ps not run               
 route_8     1      GDS       +16.8     0         +17.5 ps 0 / 4 / 6                0          47,002
 revision_4  1      GDS       +14.5     0         +11.5 ps not run                  0          47,031
 metal_1     1      GDS       -6.0      -0.01     +11.5 ps not run                  0          47,031
+route_9     1      GDS       +30.9     0         +11.2 ps 0 / 9 / 4                0          45,299
+route_10    1      GDS       +19.0     0         +11.7 ps 1 / 1 / 4                0          45,100
+revision_5  1      GDS       +19.6     0         +11.7 ps not run                  0          45,123
+metal_2     1      GDS       +19.6     0         +11.7 ps not run                  0          45,123
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
 buffers. The revision_1 and revision_2 rows are the layout stage of the
 late change on route_5's database and on the 1.1 base of commit cce4ec8,
 with the incremental route of their changed nets, and revision_3 that on
-route_7, and revision_4 that on route_8; their macro channels were not
-routed again. Route_8 is route_7 with the spare cells, and metal_1 the
-metal-only change on revision_4, which adds no cell and reads -6.0 ps in the
-flow against +9.9 ps at sign-off. Up to route_6 the final
+route_7, revision_4 that on route_8 and revision_5 that on route_10; their
+macro channels were not routed again. Route_8 is route_7 with the spare
+cells, and metal_1 the metal-only change on revision_4, which adds no cell
+and reads -6.0 ps in the flow against +9.9 ps at sign-off. Metal_2 is the
+same change on revision_5. Route_9 and route_10 are the bases of release 1.4
+with a clock gate for each SRAM macro. The row of route_10 is its rebuild
+after the scan chains' fix. Its first build read +33.3 ps and +11.0 ps with
+0 / 1 / 7 tracks of overflow, and one of its scan chains was broken (run
+record route_10). Up to route_6 the final
 stage read the port budgets before its extraction, so the setup of those
 routed runs can be kinder than sign-off's. Route_6 read +13.1 ps against
 sign-off's +4.7 ps (run record route_7). Hold is not timed before the clock tree is built.
 
-A routed run is timed with propagated clocks on the router's extraction.
+A routed run is timed with propagated clocks, on the router's extraction up
+to route_8 and on sign-off's extraction from route_9 on.
 Its WNS and TNS are those of the slow corner, and its hold is the worst of
 the slow and fast corners. Its overflow is that of the last global route,
 in which the channels are every gap under 20 um between two facing macros,
@@ -125,3 +135,18 @@ router left.
   of its compare, the spares that it uses and its checks.
 - ``release_4.rst``: ``make signoff`` from a clean checkout of release 1.3
   and the release runs of the three configurations.
+- ``route_9.rst``: the first trial of the release 1.4 base, with a clock
+  gate for each SRAM macro, scan chains stitched again by clock leaf, hold
+  repaired by class and the routed stages on sign-off's extraction, the hold
+  gap by class and the base's sign-off run.
+- ``route_10.rst``: base of release 1.4, the forms tried for the page-0
+  guard's setup margin and the overflow, the broken scan chain of its first
+  build and its fix, densities, hold gap and hold cells by class, area and
+  power by class of cell and the base's sign-off run (``route_10.png`` is
+  its picture).
+- ``revision_5.rst``: the late change on route_10, its tries against the
+  limit of 300 and the hold of a new scan link, and the revised layout's
+  sign-off run.
+- ``metal_2.rst``: the page-0 guard made in metal on revision_5, its timing
+  on sign-off's extraction, the ring enables, the spares that it uses and
+  its checks.

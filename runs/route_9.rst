@@ -72,7 +72,7 @@ power, cell area, wire length and excepted endpoints differ from release
    IR drop                          1.55%        1.18%
    power, workload                  218.49 mW    146.80 mW
    port register skew               16.2 ps      18.5 ps
-   clock slew                       53.6 ps      34.9 ps
+   clock slew (sign-off)            34.2 ps      34.9 ps
    cell area                        19,968 um2   18,265 um2
    wire length                      1.226 m      1.315 m
    ===============================  ===========  ===========
@@ -85,6 +85,11 @@ from this run.
 4. What route_9 left open
 =========================
 
+Its scan chains were cut: the re-stitch after the tree followed only cells
+named BUF and INV along a link and stopped at a clock inverter that repair
+had put on it, so 421 flops of chain 3 lost their chain. Sign-off does not
+trace chains, and the project's scan shift check, which shows it, was not
+run on route_9 (run record route_10, section 3).
 Its global route had no overflow in the 21 macro channels but 9 tracks over
 the macros, one above the bar of 8. The page-0 guard was not made on it.
 Both were taken up in route_10.

@@ -220,6 +220,9 @@ What is open:
   with their RTL registers by a map from the used spares, but the
   equivalence checker's proof ends without an answer, as the revised
   layout's proof does; the target fails and is outside CI.
+* On revision 1.3's guard flag path the metal stage reads +25.1 ps and
+  sign-off +32.6 ps, 7.5 ps apart on the same extraction; the gap is not
+  traced (the pool path agrees, `runs/metal_2.rst`).
 * The SRAM clock pins arrive up to 28 ps after the mean of the register
   clock pins at SS (balanced within the tree's 40 ps bound, not to the
   register mean).
