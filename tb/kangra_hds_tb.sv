@@ -1727,6 +1727,7 @@ module kangra_hds_tb;
     step_off_edges();
     pulse_core_reset(reset_length);
     wait_cycles(40);
+    settle(20000);
     check_credit_balance();
     if (credits_lost == 0)
       fail("testbench: no credit was offered at the first two edges after a reset");
@@ -2261,6 +2262,196 @@ module kangra_hds_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Line rate on mixed sizes, then minimum frames
+  // ---------------------------------------------------------------------------
+  // A missed goal fails the run only after finish_run, so that the traffic
+  // behind it is still checked to the end.
+  string  goal_failure = "";
+
+  // Longest hold of an offered beat
+  longint measured_frames = 0;
+  longint stall_run = 0;
+  longint stall_longest = 0;
+  longint stall_longest_end = 0;
+  longint stall_longest_frames = 0;
+
+  always @(posedge core_clk) begin
+    if (mac_measure && mac_rx_tvalid && mac_rx_tready && mac_rx_tlast)
+      measured_frames++;
+    if (mac_measure && mac_rx_tvalid && !mac_rx_tready) begin
+      stall_run++;
+      if (stall_run > stall_longest) begin
+        stall_longest = stall_run;
+        stall_longest_end = core_cycle;
+        stall_longest_frames = measured_frames;
+      end
+    end else begin
+      stall_run = 0;
+    end
+  end
+
+  task automatic set_random_offsets();
+    for (int p = 0; p < 8; p++)
+      send_config(2, p, $urandom_range(7, 0), $urandom_range(7, 0));
+  endtask
+
+  function automatic int mix_length();
+    int pick;
+    pick = $urandom_range(99, 0);
+    if (pick < 6)
+      return $urandom_range(63, 1);
+    if (pick < 18)
+      return $urandom_range(70, 60);
+    if (pick < 34)
+      return $urandom_range(192, 64);
+    if (pick < 44)
+      return $urandom_range(1000, 193);
+    if (pick < 62)
+      return $urandom_range(4000, 1000);
+    if (pick < 70)
+      return $urandom_range(4300, 3900);
+    if (pick < 75)
+      return $urandom_range(8400, 8000);
+    if (pick < 80)
+      return $urandom_range(9216, 9100);
+    return $urandom_range(9216, 100);
+  endfunction
+
+  // The frame is cut to its length, so a short frame can end inside its header
+  function automatic tb_frame mix_frame(int length, bit crc_error);
+    return shaped_frame($urandom_range(63, 0), random_shape(0), length, crc_error, 1);
+  endfunction
+
+  task automatic test_mix_minimum();
+    real line_rate;
+    fill_pools(96);
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 128;
+    set_random_offsets();
+    wait_mac_idle(2000);
+    while ((model.host_queue.size() > 0 || u_host.offered != null) && failures == 0)
+      @(posedge core_clk);
+    wait_cycles(300);
+    axi_latency_min = 256;
+    axi_latency_max = 256;
+    mac_offered = 0;
+    mac_accepted = 0;
+    phase_offered = 0;
+    phase_accepted = 0;
+    mac_measure = 1;
+
+    // Mixed sizes and shapes, 30% of them 60 bytes
+    for (int i = 0; i < 900; i++)
+      send(mix_frame(($urandom_range(99, 0) < 30) ? 60 : mix_length(), 0));
+    wait_mac_queue(4, 60000);
+    end_phase("mixed frames", 4);
+
+    // Minimum frames at one start every two cycles, straight behind the mix
+    for (int i = 0; i < 400; i++)
+      send(minimum_frame());
+    end_phase("minimum frames", 0);
+    wait_mac_idle(20000);
+    mac_measure = 0;
+
+    if (mac_offered == 0) begin
+      fail("no beats were offered");
+      return;
+    end
+    line_rate = 100.0 * mac_accepted / mac_offered;
+    $display("FIGURE line_rate_pct %0.3f", line_rate);
+    if (stall_longest > 0)
+      note($sformatf("longest hold of an offered beat: %0d cycles, ending at core cycle %0d, %0d frames into the traffic (%0d into the minimum frames)",
+                     stall_longest, stall_longest_end, stall_longest_frames,
+                     (stall_longest_frames >= 900) ? stall_longest_frames - 900 : 0));
+    else
+      note("no offered beat was held");
+    if (line_rate < 99.9)
+      goal_failure = $sformatf("line_rate_pct %0.3f is below 99.9 on mixed frames followed by minimum frames", line_rate);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Slow write data
+  // ---------------------------------------------------------------------------
+  task automatic test_slow_w();
+    fill_pools(64);
+    set_random_offsets();
+    wait_mac_idle(2000);
+    axi_wready_percent = 10;
+    axi_awready_percent = ($urandom_range(1, 0) == 1) ? 100 : 80;
+    axi_latency_min = 1;
+    axi_latency_max = 60;
+    note($sformatf("axi_wready high in 10%% of cycles, axi_awready in %0d%%", axi_awready_percent));
+
+    // Short frames and the sizes of the mix, with CRC errors
+    for (int i = 0; i < 500; i++) begin
+      int length;
+      length = ($urandom_range(1, 0) == 1) ? $urandom_range(300, 1) : mix_length();
+      send(mix_frame(length, $urandom_range(99, 0) < 30));
+    end
+    wait_mac_idle(200000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Staging ring filled to its last line
+  // ---------------------------------------------------------------------------
+  // With axi_wready low the write master holds two beats and the rotator a
+  // third. A head frame of three lines whose last beat lies alone in its
+  // line is then drained and freed, and the next frame's first line is
+  // refused and read again for as long as the stall lasts. The frames
+  // behind it end exactly on the ring's 512th line.
+  task automatic full_ring_round(int round, int fill_lengths[$]);
+    tb_frame head;
+    tb_frame fill[$];
+    tb_frame behind;
+    longint accepted_before;
+    int lines;
+
+    settle(20000);
+    set_random_offsets();
+    wait_mac_idle(2000);
+    axi_wready_percent = 0;
+    wait_cycles(4);
+
+    lines = 0;
+    head = shaped_frame($urandom_range(63, 0), short_header_shape(), 192, 0, 0);
+    send(head);
+    foreach (fill_lengths[k]) begin
+      fill.push_back(shaped_frame($urandom_range(63, 0), short_header_shape(), fill_lengths[k], 0, 0));
+      send(fill[k]);
+      lines += (fill_lengths[k] + 63) / 64;
+    end
+    if (lines != 512)
+      fail($sformatf("testbench: round %0d fills %0d lines, the case needs 512", round, lines));
+    wait_frame(fill[fill.size() - 1], REACH_ENDED, 5000);
+
+    // A frame behind the full ring must wait at the port
+    behind = shaped_frame($urandom_range(63, 0), short_header_shape(), 60, 0, 0);
+    send(behind);
+    accepted_before = mac_accept_cycle;
+    for (int i = 0; i < 300 && failures == 0; i++) begin
+      @(posedge core_clk);
+      if (mac_accept_cycle != accepted_before)
+        fail($sformatf("round %0d: a beat was accepted with 512 lines in the staging buffer and axi_wready low", round));
+    end
+    note($sformatf("round %0d: %0d frames of %0d lines held behind axi_wready for 300 cycles", round, fill.size() + 1,
+                   lines + 3));
+
+    axi_wready_percent = 100;
+    wait_mac_idle(20000);
+    settle(20000);
+  endtask
+
+  task automatic test_full_ring();
+    fill_pools(32);
+    axi_latency_min = 1;
+    axi_latency_max = 40;
+    full_ring_round(0, '{8192, 8192, 8192, 8192});
+    full_ring_round(1, '{4096, 4096, 4096, 4096, 4096, 4096, 4096, 4096});
+    full_ring_round(2, '{9216, 9216, 9216, 5120});
+    full_ring_round(3, '{64, 9216, 1024, 9216, 64, 9216, 3904, 64});
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Resets against a drifting host_clk
   // ---------------------------------------------------------------------------
   realtime core_edge_time = 0;
@@ -2408,6 +2599,9 @@ module kangra_hds_tb;
       "reset_core": test_reset_core();
       "reset_host": test_reset_host();
       "reset_both": test_reset_both();
+      "mix_minimum":          test_mix_minimum();
+      "slow_w":               test_slow_w();
+      "full_ring":            test_full_ring();
       "random":     test_random();
       "wready_after_address": test_wready_after_address();
       "clock_drift":          test_clock_drift();
@@ -2415,6 +2609,8 @@ module kangra_hds_tb;
     endcase
     if (failures == 0)
       finish_run();
+    if (failures == 0 && goal_failure != "")
+      fail(goal_failure);
 
     $display("run %s: %0d frames notified, %0d completed, %0d poisoned, %0d cancelled, %0d configuration responses, %0d bursts, %0d acknowledgments",
              test_name, model.notifications, model.completions, model.poisons, model.cancels, model.config_responses,
@@ -2429,6 +2625,7 @@ module kangra_hds_tb;
 
   // Watchdog
   initial begin
+    void'($value$plusargs("run_limit_ns=%d", run_limit_ns));
     #(run_limit_ns * 1.0);
     fail($sformatf("watchdog: test %s still running after %0d ns", test_name, run_limit_ns));
     $display("BENCH FAIL");
