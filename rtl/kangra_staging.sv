@@ -579,7 +579,10 @@ module kangra_staging
   logic [2:0]            issue_offset;
 
   logic       issue_clock;
-  logic       write_conflict;
+  logic       read_claim;
+  logic       read_yield;
+  logic       held_valid;
+  logic [8:0] held_number;
   logic       handover;
   logic       open_written;
   logic       issue_fire;
@@ -593,15 +596,20 @@ module kangra_staging
   logic       setup_arriving;
   logic [8:0] status_end;
 
-  // Writes win the bank. Because lines alternate banks, a read that loses
-  // takes the other bank in the next cycle and the two streams fall into
-  // step. The closed selection of the open frame takes over the issue
-  // without a gap. It brings the frame's counts, and the line count goes
-  // on as before.
-  assign write_conflict = beat_valid & (write_pointer[0] == issue_number[0]);
-  assign handover       = setup_valid & setup_follows & issue_active & issue_open;
-  assign issue_fire     = issue_active & !restart_valid & (issue_token | !write_conflict)
-                        & (!issue_open | open_written);
+  // The read wins its bank, and an ingress line that meets it is held for
+  // a later cycle (see the bank schedule). The drain therefore issues a
+  // line in every cycle that it can, and an idle ingress cycle is a cycle
+  // gained. The read yields only to write the held line, when the held
+  // line and the arriving one both need the read's bank or the read wants
+  // the held line itself. The closed selection of the open frame takes
+  // over the issue without a gap. It brings the frame's counts, and the
+  // line count goes on as before.
+  assign read_claim = issue_active & !issue_token;
+  assign read_yield = held_valid & (held_number[0] == issue_number[0])
+                    & ((beat_valid & (write_pointer[0] == issue_number[0])) | (held_number == issue_number));
+  assign handover   = setup_valid & setup_follows & issue_active & issue_open;
+  assign issue_fire = issue_active & !restart_valid & (issue_token | !read_yield)
+                    & (!issue_open | open_written);
   assign issue_take     = setup_valid & !restart_valid & (!issue_active | (issue_fire & issue_final) | handover);
   assign take_index     = resume_valid ? resume_index : 8'd0;
   assign take_number    = resume_valid ? resume_number : setup_start;
@@ -764,21 +772,56 @@ module kangra_staging
   logic [1:0]      memory_write;
   logic [1:0][7:0] memory_address;
 
-  // The macro pins and their clock gates are driven straight from these registers.
+  logic       held_free;
+  logic       beat_free;
+  logic       write_held;
+  logic       write_beat;
+  logic       write_any;
+  logic       hold_beat;
+  logic [8:0] write_number;
+
   assign issue_read = issue_fire & !issue_token;
 
+  // Bank schedule
+  // One line is written per cycle, the held one first. A write keeps off
+  // the bank that the drain claims, unless the drain yields. The choice
+  // reads only registers and the ingress beat, because it steers the
+  // write data of every slice. A claim that does not fire leaves its bank
+  // idle for that cycle. A line is held at most until the read moves to
+  // the other bank or the ingress leaves a cycle free.
+  assign held_free    = held_valid & !(read_claim & !read_yield & (held_number[0] == issue_number[0]));
+  assign beat_free    = beat_valid & !(read_claim & !read_yield & (write_pointer[0] == issue_number[0]));
+  assign write_held   = held_free;
+  assign write_beat   = beat_free & !held_free;
+  assign write_any    = write_held | write_beat;
+  assign hold_beat    = beat_valid & !write_beat;
+  assign write_number = write_held ? held_number : write_pointer[8:0];
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      held_valid <= 1'b0;
+    else
+      held_valid <= hold_beat | (held_valid & !held_free);
+  end
+
+  always_ff @(posedge clock) begin
+    if (hold_beat)
+      held_number <= write_pointer[8:0];
+  end
+
+  // The macro pins and their clock gates are driven straight from these registers.
   always_ff @(posedge clock) begin
     for (int bank = 0; bank < 2; bank++) begin
       if (reset) begin
         memory_enable[bank] <= 1'b0;
         memory_write[bank]  <= 1'b0;
       end else begin
-        memory_write[bank]  <= beat_valid & (write_pointer[0] == 1'(bank));
-        memory_enable[bank] <= (beat_valid & (write_pointer[0] == 1'(bank)))
+        memory_write[bank]  <= write_any & (write_number[0] == 1'(bank));
+        memory_enable[bank] <= (write_any & (write_number[0] == 1'(bank)))
                              | (issue_read & (issue_number[0] == 1'(bank)));
       end
-      memory_address[bank] <= (beat_valid & (write_pointer[0] == 1'(bank))) ? write_pointer[8:1]
-                                                                            : issue_number[8:1];
+      memory_address[bank] <= (write_any & (write_number[0] == 1'(bank))) ? write_number[8:1]
+                                                                          : issue_number[8:1];
     end
   end
 
@@ -786,20 +829,33 @@ module kangra_staging
   // write and read registers sit in that channel.
   for (genvar slice = 0; slice < SLICE_COUNT; slice++) begin : slice_memory
     logic              write_clock;
+    logic              held_clock;
     logic              read_clock;
     logic [127:0]      write_word;
+    logic [127:0]      held_word;
     logic [1:0][127:0] read_word;
     logic [127:0]      line_word;
 
     kangra_clock_gate u_write_gate (
       .clock       (clock),
-      .enable      (beat_valid),
+      .enable      (write_any),
       .test_enable (test_enable),
       .gated_clock (write_clock)
     );
 
+    kangra_clock_gate u_held_gate (
+      .clock       (clock),
+      .enable      (hold_beat),
+      .test_enable (test_enable),
+      .gated_clock (held_clock)
+    );
+
     always_ff @(posedge write_clock) begin
-      write_word <= beat_data[128*slice +: 128];
+      write_word <= write_held ? held_word : beat_data[128*slice +: 128];
+    end
+
+    always_ff @(posedge held_clock) begin
+      held_word <= beat_data[128*slice +: 128];
     end
 
     for (genvar bank = 0; bank < 2; bank++) begin : bank_memory
@@ -1045,9 +1101,13 @@ module kangra_staging
                    status_valid |-> (status_length != 14'd0) && (status_length <= 14'(MAX_FRAME_BYTES)));
   assert property (@(posedge clock) disable iff (reset)
                    status_valid |-> write_pointer[8:0] + 9'(beat_valid) == status_first + status_lines);
-  assert property (@(posedge clock) disable iff (reset) !(issue_read & beat_valid & (issue_number[0] == write_pointer[0])));
+  assert property (@(posedge clock) disable iff (reset) !(issue_read & write_any & (issue_number[0] == write_number[0])));
+  assert property (@(posedge clock) disable iff (reset) !(hold_beat & held_valid & !held_free));
+  assert property (@(posedge clock) disable iff (reset) !(issue_read & held_valid & (held_number == issue_number)));
   assert property (@(posedge clock) disable iff (reset)
-                   issue_read |-> (issue_distance != 9'd0) && (10'(issue_distance) <= lines_used));
+                   issue_read |-> 10'(9'(issue_number - free_pointer[8:0])) < lines_used);
+  assert property (@(posedge clock) disable iff (reset)
+                   issue_read & issue_open |-> (issue_distance != 9'd0) && (10'(issue_distance) <= lines_used));
   assert property (@(posedge clock) disable iff (reset) issue_fire & issue_open |-> !issue_final && !issue_token);
   assert property (@(posedge clock) disable iff (reset) handover & setup_token |-> !issue_fire);
   assert property (@(posedge clock) disable iff (reset) handover |-> setup_entry == issue_entry);
