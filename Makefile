@@ -8,7 +8,7 @@ TRACKER_ENTRIES ?= 152
 THREADS        ?= 8
 
 .PHONY: all lint bench model ring-proof ring-proof-case synth floorplan place cts \
-        route final gds views check channels macro-channels channel-cases spares revised-spares spare-cases spare-map clock-tree early equiv \
+        route final gds views check channels macro-channels channel-cases floorplan-cases spares revised-spares spare-cases spare-map clock-tree early equiv \
         equiv-frozen-open group-terms ci signoff clean
 
 all: place
@@ -75,6 +75,9 @@ macro-channels: route
 
 channel-cases:
 	bash tests/check_channel_cases.sh
+
+floorplan-cases:
+	bash tests/check_floorplan_cases.sh
 
 # Spare cells stand where the floorplan put them, with their ties, clock and
 # scan links, on the base and on the revised layout, which takes none.

@@ -23,9 +23,11 @@ proc snap_site {value} { expr {round($value / 0.054) * 0.054} }
 # The L is a 2:1 rectangle less a north-east notch of 0.35 W by 0.45 H. At
 # RTL freeze synthesis gave 14,035 um2 of cells and the macros take
 # 26,685 um2, and 62% of the L's own area gives W = 394.9 um. W snaps to the
-# nearest 4.32 um and the notch's corner to the 2.16 um grid, so the L is
-# 393.12 x 196.56 um with the notch's corner at (254.88, 110.16). The outline
-# no longer follows the netlist, so a later netlist is judged against it.
+# nearest 4.32 um and the notch's corner to the 2.16 um grid, down and to
+# the west, so that the notch holds at least its share each way. The L is
+# 393.12 x 196.56 um with the notch's corner at (254.88, 108.00), a notch of
+# 138.24 x 88.56 um. The outline no longer follows the netlist, so a later
+# netlist is judged against it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -41,7 +43,7 @@ foreach inst [$block getInsts] {
 set die_width    393.12
 set die_height   196.56
 set notch_x      254.88
-set notch_y      110.16
+set notch_y      108.00
 set margin       $grid
 
 set die_polygon [list \

@@ -47,8 +47,9 @@ proc um {value} { expr {$value / double($::dbu)} }
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The die is an L: a 2:1 rectangle less a north-east notch of 0.35 W by
-# 0.45 H. Corners may sit one 2.16 um step off the exact shares.
+# The die is an L: a 2:1 rectangle less a north-east notch of at least
+# 0.35 W by 0.45 H. The aspect may sit one 2.16 um step off, and the notch
+# may exceed each share by less than one step.
 set step 2.16
 set die [$block getDieArea]
 set width  [um [$die dx]]
@@ -79,8 +80,9 @@ check outline_aspect [expr {abs($height - $width / 2.0) <= $step}] \
     [format "H %.2f um against W/2 %.2f um" $height [expr {$width / 2.0}]]
 set notch_width  [expr {$width - $notch_x}]
 set notch_height [expr {$height - $notch_y}]
-check outline_notch [expr {abs($notch_width - 0.35 * $width) <= $step && abs($notch_height - 0.45 * $height) <= $step}] \
-    [format "notch %.2f x %.2f um against %.2f x %.2f um" $notch_width $notch_height [expr {0.35 * $width}] [expr {0.45 * $height}]]
+check outline_notch [expr {$notch_width >= 0.35 * $width && $notch_width < 0.35 * $width + $step
+                            && $notch_height >= 0.45 * $height && $notch_height < 0.45 * $height + $step}] \
+    [format "notch %.2f x %.2f um, at least %.2f x %.2f um" $notch_width $notch_height [expr {0.35 * $width}] [expr {0.45 * $height}]]
 set l_area [expr {$width * $height - $notch_width * $notch_height}]
 
 # ----------------------------------------------------------------------------

@@ -97,6 +97,9 @@ flow_status=$?
 # The channel check on its own cases, one of them a widened channel
 run_step cases plain make channel-cases
 
+# The outline check on a notch one grid step short and on the floorplan's
+run_step notch-cases plain make floorplan-cases
+
 # The spare check on its own cases
 run_step spare-cases plain bash tests/check_spare_cases.sh
 
