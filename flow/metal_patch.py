@@ -285,7 +285,10 @@ def find_anchors(cells, driver, loads, functions):
     anchors["literals"] = literals
 
     # Post valid, true polarity, through the flop's buffer tree. The loads
-    # whose logic ends only in the page pools take the gated copy.
+    # whose logic ends only in the page pools take the gated copy. Synthesis
+    # may put an inverter of its own (named after its unit) straight after
+    # the flop, so plain inverters and buffers are followed whatever their
+    # name.
     valid_flop = flop(cells, "u_host_link.post_valid")
     tree = [(cells[valid_flop][1]["QN"], 1)]
     pool_loads, other_loads, pool_nets = [], [], set()
@@ -293,7 +296,7 @@ def find_anchors(cells, driver, loads, functions):
         net, inverted = tree.pop()
         for name, pin in loads.get(net, []):
             master = cells[name][0]
-            if BUFFERS.match(master) and not name.startswith("u_"):
+            if BUFFERS.match(master) and (not name.startswith("u_") or master.startswith(("INV", "BUF"))):
                 tree.append((output_of(cells, name), inverted ^ master.startswith("INV")))
                 continue
             if master.startswith("SDFH"):

@@ -818,7 +818,68 @@ foreach inst [dict values $new_cells] {
     }
 }
 puts "revision: $strengthened new cells driving nets over 15 um take their strongest master"
-legalize $new_cells
+
+# A new gate at its strongest master that still drives many loads apart
+# (the credit hold term feeds a gate beside each group's credit flag)
+# drives one buffer at the centre of its loads instead.
+set fanout_buffers 0
+foreach inst [dict values $new_cells] {
+    if {[strongest_master [$inst getMaster]] ne [$inst getMaster]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set xs {}
+        set ys {}
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            lassign [box_center [[$pin getInst] getBBox]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 6} continue
+        set sorted_x [lsort -integer $xs]
+        set sorted_y [lsort -integer $ys]
+        set span [expr {([lindex $sorted_x end] - [lindex $sorted_x 0] + [lindex $sorted_y end] - [lindex $sorted_y 0]) / double($dbu)}]
+        if {$span < 15} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        puts [format "revision: %s drives %d loads over %.1f um, buffered at (%.1f, %.1f)" [$inst getName] [llength $xs] $span $x $y]
+        set names_before {}
+        foreach other [$block getInsts] { dict set names_before [$other getName] 1 }
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
+            -buffer_name revision_fanout -net_name revision_fanout_net
+        foreach other [$block getInsts] {
+            if {![dict exists $names_before [$other getName]]} {
+                dict set new_cells [$other getName] $other
+                incr fanout_buffers
+            }
+        }
+    }
+}
+puts "revision: $fanout_buffers buffers after new gates whose loads lie apart"
+
+# A hold buffer of the base that now also drives a patch input (the credit
+# inputs' port buffers reach the kill merge beside the output stage) takes
+# a plain buffer, which repair can size. Hold repair below adds back the
+# delay on the base's own branch where it is needed.
+set unheld {}
+foreach inst [dict values $new_cells] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach pin [[$iterm getNet] getITerms] {
+            if {![$pin isOutputSignal]} continue
+            set driver [$pin getInst]
+            if {[dict exists $new_cells [$driver getName]] || [$driver isDoNotTouch]} continue
+            if {![regexp {^HB\d+xp67_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> vt]} continue
+            set master [[ord::get_db] findMaster BUFx3_ASAP7_75t_$vt]
+            if {$master eq "NULL"} continue
+            $driver swapMaster $master
+            dict set unheld [$driver getName] $driver
+        }
+    }
+}
+puts "revision: [dict size $unheld] hold buffers of the base driving patch inputs take a plain buffer"
+legalize [dict merge $new_cells $unheld]
 report_changed strong
 
 # ----------------------------------------------------------------------------
@@ -932,6 +993,39 @@ for {set round 0} {$round < 4} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_cell_moves -skip_gate_cloning
     release $held
     report_changed "path$round"
+}
+
+# A base register that launches a changed path near or below the margin
+# takes its strongest master: the credit flags and the message search
+# launch the credit hold, whose gates follow the base's own grant logic.
+set launchers {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $base_window -group_path_count 400 \
+                      -endpoint_path_count 20 -unique_paths_to_endpoint -scenes slow] {
+    set changed 0
+    foreach point [get_property $path_end points] {
+        set point_iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$point_iterm ne "NULL" && [$point_iterm getTypeName] eq "dbITerm"
+                && [dict exists $new_cells [[$point_iterm getInst] getName]]} {
+            set changed 1
+            break
+        }
+    }
+    if {!$changed} continue
+    set iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
+    if {$iterm eq "NULL" || [$iterm getTypeName] ne "dbITerm"} continue
+    set inst [$iterm getInst]
+    if {[dict exists $new_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set master [strongest_master [$inst getMaster]]
+    if {$master ne [$inst getMaster]} {
+        $inst swapMaster $master
+        dict set launchers [$inst getName] $inst
+    }
+}
+puts "revision: [dict size $launchers] registers launching failing paths take their strongest master"
+if {[dict size $launchers]} {
+    legalize $launchers
+    report_changed launch
 }
 
 set fenced [hold_outside $near_ring]
