@@ -13,10 +13,10 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     output_data_valid_n, output_valid_d, output_desc_valid_d, output_data_valid_d, release_landed_d, ntf_credit_0, credit_return_d_0, ntf_credit_1,
     credit_return_d_1, ntf_credit_2, credit_return_d_2, ntf_credit_3, credit_return_d_3, ntf_credit_4, credit_return_d_4, ntf_credit_5,
     credit_return_d_5, ntf_credit_6, credit_return_d_6, ntf_credit_7, credit_return_d_7, poison_busy_d, poison_entry_valid_d_0, poison_entry_valid_d_1,
-    poison_entry_valid_d_2, poison_entry_valid_d_3, credit_low_0, credit_low_1, credit_ok_d_1, credit_ok_d_2, credit_ok_d_3, credit_ok_d_4,
-    output_valid_next, output_desc_valid_next, output_data_valid_next, release_landed_next, credit_return_next_0, credit_return_next_1, credit_return_next_2, credit_return_next_3,
-    credit_return_next_4, credit_return_next_5, credit_return_next_6, credit_return_next_7, credit_low_0_next, credit_low_1_next, credit_ok_next_1, credit_ok_next_2,
-    credit_ok_next_3, credit_ok_next_4);
+    poison_entry_valid_d_2, poison_entry_valid_d_3, credit_low_0, credit_ok_d_0, credit_ok_d_1, credit_ok_d_2, credit_ok_d_4, credit_ok_d_5,
+    credit_ok_d_6, credit_ok_d_7, output_valid_next, output_desc_valid_next, output_data_valid_next, release_landed_next, credit_return_next_0, credit_return_next_1,
+    credit_return_next_2, credit_return_next_3, credit_return_next_4, credit_return_next_5, credit_return_next_6, credit_return_next_7, credit_low_0_next, credit_ok_next_0,
+    credit_ok_next_1, credit_ok_next_2, credit_ok_next_4, credit_ok_next_5, credit_ok_next_6, credit_ok_next_7);
   input clock;
   input scheduler_clock;
   input output_reset_n;
@@ -100,11 +100,13 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   input poison_entry_valid_d_2;
   input poison_entry_valid_d_3;
   input credit_low_0;
-  input credit_low_1;
+  input credit_ok_d_0;
   input credit_ok_d_1;
   input credit_ok_d_2;
-  input credit_ok_d_3;
   input credit_ok_d_4;
+  input credit_ok_d_5;
+  input credit_ok_d_6;
+  input credit_ok_d_7;
   output output_valid_next;
   output output_desc_valid_next;
   output output_data_valid_next;
@@ -118,11 +120,13 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   output credit_return_next_6;
   output credit_return_next_7;
   output credit_low_0_next;
-  output credit_low_1_next;
+  output credit_ok_next_0;
   output credit_ok_next_1;
   output credit_ok_next_2;
-  output credit_ok_next_3;
   output credit_ok_next_4;
+  output credit_ok_next_5;
+  output credit_ok_next_6;
+  output credit_ok_next_7;
   wire net_001;
   wire net_002;
   wire net_003;
@@ -230,729 +234,734 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   wire net_105;
   wire net_106;
   wire net_107;
-  wire net_108;
   AND2x2_ASAP7_75t_L \u_kill.u_release  (
-    .Y(net_097),
+    .Y(net_095),
     .A(take_beat),
-    .B(net_067)
+    .B(net_066)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_counted  (
-    .Y(net_100),
+    .Y(net_099),
     .A(take_beat),
-    .B(net_040)
+    .B(net_063)
   );
   OR3x2_ASAP7_75t_L \u_kill.u_pending_next  (
-    .Y(net_106),
-    .A(net_102),
-    .B(net_103),
-    .C(net_105)
+    .Y(net_105),
+    .A(net_101),
+    .B(net_102),
+    .C(net_104)
   );
   AO222x2_ASAP7_75t_L \u_kill.u_merge_mid  (
-    .Y(net_103),
+    .Y(net_102),
     .A1(ntf_credit_3),
-    .A2(net_027),
+    .A2(net_025),
     .B1(ntf_credit_4),
     .B2(net_017),
     .C1(ntf_credit_5),
-    .C2(net_031)
+    .C2(net_029)
   );
   AO222x2_ASAP7_75t_L \u_kill.u_merge_low  (
-    .Y(net_102),
+    .Y(net_101),
     .A1(ntf_credit_0),
-    .A2(net_033),
+    .A2(net_031),
     .B1(ntf_credit_1),
-    .B2(net_030),
+    .B2(net_028),
     .C1(ntf_credit_2),
-    .C2(net_032)
+    .C2(net_030)
   );
   AO221x2_ASAP7_75t_L \u_kill.u_merge_high  (
-    .Y(net_105),
+    .Y(net_104),
     .A1(ntf_credit_6),
-    .A2(net_029),
+    .A2(net_027),
     .B1(ntf_credit_7),
     .B2(net_020),
-    .C(net_104)
+    .C(net_103)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_data_next  (
     .Y(output_data_valid_next),
     .A(output_data_valid_d),
-    .B(net_066)
+    .B(net_065)
   );
   NAND2x1_ASAP7_75t_L \u_kill.u_data_kill  (
-    .Y(net_066),
+    .Y(net_065),
     .A(take_beat),
-    .B(net_065)
+    .B(net_064)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_desc_next  (
     .Y(output_desc_valid_next),
     .A(output_desc_valid_d),
-    .B(net_068)
+    .B(net_067)
   );
   NAND2x1_ASAP7_75t_L \u_kill.u_desc_kill  (
-    .Y(net_068),
+    .Y(net_067),
     .A(take_beat),
-    .B(net_067)
+    .B(net_066)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_valid_next  (
     .Y(output_valid_next),
     .A(output_valid_d),
-    .B(net_071)
+    .B(net_070)
   );
   NAND2x1_ASAP7_75t_L \u_kill.u_valid_kill  (
-    .Y(net_071),
+    .Y(net_070),
     .A(take_beat),
-    .B(net_070)
+    .B(net_069)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_group[0]$_DFFE_PP_  (
     .QN(net_001),
     .CLK(scheduler_clock),
-    .D(net_073)
+    .D(net_072)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_group[1]$_DFFE_PP_  (
     .QN(net_002),
     .CLK(scheduler_clock),
-    .D(net_074)
+    .D(net_073)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_group[2]$_DFFE_PP_  (
     .QN(net_003),
     .CLK(scheduler_clock),
-    .D(net_075)
+    .D(net_074)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[0]$_SDFFE_PP0P_  (
     .QN(net_004),
     .CLK(clock),
-    .D(net_084)
+    .D(net_085)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[1]$_SDFFE_PP0P_  (
     .QN(net_005),
     .CLK(clock),
-    .D(net_090)
+    .D(net_088)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[2]$_SDFFE_PP0P_  (
     .QN(net_006),
     .CLK(clock),
-    .D(net_093)
+    .D(net_091)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[3]$_SDFFE_PP0P_  (
     .QN(net_007),
     .CLK(clock),
-    .D(net_096)
+    .D(net_094)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_release$_SDFF_PP0_  (
     .QN(net_008),
     .CLK(clock),
-    .D(net_098)
+    .D(net_096)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.pipeline_empty$_SDFF_PP0_  (
     .QN(net_009),
     .CLK(scheduler_clock),
-    .D(net_099)
+    .D(net_098)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.beat_counted$_SDFF_PP0_  (
     .QN(net_010),
     .CLK(clock),
-    .D(net_101)
+    .D(net_100)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_pending$_DFF_P_  (
     .QN(net_011),
     .CLK(scheduler_clock),
-    .D(net_106)
+    .D(net_105)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.kill_busy$_SDFF_PP0_  (
     .QN(net_012),
     .CLK(scheduler_clock),
-    .D(net_107)
+    .D(net_106)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.kill_notice$_SDFF_PP0_  (
     .QN(net_013),
     .CLK(scheduler_clock),
-    .D(net_108)
+    .D(net_107)
   );
-  INVx1_ASAP7_75t_L cell_109 (
+  INVx1_ASAP7_75t_L cell_108 (
     .Y(net_014),
     .A(net_003)
   );
-  INVx1_ASAP7_75t_L cell_110 (
+  INVx1_ASAP7_75t_L cell_109 (
     .Y(net_015),
     .A(net_011)
   );
-  AND3x1_ASAP7_75t_L cell_111 (
+  AND3x1_ASAP7_75t_L cell_110 (
     .Y(net_016),
     .A(credit_reset_n),
     .B(net_014),
     .C(net_015)
   );
-  AND3x1_ASAP7_75t_L cell_112 (
+  AND3x1_ASAP7_75t_L cell_111 (
     .Y(net_017),
     .A(net_001),
     .B(net_002),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_113 (
+  OR2x2_ASAP7_75t_L cell_112 (
     .Y(credit_return_next_4),
     .A(net_017),
     .B(credit_return_d_4)
   );
-  INVx1_ASAP7_75t_L cell_114 (
+  INVx1_ASAP7_75t_L cell_113 (
     .Y(net_018),
     .A(net_001)
   );
-  INVx1_ASAP7_75t_L cell_115 (
+  INVx1_ASAP7_75t_L cell_114 (
     .Y(net_019),
     .A(net_002)
   );
-  AND3x1_ASAP7_75t_L cell_116 (
+  AND3x1_ASAP7_75t_L cell_115 (
     .Y(net_020),
     .A(net_018),
     .B(net_019),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_117 (
+  OR2x2_ASAP7_75t_L cell_116 (
     .Y(credit_return_next_7),
     .A(net_020),
     .B(credit_return_d_7)
   );
-  INVx1_ASAP7_75t_L cell_118 (
+  OR4x1_ASAP7_75t_L cell_117 (
     .Y(net_021),
-    .A(skid_valid_n)
-  );
-  AO22x1_ASAP7_75t_L cell_119 (
-    .Y(net_022),
-    .A1(skid_generation_n_1),
-    .A2(net_021),
-    .B1(transit_generation_n_1),
-    .B2(skid_valid_n)
-  );
-  OR4x1_ASAP7_75t_L cell_120 (
-    .Y(net_023),
-    .A(poison_entry_valid_d_2),
+    .A(poison_entry_valid_d_0),
     .B(poison_entry_valid_d_1),
-    .C(poison_entry_valid_d_3),
-    .D(poison_entry_valid_d_0)
+    .C(poison_entry_valid_d_2),
+    .D(poison_entry_valid_d_3)
   );
-  INVx1_ASAP7_75t_L cell_121 (
-    .Y(net_024),
+  INVx1_ASAP7_75t_L cell_118 (
+    .Y(net_022),
     .A(net_012)
   );
-  OAI21x1_ASAP7_75t_L cell_122 (
-    .Y(net_025),
+  OAI21x1_ASAP7_75t_L cell_119 (
+    .Y(net_023),
     .A1(poison_busy_d),
-    .A2(net_024),
+    .A2(net_022),
+    .B(net_021)
+  );
+  AND2x2_ASAP7_75t_L cell_120 (
+    .Y(credit_ok_next_1),
+    .A(credit_ok_d_1),
+    .B(net_023)
+  );
+  AND2x2_ASAP7_75t_L cell_121 (
+    .Y(credit_ok_next_6),
+    .A(credit_ok_d_6),
+    .B(net_023)
+  );
+  AND2x2_ASAP7_75t_L cell_122 (
+    .Y(credit_ok_next_2),
+    .A(credit_ok_d_2),
     .B(net_023)
   );
   AND2x2_ASAP7_75t_L cell_123 (
-    .Y(credit_ok_next_1),
-    .A(credit_ok_d_1),
-    .B(net_025)
+    .Y(credit_ok_next_7),
+    .A(credit_ok_d_7),
+    .B(net_023)
   );
   AND2x2_ASAP7_75t_L cell_124 (
-    .Y(credit_low_1_next),
-    .A(credit_low_1),
-    .B(net_025)
+    .Y(credit_ok_next_5),
+    .A(credit_ok_d_5),
+    .B(net_023)
   );
   AND2x2_ASAP7_75t_L cell_125 (
-    .Y(credit_ok_next_4),
-    .A(credit_ok_d_4),
-    .B(net_025)
-  );
-  AND2x2_ASAP7_75t_L cell_126 (
-    .Y(credit_ok_next_2),
-    .A(credit_ok_d_2),
-    .B(net_025)
-  );
-  AND2x2_ASAP7_75t_L cell_127 (
-    .Y(credit_ok_next_3),
-    .A(credit_ok_d_3),
-    .B(net_025)
-  );
-  AND2x2_ASAP7_75t_L cell_128 (
     .Y(credit_low_0_next),
     .A(credit_low_0),
-    .B(net_025)
+    .B(net_023)
   );
-  AND3x1_ASAP7_75t_L cell_129 (
-    .Y(net_026),
+  AND2x2_ASAP7_75t_L cell_126 (
+    .Y(credit_ok_next_0),
+    .A(credit_ok_d_0),
+    .B(net_023)
+  );
+  AND2x2_ASAP7_75t_L cell_127 (
+    .Y(credit_ok_next_4),
+    .A(credit_ok_d_4),
+    .B(net_023)
+  );
+  AND3x1_ASAP7_75t_L cell_128 (
+    .Y(net_024),
     .A(credit_reset_n),
     .B(net_003),
     .C(net_015)
   );
-  AND3x1_ASAP7_75t_L cell_130 (
-    .Y(net_027),
+  AND3x1_ASAP7_75t_L cell_129 (
+    .Y(net_025),
     .A(net_018),
     .B(net_019),
-    .C(net_026)
+    .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_131 (
+  OR2x2_ASAP7_75t_L cell_130 (
     .Y(credit_return_next_3),
-    .A(net_027),
+    .A(net_025),
     .B(credit_return_d_3)
   );
-  INVx1_ASAP7_75t_L cell_132 (
-    .Y(net_028),
+  INVx1_ASAP7_75t_L cell_131 (
+    .Y(net_026),
     .A(net_013)
   );
-  AO21x1_ASAP7_75t_L cell_133 (
+  AO21x1_ASAP7_75t_L cell_132 (
     .Y(release_landed_next),
     .A1(scheduler_reset_n),
-    .A2(net_028),
+    .A2(net_026),
     .B(release_landed_d)
   );
-  AND3x1_ASAP7_75t_L cell_134 (
-    .Y(net_029),
+  AND3x1_ASAP7_75t_L cell_133 (
+    .Y(net_027),
     .A(net_001),
     .B(net_019),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_135 (
+  OR2x2_ASAP7_75t_L cell_134 (
     .Y(credit_return_next_6),
-    .A(net_029),
+    .A(net_027),
     .B(credit_return_d_6)
   );
-  AND3x1_ASAP7_75t_L cell_136 (
-    .Y(net_030),
+  AND3x1_ASAP7_75t_L cell_135 (
+    .Y(net_028),
     .A(net_002),
     .B(net_018),
-    .C(net_026)
+    .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_137 (
+  OR2x2_ASAP7_75t_L cell_136 (
     .Y(credit_return_next_1),
-    .A(net_030),
+    .A(net_028),
     .B(credit_return_d_1)
   );
-  AND3x1_ASAP7_75t_L cell_138 (
-    .Y(net_031),
+  AND3x1_ASAP7_75t_L cell_137 (
+    .Y(net_029),
     .A(net_002),
     .B(net_018),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_139 (
+  OR2x2_ASAP7_75t_L cell_138 (
     .Y(credit_return_next_5),
-    .A(net_031),
+    .A(net_029),
     .B(credit_return_d_5)
   );
-  AND3x1_ASAP7_75t_L cell_140 (
-    .Y(net_032),
+  AND3x1_ASAP7_75t_L cell_139 (
+    .Y(net_030),
     .A(net_001),
     .B(net_019),
-    .C(net_026)
+    .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_141 (
+  OR2x2_ASAP7_75t_L cell_140 (
     .Y(credit_return_next_2),
-    .A(net_032),
+    .A(net_030),
     .B(credit_return_d_2)
   );
-  AND3x1_ASAP7_75t_L cell_142 (
-    .Y(net_033),
+  AND3x1_ASAP7_75t_L cell_141 (
+    .Y(net_031),
     .A(net_001),
     .B(net_002),
-    .C(net_026)
+    .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_143 (
+  OR2x2_ASAP7_75t_L cell_142 (
     .Y(credit_return_next_0),
-    .A(net_033),
+    .A(net_031),
     .B(credit_return_d_0)
   );
+  INVx1_ASAP7_75t_L cell_143 (
+    .Y(net_032),
+    .A(skid_valid_n)
+  );
   AO32x1_ASAP7_75t_L cell_144 (
-    .Y(net_034),
-    .A1(skid_tag_n_6),
-    .A2(net_021),
-    .A3(net_021),
-    .B1(transit_tag_n_6),
-    .B2(skid_valid_n)
-  );
-  NOR2x1_ASAP7_75t_L cell_145 (
-    .Y(net_035),
-    .A(read_space_n_1),
-    .B(read_space_n_2)
-  );
-  AO32x1_ASAP7_75t_L cell_146 (
-    .Y(net_036),
-    .A1(net_021),
-    .A2(skid_tag_n_4),
-    .A3(skid_tag_n_4),
-    .B1(transit_tag_n_4),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_147 (
-    .Y(net_037),
-    .A(poison_tag_n_4),
-    .B(net_036)
-  );
-  AND2x2_ASAP7_75t_L cell_148 (
-    .Y(net_038),
-    .A(net_004),
-    .B(net_005)
-  );
-  AND3x1_ASAP7_75t_L cell_149 (
-    .Y(net_039),
-    .A(net_006),
-    .B(net_007),
-    .C(net_038)
-  );
-  INVx1_ASAP7_75t_L cell_150 (
-    .Y(net_040),
-    .A(net_039)
-  );
-  AO32x1_ASAP7_75t_L cell_151 (
-    .Y(net_041),
-    .A1(skid_tag_n_7),
-    .A2(net_021),
-    .A3(net_021),
-    .B1(transit_tag_n_7),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_152 (
-    .Y(net_042),
-    .A(poison_tag_n_7),
-    .B(net_041)
-  );
-  OA211x2_ASAP7_75t_L cell_153 (
-    .Y(net_043),
-    .A1(output_data_valid_n),
-    .A2(within_notice_n),
-    .B(net_040),
-    .C(net_042)
-  );
-  XNOR2x2_ASAP7_75t_L cell_154 (
-    .Y(net_044),
-    .A(poison_tag_n_6),
-    .B(net_034)
-  );
-  AO32x1_ASAP7_75t_L cell_155 (
-    .Y(net_045),
-    .A1(skid_tag_n_3),
-    .A2(net_021),
-    .A3(net_021),
-    .B1(transit_tag_n_3),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_156 (
-    .Y(net_046),
-    .A(poison_tag_n_3),
-    .B(net_045)
-  );
-  AO32x1_ASAP7_75t_L cell_157 (
-    .Y(net_047),
-    .A1(skid_tag_n_5),
-    .A2(net_021),
-    .A3(net_021),
-    .B1(transit_tag_n_5),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_158 (
-    .Y(net_048),
-    .A(poison_tag_n_5),
-    .B(net_047)
-  );
-  AND4x1_ASAP7_75t_L cell_159 (
-    .Y(net_049),
-    .A(net_037),
-    .B(net_046),
-    .C(net_044),
-    .D(net_048)
-  );
-  AO32x1_ASAP7_75t_L cell_160 (
-    .Y(net_050),
-    .A1(skid_generation_n_3),
-    .A2(net_021),
-    .A3(net_021),
-    .B1(transit_generation_n_3),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_161 (
-    .Y(net_051),
-    .A(poison_generation_n_3),
-    .B(net_050)
-  );
-  AO32x1_ASAP7_75t_L cell_162 (
-    .Y(net_052),
+    .Y(net_033),
     .A1(skid_generation_n_0),
-    .A2(net_021),
-    .A3(net_021),
+    .A2(net_032),
+    .A3(net_032),
     .B1(transit_generation_n_0),
     .B2(skid_valid_n)
   );
-  AO32x1_ASAP7_75t_L cell_163 (
-    .Y(net_053),
-    .A1(skid_tag_n_0),
-    .A2(net_021),
-    .A3(net_021),
-    .B1(transit_tag_n_0),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_164 (
-    .Y(net_054),
-    .A(poison_tag_n_0),
-    .B(net_053)
-  );
-  AO32x1_ASAP7_75t_L cell_165 (
-    .Y(net_055),
-    .A1(skid_tag_n_1),
-    .A2(net_021),
-    .A3(net_021),
-    .B1(transit_tag_n_1),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_166 (
-    .Y(net_056),
-    .A(poison_tag_n_1),
-    .B(net_055)
-  );
-  AO32x1_ASAP7_75t_L cell_167 (
-    .Y(net_057),
-    .A1(skid_tag_n_2),
-    .A2(net_021),
-    .A3(net_021),
-    .B1(transit_tag_n_2),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_168 (
-    .Y(net_058),
-    .A(poison_tag_n_2),
-    .B(net_057)
-  );
-  AND5x1_ASAP7_75t_L cell_169 (
-    .Y(net_059),
-    .A(net_049),
-    .B(net_051),
-    .C(net_054),
-    .D(net_056),
-    .E(net_058)
-  );
-  XNOR2x2_ASAP7_75t_L cell_170 (
-    .Y(net_060),
+  XNOR2x2_ASAP7_75t_L cell_145 (
+    .Y(net_034),
     .A(poison_generation_n_0),
-    .B(net_052)
+    .B(net_033)
   );
-  XNOR2x2_ASAP7_75t_L cell_171 (
-    .Y(net_061),
+  AO32x1_ASAP7_75t_L cell_146 (
+    .Y(net_035),
+    .A1(net_032),
+    .A2(skid_generation_n_1),
+    .A3(skid_generation_n_1),
+    .B1(transit_generation_n_1),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_147 (
+    .Y(net_036),
     .A(poison_generation_n_1),
-    .B(net_022)
+    .B(net_035)
   );
-  AO32x1_ASAP7_75t_L cell_172 (
-    .Y(net_062),
+  AO32x1_ASAP7_75t_L cell_148 (
+    .Y(net_037),
     .A1(skid_generation_n_2),
-    .A2(net_021),
-    .A3(net_021),
+    .A2(net_032),
+    .A3(net_032),
     .B1(transit_generation_n_2),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_173 (
-    .Y(net_063),
+  XNOR2x2_ASAP7_75t_L cell_149 (
+    .Y(net_038),
     .A(poison_generation_n_2),
-    .B(net_062)
+    .B(net_037)
   );
-  AND4x1_ASAP7_75t_L cell_174 (
+  AND3x1_ASAP7_75t_L cell_150 (
+    .Y(net_039),
+    .A(net_034),
+    .B(net_038),
+    .C(net_036)
+  );
+  OA21x2_ASAP7_75t_L cell_151 (
+    .Y(net_040),
+    .A1(within_notice_n),
+    .A2(output_data_valid_n),
+    .B(net_039)
+  );
+  AO32x1_ASAP7_75t_L cell_152 (
+    .Y(net_041),
+    .A1(net_032),
+    .A2(skid_tag_n_3),
+    .A3(skid_tag_n_3),
+    .B1(transit_tag_n_3),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_153 (
+    .Y(net_042),
+    .A(poison_tag_n_3),
+    .B(net_041)
+  );
+  AO32x1_ASAP7_75t_L cell_154 (
+    .Y(net_043),
+    .A1(skid_tag_n_4),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_4),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_155 (
+    .Y(net_044),
+    .A(poison_tag_n_4),
+    .B(net_043)
+  );
+  AO32x1_ASAP7_75t_L cell_156 (
+    .Y(net_045),
+    .A1(skid_tag_n_5),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_5),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_157 (
+    .Y(net_046),
+    .A(poison_tag_n_5),
+    .B(net_045)
+  );
+  AO22x1_ASAP7_75t_L cell_158 (
+    .Y(net_047),
+    .A1(net_032),
+    .A2(skid_tag_n_6),
+    .B1(transit_tag_n_6),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_159 (
+    .Y(net_048),
+    .A(poison_tag_n_6),
+    .B(net_047)
+  );
+  AND4x1_ASAP7_75t_L cell_160 (
+    .Y(net_049),
+    .A(net_042),
+    .B(net_044),
+    .C(net_046),
+    .D(net_048)
+  );
+  AO32x1_ASAP7_75t_L cell_161 (
+    .Y(net_050),
+    .A1(net_032),
+    .A2(skid_generation_n_3),
+    .A3(skid_generation_n_3),
+    .B1(transit_generation_n_3),
+    .B2(skid_valid_n)
+  );
+  AO32x1_ASAP7_75t_L cell_162 (
+    .Y(net_051),
+    .A1(net_032),
+    .A2(skid_tag_n_0),
+    .A3(skid_tag_n_0),
+    .B1(transit_tag_n_0),
+    .B2(skid_valid_n)
+  );
+  AO32x1_ASAP7_75t_L cell_163 (
+    .Y(net_052),
+    .A1(skid_tag_n_2),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_2),
+    .B2(skid_valid_n)
+  );
+  AO32x1_ASAP7_75t_L cell_164 (
+    .Y(net_053),
+    .A1(skid_tag_n_1),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_1),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_165 (
+    .Y(net_054),
+    .A(poison_tag_n_1),
+    .B(net_053)
+  );
+  XNOR2x2_ASAP7_75t_L cell_166 (
+    .Y(net_055),
+    .A(poison_tag_n_2),
+    .B(net_052)
+  );
+  XNOR2x2_ASAP7_75t_L cell_167 (
+    .Y(net_056),
+    .A(poison_generation_n_3),
+    .B(net_050)
+  );
+  XNOR2x2_ASAP7_75t_L cell_168 (
+    .Y(net_057),
+    .A(poison_tag_n_0),
+    .B(net_051)
+  );
+  AND4x1_ASAP7_75t_L cell_169 (
+    .Y(net_058),
+    .A(net_054),
+    .B(net_055),
+    .C(net_056),
+    .D(net_057)
+  );
+  AO32x1_ASAP7_75t_L cell_170 (
+    .Y(net_059),
+    .A1(skid_tag_n_7),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_7),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_171 (
+    .Y(net_060),
+    .A(poison_tag_n_7),
+    .B(net_059)
+  );
+  AND2x2_ASAP7_75t_L cell_172 (
+    .Y(net_061),
+    .A(net_004),
+    .B(net_005)
+  );
+  AND3x1_ASAP7_75t_L cell_173 (
+    .Y(net_062),
+    .A(net_006),
+    .B(net_007),
+    .C(net_061)
+  );
+  INVx1_ASAP7_75t_L cell_174 (
+    .Y(net_063),
+    .A(net_062)
+  );
+  AND5x1_ASAP7_75t_L cell_175 (
     .Y(net_064),
-    .A(net_060),
-    .B(net_063),
-    .C(net_061),
-    .D(net_043)
-  );
-  AND2x2_ASAP7_75t_L cell_175 (
-    .Y(net_065),
-    .A(net_059),
-    .B(net_064)
+    .A(net_063),
+    .B(net_060),
+    .C(net_049),
+    .D(net_040),
+    .E(net_058)
   );
   AND2x2_ASAP7_75t_L cell_176 (
-    .Y(net_067),
+    .Y(net_066),
     .A(within_notice_n),
-    .B(net_065)
+    .B(net_064)
   );
   INVx1_ASAP7_75t_L cell_177 (
-    .Y(net_069),
+    .Y(net_068),
     .A(buffer_ready)
   );
   AO32x1_ASAP7_75t_L cell_178 (
-    .Y(net_070),
-    .A1(net_065),
-    .A2(net_069),
-    .A3(poison_valid_n),
-    .B1(net_065),
-    .B2(within_notice_n)
+    .Y(net_069),
+    .A1(net_064),
+    .A2(poison_valid_n),
+    .A3(net_068),
+    .B1(net_066),
+    .B2(net_066)
   );
   INVx1_ASAP7_75t_L cell_179 (
-    .Y(net_072),
+    .Y(net_071),
     .A(net_008)
   );
   OAI22x1_ASAP7_75t_L cell_180 (
-    .Y(net_073),
+    .Y(net_072),
     .A1(net_008),
     .A2(poison_group_n_0),
-    .B1(net_072),
+    .B1(net_071),
     .B2(net_001)
   );
   OAI22x1_ASAP7_75t_L cell_181 (
-    .Y(net_074),
+    .Y(net_073),
     .A1(net_008),
     .A2(poison_group_n_1),
-    .B1(net_072),
+    .B1(net_071),
     .B2(net_002)
   );
   OAI22x1_ASAP7_75t_L cell_182 (
-    .Y(net_075),
+    .Y(net_074),
     .A1(net_008),
     .A2(poison_group_n_2),
-    .B1(net_072),
+    .B1(net_071),
     .B2(net_003)
   );
-  OR2x2_ASAP7_75t_L cell_183 (
-    .Y(net_076),
+  NOR2x1_ASAP7_75t_L cell_183 (
+    .Y(net_075),
     .A(message_stage_poison_n),
     .B(message_stage_valid_n)
   );
   INVx1_ASAP7_75t_L cell_184 (
-    .Y(net_077),
+    .Y(net_076),
     .A(net_009)
   );
-  INVx1_ASAP7_75t_L cell_185 (
-    .Y(net_078),
-    .A(transit_valid_n)
-  );
-  OR3x1_ASAP7_75t_L cell_186 (
-    .Y(net_079),
-    .A(net_009),
-    .B(net_021),
-    .C(net_078)
-  );
-  AND3x1_ASAP7_75t_L cell_187 (
-    .Y(net_080),
-    .A(net_079),
-    .B(output_reset_n),
+  AND3x1_ASAP7_75t_L cell_185 (
+    .Y(net_077),
+    .A(transit_valid_n),
+    .B(skid_valid_n),
     .C(net_076)
   );
+  INVx1_ASAP7_75t_L cell_186 (
+    .Y(net_078),
+    .A(net_077)
+  );
+  OA211x2_ASAP7_75t_L cell_187 (
+    .Y(net_079),
+    .A1(message_stage_valid_n),
+    .A2(message_stage_poison_n),
+    .B(net_078),
+    .C(output_reset_n)
+  );
   INVx1_ASAP7_75t_L cell_188 (
-    .Y(net_081),
+    .Y(net_080),
     .A(net_010)
   );
   AND2x2_ASAP7_75t_L cell_189 (
-    .Y(net_082),
-    .A(net_081),
-    .B(net_040)
+    .Y(net_081),
+    .A(net_080),
+    .B(net_063)
   );
   INVx1_ASAP7_75t_L cell_190 (
-    .Y(net_083),
+    .Y(net_082),
     .A(net_004)
   );
-  AO33x2_ASAP7_75t_L cell_191 (
+  OR3x1_ASAP7_75t_L cell_191 (
+    .Y(net_083),
+    .A(net_077),
+    .B(net_075),
+    .C(net_081)
+  );
+  INVx1_ASAP7_75t_L cell_192 (
     .Y(net_084),
-    .A1(net_080),
-    .A2(net_083),
-    .A3(net_010),
-    .B1(net_080),
-    .B2(net_004),
-    .B3(net_082)
+    .A(net_083)
   );
-  OA211x2_ASAP7_75t_L cell_192 (
+  AO33x2_ASAP7_75t_L cell_193 (
     .Y(net_085),
-    .A1(net_010),
-    .A2(net_039),
-    .B(net_079),
-    .C(net_076)
-  );
-  INVx1_ASAP7_75t_L cell_193 (
-    .Y(net_086),
-    .A(net_085)
+    .A1(net_079),
+    .A2(net_004),
+    .A3(net_081),
+    .B1(net_079),
+    .B2(net_082),
+    .B3(net_084)
   );
   INVx1_ASAP7_75t_L cell_194 (
-    .Y(net_087),
+    .Y(net_086),
     .A(net_005)
   );
-  INVx1_ASAP7_75t_L cell_195 (
+  AO331x1_ASAP7_75t_L cell_195 (
+    .Y(net_087),
+    .A1(net_078),
+    .A2(net_061),
+    .A3(net_061),
+    .B1(net_078),
+    .B2(net_082),
+    .B3(net_086),
+    .C(net_075)
+  );
+  AO33x2_ASAP7_75t_L cell_196 (
     .Y(net_088),
-    .A(net_076)
-  );
-  AO331x1_ASAP7_75t_L cell_196 (
-    .Y(net_089),
-    .A1(net_079),
-    .A2(net_038),
-    .A3(net_038),
-    .B1(net_079),
-    .B2(net_083),
-    .B3(net_087),
-    .C(net_088)
-  );
-  AO33x2_ASAP7_75t_L cell_197 (
-    .Y(net_090),
     .A1(output_reset_n),
-    .A2(net_086),
-    .A3(net_089),
+    .A2(net_083),
+    .A3(net_087),
     .B1(output_reset_n),
-    .B2(net_085),
-    .B3(net_087)
+    .B2(net_084),
+    .B3(net_086)
   );
-  XNOR2x2_ASAP7_75t_L cell_198 (
-    .Y(net_091),
-    .A(net_006),
-    .B(net_038)
-  );
-  INVx1_ASAP7_75t_L cell_199 (
-    .Y(net_092),
+  INVx1_ASAP7_75t_L cell_197 (
+    .Y(net_089),
     .A(net_006)
   );
-  AO33x2_ASAP7_75t_L cell_200 (
-    .Y(net_093),
-    .A1(net_086),
-    .A2(net_080),
-    .A3(net_091),
-    .B1(net_085),
-    .B2(net_092),
+  XOR2x2_ASAP7_75t_L cell_198 (
+    .Y(net_090),
+    .A(net_089),
+    .B(net_061)
+  );
+  AO33x2_ASAP7_75t_L cell_199 (
+    .Y(net_091),
+    .A1(net_083),
+    .A2(net_079),
+    .A3(net_090),
+    .B1(net_084),
+    .B2(net_089),
     .B3(output_reset_n)
   );
-  AO331x1_ASAP7_75t_L cell_201 (
-    .Y(net_094),
-    .A1(net_038),
-    .A2(net_081),
+  AO331x1_ASAP7_75t_L cell_200 (
+    .Y(net_092),
+    .A1(net_061),
+    .A2(net_080),
     .A3(net_006),
-    .B1(net_077),
+    .B1(net_076),
     .B2(skid_valid_n),
     .B3(transit_valid_n),
     .C(net_007)
   );
-  INVx1_ASAP7_75t_L cell_202 (
-    .Y(net_095),
-    .A(net_094)
+  INVx1_ASAP7_75t_L cell_201 (
+    .Y(net_093),
+    .A(net_092)
   );
-  OA21x2_ASAP7_75t_L cell_203 (
-    .Y(net_096),
-    .A1(net_095),
-    .A2(net_088),
+  OA21x2_ASAP7_75t_L cell_202 (
+    .Y(net_094),
+    .A1(net_093),
+    .A2(net_075),
     .B(output_reset_n)
   );
-  AND2x2_ASAP7_75t_L cell_204 (
-    .Y(net_098),
+  AND2x2_ASAP7_75t_L cell_203 (
+    .Y(net_096),
     .A(output_reset_n),
-    .B(net_097)
+    .B(net_095)
+  );
+  NOR2x1_ASAP7_75t_L cell_204 (
+    .Y(net_097),
+    .A(read_space_n_1),
+    .B(read_space_n_2)
   );
   AND4x1_ASAP7_75t_L cell_205 (
-    .Y(net_099),
+    .Y(net_098),
     .A(read_space_n_0),
     .B(commit_stage_valid_n),
     .C(scheduler_reset_n),
-    .D(net_035)
+    .D(net_097)
   );
   AND2x2_ASAP7_75t_L cell_206 (
-    .Y(net_101),
+    .Y(net_100),
     .A(output_reset_n),
-    .B(net_100)
+    .B(net_099)
   );
   AND2x2_ASAP7_75t_L cell_207 (
-    .Y(net_104),
+    .Y(net_103),
     .A(credit_reset_n),
-    .B(net_072)
+    .B(net_071)
   );
   OA33x2_ASAP7_75t_L cell_208 (
-    .Y(net_107),
+    .Y(net_106),
     .A1(scheduler_reset_n),
     .A2(scheduler_reset_n),
     .A3(scheduler_reset_n),
-    .B1(net_040),
+    .B1(net_063),
     .B2(net_015),
-    .B3(net_088)
+    .B3(net_075)
   );
   AND2x2_ASAP7_75t_L cell_209 (
-    .Y(net_108),
+    .Y(net_107),
     .A(scheduler_reset_n),
-    .B(net_072)
+    .B(net_071)
   );
 endmodule
