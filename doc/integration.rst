@@ -197,8 +197,7 @@ Port timing
 The port budgets are external delays, counted from the mean clock arrival at
 the block's port registers (table 5). The chip's timing of each interface must
 take the block's clock insertion delay from its Liberty view, so that the
-external logic keeps within these delays. Every block output comes straight
-from a flop, and every input goes straight to one.
+external logic keeps within these delays.
 
 .. table:: Table 5. Port budgets, func mode
 
@@ -215,6 +214,30 @@ Every port is timed with a BUFx4_ASAP7_75t_L driver and a 4 fF load.
 Uncertainty is 20 ps for setup and 8 ps for hold. The scan ports have no
 interface budget of their own, and each takes a fifth of its clock's period in
 each mode (2 ns in the shift mode).
+
+Every block output comes straight from a flop. Of the interface inputs, only
+``mac_rx_tdata``, ``mac_rx_tkeep``, ``mac_rx_tlast``, ``mac_rx_tuser`` and
+``axi_bid`` go straight to a flop. The others pass logic before their first
+flop:
+
+* ``mac_rx_tvalid`` drives the enable of the port register's clock gate, and
+  together with ``mac_rx_tready`` the port's valid flop.
+* ``axi_awready`` and ``axi_wready`` decide the loads of the AW and W output
+  registers and the valid flags of their skid registers. ``axi_wready`` also
+  drives the enable of the W data register's clock gate, and ``axi_awready``
+  the flop that reports an issued burst to the tracker.
+* ``axi_bvalid`` is qualified by ``axi_bready``, and ``axi_bresp`` is reduced
+  to an error flag, before their flops.
+* ``ntf_ready`` decides the loads of the egress output and skid registers and
+  the enables of their clock gates.
+* ``ntf_credit`` passes the reset gate of its landing register, and in the
+  revised logic also the merge with the credit of a killed notification.
+* ``hlink_valid`` and ``hlink_data`` pass the load select of the host-link
+  input register. ``hlink_valid`` and the kind bits ``hlink_data[63:62]``
+  also reach ``hlink_ready`` through the FIFO room check.
+
+Sign-off times these paths against the budgets of table 5, and the setup and
+hold checks of the Liberty views include them.
 
 Timing views
 ============
@@ -306,14 +329,15 @@ rests on are given there too.
 
 The grid stops short of the notch. Each rail has 36 M9 straps: the 23 west of
 the notch run the full height of the block, and the 13 below the notch end at
-y = 109.16 um, 1.0 um below it. These straps are also the block's VDD and VSS
+y = 107.00 um, 1.0 um below it. These straps are also the block's VDD and VSS
 pins in the LEF. No bump over the notch feeds the block.
 
 Notch
 =====
 
-The notch is the rectangle from (254.88, 110.16) to (393.12, 196.56) um in the
-block's coordinates, 138.24 um by 86.40 um, and it holds the port's PTP
+The notch is the rectangle from (254.88, 108.00) to (393.12, 196.56) um in the
+block's coordinates, 138.24 um by 88.56 um (35.2% of the width by 45.1% of the
+height), and it holds the port's PTP
 timestamp unit. It is open to the chip on its north and east sides, and its
 west and south edges border the block. The block draws nothing in the notch or
 on its edges on any layer: no cell, wire, via, grid strap or pin. In the GDS

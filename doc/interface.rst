@@ -72,7 +72,7 @@ channels.
    axi_wstrb     out  64     byte strobes
    axi_wlast     out  1      last beat of a burst
    axi_bvalid    in   1      write response valid
-   axi_bready    out  1      high whenever the core domain is out of reset
+   axi_bready    out  1      write response ready (section 3)
    axi_bid       in   8      tag of the answered burst
    axi_bresp     in   2      response, OKAY is 2'b00
    ============  ===  =====  ================================================================
@@ -111,14 +111,18 @@ check:
 
 * ``mac_rx_tkeep`` is all ones on all beats but the last. On the last beat it
   is contiguous from lane 0, with at least one lane set.
-* A first beat follows the previous first beat by at least two cycles.
+* A first beat is accepted at least two cycles after the previous first beat.
 * The frame excludes the FCS, whose check result arrives as ``tuser[0]``.
 
 The frame length *F* is 64 times the number of beats before the last, plus the
 number of lanes set on the last beat. *F* is at least 1. ``tuser[0]`` is read
-on the last beat only, and ``tuser[7:1]`` on the first beat only. A frame
-longer than 9,216 bytes (144 beats) has all beats after the 144th accepted and
-discarded, and ends with error status as if its CRC had failed.
+on the last beat only, and ``tuser[7:1]`` on the first beat only.
+
+A frame longer than 9,216 bytes (144 beats) ends with error status at its
+144th beat, as if its CRC had failed, and its later beats up to the one with
+``mac_rx_tlast`` high are accepted and discarded. Because the status is taken
+at the 144th beat, the frame's poison or the return of its pages can come
+before that last beat.
 
 A frame with ``tuser[1]`` low on its first beat is a normal frame. It takes a
 tracker entry and a header slot at its first beat, and its receive queue
@@ -218,7 +222,8 @@ Table 9 lists the counters.
    Index  Counts
    =====  ===================================================================
    0      normal frames, at their first beat
-   1      normal frames that end with error status, at their last beat
+   1      normal frames that end with error status, at their last beat, or
+          at the 144th beat of a frame longer than 144 beats
    2      poison acknowledgments dropped
    3      page posts dropped at a full pool, and in revision 1.3 also page
           posts with page ID 0
@@ -293,9 +298,11 @@ that the slave has not accepted. The bound seen at the port depends on
 The slave may hold ``axi_wready`` low until it has accepted a burst's address,
 as AXI allows. A W beat can also follow its address by any number of cycles.
 
-``axi_bready`` is high whenever the core domain is out of reset. A response
-other than OKAY sets the error flag of the frame's completion. The responses of
-a frame that ends cancelled or poisoned only count toward freeing its pages.
+``axi_bready`` is high at every core_clk edge from the fourth after
+``core_rst_n`` rises, and falls only in the next core reset (section 7.1). A
+response other than OKAY sets the error flag of the frame's completion. The
+responses of a frame that ends cancelled or poisoned only count toward freeing
+its pages.
 The slave must answer each burst once, with its AWID as BID. A response for a
 burst that is not outstanding is outside this specification. Responses to
 different IDs can arrive in any order. Up to three bursts of each tracker entry
@@ -313,9 +320,14 @@ Transfers
 Each transfer has a descriptor slot and a data slot, and ``ntf_valid`` is high
 when either holds something. Once ``ntf_valid`` is high, all ``ntf_`` outputs
 hold their values until the transfer is accepted. While ``ntf_valid`` is low,
-``ntf_desc_valid``, ``ntf_data_valid`` and ``ntf_data_last`` keep the values of
-the last transfer and must be ignored. ``ntf_desc`` and ``ntf_data`` are free
-while their slot's valid is low.
+``ntf_desc_valid``, ``ntf_data_valid`` and ``ntf_data_last`` must be ignored.
+In the base revision they keep the values of the last transfer. In the revised
+logic a dropped notification beat (section 4.5) also passes through the output
+register. It is loaded with ``ntf_data_valid`` low, and with ``ntf_valid`` and
+``ntf_desc_valid`` low unless a descriptor rides in it, so these outputs can
+change while ``ntf_valid`` stays low. ``ntf_desc`` and ``ntf_data`` are free
+while their slot's valid is low, and ``ntf_data_last`` is free while
+``ntf_data_valid`` is low.
 
 A notification is sent as one or two transfers. The first carries the
 notification descriptor and header bytes 0 to 63 in ``ntf_data``. If *h* is
@@ -606,11 +618,13 @@ Credits and commits
 -------------------
 
 A credit return and a commit in one group in one cycle are both counted, and the
-group's count is unchanged. A credit returned in cycle *t* is available to the
-egress no later than cycle *t* + 2. In the revised logic a killed notification
-returns its credit to its group once. While a poison waits in the poison queue
-and its grant is blocked for a few cycles (an earlier poison on its way to the
-port, a kill in progress), no descriptor that needs a credit is granted.
+group's count is unchanged. With ``ntf_ready`` high and nothing else
+contending, a notification that waits at the head of its group only for a
+credit returned in cycle *t* is presented no later than cycle *t* + 9. In the
+revised logic a killed notification returns its credit to its group once.
+While a poison waits in the poison queue and its grant is blocked for a few
+cycles (an earlier poison on its way to the port, a kill in progress), no
+descriptor that needs a credit is granted.
 
 Configuration and frames
 ------------------------
@@ -626,10 +640,12 @@ Length and power-up
 -------------------
 
 Each reset, alone or with the other, must be asserted for at least 64 cycles
-of core_clk and 64 cycles of host_clk, with both clocks running. In the func
-mode host_clk sets the length, at least 64 ns. The logic needs a reset of one
-cycle of its own clock at the synchronizer output, and the rest is margin.
-At power-up both resets are asserted together.
+of core_clk and 64 cycles of host_clk, with both clocks running, so the slower
+clock sets the length. In the func mode that is host_clk, and the length is
+64 ns at 1 GHz and 117 ns at 545 MHz, the slowest host_clk that the waits
+below allow. The logic needs a reset of one cycle of its own clock at the
+synchronizer output, and the rest is margin. At power-up both resets are
+asserted together.
 
 host_clk must keep running after a core reset, because the host link reopens
 only through the pointer clear that both clocks take part in. After the release
@@ -640,6 +656,11 @@ pointer and its synchronizer hold unknown values, and a zero read earlier could
 reopen the link while the host side's pointer still held its power-up value.
 When the pointer reads zero the core side ends the clear, and it reopens the
 link 8 core_clk cycles later. These waits assume host_clk at 545 MHz or faster.
+
+Outside a reset, and once ``hlink_ready`` has risen after the last core reset,
+host_clk may stop. The link keeps every word that it has accepted and resumes
+when host_clk runs again. A word accepted at the last host_clk edge before the
+stop is delivered only after host_clk restarts.
 
 Each reset is asserted asynchronously, and the flops behind it are reset at the
 next edge of their clock. A ready or valid output therefore falls at the first
@@ -664,7 +685,8 @@ A core reset, alone or with a host reset, has the effects of table 18.
              ``ntf_desc_valid`` and ``ntf_data_valid`` fall as section 7.1 gives, and
              ``hlink_ready`` falls in the same way at the edges of host_clk. ``hlink_ready``
              stays low until the FIFO pointers have been cleared after the release. It
-             rises again at most 32 host_clk cycles after ``core_rst_n`` rises.
+             rises again no later than 32 host_clk cycles after ``core_rst_n`` rises or
+             the third host_clk edge after ``host_rst_n`` rises, whichever is later.
    cleared   tracker, header slots, staging buffer, pools, egress queues, credit counts, queue
              table, page offsets, counters and both FIFO pointers
    lost      frames in flight and their accepted bursts, descriptors not yet accepted, poisons
@@ -724,22 +746,40 @@ measures this as the figure ``line_rate_pct``::
    line_rate_pct = 100 * (cycles with mac_rx_tvalid and mac_rx_tready high)
                        / (cycles with mac_rx_tvalid high)
 
-over the whole workload run. The specification's limit is at least 99.9. The
-workload holds under these conditions:
+over a whole run. The specification's limit is at least 99.9. It holds under
+these conditions:
 
-* The source raises ``mac_rx_tvalid`` whenever the stream rules allow,
-  with minimum frames (60 bytes) at one start per two cycles, maximum
-  frames (9,216 bytes) back to back, and a mix of sizes, header lengths and page
-  offsets.
+* The source raises ``mac_rx_tvalid`` whenever the stream rules allow, with
+  beats back to back and first beats two cycles apart.
 * Device memory answers each burst 256 cycles after the burst's last W beat is
   accepted, and holds ``axi_awready`` and ``axi_wready`` high.
-* ``ntf_ready`` is high, and the consumer returns one credit for each
-  descriptor it receives.
+* ``ntf_ready`` is high. The consumer grants each group its first credits
+  before the frames start, and then returns one credit for each descriptor it
+  receives.
 * The host keeps all pools supplied within its limit, and no frame has a CRC
   error.
 
-A maximum frame followed by minimum frames keeps line rate, because the
-staging buffer drains a frame while it arrives.
+The testbench measures the figure on two runs, listed in table 20.
+
+.. table:: Table 20. Line-rate runs
+
+   ===========  =======  ============================================================
+   Run          Credits  Frames
+   ===========  =======  ============================================================
+   workload     64       minimum frames (60 bytes) at one start per two cycles, with
+                         and without page posts at the link's full rate, maximum
+                         frames (9,216 bytes) back to back, maximum frames each
+                         followed by 120 minimum frames, and 160 frames of mixed
+                         sizes, header lengths and page offsets
+   mix_minimum  128      900 frames of mixed sizes and headers, 30% of them 60
+                         bytes, with random page offsets, then 400 minimum frames
+                         straight behind them
+   ===========  =======  ============================================================
+
+A long mix of sizes, or a maximum frame, followed by minimum frames keeps line
+rate, because the staging drain issues a line in every cycle in which one is
+ready and gains each cycle that the ingress leaves idle, so it stays close
+behind the arrivals and the frame list does not fill.
 
 Header latency
 --------------

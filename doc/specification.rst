@@ -182,9 +182,17 @@ All beats of a frame are written to the staging buffer, a ring of 512 lines of
 64 bytes, because the split offset is not known when the first beats arrive.
 Consecutive lines alternate between bank 0 and bank 1, and each bank is four
 256x128 macros side by side. A write and a drain read of one bank in one cycle
-conflict, since the macros are single-ported. The write wins and the drain
-takes the other bank in the next cycle, after which the two streams run in
-step.
+conflict, since the macros are single-ported. The drain keeps the bank that it
+claims, and the arriving line waits in a held-line register (128 bits beside
+each slice's write register) and is written in a later cycle, ahead of the
+next line. One line is written per cycle, so the held line is written as soon
+as the drain moves to the other bank or the ingress leaves a cycle free. The
+drain yields only when the held line and the arriving line both need its bank,
+or when it wants the held line itself. The drain therefore issues a line in
+every cycle in which one is ready, and each idle ingress cycle is a cycle that
+it gains. The write choice reads only registers and the ingress beat, because
+it steers the write data of every slice, and a claim that does not fire leaves
+its bank idle for that cycle.
 
 The staging buffer keeps a list of 32 frames and drains each frame while it
 arrives (cut-through). The drain starts a frame once its header length is
@@ -629,10 +637,11 @@ its bounding box, so::
 Table 8 derives the outline from the synthesis at RTL freeze (152 entries,
 run route_3). The outline is fixed from that netlist, and its bounding box
 joins the specification's limits. The floorplan rounds *W* to the nearest
-4.32 um and the notch's corner to the 2.16 um grid of the rows and tracks, so
-the drawn L is 393.12 x 196.56 um with its notch's corner at (254.88, 110.16),
-a notch of 138.24 x 86.40 um (35.2% of *W* by 44.0% of *H*) and 62.3%
-utilization of its own area.
+4.32 um and moves the notch's corner down and west to the 2.16 um grid of the
+rows and tracks, so that the notch is at least 0.35 *W* by 0.45 *H*. The drawn
+L is 393.12 x 196.56 um with its notch's corner at (254.88, 108.00), a notch of
+138.24 x 88.56 um (35.2% of *W* by 45.1% of *H*) and 62.6% utilization of its
+own area.
 
 .. table:: Table 8. Outline at RTL freeze
 
@@ -645,8 +654,8 @@ utilization of its own area.
    width *W*, height *H*               394.9 um, 197.4 um
    notch (0.35 *W* x 0.45 *H*)         138.2 um x 88.8 um
    drawn L, bounding box               393.12 x 196.56 um, 77,272 um2
-   drawn L, own area                   65,328 um2
-   macros in the drawn L               40.8%
+   drawn L, own area                   65,029 um2
+   macros in the drawn L               41.0%
    ==================================  ======================
 
 Macro rows and channels
@@ -859,23 +868,25 @@ flop and the wire to the macro pin.
 
 Port budgets are external delays counted from the mean clock arrival at the
 port registers. Table 13 gives the share left inside the block, the period less
-the budget and the setup uncertainty.
+the budget and the setup uncertainty, and the inputs that pass logic before
+their first flop.
 
 .. table:: Table 13. Port budgets
 
    ===============  ========  ==========  ==============  ================================
-   Interface        Clock     Budget      Inside block    Consequence
+   Interface        Clock     Budget      Inside block    Inputs through logic
    ===============  ========  ==========  ==============  ================================
-   ``mac_rx_``      core_clk  250 ps      439 ps          inputs registered at port
-   ``axi_``         core_clk  320 ps      369 ps          registered at port both ways
-   ``ntf_``         core_clk  360 ps      329 ps          registered at port both ways
-   ``hlink_``       host_clk  450 ps      530 ps          registered at port both ways
+   ``mac_rx_``      core_clk  250 ps      439 ps          tvalid
+   ``axi_``         core_clk  320 ps      369 ps          awready, wready, bvalid, bresp
+   ``ntf_``         core_clk  360 ps      329 ps          ready, credit
+   ``hlink_``       host_clk  450 ps      530 ps          valid, data
    ===============  ========  ==========  ==============  ================================
 
-All outputs come straight from flops. A long bus gets a register at each end
-of a crossing, and one transit register where the distance is over about
-250 um. Cells are LVT by default, and SLVT cells are at most 25% of all cells,
-which a project script counts.
+All outputs come straight from flops, and the other inputs go straight to
+their port registers. A long bus gets a register at each end of a crossing,
+and one transit register where the distance is over about 250 um. Cells are
+LVT by default, and SLVT cells are at most 25% of all cells, which a project
+script counts.
 
 Power grid
 ==========

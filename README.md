@@ -54,7 +54,7 @@ estimates. Release 1.3's figures are in `runs/release_4.rst`.
 | Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
 | Global-route overflow at the routing stage | 0 in the 21 macro channels, at most 8 tracks over the macros and 7 elsewhere | 1 track in 1 of 21 channels, 1 over the macros, 4 elsewhere | not routed again | not routed again | no, listed in `signoff/pending` |
 | Region density at placement | 60% | at most 59.5% (column, egress output); fifth small pin channel 66.2% | as base | as base | regions yes |
-| Static IR drop per rail | 3% | 1.03% (7.2 mV) | 1.03% | 1.03% | yes |
+| Static IR drop per rail | 3% of 0.63 V (18.9 mV) | 1.14% of 0.63 V (7.2 mV) | 1.14% of 0.63 V (7.2 mV) | 1.14% of 0.63 V (7.2 mV) | yes |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | pass | yes |
 | Clock-path slew, every corner and mode | 60 ps (SDC) | 53.2 ps at SS | 53.2 ps at SS (as base) | 53.2 ps at SS (metal checks) | yes |
 | Port registers' clock arrival | within 30 ps of the mean | 19.7 ps | 19.8 ps | 19.9 ps | yes |
@@ -81,7 +81,8 @@ At freeze, synthesis gave 89,537 cells with 14,035 um2 of standard cells and
 26,685 um2 of macros. At 62% of the L's own area this gives W = 394.9 um and
 H = 197.4 um with a notch of 138.2 x 88.8 um; the floorplan draws the L on
 the row grid at 393.12 x 196.56 um (bounding box 77,272 um2) with the notch's
-corner at (254.88, 110.16), 62.3% of its own area.
+corner at (254.88, 108.00), a notch of 138.24 x 88.56 um, 62.6% of its own
+area.
 
 Revision 1.1 changed the frozen RTL twice, for reasons from the review of
 release 1.0. The tracker's message search registers the poison's condition
