@@ -615,6 +615,19 @@ The other memories and queues are sized as follows.
 * Credits. Each group count is 8 bits, because the consumer keeps its returned
   and unused credits at or below 255.
 
+Besides the staging drain, five stages run at exactly the arrival rate for
+frames of 128 bytes or less: the egress descriptor slot, the two header-store
+halves, the fragment-map banks (a map write wins the bank, so completion reads
+run at one per two cycles), the burst plan (two cycles per frame) and the
+configuration responses (one per two cycles at the densest packet rate). A
+bench probe on the line-rate conditions, with minimum, two-beat, maximum and
+mixed frames, 5% and 20% CRC errors and single idle cycles, found no lost
+cycle in the first four, because each is paced by one request per frame and
+no standing backlog forms. The configuration responses are the exception:
+with configuration packets at half of all packets, a response that waits
+behind a completion is never made up, and the stream read 99.53%. At 10%,
+30% and 100% no beat was held. The probe is not a committed test.
+
 Floorplan
 =========
 
