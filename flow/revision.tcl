@@ -821,7 +821,8 @@ puts "revision: $strengthened new cells driving nets over 15 um take their stron
 
 # A new gate at its strongest master that still drives many loads apart
 # (the credit hold term feeds a gate beside each group's credit flag)
-# drives one buffer at the centre of its loads instead.
+# drives one buffer beside it, which drives the loads. A buffer at the
+# centre of the loads left the gate a long wire of its own.
 set fanout_buffers 0
 foreach inst [dict values $new_cells] {
     if {[strongest_master [$inst getMaster]] ne [$inst getMaster]} continue
@@ -841,8 +842,9 @@ foreach inst [dict values $new_cells] {
         set sorted_y [lsort -integer $ys]
         set span [expr {([lindex $sorted_x end] - [lindex $sorted_x 0] + [lindex $sorted_y end] - [lindex $sorted_y 0]) / double($dbu)}]
         if {$span < 15} continue
-        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        lassign [box_center [$inst getBBox]] x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
         puts [format "revision: %s drives %d loads over %.1f um, buffered at (%.1f, %.1f)" [$inst getName] [llength $xs] $span $x $y]
         set names_before {}
         foreach other [$block getInsts] { dict set names_before [$other getName] 1 }
@@ -1022,7 +1024,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $base_window -gro
         dict set launchers [$inst getName] $inst
     }
 }
-puts "revision: [dict size $launchers] registers launching failing paths take their strongest master"
+puts "revision: [dict size $launchers] registers launching changed paths near the margin take their strongest master"
 if {[dict size $launchers]} {
     legalize $launchers
     report_changed launch
