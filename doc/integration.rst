@@ -81,34 +81,35 @@ beyond the reset synchronizers are reset synchronously.
 The only crossing between the clocks is inside the block, and the chip needs no
 timing relationship between them.
 
-Table 3 gives the clock insertion delay of the base layout of run route_10,
+Table 3 gives the clock insertion delay of the base layout of run route_11,
 with extracted parasitics and the 5% derates, from the clock port to the
 register clock pins. The revised logic and revision 1.3 keep the base's clock
 tree, and the revised logic's new flops hang on existing leaves. Over both
-corners, core_clk arrives between 165.8 and 371.9 ps.
+corners, core_clk arrives between 157.9 and 358.7 ps.
 
 .. table:: Table 3. Clock insertion delay, rising edge
 
    ========  ======  ===========  ===========  ===========
    Clock     Corner  Minimum      Maximum      Spread
    ========  ======  ===========  ===========  ===========
-   core_clk  SS      274.3 ps     371.9 ps     97.6 ps
-   core_clk  FF      165.8 ps     236.0 ps     70.2 ps
-   host_clk  SS      86.7 ps      104.7 ps     18.0 ps
-   host_clk  FF      51.9 ps      63.0 ps      11.2 ps
+   core_clk  SS      264.8 ps     358.7 ps     93.8 ps
+   core_clk  FF      157.9 ps     223.9 ps     66.1 ps
+   host_clk  SS      82.1 ps      101.1 ps     19.0 ps
+   host_clk  FF      49.1 ps      61.3 ps      12.1 ps
    ========  ======  ===========  ===========  ===========
 
 The largest skew between a launching and a capturing clock pin, with
-uncertainty and reconvergence included, is 213.7 ps for setup and 139.7 ps
-for hold on core_clk (the final stage's skew report of route_10). The setup
-case runs from ``u_header_store.transit_valid`` to the clock gate
-``u_header_store.u_transit_gate``, and the hold case from
-``u_ingress.beat_index[1]`` to the clock gate ``u_header_store.u_write_gate``.
-Both gates' clock pins stand higher in the tree than the registers. On
-host_clk it is 29.7 ps for setup and -17.5 ps for hold. These paths are inside
+uncertainty and reconvergence included, is 205.6 ps for setup and 140.9 ps
+for hold on core_clk (the final stage's skew report of route_11). The setup
+case runs from ``u_staging.issue_token`` to the clock gate
+``u_staging.slice_memory[0].u_held_gate``, and the hold case from
+``u_header_store.transit_expect[0]`` to the clock gate
+``u_header_store.u_transit_gate``. Both gates' clock pins stand higher in the
+tree than the registers. On host_clk it is 29.9 ps for setup and -19.1 ps for
+hold. These paths are inside
 the block and are closed there. What the chip sees is the arrival at the port
-registers, which lie within 19.7 ps of their mean arrival (limit 30 ps, base of
-the sign-off run of route_10). The Liberty views carry the insertion delay as
+registers, which lie within 25.7 ps of their mean arrival (limit 30 ps, base of
+the sign-off run of route_11). The Liberty views carry the insertion delay as
 clock-tree path arcs for each corner, and the chip's tree is balanced against
 those arcs.
 
@@ -118,10 +119,11 @@ macro pins through the gate and the buffer. The gate is open in every cycle in
 which its macro is enabled for a read or a write. The staging and header store
 gates take an exact enable, and the fragment map and page-pool ring gates take
 a superset loaded a cycle ahead. ``scan_en`` opens every macro gate in scan
-shift, as it opens the other clock gates. On the final layout of route_10 the
-clock reaches the macro pins at 337.4 to 372.7 ps at SS and 175.3 to 195.8 ps
-at FF, against a register mean of 346.0 ps and 182.3 ps, with a slew of at
-most 28.0 ps at the macro pins.
+shift, as it opens the other clock gates. On the final layout of route_11 the
+clock reaches the macro pins at 333.1 to 357.8 ps at SS and 194.8 to 225.1 ps
+at FF, against a mean over the register clock pins of 336.9 ps and 207.3 ps
+(the timer's latest rising arrival at each pin, the method of table 3). The
+clock-path slew check covers the macro pins with the rest of the tree.
 
 Resets
 ======
@@ -446,7 +448,7 @@ not then promise line rate or full use of its pages.
 Spare cells and metal changes
 =============================
 
-The base layout carries 80 clusters of spare cells, placed at the floorplan
+The base layout carries 78 clusters of spare cells, placed at the floorplan
 on a grid of at most 19.44 um in every standard-cell region and kept out of
 the macro channels, their mouths and the small pin channels. Table 10 gives
 the regions. A cluster holds two SDFHx1, two AND4x1, two OR4x1, an AOI22x1,
@@ -468,12 +470,12 @@ writes each spare's name, master, place and clock to
    column foot             219.44 to 252.72   2.16 to 91.56    10
    column                  198.38 to 252.72   91.56 to 194.40  18
    drain bay               100.31 to 132.81   2.16 to 90.48    10
-   below the notch         252.72 to 367.25   2.16 to 63.72    24
-   egress output strip     367.25 to 390.96   2.16 to 61.56    8
+   below the notch         252.72 to 366.39   2.16 to 61.56    24
+   egress output strip     366.39 to 390.96   2.16 to 59.40    6
    ======================  =================  ===============  ========
 
-Revision 1.3 uses 29 spares in eight clusters below the notch (52, 53, 58,
-59, 64, 65, 70 and 71) and the tie cells of two of them (run metal_2). A
+Revision 1.3 uses 28 spares in eight clusters (0 in the west strip, and 53,
+58, 59, 64, 65, 70 and 71 below the notch) (run metal_3). A
 later change follows the same procedure (``eco/README.rst``, section 5): its RTL as a
 patch, a gate-level patch that names only spare and tie cells, the rewiring,
 an incremental route of the touched nets, and a sign-off run whose frozen

@@ -47,6 +47,9 @@ route_9     1      GDS       +30.9     0         +11.2 ps 0 / 9 / 4             
 route_10    1      GDS       +19.0     0         +11.7 ps 1 / 1 / 4                0          45,100
 revision_5  1      GDS       +19.6     0         +11.7 ps not run                  0          45,123
 metal_2     1      GDS       +19.6     0         +11.7 ps not run                  0          45,123
+route_11    1      GDS       +29.6     0         +8.1 ps  2 / 0 / 10               0          45,545
+revision_6  1      GDS       +16.7     0         +8.1 ps  not run                  0          45,571
+metal_3     1      GDS       +16.7     0         +8.1 ps  not run                  0          45,571
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
@@ -61,7 +64,9 @@ same change on revision_5. Route_9 and route_10 are the bases of release 1.4
 with a clock gate for each SRAM macro. The row of route_10 is its rebuild
 after the scan chains' fix. Its first build read +33.3 ps and +11.0 ps with
 0 / 1 / 7 tracks of overflow, and one of its scan chains was broken (run
-record route_10). Up to route_6 the final
+record route_10). Route_11 is route_10's flow with the staging drain's
+held-line register and the notch's corner at y 108.00 um, and revision_6 and
+metal_3 are the late change and the page-0 guard on it. Up to route_6 the final
 stage read the port budgets before its extraction, so the setup of those
 routed runs can be kinder than sign-off's. Route_6 read +13.1 ps against
 sign-off's +4.7 ps (run record route_7). Hold is not timed before the clock tree is built.
@@ -150,3 +155,11 @@ router left.
 - ``metal_2.rst``: the page-0 guard made in metal on revision_5, its timing
   on sign-off's extraction, the ring enables, the spares that it uses and
   its checks.
+- ``route_11.rst``: base with the staging drain schedule, the restated drain
+  check and the full notch, the tests that failed before the change, the
+  figures against route_10, a trial of a larger credit margin and the
+  base's sign-off run (``route_11.png`` is its picture).
+- ``revision_6.rst``: the late change on route_11, its nine tries at setup
+  and the revised layout's sign-off run.
+- ``metal_3.rst``: the page-0 guard made in metal on revision_6, the patch
+  finder's fix, the spares that it uses and the sign-off run.
