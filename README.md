@@ -11,67 +11,71 @@ cancels or poisons a frame whose CRC fails. The block is one flat level,
 `kangra_hds`, in ASAP7 at 1.41 GHz, with 26 SRAM macros in an L-shaped
 outline whose north-east notch holds the port's PTP timestamp unit.
 
-![Routed layout of kangra_hds (run route_10)](runs/route_10.png)
+![Routed layout of kangra_hds (run route_11)](runs/route_11.png)
 
 ![Spare clusters (red) on the outline and macros of run route_8](runs/route_8_spares.png)
 
 Three configurations are delivered from one frozen base layout. Release 1.4
 is a new set of base layers for the same three configurations, with a clock
 gate on each SRAM macro and hold repaired by cause, to cut power and
-standard-cell area. Its base revision is the layout of run `route_10`
-(`runs/route_10.rst`): route_8's floorplan and spare clusters, the SRAM
-clock gates beside their macros' clock pins, scan chains stitched again by
-clock leaf after the tree, hold margins by class of endpoint, and routed
+standard-cell area. Its base revision is now the layout of run `route_11`
+(`runs/route_11.rst`): route_10's flow with the staging drain's held-line
+register, which keeps line rate after a long mix of frame sizes, the
+drain's range check restated on the ring pointers, and the notch's corner
+at (254.88, 108.00), so that the notch is 0.352 *W* by 0.451 *H*. Route_10
+(`runs/route_10.rst`) brought route_8's floorplan and spare clusters, the
+SRAM clock gates beside their macros' clock pins, scan chains stitched again
+by clock leaf after the tree, hold margins by class of endpoint, and routed
 stages that read sign-off's own extraction. The revised logic (the late
 change of the poison order) is a gate-level patch placed and routed on
-route_10's database by a scripted stage, run `revision_5`
-(`runs/revision_5.rst`). Revision 1.3, the page-0 guard, is made on the
-revised layout in metal and vias alone, from 29 of the base's spare cells,
-run `metal_2` (`runs/metal_2.rst`): no cell is added, removed, resized or
+route_11's database by a scripted stage, run `revision_6`
+(`runs/revision_6.rst`). Revision 1.3, the page-0 guard, is made on the
+revised layout in metal and vias alone, from 28 of the base's spare cells,
+run `metal_3` (`runs/metal_3.rst`): no cell is added, removed, resized or
 moved.
 
-The project's own build of release 1.4 was signed off by one `make signoff`
-with `--record` (run `route_10`, `revision_5` and `metal_2`): **SIGNOFF PASS** for all three configurations (base 28 checks, revised 29, revision 1.3 29), with every project check passing but the channel check, whose 1 track of overflow in one macro channel is listed in `signoff/pending`. The
-clean-checkout run and the release runs (`signoff run --release`) of
-release 1.4 are not made yet. Release 1.3 (commit 58d1a50) stays buildable
-from its commit and was checked in run `release_4`.
+The project's own build at commit 7d27e9c was signed off by one `make signoff` with `--record` (runs `route_11`, `revision_6` and `metal_3`): **SIGNOFF PASS** for the base (28 checks) and the revised logic (29 checks), with every project check passing but the channel check, whose 2 tracks of overflow in one macro channel are listed in `signoff/pending`. Revision 1.3 failed sign-off's electrical check in that run: the page-0 guard's drop flop (cluster 70, below the notch) drove the counter's merge gate in cluster 0, 370 um away, with 50.8 fF against its 46.1 fF limit and a slew of 736 ps at the gate (limit 320 ps). The clean-checkout run and the release runs (`signoff run --release`) of release 1.4 are not made yet. Release 1.3 (commit 58d1a50) stays buildable from its commit and was checked in run `release_4`.
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit 63d4a31: the flow's own
-figures from runs `route_10`, `revision_5` and `metal_2`, the sign-off
+The figures come from the RTL and flow of commit 7d27e9c: the flow's own
+figures from runs `route_11`, `revision_6` and `metal_3`, the sign-off
 figures from the project's own build signed off by `make signoff` with
-`--record`. SRAM timing and power rest on typical-only views and are
-estimates. Release 1.3's figures are in `runs/release_4.rst`.
+`--record`, the testbench figures from `make bench` and `make
+bench-revised` on the same commit. SRAM timing and power rest on
+typical-only views and are estimates. Release 1.3's figures are in
+`runs/release_4.rst`.
 
-| Target | Specification | Base (route_10) | Revised (revision_5) | Revision 1.3 (metal_2) | Met |
+| Target | Specification | Base (route_11) | Revised (revision_6) | Revision 1.3 (metal_3) | Met |
 |---|---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +17.7 ps (sign-off), +19.0 ps (flow) | +19.6 ps (sign-off), +19.6 ps (flow) | +19.7 ps (sign-off), +19.6 ps (flow); guard paths +25.1 ps | yes |
-| Hold, every corner | 8 ps uncertainty; base at least +6 ps | +11.7 ps at FF (sign-off) | +11.7 ps at FF (sign-off) | +11.7 ps at FF (sign-off) | yes |
-| Power on the workload | at most 185 mW (goal) | 146.93 mW (218.49 in release 1.3) | 147.02 mW | 147.03 mW | yes |
-| Standard-cell area | at most 19,000 um2 (goal) | 18,066 um2 (19,968 in release 1.3) | 18,089 um2 | 18,089 um2 | yes |
-| Scan-link hold cells | at most a quarter of release 1.3's 18,559 (4,640) | 1,396 (route_8: 30,371 over all stages) | | | yes |
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +32.9 ps (sign-off), +29.6 ps (flow) | +17.5 ps (sign-off), +16.7 ps (flow) | +16.7 ps (sign-off), +16.7 ps (flow); guard nets +33.2 ps (stage) | yes |
+| Hold, every corner | 8 ps uncertainty; base at least +6 ps | +8.1 ps at FF (sign-off) | +8.1 ps at FF (sign-off) | +8.1 ps at FF (sign-off) | yes |
+| Power on the workload | at most 185 mW (goal) | 149.82 mW (route_10: 146.93) | 149.91 mW | 149.92 mW | yes |
+| Standard-cell area | at most 19,000 um2 (goal) | 18,511 um2 (route_10: 18,066) | 18,538 um2 | 18,538 um2 | yes |
+| Scan-link hold cells | at most a quarter of release 1.3's 18,559 (4,640) | 1,485 (route_10: 1,396) | | | yes |
 | Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
-| Global-route overflow at the routing stage | 0 in the 21 macro channels, at most 8 tracks over the macros and 7 elsewhere | 1 track in 1 of 21 channels, 1 over the macros, 4 elsewhere | not routed again | not routed again | no, listed in `signoff/pending` |
-| Region density at placement | 60% | at most 59.5% (column, egress output); fifth small pin channel 66.2% | as base | as base | regions yes |
-| Static IR drop per rail | 3% of 0.63 V (18.9 mV) | 1.14% of 0.63 V (7.2 mV) | 1.14% of 0.63 V (7.2 mV) | 1.14% of 0.63 V (7.2 mV) | yes |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | pass | yes |
-| Clock-path slew, every corner and mode | 60 ps (SDC) | 53.2 ps at SS | 53.2 ps at SS (as base) | 53.2 ps at SS (metal checks) | yes |
-| Port registers' clock arrival | within 30 ps of the mean | 19.7 ps | 19.8 ps | 19.9 ps | yes |
-| Line rate, sustained workload | 99.9% (`line_rate_pct`) | 99.948% | 99.948% | 99.948% | yes |
+| Global-route overflow at the routing stage | 0 in the 21 macro channels, at most 8 tracks over the macros and 7 elsewhere | 2 tracks in 1 of 21 channels, 0 over the macros, 10 elsewhere | not routed again | not routed again | no, listed in `signoff/pending` |
+| Region density at placement | 60% | column 61.8%, below the notch 60.3%, the rest at most 59.4%; fifth small pin channel 65.8% | as base | as base | no |
+| Outline | a 2:1 rectangle less a north-east notch of at least 0.35 W by 0.45 H | 393.12 x 196.56 um, notch 138.24 x 88.56 um (0.352 W by 0.451 H); `make floorplan-cases` fails on a notch one step short | as base | as base | yes |
+| Static IR drop per rail | 3% of 0.63 V (18.9 mV) | 0.92% of 0.63 V (5.8 mV) | 0.92% of 0.63 V (5.8 mV) | 0.92% of 0.63 V (5.8 mV) | yes |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | fails: 3 pins over the slew limit and 1 over the capacitance limit on the guard's drop wire | no, revision 1.3 |
+| Clock-path slew, every corner and mode | 60 ps (SDC) | 54.4 ps at SS | 54.4 ps at SS | 54.4 ps at SS (metal checks) | yes |
+| Port registers' clock arrival | within 30 ps of the mean | 25.7 ps | 25.8 ps | 25.8 ps | yes |
+| Line rate | 99.9% (`line_rate_pct`) | 99.951% (workload), 100.000% (mix_minimum: 900 mixed frames, then 400 minimum frames) | 99.951% (workload), 100.000% (mix_minimum) | 99.951% (workload) | yes |
 | Header delivery | 11 cycles (`header_latency_cycles`) | 11 | 11 | 11 | yes |
-| Testbench runs on RTL | every run passes | 14 of 14 (`make bench`); sign-off 16 of 16 | `make bench-revised`; sign-off 16 of 16 | `make bench-metal` 17 of 17; sign-off 16 of 16 with the page-0 test | yes |
-| SRAM clock gates | closed only in idle cycles; exact gates open only in access cycles | `make bench-gates` 14 of 14; fails on three bad copies (`make bench-gates-case`); gates closed in 72.0% of macro cycles on the workload | | | yes |
+| Design assertions on slow write data | none fails | `make bench` slow_w (axi_wready in 10% of cycles) and full_ring (512 lines in the ring) pass; both failed before the drain change | both pass in `make bench-revised` | both pass in `make bench-metal` | yes |
+| Testbench runs on RTL | every run passes | 17 of 17 (`make bench`); sign-off 16 of 16 | 19 of 19 (`make bench-revised`); sign-off 16 of 16 | 20 of 20 (`make bench-metal`); sign-off 16 of 16 with the page-0 test | yes |
+| SRAM clock gates | closed only in idle cycles; exact gates open only in access cycles | `make bench-gates` on headers and pool; fails on three bad copies (`make bench-gates-case`) | | | yes |
 | Page-0 guard | fails without it, passes with it | | | passes; fails on the revised RTL and two broken guards (`make bench-metal-case`) | yes |
-| Coverage and mutants | 90% lines and branches | 99.7% / 99.4%, mutants 93.3%, control 100% | 99.6% / 99.3%, mutants 93.3%, control 100% | 99.8% / 99.6%, mutants 93.3%, control 100% | yes |
-| Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and RTL | equivalent to the patched netlist; rtl passes with 1,300 of 84,655 points on random cycles (guard registers listed as retimed); the equivalence checker's proof against the RTL with a register map ends undecided (`make equiv-metal`) | see status |
+| Coverage and mutants | 90% lines and branches | 99.6% / 99.3%, mutants 93.3%, control 100% | 99.7% / 99.5%, mutants 93.3%, control 100% | 99.9% / 99.7%, mutants 93.3%, control 100% | yes |
+| Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and RTL | equivalent to the patched netlist; rtl passes with the guard registers listed as retimed | see status |
 | Frozen start | unchanged | | macros, pins, outline, clock tree, grid | base layers, fill, ports, pins, pin order, outline, clock tree, grid | yes |
-| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 147 (146 added, 1 resized), 9 moved | 0 added, removed, resized or moved; 72 nets routed again | yes |
-| Spare cells | every spare in place, ties, clock, scan | 1,440 in 80 clusters | all 1,440 untouched | 29 used, with the tie cells of two clusters (31 in the used list), the rest untouched | yes |
+| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 200 (178 added, 22 resized), 18 moved | 0 added, removed, resized or moved; 70 nets routed again | yes |
+| Spare cells | every spare in place, ties, clock, scan | 1,404 in 78 clusters (route_10: 1,440 in 80) | all 1,404 untouched | 28 used, with a tie cell of cluster 0 (29 in the used list), the rest untouched | yes |
 | Scan shift through every chain | no wrong bit | 32 chains, 0 wrong | 32 chains, 0 wrong | 32 chains, 0 wrong | yes |
 | Control outputs after reset, four-state | none unknown | 13 of 13 known | 13 of 13 known | 13 of 13 known | yes |
 | SLVT share | at most 25% | 0% | 0% | 0% | yes |
-| Synthesized cells | about 82,000 | 90,095 at TRACKER_ENTRIES = 152 | 90,095 plus the patch | as revised | near |
+| Synthesized cells | about 82,000 | 91,948 at TRACKER_ENTRIES = 152 | 91,948 plus the patch | as revised | near |
 
 ## RTL freeze
 
@@ -102,6 +106,19 @@ and the header store follow the macros' own enables, and those of the
 fragment maps and the page-pool rings take a superset formed a cycle ahead.
 The function, the outline and the testbench are unchanged.
 
+The RTL changed again after release 1.4's layouts, for reasons from failing
+tests (`runs/route_11.rst`). The staging drain issued one line per cycle,
+the rate at which lines arrive, and lost every bank it shared with an
+ingress write, so it fell behind over a long mix of sizes and minimum
+frames behind the mix filled its frame list (test=mix_minimum read 99.363%).
+The drain now keeps the bank it reads, and the arriving line waits in a
+held-line register of 512 flops (commit 7ae06e8). The drain's range check
+formed a 9-bit distance that reads 0 when the ring holds exactly 512 lines,
+which test=slow_w and test=full_ring reached; it now checks the read line
+against the free and write pointers. The outline's notch corner moved from
+y 110.16 um to y 108.00 um, so that the notch is at least 0.45 *H* (commit
+ca72fa7).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -127,8 +144,8 @@ Make `build/` a link to a scratch folder first.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants, the two bench runs beyond the sign-off list, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, channel, macro, supply and route checks, and the channel check on its own cases |
-| `make bench` | the fourteen testbench runs (twelve of them are the sign-off's) |
+| `make ci` | the test command: function checks with coverage and mutants, the bench runs beyond the sign-off list, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, channel, macro, supply and route checks, and the channel and outline checks on their own cases |
+| `make bench` | the seventeen testbench runs (twelve of them are the sign-off's) |
 | `make bench-revised` | every run on the revised RTL, with its own cases |
 | `make bench-metal`, `make bench-metal-case` | every revised run and the page-0 test on the revision 1.3 RTL, and the page-0 test on the revised RTL and two broken guards, where it must fail |
 | `make bench-gates`, `make bench-gates-case` | every run with the SRAM clock gate checks bound in, with the table of access and open cycles per macro, and the workload run on three bad copies of the RTL, where the checks must fail |
@@ -147,6 +164,7 @@ Make `build/` a link to a scratch folder first.
 | `make group-terms` | checks that the synthesized netlist keeps the message search's eight group terms as registers |
 | `make cut-plan`, `make cut-table` | the planned and the routed wire counts across vertical cuts of the macro rows |
 | `make channels`, `make channel-cases` | the channel check on the routed layout, and on its own cases (a widened channel between the rows must still fail) |
+| `make check`, `make floorplan-cases` | the floorplan check on the placed layout, and its outline check on a notch one grid step short, which must fail |
 | `make gcell-dump` | cells, guides, tracks and power shapes of a window of a stage's database, for `flow/gcell_map.py` |
 | `make bench-check-cases`, `make ring-proof`, `make ring-proof-case` | the bench's checks of the two surviving mutants' conditions on bad copies of the RTL, and the proof of the ring check for one page pool (outside CI) |
 
@@ -163,7 +181,7 @@ below.
 | 1.1 | 52f643e (layouts), with the checks and records of the commits after it on `main` | base layout of run `route_6` and revised layout of run `revision_2`, both built by `make signoff`, checked in run `release_2` |
 | 1.2 | 060580e (layouts), with the records of the commits after it on `main` | base layout of run `route_7` and revised layout of run `revision_3`, both built from a clean checkout, checked in run `release_3` |
 | 1.3 | 58d1a50 (layouts), with the records of the commits after it on `main` | base layout with spare cells of run `route_8`, revised layout of run `revision_4` and the metal-only page-0 guard of run `metal_1`, the three built and signed off by one `make signoff` from a clean checkout, checked in run `release_4` |
-| 1.4 | not released yet | base layout with gated SRAM clocks of run `route_10`, revised layout of run `revision_5` and the metal-only page-0 guard of run `metal_2`, signed off by one `make signoff` on the project's own build; the clean-checkout run and the release runs are still to be made |
+| 1.4 | not released yet | base layout with gated SRAM clocks, the staging drain's held-line register and the full notch of run `route_11`, revised layout of run `revision_6` and the metal-only page-0 guard of run `metal_3`, signed off by one `make signoff` on the project's own build at commit 7d27e9c; the clean-checkout run and the release runs are still to be made (route_10, revision_5 and metal_2 were its first layouts, signed off at commit 63d4a31) |
 
 Run `release_1` rebuilt both layouts of release 1.0 bit for bit from clean
 checkouts of commits 688ee9d and 8b4e7fb. Run `release_2` rebuilt both
@@ -179,75 +197,89 @@ metal views to `make views`.
 
 What is closed on the way to release 1.4 (project's own build):
 
-* Power on the workload is 146.93 mW on the base (218.49 mW in release 1.3)
-  and standard-cell area 18,066 um2 (19,968 um2), within the locked goals of
-  185 mW and 19,000 um2. Each of the 26 SRAM macros has its own clock gate
-  beside its clock pin, with one buffer to the pin (slew at most 27.4 ps);
-  the SRAM views fell from 102.45 to about 31 mW. The bound gate checks pass
-  on every testbench run and fail on three bad copies of the RTL. The ring
-  gates take a superset formed a cycle ahead that the page-0 guard does not
-  reach: on the metal layout no timing path runs from a spare flop to a ring
-  gate's enable pin, whose slack is 438 to 491 ps.
-* Hold is repaired by cause. The scan chains are stitched again by clock
-  leaf after the tree (links across leaves 16,193 before, 2,933 after), the
-  routing stage repairs only the SRAM pins, and the routed stages read
-  OpenROAD's extraction of the routed DEF, which equals sign-off's; the
-  router's own extraction read 9% more wire capacitance. Hold cells fell
-  from 40,445 (2,488 um2) to 7,213 (489.5 um2), 1,396 of them on scan links
-  (`runs/route_10.rst`).
-* Revision 1.3's metal stage now reads sign-off's timing: release 1.3's
-  -6.0 ps against +9.9 ps on the pool path was 15.9 ps of the router's
-  extraction (`runs/metal_2.rst`), and the hand-off views of all three
-  configurations carry that extraction. `make views` builds the three.
-* The late change takes 146 added and 1 resized cells and moves 9, with no
-  spare; the page-0 guard is made again from 29 spares in eight clusters
-  with no cell added, removed, resized or moved.
-* The specification gives the power plan, the hold plan and the area budget
-  (section "Power and area recovery"), and the design review rows P1 to P4.
+* Line rate holds after a long mix of sizes: test=mix_minimum (900 mixed
+  frames, then 400 minimum frames, 128 credits per group, random page
+  offsets) reads 100.000%, where the RTL before the held-line register read
+  99.363% (seed 15) with `mac_rx_tready` low for 118 cycles. The workload
+  run reads 99.951% (`runs/route_11.rst`).
+* No design assertion fails on slow write data: test=slow_w (axi_wready in
+  10% of cycles, 500 frames with CRC errors) and test=full_ring (the ring at
+  exactly 512 lines while the drain reads the oldest frame's first line)
+  pass, and failed on the staging drain's old range check.
+* The notch is 138.24 x 88.56 um (0.352 *W* by 0.451 *H*), and the floorplan
+  check now fails a notch one grid step short (`make floorplan-cases`).
+* Power on the workload is 149.82 mW on the base (218.49 mW in release
+  1.3) and standard-cell area 18,511 um2 (19,968 um2), within the locked
+  goals of 185 mW and 19,000 um2. Each of the 26 SRAM macros has its own
+  clock gate beside its clock pin, with one buffer to the pin. The bound gate
+  checks fail on three bad copies of the RTL.
+* Hold is repaired by cause: scan chains stitched again by clock leaf after
+  the tree, the routing stage repairing only the SRAM pins, and routed stages
+  that read OpenROAD's extraction of the routed DEF, which equals
+  sign-off's. The base carries 9,904 hold cells (662.6 um2), 1,485 of them on
+  scan links (`runs/route_11.rst`, table 2).
+* The late change takes 178 added and 22 resized cells and moves 18, with no
+  spare, at +16.7 ps in the stage; the page-0 guard is made again from 28
+  spares in eight clusters with no cell added, removed, resized or moved.
+* The interface specification states the over-length status beat, the
+  reset bounds of `hlink_ready` and `axi_bready`, the first-beat rule, the
+  credit-to-port bound, host_clk stops, the line-rate runs' credits, the
+  egress valids in the revised logic and the reset length; the integration
+  notes and the specification name the inputs that pass logic before their
+  first flop.
 
 What is open:
 
+* Revision 1.3 failed sign-off's electrical check in the run at commit
+  7d27e9c: the guard's drop flop drove the counter's merge gate 370 um away
+  (50.8 fF against 46.1 fF, 736 ps of slew against 320 ps). The base and
+  the revised logic passed (`runs/metal_3.rst`).
 * Release 1.4 is not released: its clean-checkout `make signoff`, the
   comparison with this README and the release runs (`signoff run
   --release`) of the three configurations are still to be made.
-* The routing stage's global route leaves 1 track of overflow in one of the
-  21 macro channels (one gcell at the macro edge of staging slice 1's pin
-  channel), listed in `signoff/pending`. Forms of the same flow reached 0
-  tracks, and the layout moves by a few tracks with small changes
-  (`runs/route_10.rst`).
+* The routing stage's global route leaves 2 tracks of overflow in one of the
+  21 macro channels (the north row's first pin channel), listed in
+  `signoff/pending`. A base with 60 ps of setup margin on the credit flags
+  reached 0 tracks but broke the late change (`runs/route_11.rst`).
+* At placement the column (61.8%) and the region below the notch (60.3%)
+  stand over the plan's 60% density; the region below the notch lost a
+  2.16 um strip with the lower notch, and the column took the drain's new
+  logic. The fifth small pin channel stands at 65.8%.
+* The other stages that run at the arrival rate for frames of 128 bytes or
+  less (the egress descriptor slot, the header-store halves, the
+  fragment-map banks, the burst plan and the configuration responses) were
+  checked by a bench probe outside the repository, not by a committed test.
+  With configuration packets at half of all packets the configuration
+  responses fall behind and the stream read 99.53%; this is outside the
+  line-rate conditions and not mended.
+* The credit test now lets traffic settle after its core reset before it
+  counts the credit balance: a frame offered across the reset took a credit
+  for its completion after the count, which stopped seeds 22, 23 and 26 of
+  the RTL before the drain change and seed 7 after it.
+* The routed ECO adds 4,220 hold cells after the global route that the
+  channel check reads, 464 of them on port paths, whose cause is not traced.
 * Revision 1.3's rtl check rests on random cycles for the compare points
   behind the guard's flags and drop register, which are spare flops under
-  their base names and stay listed as retimed. `make equiv-metal` pairs them
-  with their RTL registers by a map from the used spares, but the
-  equivalence checker's proof ends without an answer, as the revised
-  layout's proof does; the target fails and is outside CI.
-* On revision 1.3's guard flag path the metal stage reads +25.1 ps and
-  sign-off +32.6 ps, 7.5 ps apart on the same extraction; the gap is not
-  traced (the pool path agrees, `runs/metal_2.rst`).
-* The SRAM clock pins arrive up to 28 ps after the mean of the register
+  their base names and stay listed as retimed. `make equiv-metal` (not run
+  on this build) ended undecided on route_10's layout.
+* `make views` was not run on this build.
+* The SRAM clock pins arrive up to 20.9 ps after the mean of the register
   clock pins at SS (balanced within the tree's 40 ps bound, not to the
   register mean).
 * The fragment maps' gates open about 6% of cycles more than their access
   needs, since the superset leaves out the message grant for timing.
 * The base keeps 135 ps of setup on the FIFO head paths and 125 ps on the
   paths from post valid for the page-0 guard, which its metal change needs.
-* Cells in the macro channels are up to 83.6 um from a spare cluster (18,198
-  of 109,962 cells beyond 30 um on route_10), because clusters may not stand
-  there; a change inside a channel needs longer wires.
+* Cells in the macro channels can be far from a spare cluster, because
+  clusters may not stand there; a change inside a channel needs longer
+  wires.
 * The spare mix was sized before the guard was built: the guard took few of
-  the 160 AND4 gates and almost none of the OR4 gates.
-* The fifth small pin channel is placed at 66.2% density (65.5% in route_8),
-  above the 60% limit of the other pin channels: the fragment maps' word
-  registers stand beside their pins there (`runs/route_7.rst`, section 6).
+  the 160 AND4 gates and one of the OR4 gates.
 * The two mutant checks run in `make bench` and `make bench-revised`, not in
-  sign-off's bench, which may not reach inside the design; the mutants
-  still survive there (28 of 30).
+  sign-off's bench, which may not reach inside the design.
 * The equivalence checker has no proof of the revision 1.1 RTL against the
   frozen RTL of release 1.0, nor of the revised layout against the revised
   RTL; the open equivalence tools and the sign-off checks stand in.
-* The routed ECO adds 2,929 hold cells after the global route that the
-  channel check reads (192 at SRAM pins, 1,905 on register paths, 832 on
-  scan links).
 * The synthesized count is 10% above the planned 82,000 cells, because line
   rate needs 152 tracker entries with the block's own overhead.
 * The hand-off Liberty views drop the exceptions with `-to` (the crossing
