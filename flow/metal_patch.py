@@ -407,6 +407,7 @@ FLAG_COUNT = 2
 FLAG_BITS = 14
 
 # Width of a column of clusters that one compare keeps to, in um
+DROP_SPAN = 110.0
 COLUMN_WIDTH = 16.0
 
 # The latest literals that are read a gate further back
@@ -620,6 +621,27 @@ def main():
         known.setdefault(output, (spare["x"], spare["y"]))
         placed_roles[role] = (spare["x"], spare["y"])
         used.append((role, spare, pins, output, math.hypot(spare["x"] - target[0], spare["y"] - target[1])))
+
+    # The counter's merge stands by the pool drop's gate, which can be far
+    # from the drop flop beside the pools. The flop then reaches it through
+    # spare buffers spaced along the way, so that no wire is longer than
+    # DROP_SPAN.
+    roles = {role: (spare, pins) for role, spare, pins, _, _ in used}
+    start, (end, merge_pins) = roles["drop_flop"][0], roles["drop_merge"]
+    length = abs(end["x"] - start["x"]) + abs(end["y"] - start["y"])
+    steps = max(0, math.ceil(length / DROP_SPAN) - 1)
+    net = "zero_drop"
+    for step in range(1, steps + 1):
+        point = (start["x"] + (end["x"] - start["x"]) * step / (steps + 1),
+                 start["y"] + (end["y"] - start["y"]) * step / (steps + 1))
+        if not free.get("buf"):
+            fail(f"no free spare buf for drop_buffer_{step}")
+        spare = min(free["buf"], key=lambda item: (abs(item["x"] - point[0]) + abs(item["y"] - point[1]), item["name"]))
+        free["buf"].remove(spare)
+        used.append((f"drop_buffer_{step}", spare, {"A": net}, f"zero_drop_{step}",
+                     math.hypot(spare["x"] - point[0], spare["y"] - point[1])))
+        net = f"zero_drop_{step}"
+    merge_pins["B"] = net
 
     # Patch netlist
     base_inputs = list(base_ports)
