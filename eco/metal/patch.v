@@ -68,6 +68,9 @@ module kangra_metal_patch(head_zero_0, head_zero_1, head_zero_2, head_zero_3, he
   wire zero_taken;
   wire zero_drop_next_n;
   wire zero_drop;
+  wire zero_drop_1;
+  wire zero_drop_2;
+  wire zero_drop_3;
   AOI22x1_ASAP7_75t_L spare_65_aoi22_0 (.A1(head_zero_load_0), .A2(head_and_0_7), .B1(load_n), .B2(page_zero_0), .Y(page_nonzero_next_0));  // zero_select_0
   AOI22x1_ASAP7_75t_L spare_71_aoi22_0 (.A1(head_zero_load_1), .A2(head_and_1_18), .B1(load_n), .B2(page_zero_1), .Y(page_nonzero_next_1));  // zero_select_1
   AND4x1_ASAP7_75t_L spare_65_and4_0 (.A(load), .B(head_nor_0_4), .C(head_nor_0_5), .D(head_nor_0_6), .Y(head_zero_load_0));  // zero_load_0
@@ -95,5 +98,8 @@ module kangra_metal_patch(head_zero_0, head_zero_1, head_zero_2, head_zero_3, he
   AND4x1_ASAP7_75t_L spare_70_and4_1 (.A(post_valid), .B(post_ready), .C(page_zero_0), .D(page_zero_1), .Y(zero_taken));  // drop_and
   INVx1_ASAP7_75t_L spare_70_inv_1 (.A(zero_taken), .Y(zero_drop_next_n));  // drop_invert
   SDFHx1_ASAP7_75t_L spare_70_flop_1 (.D(zero_drop_next_n), .QN(zero_drop));  // drop_flop
-  OR4x1_ASAP7_75t_L spare_00_or4_1 (.A(pool_drop), .B(zero_drop), .C(tie_low_00), .D(tie_low_00), .Y(post_drop));  // drop_merge
+  OR4x1_ASAP7_75t_L spare_00_or4_1 (.A(pool_drop), .B(zero_drop_3), .C(tie_low_00), .D(tie_low_00), .Y(post_drop));  // drop_merge
+  BUFx4f_ASAP7_75t_L spare_60_buf_0 (.A(zero_drop), .Y(zero_drop_1));  // drop_buffer_1
+  BUFx4f_ASAP7_75t_L spare_41_buf_0 (.A(zero_drop_1), .Y(zero_drop_2));  // drop_buffer_2
+  BUFx4f_ASAP7_75t_L spare_40_buf_0 (.A(zero_drop_2), .Y(zero_drop_3));  // drop_buffer_3
 endmodule
