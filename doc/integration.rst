@@ -474,8 +474,10 @@ writes each spare's name, master, place and clock to
    egress output strip     366.39 to 390.96   2.16 to 59.40    6
    ======================  =================  ===============  ========
 
-Revision 1.3 uses 28 spares in eight clusters (0 in the west strip, and 53,
-58, 59, 64, 65, 70 and 71 below the notch) (run metal_3). A
+Revision 1.3 uses 31 spares in eleven clusters (0 in the west strip, 40 and
+41 in the drain bay, and 53, 58, 59, 60, 64, 65, 70 and 71 below the
+notch), three of them buffers on the wire from the guard's drop flop to the
+counter's merge gate, and the tie cells of cluster 0 (run metal_3). A
 later change follows the same procedure (``eco/README.rst``, section 5): its RTL as a
 patch, a gate-level patch that names only spare and tie cells, the rewiring,
 an incremental route of the touched nets, and a sign-off run whose frozen

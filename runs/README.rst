@@ -49,7 +49,7 @@ revision_5  1      GDS       +19.6     0         +11.7 ps not run               
 metal_2     1      GDS       +19.6     0         +11.7 ps not run                  0          45,123
 route_11    1      GDS       +29.6     0         +8.1 ps  2 / 0 / 10               0          45,545
 revision_6  1      GDS       +16.7     0         +8.1 ps  not run                  0          45,571
-metal_3     1      GDS       +16.7     0         +8.1 ps  not run                  0          45,571
+metal_3     1      GDS       +16.8     0         +8.1 ps  not run                  0          45,571
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
