@@ -44,7 +44,7 @@ kangra_hds_metal,hold_slack_ns,0.00809
 kangra_hds_metal,max_delays_ns,10.709
 kangra_hds_metal,period_ns,0.709
 kangra_hds_metal,power_mw,149.922
-kangra_hds_metal,setup_slack_ns,0.016734
+kangra_hds_metal,setup_slack_ns,0.01595
 kangra_hds_metal,synth_cells,116166
 kangra_hds_metal,timed_endpoints,119802
-kangra_hds_metal,wire_length_um,1.32448e+06
+kangra_hds_metal,wire_length_um,1.32446e+06

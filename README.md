@@ -30,15 +30,16 @@ stages that read sign-off's own extraction. The revised logic (the late
 change of the poison order) is a gate-level patch placed and routed on
 route_11's database by a scripted stage, run `revision_6`
 (`runs/revision_6.rst`). Revision 1.3, the page-0 guard, is made on the
-revised layout in metal and vias alone, from 28 of the base's spare cells,
+revised layout in metal and vias alone, from 31 of the base's spare cells,
 run `metal_3` (`runs/metal_3.rst`): no cell is added, removed, resized or
 moved.
 
-The project's own build at commit 7d27e9c was signed off by one `make signoff` with `--record` (runs `route_11`, `revision_6` and `metal_3`): **SIGNOFF PASS** for the base (28 checks) and the revised logic (29 checks), with every project check passing but the channel check, whose 2 tracks of overflow in one macro channel are listed in `signoff/pending`. Revision 1.3 failed sign-off's electrical check in that run: the page-0 guard's drop flop (cluster 70, below the notch) drove the counter's merge gate in cluster 0, 370 um away, with 50.8 fF against its 46.1 fF limit and a slew of 736 ps at the gate (limit 320 ps). The clean-checkout run and the release runs (`signoff run --release`) of release 1.4 are not made yet. Release 1.3 (commit 58d1a50) stays buildable from its commit and was checked in run `release_4`.
+The project's own build was signed off with `--record` (runs `route_11`, `revision_6` and `metal_3`): **SIGNOFF PASS** for all three configurations, the base (28 checks) and the revised logic (29) in one `make signoff` at commit 7d27e9c, and revision 1.3 (29) in its own sign-off run at commit 5c876cd, with every project check passing but the channel check, whose 2 tracks of overflow in one macro channel are listed in `signoff/pending`. In the `make signoff` run revision 1.3 failed the electrical check: the page-0 guard's drop flop drove the counter's merge gate 370 um away, with 50.8 fF against its 46.1 fF limit and 736 ps of slew (limit 320 ps). The patch finder now buffers that wire with three spare buffers, and the base and revised layouts are unchanged between the two commits. The clean-checkout run and the release runs (`signoff run --release`) of release 1.4 are not made yet. Release 1.3 (commit 58d1a50) stays buildable from its commit and was checked in run `release_4`.
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit 7d27e9c: the flow's own
+The figures come from the RTL and flow of commit 7d27e9c, and for revision
+1.3 of commit 5c876cd: the flow's own
 figures from runs `route_11`, `revision_6` and `metal_3`, the sign-off
 figures from the project's own build signed off by `make signoff` with
 `--record`, the testbench figures from `make bench` and `make
@@ -48,7 +49,7 @@ typical-only views and are estimates. Release 1.3's figures are in
 
 | Target | Specification | Base (route_11) | Revised (revision_6) | Revision 1.3 (metal_3) | Met |
 |---|---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +32.9 ps (sign-off), +29.6 ps (flow) | +17.5 ps (sign-off), +16.7 ps (flow) | +16.7 ps (sign-off), +16.7 ps (flow); guard nets +33.2 ps (stage) | yes |
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +32.9 ps (sign-off), +29.6 ps (flow) | +17.5 ps (sign-off), +16.7 ps (flow) | +16.0 ps (sign-off), +16.8 ps (flow); guard nets +38.2 ps (stage) | yes |
 | Hold, every corner | 8 ps uncertainty; base at least +6 ps | +8.1 ps at FF (sign-off) | +8.1 ps at FF (sign-off) | +8.1 ps at FF (sign-off) | yes |
 | Power on the workload | at most 185 mW (goal) | 149.82 mW (route_10: 146.93) | 149.91 mW | 149.92 mW | yes |
 | Standard-cell area | at most 19,000 um2 (goal) | 18,511 um2 (route_10: 18,066) | 18,538 um2 | 18,538 um2 | yes |
@@ -58,7 +59,7 @@ typical-only views and are estimates. Release 1.3's figures are in
 | Region density at placement | 60% | column 61.8%, below the notch 60.3%, the rest at most 59.4%; fifth small pin channel 65.8% | as base | as base | no |
 | Outline | a 2:1 rectangle less a north-east notch of at least 0.35 W by 0.45 H | 393.12 x 196.56 um, notch 138.24 x 88.56 um (0.352 W by 0.451 H); `make floorplan-cases` fails on a notch one step short | as base | as base | yes |
 | Static IR drop per rail | 3% of 0.63 V (18.9 mV) | 0.92% of 0.63 V (5.8 mV) | 0.92% of 0.63 V (5.8 mV) | 0.92% of 0.63 V (5.8 mV) | yes |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | fails: 3 pins over the slew limit and 1 over the capacitance limit on the guard's drop wire | no, revision 1.3 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | pass (at commit 7d27e9c, before the drop wire's buffers: 3 pins over the slew limit and 1 over the capacitance limit) | yes |
 | Clock-path slew, every corner and mode | 60 ps (SDC) | 54.4 ps at SS | 54.4 ps at SS | 54.4 ps at SS (metal checks) | yes |
 | Port registers' clock arrival | within 30 ps of the mean | 25.7 ps | 25.8 ps | 25.8 ps | yes |
 | Line rate | 99.9% (`line_rate_pct`) | 99.951% (workload), 100.000% (mix_minimum: 900 mixed frames, then 400 minimum frames) | 99.951% (workload), 100.000% (mix_minimum) | 99.951% (workload) | yes |
@@ -70,8 +71,8 @@ typical-only views and are estimates. Release 1.3's figures are in
 | Coverage and mutants | 90% lines and branches | 99.6% / 99.3%, mutants 93.3%, control 100% | 99.7% / 99.5%, mutants 93.3%, control 100% | 99.9% / 99.7%, mutants 93.3%, control 100% | yes |
 | Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and RTL | equivalent to the patched netlist; rtl passes with the guard registers listed as retimed | see status |
 | Frozen start | unchanged | | macros, pins, outline, clock tree, grid | base layers, fill, ports, pins, pin order, outline, clock tree, grid | yes |
-| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 200 (178 added, 22 resized), 18 moved | 0 added, removed, resized or moved; 70 nets routed again | yes |
-| Spare cells | every spare in place, ties, clock, scan | 1,404 in 78 clusters (route_10: 1,440 in 80) | all 1,404 untouched | 28 used, with a tie cell of cluster 0 (29 in the used list), the rest untouched | yes |
+| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 200 (178 added, 22 resized), 18 moved | 0 added, removed, resized or moved; 76 nets routed again | yes |
+| Spare cells | every spare in place, ties, clock, scan | 1,404 in 78 clusters (route_10: 1,440 in 80) | all 1,404 untouched | 31 used, 3 of them buffers on the drop wire, with the tie cell of cluster 0 (32 in the used list), the rest untouched | yes |
 | Scan shift through every chain | no wrong bit | 32 chains, 0 wrong | 32 chains, 0 wrong | 32 chains, 0 wrong | yes |
 | Control outputs after reset, four-state | none unknown | 13 of 13 known | 13 of 13 known | 13 of 13 known | yes |
 | SLVT share | at most 25% | 0% | 0% | 0% | yes |
@@ -181,7 +182,7 @@ below.
 | 1.1 | 52f643e (layouts), with the checks and records of the commits after it on `main` | base layout of run `route_6` and revised layout of run `revision_2`, both built by `make signoff`, checked in run `release_2` |
 | 1.2 | 060580e (layouts), with the records of the commits after it on `main` | base layout of run `route_7` and revised layout of run `revision_3`, both built from a clean checkout, checked in run `release_3` |
 | 1.3 | 58d1a50 (layouts), with the records of the commits after it on `main` | base layout with spare cells of run `route_8`, revised layout of run `revision_4` and the metal-only page-0 guard of run `metal_1`, the three built and signed off by one `make signoff` from a clean checkout, checked in run `release_4` |
-| 1.4 | not released yet | base layout with gated SRAM clocks, the staging drain's held-line register and the full notch of run `route_11`, revised layout of run `revision_6` and the metal-only page-0 guard of run `metal_3`, signed off by one `make signoff` on the project's own build at commit 7d27e9c; the clean-checkout run and the release runs are still to be made (route_10, revision_5 and metal_2 were its first layouts, signed off at commit 63d4a31) |
+| 1.4 | not released yet | base layout with gated SRAM clocks, the staging drain's held-line register and the full notch of run `route_11`, revised layout of run `revision_6` and the metal-only page-0 guard of run `metal_3`, signed off on the project's own build by one `make signoff` at commit 7d27e9c (base and revised) and by its own sign-off run at commit 5c876cd (revision 1.3); the clean-checkout run and the release runs are still to be made (route_10, revision_5 and metal_2 were its first layouts, signed off at commit 63d4a31) |
 
 Run `release_1` rebuilt both layouts of release 1.0 bit for bit from clean
 checkouts of commits 688ee9d and 8b4e7fb. Run `release_2` rebuilt both
@@ -219,8 +220,9 @@ What is closed on the way to release 1.4 (project's own build):
   sign-off's. The base carries 9,904 hold cells (662.6 um2), 1,485 of them on
   scan links (`runs/route_11.rst`, table 2).
 * The late change takes 178 added and 22 resized cells and moves 18, with no
-  spare, at +16.7 ps in the stage; the page-0 guard is made again from 28
-  spares in eight clusters with no cell added, removed, resized or moved.
+  spare, at +16.7 ps in the stage; the page-0 guard is made again from 31
+  spares in eleven clusters, three of them buffers on its drop wire, with no
+  cell added, removed, resized or moved.
 * The interface specification states the over-length status beat, the
   reset bounds of `hlink_ready` and `axi_bready`, the first-beat rule, the
   credit-to-port bound, host_clk stops, the line-rate runs' credits, the
@@ -230,10 +232,11 @@ What is closed on the way to release 1.4 (project's own build):
 
 What is open:
 
-* Revision 1.3 failed sign-off's electrical check in the run at commit
-  7d27e9c: the guard's drop flop drove the counter's merge gate 370 um away
-  (50.8 fF against 46.1 fF, 736 ps of slew against 320 ps). The base and
-  the revised logic passed (`runs/metal_3.rst`).
+* Revision 1.3 was signed off on its own at commit 5c876cd, after it failed
+  the electrical check in the `make signoff` run at commit 7d27e9c (the
+  guard's drop flop drove the counter's merge gate 370 um away); the base
+  and the revised layouts of that run are unchanged at 5c876cd, but no
+  single `make signoff` has run at that commit (`runs/metal_3.rst`).
 * Release 1.4 is not released: its clean-checkout `make signoff`, the
   comparison with this README and the release runs (`signoff run
   --release`) of the three configurations are still to be made.
