@@ -2370,6 +2370,87 @@ module kangra_hds_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Line rate with configuration packets among minimum frames
+  // ---------------------------------------------------------------------------
+  // A queue entry may take any group and pool, because every pool is supplied
+  // and every group holds 128 credits. Counters 2 and 3 are not read, since
+  // their value is exact only without host words.
+  function automatic tb_frame line_rate_config();
+    int opcode;
+    int index;
+    tb_frame frame;
+    opcode = $urandom_range(3, 0);
+    case (opcode)
+      1:       index = $urandom_range(63, 0);
+      2:       index = $urandom_range(7, 0);
+      3:       index = $urandom_range(1, 0);
+      default: index = $urandom_range(255, 0);
+    endcase
+    frame = config_frame(opcode, index, $urandom_range(255, 0), $urandom_range(7, 0), $urandom_range(64, 8));
+    frame.crc_error = 0;
+    return frame;
+  endfunction
+
+  task automatic config_mix_phase(int share, int count, int below, output real line_rate);
+    longint offered_before;
+    longint accepted_before;
+    for (int i = 0; i < count; i++)
+      if ($urandom_range(99, 0) < share)
+        send(line_rate_config());
+      else
+        send(mix_frame(60, 0));
+    offered_before = phase_offered;
+    accepted_before = phase_accepted;
+    end_phase($sformatf("%0d%% configuration packets", share), below);
+    line_rate = 100.0 * (phase_accepted - accepted_before) / (phase_offered - offered_before);
+    $display("FIGURE line_rate_pct_config_%0d %0.3f", share, line_rate);
+  endtask
+
+  task automatic test_config_mix();
+    int  shares[2] = '{50, 70};
+    real line_rate[2];
+    string missed;
+    fill_pools(96);
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 128;
+    set_random_offsets();
+    wait_mac_idle(2000);
+    while ((model.host_queue.size() > 0 || u_host.offered != null) && failures == 0)
+      @(posedge core_clk);
+    wait_cycles(300);
+    axi_latency_min = 256;
+    axi_latency_max = 256;
+    mac_offered = 0;
+    mac_accepted = 0;
+    phase_offered = 0;
+    phase_accepted = 0;
+    mac_measure = 1;
+
+    // Minimum frames first, so the tracker and the write latency are loaded
+    for (int i = 0; i < 400; i++)
+      send(minimum_frame());
+    end_phase("minimum frames", 4);
+
+    // One-beat packets at one start every two cycles
+    foreach (shares[k])
+      config_mix_phase(shares[k], 2000, (k == 1) ? 0 : 4, line_rate[k]);
+    wait_mac_idle(20000);
+    mac_measure = 0;
+
+    if (stall_longest > 0)
+      note($sformatf("longest hold of an offered beat: %0d cycles, ending at core cycle %0d", stall_longest,
+                     stall_longest_end));
+    else
+      note("no offered beat was held");
+    missed = "";
+    foreach (shares[k])
+      if (line_rate[k] < 99.9)
+        missed = {missed, (missed == "") ? "" : ", ", $sformatf("%0.3f at %0d%%", line_rate[k], shares[k])};
+    if (missed != "")
+      goal_failure = $sformatf("line_rate_pct below 99.9 with configuration packets among minimum frames: %s", missed);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Slow write data
   // ---------------------------------------------------------------------------
   task automatic test_slow_w();
@@ -2600,6 +2681,7 @@ module kangra_hds_tb;
       "reset_host": test_reset_host();
       "reset_both": test_reset_both();
       "mix_minimum":          test_mix_minimum();
+      "config_mix":           test_config_mix();
       "slow_w":               test_slow_w();
       "full_ring":            test_full_ring();
       "random":     test_random();

@@ -28,6 +28,7 @@ runs=(
   "+test=reset_host +seed=10"
   "+test=reset_both +seed=11"
   "+test=mix_minimum +seed=15"
+  "+test=config_mix +seed=20"
   "+test=slow_w +seed=34 +run_limit_ns=200000"
   "+test=full_ring +seed=18"
   "+test=random +seed=12"
