@@ -759,7 +759,7 @@ these conditions:
 * The host keeps all pools supplied within its limit, and no frame has a CRC
   error.
 
-The testbench measures the figure on two runs, listed in table 20.
+The testbench measures the figure on three runs, listed in table 20.
 
 .. table:: Table 20. Line-rate runs
 
@@ -774,12 +774,18 @@ The testbench measures the figure on two runs, listed in table 20.
    mix_minimum  128      900 frames of mixed sizes and headers, 30% of them 60
                          bytes, with random page offsets, then 400 minimum frames
                          straight behind them
+   config_mix   128      400 minimum frames, then 2,000 one-beat packets of which
+                         half are configuration packets and 2,000 of which 70%
+                         are, the rest 60-byte frames, first beats two cycles
+                         apart; the figure is given for each share
    ===========  =======  ============================================================
 
 A long mix of sizes, or a maximum frame, followed by minimum frames keeps line
 rate, because the staging drain issues a line in every cycle in which one is
 ready and gains each cycle that the ingress leaves idle, so it stays close
-behind the arrivals and the frame list does not fill.
+behind the arrivals and the frame list does not fill. Configuration packets
+at any share of the packets keep line rate, because their responses move
+toward the egress at one per cycle, faster than packets can arrive.
 
 Header latency
 --------------

@@ -615,18 +615,29 @@ The other memories and queues are sized as follows.
 * Credits. Each group count is 8 bits, because the consumer keeps its returned
   and unused credits at or below 255.
 
-Besides the staging drain, five stages run at exactly the arrival rate for
+Besides the staging drain, four stages run at exactly the arrival rate for
 frames of 128 bytes or less: the egress descriptor slot, the two header-store
 halves, the fragment-map banks (a map write wins the bank, so completion reads
-run at one per two cycles), the burst plan (two cycles per frame) and the
-configuration responses (one per two cycles at the densest packet rate). A
-bench probe on the line-rate conditions, with minimum, two-beat, maximum and
-mixed frames, 5% and 20% CRC errors and single idle cycles, found no lost
-cycle in the first four, because each is paced by one request per frame and
-no standing backlog forms. The configuration responses are the exception:
-with configuration packets at half of all packets, a response that waits
-behind a completion is never made up, and the stream read 99.53%. At 10%,
-30% and 100% no beat was held. The probe is not a committed test.
+run at one per two cycles) and the burst plan (two cycles per frame). Each is
+paced by one request per frame, so a cycle lost in one of them delays that
+frame alone and no standing backlog forms. A bench probe on the line-rate
+conditions, with minimum, two-beat, maximum and mixed frames, 5% and 20% CRC
+errors and single idle cycles, found no lost cycle in them. The probe is not
+a committed test.
+
+Configuration responses are not paced that way, because a response that the
+egress holds back (behind a completion, a notification or a full output
+buffer) waits in the ingress response queue, whose room of two lowers
+``mac_rx_tready``. The path from that queue through the ingress head
+register to the two-entry response register of the egress therefore moves
+one response per cycle, twice the densest packet rate, and catches up after
+each lost cycle. The run config_mix reads 100.000% with configuration
+packets at 50% and at 70% of the packets among minimum frames. Over seeds
+19 to 26 the 70% share read 99.950% on two seeds, one beat held for one
+cycle. There a burst of completions shared the message path with the
+responses, and that path fills the output buffer at three messages in four
+cycles, because the buffer's three places return a cycle after the output
+takes them. The messages of one packet every two cycles need one in two.
 
 Floorplan
 =========

@@ -133,43 +133,77 @@ module kangra_egress
   // ---------------------------------------------------------------------------
   // Configuration response input
   // ---------------------------------------------------------------------------
-  // config_ready is a flop that is high only while the register is empty, so
-  // a response offered while it is high is always taken. Packets are at least
-  // two cycles apart, so one register keeps up with them. The empty register
-  // loads whatever is offered, which keeps config_valid off its clock gate.
-  logic                   config_held;
-  logic                   config_take;
-  logic                   config_held_next;
-  logic [CONFIG_BITS-1:0] config_fields;
-  logic [2:0]             config_group;
-  logic                   config_clock;
-  logic                   grant_config;
+  // Two entries behind a registered ready, as for tracker messages below, so
+  // that a response can be taken in the cycle after another left. Responses
+  // come at most every second cycle, and a path that moved one per two cycles
+  // never made up a cycle in which a completion, a notification or a full
+  // output buffer held the head back.
+  logic [1:0]                  config_count;
+  logic [1:0]                  config_count_next;
+  logic                        config_take;
+  logic                        config_held;
+  logic                        config_write;
+  logic                        config_read;
+  logic                        config_stage_entry;
+  logic [1:0][CONFIG_BITS-1:0] config_entry_fields;
+  logic [1:0][2:0]             config_entry_group;
+  logic [CONFIG_BITS-1:0]      config_fields;
+  logic [2:0]                  config_group;
+  logic                        grant_config;
 
-  assign config_take      = config_valid && config_ready;
-  assign config_held_next = (config_held && !grant_config) || config_take;
+  assign config_take       = config_valid && config_ready;
+  assign config_count_next = config_count + 2'(config_take) - 2'(grant_config);
+  assign config_held       = config_count != 2'd0;
+  assign config_group      = config_entry_group[config_read];
+  assign config_fields     = config_entry_fields[config_stage_entry];
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      config_held  <= 1'b0;
+      config_count <= '0;
       config_ready <= 1'b0;
+      config_write <= 1'b0;
+      config_read  <= 1'b0;
     end else begin
-      config_held  <= config_held_next;
-      config_ready <= !config_held_next;
+      config_count <= config_count_next;
+      config_ready <= config_count_next != 2'd2;
+      if (config_take) begin
+        config_write <= !config_write;
+      end
+      if (grant_config) begin
+        config_read <= !config_read;
+      end
     end
   end
 
-  kangra_clock_gate u_config_gate (
-    .clock       (clock),
-    .enable      (!config_held),
-    .test_enable (test_enable),
-    .gated_clock (config_clock)
-  );
+  // The output reads the granted entry a cycle after its grant, as it does
+  // a message entry.
+  always_ff @(posedge clock) begin
+    if (grant_config) begin
+      config_stage_entry <= config_read;
+    end
+  end
 
   // The group is kept apart from the descriptor so that the scheduler's
   // copy can stay beside it while the descriptor moves toward the output.
-  always_ff @(posedge config_clock) begin
-    config_fields <= config_descriptor[CONFIG_BITS-1:0];
-    config_group  <= config_descriptor[DESC_GROUP_LSB +: 3];
+  for (genvar entry = 0; entry < 2; entry++) begin : g_config
+    logic                   entry_clock;
+    logic [CONFIG_BITS-1:0] fields;
+    logic [2:0]             group;
+
+    kangra_clock_gate u_entry_gate (
+      .clock       (clock),
+      .enable      (config_ready && (config_write == 1'(entry))),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      fields <= config_descriptor[CONFIG_BITS-1:0];
+      group  <= config_descriptor[DESC_GROUP_LSB +: 3];
+    end
+
+    assign config_entry_fields[entry] = fields;
+    assign config_entry_group[entry]  = group;
   end
 
   // ---------------------------------------------------------------------------
@@ -1035,8 +1069,11 @@ module kangra_egress
   read_space_kept : assert property (@(posedge clock) disable iff (reset)
     read_space <= SPACE_BITS'(READ_QUEUE_DEPTH));
 
-  config_taken_when_empty : assert property (@(posedge clock) disable iff (reset)
-    config_take |-> !config_held);
+  config_taken_with_room : assert property (@(posedge clock) disable iff (reset)
+    config_take |-> config_count != 2'd2);
+
+  config_granted_when_held : assert property (@(posedge clock) disable iff (reset)
+    grant_config |-> config_held);
 
   message_taken_with_room : assert property (@(posedge clock) disable iff (reset)
     message_take |-> message_count != 2'd2);

@@ -387,17 +387,18 @@ module kangra_ingress
   assign response_count = response_write - response_read;
 
   // The head register drives config_valid and config_descriptor about
-  // 200 um away at the egress. It refills only while empty, so config_ready
-  // reaches just config_valid and its copy response_held, which stays beside
-  // the queue. Packets start at most every second cycle, so the cycle lost
-  // after each response costs no rate.
+  // 200 um away at the egress. It refills in the cycle in which the egress
+  // takes it, so that responses can move every cycle and catch up after
+  // the egress held one back. Refilling only while empty moved one response
+  // per two cycles, the packet rate itself, and every cycle lost at the
+  // egress then stayed lost.
   logic       response_nonempty;
   logic       response_held;
   logic [2:0] response_write_next;
   logic [2:0] response_read_next;
   logic       response_head_clock;
 
-  assign response_fill       = !response_held & response_nonempty;
+  assign response_fill       = (!response_held | config_ready) & response_nonempty;
   assign response_write_next = response_write + 3'(config_start);
   assign response_read_next  = response_read + 3'(response_fill);
 
