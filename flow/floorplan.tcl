@@ -519,6 +519,19 @@ foreach box $limited {
     create_blockage -region $box -max_density [expr {round(100 * $region_density)}]
 }
 
+# The north row's macros have their address and control pins in the top
+# 6 um of the channel, beside the upper write data pins, where the global
+# router's gcells on the pin edges keep half their tracks. The top 14 um of
+# each north pin channel is held lower so that those pins are reached
+# without overflow.
+set pin_end_depth   14.0
+set pin_end_density 0.30
+foreach pair $header_pairs {
+    lassign [pair_channel $pair] x0 y0 x1 y1
+    create_blockage -region [list [expr {$x0 + $macro_halo}] [expr {$y1 - $pin_end_depth}] [expr {$x1 - $macro_halo}] $y1] \
+        -max_density [expr {round(100 * $pin_end_density)}]
+}
+
 # The channel between the rows carries the ingress beat to the pin channels
 # of both rows. Filled to the limit by the egress queue and the staging
 # frame tables, its east part overflowed where the beat turns into the
