@@ -540,6 +540,20 @@ def reset_tree(netlist, reset_net):
     return polarity
 
 
+def reset_low_before(netlist, tree, net):
+    """The nearest net low in reset on the tree's branch that ends at a net
+    high in reset, where the gates take the reset high."""
+    while net in netlist.driver:
+        name, _ = netlist.driver[net]
+        cell, pins = netlist.cells[name]
+        if not cell.startswith(('BUF', 'HB', 'INV')):
+            return None
+        net = pins['A']
+        if tree.get(net) is False:
+            return net
+    return None
+
+
 def local_reset_n(netlist, tree, register):
     """A net low in reset among the inputs of the gates before a register's
     data pin, so that the patch's reset stays beside the register."""
@@ -558,6 +572,10 @@ def local_reset_n(netlist, tree, register):
                     continue
                 if tree.get(source) is False:
                     return source
+                if tree.get(source) is True:
+                    low = reset_low_before(netlist, tree, source)
+                    if low:
+                        return low
                 following.append(source)
         frontier = following
     sys.exit('revision_patch: no reset beside %s' % register)
