@@ -5,11 +5,11 @@
 
 clock	clock	u_egress.u_output.poison_valid$_DFFE_PP_/CLK
 clock	scheduler_clock	u_egress.poison_busy$_SDFFE_PP0P_/CLK
-input	output_reset_n	rebuffer9946/Y
-input	credit_reset_n	rebuffer9914/Y
-input	scheduler_reset_n	rebuffer9979/Y
-input	take_beat	remap15351/Y
-input	buffer_ready	u_egress.u_output._3761_/Y
+input	output_reset_n	rebuffer10135/Y
+input	credit_reset_n	rebuffer10333/Y
+input	scheduler_reset_n	rebuffer11444/Y
+input	take_beat	remap20700/Y
+input	buffer_ready	u_egress.u_output._3289_/Y
 input	skid_valid_n	u_egress.u_output.skid_valid$_DFF_P_/QN
 input	skid_tag_n_0	u_egress.u_output.skid_notice[8]$_DFFE_PP_/QN
 input	skid_tag_n_1	u_egress.u_output.skid_notice[9]$_DFFE_PP_/QN
@@ -60,39 +60,38 @@ input	read_space_n_0	u_egress.read_space[0]$_SDFF_PP0_/QN
 input	read_space_n_1	u_egress.read_space[1]$_SDFF_PP1_/QN
 input	read_space_n_2	u_egress.read_space[2]$_SDFF_PP1_/QN
 input	output_data_valid_n	u_egress.u_output.output_data_valid$_DFFE_PP_/QN
-input	output_valid_d	u_egress.u_output._5208_/Y
-input	output_desc_valid_d	remap19873/Y
-input	output_data_valid_d	u_egress.u_output._5215_/Y
-input	release_landed_d	u_egress._07977_/Y
+input	output_valid_d	hold23170/Y
+input	output_desc_valid_d	u_egress.u_output._5463_/Y
+input	output_data_valid_d	u_egress.u_output._5451_/Y
+input	release_landed_d	u_egress._08828_/Y
 input	ntf_credit_0	input635/Y
-input	credit_return_d_0	u_egress._08809_/Y
+input	credit_return_d_0	u_egress._08523_/Y
 input	ntf_credit_1	input636/Y
-input	credit_return_d_1	u_egress._07971_/Y
+input	credit_return_d_1	hold32051/Y
 input	ntf_credit_2	input637/Y
-input	credit_return_d_2	u_egress._07972_/Y
+input	credit_return_d_2	u_egress._08525_/Y
 input	ntf_credit_3	input638/Y
-input	credit_return_d_3	u_egress._07973_/Y
+input	credit_return_d_3	hold31290/Y
 input	ntf_credit_4	input639/Y
-input	credit_return_d_4	u_egress._08810_/Y
+input	credit_return_d_4	u_egress._08527_/Y
 input	ntf_credit_5	input640/Y
-input	credit_return_d_5	u_egress._07974_/Y
+input	credit_return_d_5	u_egress._08528_/Y
 input	ntf_credit_6	input641/Y
-input	credit_return_d_6	hold29741/Y
+input	credit_return_d_6	u_egress._08529_/Y
 input	ntf_credit_7	input642/Y
-input	credit_return_d_7	u_egress._07976_/Y
-input	poison_busy_d	u_egress._08020_/Y
-input	poison_entry_valid_d_0	u_egress._08128_/Y
-input	poison_entry_valid_d_1	u_egress._08129_/Y
-input	poison_entry_valid_d_2	u_egress._08033_/Y
-input	poison_entry_valid_d_3	u_egress._08130_/Y
-input	credit_low_0	rebuffer9899/Y
-input	credit_ok_d_0	remap20010/Y
-input	credit_ok_d_1	remap19315/Y
-input	credit_ok_d_2	u_egress._09264_/Y
-input	credit_ok_d_4	u_egress._09420_/Y
-input	credit_ok_d_5	remap20006/Y
-input	credit_ok_d_6	remap20001/Y
-input	credit_ok_d_7	remap20014/Y
+input	credit_return_d_7	u_egress._08530_/Y
+input	poison_busy_d	u_egress._09246_/Y
+input	poison_entry_valid_d_0	u_egress._09249_/Y
+input	poison_entry_valid_d_1	u_egress._09281_/Y
+input	poison_entry_valid_d_2	u_egress._09252_/Y
+input	poison_entry_valid_d_3	u_egress._09398_/Y
+input	credit_low_0	rebuffer10155/Y
+input	credit_low_1	load_slew13915/Y
+input	credit_ok_d_0	u_egress._09629_/Y
+input	credit_ok_d_1	u_egress._09633_/Y
+input	credit_ok_d_2	u_egress._09636_/Y
+input	credit_ok_d_3	u_egress._09642_/Y
+input	credit_ok_d_4	u_egress._09549_/Y
 output	output_valid_next	u_egress.u_output.output_valid$_DFFE_PP_/D
 output	output_desc_valid_next	u_egress.u_output.output_desc_valid$_DFFE_PP_/D
 output	output_data_valid_next	u_egress.u_output.output_data_valid$_DFFE_PP_/D
@@ -105,29 +104,31 @@ output	credit_return_next_4	u_egress.credit_return[4]$_SDFF_PP0_/D
 output	credit_return_next_5	u_egress.credit_return[5]$_SDFF_PP0_/D
 output	credit_return_next_6	u_egress.credit_return[6]$_SDFF_PP0_/D
 output	credit_return_next_7	u_egress.credit_return[7]$_SDFF_PP0_/D
-output	credit_low_0_next	u_egress._09293_/A2
-output	credit_low_0_next	u_egress._09293_/B1
+output	credit_low_0_next	u_egress._09556_/B
+output	credit_low_0_next	u_egress._09560_/B
+output	credit_low_1_next	u_egress._09552_/A
 output	credit_ok_next_0	u_egress.credit_ok[0]$_SDFF_PP0_/D
 output	credit_ok_next_1	u_egress.credit_ok[1]$_SDFF_PP0_/D
 output	credit_ok_next_2	u_egress.credit_ok[2]$_SDFF_PP0_/D
+output	credit_ok_next_3	u_egress.credit_ok[3]$_SDFF_PP0_/D
 output	credit_ok_next_4	u_egress.credit_ok[4]$_SDFF_PP0_/D
-output	credit_ok_next_5	u_egress.credit_ok[5]$_SDFF_PP0_/D
-output	credit_ok_next_6	u_egress.credit_ok[6]$_SDFF_PP0_/D
-output	credit_ok_next_7	u_egress.credit_ok[7]$_SDFF_PP0_/D
-rewire	u_egress._06442_/A	u_egress._06442_/C
-rewire	u_egress._06442_/B	u_egress._06442_/C
-rewire	u_egress._06740_/A	u_egress._06740_/B
-rewire	u_egress._06740_/C	u_egress._06740_/B
-rewire	u_egress._06740_/D	u_egress._06740_/B
-rewire	u_egress._06750_/A	u_egress._06750_/C
-rewire	u_egress._06750_/B	u_egress._06750_/C
-rewire	u_egress._06752_/B	u_egress._06752_/A
-rewire	u_egress._06752_/C	u_egress._06752_/A
-rewire	u_tracker._30356_/B	u_tracker._30356_/A
-rewire	u_tracker._30346_/A	u_tracker._30346_/B
-rewire	u_tracker._30347_/B	u_tracker._30347_/A
-rewire	u_tracker._30348_/A	u_tracker._30348_/B
-rewire	u_tracker._30345_/B	u_tracker._30345_/A
-rewire	u_tracker._30349_/B	u_tracker._30349_/A
-rewire	u_tracker._30350_/B	u_tracker._30350_/A
-rewire	u_tracker._35584_/A	u_tracker._35584_/B
+rewire	remap19843/C	remap19843/A
+rewire	remap19844/A	remap19844/B
+rewire	remap20047/A	remap20047/B
+rewire	remap20047/D	remap20047/B
+rewire	u_egress._06356_/B	u_egress._06356_/A
+rewire	u_egress._06356_/C	u_egress._06356_/A
+rewire	u_egress._06357_/A	u_egress._06357_/C
+rewire	u_egress._06357_/B	u_egress._06357_/C
+rewire	u_egress._06358_/B	u_egress._06358_/A
+rewire	u_egress._06358_/C	u_egress._06358_/A
+rewire	u_egress._06359_/B	u_egress._06359_/A
+rewire	u_egress._06359_/C	u_egress._06359_/A
+rewire	u_tracker._34986_/B	u_tracker._34986_/A
+rewire	u_tracker._34987_/A	u_tracker._34987_/B
+rewire	u_tracker._34988_/A	u_tracker._34988_/B
+rewire	u_tracker._34518_/A	u_tracker._34518_/B
+rewire	u_tracker._34823_/B	u_tracker._34823_/A
+rewire	u_tracker._34989_/B	u_tracker._34989_/A
+rewire	u_tracker._34990_/B	u_tracker._34990_/A
+rewire	u_tracker._34991_/A	u_tracker._34991_/B
