@@ -11,6 +11,7 @@ source $flow_dir/change_margin.tcl
 set reports $::env(FLOW_REPORTS)
 set stage [file rootname $::env(FLOW_OUTPUT)]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Hold repair may use the delay cells, as in the routing stage.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
@@ -64,7 +65,38 @@ set setup_margin 12
 set hold_margins [dict create sram 7 reg 7 scan 7]
 set hold_margin [tcl::mathfunc::max {*}[dict values $hold_margins]]
 set hold_slack [expr {min([worst_slack_ps slow min], [worst_slack_ps fast min])}]
-if {[worst_slack_ps slow max] >= $setup_margin && $hold_slack >= $hold_margin} {
+
+# The tree builder sizes its buffers on estimated wires. Where an extracted
+# clock net brings a pin within 3 ps of the 60 ps clock-path limit, its
+# buffer takes the next stronger master. A buffer already at full drive
+# keeps it, and the far pin gets a buffer of its own halfway along, ahead
+# of the repairs, so that they see its delay. On route_12 a BUFx24 drove a
+# leaf net of 90 by 48 um whose far buffer, 72 um away, read 61.3 ps at SS.
+set clock_slew_limit 57.0
+set buffer_steps {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+proc buffer_step {inst} {
+    global buffer_steps
+    return [lsearch -exact $buffer_steps [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]]
+}
+proc clock_slew_misses {} {
+    global block clock_slew_limit
+    set misses {}
+    foreach inst [$block getInsts] {
+        if {[buffer_step $inst] < 0} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            if {[string is double -strict $slew] && $slew > $clock_slew_limit} {
+                lappend misses [list $inst [$iterm getInst] $slew]
+            }
+        }
+    }
+    return $misses
+}
+
+if {[worst_slack_ps slow max] >= $setup_margin && $hold_slack >= $hold_margin && ![llength [clock_slew_misses]]} {
     puts "eco: nothing to repair, 0 cells changed"
     file delete $stage.spef
     exit
@@ -93,6 +125,40 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+set clock_misses [clock_slew_misses]
+puts "eco: [llength $clock_misses] clock pins over $clock_slew_limit ps"
+set changed_clock {}
+foreach entry $clock_misses {
+    lassign $entry driver load slew
+    set step [buffer_step $driver]
+    if {$step < [llength $buffer_steps] - 1} {
+        if {$driver in $changed_clock} continue
+        set stronger [regsub {^BUFx\w+?(_ASAP7)} [[$driver getMaster] getName] "[lindex $buffer_steps [expr {$step + 1}]]\\1"]
+        puts [format "eco: %s at %.1f ps, %s to %s" [$load getName] $slew [$driver getName] $stronger]
+        $driver swapMaster [[ord::get_db] findMaster $stronger]
+        lappend changed_clock $driver
+        continue
+    }
+    set driver_net [[$driver findITerm Y] getNet]
+    foreach iterm [$load getITerms] {
+        if {[$iterm getNet] eq $driver_net && [$iterm isInputSignal]} { set pin $iterm }
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$load getLocation] load_x load_y
+    set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list "[$load getName]/[[$pin getMTerm] getName]"] \
+        -location $location -buffer_name clkbuf_slew -net_name clknet_slew
+    set slew_net [$pin getNet]
+    $slew_net setSigType CLOCK
+    foreach iterm [$slew_net getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    puts [format "eco: %s at %.1f ps, %s buffered at (%.2f, %.2f)" [$load getName] $slew [$buffer getName] {*}$location]
+}
 
 # ----------------------------------------------------------------------------
 # Setup repair
@@ -215,5 +281,10 @@ write_db $::env(FLOW_OUTPUT)
 
 read_signoff_extraction $stage.spef
 report_slack after
+
+# ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+puts "eco: [llength [clock_slew_misses]] clock pins over $clock_slew_limit ps after the repair"
 report_design_area
 file delete $stage.spef
