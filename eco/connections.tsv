@@ -67,11 +67,11 @@ input	release_landed_d	u_egress._08828_/Y
 input	ntf_credit_0	input635/Y
 input	credit_return_d_0	u_egress._08523_/Y
 input	ntf_credit_1	input636/Y
-input	credit_return_d_1	hold32051/Y
+input	credit_return_d_1	hold32156/Y
 input	ntf_credit_2	input637/Y
 input	credit_return_d_2	u_egress._08525_/Y
 input	ntf_credit_3	input638/Y
-input	credit_return_d_3	hold31290/Y
+input	credit_return_d_3	hold31397/Y
 input	ntf_credit_4	input639/Y
 input	credit_return_d_4	u_egress._08527_/Y
 input	ntf_credit_5	input640/Y
