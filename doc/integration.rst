@@ -81,37 +81,38 @@ beyond the reset synchronizers are reset synchronously.
 The only crossing between the clocks is inside the block, and the chip needs no
 timing relationship between them.
 
-Table 3 gives the clock insertion delay of the base layout of run route_11,
+Table 3 gives the clock insertion delay of the base layout of run route_12,
 with extracted parasitics and the 5% derates, from the clock port to the
-register clock pins. The revised logic and revision 1.3 keep the base's clock
-tree, and the revised logic's new flops hang on existing leaves. Over both
-corners, core_clk arrives between 157.9 and 358.7 ps.
+register and SRAM clock pins, as the timer's clock latency report gives it
+for one corner loaded at a time (earliest early arrival to latest late
+arrival, rising edge). The revised logic and revision 1.3 keep the base's
+clock tree, and the revised logic's new flops hang on existing leaves. Over
+both corners, core_clk arrives between 171.3 and 378.4 ps. The latest
+arrival is an SRAM clock pin of the header store.
 
 .. table:: Table 3. Clock insertion delay, rising edge
 
    ========  ======  ===========  ===========  ===========
    Clock     Corner  Minimum      Maximum      Spread
    ========  ======  ===========  ===========  ===========
-   core_clk  SS      264.8 ps     358.7 ps     93.8 ps
-   core_clk  FF      157.9 ps     223.9 ps     66.1 ps
-   host_clk  SS      82.1 ps      101.1 ps     19.0 ps
-   host_clk  FF      49.1 ps      61.3 ps      12.1 ps
+   core_clk  SS      273.1 ps     378.4 ps     105.3 ps
+   core_clk  FF      171.3 ps     238.5 ps     67.2 ps
+   host_clk  SS      82.9 ps      102.1 ps     19.3 ps
+   host_clk  FF      49.7 ps      61.8 ps      12.1 ps
    ========  ======  ===========  ===========  ===========
 
 The largest skew between a launching and a capturing clock pin, with
-uncertainty and reconvergence included, is 205.6 ps for setup and 140.9 ps
-for hold on core_clk (the final stage's skew report of route_11). The setup
-case runs from ``u_staging.issue_token`` to the clock gate
-``u_staging.slice_memory[0].u_held_gate``, and the hold case from
-``u_header_store.transit_expect[0]`` to the clock gate
-``u_header_store.u_transit_gate``. Both gates' clock pins stand higher in the
-tree than the registers. On host_clk it is 29.9 ps for setup and -19.1 ps for
-hold. These paths are inside
-the block and are closed there. What the chip sees is the arrival at the port
-registers, which lie within 25.7 ps of their mean arrival (limit 30 ps, base of
-the sign-off run of route_11). The Liberty views carry the insertion delay as
-clock-tree path arcs for each corner, and the chip's tree is balanced against
-those arcs.
+uncertainty and reconvergence included, is 221.5 ps for setup and 144.1 ps
+for hold on core_clk (the final stage's skew report of route_12, worst of
+both corners). Both cases run from ``u_header_store.transit_valid`` to the
+clock gate ``u_header_store.u_transit_gate``, whose clock pin stands higher
+in the tree than the registers. On host_clk it is 30.9 ps for setup and
+-18.9 ps for hold. These paths are inside the block and are closed there.
+What the chip sees is the arrival at the port registers, which lie within
+20.3 ps of their mean arrival (limit 30 ps, base of the sign-off run
+of route_12). The Liberty views carry the insertion delay as clock-tree
+path arcs for each corner, and the chip's tree is balanced against those
+arcs.
 
 Each of the 26 SRAM macros has its own clock gate beside its clock pin,
 followed by one buffer that drives only that pin. The tree is balanced to the
@@ -119,11 +120,11 @@ macro pins through the gate and the buffer. The gate is open in every cycle in
 which its macro is enabled for a read or a write. The staging and header store
 gates take an exact enable, and the fragment map and page-pool ring gates take
 a superset loaded a cycle ahead. ``scan_en`` opens every macro gate in scan
-shift, as it opens the other clock gates. On the final layout of route_11 the
-clock reaches the macro pins at 333.1 to 357.8 ps at SS and 194.8 to 225.1 ps
-at FF, against a mean over the register clock pins of 336.9 ps and 207.3 ps
-(the timer's latest rising arrival at each pin, the method of table 3). The
-clock-path slew check covers the macro pins with the rest of the tree.
+shift, as it opens the other clock gates. On the final layout of route_12 the
+clock reaches the macro pins at 332.0 to 378.4 ps at SS and 202.2 to 238.5 ps
+at FF, against a mean over the register clock pins of 337.2 ps and 209.4 ps
+(the timer's latest rising arrival at each pin, one corner loaded at a time).
+The clock-path slew check covers the macro pins with the rest of the tree.
 
 Resets
 ======
@@ -474,12 +475,10 @@ writes each spare's name, master, place and clock to
    egress output strip     366.39 to 390.96   2.16 to 59.40    6
    ======================  =================  ===============  ========
 
-Revision 1.3 uses 31 spares in eleven clusters (0 in the west strip, 40 and
-41 in the drain bay, and 53, 58, 59, 60, 64, 65, 70 and 71 below the
-notch), three of them buffers on the wire from the guard's drop flop to the
-counter's merge gate, and the tie cells of cluster 0 (run metal_3). A
-later change follows the same procedure (``eco/README.rst``, section 5): its RTL as a
-patch, a gate-level patch that names only spare and tie cells, the rewiring,
+Revision 1.3 uses 29 spares in nine clusters below the notch (52, 53, 58,
+59, 60, 64, 65, 70 and 71) and the tie cells of clusters 60 and 70 (run
+metal_4). A later change follows the same procedure (``eco/README.rst``,
+section 5): its RTL as a patch, a gate-level patch that names only spare and tie cells, the rewiring,
 an incremental route of the touched nets, and a sign-off run whose frozen
 check starts from the layout that it changes and keeps the base layers,
 ports, pins, outline and clock tree. Cells in the macro channels can be up to

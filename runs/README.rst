@@ -50,6 +50,9 @@ metal_2     1      GDS       +19.6     0         +11.7 ps not run               
 route_11    1      GDS       +29.6     0         +8.1 ps  2 / 0 / 10               0          45,545
 revision_6  1      GDS       +16.7     0         +8.1 ps  not run                  0          45,571
 metal_3     1      GDS       +16.8     0         +8.1 ps  not run                  0          45,571
+route_12    1      GDS       +25.4     0         +11.5 ps 0 / 18 / 34              0          45,672
+revision_7  1      GDS       +7.8      0         +3.2 ps  not run                  0          45,697
+metal_4     1      GDS       +7.9      0         +3.2 ps  not run                  0          45,697
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
@@ -66,7 +69,10 @@ after the scan chains' fix. Its first build read +33.3 ps and +11.0 ps with
 0 / 1 / 7 tracks of overflow, and one of its scan chains was broken (run
 record route_10). Route_11 is route_10's flow with the staging drain's
 held-line register and the notch's corner at y 108.00 um, and revision_6 and
-metal_3 are the late change and the page-0 guard on it. Up to route_6 the final
+metal_3 are the late change and the page-0 guard on it. Route_12 is
+route_11's flow with the configuration responses' new path and the top ends
+of the north pin channels held to 30%, and revision_7 and metal_4 are the
+late change and the page-0 guard on it. Up to route_6 the final
 stage read the port budgets before its extraction, so the setup of those
 routed runs can be kinder than sign-off's. Route_6 read +13.1 ps against
 sign-off's +4.7 ps (run record route_7). Hold is not timed before the clock tree is built.
@@ -163,3 +169,11 @@ router left.
   and the revised layout's sign-off run.
 - ``metal_3.rst``: the page-0 guard made in metal on revision_6, the patch
   finder's fix, the spares that it uses and the sign-off run.
+- ``route_12.rst``: base with the configuration responses at one per
+  cycle, the test that failed before the change, the attempts at the
+  macro-channel overflow on the new netlist, the figures against route_11
+  and the base's sign-off run (``route_12.png`` is its picture).
+- ``revision_7.rst``: the late change on route_12 and the revised layout's
+  sign-off run.
+- ``metal_4.rst``: the page-0 guard made in metal on revision_7, the spares
+  that it uses and the sign-off run.

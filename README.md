@@ -11,72 +11,73 @@ cancels or poisons a frame whose CRC fails. The block is one flat level,
 `kangra_hds`, in ASAP7 at 1.41 GHz, with 26 SRAM macros in an L-shaped
 outline whose north-east notch holds the port's PTP timestamp unit.
 
-![Routed layout of kangra_hds (run route_11)](runs/route_11.png)
+![Routed layout of kangra_hds (run route_12)](runs/route_12.png)
 
 ![Spare clusters (red) on the outline and macros of run route_8](runs/route_8_spares.png)
 
 Three configurations are delivered from one frozen base layout. Release 1.4
 is a new set of base layers for the same three configurations, with a clock
 gate on each SRAM macro and hold repaired by cause, to cut power and
-standard-cell area. Its base revision is now the layout of run `route_11`
-(`runs/route_11.rst`): route_10's flow with the staging drain's held-line
-register, which keeps line rate after a long mix of frame sizes, the
-drain's range check restated on the ring pointers, and the notch's corner
-at (254.88, 108.00), so that the notch is 0.352 *W* by 0.451 *H*. Route_10
-(`runs/route_10.rst`) brought route_8's floorplan and spare clusters, the
-SRAM clock gates beside their macros' clock pins, scan chains stitched again
-by clock leaf after the tree, hold margins by class of endpoint, and routed
-stages that read sign-off's own extraction. The revised logic (the late
-change of the poison order) is a gate-level patch placed and routed on
-route_11's database by a scripted stage, run `revision_6`
-(`runs/revision_6.rst`). Revision 1.3, the page-0 guard, is made on the
-revised layout in metal and vias alone, from 31 of the base's spare cells,
-run `metal_3` (`runs/metal_3.rst`): no cell is added, removed, resized or
-moved.
+standard-cell area. Its base revision is now the layout of run `route_12`
+(`runs/route_12.rst`): route_11's flow on the RTL whose configuration
+responses move toward the egress at one per cycle, with the top ends of the
+north pin channels held to 30% so that no macro channel overflows, and a
+routed ECO step that buffers a clock pin near the clock-path slew limit.
+Route_11 (`runs/route_11.rst`) brought the staging drain's held-line
+register and the notch's corner at (254.88, 108.00), so that the notch is
+0.352 *W* by 0.451 *H*, and route_10 (`runs/route_10.rst`) route_8's
+floorplan and spare clusters, the SRAM clock gates beside their macros'
+clock pins, scan chains stitched again by clock leaf after the tree, hold
+margins by class of endpoint, and routed stages that read sign-off's own
+extraction. The revised logic (the late change of the poison order) is a
+gate-level patch placed and routed on route_12's database by a scripted
+stage, run `revision_7` (`runs/revision_7.rst`). Revision 1.3, the page-0
+guard, is made on the revised layout in metal and vias alone, from 29 of
+the base's spare cells and two of its tie cells, run `metal_4`
+(`runs/metal_4.rst`): no cell is added, removed, resized or moved.
 
-The project's own build was signed off with `--record` (runs `route_11`, `revision_6` and `metal_3`): **SIGNOFF PASS** for all three configurations, the base (28 checks) and the revised logic (29) in one `make signoff` at commit 7d27e9c, and revision 1.3 (29) in its own sign-off run at commit 5c876cd, with every project check passing but the channel check, whose 2 tracks of overflow in one macro channel are listed in `signoff/pending`. In the `make signoff` run revision 1.3 failed the electrical check: the page-0 guard's drop flop drove the counter's merge gate 370 um away, with 50.8 fF against its 46.1 fF limit and 736 ps of slew (limit 320 ps). The patch finder now buffers that wire with three spare buffers, and the base and revised layouts are unchanged between the two commits. The clean-checkout run and the release runs (`signoff run --release`) of release 1.4 are not made yet. Release 1.3 (commit 58d1a50) stays buildable from its commit and was checked in run `release_4`.
+The project's own build was signed off with `--record` in one `make signoff` at commit d695e60 (runs `route_12`, `revision_7` and `metal_4`): **SIGNOFF PASS** for all three configurations, the base (28 checks), the revised logic (29) and revision 1.3 (29), with every project check passing, the channel check among them. The first `make signoff` of route_12, at commit 328bd62, signed off the base but failed the project's clock-path slew check (62.0 ps against 60 ps) and was stopped; the routed ECO stage now buffers that pin. The base's overflow over the macros and elsewhere and its region densities at placement miss the project's figures and are listed in `signoff/pending`. The clean-checkout run and the release runs (`signoff run --release`) of release 1.4 are not made yet. Release 1.3 (commit 58d1a50) stays buildable from its commit and was checked in run `release_4`.
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit 7d27e9c, and for revision
-1.3 of commit 5c876cd: the flow's own
-figures from runs `route_11`, `revision_6` and `metal_3`, the sign-off
-figures from the project's own build signed off by `make signoff` with
-`--record`, the testbench figures from `make bench` and `make
-bench-revised` on the same commit. SRAM timing and power rest on
+The figures come from the RTL and flow of commit d695e60: the flow's own
+figures from runs `route_12`, `revision_7` and `metal_4`, the sign-off
+figures from the project's own build signed off by one `make signoff` with
+`--record`, the testbench figures from `make bench`, `make bench-revised`
+and `make bench-metal` on the same RTL. SRAM timing and power rest on
 typical-only views and are estimates. Release 1.3's figures are in
 `runs/release_4.rst`.
 
-| Target | Specification | Base (route_11) | Revised (revision_6) | Revision 1.3 (metal_3) | Met |
+| Target | Specification | Base (route_12) | Revised (revision_7) | Revision 1.3 (metal_4) | Met |
 |---|---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +32.9 ps (sign-off), +29.6 ps (flow) | +17.5 ps (sign-off), +16.7 ps (flow) | +16.0 ps (sign-off), +16.8 ps (flow); guard nets +38.2 ps (stage) | yes |
-| Hold, every corner | 8 ps uncertainty; base at least +6 ps | +8.1 ps at FF (sign-off) | +8.1 ps at FF (sign-off) | +8.1 ps at FF (sign-off) | yes |
-| Power on the workload | at most 185 mW (goal) | 149.82 mW (route_10: 146.93) | 149.91 mW | 149.92 mW | yes |
-| Standard-cell area | at most 19,000 um2 (goal) | 18,511 um2 (route_10: 18,066) | 18,538 um2 | 18,538 um2 | yes |
-| Scan-link hold cells | at most a quarter of release 1.3's 18,559 (4,640) | 1,485 (route_10: 1,396) | | | yes |
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +26.1 ps (sign-off), +25.4 ps (flow) | +8.1 ps (sign-off), +7.8 ps (flow) | +8.1 ps (sign-off), +7.9 ps (flow); guard nets +57.3 ps (stage) | yes |
+| Hold, every corner | 8 ps uncertainty; base at least +6 ps | +11.5 ps at FF (sign-off) | +3.3 ps at FF (sign-off) | +3.3 ps at FF (sign-off) | yes |
+| Power on the workload | at most 185 mW (goal) | 150.81 mW (route_11: 149.82) | 150.89 mW | 150.90 mW | yes |
+| Standard-cell area | at most 19,000 um2 (goal) | 18,638 um2 (route_11: 18,511) | 18,663 um2 | 18,663 um2 | yes |
+| Scan-link hold cells | at most a quarter of release 1.3's 18,559 (4,640) | 1,197 (route_11: 1,485) | | | yes |
 | Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
-| Global-route overflow at the routing stage | 0 in the 21 macro channels, at most 8 tracks over the macros and 7 elsewhere | 2 tracks in 1 of 21 channels, 0 over the macros, 10 elsewhere | not routed again | not routed again | no, listed in `signoff/pending` |
-| Region density at placement | 60% | column 61.8%, below the notch 60.3%, the rest at most 59.4%; fifth small pin channel 65.8% | as base | as base | no |
+| Global-route overflow at the routing stage | 0 in the 21 macro channels, at most 8 tracks over the macros and 7 elsewhere | 0 in the 21 channels (route_11: 2 tracks in 1), 18 over the macros, 34 elsewhere | not routed again | not routed again | channels yes; over the macros and elsewhere no, listed in `signoff/pending` |
+| Region density at placement | 60% | column 62.6%, below the notch 61.5%, the rest at most 59.4%; fifth small pin channel 65.8% | as base | as base | no, listed in `signoff/pending` |
 | Outline | a 2:1 rectangle less a north-east notch of at least 0.35 W by 0.45 H | 393.12 x 196.56 um, notch 138.24 x 88.56 um (0.352 W by 0.451 H); `make floorplan-cases` fails on a notch one step short | as base | as base | yes |
-| Static IR drop per rail | 3% of 0.63 V (18.9 mV) | 0.92% of 0.63 V (5.8 mV) | 0.92% of 0.63 V (5.8 mV) | 0.92% of 0.63 V (5.8 mV) | yes |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | pass (at commit 7d27e9c, before the drop wire's buffers: 3 pins over the slew limit and 1 over the capacitance limit) | yes |
-| Clock-path slew, every corner and mode | 60 ps (SDC) | 54.4 ps at SS | 54.4 ps at SS | 54.4 ps at SS (metal checks) | yes |
-| Port registers' clock arrival | within 30 ps of the mean | 25.7 ps | 25.8 ps | 25.8 ps | yes |
-| Line rate | 99.9% (`line_rate_pct`) | 99.951% (workload), 100.000% (mix_minimum: 900 mixed frames, then 400 minimum frames) | 99.951% (workload), 100.000% (mix_minimum) | 99.951% (workload) | yes |
+| Static IR drop per rail | 3% of 0.63 V (18.9 mV) | 1.10% of 0.63 V (6.9 mV) | 1.10% of 0.63 V (6.9 mV) | 1.10% of 0.63 V (6.9 mV) | yes |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | pass | yes |
+| Clock-path slew, every corner and mode | 60 ps (SDC) | 55.7 ps at SS (62.0 ps before the routed stage's clock-slew buffer) | 55.7 ps at SS | 55.7 ps at SS (metal checks) | yes |
+| Port registers' clock arrival | within 30 ps of the mean | 20.3 ps | 20.2 ps | 20.2 ps | yes |
+| Line rate | 99.9% (`line_rate_pct`) | 99.951% (workload), 100.000% (mix_minimum: 900 mixed frames, then 400 minimum frames), 100.000% and 100.000% (config_mix: configuration packets at 50% and 70% of the packets among minimum frames; 99.453% and 98.914% before the mend) | 99.951% (workload), 100.000% (mix_minimum), 100.000% and 100.000% (config_mix) | 99.951% (workload), 100.000% (mix_minimum), 100.000% and 100.000% (config_mix) | yes |
 | Header delivery | 11 cycles (`header_latency_cycles`) | 11 | 11 | 11 | yes |
-| Design assertions on slow write data | none fails | `make bench` slow_w (axi_wready in 10% of cycles) and full_ring (512 lines in the ring) pass; both failed before the drain change | both pass in `make bench-revised` | both pass in `make bench-metal` | yes |
-| Testbench runs on RTL | every run passes | 17 of 17 (`make bench`); sign-off 16 of 16 | 19 of 19 (`make bench-revised`); sign-off 16 of 16 | 20 of 20 (`make bench-metal`); sign-off 16 of 16 with the page-0 test | yes |
-| SRAM clock gates | closed only in idle cycles; exact gates open only in access cycles | `make bench-gates` on headers and pool; fails on three bad copies (`make bench-gates-case`) | | | yes |
+| Design assertions on slow write data | none fails | `make bench` slow_w (axi_wready in 10% of cycles) and full_ring (512 lines in the ring) pass | both pass in `make bench-revised` | both pass in `make bench-metal` | yes |
+| Testbench runs on RTL | every run passes | 18 of 18 (`make bench`); sign-off 16 of 16 | 20 of 20 (`make bench-revised`); sign-off 16 of 16 | 21 of 21 (`make bench-metal`); sign-off 16 of 16 with the page-0 test | yes |
+| SRAM clock gates | closed only in idle cycles; exact gates open only in access cycles | `make bench-gates` on workload, headers and pool; fails on three bad copies (`make bench-gates-case`) | | | yes |
 | Page-0 guard | fails without it, passes with it | | | passes; fails on the revised RTL and two broken guards (`make bench-metal-case`) | yes |
-| Coverage and mutants | 90% lines and branches | 99.6% / 99.3%, mutants 93.3%, control 100% | 99.7% / 99.5%, mutants 93.3%, control 100% | 99.9% / 99.7%, mutants 93.3%, control 100% | yes |
+| Coverage and mutants | 90% lines and branches | 99.6% / 99.3%, mutants 93.3%, control 100% | 99.6% / 99.3%, mutants 93.3%, control 100% | 99.8% / 99.6%, mutants 93.3%, control 100% | yes |
 | Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and RTL | equivalent to the patched netlist; rtl passes with the guard registers listed as retimed | see status |
 | Frozen start | unchanged | | macros, pins, outline, clock tree, grid | base layers, fill, ports, pins, pin order, outline, clock tree, grid | yes |
-| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 200 (178 added, 22 resized), 18 moved | 0 added, removed, resized or moved; 76 nets routed again | yes |
-| Spare cells | every spare in place, ties, clock, scan | 1,404 in 78 clusters (route_10: 1,440 in 80) | all 1,404 untouched | 31 used, 3 of them buffers on the drop wire, with the tie cell of cluster 0 (32 in the used list), the rest untouched | yes |
+| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 176 (160 added, 16 resized), 17 moved | 0 added, removed, resized or moved; 72 nets routed again | yes |
+| Spare cells | every spare in place, ties, clock, scan | 1,404 in 78 clusters | all 1,404 untouched | 29 used with the tie cells of clusters 60 and 70 (31 in the used list), the rest untouched | yes |
 | Scan shift through every chain | no wrong bit | 32 chains, 0 wrong | 32 chains, 0 wrong | 32 chains, 0 wrong | yes |
 | Control outputs after reset, four-state | none unknown | 13 of 13 known | 13 of 13 known | 13 of 13 known | yes |
 | SLVT share | at most 25% | 0% | 0% | 0% | yes |
-| Synthesized cells | about 82,000 | 91,948 at TRACKER_ENTRIES = 152 | 91,948 plus the patch | as revised | near |
+| Synthesized cells | about 82,000 | 92,272 at TRACKER_ENTRIES = 152 | 92,272 plus the patch | as revised | near |
 
 ## RTL freeze
 
@@ -120,6 +121,16 @@ against the free and write pointers. The outline's notch corner moved from
 y 110.16 um to y 108.00 um, so that the notch is at least 0.45 *H* (commit
 ca72fa7).
 
+The RTL changed once more, for a reason from a failing test
+(`runs/route_12.rst`). A configuration response moved from the ingress
+response queue to the egress at most once every two cycles, the densest
+packet rate, so a cycle in which the egress held a response back was never
+made up and the queue's room ran out (test=config_mix read 99.453% with
+configuration packets at half of the packets and 98.914% at 70%). The
+ingress head register now refills in the cycle in which the egress takes
+it, and the egress holds two responses behind a registered ready (commit
+08a0ee3).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -146,7 +157,7 @@ Make `build/` a link to a scratch folder first.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: function checks with coverage and mutants, the bench runs beyond the sign-off list, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, channel, macro, supply and route checks, and the channel and outline checks on their own cases |
-| `make bench` | the seventeen testbench runs (twelve of them are the sign-off's) |
+| `make bench` | the eighteen testbench runs (twelve of them are the sign-off's) |
 | `make bench-revised` | every run on the revised RTL, with its own cases |
 | `make bench-metal`, `make bench-metal-case` | every revised run and the page-0 test on the revision 1.3 RTL, and the page-0 test on the revised RTL and two broken guards, where it must fail |
 | `make bench-gates`, `make bench-gates-case` | every run with the SRAM clock gate checks bound in, with the table of access and open cycles per macro, and the workload run on three bad copies of the RTL, where the checks must fail |
@@ -182,7 +193,7 @@ below.
 | 1.1 | 52f643e (layouts), with the checks and records of the commits after it on `main` | base layout of run `route_6` and revised layout of run `revision_2`, both built by `make signoff`, checked in run `release_2` |
 | 1.2 | 060580e (layouts), with the records of the commits after it on `main` | base layout of run `route_7` and revised layout of run `revision_3`, both built from a clean checkout, checked in run `release_3` |
 | 1.3 | 58d1a50 (layouts), with the records of the commits after it on `main` | base layout with spare cells of run `route_8`, revised layout of run `revision_4` and the metal-only page-0 guard of run `metal_1`, the three built and signed off by one `make signoff` from a clean checkout, checked in run `release_4` |
-| 1.4 | not released yet | base layout with gated SRAM clocks, the staging drain's held-line register and the full notch of run `route_11`, revised layout of run `revision_6` and the metal-only page-0 guard of run `metal_3`, signed off on the project's own build by one `make signoff` at commit 7d27e9c (base and revised) and by its own sign-off run at commit 5c876cd (revision 1.3); the clean-checkout run and the release runs are still to be made (route_10, revision_5 and metal_2 were its first layouts, signed off at commit 63d4a31) |
+| 1.4 | not released yet | base layout with gated SRAM clocks, the held-line register, the full notch and the configuration responses at one per cycle of run `route_12`, revised layout of run `revision_7` and the metal-only page-0 guard of run `metal_4`, signed off on the project's own build by one `make signoff` at commit d695e60; the clean-checkout run and the release runs are still to be made (route_10 and route_11 with their revisions were its earlier layouts, signed off at commits 63d4a31 and 7d27e9c) |
 
 Run `release_1` rebuilt both layouts of release 1.0 bit for bit from clean
 checkouts of commits 688ee9d and 8b4e7fb. Run `release_2` rebuilt both
@@ -198,77 +209,73 @@ metal views to `make views`.
 
 What is closed on the way to release 1.4 (project's own build):
 
-* Line rate holds after a long mix of sizes: test=mix_minimum (900 mixed
-  frames, then 400 minimum frames, 128 credits per group, random page
-  offsets) reads 100.000%, where the RTL before the held-line register read
-  99.363% (seed 15) with `mac_rx_tready` low for 118 cycles. The workload
-  run reads 99.951% (`runs/route_11.rst`).
-* No design assertion fails on slow write data: test=slow_w (axi_wready in
-  10% of cycles, 500 frames with CRC errors) and test=full_ring (the ring at
-  exactly 512 lines while the drain reads the oldest frame's first line)
-  pass, and failed on the staging drain's old range check.
+* Configuration packets at any share keep line rate: test=config_mix
+  (configuration packets at 50% and then 70% of one-beat packets among
+  60-byte frames, line-rate conditions) reads 100.000% at both shares, where
+  the RTL before the mend read 99.453% and 98.914% (seed 20). Over seeds 19
+  to 26 the 70% share reads 99.950% to 100.000% (`runs/route_12.rst`).
+* Line rate holds after a long mix of sizes: test=mix_minimum reads
+  100.000%, and the workload run 99.951%.
+* The routing stage's global route leaves no overflow in the 21 macro
+  channels (route_11: 2 tracks in the north row's first pin channel).
+* The clock-path slew stays at or under 55.7 ps on every tree pin: the
+  routed ECO stage gives a clock pin within 3 ps of the 60 ps limit its own
+  buffer or a stronger driver (the first `make signoff` of route_12, at
+  commit 328bd62, failed the own check at 62.0 ps).
+* No design assertion fails on slow write data: test=slow_w and
+  test=full_ring pass.
 * The notch is 138.24 x 88.56 um (0.352 *W* by 0.451 *H*), and the floorplan
-  check now fails a notch one grid step short (`make floorplan-cases`).
-* Power on the workload is 149.82 mW on the base (218.49 mW in release
-  1.3) and standard-cell area 18,511 um2 (19,968 um2), within the locked
+  check fails a notch one grid step short (`make floorplan-cases`).
+* Power on the workload is 150.81 mW on the base (218.49 mW in release
+  1.3) and standard-cell area 18,638 um2 (19,968 um2), within the locked
   goals of 185 mW and 19,000 um2. Each of the 26 SRAM macros has its own
-  clock gate beside its clock pin, with one buffer to the pin. The bound gate
-  checks fail on three bad copies of the RTL.
+  clock gate beside its clock pin, with one buffer to the pin.
 * Hold is repaired by cause: scan chains stitched again by clock leaf after
   the tree, the routing stage repairing only the SRAM pins, and routed stages
   that read OpenROAD's extraction of the routed DEF, which equals
-  sign-off's. The base carries 9,904 hold cells (662.6 um2), 1,485 of them on
-  scan links (`runs/route_11.rst`, table 2).
-* The late change takes 178 added and 22 resized cells and moves 18, with no
-  spare, at +16.7 ps in the stage; the page-0 guard is made again from 31
-  spares in eleven clusters, three of them buffers on its drop wire, with no
-  cell added, removed, resized or moved.
-* The interface specification states the over-length status beat, the
-  reset bounds of `hlink_ready` and `axi_bready`, the first-beat rule, the
-  credit-to-port bound, host_clk stops, the line-rate runs' credits, the
-  egress valids in the revised logic and the reset length; the integration
-  notes and the specification name the inputs that pass logic before their
-  first flop.
+  sign-off's. The base carries 10,004 hold cells (650.9 um2), 1,197 of them
+  on scan links (`runs/route_12.rst`, table 2).
+* The late change takes 160 added and 16 resized cells and moves 17, with no
+  spare, at +7.8 ps in the stage; the page-0 guard is made again from 29
+  spares in nine clusters and two tie cells, with no cell added, removed,
+  resized or moved.
 
 What is open:
 
-* Revision 1.3 was signed off on its own at commit 5c876cd, after it failed
-  the electrical check in the `make signoff` run at commit 7d27e9c (the
-  guard's drop flop drove the counter's merge gate 370 um away); the base
-  and the revised layouts of that run are unchanged at 5c876cd, but no
-  single `make signoff` has run at that commit (`runs/metal_3.rst`).
 * Release 1.4 is not released: its clean-checkout `make signoff`, the
   comparison with this README and the release runs (`signoff run
   --release`) of the three configurations are still to be made.
-* The routing stage's global route leaves 2 tracks of overflow in one of the
-  21 macro channels (the north row's first pin channel), listed in
-  `signoff/pending`. A base with 60 ps of setup margin on the credit flags
-  reached 0 tracks but broke the late change (`runs/route_11.rst`).
-* At placement the column (61.8%) and the region below the notch (60.3%)
-  stand over the plan's 60% density; the region below the notch lost a
-  2.16 um strip with the lower notch, and the column took the drain's new
-  logic. The fifth small pin channel stands at 65.8%.
-* The other stages that run at the arrival rate for frames of 128 bytes or
-  less (the egress descriptor slot, the header-store halves, the
-  fragment-map banks, the burst plan and the configuration responses) were
-  checked by a bench probe outside the repository, not by a committed test.
-  With configuration packets at half of all packets the configuration
-  responses fall behind and the stream read 99.53%; this is outside the
-  line-rate conditions and not mended.
+* The routing stage's global route leaves 18 tracks of overflow over the
+  macros (limit 8) and 34 elsewhere (limit 7), in the column's foot and
+  below the notch. The top ends of the north pin channels, held to 30% so
+  that the macro channels carry none, gave up about 160 um2 of cells to the
+  column and the region below the notch. Seven floorplans were tried on the
+  new netlist (`runs/route_12.rst`, table 1); listed in `signoff/pending`.
+* At placement the column (62.6%) and the region below the notch (61.5%)
+  stand over the plan's 60% density, for the same cause; holding both to
+  58% left the open logic 171 um2 short of rows. The fifth small pin
+  channel stands at 65.8%. Listed in `signoff/pending`.
+* The four stages that still run at the arrival rate for frames of 128
+  bytes or less (the egress descriptor slot, the header-store halves, the
+  fragment-map banks and the burst plan) were checked by a bench probe
+  outside the repository, not by a committed test.
+* The revised layout and revision 1.3 keep +3.3 ps of hold at FF at
+  sign-off (the base +11.5 ps), on a path that the late change added.
 * The credit test now lets traffic settle after its core reset before it
   counts the credit balance: a frame offered across the reset took a credit
   for its completion after the count, which stopped seeds 22, 23 and 26 of
   the RTL before the drain change and seed 7 after it.
-* The routed ECO adds 4,220 hold cells after the global route that the
-  channel check reads, 464 of them on port paths, whose cause is not traced.
+* The routed ECO adds 3,623 hold cells after the global route that the
+  channel check reads, 185 of them on port paths, whose cause is not traced.
 * Revision 1.3's rtl check rests on random cycles for the compare points
   behind the guard's flags and drop register, which are spare flops under
   their base names and stay listed as retimed. `make equiv-metal` (not run
   on this build) ended undecided on route_10's layout.
 * `make views` was not run on this build.
-* The SRAM clock pins arrive up to 20.9 ps after the mean of the register
-  clock pins at SS (balanced within the tree's 40 ps bound, not to the
-  register mean).
+* The SRAM clock pins arrive up to 41.2 ps after the mean of the register
+  clock pins at SS. The latest, the header store's slice 1 of half 0, is
+  behind the routed stage's clock-slew buffer, and the tree balances the
+  others within its 40 ps bound, not to the register mean.
 * The fragment maps' gates open about 6% of cycles more than their access
   needs, since the superset leaves out the message grant for timing.
 * The base keeps 135 ps of setup on the FIFO head paths and 125 ps on the
