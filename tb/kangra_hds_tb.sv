@@ -2295,6 +2295,25 @@ module kangra_hds_tb;
       send_config(2, p, $urandom_range(7, 0), $urandom_range(7, 0));
   endtask
 
+  // Line-rate conditions, then the counters cleared for the measurement
+  task automatic start_line_rate();
+    fill_pools(96);
+    for (int g = 0; g < 8; g++)
+      credit_budget[g] = 128;
+    set_random_offsets();
+    wait_mac_idle(2000);
+    while ((model.host_queue.size() > 0 || u_host.offered != null) && failures == 0)
+      @(posedge core_clk);
+    wait_cycles(300);
+    axi_latency_min = 256;
+    axi_latency_max = 256;
+    mac_offered = 0;
+    mac_accepted = 0;
+    phase_offered = 0;
+    phase_accepted = 0;
+    mac_measure = 1;
+  endtask
+
   function automatic int mix_length();
     int pick;
     pick = $urandom_range(99, 0);
@@ -2324,21 +2343,7 @@ module kangra_hds_tb;
 
   task automatic test_mix_minimum();
     real line_rate;
-    fill_pools(96);
-    for (int g = 0; g < 8; g++)
-      credit_budget[g] = 128;
-    set_random_offsets();
-    wait_mac_idle(2000);
-    while ((model.host_queue.size() > 0 || u_host.offered != null) && failures == 0)
-      @(posedge core_clk);
-    wait_cycles(300);
-    axi_latency_min = 256;
-    axi_latency_max = 256;
-    mac_offered = 0;
-    mac_accepted = 0;
-    phase_offered = 0;
-    phase_accepted = 0;
-    mac_measure = 1;
+    start_line_rate();
 
     // Mixed sizes and shapes, 30% of them 60 bytes
     for (int i = 0; i < 900; i++)
@@ -2410,21 +2415,7 @@ module kangra_hds_tb;
     int  shares[2] = '{50, 70};
     real line_rate[2];
     string missed;
-    fill_pools(96);
-    for (int g = 0; g < 8; g++)
-      credit_budget[g] = 128;
-    set_random_offsets();
-    wait_mac_idle(2000);
-    while ((model.host_queue.size() > 0 || u_host.offered != null) && failures == 0)
-      @(posedge core_clk);
-    wait_cycles(300);
-    axi_latency_min = 256;
-    axi_latency_max = 256;
-    mac_offered = 0;
-    mac_accepted = 0;
-    phase_offered = 0;
-    phase_accepted = 0;
-    mac_measure = 1;
+    start_line_rate();
 
     // Minimum frames first, so the tracker and the write latency are loaded
     for (int i = 0; i < 400; i++)
@@ -2448,6 +2439,91 @@ module kangra_hds_tb;
         missed = {missed, (missed == "") ? "" : ", ", $sformatf("%0.3f at %0d%%", line_rate[k], shares[k])};
     if (missed != "")
       goal_failure = $sformatf("line_rate_pct below 99.9 with configuration packets among minimum frames: %s", missed);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Line rate with queue table writes and runs of configuration packets
+  // ---------------------------------------------------------------------------
+  localparam int PHASE_FRAMES  = 0;
+  localparam int PHASE_REWRITE = 1;
+  localparam int PHASE_CONFIG  = 2;
+
+  // Ethernet alone, or IPv4 with UDP or TCP, cut to 60 bytes. Two VLAN tags,
+  // IPv4 and TCP take 62 bytes, so one frame in six is header-only and the
+  // rest carry 2 to 46 bytes of payload.
+  function automatic tb_frame payload_frame();
+    shape_t shape;
+    int pick;
+    pick = $urandom_range(5, 0);
+    shape.vlans = $urandom_range(2, 0);
+    shape.l3 = (pick == 0) ? L3_OTHER : L3_IPV4;
+    shape.ihl = 5;
+    shape.fragment = FRAGMENT_NONE;
+    shape.l4 = (pick < 3) ? L4_UDP : L4_TCP;
+    shape.tcp_offset = 5;
+    shape.payload = 0;
+    return shaped_frame($urandom_range(63, 0), shape, 60, 0, 1);
+  endfunction
+
+  function automatic tb_frame queue_entry_config(int index);
+    tb_frame frame;
+    frame = config_frame(1, index, $urandom_range(255, 0), $urandom_range(7, 0), $urandom_range(64, 8));
+    frame.crc_error = 0;
+    return frame;
+  endfunction
+
+  task automatic line_rate_phase(string name, int kind, int count, int below);
+    for (int i = 0; i < count; i++)
+      case (kind)
+        PHASE_FRAMES:  send(payload_frame());
+        PHASE_REWRITE: send(queue_entry_config(i));
+        default:       send(line_rate_config());
+      endcase
+    end_phase(name, below);
+  endtask
+
+  task automatic report_line_rate(string traffic);
+    real line_rate;
+    wait_mac_idle(20000);
+    mac_measure = 0;
+
+    if (mac_offered == 0) begin
+      fail("no beats were offered");
+      return;
+    end
+    line_rate = 100.0 * mac_accepted / mac_offered;
+    $display("FIGURE line_rate_pct %0.3f", line_rate);
+    if (stall_longest > 0)
+      note($sformatf("longest hold of an offered beat: %0d cycles, ending at core cycle %0d, %0d frames into the traffic",
+                     stall_longest, stall_longest_end, stall_longest_frames));
+    else
+      note("no offered beat was held");
+    if (line_rate < 99.9)
+      goal_failure = $sformatf("line_rate_pct %0.3f is below 99.9 on %s", line_rate, traffic);
+  endtask
+
+  task automatic test_config_burst();
+    start_line_rate();
+    for (int round = 0; round < 4; round++) begin
+      line_rate_phase($sformatf("round %0d, minimum frames", round), PHASE_FRAMES, 600, 4);
+      line_rate_phase($sformatf("round %0d, queue entries 0 to 63", round), PHASE_REWRITE, 64, 4);
+      line_rate_phase($sformatf("round %0d, minimum frames after the writes", round), PHASE_FRAMES, 200,
+                      (round == 3) ? 0 : 4);
+    end
+    report_line_rate("minimum frames around writes of the whole queue table");
+  endtask
+
+  task automatic test_config_runs();
+    int count;
+    start_line_rate();
+    for (int run = 0; run < 8; run++) begin
+      count = $urandom_range(400, 150);
+      line_rate_phase($sformatf("run %0d, %0d minimum frames", run, count), PHASE_FRAMES, count, 4);
+      count = $urandom_range(400, 150);
+      line_rate_phase($sformatf("run %0d, %0d configuration packets", run, count), PHASE_CONFIG, count,
+                      (run == 7) ? 0 : 4);
+    end
+    report_line_rate("runs of minimum frames and runs of configuration packets");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2682,6 +2758,8 @@ module kangra_hds_tb;
       "reset_both": test_reset_both();
       "mix_minimum":          test_mix_minimum();
       "config_mix":           test_config_mix();
+      "config_burst":         test_config_burst();
+      "config_runs":          test_config_runs();
       "slow_w":               test_slow_w();
       "full_ring":            test_full_ring();
       "random":     test_random();

@@ -29,6 +29,8 @@ runs=(
   "+test=reset_both +seed=11"
   "+test=mix_minimum +seed=15"
   "+test=config_mix +seed=20"
+  "+test=config_burst +seed=21"
+  "+test=config_runs +seed=22"
   "+test=slow_w +seed=34 +run_limit_ns=200000"
   "+test=full_ring +seed=18"
   "+test=random +seed=12"
