@@ -759,33 +759,41 @@ these conditions:
 * The host keeps all pools supplied within its limit, and no frame has a CRC
   error.
 
-The testbench measures the figure on three runs, listed in table 20.
+The testbench measures the figure on five runs, listed in table 20.
 
 .. table:: Table 20. Line-rate runs
 
-   ===========  =======  ============================================================
-   Run          Credits  Frames
-   ===========  =======  ============================================================
-   workload     64       minimum frames (60 bytes) at one start per two cycles, with
-                         and without page posts at the link's full rate, maximum
-                         frames (9,216 bytes) back to back, maximum frames each
-                         followed by 120 minimum frames, and 160 frames of mixed
-                         sizes, header lengths and page offsets
-   mix_minimum  128      900 frames of mixed sizes and headers, 30% of them 60
-                         bytes, with random page offsets, then 400 minimum frames
-                         straight behind them
-   config_mix   128      400 minimum frames, then 2,000 one-beat packets of which
-                         half are configuration packets and 2,000 of which 70%
-                         are, the rest 60-byte frames, first beats two cycles
-                         apart; the figure is given for each share
-   ===========  =======  ============================================================
+   ============  =======  ============================================================
+   Run           Credits  Frames
+   ============  =======  ============================================================
+   workload      64       minimum frames (60 bytes) at one start per two cycles, with
+                          and without page posts at the link's full rate, maximum
+                          frames (9,216 bytes) back to back, maximum frames each
+                          followed by 120 minimum frames, and 160 frames of mixed
+                          sizes, header lengths and page offsets
+   mix_minimum   128      900 frames of mixed sizes and headers, 30% of them 60
+                          bytes, with random page offsets, then 400 minimum frames
+                          straight behind them
+   config_mix    128      400 minimum frames, then 2,000 one-beat packets of which
+                          half are configuration packets and 2,000 of which 70%
+                          are, the rest 60-byte frames, first beats two cycles
+                          apart; the figure is given for each share
+   config_burst  128      four rounds of 600 minimum frames, 64 configuration
+                          packets that write queue entries 0 to 63, and 200
+                          minimum frames; five minimum frames in six carry a
+                          payload
+   config_runs   128      eight runs of 150 to 400 minimum frames, each followed
+                          by a run of 150 to 400 configuration packets
+   ============  =======  ============================================================
 
 A long mix of sizes, or a maximum frame, followed by minimum frames keeps line
 rate, because the staging drain issues a line in every cycle in which one is
 ready and gains each cycle that the ingress leaves idle, so it stays close
 behind the arrivals and the frame list does not fill. Configuration packets
-at any share of the packets keep line rate, because their responses move
-toward the egress at one per cycle, faster than packets can arrive.
+at any share of the packets, and in runs behind minimum frames, keep line
+rate. Their responses move toward the egress at one per cycle, faster than
+packets can arrive, and the egress grants a message in every cycle and a
+response ahead of the completions that earlier frames still owe.
 
 Header latency
 --------------

@@ -284,7 +284,8 @@ per-tag store of ``TRACKER_ENTRIES`` x 37 bits (generation, slot, pool, queue,
 header length and next tag). The parser's result joins its group's queue, or
 goes straight to the scheduler when the group is idle. The scheduler grants one
 descriptor per cycle. A poison goes first, and notifications and other messages
-otherwise take turns, with groups served round robin. A granted notification
+otherwise take turns, with groups served round robin. Among the messages a
+configuration response goes before a completion. A granted notification
 needs a credit of its group and enters the commit stage in the next cycle,
 which issues one read request per header beat.
 
@@ -321,6 +322,10 @@ cycle.
 
 Completions, poisons and configuration responses join only at the output
 register, and no earlier stage carries a descriptor other than a notification.
+Granted completions and responses wait for the output register in a message
+buffer of four places. The scheduler counts a place from the cycle after the
+grant until the output's take is reported back, three cycles in all, so four
+places let it grant a message in every cycle.
 The header slot is freed when the notification's last beat is captured in the
 data register, or when the egress drops a cancelled notification.
 
@@ -626,18 +631,19 @@ errors and single idle cycles, found no lost cycle in them. The probe is not
 a committed test.
 
 Configuration responses are not paced that way, because a response that the
-egress holds back (behind a completion, a notification or a full output
-buffer) waits in the ingress response queue, whose room of two lowers
+egress holds back waits in the ingress response queue, whose room of two lowers
 ``mac_rx_tready``. The path from that queue through the ingress head
 register to the two-entry response register of the egress therefore moves
 one response per cycle, twice the densest packet rate, and catches up after
-each lost cycle. The run config_mix reads 100.000% with configuration
-packets at 50% and at 70% of the packets among minimum frames. Over seeds
-19 to 26 the 70% share read 99.950% on two seeds, one beat held for one
-cycle. There a burst of completions shared the message path with the
-responses, and that path fills the output buffer at three messages in four
-cycles, because the buffer's three places return a cycle after the output
-takes them. The messages of one packet every two cycles need one in two.
+each lost cycle. A completion trails its frame by the write-response time,
+so when configuration packets follow minimum frames the completions of the
+frames and the responses of the packets each come at one per two cycles for
+about 256 cycles, and the message path must grant a message in every cycle.
+The message buffer's four places allow that, and a response is granted
+ahead of a completion, which only waits in the tracker and holds no beat.
+Responses come at most one per two cycles, so completions keep at least half
+of the message grants. The runs config_mix, config_burst and config_runs
+read 100.000%.
 
 Floorplan
 =========

@@ -89,6 +89,7 @@ module kangra_egress
 
   localparam int SPACE_BITS    = $clog2(READ_QUEUE_DEPTH + 1);
   localparam int POISON_DEPTH  = 4;
+  localparam int BUFFER_DEPTH  = 4;
   localparam int WAITING_BITS  = 8;
   localparam int FLIGHT_BITS   = 4;
   localparam int MESSAGE_BITS  = DESC_PAGE2_LSB + PAGE_ID_BITS;
@@ -548,23 +549,22 @@ module kangra_egress
   // ---------------------------------------------------------------------------
   // One descriptor per cycle. A poison goes first. A message that lost to a
   // notification wins the next contest, so messages mostly take the cycles
-  // in which the commit stage sends a second beat. Completions and
-  // configuration responses take turns among the messages.
+  // in which the commit stage sends a second beat. A configuration response
+  // goes before a completion, because a held response lowers mac_rx_tready
+  // and a held completion only waits in the tracker. Responses come at most
+  // one per two cycles, so completions keep at least half the messages.
   logic favor_message;
-  logic favor_config;
   logic grant_poison;
   logic grant_notice;
   logic grant_message;
   logic grant_completion;
-  logic config_wins;
   logic picked_head;
 
   assign grant_poison     = poison_request;
   assign grant_notice     = !poison_request && notice_any && (!message_any || !favor_message);
   assign grant_message    = !poison_request && message_any && (!notice_any || favor_message);
-  assign config_wins      = config_request && (!completion_request || favor_config);
-  assign grant_completion = grant_message && !config_wins;
-  assign grant_config     = grant_message && config_wins;
+  assign grant_completion = grant_message && !config_request;
+  assign grant_config     = grant_message && config_request;
   assign picked_head      = head_valid[pick_group];
   assign head_grant       = grant_notice && picked_head;
   assign arrival_grant    = grant_notice && !picked_head;
@@ -581,18 +581,12 @@ module kangra_egress
   always_ff @(posedge clock) begin
     if (reset) begin
       favor_message <= 1'b0;
-      favor_config  <= 1'b0;
       last_group    <= '0;
     end else begin
       if (grant_message) begin
         favor_message <= 1'b0;
       end else if (grant_notice && message_any) begin
         favor_message <= 1'b1;
-      end
-      if (grant_completion) begin
-        favor_config <= 1'b1;
-      end else if (grant_config) begin
-        favor_config <= 1'b0;
       end
       if (grant_notice) begin
         last_group <= pick_group;
@@ -694,7 +688,7 @@ module kangra_egress
   logic [7:0]              message_stage_tag;
   logic [MESSAGE_BITS-1:0] message_stage_descriptor;
   logic                    message_stage_load;
-  logic [1:0]              buffer_count;
+  logic [2:0]              buffer_count;
   logic                    poison_accept;
 
   assign message_stage_load = grant_completion || grant_config;
@@ -733,15 +727,17 @@ module kangra_egress
   assign message_commit_tag   = message_stage_tag;
 
   // The output buffer frees an entry one cycle after the output takes it,
-  // as the pop comes from the east edge.
-  assign buffer_room = buffer_count != 2'd3;
+  // as the pop comes from the east edge. An entry is thus counted for three
+  // cycles after its grant, and four entries let a message be granted in
+  // every cycle.
+  assign buffer_room = buffer_count != 3'(BUFFER_DEPTH);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       buffer_count <= '0;
       poison_busy  <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 2'(message_stage_load) - 2'(output_message_pop);
+      buffer_count <= buffer_count + 3'(message_stage_load) - 3'(output_message_pop);
       if (grant_poison) begin
         poison_busy <= 1'b1;
       end else if (output_poison_pop) begin
@@ -1018,7 +1014,8 @@ module kangra_egress
   assign output_flight_tag   = {commit_tag, flight_tag};
 
   kangra_egress_output #(
-    .FLIGHT_POINTS (FLIGHT_POINTS + 1)
+    .FLIGHT_POINTS (FLIGHT_POINTS + 1),
+    .BUFFER_DEPTH  (BUFFER_DEPTH)
   ) u_output (
     .clock                    (clock),
     .reset                    (reset),
@@ -1068,6 +1065,9 @@ module kangra_egress
 
   read_space_kept : assert property (@(posedge clock) disable iff (reset)
     read_space <= SPACE_BITS'(READ_QUEUE_DEPTH));
+
+  buffer_count_kept : assert property (@(posedge clock) disable iff (reset)
+    buffer_count <= 3'(BUFFER_DEPTH));
 
   config_taken_with_room : assert property (@(posedge clock) disable iff (reset)
     config_take |-> config_count != 2'd2);

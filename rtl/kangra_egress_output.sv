@@ -6,6 +6,7 @@ module kangra_egress_output
   import kangra_pkg::*;
 #(
   parameter  int FLIGHT_POINTS = 8,
+  parameter  int BUFFER_DEPTH  = 4,
   localparam int NOTICE_BITS   = DESC_POOL_LSB + 3,
   localparam int MESSAGE_BITS  = DESC_PAGE2_LSB + PAGE_ID_BITS
 ) (
@@ -53,11 +54,6 @@ module kangra_egress_output
   output logic                            message_release_kind,
   output logic [7:0]                      message_release_tag
 );
-
-  // Three entries cover the round trip of a buffer entry, from the grant
-  // through the load and the take to the pop that the scheduler sees a
-  // cycle later.
-  localparam int BUFFER_DEPTH = 3;
 
   function automatic logic [1:0] following(input logic [1:0] index);
     following = (index == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : index + 2'd1;
