@@ -532,6 +532,15 @@ foreach pair $header_pairs {
         -max_density [expr {round(100 * $pin_end_density)}]
 }
 
+# The first north pin channel borders the west strip and the channel between
+# the rows, and the staging frame table's logic spills into it from there.
+# Its wires down to the south row overflowed the channel's middle, so the
+# rest of it is held lower too.
+set first_north_density 0.50
+lassign [pair_channel [lindex $header_pairs 0]] x0 y0 x1 y1
+create_blockage -region [list [expr {$x0 + $macro_halo}] $y0 [expr {$x1 - $macro_halo}] [expr {$y1 - $pin_end_depth}]] \
+    -max_density [expr {round(100 * $first_north_density)}]
+
 # The channel between the rows carries the ingress beat to the pin channels
 # of both rows. Filled to the limit by the egress queue and the staging
 # frame tables, its east part overflowed where the beat turns into the
