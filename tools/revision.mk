@@ -73,9 +73,8 @@ endef
 
 # The revised netlist: the base's routed netlist with the gate-level patch,
 # before the layout stage places and repairs it. The revised sign-off
-# compares the revised layout with it, since a new synthesis of the revised
-# RTL resolves the RTL's out-of-range reads (the egress output stage's
-# buffer read at index three) differently from the frozen synthesis.
+# compares the revised layout with it, since the layout holds the base's
+# cells and the patch, not a new synthesis of the revised RTL.
 REVISED_PATCHED := $(REVISED_DIR)/netlist/kangra_hds.v
 
 revised-netlist: $(REVISED_PATCHED)

@@ -281,17 +281,17 @@ def find_beat_nets(netlist, functions):
         wanted['beat_tag_%d' % (bit - 8)] = select(value[output_stage + 'skid_notice[%d]' % bit],
                                                    value[store + 'transit_notice[%d]' % bit])
 
-    # Head of the message buffer. The read pointer never holds three.
-    for entry in range(3):
+    # Head of the message buffer, four places
+    for entry in range(4):
         drive(output_stage + 'buffer_valid[%d]' % entry)
     drive(output_stage + 'buffer_read[0]')
+    drive(output_stage + 'buffer_read[1]')
     read_low = value[output_stage + 'buffer_read[0]']
-    value[output_stage + 'buffer_read[1]'] = rng.getrandbits(1 << width) & ~read_low & mask
-    sim.set_register(output_stage + 'buffer_read[1]', value[output_stage + 'buffer_read[1]'])
     read_high = value[output_stage + 'buffer_read[1]']
-    read = [~read_low & ~read_high & mask, read_low, read_high]
+    read = [~read_low & ~read_high & mask, read_low & ~read_high & mask,
+            ~read_low & read_high & mask, read_low & read_high]
     wanted['buffer_ready'] = 0
-    for entry in range(3):
+    for entry in range(4):
         wanted['buffer_ready'] |= read[entry] & value[output_stage + 'buffer_valid[%d]' % entry]
 
     sources = [netlist.q_n(register) for register in value]
