@@ -290,9 +290,10 @@ def find_beat_nets(netlist, functions):
     read_high = value[output_stage + 'buffer_read[1]']
     read = [~read_low & ~read_high & mask, read_low & ~read_high & mask,
             ~read_low & read_high & mask, read_low & read_high]
-    wanted['buffer_ready'] = 0
+    ready = 0
     for entry in range(4):
-        wanted['buffer_ready'] |= read[entry] & value[output_stage + 'buffer_valid[%d]' % entry]
+        ready |= read[entry] & value[output_stage + 'buffer_valid[%d]' % entry]
+    wanted['buffer_ready_n'] = ~ready & mask
 
     sources = [netlist.q_n(register) for register in value]
     found = {}
@@ -601,7 +602,7 @@ def build(netlist_path, out_dir):
     data_gate = 'u_egress.u_output.u_data_gate.u_cell'
     patch.input_net('take_beat', netlist.cells[data_gate][1]['ENA'])
     beat = find_beat_nets(netlist, functions)
-    patch.input_net('buffer_ready', beat['buffer_ready'])
+    patch.input_net('buffer_ready_n', beat['buffer_ready_n'])
     for side, register in (('skid', output_stage + 'skid'), ('transit', 'u_header_store.transit')):
         patch.input_register(side + '_valid_n', register + '_valid')
         for bit in range(8):
@@ -753,7 +754,7 @@ KILL_PORTS = {
 }
 KILL_SCALARS = [
     'output_reset_n', 'credit_reset_n', 'scheduler_reset_n', 'output_data_valid_n', 'take_beat',
-    'skid_valid_n', 'transit_valid_n', 'within_notice_n', 'poison_valid_n', 'buffer_ready',
+    'skid_valid_n', 'transit_valid_n', 'within_notice_n', 'poison_valid_n', 'buffer_ready_n',
     'message_stage_valid_n', 'message_stage_poison_n', 'commit_stage_valid_n',
     'output_valid_d', 'output_desc_valid_d', 'output_data_valid_d', 'release_landed_d',
     'output_valid_next', 'output_desc_valid_next', 'output_data_valid_next', 'release_landed_next',
