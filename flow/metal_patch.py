@@ -23,7 +23,8 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "L", "H", "CON", "SN", "GCLK"}
-BUFFERS = re.compile(r"^(BUF|INV|HB)")
+BUFFERS = re.compile(r"^(BUF|INV|HB|CKINVDC)")
+INVERTERS = ("INV", "CKINVDC")
 LIBRARIES = "platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*"
 
 
@@ -160,29 +161,34 @@ def source_of(cells, driver, net):
     """Net ahead of a chain of buffers and inverters, and its inversions."""
     inversions = 0
     while net in driver and BUFFERS.match(cells[driver[net][0]][0]):
-        inversions += cells[driver[net][0]][0].startswith("INV")
+        inversions += cells[driver[net][0]][0].startswith(INVERTERS)
         net = cells[driver[net][0]][1]["A"]
     return net, inversions % 2
 
 
-def head_literals(cells, driver, functions, name, load, limit):
+def head_literals(cells, driver, functions, name, load, hold, limit):
     """Nets whose values mark the register's FIFO head bit as zero.
 
     The register's next value must be (load ? head : state), with the head
     a function of nets that the logic, cut at depth limit, leaves free.
     Returns a list of (net, value) such that the head bit is zero exactly
     when every net has its value, or None where the cut gives no such list.
+    With hold set, the shared source is high where the register keeps its
+    state, so it stands for the enable inverted.
     """
     state = cells[name][1]["QN"]
     leaves = {}
 
+    def registered(net):
+        return cells[driver[net][0]][0].startswith(("SDFH", "DFF", "DHL", "DLL", "ICG", "fakeram"))
+
     def value(net, assignment, depth):
         root, inverted = source_of(cells, driver, net)
         if root == load:
-            return bool(assignment["load"]) ^ bool(inverted)
+            return bool(assignment["load"]) ^ bool(inverted) ^ hold
         if root == state:
             return (not assignment["state"]) ^ bool(inverted)
-        if net not in leaves and (depth >= limit or net not in driver):
+        if net not in leaves and (depth >= limit or net not in driver or registered(net)):
             leaves[net] = len(leaves)
         if net in leaves:
             return bool(assignment["leaves"][leaves[net]])
@@ -227,8 +233,8 @@ def expand_literal(cells, driver, net, level):
     master, pins = cells[name]
     inputs = [source for pin, source in pins.items() if pin not in OUTPUT_PINS]
     kind = re.match(r"[A-Z]+", master).group(0)
-    if kind in ("INV", "BUF", "HB"):
-        return [(inputs[0], level ^ (kind == "INV"))]
+    if kind in ("INV", "CKINVDC", "BUF", "HB"):
+        return [(inputs[0], level ^ (kind in INVERTERS))]
     if (kind == "AND" and level) or (kind == "NAND" and not level):
         return [(source, 1) for source in inputs]
     if (kind == "OR" and not level) or (kind == "NOR" and level):
@@ -261,18 +267,29 @@ def head_bits(cells, driver, loads, functions):
         fail(f"the post register's bits share {len(shared)} sources, not one enable")
     load = shared.pop()
 
-    literals = []
-    for bit, name in enumerate(bits):
-        found = next((result for limit in (1, 2, 3, 4)
-                      for result in [head_literals(cells, driver, functions, name, load, limit)] if result), None)
-        if found is None:
-            fail(f"post_page[{bit}] next value is no choice of a FIFO head and its state")
-        literals += [(net, level, bit) for net, level in found]
+    # Synthesis may share the enable or its inverse. The polarity is the one
+    # under which every bit's next value is a choice of head and state.
+    for hold in (False, True):
+        literals = []
+        for bit, name in enumerate(bits):
+            found = next((result for limit in (1, 2, 3, 4)
+                          for result in [head_literals(cells, driver, functions, name, load, hold, limit)] if result), None)
+            if found is None:
+                break
+            literals += [(net, level, bit) for net, level in found]
+        else:
+            break
+    else:
+        fail(f"post_page[{bit}] next value is no choice of a FIFO head and its state")
 
-    inverted = [net for net in driver if source_of(cells, driver, net) == (load, 1)]
-    if not inverted:
-        fail("no inverted copy of the post register's load enable")
-    return load, max(inverted, key=lambda net: (len(loads.get(net, [])), net)), literals
+    copies = [[net for net in driver if source_of(cells, driver, net) == (load, level)] for level in (0, 1)]
+    true_copies, inverted = (copies[1], copies[0]) if hold else (copies[0], copies[1])
+    if not inverted or not true_copies:
+        fail("no copy of the post register's load enable in both polarities")
+    def widest(nets):
+        return max(nets, key=lambda net: (len(loads.get(net, [])), net))
+    enable = load if not hold else widest(true_copies)
+    return enable, widest(inverted), literals
 
 
 def find_anchors(cells, driver, loads, functions):
@@ -296,8 +313,8 @@ def find_anchors(cells, driver, loads, functions):
         net, inverted = tree.pop()
         for name, pin in loads.get(net, []):
             master = cells[name][0]
-            if BUFFERS.match(master) and (not name.startswith("u_") or master.startswith(("INV", "BUF"))):
-                tree.append((output_of(cells, name), inverted ^ master.startswith("INV")))
+            if BUFFERS.match(master) and (not name.startswith("u_") or master.startswith(INVERTERS + ("BUF",))):
+                tree.append((output_of(cells, name), inverted ^ master.startswith(INVERTERS)))
                 continue
             if master.startswith("SDFH"):
                 other_loads.append((name, pin, net, inverted))
@@ -364,7 +381,7 @@ def find_anchors(cells, driver, loads, functions):
         inverters = 0
         while current in driver and BUFFERS.match(cells[driver[current][0]][0]) \
                 and not driver[current][0].startswith("u_"):
-            inverters += cells[driver[current][0]][0].startswith("INV")
+            inverters += cells[driver[current][0]][0].startswith(INVERTERS)
             current = cells[driver[current][0]][1]["A"]
         inputs = fan_in_registers(cells, driver, current)
         drops = [name for name in inputs if name.endswith("post_drop$_SDFF_PP0_")]
