@@ -5,11 +5,11 @@
 
 clock	clock	u_egress.u_output.poison_valid$_DFFE_PP_/CLK
 clock	scheduler_clock	u_egress.poison_busy$_SDFFE_PP0P_/CLK
-input	output_reset_n	rebuffer10135/Y
-input	credit_reset_n	rebuffer10333/Y
-input	scheduler_reset_n	rebuffer11444/Y
-input	take_beat	remap20700/Y
-input	buffer_ready	u_egress.u_output._3289_/Y
+input	output_reset_n	rebuffer10060/Y
+input	credit_reset_n	rebuffer10049/Y
+input	scheduler_reset_n	rebuffer10049/Y
+input	take_beat	rebuffer9341/Y
+input	buffer_ready_n	u_egress.u_output._4054_/Y
 input	skid_valid_n	u_egress.u_output.skid_valid$_DFF_P_/QN
 input	skid_tag_n_0	u_egress.u_output.skid_notice[8]$_DFFE_PP_/QN
 input	skid_tag_n_1	u_egress.u_output.skid_notice[9]$_DFFE_PP_/QN
@@ -60,38 +60,39 @@ input	read_space_n_0	u_egress.read_space[0]$_SDFF_PP0_/QN
 input	read_space_n_1	u_egress.read_space[1]$_SDFF_PP1_/QN
 input	read_space_n_2	u_egress.read_space[2]$_SDFF_PP1_/QN
 input	output_data_valid_n	u_egress.u_output.output_data_valid$_DFFE_PP_/QN
-input	output_valid_d	hold23170/Y
-input	output_desc_valid_d	u_egress.u_output._5463_/Y
-input	output_data_valid_d	u_egress.u_output._5451_/Y
-input	release_landed_d	u_egress._08828_/Y
+input	output_valid_d	hold33276/Y
+input	output_desc_valid_d	u_egress.u_output._5487_/Y
+input	output_data_valid_d	u_egress.u_output._5412_/Y
+input	release_landed_d	u_egress._07575_/Y
 input	ntf_credit_0	input635/Y
-input	credit_return_d_0	u_egress._08523_/Y
+input	credit_return_d_0	u_egress._07082_/Y
 input	ntf_credit_1	input636/Y
-input	credit_return_d_1	hold32156/Y
+input	credit_return_d_1	u_egress._07098_/Y
 input	ntf_credit_2	input637/Y
-input	credit_return_d_2	u_egress._08525_/Y
+input	credit_return_d_2	u_egress._07107_/Y
 input	ntf_credit_3	input638/Y
-input	credit_return_d_3	hold31397/Y
+input	credit_return_d_3	u_egress._07099_/Y
 input	ntf_credit_4	input639/Y
-input	credit_return_d_4	u_egress._08527_/Y
+input	credit_return_d_4	u_egress._07100_/Y
 input	ntf_credit_5	input640/Y
-input	credit_return_d_5	u_egress._08528_/Y
+input	credit_return_d_5	u_egress._07101_/Y
 input	ntf_credit_6	input641/Y
-input	credit_return_d_6	u_egress._08529_/Y
+input	credit_return_d_6	u_egress._07102_/Y
 input	ntf_credit_7	input642/Y
-input	credit_return_d_7	u_egress._08530_/Y
-input	poison_busy_d	u_egress._09246_/Y
-input	poison_entry_valid_d_0	u_egress._09249_/Y
-input	poison_entry_valid_d_1	u_egress._09281_/Y
-input	poison_entry_valid_d_2	u_egress._09252_/Y
-input	poison_entry_valid_d_3	u_egress._09398_/Y
-input	credit_low_0	rebuffer10155/Y
-input	credit_low_1	load_slew13915/Y
-input	credit_ok_d_0	u_egress._09629_/Y
-input	credit_ok_d_1	u_egress._09633_/Y
-input	credit_ok_d_2	u_egress._09636_/Y
-input	credit_ok_d_3	u_egress._09642_/Y
-input	credit_ok_d_4	u_egress._09549_/Y
+input	credit_return_d_7	u_egress._07103_/Y
+input	poison_busy_d	u_egress._08870_/Y
+input	poison_entry_valid_d_0	u_egress._08874_/Y
+input	poison_entry_valid_d_1	u_egress._08880_/Y
+input	poison_entry_valid_d_2	u_egress._08876_/Y
+input	poison_entry_valid_d_3	u_egress._08879_/Y
+input	credit_ok_d_0	u_egress._09497_/Y
+input	credit_ok_d_1	u_egress._09476_/Y
+input	credit_ok_d_2	u_egress._09535_/Y
+input	credit_ok_d_3	u_egress._09443_/Y
+input	credit_ok_d_4	u_egress._09445_/Y
+input	credit_ok_d_5	u_egress._09447_/Y
+input	credit_ok_d_6	u_egress._09546_/Y
+input	credit_ok_d_7	u_egress._09626_/Y
 output	output_valid_next	u_egress.u_output.output_valid$_DFFE_PP_/D
 output	output_desc_valid_next	u_egress.u_output.output_desc_valid$_DFFE_PP_/D
 output	output_data_valid_next	u_egress.u_output.output_data_valid$_DFFE_PP_/D
@@ -104,31 +105,27 @@ output	credit_return_next_4	u_egress.credit_return[4]$_SDFF_PP0_/D
 output	credit_return_next_5	u_egress.credit_return[5]$_SDFF_PP0_/D
 output	credit_return_next_6	u_egress.credit_return[6]$_SDFF_PP0_/D
 output	credit_return_next_7	u_egress.credit_return[7]$_SDFF_PP0_/D
-output	credit_low_0_next	u_egress._09556_/B
-output	credit_low_0_next	u_egress._09560_/B
-output	credit_low_1_next	u_egress._09552_/A
 output	credit_ok_next_0	u_egress.credit_ok[0]$_SDFF_PP0_/D
 output	credit_ok_next_1	u_egress.credit_ok[1]$_SDFF_PP0_/D
 output	credit_ok_next_2	u_egress.credit_ok[2]$_SDFF_PP0_/D
 output	credit_ok_next_3	u_egress.credit_ok[3]$_SDFF_PP0_/D
 output	credit_ok_next_4	u_egress.credit_ok[4]$_SDFF_PP0_/D
-rewire	remap19843/C	remap19843/A
-rewire	remap19844/A	remap19844/B
-rewire	remap20047/A	remap20047/B
-rewire	remap20047/D	remap20047/B
-rewire	u_egress._06356_/B	u_egress._06356_/A
-rewire	u_egress._06356_/C	u_egress._06356_/A
-rewire	u_egress._06357_/A	u_egress._06357_/C
-rewire	u_egress._06357_/B	u_egress._06357_/C
-rewire	u_egress._06358_/B	u_egress._06358_/A
-rewire	u_egress._06358_/C	u_egress._06358_/A
-rewire	u_egress._06359_/B	u_egress._06359_/A
-rewire	u_egress._06359_/C	u_egress._06359_/A
-rewire	u_tracker._34986_/B	u_tracker._34986_/A
-rewire	u_tracker._34987_/A	u_tracker._34987_/B
-rewire	u_tracker._34988_/A	u_tracker._34988_/B
-rewire	u_tracker._34518_/A	u_tracker._34518_/B
-rewire	u_tracker._34823_/B	u_tracker._34823_/A
-rewire	u_tracker._34989_/B	u_tracker._34989_/A
-rewire	u_tracker._34990_/B	u_tracker._34990_/A
-rewire	u_tracker._34991_/A	u_tracker._34991_/B
+output	credit_ok_next_5	u_egress.credit_ok[5]$_SDFF_PP0_/D
+output	credit_ok_next_6	u_egress.credit_ok[6]$_SDFF_PP0_/D
+output	credit_ok_next_7	u_egress.credit_ok[7]$_SDFF_PP0_/D
+rewire	remap19302/B	remap19302/A
+rewire	remap19303/A	remap19303/B
+rewire	remap19462/B	remap19462/A
+rewire	remap19462/C	remap19462/A
+rewire	u_egress._06711_/B	u_egress._06711_/A
+rewire	u_egress._06711_/C	u_egress._06711_/A
+rewire	u_egress._06746_/A	u_egress._06746_/C
+rewire	u_egress._06746_/B	u_egress._06746_/C
+rewire	u_tracker._28676_/B	u_tracker._28676_/A
+rewire	u_tracker._28677_/A	u_tracker._28677_/B
+rewire	u_tracker._28678_/A	u_tracker._28678_/B
+rewire	u_tracker._28679_/A	u_tracker._28679_/B
+rewire	u_tracker._28680_/B	u_tracker._28680_/A
+rewire	u_tracker._28681_/B	u_tracker._28681_/A
+rewire	u_tracker._28682_/B	u_tracker._28682_/A
+rewire	u_tracker._28683_/A	u_tracker._28683_/B

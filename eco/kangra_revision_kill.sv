@@ -27,7 +27,7 @@ module kangra_revision_kill (
 
   // Descriptors that ride in a second beat
   input  logic       poison_valid_n,
-  input  logic       buffer_ready,
+  input  logic       buffer_ready_n,
 
   // Poison register and message stage
   input  logic [7:0] poison_tag_n,
@@ -130,7 +130,7 @@ module kangra_revision_kill (
   logic kill_hidden;
   logic [2:0] kill_taken_n;
 
-  assign ride        = !poison_valid_n || buffer_ready;
+  assign ride        = !poison_valid_n || !buffer_ready_n;
   assign kill_hidden = beat_killed && !(!within_notice_n && ride);
 
   NAND2x1_ASAP7_75t_L u_valid_kill (.A(take_beat), .B(kill_hidden), .Y(kill_taken_n[0]));

@@ -10,7 +10,7 @@ module kangra_revision_patch (
   input  logic credit_reset_n,
   input  logic scheduler_reset_n,
   input  logic take_beat,
-  input  logic buffer_ready,
+  input  logic buffer_ready_n,
   input  logic skid_valid_n,
   input  logic skid_tag_n_0,
   input  logic skid_tag_n_1,
@@ -86,13 +86,14 @@ module kangra_revision_patch (
   input  logic poison_entry_valid_d_1,
   input  logic poison_entry_valid_d_2,
   input  logic poison_entry_valid_d_3,
-  input  logic credit_low_0,
-  input  logic credit_low_1,
   input  logic credit_ok_d_0,
   input  logic credit_ok_d_1,
   input  logic credit_ok_d_2,
   input  logic credit_ok_d_3,
   input  logic credit_ok_d_4,
+  input  logic credit_ok_d_5,
+  input  logic credit_ok_d_6,
+  input  logic credit_ok_d_7,
   output logic output_valid_next,
   output logic output_desc_valid_next,
   output logic output_data_valid_next,
@@ -105,13 +106,14 @@ module kangra_revision_patch (
   output logic credit_return_next_5,
   output logic credit_return_next_6,
   output logic credit_return_next_7,
-  output logic credit_low_0_next,
-  output logic credit_low_1_next,
   output logic credit_ok_next_0,
   output logic credit_ok_next_1,
   output logic credit_ok_next_2,
   output logic credit_ok_next_3,
-  output logic credit_ok_next_4
+  output logic credit_ok_next_4,
+  output logic credit_ok_next_5,
+  output logic credit_ok_next_6,
+  output logic credit_ok_next_7
 );
 
   // -------------------------------------------------------------------------
@@ -131,7 +133,7 @@ module kangra_revision_patch (
     .transit_valid_n (transit_valid_n),
     .within_notice_n (within_notice_n),
     .poison_valid_n (poison_valid_n),
-    .buffer_ready (buffer_ready),
+    .buffer_ready_n (buffer_ready_n),
     .message_stage_valid_n (message_stage_valid_n),
     .message_stage_poison_n (message_stage_poison_n),
     .commit_stage_valid_n (commit_stage_valid_n),
@@ -162,12 +164,13 @@ module kangra_revision_patch (
   // -------------------------------------------------------------------------
   // Credit hold on the credit flags
   // -------------------------------------------------------------------------
-  assign credit_low_0_next = credit_low_0 & credit_open;
-  assign credit_low_1_next = credit_low_1 & credit_open;
   assign credit_ok_next_0 = credit_ok_d_0 & credit_open;
   assign credit_ok_next_1 = credit_ok_d_1 & credit_open;
   assign credit_ok_next_2 = credit_ok_d_2 & credit_open;
   assign credit_ok_next_3 = credit_ok_d_3 & credit_open;
   assign credit_ok_next_4 = credit_ok_d_4 & credit_open;
+  assign credit_ok_next_5 = credit_ok_d_5 & credit_open;
+  assign credit_ok_next_6 = credit_ok_d_6 & credit_open;
+  assign credit_ok_next_7 = credit_ok_d_7 & credit_open;
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 // Written by make revision-patch: kangra_revision_patch.sv and kangra_revision_kill.sv
 // synthesized by tools/revision_patch.tcl, names tidied by tools/revision_patch.py.
-module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_reset_n, scheduler_reset_n, take_beat, buffer_ready, skid_valid_n,
+module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_reset_n, scheduler_reset_n, take_beat, buffer_ready_n, skid_valid_n,
     skid_tag_n_0, skid_tag_n_1, skid_tag_n_2, skid_tag_n_3, skid_tag_n_4, skid_tag_n_5, skid_tag_n_6, skid_tag_n_7,
     skid_generation_n_0, skid_generation_n_1, skid_generation_n_2, skid_generation_n_3, transit_valid_n, transit_tag_n_0, transit_tag_n_1, transit_tag_n_2,
     transit_tag_n_3, transit_tag_n_4, transit_tag_n_5, transit_tag_n_6, transit_tag_n_7, transit_generation_n_0, transit_generation_n_1, transit_generation_n_2,
@@ -13,17 +13,17 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
     output_data_valid_n, output_valid_d, output_desc_valid_d, output_data_valid_d, release_landed_d, ntf_credit_0, credit_return_d_0, ntf_credit_1,
     credit_return_d_1, ntf_credit_2, credit_return_d_2, ntf_credit_3, credit_return_d_3, ntf_credit_4, credit_return_d_4, ntf_credit_5,
     credit_return_d_5, ntf_credit_6, credit_return_d_6, ntf_credit_7, credit_return_d_7, poison_busy_d, poison_entry_valid_d_0, poison_entry_valid_d_1,
-    poison_entry_valid_d_2, poison_entry_valid_d_3, credit_low_0, credit_low_1, credit_ok_d_0, credit_ok_d_1, credit_ok_d_2, credit_ok_d_3,
-    credit_ok_d_4, output_valid_next, output_desc_valid_next, output_data_valid_next, release_landed_next, credit_return_next_0, credit_return_next_1, credit_return_next_2,
-    credit_return_next_3, credit_return_next_4, credit_return_next_5, credit_return_next_6, credit_return_next_7, credit_low_0_next, credit_low_1_next, credit_ok_next_0,
-    credit_ok_next_1, credit_ok_next_2, credit_ok_next_3, credit_ok_next_4);
+    poison_entry_valid_d_2, poison_entry_valid_d_3, credit_ok_d_0, credit_ok_d_1, credit_ok_d_2, credit_ok_d_3, credit_ok_d_4, credit_ok_d_5,
+    credit_ok_d_6, credit_ok_d_7, output_valid_next, output_desc_valid_next, output_data_valid_next, release_landed_next, credit_return_next_0, credit_return_next_1,
+    credit_return_next_2, credit_return_next_3, credit_return_next_4, credit_return_next_5, credit_return_next_6, credit_return_next_7, credit_ok_next_0, credit_ok_next_1,
+    credit_ok_next_2, credit_ok_next_3, credit_ok_next_4, credit_ok_next_5, credit_ok_next_6, credit_ok_next_7);
   input clock;
   input scheduler_clock;
   input output_reset_n;
   input credit_reset_n;
   input scheduler_reset_n;
   input take_beat;
-  input buffer_ready;
+  input buffer_ready_n;
   input skid_valid_n;
   input skid_tag_n_0;
   input skid_tag_n_1;
@@ -99,13 +99,14 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   input poison_entry_valid_d_1;
   input poison_entry_valid_d_2;
   input poison_entry_valid_d_3;
-  input credit_low_0;
-  input credit_low_1;
   input credit_ok_d_0;
   input credit_ok_d_1;
   input credit_ok_d_2;
   input credit_ok_d_3;
   input credit_ok_d_4;
+  input credit_ok_d_5;
+  input credit_ok_d_6;
+  input credit_ok_d_7;
   output output_valid_next;
   output output_desc_valid_next;
   output output_data_valid_next;
@@ -118,13 +119,14 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   output credit_return_next_5;
   output credit_return_next_6;
   output credit_return_next_7;
-  output credit_low_0_next;
-  output credit_low_1_next;
   output credit_ok_next_0;
   output credit_ok_next_1;
   output credit_ok_next_2;
   output credit_ok_next_3;
   output credit_ok_next_4;
+  output credit_ok_next_5;
+  output credit_ok_next_6;
+  output credit_ok_next_7;
   wire net_001;
   wire net_002;
   wire net_003;
@@ -231,93 +233,92 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   wire net_104;
   wire net_105;
   wire net_106;
-  wire net_107;
   AND2x2_ASAP7_75t_L \u_kill.u_release  (
-    .Y(net_096),
+    .Y(net_094),
     .A(take_beat),
-    .B(net_067)
+    .B(net_066)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_counted  (
-    .Y(net_099),
+    .Y(net_098),
     .A(take_beat),
-    .B(net_064)
+    .B(net_063)
   );
   OR3x2_ASAP7_75t_L \u_kill.u_pending_next  (
-    .Y(net_105),
-    .A(net_101),
-    .B(net_102),
-    .C(net_104)
+    .Y(net_104),
+    .A(net_100),
+    .B(net_101),
+    .C(net_103)
   );
   AO222x2_ASAP7_75t_L \u_kill.u_merge_mid  (
-    .Y(net_102),
+    .Y(net_101),
     .A1(ntf_credit_3),
-    .A2(net_026),
+    .A2(net_025),
     .B1(ntf_credit_4),
     .B2(net_017),
     .C1(ntf_credit_5),
-    .C2(net_030)
+    .C2(net_029)
   );
   AO222x2_ASAP7_75t_L \u_kill.u_merge_low  (
-    .Y(net_101),
+    .Y(net_100),
     .A1(ntf_credit_0),
-    .A2(net_032),
+    .A2(net_031),
     .B1(ntf_credit_1),
-    .B2(net_029),
+    .B2(net_028),
     .C1(ntf_credit_2),
-    .C2(net_031)
+    .C2(net_030)
   );
   AO221x2_ASAP7_75t_L \u_kill.u_merge_high  (
-    .Y(net_104),
+    .Y(net_103),
     .A1(ntf_credit_6),
-    .A2(net_028),
+    .A2(net_027),
     .B1(ntf_credit_7),
     .B2(net_020),
-    .C(net_103)
+    .C(net_102)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_data_next  (
     .Y(output_data_valid_next),
     .A(output_data_valid_d),
-    .B(net_066)
+    .B(net_065)
   );
   NAND2x1_ASAP7_75t_L \u_kill.u_data_kill  (
-    .Y(net_066),
+    .Y(net_065),
     .A(take_beat),
-    .B(net_065)
+    .B(net_064)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_desc_next  (
     .Y(output_desc_valid_next),
     .A(output_desc_valid_d),
-    .B(net_068)
+    .B(net_067)
   );
   NAND2x1_ASAP7_75t_L \u_kill.u_desc_kill  (
-    .Y(net_068),
+    .Y(net_067),
     .A(take_beat),
-    .B(net_067)
+    .B(net_066)
   );
   AND2x2_ASAP7_75t_L \u_kill.u_valid_next  (
     .Y(output_valid_next),
     .A(output_valid_d),
-    .B(net_071)
+    .B(net_069)
   );
   NAND2x1_ASAP7_75t_L \u_kill.u_valid_kill  (
-    .Y(net_071),
+    .Y(net_069),
     .A(take_beat),
-    .B(net_070)
+    .B(net_068)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_group[0]$_DFFE_PP_  (
     .QN(net_001),
     .CLK(scheduler_clock),
-    .D(net_073)
+    .D(net_071)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_group[1]$_DFFE_PP_  (
     .QN(net_002),
     .CLK(scheduler_clock),
-    .D(net_074)
+    .D(net_072)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_group[2]$_DFFE_PP_  (
     .QN(net_003),
     .CLK(scheduler_clock),
-    .D(net_075)
+    .D(net_073)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[0]$_SDFFE_PP0P_  (
     .QN(net_004),
@@ -327,631 +328,635 @@ module kangra_revision_patch(clock, scheduler_clock, output_reset_n, credit_rese
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[1]$_SDFFE_PP0P_  (
     .QN(net_005),
     .CLK(clock),
-    .D(net_091)
+    .D(net_087)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[2]$_SDFFE_PP0P_  (
     .QN(net_006),
     .CLK(clock),
-    .D(net_092)
+    .D(net_090)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_count[3]$_SDFFE_PP0P_  (
     .QN(net_007),
     .CLK(clock),
-    .D(net_095)
+    .D(net_093)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.kill_release$_SDFF_PP0_  (
     .QN(net_008),
     .CLK(clock),
-    .D(net_097)
+    .D(net_095)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.pipeline_empty$_SDFF_PP0_  (
     .QN(net_009),
     .CLK(scheduler_clock),
-    .D(net_098)
+    .D(net_097)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.u_output.beat_counted$_SDFF_PP0_  (
     .QN(net_010),
     .CLK(clock),
-    .D(net_100)
+    .D(net_099)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.refund_pending$_DFF_P_  (
     .QN(net_011),
     .CLK(scheduler_clock),
-    .D(net_105)
+    .D(net_104)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.kill_busy$_SDFF_PP0_  (
     .QN(net_012),
     .CLK(scheduler_clock),
-    .D(net_106)
+    .D(net_105)
   );
   DFFHQNx1_ASAP7_75t_L \u_egress.kill_notice$_SDFF_PP0_  (
     .QN(net_013),
     .CLK(scheduler_clock),
-    .D(net_107)
+    .D(net_106)
   );
-  INVx1_ASAP7_75t_L cell_108 (
+  INVx1_ASAP7_75t_L cell_107 (
     .Y(net_014),
     .A(net_003)
   );
-  INVx1_ASAP7_75t_L cell_109 (
+  INVx1_ASAP7_75t_L cell_108 (
     .Y(net_015),
     .A(net_011)
   );
-  AND3x1_ASAP7_75t_L cell_110 (
+  AND3x1_ASAP7_75t_L cell_109 (
     .Y(net_016),
     .A(credit_reset_n),
     .B(net_014),
     .C(net_015)
   );
-  AND3x1_ASAP7_75t_L cell_111 (
+  AND3x1_ASAP7_75t_L cell_110 (
     .Y(net_017),
     .A(net_001),
     .B(net_002),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_112 (
+  OR2x2_ASAP7_75t_L cell_111 (
     .Y(credit_return_next_4),
     .A(net_017),
     .B(credit_return_d_4)
   );
-  INVx1_ASAP7_75t_L cell_113 (
+  INVx1_ASAP7_75t_L cell_112 (
     .Y(net_018),
     .A(net_001)
   );
-  INVx1_ASAP7_75t_L cell_114 (
+  INVx1_ASAP7_75t_L cell_113 (
     .Y(net_019),
     .A(net_002)
   );
-  AND3x1_ASAP7_75t_L cell_115 (
+  AND3x1_ASAP7_75t_L cell_114 (
     .Y(net_020),
     .A(net_018),
     .B(net_019),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_116 (
+  OR2x2_ASAP7_75t_L cell_115 (
     .Y(credit_return_next_7),
     .A(net_020),
     .B(credit_return_d_7)
   );
-  NOR2x1_ASAP7_75t_L cell_117 (
+  OR4x1_ASAP7_75t_L cell_116 (
     .Y(net_021),
-    .A(read_space_n_2),
-    .B(read_space_n_1)
+    .A(poison_entry_valid_d_0),
+    .B(poison_entry_valid_d_1),
+    .C(poison_entry_valid_d_2),
+    .D(poison_entry_valid_d_3)
   );
-  INVx1_ASAP7_75t_L cell_118 (
+  INVx1_ASAP7_75t_L cell_117 (
     .Y(net_022),
     .A(net_012)
   );
-  OR4x1_ASAP7_75t_L cell_119 (
+  OAI21x1_ASAP7_75t_L cell_118 (
     .Y(net_023),
-    .A(poison_entry_valid_d_1),
-    .B(poison_entry_valid_d_2),
-    .C(poison_entry_valid_d_3),
-    .D(poison_entry_valid_d_0)
-  );
-  OAI21x1_ASAP7_75t_L cell_120 (
-    .Y(net_024),
     .A1(poison_busy_d),
     .A2(net_022),
+    .B(net_021)
+  );
+  AND2x2_ASAP7_75t_L cell_119 (
+    .Y(credit_ok_next_1),
+    .A(credit_ok_d_1),
+    .B(net_023)
+  );
+  AND2x2_ASAP7_75t_L cell_120 (
+    .Y(credit_ok_next_3),
+    .A(credit_ok_d_3),
     .B(net_023)
   );
   AND2x2_ASAP7_75t_L cell_121 (
-    .Y(credit_low_1_next),
-    .A(credit_low_1),
-    .B(net_024)
-  );
-  AND2x2_ASAP7_75t_L cell_122 (
-    .Y(credit_ok_next_3),
-    .A(credit_ok_d_3),
-    .B(net_024)
-  );
-  AND2x2_ASAP7_75t_L cell_123 (
     .Y(credit_ok_next_2),
     .A(credit_ok_d_2),
-    .B(net_024)
+    .B(net_023)
+  );
+  AND2x2_ASAP7_75t_L cell_122 (
+    .Y(credit_ok_next_7),
+    .A(credit_ok_d_7),
+    .B(net_023)
+  );
+  AND2x2_ASAP7_75t_L cell_123 (
+    .Y(credit_ok_next_5),
+    .A(credit_ok_d_5),
+    .B(net_023)
   );
   AND2x2_ASAP7_75t_L cell_124 (
-    .Y(credit_ok_next_1),
-    .A(credit_ok_d_1),
-    .B(net_024)
+    .Y(credit_ok_next_6),
+    .A(credit_ok_d_6),
+    .B(net_023)
   );
   AND2x2_ASAP7_75t_L cell_125 (
-    .Y(credit_ok_next_4),
-    .A(credit_ok_d_4),
-    .B(net_024)
-  );
-  AND2x2_ASAP7_75t_L cell_126 (
-    .Y(credit_low_0_next),
-    .A(credit_low_0),
-    .B(net_024)
-  );
-  AND2x2_ASAP7_75t_L cell_127 (
     .Y(credit_ok_next_0),
     .A(credit_ok_d_0),
-    .B(net_024)
+    .B(net_023)
   );
-  AND3x1_ASAP7_75t_L cell_128 (
-    .Y(net_025),
+  AND2x2_ASAP7_75t_L cell_126 (
+    .Y(credit_ok_next_4),
+    .A(credit_ok_d_4),
+    .B(net_023)
+  );
+  AND3x1_ASAP7_75t_L cell_127 (
+    .Y(net_024),
     .A(credit_reset_n),
     .B(net_003),
     .C(net_015)
   );
-  AND3x1_ASAP7_75t_L cell_129 (
-    .Y(net_026),
+  AND3x1_ASAP7_75t_L cell_128 (
+    .Y(net_025),
     .A(net_018),
     .B(net_019),
-    .C(net_025)
+    .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_130 (
+  OR2x2_ASAP7_75t_L cell_129 (
     .Y(credit_return_next_3),
-    .A(net_026),
+    .A(net_025),
     .B(credit_return_d_3)
   );
-  INVx1_ASAP7_75t_L cell_131 (
-    .Y(net_027),
+  INVx1_ASAP7_75t_L cell_130 (
+    .Y(net_026),
     .A(net_013)
   );
-  AO21x1_ASAP7_75t_L cell_132 (
+  AO21x1_ASAP7_75t_L cell_131 (
     .Y(release_landed_next),
     .A1(scheduler_reset_n),
-    .A2(net_027),
+    .A2(net_026),
     .B(release_landed_d)
   );
-  AND3x1_ASAP7_75t_L cell_133 (
-    .Y(net_028),
+  AND3x1_ASAP7_75t_L cell_132 (
+    .Y(net_027),
     .A(net_001),
     .B(net_019),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_134 (
+  OR2x2_ASAP7_75t_L cell_133 (
     .Y(credit_return_next_6),
-    .A(net_028),
+    .A(net_027),
     .B(credit_return_d_6)
   );
-  AND3x1_ASAP7_75t_L cell_135 (
+  AND3x1_ASAP7_75t_L cell_134 (
+    .Y(net_028),
+    .A(net_002),
+    .B(net_018),
+    .C(net_024)
+  );
+  OR2x2_ASAP7_75t_L cell_135 (
+    .Y(credit_return_next_1),
+    .A(net_028),
+    .B(credit_return_d_1)
+  );
+  AND3x1_ASAP7_75t_L cell_136 (
     .Y(net_029),
     .A(net_002),
     .B(net_018),
-    .C(net_025)
-  );
-  OR2x2_ASAP7_75t_L cell_136 (
-    .Y(credit_return_next_1),
-    .A(net_029),
-    .B(credit_return_d_1)
-  );
-  AND3x1_ASAP7_75t_L cell_137 (
-    .Y(net_030),
-    .A(net_002),
-    .B(net_018),
     .C(net_016)
   );
-  OR2x2_ASAP7_75t_L cell_138 (
+  OR2x2_ASAP7_75t_L cell_137 (
     .Y(credit_return_next_5),
-    .A(net_030),
+    .A(net_029),
     .B(credit_return_d_5)
   );
-  AND3x1_ASAP7_75t_L cell_139 (
-    .Y(net_031),
+  AND3x1_ASAP7_75t_L cell_138 (
+    .Y(net_030),
     .A(net_001),
     .B(net_019),
-    .C(net_025)
+    .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_140 (
+  OR2x2_ASAP7_75t_L cell_139 (
     .Y(credit_return_next_2),
-    .A(net_031),
+    .A(net_030),
     .B(credit_return_d_2)
   );
-  AND3x1_ASAP7_75t_L cell_141 (
-    .Y(net_032),
+  AND3x1_ASAP7_75t_L cell_140 (
+    .Y(net_031),
     .A(net_001),
     .B(net_002),
-    .C(net_025)
+    .C(net_024)
   );
-  OR2x2_ASAP7_75t_L cell_142 (
+  OR2x2_ASAP7_75t_L cell_141 (
     .Y(credit_return_next_0),
-    .A(net_032),
+    .A(net_031),
     .B(credit_return_d_0)
   );
-  INVx1_ASAP7_75t_L cell_143 (
-    .Y(net_033),
+  INVx1_ASAP7_75t_L cell_142 (
+    .Y(net_032),
     .A(skid_valid_n)
   );
-  AO32x1_ASAP7_75t_L cell_144 (
-    .Y(net_034),
-    .A1(net_033),
+  AO32x1_ASAP7_75t_L cell_143 (
+    .Y(net_033),
+    .A1(net_032),
     .A2(skid_generation_n_0),
     .A3(skid_generation_n_0),
     .B1(transit_generation_n_0),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_145 (
-    .Y(net_035),
+  XNOR2x2_ASAP7_75t_L cell_144 (
+    .Y(net_034),
     .A(poison_generation_n_0),
-    .B(net_034)
+    .B(net_033)
   );
-  AO32x1_ASAP7_75t_L cell_146 (
-    .Y(net_036),
-    .A1(net_033),
+  AO32x1_ASAP7_75t_L cell_145 (
+    .Y(net_035),
+    .A1(net_032),
     .A2(skid_generation_n_1),
     .A3(skid_generation_n_1),
     .B1(transit_generation_n_1),
     .B2(skid_valid_n)
   );
-  AO32x1_ASAP7_75t_L cell_147 (
+  XNOR2x2_ASAP7_75t_L cell_146 (
+    .Y(net_036),
+    .A(poison_generation_n_1),
+    .B(net_035)
+  );
+  OR2x2_ASAP7_75t_L cell_147 (
     .Y(net_037),
-    .A1(skid_generation_n_2),
-    .A2(net_033),
-    .A3(net_033),
+    .A(within_notice_n),
+    .B(output_data_valid_n)
+  );
+  AO32x1_ASAP7_75t_L cell_148 (
+    .Y(net_038),
+    .A1(net_032),
+    .A2(skid_generation_n_2),
+    .A3(skid_generation_n_2),
     .B1(transit_generation_n_2),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_148 (
-    .Y(net_038),
-    .A(poison_generation_n_2),
-    .B(net_037)
-  );
   XNOR2x2_ASAP7_75t_L cell_149 (
     .Y(net_039),
-    .A(poison_generation_n_1),
-    .B(net_036)
+    .A(poison_generation_n_2),
+    .B(net_038)
   );
-  AND3x1_ASAP7_75t_L cell_150 (
+  AND4x1_ASAP7_75t_L cell_150 (
     .Y(net_040),
-    .A(net_038),
-    .B(net_035),
-    .C(net_039)
+    .A(net_034),
+    .B(net_036),
+    .C(net_037),
+    .D(net_039)
   );
-  OA21x2_ASAP7_75t_L cell_151 (
+  AO22x1_ASAP7_75t_L cell_151 (
     .Y(net_041),
-    .A1(output_data_valid_n),
-    .A2(within_notice_n),
-    .B(net_040)
-  );
-  AO32x1_ASAP7_75t_L cell_152 (
-    .Y(net_042),
-    .A1(skid_tag_n_3),
-    .A2(net_033),
-    .A3(net_033),
+    .A1(net_032),
+    .A2(skid_tag_n_3),
     .B1(transit_tag_n_3),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_153 (
-    .Y(net_043),
+  XNOR2x2_ASAP7_75t_L cell_152 (
+    .Y(net_042),
     .A(poison_tag_n_3),
-    .B(net_042)
+    .B(net_041)
   );
-  AO32x1_ASAP7_75t_L cell_154 (
-    .Y(net_044),
-    .A1(skid_tag_n_4),
-    .A2(net_033),
-    .A3(net_033),
+  AO32x1_ASAP7_75t_L cell_153 (
+    .Y(net_043),
+    .A1(net_032),
+    .A2(skid_tag_n_4),
+    .A3(skid_tag_n_4),
     .B1(transit_tag_n_4),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_155 (
-    .Y(net_045),
+  XNOR2x2_ASAP7_75t_L cell_154 (
+    .Y(net_044),
     .A(poison_tag_n_4),
-    .B(net_044)
+    .B(net_043)
   );
-  AO32x1_ASAP7_75t_L cell_156 (
-    .Y(net_046),
-    .A1(skid_tag_n_6),
-    .A2(net_033),
-    .A3(net_033),
-    .B1(transit_tag_n_6),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_157 (
-    .Y(net_047),
-    .A(poison_tag_n_6),
-    .B(net_046)
-  );
-  AO32x1_ASAP7_75t_L cell_158 (
-    .Y(net_048),
+  AO32x1_ASAP7_75t_L cell_155 (
+    .Y(net_045),
     .A1(skid_tag_n_5),
-    .A2(net_033),
-    .A3(net_033),
+    .A2(net_032),
+    .A3(net_032),
     .B1(transit_tag_n_5),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_159 (
-    .Y(net_049),
+  XNOR2x2_ASAP7_75t_L cell_156 (
+    .Y(net_046),
     .A(poison_tag_n_5),
-    .B(net_048)
+    .B(net_045)
   );
-  AND4x1_ASAP7_75t_L cell_160 (
+  AO32x1_ASAP7_75t_L cell_157 (
+    .Y(net_047),
+    .A1(net_032),
+    .A2(skid_tag_n_6),
+    .A3(skid_tag_n_6),
+    .B1(transit_tag_n_6),
+    .B2(skid_valid_n)
+  );
+  XNOR2x2_ASAP7_75t_L cell_158 (
+    .Y(net_048),
+    .A(poison_tag_n_6),
+    .B(net_047)
+  );
+  AND4x1_ASAP7_75t_L cell_159 (
+    .Y(net_049),
+    .A(net_042),
+    .B(net_044),
+    .C(net_046),
+    .D(net_048)
+  );
+  AO32x1_ASAP7_75t_L cell_160 (
     .Y(net_050),
-    .A(net_045),
-    .B(net_043),
-    .C(net_047),
-    .D(net_049)
-  );
-  AO32x1_ASAP7_75t_L cell_161 (
-    .Y(net_051),
-    .A1(net_033),
+    .A1(net_032),
     .A2(skid_generation_n_3),
     .A3(skid_generation_n_3),
     .B1(transit_generation_n_3),
     .B2(skid_valid_n)
   );
+  AO32x1_ASAP7_75t_L cell_161 (
+    .Y(net_051),
+    .A1(skid_tag_n_0),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_0),
+    .B2(skid_valid_n)
+  );
   XNOR2x2_ASAP7_75t_L cell_162 (
     .Y(net_052),
-    .A(poison_generation_n_3),
+    .A(poison_tag_n_0),
     .B(net_051)
   );
   AO32x1_ASAP7_75t_L cell_163 (
     .Y(net_053),
-    .A1(skid_tag_n_0),
-    .A2(net_033),
-    .A3(net_033),
-    .B1(transit_tag_n_0),
+    .A1(skid_tag_n_1),
+    .A2(net_032),
+    .A3(net_032),
+    .B1(transit_tag_n_1),
     .B2(skid_valid_n)
   );
   XNOR2x2_ASAP7_75t_L cell_164 (
     .Y(net_054),
-    .A(poison_tag_n_0),
+    .A(poison_tag_n_1),
     .B(net_053)
   );
   AO32x1_ASAP7_75t_L cell_165 (
     .Y(net_055),
-    .A1(skid_tag_n_1),
-    .A2(net_033),
-    .A3(net_033),
-    .B1(transit_tag_n_1),
+    .A1(net_032),
+    .A2(skid_tag_n_2),
+    .A3(skid_tag_n_2),
+    .B1(transit_tag_n_2),
     .B2(skid_valid_n)
   );
   XNOR2x2_ASAP7_75t_L cell_166 (
     .Y(net_056),
-    .A(poison_tag_n_1),
+    .A(poison_generation_n_3),
+    .B(net_050)
+  );
+  XNOR2x2_ASAP7_75t_L cell_167 (
+    .Y(net_057),
+    .A(poison_tag_n_2),
     .B(net_055)
   );
-  AO32x1_ASAP7_75t_L cell_167 (
-    .Y(net_057),
-    .A1(skid_tag_n_2),
-    .A2(net_033),
-    .A3(net_033),
-    .B1(transit_tag_n_2),
-    .B2(skid_valid_n)
-  );
-  XNOR2x2_ASAP7_75t_L cell_168 (
+  AND4x1_ASAP7_75t_L cell_168 (
     .Y(net_058),
-    .A(poison_tag_n_2),
-    .B(net_057)
-  );
-  AND4x1_ASAP7_75t_L cell_169 (
-    .Y(net_059),
-    .A(net_052),
-    .B(net_054),
+    .A(net_054),
+    .B(net_052),
     .C(net_056),
-    .D(net_058)
+    .D(net_057)
   );
-  AO32x1_ASAP7_75t_L cell_170 (
-    .Y(net_060),
+  AO32x1_ASAP7_75t_L cell_169 (
+    .Y(net_059),
     .A1(skid_tag_n_7),
-    .A2(net_033),
-    .A3(net_033),
+    .A2(net_032),
+    .A3(net_032),
     .B1(transit_tag_n_7),
     .B2(skid_valid_n)
   );
-  XNOR2x2_ASAP7_75t_L cell_171 (
-    .Y(net_061),
+  XNOR2x2_ASAP7_75t_L cell_170 (
+    .Y(net_060),
     .A(poison_tag_n_7),
-    .B(net_060)
+    .B(net_059)
   );
-  AND2x2_ASAP7_75t_L cell_172 (
-    .Y(net_062),
+  AND2x2_ASAP7_75t_L cell_171 (
+    .Y(net_061),
     .A(net_004),
     .B(net_005)
   );
-  AND3x1_ASAP7_75t_L cell_173 (
-    .Y(net_063),
+  AND3x1_ASAP7_75t_L cell_172 (
+    .Y(net_062),
     .A(net_006),
     .B(net_007),
-    .C(net_062)
+    .C(net_061)
   );
-  INVx1_ASAP7_75t_L cell_174 (
+  INVx1_ASAP7_75t_L cell_173 (
+    .Y(net_063),
+    .A(net_062)
+  );
+  AND5x1_ASAP7_75t_L cell_174 (
     .Y(net_064),
-    .A(net_063)
+    .A(net_063),
+    .B(net_060),
+    .C(net_049),
+    .D(net_040),
+    .E(net_058)
   );
-  AND5x1_ASAP7_75t_L cell_175 (
-    .Y(net_065),
-    .A(net_041),
-    .B(net_050),
-    .C(net_059),
-    .D(net_061),
-    .E(net_064)
-  );
-  AND2x2_ASAP7_75t_L cell_176 (
-    .Y(net_067),
+  AND2x2_ASAP7_75t_L cell_175 (
+    .Y(net_066),
     .A(within_notice_n),
-    .B(net_065)
+    .B(net_064)
+  );
+  AO32x1_ASAP7_75t_L cell_176 (
+    .Y(net_068),
+    .A1(net_064),
+    .A2(poison_valid_n),
+    .A3(buffer_ready_n),
+    .B1(net_066),
+    .B2(net_066)
   );
   INVx1_ASAP7_75t_L cell_177 (
-    .Y(net_069),
-    .A(buffer_ready)
-  );
-  AO32x1_ASAP7_75t_L cell_178 (
     .Y(net_070),
-    .A1(net_065),
-    .A2(poison_valid_n),
-    .A3(net_069),
-    .B1(net_065),
-    .B2(within_notice_n)
-  );
-  INVx1_ASAP7_75t_L cell_179 (
-    .Y(net_072),
     .A(net_008)
+  );
+  OAI22x1_ASAP7_75t_L cell_178 (
+    .Y(net_071),
+    .A1(net_008),
+    .A2(poison_group_n_0),
+    .B1(net_070),
+    .B2(net_001)
+  );
+  OAI22x1_ASAP7_75t_L cell_179 (
+    .Y(net_072),
+    .A1(net_008),
+    .A2(poison_group_n_1),
+    .B1(net_070),
+    .B2(net_002)
   );
   OAI22x1_ASAP7_75t_L cell_180 (
     .Y(net_073),
     .A1(net_008),
-    .A2(poison_group_n_0),
-    .B1(net_072),
-    .B2(net_001)
-  );
-  OAI22x1_ASAP7_75t_L cell_181 (
-    .Y(net_074),
-    .A1(net_008),
-    .A2(poison_group_n_1),
-    .B1(net_072),
-    .B2(net_002)
-  );
-  OAI22x1_ASAP7_75t_L cell_182 (
-    .Y(net_075),
-    .A1(net_008),
     .A2(poison_group_n_2),
-    .B1(net_072),
+    .B1(net_070),
     .B2(net_003)
   );
-  NOR2x1_ASAP7_75t_L cell_183 (
-    .Y(net_076),
+  NOR2x1_ASAP7_75t_L cell_181 (
+    .Y(net_074),
     .A(message_stage_poison_n),
     .B(message_stage_valid_n)
   );
-  INVx1_ASAP7_75t_L cell_184 (
-    .Y(net_077),
+  INVx1_ASAP7_75t_L cell_182 (
+    .Y(net_075),
     .A(net_009)
   );
-  AND3x1_ASAP7_75t_L cell_185 (
-    .Y(net_078),
-    .A(net_077),
+  AND3x1_ASAP7_75t_L cell_183 (
+    .Y(net_076),
+    .A(transit_valid_n),
     .B(skid_valid_n),
-    .C(transit_valid_n)
+    .C(net_075)
+  );
+  INVx1_ASAP7_75t_L cell_184 (
+    .Y(net_077),
+    .A(net_076)
+  );
+  OA211x2_ASAP7_75t_L cell_185 (
+    .Y(net_078),
+    .A1(message_stage_valid_n),
+    .A2(message_stage_poison_n),
+    .B(net_077),
+    .C(output_reset_n)
   );
   INVx1_ASAP7_75t_L cell_186 (
     .Y(net_079),
-    .A(net_078)
+    .A(net_010)
   );
-  NOR2x1_ASAP7_75t_L cell_187 (
+  AND2x2_ASAP7_75t_L cell_187 (
     .Y(net_080),
-    .A(net_076),
-    .B(net_078)
+    .A(net_079),
+    .B(net_063)
   );
   INVx1_ASAP7_75t_L cell_188 (
     .Y(net_081),
-    .A(net_010)
-  );
-  INVx1_ASAP7_75t_L cell_189 (
-    .Y(net_082),
     .A(net_004)
   );
-  AO32x1_ASAP7_75t_L cell_190 (
+  OR3x1_ASAP7_75t_L cell_189 (
+    .Y(net_082),
+    .A(net_076),
+    .B(net_074),
+    .C(net_080)
+  );
+  INVx1_ASAP7_75t_L cell_190 (
     .Y(net_083),
-    .A1(net_004),
-    .A2(net_081),
-    .A3(net_064),
-    .B1(net_082),
-    .B2(net_010)
+    .A(net_082)
   );
-  AND3x1_ASAP7_75t_L cell_191 (
+  AO33x2_ASAP7_75t_L cell_191 (
     .Y(net_084),
-    .A(net_080),
-    .B(net_083),
-    .C(output_reset_n)
+    .A1(net_078),
+    .A2(net_004),
+    .A3(net_080),
+    .B1(net_078),
+    .B2(net_081),
+    .B3(net_083)
   );
-  OA21x2_ASAP7_75t_L cell_192 (
+  INVx1_ASAP7_75t_L cell_192 (
     .Y(net_085),
-    .A1(net_063),
-    .A2(net_010),
-    .B(net_080)
-  );
-  INVx1_ASAP7_75t_L cell_193 (
-    .Y(net_086),
-    .A(net_085)
-  );
-  INVx1_ASAP7_75t_L cell_194 (
-    .Y(net_087),
     .A(net_005)
   );
-  AND2x2_ASAP7_75t_L cell_195 (
-    .Y(net_088),
-    .A(net_062),
-    .B(net_086)
-  );
-  XNOR2x2_ASAP7_75t_L cell_196 (
-    .Y(net_089),
-    .A(net_006),
-    .B(net_088)
-  );
-  AO331x1_ASAP7_75t_L cell_197 (
-    .Y(net_090),
-    .A1(net_079),
-    .A2(net_062),
-    .A3(net_062),
-    .B1(net_079),
-    .B2(net_082),
-    .B3(net_087),
-    .C(net_076)
-  );
-  AO33x2_ASAP7_75t_L cell_198 (
-    .Y(net_091),
-    .A1(output_reset_n),
-    .A2(net_086),
-    .A3(net_090),
-    .B1(output_reset_n),
-    .B2(net_085),
-    .B3(net_087)
-  );
-  AND3x1_ASAP7_75t_L cell_199 (
-    .Y(net_092),
-    .A(output_reset_n),
-    .B(net_080),
-    .C(net_089)
-  );
-  AO331x1_ASAP7_75t_L cell_200 (
-    .Y(net_093),
-    .A1(net_062),
-    .A2(net_081),
-    .A3(net_006),
+  AO331x1_ASAP7_75t_L cell_193 (
+    .Y(net_086),
+    .A1(net_077),
+    .A2(net_061),
+    .A3(net_061),
     .B1(net_077),
+    .B2(net_081),
+    .B3(net_085),
+    .C(net_074)
+  );
+  AO33x2_ASAP7_75t_L cell_194 (
+    .Y(net_087),
+    .A1(output_reset_n),
+    .A2(net_082),
+    .A3(net_086),
+    .B1(output_reset_n),
+    .B2(net_083),
+    .B3(net_085)
+  );
+  INVx1_ASAP7_75t_L cell_195 (
+    .Y(net_088),
+    .A(net_006)
+  );
+  XOR2x2_ASAP7_75t_L cell_196 (
+    .Y(net_089),
+    .A(net_088),
+    .B(net_061)
+  );
+  AO33x2_ASAP7_75t_L cell_197 (
+    .Y(net_090),
+    .A1(net_082),
+    .A2(net_078),
+    .A3(net_089),
+    .B1(net_083),
+    .B2(net_088),
+    .B3(output_reset_n)
+  );
+  AO331x1_ASAP7_75t_L cell_198 (
+    .Y(net_091),
+    .A1(net_061),
+    .A2(net_079),
+    .A3(net_006),
+    .B1(net_075),
     .B2(skid_valid_n),
     .B3(transit_valid_n),
     .C(net_007)
   );
-  INVx1_ASAP7_75t_L cell_201 (
-    .Y(net_094),
-    .A(net_093)
+  INVx1_ASAP7_75t_L cell_199 (
+    .Y(net_092),
+    .A(net_091)
   );
-  OA21x2_ASAP7_75t_L cell_202 (
-    .Y(net_095),
-    .A1(net_094),
-    .A2(net_076),
+  OA21x2_ASAP7_75t_L cell_200 (
+    .Y(net_093),
+    .A1(net_092),
+    .A2(net_074),
     .B(output_reset_n)
   );
-  AND2x2_ASAP7_75t_L cell_203 (
-    .Y(net_097),
+  AND2x2_ASAP7_75t_L cell_201 (
+    .Y(net_095),
     .A(output_reset_n),
-    .B(net_096)
+    .B(net_094)
   );
-  AND4x1_ASAP7_75t_L cell_204 (
-    .Y(net_098),
-    .A(commit_stage_valid_n),
-    .B(read_space_n_0),
+  NOR2x1_ASAP7_75t_L cell_202 (
+    .Y(net_096),
+    .A(read_space_n_1),
+    .B(read_space_n_2)
+  );
+  AND4x1_ASAP7_75t_L cell_203 (
+    .Y(net_097),
+    .A(read_space_n_0),
+    .B(commit_stage_valid_n),
     .C(scheduler_reset_n),
-    .D(net_021)
+    .D(net_096)
+  );
+  AND2x2_ASAP7_75t_L cell_204 (
+    .Y(net_099),
+    .A(output_reset_n),
+    .B(net_098)
   );
   AND2x2_ASAP7_75t_L cell_205 (
-    .Y(net_100),
-    .A(output_reset_n),
-    .B(net_099)
-  );
-  AND2x2_ASAP7_75t_L cell_206 (
-    .Y(net_103),
+    .Y(net_102),
     .A(credit_reset_n),
-    .B(net_072)
+    .B(net_070)
   );
-  OA33x2_ASAP7_75t_L cell_207 (
-    .Y(net_106),
+  OA33x2_ASAP7_75t_L cell_206 (
+    .Y(net_105),
     .A1(scheduler_reset_n),
     .A2(scheduler_reset_n),
     .A3(scheduler_reset_n),
-    .B1(net_064),
+    .B1(net_063),
     .B2(net_015),
-    .B3(net_076)
+    .B3(net_074)
   );
-  AND2x2_ASAP7_75t_L cell_208 (
-    .Y(net_107),
+  AND2x2_ASAP7_75t_L cell_207 (
+    .Y(net_106),
     .A(scheduler_reset_n),
-    .B(net_072)
+    .B(net_070)
   );
 endmodule
