@@ -635,7 +635,7 @@ column names the runs that show each case holding.
      - The project's clock-path slew check at every corner and mode (``make
        clock-tree``, ``make revised-clock-slew``). Sign-off hold at the SRAM
        pins. Clock insertion to the macro pins in the integration notes.
-     - held: clock-path slew 53.2 ps at SS on every layout, SRAM clock pins at most 27.4 ps, hold +11.7 ps at sign-off (route_10, revision_5, metal_2); clock-path slew 54.4 ps at SS and hold +8.1 ps at sign-off on route_11; on route_12 55.7 ps at SS (62.0 ps before the routed stage's clock-slew buffer), SRAM clock pins up to 41.2 ps after the register mean, hold +11.5 ps at sign-off
+     - held: clock-path slew 53.2 ps at SS on every layout, SRAM clock pins at most 27.4 ps, hold +11.7 ps at sign-off (route_10, revision_5, metal_2); clock-path slew 54.4 ps at SS and hold +8.1 ps at sign-off on route_11; on route_12 55.7 ps at SS (62.0 ps before the routed stage's clock-slew buffer), SRAM clock pins up to 41.2 ps after the register mean, hold +11.5 ps at sign-off; on route_13 54.0 ps at SS, SRAM clock pins up to 22.2 ps after the register mean, hold +11.1 ps at sign-off
    * - P2
      - An exact gate on a ring SRAM breaks the page-0 guard made in metal. The
        guard's one-cycle path from the post register (+9.9 ps at sign-off in
@@ -651,7 +651,7 @@ column names the runs that show each case holding.
      - The metal-change trial on the new base, with the slack at the ring
        macros' enables and at the gates' enable pins. Sign-off of the revision
        1.3 configuration.
-     - held: no timing path from a spare flop to a ring gate's enable pin, enable pins at +438 to +491 ps, ring enables at +99 to +185 ps; revision 1.3 signs off (metal_2); the ring enables were not timed again on metal_3 or metal_4
+     - held: no timing path from a spare flop to a ring gate's enable pin, enable pins at +438 to +491 ps, ring enables at +99 to +185 ps; revision 1.3 signs off (metal_2); the ring enables were not timed again on metal_3, metal_4 or metal_5
    * - P3
      - Margins equal to the measured gap miss the +6 ps hold bar. A 10 ps
        margin at the routing stage ended at +2.7 ps, a gap of about 7 ps, and
@@ -664,7 +664,7 @@ column names the runs that show each case holding.
        6 ps bar and 1 ps for the wires of its own buffers.
      - Sign-off hold at FF on every configuration. The table of measured gaps
        by class in the base's run record.
-     - held: hold +11.7 ps at FF on all three configurations, gap table in route_10's record; +8.1 ps on route_11's base; +11.5 ps on route_12's base and +3.3 ps on revision_7, whose late change adds the worst path
+     - held: hold +11.7 ps at FF on all three configurations, gap table in route_10's record; +8.1 ps on route_11's base; +11.5 ps on route_12's base and +3.3 ps on revision_7, whose late change adds the worst path; +11.1 ps on route_13's base and +10.3 ps on revision_8
    * - P4
      - The levers do not reach the first area goal of 18,800 um2. Hold cells
        average about 0.06 um2, so removing every scan-link hold cell gives
@@ -675,4 +675,4 @@ column names the runs that show each case holding.
        routed ECO (18,265.1 um2).
      - Sign-off's cell_area_um2 goal. Area by class of cell in the base's run
        record.
-     - held: 18,066 um2 on the base, 18,089 um2 revised (route_10, revision_5); 18,511 um2 on route_11's base; 18,638 um2 on route_12's base
+     - held: 18,066 um2 on the base, 18,089 um2 revised (route_10, revision_5); 18,511 um2 on route_11's base; 18,638 um2 on route_12's base; 18,718 um2 on route_13's base

@@ -81,36 +81,36 @@ beyond the reset synchronizers are reset synchronously.
 The only crossing between the clocks is inside the block, and the chip needs no
 timing relationship between them.
 
-Table 3 gives the clock insertion delay of the base layout of run route_12,
+Table 3 gives the clock insertion delay of the base layout of run route_13,
 with extracted parasitics and the 5% derates, from the clock port to the
 register and SRAM clock pins, as the timer's clock latency report gives it
 for one corner loaded at a time (earliest early arrival to latest late
 arrival, rising edge). The revised logic and revision 1.3 keep the base's
 clock tree, and the revised logic's new flops hang on existing leaves. Over
-both corners, core_clk arrives between 171.3 and 378.4 ps. The latest
-arrival is an SRAM clock pin of the header store.
+both corners, core_clk arrives between 173.5 and 370.9 ps. The latest
+arrival is a register of the ingress's response queue.
 
 .. table:: Table 3. Clock insertion delay, rising edge
 
    ========  ======  ===========  ===========  ===========
    Clock     Corner  Minimum      Maximum      Spread
    ========  ======  ===========  ===========  ===========
-   core_clk  SS      273.1 ps     378.4 ps     105.3 ps
-   core_clk  FF      171.3 ps     238.5 ps     67.2 ps
-   host_clk  SS      82.9 ps      102.1 ps     19.3 ps
-   host_clk  FF      49.7 ps      61.8 ps      12.1 ps
+   core_clk  SS      278.9 ps     370.9 ps     92.0 ps
+   core_clk  FF      173.5 ps     238.2 ps     64.8 ps
+   host_clk  SS      86.6 ps      105.4 ps     18.8 ps
+   host_clk  FF      51.9 ps      62.9 ps      11.0 ps
    ========  ======  ===========  ===========  ===========
 
 The largest skew between a launching and a capturing clock pin, with
-uncertainty and reconvergence included, is 221.5 ps for setup and 144.1 ps
-for hold on core_clk (the final stage's skew report of route_12, worst of
-both corners). Both cases run from ``u_header_store.transit_valid`` to the
-clock gate ``u_header_store.u_transit_gate``, whose clock pin stands higher
-in the tree than the registers. On host_clk it is 30.9 ps for setup and
--18.9 ps for hold. These paths are inside the block and are closed there.
+uncertainty and reconvergence included, is 208.8 ps for setup and 139.0 ps
+for hold on core_clk (the final stage's skew report of route_13, worst of
+both corners). Both cases run from ``u_ingress.beat_index[7]`` to the
+clock gate ``u_header_store.u_write_gate``, whose clock pin stands higher
+in the tree than the registers. On host_clk it is 29.6 ps for setup and
+-18.4 ps for hold. These paths are inside the block and are closed there.
 What the chip sees is the arrival at the port registers, which lie within
-20.3 ps of their mean arrival (limit 30 ps, base of the sign-off run
-of route_12). The Liberty views carry the insertion delay as clock-tree
+19.7 ps of their mean arrival (limit 30 ps, base of the sign-off run
+of route_13). The Liberty views carry the insertion delay as clock-tree
 path arcs for each corner, and the chip's tree is balanced against those
 arcs.
 
@@ -120,10 +120,11 @@ macro pins through the gate and the buffer. The gate is open in every cycle in
 which its macro is enabled for a read or a write. The staging and header store
 gates take an exact enable, and the fragment map and page-pool ring gates take
 a superset loaded a cycle ahead. ``scan_en`` opens every macro gate in scan
-shift, as it opens the other clock gates. On the final layout of route_12 the
-clock reaches the macro pins at 332.0 to 378.4 ps at SS and 202.2 to 238.5 ps
-at FF, against a mean over the register clock pins of 337.2 ps and 209.4 ps
-(the timer's latest rising arrival at each pin, one corner loaded at a time).
+shift, as it opens the other clock gates. On the final layout of route_13 the
+clock reaches the macro pins at 334.6 to 366.4 ps at SS and 206.4 to 232.9 ps
+at FF, against a mean over the 27,390 core_clk register clock pins of 344.2 ps
+and 216.4 ps (the timer's latest rising arrival at each pin, one corner
+loaded at a time).
 The clock-path slew check covers the macro pins with the rest of the tree.
 
 Resets
@@ -471,13 +472,12 @@ writes each spare's name, master, place and clock to
    column foot             219.44 to 252.72   2.16 to 91.56    10
    column                  198.38 to 252.72   91.56 to 194.40  18
    drain bay               100.31 to 132.81   2.16 to 90.48    10
-   below the notch         252.72 to 366.39   2.16 to 61.56    24
-   egress output strip     366.39 to 390.96   2.16 to 59.40    6
+   below the notch         252.72 to 364.55   2.16 to 61.56    24
+   egress output strip     364.55 to 390.96   2.16 to 59.40    6
    ======================  =================  ===============  ========
 
-Revision 1.3 uses 29 spares in nine clusters below the notch (52, 53, 58,
-59, 60, 64, 65, 70 and 71) and the tie cells of clusters 60 and 70 (run
-metal_4). A later change follows the same procedure (``eco/README.rst``,
+Revision 1.3 uses 28 spares in nine clusters below the notch (52, 53, 58,
+59, 63, 64, 65, 70 and 71) and the tie cell of cluster 63 (run metal_5). A later change follows the same procedure (``eco/README.rst``,
 section 5): its RTL as a patch, a gate-level patch that names only spare and tie cells, the rewiring,
 an incremental route of the touched nets, and a sign-off run whose frozen
 check starts from the layout that it changes and keeps the base layers,

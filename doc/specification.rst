@@ -642,8 +642,10 @@ about 256 cycles, and the message path must grant a message in every cycle.
 The message buffer's four places allow that, and a response is granted
 ahead of a completion, which only waits in the tracker and holds no beat.
 Responses come at most one per two cycles, so completions keep at least half
-of the message grants. The runs config_mix, config_burst and config_runs
-read 100.000%.
+of the message grants. Behind the buffer, the output register takes a
+buffered message in every cycle in which the header pipeline offers no beat,
+and otherwise the two take turns, one each per two cycles, as minimum frames
+need. The runs config_mix, config_burst and config_runs read 100.000%.
 
 Floorplan
 =========

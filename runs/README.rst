@@ -53,6 +53,9 @@ metal_3     1      GDS       +16.8     0         +8.1 ps  not run               
 route_12    1      GDS       +25.4     0         +11.5 ps 0 / 18 / 34              0          45,672
 revision_7  1      GDS       +7.8      0         +3.2 ps  not run                  0          45,697
 metal_4     1      GDS       +7.9      0         +3.2 ps  not run                  0          45,697
+route_13    1      GDS       +28.8     0         +11.1 ps 0 / 2 / 20               0          45,751
+revision_8  1      GDS       +24.1     0         +10.3 ps not run                  0          45,776
+metal_5     1      GDS       +24.1     0         +10.3 ps not run                  0          45,776
 =========== ====== ========= ========= ========= ======== ======================== ========== ============
 
 Area is the placed cell area with macros, taps, port buffers and repair
@@ -72,7 +75,10 @@ held-line register and the notch's corner at y 108.00 um, and revision_6 and
 metal_3 are the late change and the page-0 guard on it. Route_12 is
 route_11's flow with the configuration responses' new path and the top ends
 of the north pin channels held to 30%, and revision_7 and metal_4 are the
-late change and the page-0 guard on it. Up to route_6 the final
+late change and the page-0 guard on it. Route_13 is route_12's flow with
+the four-place message buffer and the first north pin channel held to 50%,
+and revision_8 and metal_5 are the late change and the page-0 guard on it.
+Up to route_6 the final
 stage read the port budgets before its extraction, so the setup of those
 routed runs can be kinder than sign-off's. Route_6 read +13.1 ps against
 sign-off's +4.7 ps (run record route_7). Hold is not timed before the clock tree is built.
@@ -177,3 +183,11 @@ router left.
   sign-off run.
 - ``metal_4.rst``: the page-0 guard made in metal on revision_7, the spares
   that it uses and the sign-off run.
+- ``route_13.rst``: base with the four-place message buffer, the tests that
+  failed before the change, the floorplans tried on the new netlist, the
+  figures against route_12 and the sign-off run of the three configurations
+  (``route_13.png`` is its picture).
+- ``revision_8.rst``: the late change on route_13, the patch script's
+  changes for the new netlist and the revised layout's sign-off run.
+- ``metal_5.rst``: the page-0 guard made in metal on revision_8, the patch
+  finder's changes, the spares that it uses and the sign-off run.

@@ -70,11 +70,12 @@ run_step function signoff \
     --out build/signoff/ci-function
 
 # The sign-off configuration takes at most twelve runs, so the bench's
-# further runs (line rate on a long mix followed by minimum frames and on
-# configuration packets among minimum frames, slow write data, a staging
-# ring filled to its last line, an AXI slave that holds wready until it has
-# the address, and host_clk drifting against core_clk) run here.
-run_step bench plain make bench TESTS="mix_minimum config_mix slow_w full_ring wready_after_address clock_drift"
+# further runs (line rate on a long mix followed by minimum frames, on
+# configuration packets among minimum frames, in bursts after minimum frames
+# and in runs alternating with them, slow write data, a staging ring filled
+# to its last line, an AXI slave that holds wready until it has the address,
+# and host_clk drifting against core_clk) run here.
+run_step bench plain make bench TESTS="mix_minimum config_mix config_burst config_runs slow_w full_ring wready_after_address clock_drift"
 
 # Revision 1.3: the page-0 test fails on the revised RTL and on two broken
 # guards, then passes on the guard with one short run beside it

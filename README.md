@@ -11,73 +11,76 @@ cancels or poisons a frame whose CRC fails. The block is one flat level,
 `kangra_hds`, in ASAP7 at 1.41 GHz, with 26 SRAM macros in an L-shaped
 outline whose north-east notch holds the port's PTP timestamp unit.
 
-![Routed layout of kangra_hds (run route_12)](runs/route_12.png)
+![Routed layout of kangra_hds (run route_13)](runs/route_13.png)
 
 ![Spare clusters (red) on the outline and macros of run route_8](runs/route_8_spares.png)
 
 Three configurations are delivered from one frozen base layout. Release 1.4
 is a new set of base layers for the same three configurations, with a clock
 gate on each SRAM macro and hold repaired by cause, to cut power and
-standard-cell area. Its base revision is now the layout of run `route_12`
-(`runs/route_12.rst`): route_11's flow on the RTL whose configuration
-responses move toward the egress at one per cycle, with the top ends of the
-north pin channels held to 30% so that no macro channel overflows, and a
-routed ECO step that buffers a clock pin near the clock-path slew limit.
-Route_11 (`runs/route_11.rst`) brought the staging drain's held-line
-register and the notch's corner at (254.88, 108.00), so that the notch is
-0.352 *W* by 0.451 *H*, and route_10 (`runs/route_10.rst`) route_8's
-floorplan and spare clusters, the SRAM clock gates beside their macros'
-clock pins, scan chains stitched again by clock leaf after the tree, hold
-margins by class of endpoint, and routed stages that read sign-off's own
-extraction. The revised logic (the late change of the poison order) is a
-gate-level patch placed and routed on route_12's database by a scripted
-stage, run `revision_7` (`runs/revision_7.rst`). Revision 1.3, the page-0
-guard, is made on the revised layout in metal and vias alone, from 29 of
-the base's spare cells and two of its tie cells, run `metal_4`
-(`runs/metal_4.rst`): no cell is added, removed, resized or moved.
+standard-cell area. Its base revision is now the layout of run `route_13`
+(`runs/route_13.rst`): route_12's flow on the RTL whose egress output
+buffer holds four messages and grants a configuration response ahead of a
+completion, with the first north pin channel held to 50% below its top end.
+Route_12 (`runs/route_12.rst`) brought the configuration responses toward
+the egress at one per cycle, the north pin channels' top ends at 30%, so
+that no macro channel overflows, and a routed ECO step that buffers a clock
+pin near the clock-path slew limit. Route_11 (`runs/route_11.rst`) brought
+the staging drain's held-line register and the notch's corner at (254.88,
+108.00), so that the notch is 0.352 *W* by 0.451 *H*, and route_10
+(`runs/route_10.rst`) route_8's floorplan and spare clusters, the SRAM clock
+gates beside their macros' clock pins, scan chains stitched again by clock
+leaf after the tree, hold margins by class of endpoint, and routed stages
+that read sign-off's own extraction. The revised logic (the late change of
+the poison order) is a gate-level patch placed and routed on route_13's
+database by a scripted stage, run `revision_8` (`runs/revision_8.rst`).
+Revision 1.3, the page-0 guard, is made on the revised layout in metal and
+vias alone, from 28 of the base's spare cells and one of its tie cells, run
+`metal_5` (`runs/metal_5.rst`): no cell is added, removed, resized or
+moved.
 
-The project's own build was signed off with `--record` in one `make signoff` at commit d695e60 (runs `route_12`, `revision_7` and `metal_4`): **SIGNOFF PASS** for all three configurations, the base (28 checks), the revised logic (29) and revision 1.3 (29), with every project check passing, the channel check among them. The first `make signoff` of route_12, at commit 328bd62, signed off the base but failed the project's clock-path slew check (62.0 ps against 60 ps) and was stopped; the routed ECO stage now buffers that pin. The base's overflow over the macros and elsewhere and its region densities at placement miss the project's figures and are listed in `signoff/pending`. The clean-checkout run and the release runs (`signoff run --release`) of release 1.4 are not made yet. Release 1.3 (commit 58d1a50) stays buildable from its commit and was checked in run `release_4`.
+The project's own build was signed off with `--record` in one `make signoff` at commit 2009a9f (runs `route_13`, `revision_8` and `metal_5`): **SIGNOFF PASS** for all three configurations, the base (28 checks), the revised logic (29) and revision 1.3 (29), with every project check passing, the channel check among them. The base's overflow outside the macros and their channels and its region densities at placement miss the project's figures and are listed in `signoff/pending`. Every ECO and metal-change script in the tree runs in that build; the routed ECO's clock-slew step found no clock pin to buffer on route_13. The clean-checkout run and the release runs (`signoff run --release`) of release 1.4 are not made yet. Release 1.3 (commit 58d1a50) stays buildable from its commit and was checked in run `release_4`.
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit d695e60: the flow's own
-figures from runs `route_12`, `revision_7` and `metal_4`, the sign-off
+The figures come from the RTL and flow of commit 2009a9f: the flow's own
+figures from runs `route_13`, `revision_8` and `metal_5`, the sign-off
 figures from the project's own build signed off by one `make signoff` with
 `--record`, the testbench figures from `make bench`, `make bench-revised`
 and `make bench-metal` on the same RTL. SRAM timing and power rest on
 typical-only views and are estimates. Release 1.3's figures are in
 `runs/release_4.rst`.
 
-| Target | Specification | Base (route_12) | Revised (revision_7) | Revision 1.3 (metal_4) | Met |
+| Target | Specification | Base (route_13) | Revised (revision_8) | Revision 1.3 (metal_5) | Met |
 |---|---|---|---|---|---|
-| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +26.1 ps (sign-off), +25.4 ps (flow) | +8.1 ps (sign-off), +7.8 ps (flow) | +8.1 ps (sign-off), +7.9 ps (flow); guard nets +57.3 ps (stage) | yes |
-| Hold, every corner | 8 ps uncertainty; base at least +6 ps | +11.5 ps at FF (sign-off) | +3.3 ps at FF (sign-off) | +3.3 ps at FF (sign-off) | yes |
-| Power on the workload | at most 185 mW (goal) | 150.81 mW (route_11: 149.82) | 150.89 mW | 150.90 mW | yes |
-| Standard-cell area | at most 19,000 um2 (goal) | 18,638 um2 (route_11: 18,511) | 18,663 um2 | 18,663 um2 | yes |
-| Scan-link hold cells | at most a quarter of release 1.3's 18,559 (4,640) | 1,197 (route_11: 1,485) | | | yes |
+| core_clk setup, func, SS 0.63 V 100 C, 5% OCV | 709 ps, 20 ps uncertainty; base at least +10 ps, revised at least +5 ps | +29.0 ps (sign-off), +28.8 ps (flow) | +25.9 ps (sign-off), +24.1 ps (flow) | +25.6 ps (sign-off), +24.1 ps (flow); guard nets +41.4 ps (stage) | yes |
+| Hold, every corner | 8 ps uncertainty; base at least +6 ps | +11.1 ps at FF (sign-off) | +10.3 ps at FF (sign-off) | +10.3 ps at FF (sign-off) | yes |
+| Power on the workload | at most 185 mW (goal) | 149.87 mW (route_12: 150.81) | 149.96 mW | 149.97 mW | yes |
+| Standard-cell area | at most 19,000 um2 (goal) | 18,718 um2 (route_12: 18,638) | 18,742 um2 | 18,742 um2 | yes |
+| Scan-link hold cells | at most a quarter of release 1.3's 18,559 (4,640) | 1,284 (route_12: 1,197) | | | yes |
 | Router violations, DRC, LVS | 0, no marker beyond stock blocks | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
-| Global-route overflow at the routing stage | 0 in the 21 macro channels, at most 8 tracks over the macros and 7 elsewhere | 0 in the 21 channels (route_11: 2 tracks in 1), 18 over the macros, 34 elsewhere | not routed again | not routed again | channels yes; over the macros and elsewhere no, listed in `signoff/pending` |
-| Region density at placement | 60% | column 62.6%, below the notch 61.5%, the rest at most 59.4%; fifth small pin channel 65.8% | as base | as base | no, listed in `signoff/pending` |
+| Global-route overflow at the routing stage | 0 in the 21 macro channels, at most 8 tracks over the macros and 7 elsewhere | 0 in the 21 channels, 2 over the macros, 20 elsewhere (route_12: 0, 18, 34) | not routed again | not routed again | channels and over the macros yes; elsewhere no, listed in `signoff/pending` |
+| Region density at placement | 60% | column 63.5%, below the notch 62.1%, the rest at most 59.1%; first and fifth small pin channels 60.2% and 64.9% | as base | as base | no, listed in `signoff/pending` |
 | Outline | a 2:1 rectangle less a north-east notch of at least 0.35 W by 0.45 H | 393.12 x 196.56 um, notch 138.24 x 88.56 um (0.352 W by 0.451 H); `make floorplan-cases` fails on a notch one step short | as base | as base | yes |
-| Static IR drop per rail | 3% of 0.63 V (18.9 mV) | 1.10% of 0.63 V (6.9 mV) | 1.10% of 0.63 V (6.9 mV) | 1.10% of 0.63 V (6.9 mV) | yes |
+| Static IR drop per rail | 3% of 0.63 V (18.9 mV) | 1.11% of 0.63 V (7.0 mV) | 1.11% of 0.63 V (7.0 mV) | 1.11% of 0.63 V (7.0 mV) | yes |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | pass | yes |
-| Clock-path slew, every corner and mode | 60 ps (SDC) | 55.7 ps at SS (62.0 ps before the routed stage's clock-slew buffer) | 55.7 ps at SS | 55.7 ps at SS (metal checks) | yes |
-| Port registers' clock arrival | within 30 ps of the mean | 20.3 ps | 20.2 ps | 20.2 ps | yes |
-| Line rate | 99.9% (`line_rate_pct`) | 99.951% (workload), 100.000% (mix_minimum: 900 mixed frames, then 400 minimum frames), 100.000% and 100.000% (config_mix: configuration packets at 50% and 70% of the packets among minimum frames; 99.453% and 98.914% before the mend) | 99.951% (workload), 100.000% (mix_minimum), 100.000% and 100.000% (config_mix) | 99.951% (workload), 100.000% (mix_minimum), 100.000% and 100.000% (config_mix) | yes |
+| Clock-path slew, every corner and mode | 60 ps (SDC) | 54.0 ps at SS | 54.0 ps at SS | 54.0 ps at SS (metal checks) | yes |
+| Port registers' clock arrival | within 30 ps of the mean | 19.7 ps | 19.6 ps | 19.6 ps | yes |
+| Line rate | 99.9% (`line_rate_pct`) | 99.951% (workload), 100.000% (mix_minimum: 900 mixed frames, then 400 minimum frames), 100.000% and 100.000% (config_mix: configuration packets at 50% and 70% of the packets among minimum frames), 100.000% (config_burst: four writes of the whole queue table, each after 600 minimum frames; 96.107% before the mend), 100.000% (config_runs: runs of minimum frames and of configuration packets in turn; 87.535% before the mend) | 99.951% (workload), 100.000% (mix_minimum), 100.000% and 100.000% (config_mix), 100.000% (config_burst), 100.000% (config_runs) | 99.951% (workload), 100.000% (mix_minimum), 100.000% and 100.000% (config_mix), 100.000% (config_burst), 100.000% (config_runs) | yes |
 | Header delivery | 11 cycles (`header_latency_cycles`) | 11 | 11 | 11 | yes |
 | Design assertions on slow write data | none fails | `make bench` slow_w (axi_wready in 10% of cycles) and full_ring (512 lines in the ring) pass | both pass in `make bench-revised` | both pass in `make bench-metal` | yes |
-| Testbench runs on RTL | every run passes | 18 of 18 (`make bench`); sign-off 16 of 16 | 20 of 20 (`make bench-revised`); sign-off 16 of 16 | 21 of 21 (`make bench-metal`); sign-off 16 of 16 with the page-0 test | yes |
+| Testbench runs on RTL | every run passes | 20 of 20 (`make bench`); sign-off 16 of 16 | 22 of 22 (`make bench-revised`); sign-off 16 of 16 | 23 of 23 (`make bench-metal`); sign-off 16 of 16 with the page-0 test | yes |
 | SRAM clock gates | closed only in idle cycles; exact gates open only in access cycles | `make bench-gates` on workload, headers and pool; fails on three bad copies (`make bench-gates-case`) | | | yes |
 | Page-0 guard | fails without it, passes with it | | | passes; fails on the revised RTL and two broken guards (`make bench-metal-case`) | yes |
-| Coverage and mutants | 90% lines and branches | 99.6% / 99.3%, mutants 93.3%, control 100% | 99.6% / 99.3%, mutants 93.3%, control 100% | 99.8% / 99.6%, mutants 93.3%, control 100% | yes |
+| Coverage and mutants | 90% lines and branches | 99.6% / 99.3%, mutants 93.3%, control 100% | 99.8% / 99.6%, mutants 93.3%, control 100% | 99.8% / 99.6%, mutants 93.3%, control 100% | yes |
 | Equivalence, layout netlist | proved | equivalent to the RTL (sign-off equiv and rtl) | equivalent to the revised netlist and RTL | equivalent to the patched netlist; rtl passes with the guard registers listed as retimed | see status |
 | Frozen start | unchanged | | macros, pins, outline, clock tree, grid | base layers, fill, ports, pins, pin order, outline, clock tree, grid | yes |
-| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 176 (160 added, 16 resized), 17 moved | 0 added, removed, resized or moved; 72 nets routed again | yes |
-| Spare cells | every spare in place, ties, clock, scan | 1,404 in 78 clusters | all 1,404 untouched | 29 used with the tie cells of clusters 60 and 70 (31 in the used list), the rest untouched | yes |
+| Instances added or resized, moved | revised 300, 800; revision 1.3 0 | | 157 (152 added, 5 resized), 30 moved | 0 added, removed, resized or moved; 72 nets routed again | yes |
+| Spare cells | every spare in place, ties, clock, scan | 1,404 in 78 clusters | all 1,404 untouched | 28 used with the tie cell of cluster 63 (29 in the used list), the rest untouched | yes |
 | Scan shift through every chain | no wrong bit | 32 chains, 0 wrong | 32 chains, 0 wrong | 32 chains, 0 wrong | yes |
 | Control outputs after reset, four-state | none unknown | 13 of 13 known | 13 of 13 known | 13 of 13 known | yes |
 | SLVT share | at most 25% | 0% | 0% | 0% | yes |
-| Synthesized cells | about 82,000 | 92,272 at TRACKER_ENTRIES = 152 | 92,272 plus the patch | as revised | near |
+| Synthesized cells | about 82,000 | 92,343 at TRACKER_ENTRIES = 152 | 92,343 plus the patch | as revised | near |
 
 ## RTL freeze
 
@@ -131,6 +134,17 @@ ingress head register now refills in the cycle in which the egress takes
 it, and the egress holds two responses behind a registered ready (commit
 08a0ee3).
 
+The RTL changed again, for a reason from two failing tests
+(`runs/route_13.rst`). A completion leaves only once its frame's write
+responses are in, so when configuration packets follow minimum frames the
+frames' completions and the packets' responses each come at one per two
+cycles, and the egress must grant a message in every cycle. Its output
+buffer's three places allowed three grants in four cycles, shared in turns
+by completions and responses, and the ingress response queue lowered
+`mac_rx_tready` (test=config_burst read 96.107%, test=config_runs 87.535%).
+The buffer now has four places, and a response is granted ahead of a
+completion (commit 66b0eb6).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -157,7 +171,7 @@ Make `build/` a link to a scratch folder first.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: function checks with coverage and mutants, the bench runs beyond the sign-off list, the flow to the routed database, the early sign-off run, equivalence of the routed netlist, floorplan, channel, macro, supply and route checks, and the channel and outline checks on their own cases |
-| `make bench` | the eighteen testbench runs (twelve of them are the sign-off's) |
+| `make bench` | the twenty testbench runs (twelve of them are the sign-off's) |
 | `make bench-revised` | every run on the revised RTL, with its own cases |
 | `make bench-metal`, `make bench-metal-case` | every revised run and the page-0 test on the revision 1.3 RTL, and the page-0 test on the revised RTL and two broken guards, where it must fail |
 | `make bench-gates`, `make bench-gates-case` | every run with the SRAM clock gate checks bound in, with the table of access and open cycles per macro, and the workload run on three bad copies of the RTL, where the checks must fail |
@@ -193,7 +207,7 @@ below.
 | 1.1 | 52f643e (layouts), with the checks and records of the commits after it on `main` | base layout of run `route_6` and revised layout of run `revision_2`, both built by `make signoff`, checked in run `release_2` |
 | 1.2 | 060580e (layouts), with the records of the commits after it on `main` | base layout of run `route_7` and revised layout of run `revision_3`, both built from a clean checkout, checked in run `release_3` |
 | 1.3 | 58d1a50 (layouts), with the records of the commits after it on `main` | base layout with spare cells of run `route_8`, revised layout of run `revision_4` and the metal-only page-0 guard of run `metal_1`, the three built and signed off by one `make signoff` from a clean checkout, checked in run `release_4` |
-| 1.4 | not released yet | base layout with gated SRAM clocks, the held-line register, the full notch and the configuration responses at one per cycle of run `route_12`, revised layout of run `revision_7` and the metal-only page-0 guard of run `metal_4`, signed off on the project's own build by one `make signoff` at commit d695e60; the clean-checkout run and the release runs are still to be made (route_10 and route_11 with their revisions were its earlier layouts, signed off at commits 63d4a31 and 7d27e9c) |
+| 1.4 | not released yet | base layout with gated SRAM clocks, the held-line register, the full notch and the four-place message buffer of run `route_13`, revised layout of run `revision_8` and the metal-only page-0 guard of run `metal_5`, signed off on the project's own build by one `make signoff` at commit 2009a9f; the clean-checkout run and the release runs are still to be made (route_10, route_11 and route_12 with their revisions were its earlier layouts, signed off at commits 63d4a31, 7d27e9c and d695e60) |
 
 Run `release_1` rebuilt both layouts of release 1.0 bit for bit from clean
 checkouts of commits 688ee9d and 8b4e7fb. Run `release_2` rebuilt both
@@ -209,77 +223,79 @@ metal views to `make views`.
 
 What is closed on the way to release 1.4 (project's own build):
 
-* Configuration packets at any share keep line rate: test=config_mix
-  (configuration packets at 50% and then 70% of one-beat packets among
-  60-byte frames, line-rate conditions) reads 100.000% at both shares, where
-  the RTL before the mend read 99.453% and 98.914% (seed 20). Over seeds 19
-  to 26 the 70% share reads 99.950% to 100.000% (`runs/route_12.rst`).
+* Configuration packets keep line rate at any share, in bursts after
+  minimum frames and in runs alternating with them: test=config_burst
+  (four writes of the whole queue table, each after 600 minimum frames) and
+  test=config_runs (eight runs each of 150 to 400 minimum frames and of
+  configuration packets, in turn) read 100.000%, where the RTL before the
+  mend read 96.107% and 87.535%, and test=config_mix reads 100.000% at 50%
+  and 70% of the packets on seeds 19 to 26 (`runs/route_13.rst`).
 * Line rate holds after a long mix of sizes: test=mix_minimum reads
   100.000%, and the workload run 99.951%.
 * The routing stage's global route leaves no overflow in the 21 macro
-  channels (route_11: 2 tracks in the north row's first pin channel).
-* The clock-path slew stays at or under 55.7 ps on every tree pin: the
+  channels and 2 tracks over the macros (limit 8; route_12: 18).
+* The clock-path slew stays at or under 54.0 ps on every tree pin, and the
   routed ECO stage gives a clock pin within 3 ps of the 60 ps limit its own
-  buffer or a stronger driver (the first `make signoff` of route_12, at
-  commit 328bd62, failed the own check at 62.0 ps).
+  buffer or a stronger driver (none on route_13).
 * No design assertion fails on slow write data: test=slow_w and
   test=full_ring pass.
 * The notch is 138.24 x 88.56 um (0.352 *W* by 0.451 *H*), and the floorplan
   check fails a notch one grid step short (`make floorplan-cases`).
-* Power on the workload is 150.81 mW on the base (218.49 mW in release
-  1.3) and standard-cell area 18,638 um2 (19,968 um2), within the locked
+* Power on the workload is 149.87 mW on the base (218.49 mW in release
+  1.3) and standard-cell area 18,718 um2 (19,968 um2), within the locked
   goals of 185 mW and 19,000 um2. Each of the 26 SRAM macros has its own
   clock gate beside its clock pin, with one buffer to the pin.
 * Hold is repaired by cause: scan chains stitched again by clock leaf after
   the tree, the routing stage repairing only the SRAM pins, and routed stages
   that read OpenROAD's extraction of the routed DEF, which equals
-  sign-off's. The base carries 10,004 hold cells (650.9 um2), 1,197 of them
-  on scan links (`runs/route_12.rst`, table 2).
-* The late change takes 160 added and 16 resized cells and moves 17, with no
-  spare, at +7.8 ps in the stage; the page-0 guard is made again from 29
-  spares in nine clusters and two tie cells, with no cell added, removed,
+  sign-off's. The base carries 10,472 hold cells, 1,284 of them on scan
+  links (`runs/route_13.rst`, table 2).
+* The late change takes 152 added and 5 resized cells and moves 30, with no
+  spare, at +24.1 ps in the stage; the page-0 guard is made again from 28
+  spares in nine clusters and one tie cell, with no cell added, removed,
   resized or moved.
+* The SRAM clock pins arrive at most 22.2 ps after the mean of the
+  register clock pins at SS (route_12: 41.2 ps).
+* `make views` writes the hand-off views of all three layouts on this
+  build, each corner's timing view in a session of its own, and the notch
+  check passes on each abstract.
 
 What is open:
 
 * Release 1.4 is not released: its clean-checkout `make signoff`, the
   comparison with this README and the release runs (`signoff run
   --release`) of the three configurations are still to be made.
-* The routing stage's global route leaves 18 tracks of overflow over the
-  macros (limit 8) and 34 elsewhere (limit 7), in the column's foot and
-  below the notch. The top ends of the north pin channels, held to 30% so
-  that the macro channels carry none, gave up about 160 um2 of cells to the
-  column and the region below the notch. Seven floorplans were tried on the
-  new netlist (`runs/route_12.rst`, table 1); listed in `signoff/pending`.
-* At placement the column (62.6%) and the region below the notch (61.5%)
-  stand over the plan's 60% density, for the same cause; holding both to
-  58% left the open logic 171 um2 short of rows. The fifth small pin
-  channel stands at 65.8%. Listed in `signoff/pending`.
+* The routing stage's global route leaves 20 tracks of overflow outside the
+  macros and their channels (limit 7). 16 of them lie beside two M5 straps
+  below the notch, whose via stacks take M2 and M4 tracks where the
+  tracker's wires to the egress cross (`runs/route_13.rst`, section 2);
+  listed in `signoff/pending`.
+* At placement the column (63.5%) and the region below the notch (62.1%)
+  stand over the plan's 60% density, since the north pin channels, held
+  lower so that the macro channels carry no overflow, give up their cells
+  there; holding the first north pin channel at 45% left the open logic
+  without rows. The first and fifth small pin channels stand at 60.2% and
+  64.9%. Listed in `signoff/pending`.
 * The four stages that still run at the arrival rate for frames of 128
   bytes or less (the egress descriptor slot, the header-store halves, the
   fragment-map banks and the burst plan) were checked by a bench probe
   outside the repository, not by a committed test.
-* The revised layout and revision 1.3 keep +3.3 ps of hold at FF at
-  sign-off (the base +11.5 ps), on a path that the late change added.
 * The credit test now lets traffic settle after its core reset before it
   counts the credit balance: a frame offered across the reset took a credit
   for its completion after the count, which stopped seeds 22, 23 and 26 of
   the RTL before the drain change and seed 7 after it.
-* The routed ECO adds 3,623 hold cells after the global route that the
-  channel check reads, 185 of them on port paths, whose cause is not traced.
+* The routed ECO adds 3,822 hold cells after the global route that the
+  channel check reads (2,791 on register paths, 810 on scan links), whose
+  cause is not traced.
 * Revision 1.3's rtl check rests on random cycles for the compare points
   behind the guard's flags and drop register, which are spare flops under
   their base names and stay listed as retimed. `make equiv-metal` (not run
   on this build) ended undecided on route_10's layout.
-* `make views` was not run on this build.
-* The SRAM clock pins arrive up to 41.2 ps after the mean of the register
-  clock pins at SS. The latest, the header store's slice 1 of half 0, is
-  behind the routed stage's clock-slew buffer, and the tree balances the
-  others within its 40 ps bound, not to the register mean.
 * The fragment maps' gates open about 6% of cycles more than their access
   needs, since the superset leaves out the message grant for timing.
-* The base keeps 135 ps of setup on the FIFO head paths and 125 ps on the
-  paths from post valid for the page-0 guard, which its metal change needs.
+* The base keeps setup on the FIFO head paths and the paths from post valid
+  for the page-0 guard, which its metal change needs; on metal_5 the guard's
+  nets keep +41.4 ps in the stage.
 * Cells in the macro channels can be far from a spare cluster, because
   clusters may not stand there; a change inside a channel needs longer
   wires.
@@ -290,10 +306,13 @@ What is open:
 * The equivalence checker has no proof of the revision 1.1 RTL against the
   frozen RTL of release 1.0, nor of the revised layout against the revised
   RTL; the open equivalence tools and the sign-off checks stand in.
-* The synthesized count is 10% above the planned 82,000 cells, because line
+* The synthesized count is 13% above the planned 82,000 cells, because line
   rate needs 152 tracker entries with the block's own overhead.
 * The hand-off Liberty views drop the exceptions with `-to` (the crossing
   maximum delays and hold false paths); the integration notes say how the
   chip times those ports.
 * `make views` at release 1.3's commit builds the base and revised views
   only; the metal views need `make views-metal` there.
+* The testbench's line-rate setup of the workload run repeats that of the
+  other line-rate runs, which share one task; the workload run is kept as
+  it was run for sign-off.
