@@ -29,7 +29,10 @@ channel held lower at placement. One fault of route_12 is mended in it.
   response is granted ahead of a completion (commit 66b0eb6). Both runs
   read 100.000% on their own seeds and on seeds 23 to 28, and config_mix
   reads 100.000% at both shares on seeds 19 to 26 (route_12: 99.950% at
-  70% on seeds 22 and 24).
+  70% on seeds 22 and 24). A copy of the two runs with header-only minimum
+  frames, whose completions do not wait for a write, read 100.000% on the
+  new RTL. That copy is a probe outside the repository, not a committed
+  test.
 - Macro channels. Route_12's floorplan on the new netlist left 1 track of
   overflow in the middle of the first north pin channel (y 139 um), where
   577 cells of the staging frame table's logic stood, and its wires down to
